@@ -1,0 +1,453 @@
+Hongze-MBF interface
+====================
+
+This is what is seen at the ports of ``mbf_top`` and of the beam tile
+``mbf_tile``, cycle by cycle, and what the registers hold. The testbench and
+the reference model are written from it. Cycle numbers count rising edges of
+``clk``. A signal "in cycle t" is the value that the edge ending cycle t
+samples.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 7.5 ns (133.33 MHz)
+   * - ``aclk``
+     - in
+     - AXI clock, 15 ns. It is the chip's divide-by-two of ``clk``: every
+       rising edge of ``aclk`` coincides with a rising edge of ``clk``.
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous assertion
+   * - ``aresetn``
+     - in
+     - AXI reset, active low, asynchronous assertion
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - test mode, 0 in functional operation
+   * - ``scan_in[7:0]``
+     - in
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - scan chain outputs, 0 until the chains are stitched
+
+Each reset is released through a two-flop synchronizer clocked by its own
+domain's clock. The synchronized core reset is released on the second
+``clk`` edge after ``rst_n`` rises, and the synchronized AXI reset on the
+second ``aclk`` edge after ``aresetn`` rises. With ``scan_mode`` high, both
+synchronizers are bypassed and the reset pins act directly.
+
+A core reset clears the pipeline, the firing state, the sticky flags and the
+whole configuration (delays, initial phases and rates read back as 0). While
+it is asserted, AFE beats are ignored, ``ser_valid``, ``ser_first`` and
+``ser_data`` are 0, and the AXI slave accepts no transfer.
+
+An AXI reset clears only the slave. While it is asserted, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+are 0. The core keeps running and keeps its configuration.
+
+AFE input
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``afe_data``
+     - 192
+     - four lanes of four signed 12-bit samples
+   * - ``afe_valid``
+     - 1
+     - the beat on ``afe_data`` is valid
+   * - ``afe_gate``
+     - 1
+     - receive gate, high for the whole firing
+
+Lane c (0 to 3) is ``afe_data[48c+47:48c]`` and holds samples x0 to x3,
+with x0 in bits 11:0 of the lane. The demodulator forms
+
+* I = x0 - x2
+* Q = x3 - x1
+
+as signed 13-bit values (-4095 to 4095).
+
+A frame is 16 beats. Beat k (0 to 15) of a frame carries elements 4k to
+4k+3, element 4k+c on lane c. Element e belongs to subarray s = e / 16, so
+beats 4s to 4s+3 carry subarray s. For the 8x8 patch, element (row, col)
+has e = 16*s + 4*(row % 4) + col % 4 with s = 2*(row / 4) + col / 4.
+
+All three inputs are registered at the pins in every cycle. A firing starts
+when the registered gate rises, that is, in a cycle where ``afe_gate`` is
+high and it was low in the cycle before. The register holding the previous
+gate value resets to 1, so a gate that is already high when the core reset
+ends starts nothing until it has been low for at least one cycle.
+
+Inside a firing, every cycle with ``afe_gate`` and ``afe_valid`` both high
+delivers the next beat. The first such cycle after the rising edge is beat 0
+of frame 0, and the beats that follow are counted on through the frames. A
+cycle with the gate high and ``afe_valid`` low delivers nothing and holds
+the pipeline for one cycle (a hold), and it sets the sticky underrun flag.
+``afe_valid`` is ignored while the gate is low.
+
+The firing's last beat is the last one delivered before ``afe_gate`` falls.
+A subarray whose four beats were not all delivered produces no sums. A new
+firing may start in any cycle after the gate has been low for one cycle,
+also while the previous one drains.
+
+Serializer output
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``ser_data``
+     - 64
+     - two beams' sums of one subarray
+   * - ``ser_valid``
+     - 1
+     - ``ser_data`` holds sums
+   * - ``ser_first``
+     - 1
+     - first beat of an output frame (subarray 0, beams 0 and 1)
+
+In beat j of a subarray's group, ``ser_data[15:0]`` is the I sum of beam 2j,
+``ser_data[31:16]`` its Q sum, ``ser_data[47:32]`` the I sum of beam 2j+1
+and ``ser_data[63:48]`` its Q sum, all signed. A group has
+ceil(NUM_BEAMS / 2) beats on consecutive cycles, so with NUM_BEAMS = 6 it has
+three. With an odd beam count the upper half of the group's last beat is 0.
+``ser_data`` and ``ser_first`` are 0 in every cycle in which ``ser_valid``
+is low. Groups leave in subarray order 0 to 3 within each frame, and frames
+in order.
+
+Sums
+----
+
+For beam b, element e and output frame n (counted from 0 at the firing's
+start), let d be the element's coarse delay, phi0 its initial phase and r
+its rate for that beam. The element contributes the sample
+
+* x_e[n - d] = I + jQ, the demodulated sample of frame n - d of the same
+  firing, or 0 when n < d,
+
+rotated by the phase
+
+* p = (phi0 + n * r) mod 2^16, with r sign-extended from 11 bits,
+* i = p[15:8], C = round(127 cos(2 pi i / 256)), S = round(127 sin(2 pi i / 256)),
+* re = I*C - Q*S, im = I*S + Q*C.
+
+The subarray's sum is the total of re and of im over its 16 elements, a
+signed value of at most 26 bits. Each total is shifted right by 8 with
+rounding half to even (floor of total / 256, plus 1 when the remainder is
+above 128, or exactly 128 with an odd quotient) and saturated to -32768 to
+32767.
+
+Latency
+-------
+
+Let the last beat of a subarray be on the AFE port in cycle t. With no hold
+between cycle t and cycle t + 14, beams 0 and 1 of that subarray are on
+``ser_data`` in cycle t + 19, beams 2 and 3 in t + 20 and beams 4 and 5 in
+t + 21. So L = 19 for every subarray, beam pair and firing, and the last sum
+of a group leaves at t + 21. Each hold in cycles t + 1 to t + 14 delays the
+group by one cycle. The delays d_e do not change the latency, since they
+select older samples.
+
+The stages are fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - t + 1
+     - capture registers at the AFE pins
+   * - t + 2
+     - demodulated beat, beat and frame numbers, advance
+   * - t + 3
+     - SRAM write registers
+   * - t + 4
+     - SRAM read registers
+   * - t + 5
+     - SRAM read access
+   * - t + 6
+     - SRAM output registers
+   * - t + 7
+     - feeder output (zero fill, four of eight banks)
+   * - t + 8
+     - feed repeater in the north and south strips
+   * - t + 9
+     - tile input registers
+   * - t + 10
+     - phase select
+   * - t + 11
+     - sine and cosine tables
+   * - t + 12
+     - products
+   * - t + 13
+     - lane sums (re, im)
+   * - t + 14
+     - sum of the four lanes
+   * - t + 15
+     - subarray accumulator complete
+   * - t + 16
+     - rounded and saturated, tile output
+   * - t + 17
+     - return register in the strip
+   * - t + 18
+     - collector
+   * - t + 19
+     - ``ser_data``, beams 0 and 1
+
+The stages from t + 3 to t + 15 move only in cycles where the advance
+register is high, advance being (registered gate and registered valid) or
+drain. After the registered gate falls, the drain runs for the 12 cycles
+that follow, which carries the last beat through the accumulator. The
+stages before and after move in every cycle.
+
+Throughput
+----------
+
+A sustained firing delivers one beat a cycle, so every 16 cycles the block
+emits 4 x NUM_BEAMS sums (24 with six beams) in 4 x ceil(NUM_BEAMS / 2)
+beats.
+
+AXI4-Lite slave
+---------------
+
+The slave is on ``aclk`` and reset by ``aresetn``. Addresses are 12-bit
+byte addresses, data is 32 bits, and there is no AxPROT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1
+   * - ``s_axi_wdata``
+     - in
+     - 32
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1
+   * - ``s_axi_bresp``
+     - out
+     - 2
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1
+   * - ``s_axi_araddr``
+     - in
+     - 12
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1
+   * - ``s_axi_rdata``
+     - out
+     - 32
+   * - ``s_axi_rresp``
+     - out
+     - 2
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1
+
+The slave handles one transfer at a time. A write is accepted when
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high: ``s_axi_awready`` and
+``s_axi_wready`` then rise together for one cycle. A read is accepted by
+``s_axi_arready`` for one cycle. When a write and a read are both valid on
+the same ``aclk`` edge while the slave is idle, the write is taken first and
+the read after its response has been given, so a read of the address just
+written returns the new value (or the old one if the write was refused).
+The responses are OKAY (0) or SLVERR (2). ``s_axi_bvalid`` and
+``s_axi_rvalid`` stay high until their ready is high. Response latency is
+not part of the interface, beyond the fact that the slave answers every
+transfer it accepts unless a reset ends it.
+
+A write accepted on an ``aclk`` edge takes effect on the next ``aclk`` edge
+(15 ns later), or is refused there. The decision is taken in the core
+domain from the state of the core in the ``clk`` cycle just before that
+edge.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D424601
+   * - 0x004
+     - ``STATUS``
+     - RO / W1C
+     - 0 firing active (RO), 1 underrun (W1C), 2 write refused (W1C)
+   * - 0x008
+     - ``BEAMS``
+     - RO
+     - NUM_BEAMS (6)
+   * - 0x100 + 4e
+     - ``DELAY[e]``, e = 0 to 63
+     - RW
+     - 4:0 coarse delay in frames
+   * - 0x200 + 0x100b + 4e
+     - ``STEER[b][e]``, b < NUM_BEAMS, e = 0 to 63
+     - RW
+     - 26:16 rate (signed), 15:0 initial phase
+
+Unused bits read as 0 and are ignored on writes. All registers reset to 0.
+
+``STATUS`` bit 0 is high while a firing is active: from the cycle in which
+the registered gate is high until the drain has ended. Bit 1 is set by every
+hold (gate high, valid low). Bit 2 is set by every write that is answered
+with SLVERR. Writing 1 to bit 1 or 2 clears it. A flag being set in the same
+cycle as its clear stays set.
+
+A write is answered with SLVERR and changes nothing when
+
+* its address is unmapped, unaligned (bits 1:0 not 0), or read-only
+  (``ID``, ``BEAMS``),
+* ``s_axi_wstrb`` is not 4'b1111,
+* it writes ``DELAY`` or ``STEER`` while a firing is active, or
+* the core is reset while it is in flight.
+
+A read of an unmapped or unaligned address is answered with SLVERR and
+``s_axi_rdata`` = 0. Every other read returns the register with OKAY.
+``STEER`` of a beam at or above NUM_BEAMS is unmapped.
+
+Writes to ``DELAY`` and ``STEER`` take effect for the next firing. Since
+they are refused while a firing is active, a firing always runs with one set
+of values.
+
+Resets meeting transfers
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - core reset asserted while a transfer is in flight
+     - the transfer completes with SLVERR and changes nothing
+   * - core reset asserted, AXI not in reset
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay 0
+       until the synchronized core reset has been released and seen by the
+       AXI domain; no transfer is accepted before
+   * - AXI reset asserted while a transfer is in flight
+     - the transfer is dropped whole: no response is given, and a write
+       either takes effect entirely or not at all
+   * - access in the first ``aclk`` cycle after a reset ends
+     - it is accepted or held off as above, and never half done
+   * - AFE beats while the core is in reset
+     - ignored; no sum is produced from them
+   * - rising gate during a drain
+     - a new firing starts; the previous one's complete subarrays still
+       leave
+   * - read and write to one address on one edge
+     - write first, then the read (see above)
+
+Beam tile ports
+---------------
+
+``mbf_tile`` has no parameters. Every output is registered inside the tile,
+and every input except ``feed_advance`` is registered at the tile's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and synchronized core reset
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains
+   * - ``feed_data``
+     - in
+     - 104
+     - lane c in bits 26c+25:26c, Q in the upper 13 bits, I in the lower
+   * - ``feed_beat``
+     - in
+     - 4
+     - beat number k of the feed
+   * - ``feed_valid``
+     - in
+     - 1
+     - the feed carries a delivered beat
+   * - ``feed_start``
+     - in
+     - 1
+     - the feed carries beat 0 of frame 0 of a firing
+   * - ``feed_advance``
+     - in
+     - 1
+     - the tile's copy of the advance register
+   * - ``cfg_write``
+     - in
+     - 1
+     - write ``cfg_wdata`` to element ``cfg_addr``
+   * - ``cfg_read``
+     - in
+     - 1
+     - read element ``cfg_addr`` into ``cfg_rdata``
+   * - ``cfg_addr``
+     - in
+     - 6
+     - element
+   * - ``cfg_wdata``
+     - in
+     - 27
+     - rate in 26:16, initial phase in 15:0
+   * - ``cfg_rdata``
+     - out
+     - 27
+     - the element read, two cycles after ``cfg_read``
+   * - ``sum_data``
+     - out
+     - 32
+     - Q in 31:16, I in 15:0, rounded and saturated
+   * - ``sum_valid``
+     - out
+     - 1
+     - one-cycle pulse with each subarray's sum
+
+The feed inputs are sampled when ``feed_advance`` is high. The tile's stages
+are those from t + 9 to t + 16 above.
