@@ -1,0 +1,164 @@
+Hongze-MBF design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements, the plan and the sign-off limits.
+Each reviewer looked for one class of failure (ordinary operation, limits
+with errors and mode changes, and budgets), worked concrete cases through the
+plan and recomputed its budgets. Only faults that could be shown with a
+failing case were reported. The plan was then fixed, and every row below
+gives the failing case, its severity, the fix that is now in the plan, and
+the test or run that covers it. Bench runs are named by their plusarg
+(``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 35 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - test or run
+   * - R1
+     - high
+     - The gate falls after beat 15 of the last frame. The registered gate
+       stops the write stage one cycle later, so beats 14 and 15 are never
+       written and the drain reads stale words. ``feed_advance``, then the
+       bare gate, freezes the tiles, so no sum of the last frame leaves
+       before the next firing.
+     - Every stage after capture advances on one register,
+       advance = (gate and valid) or drain. The drain starts in the cycle
+       after the fall and lasts the pipeline depth (12 cycles).
+       ``feed_advance`` is each tile's copy of that register, and writes and
+       phase updates are qualified by the valid bit that travels with the
+       data.
+     - Bench run for gate falls at every beat position 0 to 15, every
+       complete subarray's sums checked against the model
+       (``+test=gate_fall``).
+   * - R2
+     - high
+     - The gate falls after beat 10 of frame N. Subarrays 0 to 2 of frame N
+       are still partly inside the pipeline when a short drain stops, and
+       leave with ``ser_valid`` at the start of the next firing, ahead of its
+       real sums.
+     - The drain runs until the last beat has passed the accumulator. A sum
+       leaves only after its subarray's last beat has passed, a subarray cut
+       short produces nothing, and the start marker clears the accumulators.
+     - The gate-fall run, and a bench run for back-to-back firings with the
+       gate low for one, two and three cycles between them, with no output
+       beyond the model's (``+test=back_to_back``).
+   * - R3
+     - high
+     - A tile of 21,000 placed cells puts six tiles and the top at about
+       137,500 cells and five tiles at about 116,500, so five beams are the
+       count nearest 118,000. Five beams give 20 sums per frame against a
+       locked minimum of 24.
+     - The requirements accept four to six beams after trial synthesis, at
+       four sums per beam. The throughput goal is now four sums per beam per
+       frame, with the beam count read from the design's register and held
+       to 4 to 6. ``NUM_BEAMS`` is set from placed cells (the synthesis count
+       plus the measured growth).
+     - Trial synthesis and placement record with the cell counts and the
+       chosen ``NUM_BEAMS``. Sign-off goals on ``bench_beams`` and on the
+       per-beam throughput of the workload run (``+test=workload``).
+   * - R4
+     - high
+     - 0.36 mm2 of synthesized cells in a 950 x 660 um tile is already 57%.
+       The tree and repairs add 15 to 20%, so the placed tile would be at 66
+       to 69% against a target of 58%.
+     - The tile core is sized from the expected cell area after the tree and
+       repairs, about 0.44 mm2 at 58%, which gives 1,025 x 740 um and a die
+       of about 3,220 x 2,010 um. Both numbers are replaced after the trial
+       placement.
+     - The project's floorplan check in CI on the placed tile and top, and
+       the trial placement record.
+   * - R5
+     - high
+     - ``aresetn`` is asserted about 1 ns before the ``clk`` edge that samples
+       a pending write strobe. The asynchronous clear lands in the setup
+       window, and only part of a delay register and the flags load. A core
+       reset during a read can split a handshake in the same way.
+     - The handoff registers of each side are reset only by their own
+       domain's synchronized reset, and each side ignores the other's
+       strobes while its copy of the other domain's reset is asserted. A
+       transfer caught by a core reset completes with SLVERR and changes
+       nothing. One caught by an AXI reset is dropped whole.
+     - Bench runs that reset each domain alone in mid-traffic and in
+       mid-transfer, with an access in the first cycle after each reset ends
+       (``+test=reset_core``, ``+test=reset_axi``). Clock-domain crossing
+       check at sign-off.
+   * - R6
+     - medium
+     - ``rst_n`` pulses while ``afe_gate`` stays high. The first beat taken
+       after the release is the AFE's beat 9 but is counted as beat 0, so
+       every sum is wrong until the gate falls, and nothing flags it.
+     - A firing starts only on a rising edge of the registered gate, and the
+       register holding the previous gate value resets to 1.
+     - Bench run releasing ``rst_n`` with the gate high, with no output until
+       the gate has fallen and risen again (``+test=reset_gate_high``).
+   * - R7
+     - medium
+     - The status reads "not firing" right after the gate falls, and
+       software writes element 50's delay at once. The drain then reads
+       beats 12 to 15 of the last frame under a mix of old and new delays.
+     - Delay, phase and rate writes are refused with SLVERR while the gate is
+       high or the drain runs. The decision is taken in the core domain, and
+       the status bit for an active firing covers the drain.
+     - Bench run writing in every cycle across a gate fall and checking the
+       responses, the register contents and the sums
+       (``+test=write_in_drain``).
+   * - R8
+     - medium
+     - The plan gave the phase as phase0 + n*rate for sample n, while the
+       accumulator steps once per output frame. With d = 4, rate = 1000 and
+       output frame 10, the two readings give table indices 39 and 23, so a
+       model written from the text would not match the RTL.
+     - Output frame n of element e carries x_e[n - d_e] (zero when
+       n < d_e), rotated by bits 15:8 of phase0_e + n*rate_e.
+     - Workload run with random delays, phases and rates, bit for bit
+       against the model (``+test=workload``).
+   * - R9
+     - medium
+     - The read lag could be anything from 1 to 15 cycles and the stage
+       counts were ranges, so L could reach 34 and the last sum of a group
+       36 cycles.
+     - The read lag is fixed at one cycle, which is odd, so reads and writes
+       never share a bank. Every stage has one fixed count, which gives
+       L = 19 and the last sum at 21.
+     - Bench run for latency at zero delay (``+test=latency``), with the
+       goals on ``bench_max_latency_cycles`` and on the spread.
+   * - R10
+     - medium
+     - The latency goal bound only a group's first beat, so L = 31 passed
+       with beam 5 at 33 cycles. A spread between firings or subarrays
+       within one run was not bound.
+     - The testbench prints ``latency_cycles`` as the largest latency of any
+       sum in the run and ``latency_spread_cycles`` within the run, and the
+       goals bind both and the spread between runs. The cell ceilings stay
+       at twice each level's estimate, because synthesis settings alone move
+       the count by half and the ceiling is not a target.
+     - Sign-off goals at the top (``bench_max_latency_cycles``,
+       ``bench_max_latency_spread_cycles`` and
+       ``latency_spread_between_runs_cycles``).
+   * - R11
+     - medium
+     - There was no latency budget between the levels. A tile's tree is
+       about 1.0 ns at the slow corner and 0.45 ns at the fast one. If the
+       top ignores it, every feed bit launched in the top misses hold at the
+       tile by about 0.3 ns at the fast corner. If the top balances to it,
+       ``aclk``'s shallow tree makes every ``aclk`` to ``clk`` handoff bit
+       miss hold.
+     - The tile's insertion delay is about 1.0 ns at the slow corner and is
+       carried in its views. The top's ``clk`` tree is built against the
+       tile views, ``aclk``'s tree matches ``clk``'s latency at the handoff
+       registers, and the clock gates behind ``feed_advance`` are listed as
+       an offset if sign-off counts them as port registers.
+     - Flat timing across the hierarchy at both corners in both modes, and
+       the top's sign-off hold.
+
+Some points were folded into the plan without a finding. The feed broadcast
+spans about 3 mm of wire. The top's rails join TopMetal1 directly, because
+Metal5 runs parallel to them, and every channel between tiles gets a
+TopMetal1 strap. Shift mode assumes that the chip bypasses its ``aclk``
+divider in test.

@@ -1,0 +1,710 @@
+Hongze-MBF design plan
+======================
+
+Hongze-MBF is the receive micro-beamformer of a 3D matrix-probe ASIC. It
+takes the 64 elements of one 8x8 patch from the analog front end (AFE),
+demodulates them to complex baseband, delays each element by whole samples,
+and forms six receive beams by rotating every element's sample with its own
+phase and adding each 4x4 subarray. The subarray sums go out to the link
+serializers, two per beat. The probe ASIC carries four of these blocks, one
+per patch of its 256 elements, each with the AFE on its west side and the
+serializers on its east side. Delays, phases and rates are loaded over
+AXI4-Lite between firings.
+
+The block is built in IHP SG13G2 and runs on one core clock of 133.33 MHz
+(7.5 ns), which the SRAM read sets. It has two levels. The beam tile
+``mbf_tile`` does one beam's rotation and sums, and is hardened once and
+placed six times. The top ``mbf_top`` holds the ports, the demodulator, the
+eight delay SRAMs, the feeder that broadcasts the delayed samples to the
+tiles, the collector that gathers the tiles' sums for the serializers, and
+the AXI4-Lite slave.
+
+The interface specification fixes the ports, the registers, the cycle of
+every pipeline stage and the latency, and they are not repeated here.
+
+Signal processing
+-----------------
+
+Demodulation
+~~~~~~~~~~~~
+
+Every element is sampled at 33.33 MS/s, four times the 8.33 MHz center
+frequency, so four consecutive samples x0 to x3 of an element lie a quarter
+carrier period apart. For a carrier A cos(wt + phi) they are A cos(phi),
+-A sin(phi), -A cos(phi) and A sin(phi), so I = x0 - x2 = 2A cos(phi) and
+Q = x3 - x1 = 2A sin(phi). This is quadrature demodulation at a quarter of
+the sample rate with decimation by four. Each element gets one complex
+sample every 16 core cycles (8.33 MS/s), and I and Q are signed 13-bit
+values from -4095 to 4095.
+
+Coarse delay
+~~~~~~~~~~~~
+
+Each element is delayed by d_e whole complex samples, from 0 to 31, which is
+0 to 3.72 us in steps of 120 ns. We keep the last 32 samples of every
+element in SRAM, and the feeder reads the sample that is d_e frames old. A
+sample that would come from before the firing started is replaced by zero,
+because the SRAM still holds the previous firing's data there.
+
+Phase accumulators and tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fine steering follows the offset-beam phase ramp of the SKA Central
+Beamformer Concept Description, section 4.2 (Antenna Beam Generator), in the
+form described there as method 3. A phase accumulator is only five bits
+wider than its rate, so that it holds every bit of each rate addition, and
+its top bits address 8-bit sine and cosine tables in front of a complex
+multiplier. The section derives an 11-bit rate and a 16-bit accumulator from
+the allowed phase error, and we keep those widths.
+
+In the reference the accumulator steps once per frequency channel and serves
+one antenna of one beam. We give every element of every beam its own 16-bit initial
+phase, 11-bit signed rate and 16-bit accumulator, and step the accumulator
+once per output frame. The sample that element e delivers in output frame n
+is the delayed one, x_e[n - d_e], and it is rotated by bits 15:8 of
+phase0_e + n * rate_e (mod 2^16). The step index is the output frame, not
+the sample's own frame number. For example, with d_e = 4, rate_e = 1000 and
+phase0_e = 0, output frame 10 carries sample 6 and uses phase 10,000, so the
+table index is 39 (and not 23, which sample 6 would give).
+
+The tables hold round(127 cos(2 pi i / 256)) and round(127 sin(2 pi i / 256))
+for i = 0 to 255, so every entry fits in 8 signed bits (index 39 gives 73
+and 104). The interface specification gives the exact sum that the reference
+model computes.
+
+Rotation, sums and rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample is multiplied by C + jS, giving re = I*C - Q*S and
+im = I*S + Q*C. Since the magnitudes of C and S add up to at most 180 in
+the tables, the widths follow directly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - largest magnitude
+     - signed bits
+   * - one product (I*C)
+     - 4095 x 127 = 520,065
+     - 20
+   * - one rotated sample (re or im)
+     - 4095 x 180 = 737,100
+     - 21
+   * - sum of four lanes
+     - 2,948,400
+     - 23
+   * - subarray of 16 elements
+     - 11,793,600
+     - 25
+
+The accumulators are 26 bits wide, one more than needed. Each total is shifted
+right by 8, rounded half to even and saturated to 16 bits. A total of 384
+(1.5 after the shift) gives 2, 640 (2.5) gives 2, and -384 gives -2.
+Saturation is reachable. Sixteen elements at I = Q = 4095 and table index 224
+(C = 90, S = -90) give 11,793,600, which is 46,069 after rounding and leaves
+as 32,767.
+
+Frames and element order
+------------------------
+
+We call the 16 core cycles in which every element delivers one sample a
+frame. The AFE sends one beat per cycle, so a frame has 16 beats, and beat k
+carries elements 4k to 4k+3, element 4k+c on lane c. Element (row, col) of
+the patch is in subarray s = 2*(row/4) + col/4 and has index
+e = 16*s + 4*(row%4) + col%4. So beats 4s to 4s+3 carry subarray s, and
+beat 4s+3 is its last beat. For example, element (5, 6) is in subarray 3,
+has index 54 and arrives on lane 2 of beat 13.
+
+A firing starts on a rising edge of the registered receive gate, and its
+first delivered beat is beat 0 of frame 0. Frames are counted from there
+through the firing. The interface specification gives the lane bit
+positions, the start rule after reset and the handling of cycles without a
+valid beat.
+
+Pipeline and latency
+--------------------
+
+Every stage has one fixed cycle count, so the latency is a single number.
+Counting from the cycle t in which a subarray's last beat is on the AFE
+port, the stages fall into five parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+     - registers
+   * - capture and demodulation (top, west end of the center strip)
+     - t+1 to t+2
+     - 2
+   * - SRAM write, read, access and DOUT register (center strip)
+     - t+3 to t+6
+     - 4
+   * - feeder and strip repeater
+     - t+7 to t+8
+     - 2
+   * - tile input, phase select, tables, products, lane sums, four-lane
+       sum, accumulator, round
+     - t+9 to t+16
+     - 8
+   * - return register, collector, ``ser_data`` register
+     - t+17 to t+19
+     - 3
+   * - total
+     -
+     - 19
+
+So L = 19. The six tiles finish a subarray in the same cycle, and the
+collector sends its sums as a group of ceil(NUM_BEAMS/2) consecutive beats,
+beams 2j and 2j+1 in beat j. The last sum of a group leaves at
+L + ceil(NUM_BEAMS/2) - 1, which is 21 with five or six beams and 20 with
+four. The limit is 32, so we have 11 cycles of margin with six beams.
+Subarrays end four beats apart, and a group of at most three beats fits
+between them. The delays d_e select older samples and don't change L. The
+per-cycle stage table is in the interface specification.
+
+Advance, hold and drain
+-----------------------
+
+Capture and demodulation run every cycle, so the registered gate and valid
+are always current. From them the top forms one registered enable at t+2:
+
+   advance = (gate and valid) or drain
+
+The 13 stages from t+3 (SRAM write) to t+15 (accumulator) move only when
+advance is high. Otherwise their registers hold through their clock gates,
+and the SRAMs are not accessed. A cycle with
+the gate high and valid low therefore holds the whole pipeline for one
+cycle. The stages after the accumulator run every cycle and act only on the
+valid bit that travels with the data.
+
+A valid bit and a firing-start marker travel with every beat. SRAM writes
+and phase updates are qualified by the valid bit. The start marker clears
+the accumulators and makes each tile reload its initial phases. The reload
+happens when the new firing's first frame reaches the rotator, not when the
+gate rises, so a new firing can enter while the previous one drains.
+
+The drain starts in the cycle after the registered gate falls. The last beat
+is loaded into the t+3 register by the advance it produced itself, and needs
+12 more advancing cycles to reach the accumulator at t+15, so the drain
+lasts 12 cycles. A subarray's sum leaves only after its last beat has
+passed the accumulator, so a subarray cut short by the gate produces nothing
+and no partial sum can leave at the start of the next firing.
+
+Memories and the feeder
+-----------------------
+
+Eight two-port 256x32 SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``) hold the
+last 32 samples of every element, packed as {Q, I} in the low 26 bits of a
+word. Port A writes and port B reads. Lane c of beat k in frame n is written
+to
+
+* bank 2c + k%2,
+* word 32*(k/2) + n%32.
+
+Each bank holds eight elements, and each (bank, word) pair is written once
+every 32 frames. In every cycle the four lanes of one beat are written to
+four banks of one parity, and the feeder reads the same beat's element
+positions exactly one cycle later. Element e is read at word
+32*(k/2) + (n - d_e)%32.
+
+The macro has no conflict handling of its own, so the schedule must keep a
+read away from a write at the same address. Because the read lag is one
+cycle, the banks read in a cycle are those of the previous beat, whose
+parity differs from that of the beat being written. A read and a write therefore never
+meet in the same bank, let alone at the same address. A new firing can't
+break this because its beat 0 always follows at least one cycle with the gate
+low, which reads nothing.
+
+For example, take element 54 (lane 2 of beat 13) with d_54 = 5. In frame 40
+its sample is written to bank 5 at word 32*6 + 8 = 200. One cycle later beat
+14 is written to banks 0, 2, 4 and 6, while bank 5 is read at word
+192 + 35%32 = 195, which holds the sample of frame 35, written 80 cycles
+earlier. In frame 3 the read address would be 192 + 30 = 222, which holds
+the previous firing's data, so the feeder sends zero instead.
+
+Zero delay is the tightest case. The sample is written on one edge and read
+on the next, and the one-cycle lag is what makes it available.
+
+The SRAM's clock-to-output is long, so DOUT goes straight into a register
+placed at the macro's pins (t+6), and the feeder's choice of four out of
+eight banks and the zero fill happen in the next cycle (t+7). The feeder
+broadcasts 4 x 26 = 104 data bits with the beat number, the valid bit and
+the start marker, 110 bits in all. ``A_DLY`` and ``B_DLY`` are tied high, as
+the macro requires, and the BIST inputs and ``VDDARRAY!`` are handled in the
+SRAM wrapper and the power grid.
+
+Beam tile
+---------
+
+A tile holds the state of 64 elements for one beam, each with a 16-bit
+initial phase, an 11-bit signed rate and a 16-bit accumulator, 2,752 flops in all. The
+state is arranged as four lanes of 16 entries, matching the feed. Lane c
+reads entry k at beat k through a 16:1 multiplexer, selected by the lane's
+own copy of the beat number. The element order is fixed, so the phase read
+runs one stage ahead of the data, and the multiplexer, the tables and the
+multipliers each sit in a stage of their own.
+
+Each lane has one adder that writes entry k back with p + rate (or
+phase0 + rate in the first frame). An entry is written once per frame, so
+every entry has its own clock gate. Four complex multipliers (16 real 13x8
+multipliers) rotate the four lanes, the lanes are added, and two complex
+accumulators alternate between subarrays, so that one can be rounded while
+the next subarray starts. The tile sends four 32-bit sums per frame, each
+with a one-cycle ``sum_valid``.
+
+Every tile port is registered inside the tile except ``feed_advance``, which
+is the tile's own copy of the advance register and drives the clock-gate
+enables directly. The configuration bus writes and reads one element's
+phase and rate at a time. Its ports are listed in the interface
+specification.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - drives
+   * - ``clk``
+     - 7.5 ns
+     - 40 ns
+     - the pipeline, the SRAMs, the tiles and the configuration registers
+   * - ``aclk``
+     - 15 ns
+     - 40 ns
+     - the AXI4-Lite slave
+
+``aclk`` is the chip's divide-by-two of ``clk``, and every rising edge of
+``aclk`` coincides with a rising edge of ``clk``. Both come from one source
+with a fixed phase, so every path between them is an ordinary timed path of
+7.5 ns, and the slave hands writes to the core through registers without
+synchronizers. A synchronizer would add two or three cycles to every write
+and protect nothing, since no path between the two clocks is asynchronous. Instead the handoff is a one-cycle strobe on a
+``clk`` edge aligned with ``aclk``, and the configuration registers live in
+the core domain. What a handoff does need is equal clock latency on both
+sides, which the clock tree provides (see the timing budgets).
+
+``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Each is
+asserted asynchronously and released through a two-flop synchronizer in its
+own domain. A core reset clears the pipeline, the firing state, the flags
+and the configuration. An AXI reset clears only the slave, and the core
+keeps running. To keep a reset of one domain from corrupting the other, the
+handoff registers on each side are reset only by their own domain's
+synchronized reset, and each side ignores the other's strobes while its
+registered copy of the other domain's reset is asserted. The outcome for a
+transfer caught by either reset is given in the interface specification.
+
+There are two modes, ``func`` and ``shift``. In shift both clock ports run
+at 25 MHz with ``scan_en`` high, because the chip bypasses its ``aclk``
+divider in test. ``scan_mode`` is high throughout test and bypasses the
+reset synchronizers, so that the resets are controllable from the pins. The
+constraints are written per level and per mode.
+
+Timing budgets
+--------------
+
+These are the paths that set the floorplan. Each gets its own run record
+when it first binds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - SRAM read
+     - DOUT into a register at the pins, about 1.5 ns of wire and setup
+       after the access
+   * - SRAM inputs
+     - registers at the pins, hold buffered, setup negative
+   * - advance to every tile
+     - one copy per tile at its pins, 1.5 ns to the tile pin, about 5 ns
+       inside the tile to the clock-gate enables
+   * - feed broadcast
+     - feeder to strip repeater, repeater to tile inputs, 3.0 ns at the tile
+       pins
+   * - sums to the collector
+     - registered at the tile output (1.5 ns to the pin), in the strip and
+       at the collector
+   * - AFE inputs
+     - 3.0 ns input delay, captured at the pins
+   * - serializer outputs
+     - 3.4 ns output delay, launched from the pins
+   * - AXI4-Lite
+     - 7.5 ns of the 15 ns ``aclk`` period outside the block each way,
+       registered at the pins
+
+The port budgets are measured from the mean clock arrival at the port
+registers of each interface, so those registers must also be balanced with
+each other.
+
+SRAM read
+~~~~~~~~~
+
+The kit's slow Liberty gives a clock-to-output of 5.25 to 5.57 ns over its
+table. With a register at the pins (about 10 fF) and 0.1 to 0.2 ns of clock
+slew it is about 5.33 ns, and the 5% late derate makes it 5.6 ns. That
+leaves 7.5 - 5.6 - 0.225 = 1.67 ns, and about 1.5 ns after the flop's setup.
+A long DOUT net would raise the access itself (5.57 ns at 64 fF) and eat the
+rest, so the DOUT registers sit at the macro's pins and the bank select
+waits for the next cycle. The SRAM's clock pin and its DOUT registers are driven
+from one branch of the tree, so that little of the clock path is outside the
+common part.
+
+SRAM inputs
+~~~~~~~~~~~
+
+The same Liberty asks for about 0.6 to 0.85 ns of hold on the address, data
+and enable pins at the slow corner for ordinary slews (about 0.3 ns at the
+fast corner), with a negative setup of about -0.55 to -0.65 ns. A register next to
+the pin can't meet that by itself, so we expect about 0.5 ns of hold
+buffering on each of the roughly 48 timed input pins per macro (about 380 in
+all), and the setup side can afford it. The top's allowance for repairs in
+the sizing covers them.
+
+The figures from the SRAM model in this plan (access time, setup, hold,
+outline and pin positions) rest on the kit's Liberty and LEF views. We have
+not characterized the macro ourselves.
+
+Advance
+~~~~~~~
+
+The registered gate must stop or start every gated stage in all six tiles in
+the next cycle, and this can't be pipelined, because the time-multiplexed
+phase state is indexed by one shared beat count. The advance register is
+therefore copied once per tile, each copy placed at its tile's pins and kept
+apart in synthesis, and the top keeps its own copies for the spine's gated
+stages. A copy's input comes from the capture registers at the west end,
+which is up to about 3 mm of buffered wire in a full cycle. Its output
+reaches the tile pin within the 1.5 ns budget, which leaves
+7.5 - 1.5 - 0.225 = 5.8 ns inside the tile. The clock gates are clocked
+ahead of the leaf flops and have their own setup, so about 5 ns remain for
+the enable net, which fans out to every clock gate of the tile's gated
+stages and its 64 entry gates.
+
+Feed broadcast and sums
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 110 feed bits leaves the feeder register in the middle of the
+center strip, crosses the SRAM rows through their middle gaps (about 0.2 mm)
+to a repeater register in the north and the south strip, and then runs along
+the strip to three tiles, up to about 1.6 mm. Each feed bit thus spans
+about 3 mm of buffered wire across the die, but no hop is longer than about
+1.6 mm, and the tile's 3.0 ns input budget covers that hop. The tiles' sums
+take the reverse way to the collector at the east end of the center strip,
+with a return register in the strip.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile port budgets are the project's own. Inputs registered in the tile
+may arrive 3.0 ns after the clock edge at the tile, ``feed_advance`` 1.5 ns,
+and outputs leave within 1.5 ns. The 3.0 ns cover the top's launch register
+and one hop of about 1.6 mm, and leave the tile's input register
+7.5 - 3.0 - 0.225 = 4.3 ns for its short path at the pins. An output that
+leaves within 1.5 ns gives the top 7.5 - 1.5 - 0.225 = 5.8 ns for its
+return wire.
+
+Clock latency across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - latency target (slow corner)
+   * - tile clock pin to the tile's leaf flops
+     - about 1.0 ns (about 0.45 ns fast), carried in the tile's timing views
+   * - top registers that launch into a tile or capture from it
+     - the top's latency to the tile's clock pin plus the tile's own, so
+       that they match the tile's port registers
+   * - ``aclk`` registers of the handoff
+     - equal to the ``clk`` latency at the handoff registers
+   * - SRAM clock pins
+     - equal to the registers at the same macro's pins
+   * - clock gates behind ``feed_advance``
+     - ahead of the leaf flops, listed as an offset with this reason if
+       sign-off counts them as port registers
+
+The tile's tree is built first and its views carry the insertion delay. The
+top's ``clk`` tree is built against those views. If the top ignored them, a
+feed bit launched at about 0 ns would reach a tile flop clocked at 0.45 ns
+at the fast corner and miss hold by about 0.3 ns on every bit. ``aclk``'s
+tree is much shallower than ``clk``'s and is built to the same latency at
+the handoff registers, because any mismatch there is a hold miss on every
+handoff bit.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle with its long sides north and south. The six
+tiles sit in two rows of three, the north row in R0 and the south row in MX,
+so that every tile's pins are on its edge facing a horizontal spine through
+the middle of the die. The spine carries the data from west to east. AFE
+pins are on the west edge of the spine, serializer pins on its east edge,
+and the AXI, clock, reset and scan pins on the north edge, from where they
+reach the spine through the two channels between the north tiles.
+
+Inside the spine, from north to south, lie:
+
+* the north strip, serving the north tiles,
+* a row of four SRAMs in R0, pins facing south,
+* the center strip, with the write, read and DOUT registers of all eight
+  SRAMs, the feeder, and capture and demodulation at its west end,
+* a row of four SRAMs in MX, pins facing north,
+* the south strip, serving the south tiles.
+
+Each SRAM row has a gap near its middle, where the feed crosses to the
+north and south strips, and room at its ends, where the sums and the
+configuration bus cross.
+
+Main sizes
+~~~~~~~~~~
+
+The tile's core is sized from its expected cell area after the clock tree
+and repairs, not from the synthesized area. A core sized for 0.385 mm2 at
+58% would end at about 66% once the tree and repairs are in. These are first numbers,
+to be replaced from the trial placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - result
+   * - tile cells
+     - 0.385 mm2 synthesized (see sizing) + 15% for tree and repairs
+     - about 0.44 mm2
+   * - tile core
+     - 0.44 / 0.58 = 0.76 mm2, wide side on the spine
+     - 1,025 x 740 um (195 rows of 3.78 um)
+   * - die width
+     - 3 x 1,025 + 2 x 40 um channels + 2 x 32.5 um at the edges
+     - 3,220 um
+   * - spine
+     - 70 (north strip) + 137 (SRAM) + 105 (center strip) + 137 (SRAM) +
+       70 (south strip)
+     - about 520 um
+   * - die height
+     - 2 x 740 + 520 + 2 x 5 um between the tile rows and the spine
+     - 2,010 um
+   * - aspect ratio
+     - 3,220 / 2,010
+     - 1.60:1
+   * - die area
+     - 3,220 x 2,010 um
+     - 6.47 mm2
+   * - SRAMs
+     - 8 x 702.83 x 136.97 um
+     - 0.77 mm2
+   * - SRAM row
+     - 4 x 702.83 = 2,811 um of 3,220 um
+     - about 400 um left for the middle gap and the ends
+   * - area outside the tiles
+     - 6.47 - 6 x 0.758 mm2
+     - 1.92 mm2
+   * - top utilization
+     - (0.25 mm2 of the top's cells + 0.77 mm2 of SRAMs) / 1.92 mm2
+     - 53%
+
+Tile utilization is the tile's standard-cell area over its core, with a
+target of 58%. Top utilization is the top's standard-cell and SRAM area over
+the die less the tiles' outlines, with a target of 53%. The channels between
+tiles are at most 40 um.
+
+Crossings
+~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4, so signals cross an SRAM row only in its
+gaps, on the vertical layers Metal2 and Metal4 at 0.48 um pitch, which is
+about four tracks per micron. Per row, 110 feed bits cross in the middle,
+and about 100 sum bits and about 120 configuration bits cross at the ends.
+At full use that needs about 80 um of gap, so a middle gap of about 200 um
+and about 100 um at each end leave the router plenty of room.
+
+We keep the top's signals off the tiles, whose outlines block Metal1 to
+Metal4 and whose Metal5 carries their supply straps. The 128 north pins (106 AXI, 4 clock and reset, 18 scan)
+therefore come down the two channels, about 64 per channel. A 40 um channel
+has 83 tracks on each of Metal2 and Metal4, so the channels are less than
+half used.
+
+The placed outline, the measured utilizations and the channel use replace
+these numbers after the trial placement. The measured figures are in the
+README's table of targets.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rails
+     - straps
+     - supply pins
+     - share of the 3% static drop
+   * - tile
+     - Metal1
+     - Metal4 (vertical) and Metal5 (horizontal)
+     - Metal5
+     - 1.5%
+   * - top
+     - Metal1
+     - Metal5 (horizontal) and TopMetal1 (vertical)
+     - TopMetal1
+     - 1.5%
+
+TopMetal2 is left to the chip. The drops of the two levels add, so the 3%
+per rail is shared out as 1.5% in the tile and 1.5% in the top. Metal5 runs
+parallel to the rails, so the top's rails join TopMetal1 through via stacks,
+and every channel between tiles gets a TopMetal1 strap. TopMetal1 straps
+cross the tiles and join their Metal5 pins. Metal5 straps cross each SRAM
+and drop to its Metal4 supply pins (``VDD!``, ``VSS!`` and ``VDDARRAY!``,
+which joins ``VDD!``). The drop is computed from the activity of the
+testbench's sustained workload run.
+
+Test
+----
+
+We use full scan with mux-D flops, eight chains in every tile and eight in
+the top. Chain i runs from ``scan_in[i]`` through the top's chain i and then
+through chain i of every tile to ``scan_out[i]``. The tiles follow the
+floorplan, first the north row from west to east and then the south row
+from east to west. Every tile has about 3,450 flops, or about 430 per chain, and the
+top about 2,300, or about 290 per chain. A full chain is therefore about
+290 + 6 x 430 = 2,870 flops, and one load takes about 115 us at 25 MHz.
+
+The clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on
+their test enable (``SCE``), so that every flop shifts. The ``aclk``-domain
+flops form a segment of their own in the top chains, and each such segment
+ends with a lockup latch, transparent while ``aclk`` is low, before the chain
+continues into ``clk``-domain flops. The two trees differ in depth, and the
+latch holds the bit for half a cycle, so that a ``clk`` edge arriving later
+than ``aclk``'s still captures the previous bit. A chain that passes from
+``clk`` into the ``aclk`` segment gets a latch on ``clk`` in the same way.
+
+Sizing
+------
+
+The kit's smallest mux-D scan flop, ``sg13g2_sdfrbpq_1``, is 63.5 um2, so
+the flops are more than half of every level's cell area. For the rest we
+count about five cells per adder bit, five ``sg13g2_mux4_1`` per bit of a
+16:1 multiplexer, about 300 cells per 13x8 multiplier and about 250 cells
+per 256-entry table. The tile is estimated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile unit
+     - rule
+     - flops
+     - other cells
+     - area (um2)
+   * - phase state
+     - 64 x (16 + 11 + 16) bits
+     - 2,752
+     -
+     - 174,800
+   * - entry clock gates and write decode
+     - 64 gates
+     -
+     - 250
+     - 3,300
+   * - phase select
+     - 4 lanes x 43 bits of 16:1
+     -
+     - 860
+     - 32,800
+   * - phase adders
+     - 4 x 16 bits
+     -
+     - 320
+     - 2,900
+   * - sine and cosine tables
+     - 8 tables of 256 x 8 bits
+     -
+     - 2,000
+     - 18,000
+   * - multipliers
+     - 16 of 13 x 8 bits
+     -
+     - 4,800
+     - 43,200
+   * - lane sums, accumulators and rounding
+     - about 450 adder bits
+     -
+     - 2,250
+     - 20,300
+   * - configuration read-back
+     - 27 bits of 64:1, unless shared with the phase select
+     -
+     - 570
+     - 21,600
+   * - pipeline and port registers
+     - feed input, stages, sums, configuration bus
+     - 700
+     -
+     - 44,500
+   * - buffers, inverters and control
+     - about 20% of the cells
+     -
+     - 3,300
+     - 24,000
+   * - tile total
+     -
+     - 3,452
+     - 14,350
+     - 385,400
+
+So a tile is about 17,800 cells and 0.385 mm2 synthesized, and about
+0.44 mm2 after the tree and repairs. The top's own flops add up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top unit
+     - flops
+   * - AFE capture, demodulation, beat and frame counts, advance
+     - 314
+   * - SRAM write registers, 8 x (26 data + 8 address + 2 enables)
+     - 288
+   * - SRAM read registers and DOUT registers, 8 x (9 + 26)
+     - 280
+   * - feeder and two strip repeaters, 3 x 110
+     - 330
+   * - coarse delays, 64 x 5
+     - 320
+   * - return registers, collector and ``ser_`` outputs
+     - 456
+   * - AXI4-Lite slave, handoff and control
+     - 290
+   * - top total
+     - 2,278
+
+With about 4,000 cells of logic (demodulation, zero fill and bank select,
+delay lookup, address generation, register decode and read-back, the
+collector's select) and about 3,700 buffers for the broadcast, the sums and
+the configuration bus, the top is about 10,000 cells. Its area is
+2,300 x 63.5 + 7,700 x 9 um2 = 0.215 mm2 synthesized and about 0.25 mm2
+after the tree and repairs, including the SRAM hold buffers.
+
+The beam count ``NUM_BEAMS`` (4 to 6, default 6) is the sizing parameter.
+The cells are counted at the first synthesis, the growth to placement is
+measured on the trial placement, and ``NUM_BEAMS`` is then set so that the
+placed cells of all levels together come nearest 118,000. With a placed tile
+of T cells and a placed top of P cells, six beams are nearer than five while
+6T + P - 118,000 < 118,000 - 5T - P, that is while 11T + 2P < 236,000. With P
+at about 11,500 that means T below about 19,400. Our estimate of 17,800 grows
+to about 20,500 if placement adds 15%, which would make five beams the
+nearer count. Five tiles need a different row arrangement and die, which we
+derive again in the same way once the count is known. The throughput is
+4 x ``NUM_BEAMS`` sums per frame in every case, and the testbench reads the
+beam count from its register.
+
+The trial synthesis and placement record in runs/ gives the measured counts
+that replace these estimates, and the README's table of targets gives the
+current figures.
