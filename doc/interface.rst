@@ -161,11 +161,12 @@ Latency
 -------
 
 Let the last beat of a subarray be on the AFE port in cycle t. With no hold
-between cycle t and cycle t + 14, beams 0 and 1 of that subarray are on
+on the port in cycles t + 1 to t + 12, beams 0 and 1 of that subarray are on
 ``ser_data`` in cycle t + 19, beams 2 and 3 in t + 20 and beams 4 and 5 in
 t + 21. So L = 19 for every subarray, beam pair and firing, and the last sum
-of a group leaves at t + 21. Each hold in cycles t + 1 to t + 14 delays the
-group by one cycle. The delays d_e do not change the latency, since they
+of a group leaves at t + 21. Each hold on the port in cycles t + 1 to t + 12
+delays the group by one cycle, because the advance register is low two
+cycles later while the beat is still in a stage that moves on advance. The delays d_e do not change the latency, since they
 select older samples.
 
 The stages are fixed:
