@@ -1,0 +1,108 @@
+# Top placement: global placement, detailed placement and repairs, timed at the slow corner
+
+source $::env(FLOW_DIR)/common.tcl
+load_checkpoint 3_pdn
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# ports
+# Every switching port gets its own buffer. scan_en and scan_mode are under
+# case analysis, which buffer_ports passes over, so theirs are put in by
+# hand; the design-rule repair then builds scan_en's tree.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+foreach port {scan_en scan_mode} {
+  insert_buffer -net $port -buffer_cell $::env(PORT_BUFFER) -buffer_name ${port}_buffer -net_name ${port}_tree
+}
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# tie-offs
+# The SRAM wrappers tie about 220 pins of each SRAM. Each of these gets a
+# tie cell of its own beside the pin, not a constant net across the strip.
+repair_tie_fanout
+
+# design rules and timing
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# macros
+# Tiles and SRAMs stay where the floorplan put them, inside the die and
+# clear of each other.
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro [$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macro [$inst getName] lies outside the die"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+}
+
+# timing at the slow corner, with the constraints' derates and uncertainty
+estimate_parasitics -placement
+set timing $reports/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 3 > $timing
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 3 >> $timing
+report_tns -digits 3 >> $timing
+report_wns -digits 3 >> $timing
+report_worst_slack -max -digits 3 >> $timing
+report_worst_slack -min -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+check_setup -verbose >> $timing
+
+# figures
+# Top utilization counts the standard cells and SRAMs over the die less the
+# tiles' outlines.
+set cells 0
+set cell_area 0.0
+set sram_area 0.0
+set tile_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getName] eq "mbf_tile"} {
+    set tile_area [expr {$tile_area + $area}]
+  } elseif {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+set figures [open $reports/4_place_figures.txt w]
+puts $figures "wns_ns [format %.3f [sta::worst_slack_cmd max]]"
+puts $figures "tns_ns [format %.3f [sta::total_negative_slack_cmd max]]"
+puts $figures "hold_ns [format %.3f [sta::worst_slack_cmd min]]"
+puts $figures "cells $cells"
+puts $figures "cell_area_um2 [format %.0f $cell_area]"
+puts $figures "utilization_pct [format %.1f [expr {100 * ($cell_area + $sram_area) / ($die_area - $tile_area)}]]"
+close $figures
+
+save_checkpoint 4_place
