@@ -1,0 +1,28 @@
+# Synthesis, layout, simulation and equivalence tools, and the recipes that call them
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# Every run takes this many threads.
+THREADS := 6
+
+# Versions join the content stamps, so a new tool reruns its steps.
+SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>/dev/null)
+LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>/dev/null | head -n 1)
+EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null)
+
+# Synthesis of one level: $(call run_synthesis,LOG), with the SYNTH_*
+# variables of tools/synth.tcl given on the same line.
+run_synthesis = SYNTH_THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1 \
+  || { tail -n 30 $(1); exit 1; }
+
+# One layout stage: $(call run_layout,SCRIPT,LOG), with the stage's
+# settings given before it on the same line.
+run_layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+  || { tail -n 30 $(2); exit 1; }
+
+# Equivalence of a netlist with the RTL: $(call run_equivalence,NETLIST,FOLDER),
+# with the EQUIV_* variables of tools/equivalence.sh on the same line.
+run_equivalence = EQUIV_THREADS=$(THREADS) tools/equivalence.sh $(1) $(2)
