@@ -1,0 +1,91 @@
+# Hongze-MBF: synthesis, layout and checks of the beam tile and the top
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+BUILD := build
+OPENROAD := openroad
+PYTHON := python3
+
+# platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SLOW_CORNER := slow_1p08V_125C
+cell_lib = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CLOCK_GATE := sg13g2_slgcp_1
+
+# Cells that layout must not pick: the bus keeper, the gate without a
+# test enable, a flop that the platform bars, and three-state drivers.
+DONT_USE_CELLS := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*
+
+# Content stamps: $(call stamp,FILES,SETTINGS) writes the target anew only
+# when the files' contents or the settings differ, so the stage behind it
+# reruns on a change of content and not of dates.
+stamp = mkdir -p $(@D); \
+  { sha256sum $(sort $(1)); printf '%s\n' '$(subst ','\'',$(2))'; } > $@.new; \
+  cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
+include flow/tile.mk
+-include flow/top.mk
+
+.PHONY: help synth ci ci-flow ci-signoff check-floorplan-top
+help:
+	@echo "targets: synth synth-tile synth-top place-tile views-tile place-top check-floorplan-tile check-floorplan-top ci-flow ci"
+
+synth: synth-tile synth-top
+
+# The continuous-integration flow of the main partition: the tile through
+# global placement, its checks, and its last netlist proved against the RTL.
+ci-flow: ci-flow-tile
+
+# Every landing: the flow above, the floorplan and scan targets on its
+# placement, the top's constraints on its synthesized netlist, and the
+# lock, design and bench checks of both levels.
+TOP_SIGNOFF ?= signoff/mbf_top.toml
+ci: ci-flow ci-signoff
+	$(MAKE) check-floorplan-tile TILE_CHECKED=4_global_place
+ci-signoff: $(SYNTH_TOP_DIR)/synth.v
+	signoff run $(TOP_SIGNOFF) --early $(SYNTH_TOP_DIR)/synth.v
+	signoff run $(TILE_SIGNOFF) --only lock,design,bench
+	signoff run $(TOP_SIGNOFF) --only lock,design,bench
+
+# floorplan and scan targets of the placed top
+check-floorplan-top: $(TOP)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py top --def $(TOP)/4_place.def \
+	  --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(TOP_SRAM_LEF) --lef $(TOP_TILE_LEF) \
+	  $(addprefix --setting ,$(filter CORE_UTILIZATION=% MIN_ROUTING_LAYER=% MAX_ROUTING_LAYER=%,$(TOP_LAYOUT) $(TOP_FLOORPLAN)))
+
+# Top synthesis: the tiles as hardened blocks with their slow view, the
+# SRAM's Liberty last, and each copy of the advance register kept apart.
+SYNTH_TOP_DIR := $(BUILD)/synth_top
+TOP_RTL := $(sort $(wildcard rtl/*.sv))
+TOP_SYNTH_SDC := constraints/mbf_top_func.sdc
+TOP_SYNTH_VIEWS := $(BUILD)/mbf_tile/views/mbf_tile_$(SLOW_CORNER).lib $(SRAM_DIR)/lib/$(SRAM)_$(SLOW_CORNER).lib
+TOP_SYNTH := SYNTH_TOP=mbf_top SYNTH_OUT=$(SYNTH_TOP_DIR) \
+  SYNTH_LIB=$(call cell_lib,$(SLOW_CORNER)) SYNTH_MACRO_LIBS='$(TOP_SYNTH_VIEWS)' \
+  SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(SC_LEF) \
+  SYNTH_MACRO_LEFS='$(BUILD)/mbf_tile/views/mbf_tile.lef $(SRAM_DIR)/lef/$(SRAM).lef' \
+  SYNTH_BLACKBOXES=mbf_tile SYNTH_APART='*u_advance_*' SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
+  SYNTH_RTL='$(TOP_RTL)' SYNTH_SDC=$(TOP_SYNTH_SDC)
+
+.PHONY: synth-top
+synth-top: $(SYNTH_TOP_DIR)/synth.v
+
+$(SYNTH_TOP_DIR)/stamp: $(TOP_RTL) $(TOP_SYNTH_SDC) $(TOP_SYNTH_VIEWS) tools/synth.tcl FORCE
+	@$(call stamp,$(filter-out FORCE,$^),$(TOP_SYNTH) $(SYNTHESIS_VERSION))
+$(SYNTH_TOP_DIR)/synth.v: $(SYNTH_TOP_DIR)/stamp
+	mkdir -p $(@D)
+	$(TOP_SYNTH) $(call run_synthesis,$(SYNTH_TOP_DIR)/synth.log)
+	grep -E 'FLOW-040|^cells|^area|^worst|kept apart' $(SYNTH_TOP_DIR)/synth.log

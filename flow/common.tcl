@@ -1,0 +1,51 @@
+# Libraries, wire values and checkpoints shared by the layout stages
+
+set results $::env(RESULTS_DIR)
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+# libraries
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# wire RC
+# The platform's values, which sign-off's extraction matches within about 11%.
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Constraints are read with their messages captured, and any warning (a
+# name that matches nothing, above all) stops the stage.
+proc read_constraints {} {
+  with_output_to_variable messages { read_sdc $::env(SDC_FILE) }
+  puts -nonewline $messages
+  if {[regexp -nocase -line {^.*warning.*$} $messages line]} {
+    error "$::env(SDC_FILE): $line"
+  }
+}
+
+# Metal1 holds the rails and the cells' pins. The router's share of each
+# layer follows the closing notes for IHP at size.
+proc routing_layers {} {
+  set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $layers -clock $layers
+  foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+
+proc load_checkpoint {stage} {
+  read_db $::results/$stage.odb
+  read_constraints
+  routing_layers
+}
+
+proc save_checkpoint {stage} {
+  write_db $::results/$stage.odb
+  write_def $::results/$stage.def
+}

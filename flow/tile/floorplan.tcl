@@ -1,0 +1,114 @@
+# Beam tile floorplan: outline from the expected cell area, pins on the south edge
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_NAME)
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# expected cell area
+# Synthesized area, with every flop counted as its scan twin, grown by what
+# the clock tree and the repairs will add.
+set twins [dict create {*}[string map {= " "} $::env(SCAN_TWINS)]]
+set synthesized 0.0
+set scan 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set synthesized [expr {$synthesized + $area}]
+  if {[dict exists $twins [$master getName]]} {
+    set twin [$db findMaster [dict get $twins [$master getName]]]
+    set scan [expr {$scan + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+  } else {
+    set scan [expr {$scan + $area}]
+  }
+}
+set expected [expr {$scan * (1.0 + $::env(AREA_GROWTH))}]
+
+# core and die
+foreach lib [$db getLibs] {
+  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+    set site [$lib findSite $::env(PLACE_SITE)]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_area [expr {$expected / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
+set core_height [expr {$core_area / $core_width}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+set summary [open $reports/floorplan.txt w]
+puts $summary [format "synthesized cell area   %10.0f um2" $synthesized]
+puts $summary [format "with scan flops         %10.0f um2" $scan]
+puts $summary [format "expected after growth   %10.0f um2 (+%.0f%%)" $expected [expr {100 * $::env(AREA_GROWTH)}]]
+puts $summary [format "core                    %10.2f x %.2f um, %.0f um2 at %s%%" $core_width $core_height [expr {$core_width * $core_height}] $::env(CORE_UTILIZATION)]
+puts $summary [format "die                     %10.2f x %.2f um" $die_width $die_height]
+close $summary
+
+# tracks
+# On the cells' grid, 0.48 um across and 0.42 um up on every thin layer,
+# which the platform's own tracks miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+routing_layers
+
+# pins
+# All pins sit on the south edge, which faces the spine, in groups by
+# function from west to east, with a gap between groups. The pitch is the
+# widest that fits the core's width on the layer's tracks.
+set groups {}
+set count 0
+foreach patterns $::env(PIN_GROUPS) {
+  set names {}
+  foreach pattern $patterns {
+    set found [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+    if {![llength $found]} {
+      error "pin group pattern $pattern matches no port"
+    }
+    lappend names {*}$found
+  }
+  lappend groups $names
+  incr count [llength $names]
+}
+if {$count != [llength [get_ports *]]} {
+  error "pin groups cover $count of [llength [get_ports *]] ports"
+}
+set pin_layer [[$db getTech] findLayer $::env(PIN_LAYER)]
+set track [expr {double([$pin_layer getPitch]) / $dbu}]
+set slots [expr {$count + $::env(PIN_GROUP_GAP) * ([llength $groups] - 1)}]
+set pitch [expr {floor($core_width / $slots / $track) * $track}]
+set x [expr {round(($margin_x + ($core_width - $pitch * ($slots - 1)) / 2) / $track) * $track}]
+lassign $::env(PIN_SIZE) pin_width pin_length
+foreach names $groups {
+  foreach name $names {
+    place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list $x [expr {$pin_length / 2}]] \
+      -pin_size $::env(PIN_SIZE)
+    set x [expr {$x + $pitch}]
+  }
+  set x [expr {$x + $::env(PIN_GROUP_GAP) * $pitch}]
+}
+puts [format "pins: %d on %s at a pitch of %.2f um" $count $::env(PIN_LAYER) $pitch]
+
+# rows
+# The kit has no well-tap or end-cap cells; as on the platform, the rows
+# are only cut around blockages.
+cut_rows
+
+save_checkpoint 1_floorplan

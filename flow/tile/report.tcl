@@ -1,0 +1,48 @@
+# Placed timing at the slow corner, and the placement's figures
+
+source $::env(FLOW_DIR)/common.tcl
+load_checkpoint $::env(REPORT_STAGE)
+estimate_parasitics -placement
+
+set file $reports/$::env(REPORT_STAGE)_timing.rpt
+report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 3 > $file
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 3 >> $file
+report_tns -digits 3 >> $file
+report_wns -digits 3 >> $file
+report_worst_slack -max -digits 3 >> $file
+report_worst_slack -min -digits 3 >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+report_design_area >> $file
+
+# figures for the table of runs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  incr cells
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core [[$block getCoreArea] area]
+set scan_masters [lmap pair $::env(SCAN_TWINS) { lindex [split $pair =] 1 }]
+set flops 0
+set scan 0
+foreach cell [all_registers -edge_triggered -cells] {
+  incr flops
+  if {[get_property [get_property $cell liberty_cell] name] in $scan_masters} {
+    incr scan
+  }
+}
+set figures [open $reports/$::env(REPORT_STAGE)_figures.txt w]
+puts $figures "wns_ns [format %.3f [worst_slack -max]]"
+puts $figures "tns_ns [format %.3f [total_negative_slack -max]]"
+puts $figures "hold_ns [format %.3f [worst_slack -min]]"
+puts $figures "cells $cells"
+puts $figures "area_um2 [format %.0f $area]"
+puts $figures "utilization_pct [format %.1f [expr {100 * $area * $dbu * $dbu / $core}]]"
+puts $figures "flops $flops"
+puts $figures "scan_flops $scan"
+close $figures

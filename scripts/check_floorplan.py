@@ -1,0 +1,370 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+
+# Targets of the specification, by level.
+TARGETS = {
+    "tile": {
+        "utilization_pct": 58.0,
+        "signal_layers": ["Metal1", "Metal2", "Metal3", "Metal4"],
+        "supply_pin_layers": ["Metal5"],
+        "unused_layers": ["TopMetal1", "TopMetal2"],
+        "chains": 8,
+    },
+    "top": {
+        "utilization_pct": 53.0,
+        "signal_layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
+        "supply_pin_layers": ["TopMetal1"],
+        "unused_layers": ["TopMetal2"],
+        "chains": 8,
+        "channel_um": 40.0,
+    },
+}
+
+# Pin sides: the tile's pins face the spine from its south edge (north row,
+# R0); the top's interfaces have edges of their own.
+TOP_SIDES = [
+    (r"afe_", "west"),
+    (r"ser_", "east"),
+    (r"s_axi_|clk$|aclk$|rst_n$|aresetn$|scan_", "north"),
+]
+
+# An unplaced design can pass no check; allow a little rounding above the
+# target, and flag a core that is far too large for its cells.
+UTILIZATION_ABOVE = 0.5
+UTILIZATION_FLOOR = 1.25
+
+PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
+
+# DEF's names of the orientations
+ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+
+
+class Fail(Exception):
+    pass
+
+
+def read_lef(paths):
+    """Size and class of every macro in the LEF files, and the sites' sizes."""
+    masters = {}
+    sites = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Fail(f"LEF {path}: {error.strerror}")
+        for match in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            body = match.group(2)
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            kind = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
+            if size:
+                masters[match.group(1)] = {
+                    "width": float(size.group(1)),
+                    "height": float(size.group(2)),
+                    "class": kind.group(1).split() if kind else ["CORE"],
+                }
+    if not masters or not sites:
+        raise Fail("the LEF files define no macros or no sites")
+    return masters, sites
+
+
+def sections(text, name):
+    """The statements of one DEF section, each ending in ';'."""
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+    if not match:
+        return []
+    return [s.strip() for s in re.split(r";\s*\n", match.group(1)) if s.strip().startswith("-")]
+
+
+def read_def(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Fail(f"DEF {path}: {error.strerror}")
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise Fail(f"DEF {path}: no units or die area")
+    scale = float(units.group(1))
+    design = {
+        "die": [int(v) / scale for v in die.groups()],
+        "rows": [],
+        "components": {},
+        "pins": {},
+        "nets": {},
+        "special_layers": set(),
+        "wire_layers": set(),
+    }
+    for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = row.groups()
+        design["rows"].append((int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale, site))
+    for statement in sections(text, "COMPONENTS"):
+        words = statement.split()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", statement)
+        design["components"][words[1]] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": ORIENTATIONS.get(place.group(4), place.group(4)) if place else None,
+            "halo": [int(v) / scale for v in halo.groups()] if halo else None,
+        }
+    for statement in sections(text, "PINS"):
+        name = statement.split()[1]
+        use = re.search(r"\+\s+USE\s+(\S+)", statement)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        design["pins"][name] = {
+            "use": use.group(1) if use else "SIGNAL",
+            "layer": layer.group(1) if layer else None,
+            "box": [int(v) / scale for v in layer.groups()[1:]] if layer else None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+        }
+    for statement in sections(text, "SPECIALNETS"):
+        design["special_layers"].update(re.findall(r"(?:ROUTED|NEW|\+\s+RECT|\+\s+POLYGON)\s+(\w+)", statement))
+    for statement in sections(text, "NETS"):
+        name = statement.split()[1]
+        design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
+    if not design["components"] or not design["rows"]:
+        raise Fail(f"DEF {path}: no components or no rows")
+    return design
+
+
+def edge_of(pin, die):
+    """The die edge that a pin's shape touches."""
+    x0, y0, x1, y1 = die
+    bx0, by0, bx1, by1 = pin["box"]
+    centre_x, centre_y = pin["x"] + (bx0 + bx1) / 2, pin["y"] + (by0 + by1) / 2
+    gaps = {"west": centre_x - x0, "east": x1 - centre_x, "south": centre_y - y0, "north": y1 - centre_y}
+    return min(gaps, key=gaps.get)
+
+
+def check_settings(level, settings, target, faults):
+    utilization = float(settings.get("CORE_UTILIZATION", "nan"))
+    if utilization != target["utilization_pct"]:
+        faults.append(f"setting CORE_UTILIZATION={settings.get('CORE_UTILIZATION')} is not the target {target['utilization_pct']:g}%")
+    for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER") + (("PIN_LAYER",) if level == "tile" else ()):
+        if settings.get(key) not in target["signal_layers"]:
+            faults.append(f"setting {key}={settings.get(key)} is not a signal layer of the {level} ({'-'.join(target['signal_layers'][::len(target['signal_layers']) - 1])})")
+
+
+def core_box(design, sites):
+    rows = design["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] + sites[r[3]][1] for r in rows))
+
+
+def check_utilization(level, design, masters, sites, target, faults, figures):
+    cells = 0.0
+    sram = 0.0
+    tiles = 0.0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise Fail(f"no LEF for {component['master']} ({name})")
+        area = master["width"] * master["height"]
+        if master["class"][0] == "BLOCK":
+            if component["master"].startswith("RM_"):
+                sram += area
+            else:
+                tiles += area
+        elif master["class"][-1] not in ("SPACER", "WELLTAP", "ANTENNACELL"):
+            cells += area
+    x0, y0, x1, y1 = design["die"]
+    if level == "tile":
+        core = sum(width * sites[site][1] for _, _, width, site in design["rows"])
+        utilization = 100 * cells / core
+    else:
+        utilization = 100 * (cells + sram) / ((x1 - x0) * (y1 - y0) - tiles)
+    figures["utilization_pct"] = round(utilization, 2)
+    if utilization > target["utilization_pct"] + UTILIZATION_ABOVE:
+        faults.append(f"utilization {utilization:.1f}% is over the target {target['utilization_pct']:g}%")
+    if utilization < target["utilization_pct"] / UTILIZATION_FLOOR:
+        faults.append(f"utilization {utilization:.1f}% leaves the core far too large for the target {target['utilization_pct']:g}%")
+
+
+def check_keepouts(design, masters, sites, faults):
+    """Standard cells inside the rows, clear of every macro and its halo."""
+    core = core_box(design, sites)
+    blocks = []
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"][0] == "BLOCK" and component["x"] is not None:
+            width, tall = master["width"], master["height"]
+            if component["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+                width, tall = tall, width
+            left, bottom, right, top = component["halo"] or (0, 0, 0, 0)
+            blocks.append((name, component["x"] - left, component["y"] - bottom,
+                           component["x"] + width + right, component["y"] + tall + top))
+    outside = 0
+    inside = 0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"][0] == "BLOCK":
+            continue
+        if component["x"] is None:
+            faults.append(f"cell {name} is not placed")
+            continue
+        box = (component["x"], component["y"], component["x"] + master["width"], component["y"] + master["height"])
+        if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            outside += 1
+        for block in blocks:
+            if box[0] < block[3] and block[1] < box[2] and box[1] < block[4] and block[2] < box[3]:
+                inside += 1
+                break
+    if outside:
+        faults.append(f"{outside} cells lie outside the rows")
+    if inside:
+        faults.append(f"{inside} cells lie inside a macro or its keep-out")
+
+
+def check_pins(level, design, target, faults):
+    for name, pin in sorted(design["pins"].items()):
+        if pin["layer"] is None or pin["x"] is None:
+            faults.append(f"pin {name} has no placed shape")
+            continue
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layer"] not in target["supply_pin_layers"]:
+                faults.append(f"supply pin {name} is on {pin['layer']}, not {'/'.join(target['supply_pin_layers'])}")
+            continue
+        if pin["layer"] not in target["signal_layers"]:
+            faults.append(f"pin {name} is on {pin['layer']}, above the signal layers")
+        side = edge_of(pin, design["die"])
+        if level == "tile":
+            wanted = "south"
+        else:
+            wanted = next((edge for pattern, edge in TOP_SIDES if re.match(pattern, name)), None)
+        if wanted is None:
+            faults.append(f"pin {name} belongs to no interface")
+        elif side != wanted:
+            faults.append(f"pin {name} is on the {side} edge, not the {wanted}")
+
+
+def check_layers(design, target, faults):
+    used = design["special_layers"] | design["wire_layers"]
+    for layer in target["unused_layers"]:
+        if layer in used:
+            faults.append(f"{layer} carries wires, and it belongs to the chip or the top")
+    above = set(design["wire_layers"]) - set(target["signal_layers"])
+    if above:
+        faults.append(f"signal wires on {', '.join(sorted(above))}")
+
+
+def check_macros(level, design, masters, target, faults, figures):
+    """Macros of the north half in R0, of the south half in MX; tiles a channel apart."""
+    x0, y0, x1, y1 = design["die"]
+    middle = (y0 + y1) / 2
+    tiles = {"north": [], "south": []}
+    for name, component in sorted(design["components"].items()):
+        master = masters[component["master"]]
+        if master["class"][0] != "BLOCK":
+            continue
+        if component["status"] not in ("FIXED", "FIRM"):
+            faults.append(f"macro {name} is not fixed")
+        row = "north" if component["y"] + master["height"] / 2 > middle else "south"
+        wanted = "R0" if row == "north" else "MX"
+        if component["orient"] != wanted:
+            faults.append(f"macro {name} in the {row} half is in {component['orient']}, not {wanted}")
+        if not component["master"].startswith("RM_"):
+            tiles[row].append((component["x"], component["x"] + master["width"], name))
+    if level == "top":
+        widest = 0.0
+        for row, spans in tiles.items():
+            spans.sort()
+            for left, right in zip(spans, spans[1:]):
+                channel = right[0] - left[1]
+                widest = max(widest, channel)
+                if channel > target["channel_um"]:
+                    faults.append(f"channel between {left[2]} and {right[2]} is {channel:.1f} um wide")
+        figures["widest_channel_um"] = round(widest, 2)
+
+
+def check_scan(design, target, chains_wanted, faults, figures):
+    flops = {n for n, c in design["components"].items() if re.match(r"sg13g2_s?df", c["master"])}
+    plain = sorted(n for n in flops if not design["components"][n]["master"].startswith("sg13g2_sdf"))
+    figures["flops"] = len(flops)
+    if plain:
+        faults.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
+    loads = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            loads.setdefault(net, []).append((instance, pin))
+    drives = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            drives.setdefault((instance, pin), []).append(net)
+    chains = 0
+    covered = set()
+    for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):
+        net = next((n for n, pins in design["nets"].items() if ("PIN", port) in pins), None)
+        length = 0
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            following = None
+            for instance, pin in loads.get(net, []):
+                if instance == "PIN" and pin.startswith("scan_out"):
+                    chains += 1
+                    following = None
+                    break
+                master = design["components"].get(instance, {}).get("master", "")
+                if pin == "SCD" and instance in flops:
+                    length += 1
+                    covered.add(instance)
+                    following = next(iter(drives.get((instance, "Q"), [])), None)
+                    break
+                if PASS_THROUGH.match(master):
+                    following = next((n for n in drives.get((instance, "X"), []) + drives.get((instance, "Y"), []) if n != net), None)
+            net = following
+    figures["chains"] = chains
+    if chains_wanted is not None:
+        if chains != chains_wanted:
+            faults.append(f"{chains} complete scan chains, not {chains_wanted}")
+        if flops - covered:
+            faults.append(f"{len(flops - covered)} scan flops are on no chain")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--setting", action="append", default=[], metavar="NAME=VALUE")
+    parser.add_argument("--chains", action="store_true", help="the chains are stitched: count them")
+    args = parser.parse_args()
+
+    target = TARGETS[args.level]
+    settings = dict(s.split("=", 1) for s in args.setting)
+    faults = []
+    figures = {}
+    try:
+        masters, sites = read_lef(args.lef)
+        design = read_def(args.def_file)
+        check_settings(args.level, settings, target, faults)
+        check_utilization(args.level, design, masters, sites, target, faults, figures)
+        check_keepouts(design, masters, sites, faults)
+        check_pins(args.level, design, target, faults)
+        check_layers(design, target, faults)
+        check_macros(args.level, design, masters, target, faults, figures)
+        check_scan(design, target, target["chains"] if args.chains else None, faults, figures)
+    except Fail as error:
+        print(f"FAIL {args.level}: {error}")
+        return 1
+    print(" ".join(f"{k}={v}" for k, v in figures.items()))
+    for fault in faults:
+        print(f"  {fault}")
+    print(f"{'FAIL' if faults else 'PASS'} {args.level} floorplan: {len(faults)} faults in {args.def_file}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
