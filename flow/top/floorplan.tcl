@@ -105,14 +105,18 @@ set outer_strip 70.0
 # SRAMs, the feeder and the SRAM pins' tie-offs. It gets whatever height the
 # die leaves, and at least this.
 set center_strip_min 100.0
-# The feed bus (104 data bits with beat, valid and start, about 115 nets)
-# crosses each SRAM row on Metal2 and Metal4 in about 28 um of tracks,
-# beside a TopMetal1 pair and the repeaters' cells.
-set feed_gap 80.0
-# between the two SRAMs of a half row
-set sram_spacing 10.0
-# At the row ends the AFE and serializer nets pass the SRAM rows.
-set row_end_min 100.0
+# At each end of the SRAM rows, vertical tracks for the nets that pass the
+# rows there: the AFE pins' nets into the capture registers at the west end,
+# the sums on their way to the collector at the east end. 120 um hold about
+# 300 tracks on Metal2 and Metal4 at the router's share of each.
+set row_end 120.0
+# Between the two SRAMs of a half row, 20 um of vertical tracks
+set sram_spacing 20.0
+# The feed gap gets the rest of the row. At least it must take the feed bus
+# (104 data bits with beat, valid and start, about 115 nets) and the delay
+# and configuration nets between the center strip and the north strip,
+# about 300 vertical tracks.
+set feed_gap_min 120.0
 # cells keep this far from every macro, for pin access and edge rules
 set halo 10.0
 
@@ -142,7 +146,7 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set die_area [expr {($expected_area + $sram_area) / $utilization + $beams * $tile_width * $tile_height}]
 set width_for_area [expr {sqrt(1.6 * $die_area)}]
 set width_for_tiles [expr {$columns * $tile_width + ($columns - 1) * $channel + 2 * $edge}]
-set width_for_srams [expr {4 * $sram_width + 2 * $sram_spacing + $feed_gap + 2 * $row_end_min}]
+set width_for_srams [expr {4 * $sram_width + 2 * $sram_spacing + $feed_gap_min + 2 * $row_end}]
 set spine_min [expr {2 * [snap_up [expr {$sram_height + $outer_strip}] $row_height] + $center_strip_min}]
 set width_for_spine [expr {1.6 * (2 * $tile_height + $spine_min + 2 * [snap_up $edge $row_height])}]
 set die_width [tcl::mathfunc::max $width_for_area $width_for_tiles $width_for_srams $width_for_spine]
@@ -186,10 +190,10 @@ set spine_top $north_tiles_y
 # strip between them. Two columns lie on each side of the feed gap.
 set south_srams_y [snap_up [expr {$spine_bottom + $outer_strip}] $row_height]
 set north_srams_y [snap_down [expr {$spine_top - $outer_strip - $sram_height}] $row_height]
-set half_row [expr {2 * $sram_width + $sram_spacing}]
-set west_half_x [snap_down [expr {$die_width / 2 - $feed_gap / 2 - $half_row}] $site_width]
-set east_half_x [snap_up [expr {$die_width / 2 + $feed_gap / 2}] $site_width]
 set sram_pitch [snap_up [expr {$sram_width + $sram_spacing}] $site_width]
+set half_row [expr {$sram_pitch + $sram_width}]
+set west_half_x [snap_up $row_end $site_width]
+set east_half_x [snap_down [expr {$die_width - $row_end - $half_row}] $site_width]
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {($column < 2 ? $west_half_x : $east_half_x) + ($column % 2) * $sram_pitch}]
   place_macro -macro_name [lindex $srams [expr {2 * $column}]] -location [list $x $north_srams_y] \

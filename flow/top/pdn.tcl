@@ -29,14 +29,15 @@ set second_tile_west [lindex $north_tiles 1 0]
 
 # TopMetal1 straps
 # VSS and VDD in pairs over the whole die, tiles and SRAMs included. The
-# pitch is the tile pitch over 14, about 76 um, and one pair is centred on
-# the first channel between tiles, so every channel holds a pair.
+# pitch is the tile pitch over 14, about 80 um, and one pair is centred on
+# the first channel between tiles, so every channel holds a pair. Both are
+# put on a 10 nm grid, which moves the pair in the last channel by a few nm.
 set strap_width 4.0
 set strap_spacing 4.0
 set tile_pitch [expr {$second_tile_west - $first_tile_west}]
-set strap_pitch [expr {$tile_pitch / 14}]
+set strap_pitch [expr {round($tile_pitch / 14 * 100) / 100.0}]
 set channel_center [expr {($first_tile_east + $second_tile_west) / 2}]
-set strap_offset [expr {fmod($channel_center - $strap_width - $strap_spacing / 2, $strap_pitch)}]
+set strap_offset [expr {round(fmod($channel_center - $strap_width - $strap_spacing / 2, $strap_pitch) * 100) / 100.0}]
 
 # core grid
 # Metal5 runs parallel to the rails, so the rails join TopMetal1 through
