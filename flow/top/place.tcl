@@ -97,12 +97,31 @@ foreach inst [$block getInsts] {
 }
 set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
 set figures [open $reports/4_place_figures.txt w]
-puts $figures "wns_ns [format %.3f [sta::worst_slack_cmd max]]"
-puts $figures "tns_ns [format %.3f [sta::total_negative_slack_cmd max]]"
-puts $figures "hold_ns [format %.3f [sta::worst_slack_cmd min]]"
+puts $figures "wns_ns [format %.3f [worst_slack -max]]"
+puts $figures "tns_ns [format %.3f [total_negative_slack -max]]"
+puts $figures "hold_ns [format %.3f [worst_slack -min]]"
 puts $figures "cells $cells"
 puts $figures "cell_area_um2 [format %.0f $cell_area]"
 puts $figures "utilization_pct [format %.1f [expr {100 * ($cell_area + $sram_area) / ($die_area - $tile_area)}]]"
-close $figures
 
 save_checkpoint 4_place
+
+# routability
+# A global route of the placement, kept out of the checkpoint, sums the
+# tracks by which gcell edges exceed the router's share of each layer.
+# No report is written when nothing is congested.
+set congestion_report $reports/4_place_congestion.rpt
+file delete -force $congestion_report
+global_route -allow_congestion -congestion_report_file $congestion_report
+set overflow 0
+if {[file exists $congestion_report]} {
+  set congestion [open $congestion_report]
+  foreach line [split [read $congestion] \n] {
+    if {[regexp {congestion:(\d+)} $line -> tracks]} {
+      incr overflow $tracks
+    }
+  }
+  close $congestion
+}
+puts $figures "overflow_tracks $overflow"
+close $figures
