@@ -10,7 +10,11 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 libs=()
-for lib in $EQUIV_LIBS; do libs+=(--lib "$lib"); done
+absolute=()
+for lib in $EQUIV_LIBS; do
+  libs+=(--lib "$lib")
+  absolute+=("'$(realpath "$lib")'")
+done
 boxes=()
 for module in ${EQUIV_BLACKBOXES:-}; do boxes+=(--blackbox "$module"); done
 removed=()
@@ -44,6 +48,16 @@ EOF
 
 cp -r "$EQUIV_STAGES" "$work/in/stages"
 
+# Where the RTL itself leaves values open (x, undriven nets, full_case or
+# parallel_case), the reference's x may take any value, as the manual asks.
+golden_x=free
+open=$(grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" || true)
+if [ -n "$open" ]; then
+  golden_x=dont_care
+  echo "the RTL leaves values open, so golden_x is dont_care:"
+  sed 's/^/  /' <<< "$open"
+fi
+
 # job
 clocks=$(printf "'%s', " $EQUIV_CLOCKS)
 {
@@ -52,9 +66,9 @@ clocks=$(printf "'%s', " $EQUIV_CLOCKS)
   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
   echo "verilog_design1_top: '$EQUIV_TOP'"
   echo "verilog_design2_top: '$EQUIV_TOP'"
-  echo "liberty_files: [$(printf "'%s', " $EQUIV_LIBS | sed 's/, $//')]"
+  echo "liberty_files: [$(IFS=,; echo "${absolute[*]}" | sed 's/,/, /g')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [${clocks%, }]"
   echo "hints: ['in/stages']"
