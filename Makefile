@@ -89,3 +89,15 @@ $(SYNTH_TOP_DIR)/synth.v: $(SYNTH_TOP_DIR)/stamp
 	mkdir -p $(@D)
 	$(TOP_SYNTH) $(call run_synthesis,$(SYNTH_TOP_DIR)/synth.log)
 	grep -E 'FLOW-040|^cells|^area|^worst|kept apart' $(SYNTH_TOP_DIR)/synth.log
+
+# the top's synthesized netlist against its RTL, the tiles and SRAMs compared at their pins
+TOP_EQUIV := EQUIV_TOP=mbf_top EQUIV_RTL='$(TOP_RTL)' EQUIV_BLACKBOXES=mbf_tile \
+  EQUIV_LIBS='$(call cell_lib,$(SLOW_CORNER)) $(TOP_SYNTH_VIEWS)' EQUIV_STAGES=$(SYNTH_TOP_DIR)/stages \
+  EQUIV_CLOCKS='clk aclk' EQUIV_CONSTANTS='scan_en: 0, scan_mode: 0' EQUIV_REMOVE_PORTS=scan_out
+.PHONY: equivalence-top
+equivalence-top: $(SYNTH_TOP_DIR)/equivalence.pass
+$(SYNTH_TOP_DIR)/equivalence.stamp: $(SYNTH_TOP_DIR)/synth.v $(TOP_RTL) tools/equivalence.sh FORCE
+	@$(call stamp,$(filter-out FORCE,$^),$(TOP_EQUIV) $(EQUIVALENCE_VERSION))
+$(SYNTH_TOP_DIR)/equivalence.pass: $(SYNTH_TOP_DIR)/equivalence.stamp
+	$(TOP_EQUIV) $(call run_equivalence,$(SYNTH_TOP_DIR)/synth.v,$(SYNTH_TOP_DIR)/equivalence)
+	tail -n 1 $(SYNTH_TOP_DIR)/equivalence/run.log | tee $@
