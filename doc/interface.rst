@@ -380,7 +380,9 @@ Beam tile ports
 ---------------
 
 ``mbf_tile`` has no parameters. Every output is registered inside the tile,
-and every input except ``feed_advance`` is registered at the tile's pins.
+and every data and control input except ``feed_advance`` is registered at the
+tile's pins (``clk``, ``rst_n`` and ``scan_en`` are not, and ``scan_in`` is
+read only once the chains are stitched).
 
 .. list-table::
    :header-rows: 1
@@ -451,4 +453,7 @@ and every input except ``feed_advance`` is registered at the tile's pins.
      - one-cycle pulse with each subarray's sum
 
 The feed inputs are sampled when ``feed_advance`` is high. The tile's stages
-are those from t + 9 to t + 16 above.
+are those from t + 9 to t + 16 above. ``sum_data`` holds the last sum between
+pulses of ``sum_valid``, and ``cfg_rdata`` holds the last element read. A
+``cfg_read`` and a ``cfg_write`` of the same element in the same cycle return
+the old value.
