@@ -5,8 +5,16 @@ load_checkpoint $::env(REPORT_STAGE)
 estimate_parasitics -placement
 
 set file $reports/$::env(REPORT_STAGE)_timing.rpt
+report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -format end > $file
 report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -format full_clock_expanded \
-  -fields {slew cap fanout input_pins} -digits 3 > $file
+  -fields {slew cap fanout input_pins} -digits 3 >> $file
+
+# between registers, without the port budgets
+set launch [all_registers -clock_pins]
+set capture [all_registers -data_pins]
+report_checks -path_delay max -from $launch -to $capture -group_path_count $::env(REPORT_PATHS) -format end >> $file
+report_checks -path_delay max -from $launch -to $capture -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 3 >> $file
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout input_pins} -digits 3 >> $file
 report_tns -digits 3 >> $file
