@@ -146,12 +146,20 @@ $(TILE)/ci/early.pass: $(TILE_STAMPS)/early
 	  || { cat $(TILE)/ci/early.log; exit 1; }
 	tail -n 1 $(TILE)/ci/early.log | tee $@
 
-$(TILE_STAMPS)/equivalence: $(TILE)/4_global_place.odb $(TILE)/synth/synth.v $(TILE_RTL) tools/equivalence.sh FORCE
+$(TILE_STAMPS)/equivalence_%: $(TILE)/%.odb $(TILE)/synth/synth.v $(TILE_RTL) tools/equivalence.sh FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(TILE_EQUIV) $(EQUIVALENCE_VERSION))
-$(TILE)/ci/equivalence.pass: $(TILE_STAMPS)/equivalence
+$(TILE)/equivalence/%.pass: $(TILE_STAMPS)/equivalence_%
 	mkdir -p $(@D)
-	$(TILE_EQUIV) $(call run_equivalence,$(TILE)/4_global_place.v,$(TILE)/ci/equivalence)
-	tail -n 1 $(TILE)/ci/equivalence/run.log | tee $@
+	$(TILE_EQUIV) $(call run_equivalence,$(TILE)/$*.v,$(TILE)/equivalence/$*)
+	tail -n 1 $(TILE)/equivalence/$*/run.log | tee $@
+$(TILE)/ci/equivalence.pass: $(TILE)/equivalence/4_global_place.pass
+	mkdir -p $(@D)
+	cp $< $@
+.PRECIOUS: $(TILE_STAMPS)/equivalence_% $(TILE)/equivalence/%.pass
+
+# the placed and repaired netlist against the RTL
+.PHONY: equivalence-tile
+equivalence-tile: $(TILE)/equivalence/6_repair.pass
 
 # floorplan and scan targets, on the placed tile or, in CI, its global placement
 TILE_CHECKED ?= 6_repair
