@@ -14,9 +14,11 @@ LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>/dev/null | head -n 1)
 EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null)
 
 # Synthesis of one level: $(call run_synthesis,LOG), with the SYNTH_*
-# variables of tools/synth.tcl given on the same line.
+# variables of tools/synth.tcl given on the same line. The estimate of the
+# layout, the counts and the copies kept apart are printed from the log.
 run_synthesis = SYNTH_THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1 \
-  || { tail -n 30 $(1); exit 1; }
+  || { tail -n 30 $(1); exit 1; }; \
+  grep -E 'FLOW-040|^cells|^area|^worst|kept apart' $(1)
 
 # One layout stage: $(call run_layout,SCRIPT,LOG), with the stage's
 # settings given before it on the same line.
