@@ -88,7 +88,6 @@ $(SYNTH_TOP_DIR)/stamp: $(TOP_RTL) $(TOP_SYNTH_SDC) $(TOP_SYNTH_VIEWS) tools/syn
 $(SYNTH_TOP_DIR)/synth.v: $(SYNTH_TOP_DIR)/stamp
 	mkdir -p $(@D)
 	$(TOP_SYNTH) $(call run_synthesis,$(SYNTH_TOP_DIR)/synth.log)
-	grep -E 'FLOW-040|^cells|^area|^worst|kept apart' $(SYNTH_TOP_DIR)/synth.log
 
 # the top's synthesized netlist against its RTL, the tiles and SRAMs compared at their pins
 TOP_EQUIV := EQUIV_TOP=mbf_top EQUIV_RTL='$(TOP_RTL)' EQUIV_BLACKBOXES=mbf_tile \

@@ -59,7 +59,6 @@ $(TILE_STAMPS)/synth: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl FORCE
 $(TILE)/synth/synth.v: $(TILE_STAMPS)/synth
 	mkdir -p $(@D)
 	$(TILE_SYNTH) $(call run_synthesis,$(TILE)/synth/synth.log)
-	grep -E 'FLOW-040|^cells|^area|^worst' $(TILE)/synth/synth.log
 
 $(TILE_STAMPS)/1_floorplan: $(TILE)/synth/synth.v flow/common.tcl flow/tile/floorplan.tcl $(TILE_SDC) FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(TILE_LAYOUT) $(TILE_FLOORPLAN) $(LAYOUT_VERSION))
