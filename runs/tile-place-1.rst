@@ -9,15 +9,10 @@ floorplan and the views build on.
 
 Synthesis gave 18,009 cells, 4,035 of them registers, in 337,404 um2. The
 register count is above the plan's 3,450 because every register of the RTL
-is kept under its own name. Synthesis's own estimate missed the clock by a
-little, and its report with ideal wires showed the rounding stage's ripple
-incrementer as the worst path:
-
-.. code-block:: text
-
-   Note: [FLOW-040] 18009 cells, 4035 of them registers, area 337403.7; the clock of
-   7.50 ns is missed by 0.08 ns, by an estimate of the layout
-   worst slack -0.7382
+is kept under its own name. Synthesis's own estimate of the layout missed
+the clock by 0.08 ns, and its timing with ideal wires (-0.738 ns) put the
+rounding stage's incrementer, a ripple chain from ``done_odd`` to
+``sum_data``, first.
 
 The floorplan counts every flop as its scan twin (396,105 um2) and adds 20%
 for the tree and repairs (475,326 um2). At 58% that asks for 819,500 um2 of
