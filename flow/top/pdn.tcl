@@ -37,7 +37,8 @@ set strap_spacing 4.0
 set tile_pitch [expr {$second_tile_west - $first_tile_west}]
 set strap_pitch [expr {round($tile_pitch / 14 * 100) / 100.0}]
 set channel_center [expr {($first_tile_east + $second_tile_west) / 2}]
-set strap_offset [expr {round(fmod($channel_center - $strap_width - $strap_spacing / 2, $strap_pitch) * 100) / 100.0}]
+# The offset places the first strap's centre line.
+set strap_offset [expr {round(fmod($channel_center - ($strap_width + $strap_spacing) / 2, $strap_pitch) * 100) / 100.0}]
 
 # core grid
 # Metal5 runs parallel to the rails, so the rails join TopMetal1 through
