@@ -32,7 +32,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# The logic is kept as synthesized (no pin swaps, no rebuilt cones), which
+# leaves the netlist quick to prove equal to the RTL; the top's paths have
+# over a nanosecond to spare after placement.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
