@@ -1,0 +1,28 @@
+# Beam tile: hardened partition of Hongze-MBF, six instances at the top.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# about 18,000 cells planned; this is the ceiling
+cells = 36000
+
+[limits]
+# 3% static drop per rail, shared between the levels: 1.5% tile, 1.5% top
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "Metal5"
+
+# core clock, functional
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+# scan shift at 25 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
