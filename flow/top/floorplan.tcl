@@ -156,14 +156,7 @@ set die_height [snap_up [expr {$die_width / 1.6}] $row_height]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
 
-# tracks
-# On the cells' grid, 0.48 um across and 0.42 um up on every thin layer,
-# which the platform's own tracks miss.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+cell_tracks
 routing_layers
 
 # tile rows
