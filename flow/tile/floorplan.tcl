@@ -1,4 +1,4 @@
-# Beam tile floorplan: outline from the expected cell area, pins on the south edge
+# Beam tile floorplan: outline from the expected cell area and the top's arrangement, pins on the south edge
 
 source $::env(FLOW_DIR)/common.tcl
 
@@ -37,13 +37,31 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {$expected / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {$core_area / $core_width}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set core_area [expr {$expected / ($::env(CORE_UTILIZATION) / 100.0)}]
+
+# aspect
+# The tile's shape is chosen so that the top's die comes out at its aspect
+# with the spine it needs between the tile rows. With n tiles across, tile
+# outline w x h, channels c, die edges e, die aspect a and spine s:
+#   width  W = n w + (n - 1) c + 2 e
+#   height W / a = 2 h + s + 2 e
+# With w = core width + 2 margin_x, h = core area / core width + 2 margin_y,
+# the core width is the positive root of
+#   (n / a) x^2 + ((2 n margin_x + (n - 1) c + 2 e) / a - 4 margin_y - s - 2 e) x - 2 core area = 0
+set columns $::env(TOP_COLUMNS)
+set channel $::env(TOP_CHANNEL)
+set edge $::env(TOP_EDGE)
+set top_aspect $::env(TOP_ASPECT)
+set quadratic [expr {$columns / $top_aspect}]
+set linear [expr {(2 * $columns * $margin_x + ($columns - 1) * $channel + 2 * $edge) / $top_aspect
+  - 4 * $margin_y - $::env(TOP_SPINE) - 2 * $edge}]
+set core_width [expr {(-$linear + sqrt($linear * $linear + 8 * $quadratic * $core_area)) / (2 * $quadratic)}]
+set aspect [expr {$core_area / $core_width / $core_width}]
+
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -56,7 +74,10 @@ puts $summary [format "synthesized cell area   %10.0f um2" $synthesized]
 puts $summary [format "with scan flops         %10.0f um2" $scan]
 puts $summary [format "expected after growth   %10.0f um2 (+%.0f%%)" $expected [expr {100 * $::env(AREA_GROWTH)}]]
 puts $summary [format "core                    %10.2f x %.2f um, %.0f um2 at %s%%" $core_width $core_height [expr {$core_width * $core_height}] $::env(CORE_UTILIZATION)]
-puts $summary [format "die                     %10.2f x %.2f um" $die_width $die_height]
+puts $summary [format "die                     %10.2f x %.2f um, core height over width %.3f" $die_width $die_height $aspect]
+set top_width [expr {$columns * $die_width + ($columns - 1) * $channel + 2 * $edge}]
+puts $summary [format "top die for this tile   %10.2f x %.2f um, spine %.2f um" $top_width [expr {$top_width / $top_aspect}] \
+  [expr {$top_width / $top_aspect - 2 * $die_height - 2 * $edge}]]
 close $summary
 
 cell_tracks
