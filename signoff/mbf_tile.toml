@@ -1,0 +1,50 @@
+# Beam tile sign-off: implementation settings over the locked limits
+include = "signoff/mbf_tile.limits.toml"
+design = "designs/mbf_tile.json"
+
+[files]
+synth = "build/mbf_tile/synth/synth.v"
+def = "build/mbf_tile/final.def"
+gds = "build/mbf_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbf_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbf_tile_shift.sdc"]
+
+# port budgets of the tile, from the plan's timing section
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "feed_data*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "feed_beat*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "feed_valid"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "feed_start"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 3.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
