@@ -96,8 +96,8 @@ gate value resets to 1, so a gate that is already high when the core reset
 ends starts nothing until it has been low for at least one cycle.
 
 Inside a firing, every cycle with ``afe_gate`` and ``afe_valid`` both high
-delivers the next beat. The first such cycle after the rising edge is beat 0
-of frame 0, and the beats that follow are counted on through the frames. A
+delivers the next beat. The first such cycle from the rising edge on (the
+cycle of the edge included) is beat 0 of frame 0, and the beats that follow are counted on through the frames. A
 cycle with the gate high and ``afe_valid`` low delivers nothing and holds
 the pipeline for one cycle (a hold), and it sets the sticky underrun flag.
 ``afe_valid`` is ignored while the gate is low.
@@ -129,7 +129,7 @@ Serializer output
 In beat j of a subarray's group, ``ser_data[15:0]`` is the I sum of beam 2j,
 ``ser_data[31:16]`` its Q sum, ``ser_data[47:32]`` the I sum of beam 2j+1
 and ``ser_data[63:48]`` its Q sum, all signed. A group has
-ceil(NUM_BEAMS / 2) beats on consecutive cycles, so with NUM_BEAMS = 6 it has
+ceil(NUM_BEAMS / 2) beats on consecutive cycles, so with NUM_BEAMS = 5 it has
 three. With an odd beam count the upper half of the group's last beat is 0.
 ``ser_data`` and ``ser_first`` are 0 in every cycle in which ``ser_valid``
 is low. Groups leave in subarray order 0 to 3 within each frame, and frames
@@ -218,15 +218,17 @@ The stages are fixed:
 The stages from t + 3 to t + 15 move only in cycles where the advance
 register is high, advance being (registered gate and registered valid) or
 drain. After the registered gate falls, the drain runs for the 12 cycles
-that follow, which carries the last beat through the accumulator. The
-stages before and after move in every cycle.
+that follow, which carries the last beat through the accumulator. If the
+gate rises again before the drain has ended, the drain stops and the new
+firing's beats move the pipeline on, so that a hold in the new firing
+stalls it as usual. The stages before and after move in every cycle.
 
 Throughput
 ----------
 
 A sustained firing delivers one beat a cycle, so every 16 cycles the block
-emits 4 x NUM_BEAMS sums (24 with six beams) in 4 x ceil(NUM_BEAMS / 2)
-beats.
+emits 4 x NUM_BEAMS sums (20 with the five beams of this block) in
+4 x ceil(NUM_BEAMS / 2) beats.
 
 AXI4-Lite slave
 ---------------
@@ -315,7 +317,7 @@ Registers
    * - 0x008
      - ``BEAMS``
      - RO
-     - NUM_BEAMS (6)
+     - NUM_BEAMS (5)
    * - 0x100 + 4e
      - ``DELAY[e]``, e = 0 to 63
      - RW
@@ -328,9 +330,13 @@ Registers
 Unused bits read as 0 and are ignored on writes. All registers reset to 0.
 
 ``STATUS`` bit 0 is high while a firing is active: from the cycle in which
-the registered gate is high until the drain has ended. Bit 1 is set by every
+the registered gate is high until the drain has ended. Note that this
+follows the gate alone, so a gate that is high when the core reset ends
+reads as active (and refuses ``DELAY`` and ``STEER`` writes, and counts
+holds) although it starts no firing. Bit 1 is set by every
 hold (gate high, valid low). Bit 2 is set by every write that is answered
-with SLVERR. Writing 1 to bit 1 or 2 clears it. A flag being set in the same
+with SLVERR, except one refused because a core reset caught it, since that
+reset clears the flags. Writing 1 to bit 1 or 2 clears it. A flag being set in the same
 cycle as its clear stays set.
 
 A write is answered with SLVERR and changes nothing when

@@ -7,7 +7,7 @@
 // a return register per tile to the collector on the east side.
 
 module mbf_top #(
-  parameter int NUM_BEAMS = 6
+  parameter int NUM_BEAMS = 5
 ) (
   input  logic         clk,
   input  logic         aclk,
