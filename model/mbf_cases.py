@@ -361,7 +361,7 @@ def run_hold(beams):
     stimulus.beats(uniform_beats(rng, 12))
     case.segment(stimulus, config, "60 holds in a row after beat 3 of frame 1")
 
-    # The drain keeps the advance register high, so holds during it delay nothing.
+    # The new gate stops the drain, so its holds stall the previous firing's last beats.
     stimulus = Stimulus()
     stimulus.idle(4)
     stimulus.beats(uniform_beats(rng, BEATS_PER_FRAME + 8))
@@ -381,8 +381,14 @@ def run_reset_core(beams):
 
     stimulus = Stimulus()
     stimulus.idle(4)
-    stimulus.beats(uniform_beats(rng, 14 * BEATS_PER_FRAME))
-    case.segment(stimulus, first, "a firing of 14 frames that the core reset cuts, the gate high across the reset")
+    stimulus.beats(uniform_beats(rng, 190))
+    stimulus.hold(3)
+    stimulus.beats(uniform_beats(rng, 20))
+    stimulus.hold(2)
+    stimulus.beats(uniform_beats(rng, 14))
+    case.segment(stimulus, first,
+                 "a firing of 14 frames that the core reset cuts, the gate high across the reset,"
+                 " with holds after it")
 
     stimulus = Stimulus()
     stimulus.idle(6)

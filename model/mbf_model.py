@@ -7,7 +7,7 @@ ELEMENTS = 64
 BEATS_PER_FRAME = 16
 LANES = 4
 SUBARRAYS = 4
-DEFAULT_BEAMS = 6
+DEFAULT_BEAMS = 5
 ID_VALUE = 0x4D424601
 
 # Output timing. A beat on the AFE port in cycle t needs the advance register
@@ -158,7 +158,11 @@ class Firing:
 
 
 def advance_cycles(gates, valids, prev_gate=0):
-    """Cycle by cycle, whether the pipeline moves a beat on."""
+    """Cycle by cycle, whether the pipeline moves a beat on.
+
+    A rising gate stops the drain of the previous firing, so a hold (gate
+    high, valid low) stalls the pipeline in every cycle of a gate.
+    """
     length = len(gates)
     drain_until = -1
     advance = []
@@ -166,7 +170,7 @@ def advance_cycles(gates, valids, prev_gate=0):
     for cycle in range(length):
         if previous and not gates[cycle]:
             drain_until = cycle + DRAIN_CYCLES - 1
-        moves = bool(gates[cycle] and valids[cycle]) or cycle <= drain_until
+        moves = bool(valids[cycle]) if gates[cycle] else cycle <= drain_until
         advance.append(moves)
         previous = gates[cycle]
     return advance

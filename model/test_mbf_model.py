@@ -100,6 +100,13 @@ class Timing(unittest.TestCase):
         beats = simulate(self.cycles(pattern, frame_of([10, 0, 0, 0])), Config())
         self.assertEqual(beats[0].cycle, 2 + 3 + 19 + 1)
 
+    def test_hold_during_drain(self):
+        pattern = ([(0, 0)] * 2 + [(1, 1)] * 16 + [(0, 0)] + [(1, 0)] * 2 + [(1, 1)] * 16
+                   + [(0, 0)] * 40)
+        beats = simulate(self.cycles(pattern, frame_of([10, 0, 0, 0], 2)), Config())
+        last = [b for b in beats if b.firing == 0 and b.subarray == 3][0]
+        self.assertEqual(last.cycle, 17 + 19 + 2)
+
     def test_cut_short(self):
         pattern = [(0, 0)] * 2 + [(1, 1)] * 6 + [(0, 0)] * 40
         beats = simulate(self.cycles(pattern, frame_of([10, 0, 0, 0])), Config())

@@ -207,7 +207,6 @@ module mbf_tb;
   // Bench view of the AFE port: firings, beats, holds and the firing-active window
 
   bit fire_hist [HISTORY];
-  bit unclear_hist [HISTORY];
   bit hold_hist [HISTORY];
   bit reset_hist [HISTORY];
   bit prev_gate = 1'b1;
@@ -223,7 +222,6 @@ module mbf_tb;
     int here;
     here = slot(cycle);
     fire_hist[here] = 1'b0;
-    unclear_hist[here] = 1'b0;
     hold_hist[here] = 1'b0;
     reset_hist[here] = core_in_reset_now();
     if (reset_hist[here]) begin
@@ -238,11 +236,11 @@ module mbf_tb;
       end
       if (!afe_gate && prev_gate && in_firing) last_fall = cycle;
       if (!afe_gate) in_firing = 1'b0;
-      fire_hist[here] = afe_gate && in_firing;
-      unclear_hist[here] = afe_gate && !in_firing;
+      // STATUS follows the gate alone, also a gate that was high when the reset ended.
+      fire_hist[here] = afe_gate;
       if (afe_gate && !afe_valid) begin
         hold_hist[here] = 1'b1;
-        if (in_firing) underrun_hold();
+        underrun_hold();
       end
       if (afe_gate && afe_valid && in_firing) begin
         if (beat_count % 4 == 3) begin
@@ -259,17 +257,13 @@ module mbf_tb;
     return int'(c & longint'(HISTORY - 1));
   endfunction
 
-  // 0 idle, 1 active, 2 unknown: STATUS bit 0 in cycle c is the registered gate or the drain
+  // STATUS bit 0 in cycle c: the registered gate or the 12 cycles of drain after it
   function automatic int active_at(input longint c);
-    int result;
-    result = 0;
     for (longint k = c - 1; k >= c - longint'(LOOKBACK); k--) begin
-      if (k < 0) break;
-      if (reset_hist[slot(k)]) break;
-      if (unclear_hist[slot(k)]) return 2;
-      if (fire_hist[slot(k)]) result = 1;
+      if (k < 0 || reset_hist[slot(k)]) break;
+      if (fire_hist[slot(k)]) return 1;
     end
-    return result;
+    return 0;
   endfunction
 
   function automatic bit hold_between(input longint from_cycle, input longint to_cycle);
@@ -367,15 +361,13 @@ module mbf_tb;
   // Write outcome at the aclk edge after acceptance: 0 OKAY, 1 SLVERR, 2 either
   function automatic int write_outcome(input logic [11:0] address, input logic [3:0] strobe,
                                        input longint decision_cycle, input realtime from_time);
-    int beam, element, kind, active;
+    int beam, element, kind;
     if (core_reset_within(from_time, $realtime)) return 1;
     kind = decode(address, beam, element);
     if (kind == 0 || kind == 1 || kind == 3) return 1;
     if (strobe != 4'hF) return 1;
     if (kind == 2) return 0;
-    active = active_at(decision_cycle);
-    if (active == 2) return 2;
-    return active;
+    return active_at(decision_cycle);
   endfunction
 
   function automatic bit axi_reset_since(input realtime from_time);
@@ -472,10 +464,7 @@ module mbf_tb;
       fail($sformatf("write %08h to %03h strobe %h decided in cycle %0d: response %0d, expected %0d",
                      data, address, strobe, accept_cycle + 2, last_resp, outcome == 1 ? SLVERR : OKAY));
     end
-    if (caught) begin
-      refused_state = 2;
-      return;
-    end
+    if (caught) return;
     if (last_resp === OKAY) begin
       case (kind)
         2: begin
@@ -886,6 +875,7 @@ module mbf_tb;
       release_axi_reset();
     end
     repeat (4) @(posedge aclk);
+    check_beams();
   endtask
 
   // Both release a quarter of a clk period into an aclk cycle, so that the
@@ -925,7 +915,7 @@ module mbf_tb;
     longint window_start_ns, window_end_ns;
     start_resets(1'b1);
     read_reg(12'h000);
-    check_beams();
+    read_reg(12'h008);
     $display("FIGURE beams %0d", last_rdata);
     window_segment = 0;
     window_offset = segment_first_frame(0, 2);
@@ -1015,6 +1005,9 @@ module mbf_tb;
         wait_cycles(12);
         release_core_reset();
         axi_read(12'h000, 0, 0);
+        read_reg(12'h004);
+        write_ok(12'h100 + 12'd4, 32'h0000_0005);
+        read_reg(12'h004);
         wait_cycles(20);
       end
     join
