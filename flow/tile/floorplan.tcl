@@ -47,23 +47,31 @@ set core_area [expr {$expected / ($::env(CORE_UTILIZATION) / 100.0)}]
 # outline w x h, channels c, die edges e, die aspect a and spine s:
 #   width  W = n w + (n - 1) c + 2 e
 #   height W / a = 2 h + s + 2 e
-# With w = core width + 2 margin_x, h = core area / core width + 2 margin_y,
-# the core width is the positive root of
-#   (n / a) x^2 + ((2 n margin_x + (n - 1) c + 2 e) / a - 4 margin_y - s - 2 e) x - 2 core area = 0
+# With h = core height + 2 margin_y and w = core area / core height +
+# 2 margin_x, the core height is the positive root of
+#   2 y^2 + (4 margin_y + s + 2 e - (2 n margin_x + (n - 1) c + 2 e) / a) y - n core area / a = 0
+# The height is rounded up to whole rows and the width then taken from the
+# spine, which leaves the core a little more than its area.
 set columns $::env(TOP_COLUMNS)
 set channel $::env(TOP_CHANNEL)
 set edge $::env(TOP_EDGE)
 set top_aspect $::env(TOP_ASPECT)
-set quadratic [expr {$columns / $top_aspect}]
-set linear [expr {(2 * $columns * $margin_x + ($columns - 1) * $channel + 2 * $edge) / $top_aspect
-  - 4 * $margin_y - $::env(TOP_SPINE) - 2 * $edge}]
-set core_width [expr {(-$linear + sqrt($linear * $linear + 8 * $quadratic * $core_area)) / (2 * $quadratic)}]
-set aspect [expr {$core_area / $core_width / $core_width}]
+set spine $::env(TOP_SPINE)
+set linear [expr {4 * $margin_y + $spine + 2 * $edge
+  - (2 * $columns * $margin_x + ($columns - 1) * $channel + 2 * $edge) / $top_aspect}]
+set constant [expr {$columns * $core_area / $top_aspect}]
+set core_height [expr {(-$linear + sqrt($linear * $linear + 8 * $constant)) / 4}]
 
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set top_width [expr {$top_aspect * (2 * $die_height + $spine + 2 * $edge)}]
+set core_width [expr {($top_width - ($columns - 1) * $channel - 2 * $edge) / $columns - 2 * $margin_x}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+if {$core_width * $core_height < $core_area} {
+  error "core of $core_width x $core_height um is below its area of $core_area um2"
+}
+set aspect [expr {$core_height / $core_width}]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
