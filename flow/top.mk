@@ -23,9 +23,11 @@ TOP_LAYOUT := FLOW_DIR=flow DESIGN_NAME=mbf_top RESULTS_DIR=$(abspath $(TOP)) \
   ROUTING_LAYER_ADJUSTMENTS='Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15'
 
 # floorplan
-# The die holds the expected cell area after the tree and repairs (scan
-# flops included, plus 20%) and the SRAMs at 53% of what the tiles leave.
-TOP_FLOORPLAN := SYNTH_NETLIST=$(TOP_NETLIST) PLACE_SITE=CoreSite \
+# The tile rows set the die (the arrangement is shared with the tile's
+# outline). The expected cell area after the tree and repairs (scan flops
+# included, plus 20%) and the SRAMs are reported against the 53% target of
+# what the tiles leave.
+TOP_FLOORPLAN := SYNTH_NETLIST=$(TOP_NETLIST) PLACE_SITE=CoreSite $(TOP_ARRANGEMENT) \
   CORE_UTILIZATION=53 AREA_GROWTH=0.20 SCAN_TWINS='$(SCAN_TWINS)'
 
 # scan

@@ -1,4 +1,4 @@
-# Top floorplan: tile rows around a spine of SRAM rows and strips, pins by interface
+# Top floorplan: three tiles north, two south around a memory bay, and a spine of one SRAM row between
 
 source $::env(FLOW_DIR)/common.tcl
 
@@ -33,7 +33,7 @@ proc instances_of {master_name} {
 }
 
 # The floorplan turns the bottom edge of the tiles and SRAMs towards the
-# spine, so every signal pin of theirs must lie on it.
+# strip or channel that serves them, so every signal pin must lie on it.
 proc require_pins_on_bottom_edge {master} {
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -69,18 +69,23 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
 # tiles
+# The first TOP_COLUMNS tiles in name order form the north row, which the
+# RTL feeds from the north strip, and the others the south row.
 set tile_master [$db findMaster mbf_tile]
 set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 set tiles [instances_of mbf_tile]
-set beams [llength $tiles]
-if {$beams < 4 || $beams % 2} {
-  error "$beams tiles: the floorplan holds two rows of equal length"
+set columns $::env(TOP_COLUMNS)
+if {[llength $tiles] != 2 * $columns - 1} {
+  error "[llength $tiles] tiles: the floorplan holds $columns in the north row and [expr {$columns - 1}] in the south row"
 }
-set columns [expr {$beams / 2}]
+set north_tiles [lrange $tiles 0 [expr {$columns - 1}]]
+set south_tiles [lrange $tiles $columns end]
 require_pins_on_bottom_edge $tile_master
 
 # SRAMs
+# Banks are the SRAMs in name order. The first four (lanes 0 and 1) form
+# the spine's row, the other four (lanes 2 and 3) the bay's pairs.
 set sram_master [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
@@ -88,35 +93,49 @@ set srams [instances_of [$sram_master getName]]
 if {[llength $srams] != 8} {
   error "[llength $srams] SRAMs, eight expected"
 }
+set spine_srams [lrange $srams 0 3]
+set bay_srams [lrange $srams 4 7]
 require_pins_on_bottom_edge $sram_master
 
 # margins
-# The channels between tiles are kept at their limit of 40 um: each carries
-# a TopMetal1 pair and, between the north tiles, the north pins' nets.
-set channel 40.0
-# Edge of the die around the tile rows, for the north pins' nets on their
-# way into the channels.
-set edge 10.0
-# Each outer strip holds the feed repeaters, advance copies and sum return
-# registers of one tile row, and about 330 east-west nets on Metal3 and
-# Metal5, which have 2 x 166 tracks in 70 um.
-set outer_strip 70.0
-# The center strip holds the write, read and output registers of eight
-# SRAMs, the feeder and the SRAM pins' tie-offs. It gets whatever height the
-# die leaves, and at least this.
-set center_strip_min 100.0
-# At each end of the SRAM rows, vertical tracks for the nets that pass the
-# rows there: the AFE pins' nets into the capture registers at the west end,
-# the sums on their way to the collector at the east end. 120 um hold about
-# 300 tracks on Metal2 and Metal4 at the router's share of each.
-set row_end 120.0
-# Between the two SRAMs of a half row, 20 um of vertical tracks
-set sram_spacing 20.0
-# The feed gap gets the rest of the row. At least it must take the feed bus
-# (104 data bits with beat, valid and start, about 115 nets) and the delay
-# and configuration nets between the center strip and the north strip,
-# about 300 vertical tracks.
-set feed_gap_min 120.0
+# The channels between the north tiles carry a TopMetal1 pair each and the
+# north pins' nets. Their width is the limit, less the site rounding.
+set channel $::env(TOP_CHANNEL)
+# The north pins sit right over the channels, so the tile rows keep only
+# this much from the die's edge, which holds the tiles off the boundary.
+set edge $::env(TOP_EDGE)
+# Each strip's east-west nets run on Metal3 and Metal5, whose router shares
+# (0.5 and 0.85 of a 0.42 um pitch) give 3.2 tracks per um of height. The
+# north strip holds the feed repeater, advance copies and sum return
+# registers of the north row. Its busiest cut, beside the middle gap, has
+# about 300 nets (north feed, configuration, the west tiles' sums and the
+# AXI nets), which need 93 um. The rest is for the pins' fan-out and the
+# via stacks under the TopMetal1 straps.
+set north_strip 110.0
+# The south strip gets the rest of the spine. It holds the write, read and
+# output registers of the spine's SRAMs, capture and demodulation at its
+# west end, the collector towards its east end and the south feed. Its
+# busiest cut, over the west tile's pins, has about 345 nets (the captured
+# beats, the south feed, banks 0 and 1, the west tile's configuration),
+# which need 108 um.
+set south_strip_min 120.0
+# The SRAM row is crossed only in its gaps, on Metal2 and Metal4, which
+# give 2.5 tracks per um at the router's share. The AFE and serializer pins
+# stand beside the south strip, so the row ends only carry nets that pass
+# the row at the die's edges.
+set row_end 40.0
+# Between the two SRAMs of each half row, the outer tiles' configuration
+# and sums cross between the strips, about 120 nets.
+set sram_spacing 70.0
+# The middle gap gets the rest of the row. It takes the feed to the north
+# strip (about 115 nets), the configuration of the north tiles (about 120)
+# and the AXI nets from the north pins (about 110).
+set feed_gap_min 140.0
+# In the bay, the two SRAMs of a pair face each other across a channel that
+# holds the write, read and output registers of both.
+set pair_channel 60.0
+# Between the bay's upper pair and the spine, room for the feeder.
+set feeder_room 100.0
 # cells keep this far from every macro, for pin access and edge rules
 set halo 10.0
 
@@ -139,19 +158,11 @@ set expected_area [expr {$cell_area * (1.0 + $::env(AREA_GROWTH))}]
 set sram_area [expr {8 * $sram_width * $sram_height}]
 
 # die
-# Top utilization is the cells and SRAMs over the die less the tiles, on a
-# die of 1.6:1. The tile rows, the SRAM rows and the spine's least height
-# each set a floor to the width.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set die_area [expr {($expected_area + $sram_area) / $utilization + $beams * $tile_width * $tile_height}]
-set width_for_area [expr {sqrt(1.6 * $die_area)}]
-set width_for_tiles [expr {$columns * $tile_width + ($columns - 1) * $channel + 2 * $edge}]
-set width_for_srams [expr {4 * $sram_width + 2 * $sram_spacing + $feed_gap_min + 2 * $row_end}]
-set spine_min [expr {2 * [snap_up [expr {$sram_height + $outer_strip}] $row_height] + $center_strip_min}]
-set width_for_spine [expr {1.6 * (2 * $tile_height + $spine_min + 2 * [snap_up $edge $row_height])}]
-set die_width [tcl::mathfunc::max $width_for_area $width_for_tiles $width_for_srams $width_for_spine]
+# The north row sets the width (tiles, channels and edges), the aspect the
+# height, and the spine takes what the two tile rows leave.
+set die_width [expr {$columns * $tile_width + ($columns - 1) * $channel + 2 * $edge}]
 set die_width [snap_up $die_width [expr {2 * $site_width}]]
-set die_height [snap_up [expr {$die_width / 1.6}] $row_height]
+set die_height [snap_up [expr {$die_width / $::env(TOP_ASPECT)}] $row_height]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
@@ -160,94 +171,138 @@ cell_tracks
 routing_layers
 
 # tile rows
-# The south row is in MX and the north row in R0, so that every tile's pins
-# face the spine. The tile pitch is rounded down to the site grid so that no
-# channel grows past its limit.
+# The north row is in R0 and the south row in MX, so that every tile's pins
+# face the spine. The tile pitch is rounded down to the site grid so that
+# no channel grows past its limit. The south tiles take the outer columns,
+# under the outer north tiles, and the middle column is the memory bay.
 set tile_pitch [snap_down [expr {$tile_width + $channel}] $site_width]
 set tiles_x [snap_down [expr {($die_width - $columns * $tile_width - ($columns - 1) * $channel) / 2}] $site_width]
 set south_tiles_y [snap_up $edge $row_height]
 set north_tiles_y [snap_down [expr {$die_height - $edge - $tile_height}] $row_height]
+set bay_column [expr {$columns / 2}]
+set south_columns {}
+for {set column 0} {$column < $columns} {incr column} {
+  if {$column != $bay_column} {
+    lappend south_columns $column
+  }
+}
 for {set column 0} {$column < $columns} {incr column} {
   set x [expr {$tiles_x + $column * $tile_pitch}]
-  place_macro -macro_name [lindex $tiles $column] -location [list $x $north_tiles_y] -orientation R0 -exact
-  place_macro -macro_name [lindex $tiles [expr {$columns + $column}]] -location [list $x $south_tiles_y] \
-    -orientation MX -exact
+  place_macro -macro_name [lindex $north_tiles $column] -location [list $x $north_tiles_y] -orientation R0 -exact
+}
+foreach tile $south_tiles column $south_columns {
+  set x [expr {$tiles_x + $column * $tile_pitch}]
+  place_macro -macro_name $tile -location [list $x $south_tiles_y] -orientation MX -exact
 }
 set spine_bottom [expr {$south_tiles_y + $tile_height}]
 set spine_top $north_tiles_y
 
-# SRAM rows
-# Banks are the SRAMs in name order. Bank 2c sits in the north row (R0, pins
-# to the south) and bank 2c+1 across the center strip from it in the south
-# row (MX, pins to the north), so the two banks of AFE lane c share the
-# strip between them. Two columns lie on each side of the feed gap.
-set south_srams_y [snap_up [expr {$spine_bottom + $outer_strip}] $row_height]
-set north_srams_y [snap_down [expr {$spine_top - $outer_strip - $sram_height}] $row_height]
+# spine SRAM row
+# One row in R0 with its pins facing the south strip, two SRAMs on each side
+# of the middle gap, in bank order from west to east.
+set spine_srams_y [snap_down [expr {$spine_top - $north_strip - $sram_height}] $row_height]
+set south_strip [expr {$spine_srams_y - $spine_bottom}]
+if {$south_strip < $south_strip_min} {
+  error [format "south strip of %.2f um, at least %.2f um needed" $south_strip $south_strip_min]
+}
 set sram_pitch [snap_up [expr {$sram_width + $sram_spacing}] $site_width]
 set half_row [expr {$sram_pitch + $sram_width}]
 set west_half_x [snap_up $row_end $site_width]
 set east_half_x [snap_down [expr {$die_width - $row_end - $half_row}] $site_width]
+set feed_gap [expr {$east_half_x - $west_half_x - $half_row}]
+if {$feed_gap < $feed_gap_min} {
+  error [format "middle gap of the SRAM row is %.2f um, at least %.2f um needed" $feed_gap $feed_gap_min]
+}
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {($column < 2 ? $west_half_x : $east_half_x) + ($column % 2) * $sram_pitch}]
-  place_macro -macro_name [lindex $srams [expr {2 * $column}]] -location [list $x $north_srams_y] \
-    -orientation R0 -exact
-  place_macro -macro_name [lindex $srams [expr {2 * $column + 1}]] -location [list $x $south_srams_y] \
-    -orientation MX -exact
+  place_macro -macro_name [lindex $spine_srams $column] -location [list $x $spine_srams_y] -orientation R0 -exact
+}
+
+# memory bay
+# Two pairs, each an R0 SRAM over an MX SRAM with their pins facing each
+# other across the pair's channel: banks 4 over 5 under the spine, banks 6
+# over 7 at the south edge. The feeder sits between the upper pair and the
+# spine, where the bay's read data and the spine's meet.
+set bay_x [expr {$tiles_x + $bay_column * $tile_pitch}]
+set bay_srams_x [snap_down [expr {$bay_x + ($tile_width - $sram_width) / 2}] $site_width]
+set upper_r0_y [snap_down [expr {$spine_bottom - $feeder_room - $sram_height}] $row_height]
+set upper_mx_y [snap_down [expr {$upper_r0_y - $pair_channel - $sram_height}] $row_height]
+set lower_mx_y [snap_up $edge $row_height]
+set lower_r0_y [snap_up [expr {$lower_mx_y + $sram_height + $pair_channel}] $row_height]
+set between_pairs [expr {$upper_mx_y - $lower_r0_y - $sram_height}]
+if {$between_pairs < 2 * $halo} {
+  error [format "the bay's pairs overlap or touch: %.2f um apart" $between_pairs]
+}
+foreach sram $bay_srams y [list $upper_r0_y $upper_mx_y $lower_r0_y $lower_mx_y] orientation {R0 MX R0 MX} {
+  place_macro -macro_name $sram -location [list $bay_srams_x $y] -orientation $orientation -exact
 }
 
 # keep-outs
+# The channels between the north tiles are kept free of cells, so that
+# their tracks carry only the north pins' nets and the AXI slave sits in
+# the north strip below them.
+set dbu [$block getDbUnitsPerMicron]
+for {set column 1} {$column < $columns} {incr column} {
+  set channel_west [expr {$tiles_x + ($column - 1) * $tile_pitch + $tile_width}]
+  set channel_east [expr {$tiles_x + $column * $tile_pitch}]
+  odb::dbBlockage_create $block [expr {round($channel_west * $dbu)}] [expr {round($north_tiles_y * $dbu)}] \
+    [expr {round($channel_east * $dbu)}] [expr {round($die_height * $dbu)}]
+}
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # pins
 # AFE pins on the west edge of the spine and serializer pins on its east
-# edge, each in bit order. The north pins sit over the channels between the
-# north tiles: the AXI write side over the first, the read side with the
-# clocks, resets and scan over the last.
-set pin_band 40.0
+# edge, each in bit order and beside the south strip, where the capture
+# registers and the collector are. The north pins sit right over the
+# channels between the north tiles, so their nets drop straight down the
+# channel, about 65 to each: the AXI write side and the scan inputs over
+# the first, the read side with the clocks, resets and the rest of scan
+# over the last.
 set first_channel_x [expr {$tiles_x + $tile_width}]
 set last_channel_x [expr {$tiles_x + ($columns - 2) * $tile_pitch + $tile_width}]
 set channel_width [expr {$tile_pitch - $tile_width}]
-set spine_edge [format "%.2f-%.2f" $spine_bottom $spine_top]
-set first_channel [format "top:%.2f-%.2f" [expr {$first_channel_x - $pin_band}] \
-  [expr {$first_channel_x + $channel_width + $pin_band}]]
-set last_channel [format "top:%.2f-%.2f" [expr {$last_channel_x - $pin_band}] \
-  [expr {$last_channel_x + $channel_width + $pin_band}]]
+set south_strip_edge [format "%.2f-%.2f" $spine_bottom $spine_srams_y]
+set first_channel [format "top:%.2f-%.2f" $first_channel_x [expr {$first_channel_x + $channel_width}]]
+set last_channel [format "top:%.2f-%.2f" $last_channel_x [expr {$last_channel_x + $channel_width}]]
 
 set west_pins [concat [bits_in_order afe_data] [get_ports {afe_valid afe_gate}]]
 set east_pins [concat [bits_in_order ser_data] [get_ports {ser_valid ser_first}]]
-set write_pins [get_ports {s_axi_aw* s_axi_w* s_axi_b*}]
-set north_pins [get_ports {s_axi_ar* s_axi_r* clk aclk rst_n aresetn scan_*}]
-set sided [lmap port [concat $west_pins $east_pins $write_pins $north_pins] { get_full_name $port }]
+set write_pins [get_ports {s_axi_aw* s_axi_w* s_axi_b* scan_in*}]
+set read_pins [get_ports {s_axi_ar* s_axi_r* clk aclk rst_n aresetn scan_en scan_mode scan_out*}]
+set sided [lmap port [concat $west_pins $east_pins $write_pins $read_pins] { get_full_name $port }]
 foreach port [get_ports *] {
   if {[get_full_name $port] ni $sided} {
     error "port [get_full_name $port] has no side"
   }
 }
 
-set_io_pin_constraint -pin_names $west_pins -region left:$spine_edge
-set_io_pin_constraint -pin_names $east_pins -region right:$spine_edge
+# A group of pins keeps to one layer. The 194 AFE pins stand one Metal3
+# track apart (0.42 um), which takes 81 um of the south strip's edge.
+set_io_pin_constraint -pin_names $west_pins -region left:$south_strip_edge
+set_io_pin_constraint -pin_names $east_pins -region right:$south_strip_edge
 set_io_pin_constraint -pin_names $write_pins -region $first_channel
-set_io_pin_constraint -pin_names $north_pins -region $last_channel
+set_io_pin_constraint -pin_names $read_pins -region $last_channel
 set_io_pin_constraint -pin_names $west_pins -group -order
 set_io_pin_constraint -pin_names $east_pins -group -order
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
 
 # summary
-set free_area [expr {$die_width * $die_height - $beams * $tile_width * $tile_height}]
+set tile_area [expr {[llength $tiles] * $tile_width * $tile_height}]
+set free_area [expr {$die_width * $die_height - $tile_area}]
 set summary [open $reports/floorplan.txt w]
 puts $summary [format "synthesized cells, scan   %10.0f um2" $cell_area]
 puts $summary [format "expected after growth     %10.0f um2 (+%.0f%%)" $expected_area [expr {100 * $::env(AREA_GROWTH)}]]
-puts $summary [format "width floors              area %.2f, tiles %.2f, SRAMs %.2f, spine %.2f um" \
-  $width_for_area $width_for_tiles $width_for_srams $width_for_spine]
 puts $summary [format "die                       %10.2f x %.2f um, aspect %.3f" \
   $die_width $die_height [expr {$die_width / $die_height}]]
-puts $summary [format "tiles                     %d of %.2f x %.2f um, channels %.2f um" \
-  $beams $tile_width $tile_height $channel_width]
-puts $summary [format "spine                     %10.2f um: north strip %.2f, center strip %.2f, south strip %.2f" \
-  [expr {$spine_top - $spine_bottom}] [expr {$spine_top - $north_srams_y - $sram_height}] \
-  [expr {$north_srams_y - $south_srams_y - $sram_height}] [expr {$south_srams_y - $spine_bottom}]]
-puts $summary [format "SRAM rows                 west end %.2f um, feed gap %.2f um, east end %.2f um" \
-  $west_half_x [expr {$east_half_x - $west_half_x - $half_row}] [expr {$die_width - $east_half_x - $half_row}]]
+puts $summary [format "tiles                     %d of %.2f x %.2f um, %d north and %d south, channels %.2f um" \
+  [llength $tiles] $tile_width $tile_height [llength $north_tiles] [llength $south_tiles] $channel_width]
+puts $summary [format "spine                     %10.2f um: north strip %.2f, SRAM row %.2f, south strip %.2f" \
+  [expr {$spine_top - $spine_bottom}] [expr {$spine_top - $spine_srams_y - $sram_height}] $sram_height $south_strip]
+puts $summary [format "SRAM row                  west end %.2f um, middle gap %.2f um, east end %.2f um" \
+  $west_half_x $feed_gap [expr {$die_width - $east_half_x - $half_row}]]
+puts $summary [format "memory bay                %.2f x %.2f um: pair channels %.2f and %.2f um, %.2f um between pairs, %.2f um to the spine" \
+  $tile_width $spine_bottom [expr {$upper_r0_y - $upper_mx_y - $sram_height}] \
+  [expr {$lower_r0_y - $lower_mx_y - $sram_height}] $between_pairs [expr {$spine_bottom - $upper_r0_y - $sram_height}]]
 puts $summary [format "utilization               %10.1f%% expected (cells and SRAMs over %.0f um2)" \
   [expr {100 * ($expected_area + $sram_area) / $free_area}] $free_area]
 close $summary

@@ -29,7 +29,7 @@ set second_tile_west [lindex $north_tiles 1 0]
 
 # TopMetal1 straps
 # VSS and VDD in pairs over the whole die, tiles and SRAMs included. The
-# pitch is the tile pitch over 14, about 80 um, and one pair is centred on
+# pitch is the tile pitch over 14, about 78 um, and one pair is centred on
 # the first channel between tiles, so every channel holds a pair. Both are
 # put on a 10 nm grid, which moves the pair in the last channel by a few nm.
 set strap_width 4.0
@@ -70,6 +70,48 @@ foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {
     error "$net has unconnected shapes"
   }
+}
+
+# macro connections
+# Every SRAM, the bay's included, must have vias from its Metal5 straps down
+# to its Metal4 supply pins, and every tile vias from the TopMetal1 straps
+# down to its Metal5 pins, on both nets.
+proc vias_inside {net bottom_layer box} {
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq $bottom_layer
+          && [$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin]
+          && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set bottom_layer [expr {[$master getName] eq "mbf_tile" ? "Metal5" : "Metal4"}]
+  set counts {}
+  foreach net_name {VDD VSS} {
+    set count [vias_inside [$block findNet $net_name] $bottom_layer [$inst getBBox]]
+    if {$count == 0} {
+      error "[$inst getName] ([$inst getOrient]) has no $net_name vias on $bottom_layer"
+    }
+    lappend counts "$net_name $count"
+  }
+  puts "[$inst getName] [$inst getOrient]: vias on $bottom_layer [join $counts {, }]"
 }
 
 save_checkpoint 3_pdn
