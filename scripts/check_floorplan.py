@@ -25,12 +25,18 @@ TARGETS = {
 }
 
 # Pin sides: the tile's pins face the spine from its south edge (north row,
-# R0); the top's interfaces have edges of their own.
+# R0); the top's interfaces have edges of their own. At the top, the west
+# and east pins lie beside the spine, between the tile rows, and the north
+# pins over the channels between the north tiles.
 TOP_SIDES = [
     (r"afe_", "west"),
     (r"ser_", "east"),
     (r"s_axi_|clk$|aclk$|rst_n$|aresetn$|scan_", "north"),
 ]
+
+# Orientations of the top's macros: tiles R0 in the north row and MX in the
+# south row, SRAMs R0 in the spine and R0 over MX in the bay's pairs.
+SRAM_ORIENTATIONS = ("R0", "MX")
 
 # An unplaced design can pass no check; allow a little rounding above the
 # target, and flag a core that is far too large for its cells.
@@ -139,11 +145,15 @@ def read_def(path):
     return design
 
 
+def centre_of(pin):
+    bx0, by0, bx1, by1 = pin["box"]
+    return pin["x"] + (bx0 + bx1) / 2, pin["y"] + (by0 + by1) / 2
+
+
 def edge_of(pin, die):
     """The die edge that a pin's shape touches."""
     x0, y0, x1, y1 = die
-    bx0, by0, bx1, by1 = pin["box"]
-    centre_x, centre_y = pin["x"] + (bx0 + bx1) / 2, pin["y"] + (by0 + by1) / 2
+    centre_x, centre_y = centre_of(pin)
     gaps = {"west": centre_x - x0, "east": x1 - centre_x, "south": centre_y - y0, "north": y1 - centre_y}
     return min(gaps, key=gaps.get)
 
@@ -227,7 +237,7 @@ def check_keepouts(design, masters, sites, faults):
         faults.append(f"{inside} cells lie inside a macro or its keep-out")
 
 
-def check_pins(level, design, target, faults):
+def check_pins(level, design, target, faults, geometry):
     for name, pin in sorted(design["pins"].items()):
         if pin["layer"] is None or pin["x"] is None:
             faults.append(f"pin {name} has no placed shape")
@@ -247,6 +257,14 @@ def check_pins(level, design, target, faults):
             faults.append(f"pin {name} belongs to no interface")
         elif side != wanted:
             faults.append(f"pin {name} is on the {side} edge, not the {wanted}")
+        elif level == "top" and geometry:
+            x, y = centre_of(pin)
+            if wanted in ("west", "east"):
+                bottom, top = geometry["spine"]
+                if not bottom <= y <= top:
+                    faults.append(f"pin {name} at y {y:.2f} um is not beside the spine ({bottom:.2f} to {top:.2f} um)")
+            elif not any(left <= x <= right for left, right in geometry["channels"]):
+                faults.append(f"pin {name} at x {x:.2f} um is over no channel between the north tiles")
 
 
 def check_layers(design, target, faults):
@@ -259,33 +277,104 @@ def check_layers(design, target, faults):
         faults.append(f"signal wires on {', '.join(sorted(above))}")
 
 
-def check_macros(level, design, masters, target, faults, figures):
-    """Macros of the north half in R0, of the south half in MX; tiles a channel apart."""
-    x0, y0, x1, y1 = design["die"]
-    middle = (y0 + y1) / 2
-    tiles = {"north": [], "south": []}
+def macro_boxes(design, masters):
+    """Placed hard macros with their outlines, tiles and SRAMs apart."""
+    boxes = []
     for name, component in sorted(design["components"].items()):
         master = masters[component["master"]]
-        if master["class"][0] != "BLOCK":
+        if master["class"][0] != "BLOCK" or component["x"] is None:
             continue
-        if component["status"] not in ("FIXED", "FIRM"):
-            faults.append(f"macro {name} is not fixed")
-        row = "north" if component["y"] + master["height"] / 2 > middle else "south"
+        width, height = master["width"], master["height"]
+        if component["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+            width, height = height, width
+        boxes.append({
+            "name": name,
+            "kind": "sram" if component["master"].startswith("RM_") else "tile",
+            "orient": component["orient"],
+            "status": component["status"],
+            "box": (component["x"], component["y"], component["x"] + width, component["y"] + height),
+        })
+    return boxes
+
+
+def overlaps(low, high, other_low, other_high):
+    return low < other_high and other_low < high
+
+
+def check_macros(level, design, masters, target, faults, figures):
+    """Top: tiles face the spine, SRAMs face their strip or their pair's channel, channels within the limit."""
+    boxes = macro_boxes(design, masters)
+    for block in boxes:
+        if block["status"] not in ("FIXED", "FIRM"):
+            faults.append(f"macro {block['name']} is not fixed")
+    if level != "top":
+        return None
+
+    x0, y0, x1, y1 = design["die"]
+    middle = (y0 + y1) / 2
+    rows = {"north": [], "south": []}
+    for tile in (b for b in boxes if b["kind"] == "tile"):
+        row = "north" if (tile["box"][1] + tile["box"][3]) / 2 > middle else "south"
         wanted = "R0" if row == "north" else "MX"
-        if component["orient"] != wanted:
-            faults.append(f"macro {name} in the {row} half is in {component['orient']}, not {wanted}")
-        if not component["master"].startswith("RM_"):
-            tiles[row].append((component["x"], component["x"] + master["width"], name))
-    if level == "top":
-        widest = 0.0
-        for row, spans in tiles.items():
-            spans.sort()
-            for left, right in zip(spans, spans[1:]):
-                channel = right[0] - left[1]
-                widest = max(widest, channel)
-                if channel > target["channel_um"]:
-                    faults.append(f"channel between {left[2]} and {right[2]} is {channel:.1f} um wide")
-        figures["widest_channel_um"] = round(widest, 2)
+        if tile["orient"] != wanted:
+            faults.append(f"tile {tile['name']} in the {row} row is in {tile['orient']}, not {wanted}")
+        rows[row].append(tile)
+    if not rows["north"] or not rows["south"]:
+        faults.append("the tiles do not form a north and a south row")
+        return None
+    spine = (max(t["box"][3] for t in rows["south"]), min(t["box"][1] for t in rows["north"]))
+    if spine[0] >= spine[1]:
+        faults.append("the tile rows overlap, and leave no spine")
+        return None
+
+    # SRAMs: R0 in the spine with pins to the south strip, and in the bay
+    # pairs of R0 over MX with their pin edges facing across a channel
+    srams = [b for b in boxes if b["kind"] == "sram"]
+    for sram in srams:
+        bx0, by0, bx1, by1 = sram["box"]
+        if sram["orient"] not in SRAM_ORIENTATIONS:
+            faults.append(f"SRAM {sram['name']} is in {sram['orient']}, not R0 or MX")
+            continue
+        if spine[0] <= (by0 + by1) / 2 <= spine[1]:
+            if sram["orient"] != "R0":
+                faults.append(f"SRAM {sram['name']} in the spine is in {sram['orient']}, not R0")
+            continue
+        if sram["orient"] == "MX":
+            facing = [o for o in srams if o["orient"] == "R0" and o["box"][1] >= by1 and overlaps(bx0, bx1, o["box"][0], o["box"][2])]
+            facing.sort(key=lambda o: o["box"][1])
+            gap = (by1, facing[0]["box"][1]) if facing else None
+        else:
+            facing = [o for o in srams if o["orient"] == "MX" and o["box"][3] <= by0 and overlaps(bx0, bx1, o["box"][0], o["box"][2])]
+            facing.sort(key=lambda o: -o["box"][3])
+            gap = (facing[0]["box"][3], by0) if facing else None
+        if not facing:
+            faults.append(f"SRAM {sram['name']} in the bay ({sram['orient']}) has no SRAM facing its pins")
+            continue
+        between = [b["name"] for b in boxes if b is not sram and b is not facing[0]
+                   and overlaps(bx0, bx1, b["box"][0], b["box"][2]) and overlaps(gap[0], gap[1], b["box"][1], b["box"][3])]
+        if between:
+            faults.append(f"SRAMs {sram['name']} and {facing[0]['name']} face each other across {between[0]}")
+
+    # channels: neighbours in a tile row, unless the bay's SRAMs lie between
+    widest = 0.0
+    channels = []
+    for row, tiles in rows.items():
+        tiles.sort(key=lambda t: t["box"][0])
+        for left, right in zip(tiles, tiles[1:]):
+            gap = (left["box"][2], right["box"][0])
+            low = min(left["box"][1], right["box"][1])
+            high = max(left["box"][3], right["box"][3])
+            if any(overlaps(gap[0], gap[1], s["box"][0], s["box"][2]) and overlaps(low, high, s["box"][1], s["box"][3])
+                   for s in srams):
+                continue
+            widest = max(widest, gap[1] - gap[0])
+            if gap[1] - gap[0] > target["channel_um"]:
+                faults.append(f"channel between {left['name']} and {right['name']} is {gap[1] - gap[0]:.2f} um wide")
+            if row == "north":
+                channels.append(gap)
+    figures["widest_channel_um"] = round(widest, 2)
+    figures["spine_um"] = round(spine[1] - spine[0], 2)
+    return {"spine": spine, "channels": channels}
 
 
 def check_scan(design, target, chains_wanted, faults, figures):
@@ -352,9 +441,9 @@ def main():
         check_settings(args.level, settings, target, faults)
         check_utilization(args.level, design, masters, sites, target, faults, figures)
         check_keepouts(design, masters, sites, faults)
-        check_pins(args.level, design, target, faults)
+        geometry = check_macros(args.level, design, masters, target, faults, figures)
+        check_pins(args.level, design, target, faults, geometry)
         check_layers(design, target, faults)
-        check_macros(args.level, design, masters, target, faults, figures)
         check_scan(design, target, target["chains"] if args.chains else None, faults, figures)
     except Fail as error:
         print(f"FAIL {args.level}: {error}")
