@@ -3,3 +3,6 @@ tile-synth-1,2026-12-19,78d85fb,mbf_tile,synthesis,-0.738,-40.81,,,,18009,337404
 tile-place-1,2026-12-19,78d85fb,mbf_tile,placement,0.504,0.000,0.289,0.099,,20280,410176,slow corner; ideal clocks; 49.9% of a 1065.60 x 771.12 um core sized for 58%
 top-place-1,2026-12-19,d335b62,mbf_top,placement,1.396,0.000,-0.631,0.0996,,10931,227168,slow corner; ideal clocks; hold unrepaired; 80 um feed gap: 2389 gcell edges short of free tracks at global route
 top-place-2,2026-12-19,fcca7ae,mbf_top,placement,1.384,0.000,-0.589,0.0998,,10969,226354,slow corner; ideal clocks; hold unrepaired; 286 um feed gap: none short of free tracks; 48.9% utilization
+tile-place-2,2026-12-19,733fcfd,mbf_tile,placement,0.581,0.000,0.289,0.1000,,20250,409829,slow corner; ideal clocks; 1046.88 x 816.48 um outline for a 378 um spine at the top; 50.0% of the core
+top-place-3,2026-12-19,de1c836,mbf_top,placement,1.305,0.000,-0.635,0.0995,,10865,220339,five tiles; 294.84 um spine; 17247 tracks over the router's share and congestion left at global route; 49.0% utilization
+top-place-4,2026-12-19,7ea0dbd,mbf_top,placement,1.407,0.000,-0.639,0.0991,,10421,216110,five tiles; 378 um spine; 14 tracks over the router's share and all edges with free tracks at global route; 44.1% utilization
