@@ -55,7 +55,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=datapath",
+      "+test=gate",
+      "+test=hold",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=registers",
+      "+test=refusal"
     ]
   },
   "spec": "doc/plan.rst",

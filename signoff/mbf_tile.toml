@@ -48,3 +48,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# power from the top's workload, in its first segment of AFE traffic
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

@@ -47,3 +47,9 @@ scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so in test the pins drive the registers' resets directly"
+
+# power from the workload's first segment of AFE traffic
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
