@@ -164,9 +164,11 @@ Let the last beat of a subarray be on the AFE port in cycle t. With no hold
 on the port in cycles t + 1 to t + 12, beams 0 and 1 of that subarray are on
 ``ser_data`` in cycle t + 19, beams 2 and 3 in t + 20 and beams 4 and 5 in
 t + 21. So L = 19 for every subarray, beam pair and firing, and the last sum
-of a group leaves at t + 21. Each hold on the port in cycles t + 1 to t + 12
-delays the group by one cycle, because the advance register is low two
-cycles later while the beat is still in a stage that moves on advance. The delays d_e do not change the latency, since they
+of a group leaves at t + 21. A hold delays the group by one cycle when the
+advance register is low because of it while the subarray's last beat is
+still in a stage that moves on advance. Without other holds that is a hold
+in cycles t + 1 to t + 12, and every hold extends that window by one cycle,
+so with h such holds the group leaves at t + 19 + h. The delays d_e do not change the latency, since they
 select older samples.
 
 The stages are fixed:
@@ -287,7 +289,9 @@ the same ``aclk`` edge while the slave is idle, the write is taken first and
 the read after its response has been given, so a read of the address just
 written returns the new value (or the old one if the write was refused).
 The responses are OKAY (0) or SLVERR (2). ``s_axi_bvalid`` and
-``s_axi_rvalid`` stay high until their ready is high. Response latency is
+``s_axi_rvalid`` stay high until their ready is high. ``s_axi_bresp``,
+``s_axi_rresp`` and ``s_axi_rdata`` keep the last response's values while
+their valid is low, and are 0 after an AXI reset. Response latency is
 not part of the interface, beyond the fact that the slave answers every
 transfer it accepts unless a reset ends it.
 
