@@ -44,7 +44,15 @@
     "seconds": 40,
     "instance": "dut.beam[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=datapath",
+      "+test=gate",
+      "+test=hold",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=registers",
+      "+test=refusal"
     ]
   },
   "spec": "doc/plan.rst",
