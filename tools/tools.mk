@@ -28,3 +28,6 @@ run_layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2)
 # Equivalence of a netlist with the RTL: $(call run_equivalence,NETLIST,FOLDER),
 # with the EQUIV_* variables of tools/equivalence.sh on the same line.
 run_equivalence = EQUIV_THREADS=$(THREADS) tools/equivalence.sh $(1) $(2)
+
+# Four-state simulation from unknown register contents, for the reset check
+SIMULATE_4STATE := $(SIMULATOR) sim --seed 1
