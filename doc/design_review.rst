@@ -33,9 +33,8 @@ the test or run that covers it. Bench runs are named by their plusarg
        ``feed_advance`` is each tile's copy of that register, and writes and
        phase updates are qualified by the valid bit that travels with the
        data.
-     - Bench run for gate falls at every beat position 0 to 15, every
-       complete subarray's sums checked against the model
-       (``+test=gate_fall``).
+     - Bench run for gate falls after every beat position 0 to 15, every
+       complete subarray's sums checked against the model (``+test=gate``).
    * - R2
      - high
      - The gate falls after beat 10 of frame N. Subarrays 0 to 2 of frame N
@@ -45,9 +44,10 @@ the test or run that covers it. Bench runs are named by their plusarg
      - The drain runs until the last beat has passed the accumulator. A sum
        leaves only after its subarray's last beat has passed, a subarray cut
        short produces nothing, and the start marker clears the accumulators.
-     - The gate-fall run, and a bench run for back-to-back firings with the
-       gate low for one, two and three cycles between them, with no output
-       beyond the model's (``+test=back_to_back``).
+     - The same run, which also starts firings back to back with the gate
+       low for one, two and three cycles between them, with no output
+       beyond the model's (``+test=gate``). Holds of a firing that starts
+       while the previous one drains (``+test=hold``).
    * - R3
      - high
      - A tile of 21,000 placed cells puts six tiles and the top at about
@@ -59,9 +59,11 @@ the test or run that covers it. Bench runs are named by their plusarg
        frame, with the beam count read from the design's register and held
        to 4 to 6. ``NUM_BEAMS`` is set from placed cells (the synthesis count
        plus the measured growth).
-     - Trial synthesis and placement record with the cell counts and the
-       chosen ``NUM_BEAMS``. Sign-off goals on ``bench_beams`` and on the
-       per-beam throughput of the workload run (``+test=workload``).
+     - Run records sizing (cell counts per level, the totals for four to
+       six beams, ``NUM_BEAMS`` = 5), tile-place-1 and top-place-1 (six
+       tiles), tile-place-2 and top-place-4 (five tiles). Sign-off goals on
+       ``bench_beams`` (5) and ``sums_per_frame_over_4_per_beam`` (20 sums
+       per 16 cycles) from the workload run (``+test=workload``).
    * - R4
      - high
      - 0.36 mm2 of synthesized cells in a 950 x 660 um tile is already 57%.
@@ -70,9 +72,11 @@ the test or run that covers it. Bench runs are named by their plusarg
      - The tile core is sized from the expected cell area after the tree and
        repairs, about 0.44 mm2 at 58%, which gives 1,025 x 740 um and a die
        of about 3,220 x 2,010 um. Both numbers are replaced after the trial
-       placement.
-     - The project's floorplan check in CI on the placed tile and top, and
-       the trial placement record.
+       placement. With five tiles the core is 1,031.52 x 801.36 um for
+       0.475 mm2 at 58%, and the die 3,224.64 x 2,018.52 um.
+     - The project's floorplan check in CI on the placed tile and top. Run
+       records sizing, tile-place-1 and tile-place-2 (placed tile at 50.0%
+       of its core before the tree), and top-place-1 to top-place-4.
    * - R5
      - high
      - ``aresetn`` is asserted about 1 ns before the ``clk`` edge that samples
@@ -96,7 +100,7 @@ the test or run that covers it. Bench runs are named by their plusarg
      - A firing starts only on a rising edge of the registered gate, and the
        register holding the previous gate value resets to 1.
      - Bench run releasing ``rst_n`` with the gate high, with no output until
-       the gate has fallen and risen again (``+test=reset_gate_high``).
+       the gate has fallen and risen again (``+test=reset_core``).
    * - R7
      - medium
      - The status reads "not firing" right after the gate falls, and
@@ -105,9 +109,10 @@ the test or run that covers it. Bench runs are named by their plusarg
      - Delay, phase and rate writes are refused with SLVERR while the gate is
        high or the drain runs. The decision is taken in the core domain, and
        the status bit for an active firing covers the drain.
-     - Bench run writing in every cycle across a gate fall and checking the
-       responses, the register contents and the sums
-       (``+test=write_in_drain``).
+     - Bench run deciding writes in every cycle from 4 before to 16 after a
+       gate fall and around the rise, checking the responses, the register
+       contents and the sums (``+test=refusal``). Writes during a firing
+       among the other refusals (``+test=registers``).
    * - R8
      - medium
      - The plan gave the phase as phase0 + n*rate for sample n, while the
@@ -117,7 +122,8 @@ the test or run that covers it. Bench runs are named by their plusarg
      - Output frame n of element e carries x_e[n - d_e] (zero when
        n < d_e), rotated by bits 15:8 of phase0_e + n*rate_e.
      - Workload run with random delays, phases and rates, bit for bit
-       against the model (``+test=workload``).
+       against the model (``+test=workload``). Phases across the wrap and
+       the extreme rates (``+test=datapath``).
    * - R9
      - medium
      - The read lag could be anything from 1 to 15 cycles and the stage

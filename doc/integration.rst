@@ -1,18 +1,19 @@
 Hongze-MBF integration notes
 ============================
 
-Hongze-MBF forms the receive beams of one 8x8 patch of the matrix probe, and
-the probe ASIC places four of them. Each block takes its 64 elements from
-the AFE on its west side and sends its subarray sums to the link serializers
-on its east side. It is configured over AXI4-Lite between firings and runs
+Hongze-MBF forms five receive beams from one 8x8 patch of the matrix probe,
+and the probe ASIC places four of these blocks. Each block takes its 64
+elements from the AFE on its west side and sends its subarray sums to the
+link serializers on its east side. It is configured over AXI4-Lite between firings and runs
 on the chip's 133.33 MHz core clock. The interface specification describes
 what happens at every port.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of about 3,220 x 2,010 um (1.6:1), with its long
-sides north and south. Signal pins are on three edges.
+The block is a rectangle of 3,224.64 x 2,018.52 um (1.598:1), with its long
+sides north and south. Signal pins are on three edges, and positions below
+are measured from the block's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -20,29 +21,48 @@ sides north and south. Signal pins are on three edges.
    * - edge
      - ports
      - pins
+     - layer
+     - position
    * - west
-     - ``afe_data[191:0]``, ``afe_valid``, ``afe_gate``
+     - ``afe_data[191:0]``, ``afe_valid``, ``afe_gate``, in bit order from
+       south to north
      - 194
+     - Metal3
+     - y = 826.98 to 908.04 um
    * - east
-     - ``ser_data[63:0]``, ``ser_valid``, ``ser_first``
+     - ``ser_data[63:0]``, ``ser_valid``, ``ser_first``, in bit order from
+       south to north
      - 66
-   * - north
-     - ``s_axi_*``, ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``,
-       ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 128
+     - Metal3
+     - y = 900.90 to 928.20 um
+   * - north, first channel
+     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``scan_in[7:0]``
+     - 64
+     - Metal2 and Metal4
+     - x = 1,049.28 to 1,088.64 um
+   * - north, second channel
+     - ``s_axi_ar*``, ``s_axi_r*``, ``clk``, ``aclk``, ``rst_n``,
+       ``aresetn``, ``scan_en``, ``scan_mode``, ``scan_out[7:0]``
+     - 64
+     - Metal2 and Metal4
+     - x = 2,136.00 to 2,175.36 um
    * - south
      - none
      - 0
+     -
+     -
 
-The AFE and serializer pins lie within the middle 520 um of their edges,
-where the block's datapath runs from west to east. The north pins are
-grouped over the two channels between the block's north tiles, because the
-block keeps its top-level signals off its tiles.
+The AFE and serializer pins sit beside the south strip of the block's
+spine, where the datapath runs from west to east and the capture registers
+and the collector are. The north pins are grouped right over the two
+channels between the block's three north tiles, because the block keeps its
+top-level signals off its tiles. These positions are those of the placed
+block and hold until the routed hand-off.
 
-The flow writes the pin order of the west edge (AFE) and of the east edge
-(serializer) into the hand-off folder, with every pin's name, layer and
-position along its edge. The chip's AFE and serializer routing should be
-laid out from these files. The order changes only with a new hand-off.
+The hand-off carries the pin order of the west edge (AFE) and of the east
+edge (serializer), with every pin's name, layer and position along its
+edge. The chip's AFE and serializer routing should be laid out from these
+files. The order changes only with a new hand-off.
 
 Clocks
 ------
@@ -112,38 +132,44 @@ Latency
 
 The block's latency is fixed at L = 19 cycles of ``clk``, counted from the
 cycle in which a subarray's last beat is on the AFE port to the cycle in
-which the first beat of its group (beams 0 and 1) is on ``ser_data``. With
-six beams, beams 2 and 3 follow at 20 and beams 4 and 5 at 21. L is the same
-for every subarray, beam pair and firing, and doesn't depend on the coarse
-delays. The system beamformer aligns the channels of many ASICs by this
-figure. A cycle in which the gate is high and ``afe_valid`` is low delays the
-group by one cycle, as the interface specification states. A change of the
-beam count shortens the group but leaves L unchanged.
+which the first beat of its group (beams 0 and 1) is on ``ser_data``. Beams
+2 and 3 follow at 20 and beam 4 at 21, in the lower half of the group's
+third beat, whose upper half is 0. L is the same for every subarray, beam
+pair and firing, and doesn't depend on the coarse delays. The system
+beamformer aligns the channels of many ASICs by this figure. A cycle in
+which the gate is high and ``afe_valid`` is low (a hold) delays the groups
+whose last beat is still in the pipeline by one cycle, in the window that
+the interface specification gives.
+
+The block emits 20 subarray sums every 16 cycles in 12 beats of
+``ser_data``, four sums for each of its five beams. The beam count can be
+read from the ``BEAMS`` register.
 
 Supplies
 --------
 
 The block's supply pins are ``VDD`` and ``VSS`` on TopMetal1, as vertical
-straps across the whole block. TopMetal2 is left to the chip, which can run
-its own grid over the block on it and join the TopMetal1 pins there. The
+straps across the whole block, in pairs of 4.0 um straps 4.0 um apart at a
+77.62 um pitch. TopMetal2 is left to the chip, which can run its own grid
+over the block on it and join the TopMetal1 pins there. The
 block's static drop of 3% per rail ends at its TopMetal1 pins, shared as
 1.5% in the tiles and 1.5% in the top, so the chip's own drop to those pins
-comes on top of it.
+comes on top of it. The block's drop has not been computed yet.
 
 Scan
 ----
 
 The block has eight scan chains. Chain i enters at ``scan_in[i]``, runs
-through the top's chain i and then chain i of each of the six tiles, and
-leaves at ``scan_out[i]``. Each chain holds about 2,900 flops, so one load
-takes about 115 us at 25 MHz. ``scan_out`` is 0 until the chains are
+through the top's chain i and then chain i of each of the five tiles, and
+leaves at ``scan_out[i]``. Each chain holds about 2,800 flops, so one load
+takes about 112 us at 25 MHz. ``scan_out`` is 0 until the chains are
 stitched.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from the routed database and writes
-them to build/handoff/.
+The views below are built from the routed database, which does not exist
+yet, and neither does the make target that will build them.
 
 .. list-table::
    :header-rows: 1
@@ -169,10 +195,13 @@ them to build/handoff/.
 What is not final
 -----------------
 
-* The outline and the pin positions are first numbers from the plan. They
-  will be replaced by those of the trial placement.
-* The beam count is 4 to 6. It is set from the placed cell count, and the
-  estimate points to five, which would change the outline.
+* The outline and the pin positions are those of the placed block. Routing
+  has not been run, and they are final only with the routed hand-off.
+* The beam count is fixed at five. It was set from the placed cell count
+  of the trial placement, within the four to six that the requirements
+  accept.
+* The top's utilization is 44.1% against its target of 53%. Closing that
+  gap may change the outline.
 * The block is not signed off. The Liberty, SPEF and SDC are final only with
   the signed-off run, and the measured figures are in the README's table of
   targets.

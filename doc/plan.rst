@@ -4,7 +4,7 @@ Hongze-MBF design plan
 Hongze-MBF is the receive micro-beamformer of a 3D matrix-probe ASIC. It
 takes the 64 elements of one 8x8 patch from the analog front end (AFE),
 demodulates them to complex baseband, delays each element by whole samples,
-and forms six receive beams by rotating every element's sample with its own
+and forms five receive beams by rotating every element's sample with its own
 phase and adding each 4x4 subarray. The subarray sums go out to the link
 serializers, two per beat. The probe ASIC carries four of these blocks, one
 per patch of its 256 elements, each with the AFE on its west side and the
@@ -14,10 +14,11 @@ AXI4-Lite between firings.
 The block is built in IHP SG13G2 and runs on one core clock of 133.33 MHz
 (7.5 ns), which the SRAM read sets. It has two levels. The beam tile
 ``mbf_tile`` does one beam's rotation and sums, and is hardened once and
-placed six times. The top ``mbf_top`` holds the ports, the demodulator, the
-eight delay SRAMs, the feeder that broadcasts the delayed samples to the
-tiles, the collector that gathers the tiles' sums for the serializers, and
-the AXI4-Lite slave.
+placed five times. The beam count is the parameter ``NUM_BEAMS`` (4 to 6),
+which was set to 5 from the trial placement (see Sizing). The top
+``mbf_top`` holds the ports, the demodulator, the eight delay SRAMs, the
+feeder that broadcasts the delayed samples to the tiles, the collector that
+gathers the tiles' sums for the serializers, and the AXI4-Lite slave.
 
 The interface specification fixes the ports, the registers, the cycle of
 every pipeline stage and the latency, and they are not repeated here.
@@ -135,13 +136,13 @@ port, the stages fall into five parts:
    * - part
      - cycles
      - registers
-   * - capture and demodulation (top, west end of the center strip)
+   * - capture and demodulation (top, west end of the south strip)
      - t+1 to t+2
      - 2
-   * - SRAM write, read, access and DOUT register (center strip)
+   * - SRAM write, read, access and DOUT register (beside each SRAM)
      - t+3 to t+6
      - 4
-   * - feeder and strip repeater
+   * - feeder (memory bay) and strip repeater
      - t+7 to t+8
      - 2
    * - tile input, phase select, tables, products, lane sums, four-lane
@@ -155,12 +156,13 @@ port, the stages fall into five parts:
      -
      - 19
 
-So L = 19. The six tiles finish a subarray in the same cycle, and the
+So L = 19. The five tiles finish a subarray in the same cycle, and the
 collector sends its sums as a group of ceil(NUM_BEAMS/2) consecutive beats,
-beams 2j and 2j+1 in beat j. The last sum of a group leaves at
+beams 2j and 2j+1 in beat j. With five beams the group has three beats, and
+the upper half of the third is 0. The last sum of a group leaves at
 L + ceil(NUM_BEAMS/2) - 1, which is 21 with five or six beams and 20 with
-four. The limit is 32, so we have 11 cycles of margin with six beams.
-Subarrays end four beats apart, and a group of at most three beats fits
+four. The limit is 32, so we have 11 cycles of margin. Subarrays end four
+beats apart, and a group of at most three beats fits
 between them. The delays d_e select older samples and don't change L. The
 per-cycle stage table is in the interface specification.
 
@@ -191,6 +193,12 @@ is loaded into the t+3 register by the advance it produced itself, and needs
 lasts 12 cycles. A subarray's sum leaves only after its last beat has
 passed the accumulator, so a subarray cut short by the gate produces nothing
 and no partial sum can leave at the start of the next firing.
+
+If the gate rises again before the drain has ended, the drain stops. The
+new firing's beats then move the pipeline, and the old firing's last beats
+move on with them. Its complete subarrays still leave, and a hold in the
+new firing delays them as well. The interface specification gives the
+window in which a hold delays a sum.
 
 Memories and the feeder
 -----------------------
@@ -351,9 +359,14 @@ slew it is about 5.33 ns, and the 5% late derate makes it 5.6 ns. That
 leaves 7.5 - 5.6 - 0.225 = 1.67 ns, and about 1.5 ns after the flop's setup.
 A long DOUT net would raise the access itself (5.57 ns at 64 fF) and eat the
 rest, so the DOUT registers sit at the macro's pins and the bank select
-waits for the next cycle. The SRAM's clock pin and its DOUT registers are driven
-from one branch of the tree, so that little of the clock path is outside the
-common part.
+waits for the next cycle. The SRAM's clock pin and its DOUT registers are
+driven from one branch of the tree, so that little of the clock path is
+outside the common part.
+
+The placed top (top-place-4, slow corner, ideal clocks) confirms this. Its
+worst path is an SRAM read, 5.53 ns of access into the DOUT register with
+1.41 ns of slack. The placed tile's worst slack is +0.58 ns (tile-place-2),
+at its ``cfg_rdata`` outputs.
 
 SRAM inputs
 ~~~~~~~~~~~
@@ -364,7 +377,9 @@ fast corner), with a negative setup of about -0.55 to -0.65 ns. A register next 
 the pin can't meet that by itself, so we expect about 0.5 ns of hold
 buffering on each of the roughly 48 timed input pins per macro (about 380 in
 all), and the setup side can afford it. The top's allowance for repairs in
-the sizing covers them.
+the sizing covers them. Hold is not repaired in the placed top yet, and its
+worst hold slack with ideal clocks is -0.64 ns at an SRAM data input, as
+expected.
 
 The figures from the SRAM model in this plan (access time, setup, hold,
 outline and pin positions) rest on the kit's Liberty and LEF views. We have
@@ -373,12 +388,12 @@ not characterized the macro ourselves.
 Advance
 ~~~~~~~
 
-The registered gate must stop or start every gated stage in all six tiles in
-the next cycle, and this can't be pipelined, because the time-multiplexed
+The registered gate must stop or start every gated stage in all five tiles
+in the next cycle, and this can't be pipelined, because the time-multiplexed
 phase state is indexed by one shared beat count. The advance register is
-therefore copied once per tile, each copy placed at its tile's pins and kept
-apart in synthesis, and the top keeps its own copies for the spine's gated
-stages. A copy's input comes from the capture registers at the west end,
+therefore copied 16 times, once for each tile, each bank, the feeder and
+each strip repeater. Every copy is placed at its loads and kept apart in
+synthesis. A copy's input comes from the capture registers at the west end,
 which is up to about 3 mm of buffered wire in a full cycle. Its output
 reaches the tile pin within the 1.5 ns budget, which leaves
 7.5 - 1.5 - 0.225 = 5.8 ns inside the tile. The clock gates are clocked
@@ -389,14 +404,18 @@ stages and its 64 entry gates.
 Feed broadcast and sums
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the 110 feed bits leaves the feeder register in the middle of the
-center strip, crosses the SRAM rows through their middle gaps (about 0.2 mm)
-to a repeater register in the north and the south strip, and then runs along
-the strip to three tiles, up to about 1.6 mm. Each feed bit thus spans
-about 3 mm of buffered wire across the die, but no hop is longer than about
-1.6 mm, and the tile's 3.0 ns input budget covers that hop. The tiles' sums
-take the reverse way to the collector at the east end of the center strip,
-with a return register in the strip.
+Each of the 110 feed bits leaves the feeder register at the top of the
+memory bay for a repeater register in each strip. The south repeater is
+right above the feeder, and the north one is reached through the middle gap
+of the SRAM row (about 0.19 mm). From the repeaters the feed runs along the
+strips to the tiles, to three in the north and to the two at the ends of
+the south row, up to about 1.6 mm. Each feed bit thus spans about 3 mm of
+buffered wire across the die, but no hop is longer than about 1.6 mm, and
+the tile's 3.0 ns input budget covers that hop. In the placed top
+(top-place-4) the feed reaches the tile pins by 2.43 ns and
+``feed_advance`` by 1.50 ns, exactly its budget. The tiles' sums take the
+reverse way, through a return register per tile in the strip, to the
+collector towards the east end of the south strip.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -441,34 +460,60 @@ handoff bit.
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with its long sides north and south. The six
-tiles sit in two rows of three, the north row in R0 and the south row in MX,
-so that every tile's pins are on its edge facing a horizontal spine through
-the middle of the die. The spine carries the data from west to east. AFE
-pins are on the west edge of the spine, serializer pins on its east edge,
-and the AXI, clock, reset and scan pins on the north edge, from where they
-reach the spine through the two channels between the north tiles.
+The die is a 1.6:1 rectangle with its long sides north and south. Three
+tiles sit in the north row in R0 and two in the south row in MX, at its west
+and east ends, so that every tile's pins are on its edge facing a horizontal
+spine through the middle of the die. The middle column of the south row is
+the memory bay. The spine carries the data from west to east. AFE pins are
+on the west edge and serializer pins on the east edge, both beside the south
+strip, and the AXI, clock, reset and scan pins are on the north edge, right
+over the two channels between the north tiles.
 
-Inside the spine, from north to south, lie:
+The spine holds, from north to south:
 
-* the north strip, serving the north tiles,
-* a row of four SRAMs in R0, pins facing south,
-* the center strip, with the write, read and DOUT registers of all eight
-  SRAMs, the feeder, and capture and demodulation at its west end,
-* a row of four SRAMs in MX, pins facing north,
-* the south strip, serving the south tiles.
+* the north strip, with the north feed repeater and the north tiles' advance
+  copies and return registers, and the AXI slave under the channels,
+* one row of four SRAMs (banks 0 to 3) in R0 with their pins facing south,
+  two on each side of a middle gap,
+* the south strip, with capture and demodulation at its west end, the
+  registers of banks 0 to 3, the south feed repeater and the collector
+  towards its east end.
 
-Each SRAM row has a gap near its middle, where the feed crosses to the
-north and south strips, and room at its ends, where the sums and the
-configuration bus cross.
+The memory bay holds banks 4 to 7 as two facing pairs. In each pair an SRAM
+in R0 sits over one in MX, so that their pins face each other across a
+channel that holds the registers of both. Banks 4 over 5 sit just under the
+spine and banks 6 over 7 at the south edge. The feeder sits between the
+upper pair and the spine, where the read data of the bay and of the spine
+meet.
 
 Main sizes
 ~~~~~~~~~~
 
 The tile's core is sized from its expected cell area after the clock tree
-and repairs, not from the synthesized area. A core sized for 0.385 mm2 at
-58% would end at about 66% once the tree and repairs are in. These are first numbers,
-to be replaced from the trial placement.
+and repairs, not from the synthesized area. Synthesis gave 337,536 um2 of
+cells, which is 396,105 um2 once every flop is its scan twin. We add 20% for
+the tree and repairs, the upper end of what we see on IHP, so 475,326 um2
+at 58% asks for a core of 819,528 um2.
+
+The spine is sized from the nets that its strips carry. The strips' nets
+run east and west on Metal3 and Metal5, which at the router's share (0.5 and
+0.85 of a 0.42 um pitch) give 3.2 tracks per um of height. The north
+strip's busiest cut, beside the middle gap, has about 300 nets (the north
+feed, configuration, the west tiles' sums and the AXI nets), which need
+93 um. The south strip's busiest cut, over the west tile's pins, has about
+345 nets (the captured beats, the south feed, banks 0 and 1 and the west
+tile's configuration), which need 108 um. Both strips get some more for the
+pins' fan-out and the via stacks under the TopMetal1 straps. The north strip
+is set to 110 um, the SRAM row takes 136.97 um, and the south strip gets the
+rest of a 378 um spine. The 378 um came out of the spine trials in
+top-place-4, the last of which left 14 tracks over the router's share and
+free tracks on every edge.
+
+The tile's shape then follows from the die. With tiles of w x h, channels c,
+edges e between the tile rows and the die's edge, and the spine s, the die
+is W = 3w + 2c + 2e wide and W / 1.6 = 2h + s + 2e tall. With c = 40 um,
+e = 2 um and s = 378 um, the core height that holds the core area is
+rounded up to whole rows, and the width is taken from the die.
 
 .. list-table::
    :header-rows: 1
@@ -476,65 +521,81 @@ to be replaced from the trial placement.
    * - item
      - arithmetic
      - result
-   * - tile cells
-     - 0.385 mm2 synthesized (see sizing) + 15% for tree and repairs
-     - about 0.44 mm2
    * - tile core
-     - 0.44 / 0.58 = 0.76 mm2, wide side on the spine
-     - 1,025 x 740 um (195 rows of 3.78 um)
+     - 212 rows of 3.78 um, width from the die, on the site grid
+     - 1,031.52 x 801.36 um, 826,619 um2 (819,528 needed)
+   * - tile outline
+     - core with margins of 7.68 um (east and west) and 7.56 um (north
+       and south)
+     - 1,046.88 x 816.48 um
    * - die width
-     - 3 x 1,025 + 2 x 40 um channels + 2 x 32.5 um at the edges
-     - 3,220 um
-   * - spine
-     - 70 (north strip) + 137 (SRAM) + 105 (center strip) + 137 (SRAM) +
-       70 (south strip)
-     - about 520 um
+     - 3 x 1,046.88 + 2 x 40 + 2 x 2
+     - 3,224.64 um
    * - die height
-     - 2 x 740 + 520 + 2 x 5 um between the tile rows and the spine
-     - 2,010 um
+     - 3,224.64 / 1.6 = 2,015.40, rounded up to whole rows
+     - 2,018.52 um (534 rows)
    * - aspect ratio
-     - 3,220 / 2,010
-     - 1.60:1
-   * - die area
-     - 3,220 x 2,010 um
-     - 6.47 mm2
+     - 3,224.64 / 2,018.52
+     - 1.598:1
+   * - channels
+     - tile pitch 1,086.72 um on the site grid, less the tile
+     - 39.84 um
+   * - spine
+     - 112.51 (north strip) + 136.97 (SRAM row) + 128.52 (south strip)
+     - 378.00 um
+   * - SRAM row
+     - 40.32 + 2 x (2 x 702.83 + 70.45) + 191.89 + 40.21
+     - 191.89 um middle gap
+   * - memory bay
+     - one tile column under the spine: 4 x 136.97 um of SRAMs, two pair
+       channels of 63.37 um, 40.69 um between the pairs, 101.17 um for the
+       feeder and 3.78 um at the die's edge
+     - 1,046.88 x 820.26 um
+   * - area outside the tiles
+     - 3,224.64 x 2,018.52 - 5 x 1,046.88 x 816.48 um2
+     - 2.235 mm2
    * - SRAMs
      - 8 x 702.83 x 136.97 um
-     - 0.77 mm2
-   * - SRAM row
-     - 4 x 702.83 = 2,811 um of 3,220 um
-     - about 400 um left for the middle gap and the ends
-   * - area outside the tiles
-     - 6.47 - 6 x 0.758 mm2
-     - 1.92 mm2
+     - 0.770 mm2
    * - top utilization
-     - (0.25 mm2 of the top's cells + 0.77 mm2 of SRAMs) / 1.92 mm2
-     - 53%
+     - (0.216 mm2 of placed cells + 0.770 mm2 of SRAMs) / 2.235 mm2
+     - 44.1%
 
 Tile utilization is the tile's standard-cell area over its core, with a
-target of 58%. Top utilization is the top's standard-cell and SRAM area over
+target of 58%. The placed tile (tile-place-2) has 409,829 um2 of cells, or
+50.0% of its core, which leaves the rest of the 20% for the tree and the
+hold repair. Top utilization is the top's standard-cell and SRAM area over
 the die less the tiles' outlines, with a target of 53%. The channels between
 tiles are at most 40 um.
+
+The top's 44.1% is below its target, and this is still open. The memory
+bay takes a whole tile column (0.859 mm2) for four SRAMs (0.385 mm2) and the
+feeder, and the die's width is set by three tiles across. The spine was
+first planned at 295 um, where five tiles reach about 49% (the six-tile
+arrangement reached 48.9%), but its strips of 71 and 87 um could not carry
+their nets. Its global route exceeded the router's share by 17,247 tracks,
+mostly in the strips beside the SRAM row (top-place-3).
 
 Crossings
 ~~~~~~~~~
 
-The SRAMs block Metal1 to Metal4, so signals cross an SRAM row only in its
-gaps, on the vertical layers Metal2 and Metal4 at 0.48 um pitch, which is
-about four tracks per micron. Per row, 110 feed bits cross in the middle,
-and about 100 sum bits and about 120 configuration bits cross at the ends.
-At full use that needs about 80 um of gap, so a middle gap of about 200 um
-and about 100 um at each end leave the router plenty of room.
+The SRAMs block Metal1 to Metal4, so signals cross the SRAM row only in its
+gaps, on the vertical layers Metal2 and Metal4, which give 2.5 tracks per um
+at the router's share. The middle gap carries the feed to the north strip
+(about 115 nets), the north tiles' configuration (about 120) and the AXI
+nets from the north pins (about 110), which need about 140 um of its
+191.89 um. The outer tiles' configuration and sums, about 120 nets, cross
+in the 70 um spaces between the two SRAMs of each half row. The AFE and
+serializer pins stand beside the south strip, so the row's 40 um ends only
+carry the nets that pass the row at the die's edges.
 
 We keep the top's signals off the tiles, whose outlines block Metal1 to
-Metal4 and whose Metal5 carries their supply straps. The 128 north pins (106 AXI, 4 clock and reset, 18 scan)
-therefore come down the two channels, about 64 per channel. A 40 um channel
-has 83 tracks on each of Metal2 and Metal4, so the channels are less than
-half used.
-
-The placed outline, the measured utilizations and the channel use replace
-these numbers after the trial placement. The measured figures are in the
-README's table of targets.
+Metal4 and whose Metal5 carries their supply straps. The 128 north pins
+(106 AXI, 4 clock and reset, 18 scan) therefore come down the two channels
+between the north tiles, 64 each. A 39.84 um channel has about 100 tracks
+at the router's share, and the channels are kept free of cells, so that
+their tracks carry only these nets and the AXI slave sits in the north
+strip below them.
 
 Power grid
 ----------
@@ -548,24 +609,33 @@ Power grid
      - supply pins
      - share of the 3% static drop
    * - tile
-     - Metal1
-     - Metal4 (vertical) and Metal5 (horizontal)
+     - Metal1, 0.44 um
+     - Metal4 (vertical) and Metal5 (horizontal), 2.0 um wide at a
+       75.6 um pitch
      - Metal5
      - 1.5%
    * - top
-     - Metal1
-     - Metal5 (horizontal) and TopMetal1 (vertical)
+     - Metal1, 0.44 um
+     - TopMetal1 (vertical) over the whole die, VDD and VSS pairs of
+       4.0 um with 4.0 um between them at a 77.62 um pitch. Metal5
+       (horizontal) over every SRAM, 3.0 um wide at a 16 um pitch.
      - TopMetal1
      - 1.5%
 
-TopMetal2 is left to the chip. The drops of the two levels add, so the 3%
-per rail is shared out as 1.5% in the tile and 1.5% in the top. Metal5 runs
-parallel to the rails, so the top's rails join TopMetal1 through via stacks,
-and every channel between tiles gets a TopMetal1 strap. TopMetal1 straps
-cross the tiles and join their Metal5 pins. Metal5 straps cross each SRAM
-and drop to its Metal4 supply pins (``VDD!``, ``VSS!`` and ``VDDARRAY!``,
-which joins ``VDD!``). The drop is computed from the activity of the
-testbench's sustained workload run.
+The drops of the two levels add, so the 3% per rail is shared out as 1.5%
+in the tile and 1.5% in the top. The TopMetal1 pitch is the tile pitch over
+14 (1,086.72 / 14), and one pair is centred on the first channel between
+the north tiles, so each channel holds a pair. The straps cross the tiles
+and join their Metal5 pins through vias. Metal5 runs parallel to the rails,
+so the top's Metal1 rails join TopMetal1 directly through via stacks, and
+the top has no Metal5 straps of its own outside the SRAMs. Every SRAM, the
+bay's included, gets Metal5 straps across it, which drop to its Metal4
+supply pins (``VDD!``, ``VSS!`` and ``VDDARRAY!``, which joins ``VDD!``) and
+rise to the TopMetal1 straps above. TopMetal2 is left empty for the chip.
+The grid step fails when either net has unconnected shapes, or when a tile
+or an SRAM has no vias to its supply pins on either net. The drop will be
+computed from the activity of the testbench's workload run, and has not
+been computed yet.
 
 Test
 ----
@@ -574,9 +644,11 @@ We use full scan with mux-D flops, eight chains in every tile and eight in
 the top. Chain i runs from ``scan_in[i]`` through the top's chain i and then
 through chain i of every tile to ``scan_out[i]``. The tiles follow the
 floorplan, first the north row from west to east and then the south row
-from east to west. Every tile has about 3,450 flops, or about 430 per chain, and the
-top about 2,300, or about 290 per chain. A full chain is therefore about
-290 + 6 x 430 = 2,870 flops, and one load takes about 115 us at 25 MHz.
+from east to west. Every tile has 4,035 flops, or about 505 per chain, and
+the top 2,220, or about 278 per chain. A full chain is therefore about
+278 + 5 x 505 = 2,800 flops, and one load takes about 112 us at 25 MHz.
+The flops are swapped for their scan twins after the floorplan, and the
+chains are not stitched yet.
 
 The clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on
 their test enable (``SCE``), so that every flop shifts. The ``aclk``-domain
@@ -592,9 +664,11 @@ Sizing
 
 The kit's smallest mux-D scan flop, ``sg13g2_sdfrbpq_1``, is 63.5 um2, so
 the flops are more than half of every level's cell area. For the rest we
-count about five cells per adder bit, five ``sg13g2_mux4_1`` per bit of a
+counted about five cells per adder bit, five ``sg13g2_mux4_1`` per bit of a
 16:1 multiplexer, about 300 cells per 13x8 multiplier and about 250 cells
-per 256-entry table. The tile is estimated as follows.
+per 256-entry table. The tile was estimated as follows before the RTL
+existed. Synthesis flattens the tile, so only its flops and clock gates can
+be counted by unit, and the other cells are compared in the total.
 
 .. list-table::
    :header-rows: 1
@@ -604,107 +678,178 @@ per 256-entry table. The tile is estimated as follows.
      - flops
      - other cells
      - area (um2)
+     - measured
    * - phase state
      - 64 x (16 + 11 + 16) bits
      - 2,752
      -
      - 174,800
+     - 2,752 flops
    * - entry clock gates and write decode
      - 64 gates
      -
      - 250
      - 3,300
+     - 128 gates (initial phase and rate, accumulator)
    * - phase select
      - 4 lanes x 43 bits of 16:1
      -
      - 860
      - 32,800
+     - in the total
    * - phase adders
      - 4 x 16 bits
      -
      - 320
      - 2,900
+     - in the total
    * - sine and cosine tables
      - 8 tables of 256 x 8 bits
      -
      - 2,000
      - 18,000
+     - in the total
    * - multipliers
      - 16 of 13 x 8 bits
      -
      - 4,800
      - 43,200
+     - in the total
    * - lane sums, accumulators and rounding
      - about 450 adder bits
      -
      - 2,250
      - 20,300
+     - in the total
    * - configuration read-back
      - 27 bits of 64:1, unless shared with the phase select
      -
      - 570
      - 21,600
+     - in the total
    * - pipeline and port registers
      - feed input, stages, sums, configuration bus
      - 700
      -
      - 44,500
+     - 1,283 flops, 15 stage clock gates
    * - buffers, inverters and control
      - about 20% of the cells
      -
      - 3,300
      - 24,000
+     - in the total
    * - tile total
      -
      - 3,452
      - 14,350
      - 385,400
+     - 4,035 flops, 13,974 other cells, 396,105 um2 with scan flops
 
-So a tile is about 17,800 cells and 0.385 mm2 synthesized, and about
-0.44 mm2 after the tree and repairs. The top's own flops add up as follows.
+So the estimate was about 17,800 cells and 0.385 mm2, and synthesis gave
+18,009 cells and 0.396 mm2 with scan flops. The phase state came out
+exactly as counted, and the pipeline has more flops than we counted
+because every register of the RTL is kept under its own name. The top's
+own flops add up as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - top unit
-     - flops
-   * - AFE capture, demodulation, beat and frame counts, advance
+     - flops (estimate, six tiles)
+     - measured (five tiles)
+   * - AFE capture, demodulation, beat and frame counts, advance copies
      - 314
+     - 343
    * - SRAM write registers, 8 x (26 data + 8 address + 2 enables)
      - 288
+     - 280
    * - SRAM read registers and DOUT registers, 8 x (9 + 26)
      - 280
+     - 288
    * - feeder and two strip repeaters, 3 x 110
      - 330
+     - 372
    * - coarse delays, 64 x 5
+     - 320
      - 320
    * - return registers, collector and ``ser_`` outputs
      - 456
-   * - AXI4-Lite slave, handoff and control
+     - 399
+   * - AXI4-Lite slave, handoff, control and reset synchronizers
      - 290
+     - 218
    * - top total
      - 2,278
+     - 2,220
 
-With about 4,000 cells of logic (demodulation, zero fill and bank select,
-delay lookup, address generation, register decode and read-back, the
-collector's select) and about 3,700 buffers for the broadcast, the sums and
-the configuration bus, the top is about 10,000 cells. Its area is
-2,300 x 63.5 + 7,700 x 9 um2 = 0.215 mm2 synthesized and about 0.25 mm2
-after the tree and repairs, including the SRAM hold buffers.
+We expected about 4,000 cells of logic (demodulation, zero fill and bank
+select, delay lookup, address generation, register decode and read-back,
+the collector's select) and about 3,700 buffers for the broadcast, the sums
+and the configuration bus, so about 10,000 cells. Synthesis leaves those
+buffers to layout and gave 4,603 cells, the 8 SRAMs and 5 tiles included.
+Placement then more than doubles the count. Synthesis ties the SRAMs'
+constant pins to one cell of each value, and placement gives them about
+2,100 tie cells of their own. With 361 port buffers, the ``scan_en`` tree
+and the buffers along the long feed, configuration and sum nets, the top
+ends at 10,421 placed cells.
 
-The beam count ``NUM_BEAMS`` (4 to 6, default 6) is the sizing parameter.
-The cells are counted at the first synthesis, the growth to placement is
-measured on the trial placement, and ``NUM_BEAMS`` is then set so that the
-placed cells of all levels together come nearest 118,000. With a placed tile
-of T cells and a placed top of P cells, six beams are nearer than five while
-6T + P - 118,000 < 118,000 - 5T - P, that is while 11T + 2P < 236,000. With P
-at about 11,500 that means T below about 19,400. Our estimate of 17,800 grows
-to about 20,500 if placement adds 15%, which would make five beams the
-nearer count. Five tiles need a different row arrangement and die, which we
-derive again in the same way once the count is known. The throughput is
-4 x ``NUM_BEAMS`` sums per frame in every case, and the testbench reads the
-beam count from its register.
+.. list-table::
+   :header-rows: 1
 
-The trial synthesis and placement record in runs/ gives the measured counts
-that replace these estimates, and the README's table of targets gives the
-current figures.
+   * - level
+     - estimate (cells)
+     - synthesized
+     - placed
+     - growth
+   * - tile
+     - 17,800
+     - 18,009
+     - 20,280 (20,250 on the five-tile outline)
+     - +12.6%
+   * - top's own, six tiles
+     - 10,000
+     - 4,696
+     - 10,931
+     - +133%
+   * - top's own, five tiles
+     -
+     - 4,603
+     - 10,421
+     - +126%
+
+The beam count ``NUM_BEAMS`` (4 to 6) is the sizing parameter. The cells
+were counted at the first synthesis, the growth to placement was measured
+on the trial placement, and ``NUM_BEAMS`` was then set so that the placed
+cells of all levels together come nearest 118,000. With a placed tile of
+T cells and a placed top of P cells, six beams are nearer than five while
+6T + P - 118,000 < 118,000 - 5T - P, that is while 11T + 2P < 236,000.
+With T = 20,280 and P = 10,931 this is 244,942, so five beams are nearer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_BEAMS
+     - placed cells, all levels
+     - from 118,000
+     - sums per frame
+   * - 4
+     - about 4 x 20,250 + 9,900 = 90,900 (top not run)
+     - about -27,100
+     - 16
+   * - 5
+     - 5 x 20,250 + 10,421 = 111,671
+     - -6,329
+     - 20
+   * - 6
+     - 6 x 20,280 + 10,931 = 132,611
+     - +14,611
+     - 24
+
+So ``NUM_BEAMS`` is 5, and the throughput is 4 x 5 = 20 sums per frame,
+which meets the goal of four sums per beam per frame. The testbench reads
+the beam count from its register. Five tiles need the arrangement described
+under Floorplan. The counts are from placement before the clock tree and
+the hold repair, and the decision stands on them as the rule says. The
+sizing run record gives the runs behind these figures, and the README's
+table of targets gives the current ones.
