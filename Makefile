@@ -40,7 +40,7 @@ FORCE:
 include flow/tile.mk
 -include flow/top.mk
 
-.PHONY: help synth ci ci-flow ci-signoff check-floorplan-top
+.PHONY: help synth ci ci-flow check-floorplan-top
 help:
 	@echo "targets: synth synth-tile synth-top place-tile views-tile place-top check-floorplan-tile check-floorplan-top ci-flow ci"
 
@@ -50,16 +50,43 @@ synth: synth-tile synth-top
 # global placement, its checks, and its last netlist proved against the RTL.
 ci-flow: ci-flow-tile
 
-# Every landing: the flow above, the floorplan and scan targets on its
-# placement, the top's constraints on its synthesized netlist, and the
-# lock, design and bench checks of both levels.
+# Every landing: the model's self-test, the tile's flow through global
+# placement with its checks and equivalence, the floorplan and scan targets
+# on that placement, the top's constraints on its synthesized netlist, the
+# lock, design, bench and mutant checks of both levels, and the four-state
+# reset check. Every step runs, and the summary counts them.
 TOP_SIGNOFF ?= signoff/mbf_top.toml
-ci: ci-flow ci-signoff
-	$(MAKE) check-floorplan-tile TILE_CHECKED=4_global_place
-ci-signoff: $(SYNTH_TOP_DIR)/synth.v
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+CI_STEPS := model-test ci-flow-tile ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: model-test ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck
+model-test:
+	cd model && $(PYTHON) -m unittest -q test_mbf_model
+
+ci-floorplan-tile:
+	$(MAKE) --no-print-directory check-floorplan-tile TILE_CHECKED=4_global_place
+
+ci-early-top: $(SYNTH_TOP_DIR)/synth.v
 	signoff run $(TOP_SIGNOFF) --early $(SYNTH_TOP_DIR)/synth.v
-	signoff run $(TILE_SIGNOFF) --only lock,design,bench
-	signoff run $(TOP_SIGNOFF) --only lock,design,bench
+
+ci-signoff-tile:
+	signoff run $(TILE_SIGNOFF) --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_tile
+
+ci-signoff-top:
+	signoff run $(TOP_SIGNOFF) --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_top
+
+# unknown register contents, then both resets: no control output may stay X
+xcheck:
+	SIMULATE_4STATE="$(SIMULATE_4STATE)" $(PYTHON) scripts/xcheck_reset.py
 
 # floorplan and scan targets of the placed top
 check-floorplan-top: $(TOP)/4_place.odb

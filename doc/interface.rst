@@ -162,8 +162,8 @@ Latency
 
 Let the last beat of a subarray be on the AFE port in cycle t. With no hold
 on the port in cycles t + 1 to t + 12, beams 0 and 1 of that subarray are on
-``ser_data`` in cycle t + 19, beams 2 and 3 in t + 20 and beams 4 and 5 in
-t + 21. So L = 19 for every subarray, beam pair and firing, and the last sum
+``ser_data`` in cycle t + 19, beams 2 and 3 in t + 20 and beam 4 in t + 21
+(with the upper half of that beat 0). So L = 19 for every subarray, beam pair and firing, and the last sum
 of a group leaves at t + 21. A hold delays the group by one cycle when the
 advance register is low because of it while the subarray's last beat is
 still in a stage that moves on advance. Without other holds that is a hold
