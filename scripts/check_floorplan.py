@@ -9,6 +9,7 @@ import sys
 TARGETS = {
     "tile": {
         "utilization_pct": 58.0,
+        "utilization_floor_pct": 46.4,
         "signal_layers": ["Metal1", "Metal2", "Metal3", "Metal4"],
         "supply_pin_layers": ["Metal5"],
         "unused_layers": ["TopMetal1", "TopMetal2"],
@@ -16,6 +17,7 @@ TARGETS = {
     },
     "top": {
         "utilization_pct": 53.0,
+        "utilization_floor_pct": 52.0,
         "signal_layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
         "supply_pin_layers": ["TopMetal1"],
         "unused_layers": ["TopMetal2"],
@@ -39,9 +41,11 @@ TOP_SIDES = [
 SRAM_ORIENTATIONS = ("R0", "MX")
 
 # An unplaced design can pass no check; allow a little rounding above the
-# target, and flag a core that is far too large for its cells.
+# target. The floor below it differs by level: the tile's core is sized for
+# its cells after the clock tree and repairs, which add up to a fifth to a
+# placed tile (58 / 1.25), while the top's own cells grow little after
+# placement, so its floor is one point under the target.
 UTILIZATION_ABOVE = 0.5
-UTILIZATION_FLOOR = 1.25
 
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
 
@@ -198,8 +202,8 @@ def check_utilization(level, design, masters, sites, target, faults, figures):
     figures["utilization_pct"] = round(utilization, 2)
     if utilization > target["utilization_pct"] + UTILIZATION_ABOVE:
         faults.append(f"utilization {utilization:.1f}% is over the target {target['utilization_pct']:g}%")
-    if utilization < target["utilization_pct"] / UTILIZATION_FLOOR:
-        faults.append(f"utilization {utilization:.1f}% leaves the core far too large for the target {target['utilization_pct']:g}%")
+    if utilization < target["utilization_floor_pct"]:
+        faults.append(f"utilization {utilization:.1f}% is under the target {target['utilization_pct']:g}% (floor {target['utilization_floor_pct']:g}%)")
 
 
 def check_keepouts(design, masters, sites, faults):
