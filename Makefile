@@ -75,8 +75,8 @@ model-test:
 ci-floorplan-tile:
 	$(MAKE) --no-print-directory check-floorplan-tile TILE_CHECKED=4_global_place
 
-ci-early-top: $(SYNTH_TOP_DIR)/synth.v
-	signoff run $(TOP_SIGNOFF) --early $(SYNTH_TOP_DIR)/synth.v
+ci-early-top: synth-top
+	signoff run $(TOP_SIGNOFF) --early $(BUILD)/synth_top/synth.v
 
 ci-signoff-tile:
 	signoff run $(TILE_SIGNOFF) --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_tile
