@@ -168,3 +168,114 @@ spans about 3 mm of wire. The top's rails join TopMetal1 directly, because
 Metal5 runs parallel to them, and every channel between tiles gets a
 TopMetal1 strap. Shift mode assumes that the chip bypasses its ``aclk``
 divider in test.
+
+Review of the five-tile plan
+----------------------------
+
+The move to five tiles changed the floorplan, so the plan was reviewed again
+in the same way, by a reviewer who had only the requirements, the plan, the
+interface specification and the limits. The findings and what became of
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - test or run
+   * - F1
+     - high
+     - The plan's text holds stages t+3 to t+15 on advance and lets the
+       later stages act on the valid bit alone. Read that way, the last
+       subarray of a firing sits complete in the t+15 register after the
+       drain, and the round stage would take it again on every edge until
+       the next firing.
+     - The RTL already sets the accumulator's completion flag only on the
+       advancing edge that adds beat 4s+3 and clears it on every other
+       edge, so ``sum_valid`` is a one-cycle pulse. The interface
+       specification now says so.
+     - ``+test=gate`` (every firing ends with the gate low for longer than
+       the pipeline) and ``+test=hold``; every ``ser_valid`` beat beyond the
+       model's fails the bench.
+   * - F2
+     - low
+     - With two sums a beat, beams 0 and 1 leave at t+19 and beam 4 at
+       t+21, so the latency differs by beam.
+     - None. The plan gives beam b its fixed slot L + b/2, and the locked
+       figures bind the largest latency of any sum (21) and the spread of L
+       (0), both within a run and between runs. The system beamformer takes
+       each beam's slot from the interface specification.
+     - ``+test=workload`` and ``+test=latency``, goals at the top.
+   * - F3
+     - low
+     - With five beams a subarray's group is three beats, and the last one
+       carries a single sum, so a frame carries 20 sums in 12 beats.
+     - None. The requirements accept four to six beams at four sums per
+       beam per frame, which is the locked goal, and the interface
+       specification gives the half-filled beat.
+     - ``+test=workload`` (``sums_per_16_cycles`` 20, ``beams`` 5).
+   * - F4
+     - medium
+     - 53% top utilization needs at most 1.860 mm2 outside the tiles, so a
+       die of at most 6.134 mm2. At 1.6:1 that is 3,133 um wide, so tiles
+       at most 1,016 um wide, at least 841 um tall, and a spine of at most
+       268 um, while a 295 um spine already overflowed global routing by
+       17,247 tracks.
+     - Recorded as a miss with this derivation in the pending list and the
+       README (44.2% placed), with no further spine trials.
+     - Own floorplan check on the placed top; run records top-place-3 and
+       top-place-4.
+   * - F5
+     - medium
+     - Counted from the clock pin, the tile's port budgets would fail once
+       the tile's tree adds about 1.0 ns (``cfg_rdata`` arriving at 1.70 ns
+       against 1.5 ns).
+     - None needed. The constraints take every port budget from the mean
+       clock arrival at the level's registers, which follows the tree at
+       every corner.
+     - Tile sign-off checks sdc and slack, and flat timing across the
+       levels.
+   * - F6
+     - medium
+     - ``feed_advance`` reached the tile pins at 1.50 ns in top-place-4,
+       with ideal clocks, against its 1.5 ns budget, because the placer
+       drew each tile's advance copy toward its far input.
+     - Each tile's advance copy is to be held within a few rows of its
+       tile's ``feed_advance`` pin, so that the long wire is on the copy's
+       input, which has the whole cycle.
+     - Top placement after the change, and the top's sign-off slack.
+   * - F7
+     - medium
+     - The interface let ``aclk`` coincide exactly with ``clk``. A chip
+       divider delays ``aclk`` by its clock-to-output, and the handoff
+       registers have little hold margin to spare.
+     - The integration notes are to give the allowed offset between the two
+       clocks at the block's pins, and the top's constraints to model it as
+       a range of source latency on ``aclk``.
+     - Top sign-off hold and flat timing in func mode.
+   * - F8
+     - low
+     - The die was 3,224.64 x 2,018.52 um (1.598:1), and its 2.16 um east
+       and west edges put the tiles off the 0.48 um site grid.
+     - The die width is to be taken from the tiles plus whole sites, and
+       the height from 1.6:1.
+     - Own floorplan check (aspect ratio and tile origins).
+   * - F9
+     - low
+     - Strip heights, the feed hop to the north repeater and the tile's
+       placed utilization disagreed between the plan's text and its tables.
+     - Corrected in the plan.
+     - None (documentation).
+   * - F10
+     - low
+     - The requirements put the tile's grid on Metal5, and the plan adds
+       Metal4 straps, which take Metal4 signal tracks.
+     - None. Metal5 runs parallel to the Metal1 rails, so the tile's Metal4
+       straps join the rails to its Metal5 supply pins, as the plan's power
+       grid section says. The tile's signals still route on Metal1 to
+       Metal4 and its supply pins are on Metal5.
+     - Tile sign-off checks grid and routing (top layer Metal4, supply
+       layer Metal5).

@@ -22,7 +22,8 @@ Clocks and resets
    * - ``aclk``
      - in
      - AXI clock, 15 ns. It is the chip's divide-by-two of ``clk``: every
-       rising edge of ``aclk`` coincides with a rising edge of ``clk``.
+       rising edge of ``aclk`` coincides with a rising edge of ``clk``,
+       within 0.1 ns at the block's pins.
    * - ``rst_n``
      - in
      - core reset, active low, asynchronous assertion
@@ -223,7 +224,10 @@ drain. After the registered gate falls, the drain runs for the 12 cycles
 that follow, which carries the last beat through the accumulator. If the
 gate rises again before the drain has ended, the drain stops and the new
 firing's beats move the pipeline on, so that a hold in the new firing
-stalls it as usual. The stages before and after move in every cycle.
+stalls it as usual. The stages before and after move in every cycle. The
+accumulator's completion flag is set only by the advancing edge that adds a
+subarray's beat 4s+3 and is cleared on every other edge, so each complete
+subarray leaves exactly once however long the pipeline then holds.
 
 Throughput
 ----------
