@@ -31,3 +31,8 @@ run_equivalence = EQUIV_THREADS=$(THREADS) tools/equivalence.sh $(1) $(2)
 
 # Four-state simulation from unknown register contents, for the reset check
 SIMULATE_4STATE := $(SIMULATOR) sim --seed 1
+
+# The layout tool's summary lines in a stage log: the clock tree's buffers,
+# latency and skew, global-route overflow and wire, the router's violation
+# counts, antennas, wiring faults, the stage's time and the flow's own lines.
+layout_excerpt = grep -E 'CTS-0(017|018|901)|CTS-09(12|27|28)|GRT-9038|GRT-9011|GRT-0018|DRT-0199|ANT-000[12]|GRT-0302|DRT-9905|^stage |^clock insertion|^router violations|^worst slack' $(1) || true
