@@ -3,6 +3,7 @@
 set results $::env(RESULTS_DIR)
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
+set stage_start [clock seconds]
 
 # libraries
 read_lef $::env(TECH_LEF)
@@ -10,8 +11,21 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# A stage that repairs hold reads the fast corner too. Without
+# FAST_LIB_FILES the session has one corner, from LIB_FILES.
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -58,4 +72,5 @@ proc load_checkpoint {stage} {
 proc save_checkpoint {stage} {
   write_db $::results/$stage.odb
   write_def $::results/$stage.def
+  puts "stage $stage: [expr {[clock seconds] - $::stage_start}] s"
 }

@@ -1,7 +1,7 @@
 # Beam tile repair of design rules and timing on the placement
 
 source $::env(FLOW_DIR)/common.tcl
-load_checkpoint 5_detail_place
+load_checkpoint 6_detail_place
 
 estimate_parasitics -placement
 
@@ -20,5 +20,5 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-save_checkpoint 6_repair
-write_verilog $results/6_repair.v
+save_checkpoint 7_repair
+write_verilog $results/7_repair.v

@@ -1,8 +1,18 @@
-# Placed timing at the slow corner, and the placement's figures
+# Timing of a stage at its corners, and its figures
 
 source $::env(FLOW_DIR)/common.tcl
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set clock_tree_built 1
+}
 load_checkpoint $::env(REPORT_STAGE)
-estimate_parasitics -placement
+switch $::env(PARASITICS) {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  extraction {
+    set_extraction_rules_file $::env(RCX_RULES)
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  }
+}
 
 set file $reports/$::env(REPORT_STAGE)_timing.rpt
 report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -format end > $file
@@ -25,12 +35,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 report_design_area >> $file
 
 # figures for the table of runs
+# Fill cells count neither as cells nor as area.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
   incr cells
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
@@ -53,4 +67,17 @@ puts $figures "area_um2 [format %.0f $area]"
 puts $figures "utilization_pct [format %.1f [expr {100 * $area * $dbu * $dbu / $core}]]"
 puts $figures "flops $flops"
 puts $figures "scan_flops $scan"
+
+# Clock figures at the slow corner behind a tree: the mean arrival at the
+# registers, which the top balances against, and the earliest to the latest
+# arrival with the derates.
+if {[info exists clock_tree_built]} {
+  set scene [expr {[info exists ::env(FAST_LIB_FILES)] ? "slow" : [lindex [sta::scenes] 0 0]}]
+  puts $figures "clock_insertion_ns [format %.3f [mean_clock_arrival clk $scene]]"
+  with_output_to_variable latency { report_clock_latency -clock clk -scenes $scene -digits 3 }
+  if {![regexp {(\S+) skew} $latency -> spread]} {
+    error "no clock latency report"
+  }
+  puts $figures "clock_arrival_spread_ns $spread"
+}
 close $figures
