@@ -14,6 +14,7 @@ TARGETS = {
         "supply_pin_layers": ["Metal5"],
         "unused_layers": ["TopMetal1", "TopMetal2"],
         "chains": 8,
+        "chain_spread": 1,
     },
     "top": {
         "utilization_pct": 53.0,
@@ -381,49 +382,85 @@ def check_macros(level, design, masters, target, faults, figures):
     return {"spine": spine, "channels": channels}
 
 
-def check_scan(design, target, chains_wanted, faults, figures):
+def check_scan(design, masters, target, chains_wanted, faults, figures):
+    """Trace each scan input to its scan output, through buffers, inverters and hardened blocks.
+
+    A hardened block's chain i runs from its scan_in[i] to its scan_out[i],
+    as its own check holds it.
+    """
     flops = {n for n, c in design["components"].items() if re.match(r"sg13g2_s?df", c["master"])}
     plain = sorted(n for n in flops if not design["components"][n]["master"].startswith("sg13g2_sdf"))
     figures["flops"] = len(flops)
     if plain:
         faults.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
+    if chains_wanted is None:
+        return
     loads = {}
-    for net, pins in design["nets"].items():
-        for instance, pin in pins:
-            loads.setdefault(net, []).append((instance, pin))
     drives = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
+            loads.setdefault(net, []).append((instance, pin))
             drives.setdefault((instance, pin), []).append(net)
+
+    def following(net):
+        """The scan data pins, scan outputs and block scan inputs that a net reaches."""
+        reached = []
+        frontier = [net]
+        visited = set()
+        while frontier:
+            current = frontier.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for instance, pin in loads.get(current, []):
+                master = design["components"].get(instance, {}).get("master", "")
+                if instance == "PIN" and pin.startswith("scan_out"):
+                    reached.append(("port", pin))
+                elif pin == "SCD" and instance in flops:
+                    reached.append(("flop", instance))
+                elif pin.startswith("scan_in") and masters.get(master, {}).get("class", [""])[0] == "BLOCK":
+                    reached.append(("block", instance, pin))
+                elif PASS_THROUGH.match(master) and pin == "A":
+                    frontier += drives.get((instance, "X"), []) + drives.get((instance, "Y"), [])
+        return reached
+
     chains = 0
+    lengths = []
     covered = set()
     for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):
         net = next((n for n, pins in design["nets"].items() if ("PIN", port) in pins), None)
         length = 0
-        seen = set()
-        while net is not None and net not in seen:
-            seen.add(net)
-            following = None
-            for instance, pin in loads.get(net, []):
-                if instance == "PIN" and pin.startswith("scan_out"):
+        while net is not None:
+            reached = following(net)
+            if len(reached) != 1:
+                faults.append(f"the chain from {port} reaches {len(reached)} scan pins after {length} flops")
+                break
+            step = reached[0]
+            if step[0] == "port":
+                if step[1] != port.replace("scan_in", "scan_out"):
+                    faults.append(f"the chain from {port} ends at {step[1]}")
+                else:
                     chains += 1
-                    following = None
-                    break
-                master = design["components"].get(instance, {}).get("master", "")
-                if pin == "SCD" and instance in flops:
-                    length += 1
-                    covered.add(instance)
-                    following = next(iter(drives.get((instance, "Q"), [])), None)
-                    break
-                if PASS_THROUGH.match(master):
-                    following = next((n for n in drives.get((instance, "X"), []) + drives.get((instance, "Y"), []) if n != net), None)
-            net = following
+                    lengths.append(length)
+                break
+            if step[0] == "block":
+                net = next(iter(drives.get((step[1], step[2].replace("scan_in", "scan_out")), [])), None)
+                continue
+            if step[1] in covered:
+                faults.append(f"scan flop {step[1]} is on a chain twice")
+                break
+            covered.add(step[1])
+            length += 1
+            net = next(iter(drives.get((step[1], "Q"), [])), None)
     figures["chains"] = chains
-    if chains_wanted is not None:
-        if chains != chains_wanted:
-            faults.append(f"{chains} complete scan chains, not {chains_wanted}")
-        if flops - covered:
-            faults.append(f"{len(flops - covered)} scan flops are on no chain")
+    figures["chain_lengths"] = "/".join(str(length) for length in lengths)
+    if chains != chains_wanted:
+        faults.append(f"{chains} complete scan chains, not {chains_wanted}")
+    if flops - covered:
+        faults.append(f"{len(flops - covered)} scan flops are on no chain")
+    spread = target.get("chain_spread")
+    if spread is not None and lengths and max(lengths) - min(lengths) > spread:
+        faults.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {spread}")
 
 
 def main():
@@ -448,7 +485,7 @@ def main():
         geometry = check_macros(args.level, design, masters, target, faults, figures)
         check_pins(args.level, design, target, faults, geometry)
         check_layers(design, target, faults)
-        check_scan(design, target, target["chains"] if args.chains else None, faults, figures)
+        check_scan(design, masters, target, target["chains"] if args.chains else None, faults, figures)
     except Fail as error:
         print(f"FAIL {args.level}: {error}")
         return 1
