@@ -7,10 +7,6 @@ synth = "build/mbf_tile/synth/synth.v"
 def = "build/mbf_tile/final.def"
 gds = "build/mbf_tile/final.gds"
 
-# The bench is the top's, which holds the SRAMs.
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 # the SRAMs of the top's RTL, which the tile's bench runs in
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
