@@ -370,6 +370,19 @@ def run_hold(beams):
     stimulus.hold(2)
     stimulus.beats(uniform_beats(rng, BEATS_PER_FRAME))
     case.segment(stimulus, config, "a firing that starts with two holds while the previous one drains")
+
+    # Subarray 0 ends in cycle t = 7. Holds in t + 1 and t + 13 fall in its
+    # window, which they extend to t + 14, and the one in t + 15 does not.
+    stimulus = Stimulus()
+    stimulus.idle(4)
+    stimulus.beats(uniform_beats(rng, 4))
+    stimulus.hold(1)
+    stimulus.beats(uniform_beats(rng, 11))
+    stimulus.hold(1)
+    stimulus.beats(uniform_beats(rng, 1))
+    stimulus.hold(1)
+    stimulus.beats(uniform_beats(rng, BEATS_PER_FRAME))
+    case.segment(stimulus, config, "holds at both ends of a window that holds have extended")
     return case
 
 
@@ -399,6 +412,11 @@ def run_reset_core(beams):
     stimulus.idle(6)
     stimulus.beats(uniform_beats(rng, 2 * BEATS_PER_FRAME + 4))
     case.segment(stimulus, second, "a firing with the reset synchronizers bypassed")
+
+    stimulus = Stimulus()
+    stimulus.idle(4)
+    stimulus.beats(uniform_beats(rng, 3 * BEATS_PER_FRAME))
+    case.segment(stimulus, 0, "a firing with the cleared configuration that a core reset cuts in an output beat")
     return case
 
 

@@ -100,6 +100,13 @@ class Timing(unittest.TestCase):
         beats = simulate(self.cycles(pattern, frame_of([10, 0, 0, 0])), Config())
         self.assertEqual(beats[0].cycle, 2 + 3 + 19 + 1)
 
+    def test_holds_extend_window(self):
+        # last beat in t = 5: holds in t + 1 and t + 13 count, the one in t + 15 does not
+        pattern = ([(0, 0)] * 2 + [(1, 1)] * 4 + [(1, 0)] + [(1, 1)] * 11 + [(1, 0)] + [(1, 1)]
+                   + [(1, 0)] + [(0, 0)] * 40)
+        beats = simulate(self.cycles(pattern, frame_of([10, 0, 0, 0])), Config())
+        self.assertEqual(beats[0].cycle, 5 + 19 + 2)
+
     def test_hold_during_drain(self):
         pattern = ([(0, 0)] * 2 + [(1, 1)] * 16 + [(0, 0)] + [(1, 0)] * 2 + [(1, 1)] * 16
                    + [(0, 0)] * 40)

@@ -7,6 +7,8 @@ module mbf_tb;
   localparam int MAX_BEAMS = 8;
   localparam int HISTORY = 4096;
   localparam int LOOKBACK = 13;
+  localparam int LATENCY = 19;
+  localparam int MOVES_TO_ACCUMULATOR = 12;
   localparam logic [31:0] MAGIC = 32'h4D424643;
   localparam logic [31:0] ID_VALUE = 32'h4D424601;
   localparam logic [1:0] OKAY = 2'b00;
@@ -137,6 +139,7 @@ module mbf_tb;
   longint latency_max = 0;
   longint sum_latency_max = 0;
   longint groups_seen = 0;
+  longint groups_after_holds = 0;
   int window_segment = -1;
   longint window_offset = 0;
   longint window_low = -1;
@@ -266,6 +269,19 @@ module mbf_tb;
     return 0;
   endfunction
 
+  // A group leaves at t + 19 + h, where h counts the holds in a window of
+  // 12 cycles after t that every hold extends by one cycle.
+  function automatic int holds_in_window(input longint last_beat);
+    int moves, holds;
+    moves = 0;
+    holds = 0;
+    for (longint k = last_beat + 1; moves < MOVES_TO_ACCUMULATOR; k++) begin
+      if (hold_hist[slot(k)]) holds++;
+      else moves++;
+    end
+    return holds;
+  endfunction
+
   function automatic bit hold_between(input longint from_cycle, input longint to_cycle);
     for (longint k = from_cycle; k <= to_cycle; k++) begin
       if (k >= 0 && k < cycle && hold_hist[slot(k)]) return 1'b1;
@@ -370,16 +386,28 @@ module mbf_tb;
     return active_at(decision_cycle);
   endfunction
 
+  // Asserts the reset on the falling clk edge after the ready has risen.
+  task automatic ready_reset(input bit write_side, input int reset_kind, output bit done);
+    done = 1'b0;
+    #(period_ns / 8.0);
+    if ((write_side ? s_axi_awready : s_axi_arready) !== 1'b1) return;
+    @(negedge clk);
+    assert_reset(reset_kind == 4 ? 2 : 1);
+    done = 1'b1;
+  endtask
+
   function automatic bit axi_reset_since(input realtime from_time);
     return aresetn !== 1'b1 || axi_reset_on > from_time;
   endfunction
 
   // reset_kind: 1 core reset and 2 AXI reset half a clk period after acceptance,
-  // 3 AXI reset once the response is waiting for ready
+  // 3 AXI reset once the response is waiting for ready, 4 AXI reset and 5 core
+  // reset while the ready is high, before the edge that would accept
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, input int ready_delay, input int reset_kind);
     int count, outcome, beam, element, kind;
     bit caught;
+    bit hit = 1'b0;
     realtime start_time;
     last_got = 1'b0;
     kind = decode(address, beam, element);
@@ -394,6 +422,16 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1 && aresetn === 1'b1) break;
+      if (reset_kind >= 4) ready_reset(1'b1, reset_kind, hit);
+      if (hit) begin
+        if (reset_kind == 4) begin
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+          return;
+        end
+        reset_kind = 0;
+        hit = 1'b0;
+      end
       if (++count > 500) begin
         fail($sformatf("write to %03h not accepted", address));
         @(negedge clk);
@@ -531,6 +569,7 @@ module mbf_tb;
 
   task automatic axi_read(input logic [11:0] address, input int ready_delay, input int reset_kind);
     int count;
+    bit hit = 1'b0;
     realtime start_time;
     last_got = 1'b0;
     @(negedge clk);
@@ -541,6 +580,15 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_arready === 1'b1 && aresetn === 1'b1) break;
+      if (reset_kind >= 4) ready_reset(1'b0, reset_kind, hit);
+      if (hit) begin
+        if (reset_kind == 4) begin
+          axi_arvalid = 1'b0;
+          return;
+        end
+        reset_kind = 0;
+        hit = 1'b0;
+      end
       if (++count > 500) begin
         fail($sformatf("read of %03h not accepted", address));
         @(negedge clk);
@@ -672,6 +720,9 @@ module mbf_tb;
   logic [1:0] b_held = '0;
   logic [1:0] r_held = '0;
   logic [31:0] rdata_held = '0;
+  logic [1:0] bresp_kept = '0;
+  logic [1:0] rresp_kept = '0;
+  logic [31:0] rdata_kept = '0;
   bit core_reset_last_edge = 1'b0;
 
   bit axi_trace = 1'b0;
@@ -691,6 +742,12 @@ module mbf_tb;
       if (aresetn !== 1'b1 || axi_reset_on > $realtime - 0.5 * period_ns) begin
         if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
           fail("AXI outputs not low in AXI reset");
+        if ({s_axi_bresp, s_axi_rresp, s_axi_rdata} !== 36'd0)
+          fail($sformatf("AXI response payload in AXI reset: bresp %0d rresp %0d rdata %08h",
+                         s_axi_bresp, s_axi_rresp, s_axi_rdata));
+        bresp_kept = '0;
+        rresp_kept = '0;
+        rdata_kept = '0;
         write_open = 1'b0;
         read_open = 1'b0;
         b_waiting = 1'b0;
@@ -718,6 +775,17 @@ module mbf_tb;
         if (read_done) read_open = 1'b0;
         if (write_accept) write_open = 1'b1;
         if (read_accept) read_open = 1'b1;
+        // The payload keeps the last response's values between responses.
+        if (s_axi_bvalid === 1'b1) bresp_kept = s_axi_bresp;
+        else if (s_axi_bresp !== bresp_kept)
+          fail($sformatf("bresp %0d with bvalid low, last response %0d", s_axi_bresp, bresp_kept));
+        if (s_axi_rvalid === 1'b1) begin
+          rresp_kept = s_axi_rresp;
+          rdata_kept = s_axi_rdata;
+        end else if (s_axi_rresp !== rresp_kept || s_axi_rdata !== rdata_kept) begin
+          fail($sformatf("rresp %0d rdata %08h with rvalid low, last response %0d %08h",
+                         s_axi_rresp, s_axi_rdata, rresp_kept, rdata_kept));
+        end
         b_waiting = s_axi_bvalid === 1'b1 && !axi_bready;
         r_waiting = s_axi_rvalid === 1'b1 && !axi_rready;
         b_held = s_axi_bresp;
@@ -726,6 +794,29 @@ module mbf_tb;
       end
     end
     core_reset_last_edge = core_reset_now;
+  end
+
+  // Both resets act at once: the outputs are low within the cycle of the assertion.
+  int core_resets_on_first = 0;
+  int core_resets_on_valid = 0;
+  int core_resets_on_ready = 0;
+  int axi_resets_on_handshake = 0;
+
+  always @(negedge rst_n) begin
+    if (ser_first === 1'b1) core_resets_on_first++;
+    if (ser_valid === 1'b1 && ser_first !== 1'b1) core_resets_on_valid++;
+    if (s_axi_awready === 1'b1 || s_axi_arready === 1'b1) core_resets_on_ready++;
+    #(period_ns / 8.0);
+    if (rst_n === 1'b0 && {ser_valid, ser_first, ser_data} !== 66'd0)
+      fail($sformatf("ser_ outputs just after rst_n fell: valid %b first %b data %016h", ser_valid, ser_first, ser_data));
+  end
+
+  always @(negedge aresetn) begin
+    if ({s_axi_awready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 4'd0) axi_resets_on_handshake++;
+    #(period_ns / 8.0);
+    if (aresetn === 1'b0 && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'd0)
+      fail($sformatf("AXI outputs just after aresetn fell: awready %b wready %b arready %b bvalid %b rvalid %b",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
   end
 
   // Output checker
@@ -738,6 +829,7 @@ module mbf_tb;
     logic [191:0] entry;
     longint last_beat, measured;
     int position;
+    if (checking && scan_out !== 8'd0) fail($sformatf("scan_out %b before the chains are stitched", scan_out));
     if (checking) begin
       if (ser_valid === 1'b1 && cycle >= window_low && cycle < window_high) window_beats++;
       if (expect_index < expect_end && expect_cycle(expect_index) == cycle) begin
@@ -758,6 +850,11 @@ module mbf_tb;
             completion_head++;
           end
           measured = cycle - last_beat;
+          if (measured != longint'(LATENCY + holds_in_window(last_beat)))
+            fail($sformatf("group %0d cycles after its subarray's last beat in segment cycle %0d, expected %0d with %0d holds",
+                           measured, last_beat - segment_start, LATENCY + holds_in_window(last_beat),
+                           holds_in_window(last_beat)));
+          if (holds_in_window(last_beat) > 0) groups_after_holds++;
           if (measured < latency_min) latency_min = measured;
           if (measured > latency_max) latency_max = measured;
           groups_seen++;
@@ -1006,7 +1103,10 @@ module mbf_tb;
         release_core_reset();
         axi_read(12'h000, 0, 0);
         read_reg(12'h004);
+        if (afe_gate !== 1'b1 || last_rdata[0] !== 1'b1)
+          fail($sformatf("STATUS %08h with the gate high since before the core reset ended", last_rdata));
         write_ok(12'h100 + 12'd4, 32'h0000_0005);
+        if (last_resp !== SLVERR) fail("DELAY write taken with the gate high after the core reset");
         read_reg(12'h004);
         wait_cycles(20);
       end
@@ -1062,6 +1162,54 @@ module mbf_tb;
     scan_mode = 1'b0;
     wait_cycles(8);
     read_reg(12'h000);
+
+    // Core reset in a cycle with ser_first high
+    fork
+      play(3, 1'b1);
+      begin
+        wait_output(1'b1, 2);
+        rst_n = 1'b0;
+        wait_cycles(4);
+        release_core_reset();
+      end
+    join
+    if (core_resets_on_first == 0) fail("no core reset was asserted with ser_first high");
+
+    // One transfer leaves the core's answers odd in number, then a core reset
+    // alone in a cycle with ser_valid high and ser_first low, then transfers.
+    read_reg(12'h000);
+    fork
+      play(3, 1'b0);
+      begin
+        wait_output(1'b0, 1);
+        rst_n = 1'b0;
+        wait_cycles(5);
+        release_core_reset();
+      end
+    join
+    if (core_resets_on_valid == 0) fail("no core reset was asserted with ser_valid high and ser_first low");
+    read_reg(12'h000);
+    write_ok(12'h100 + 12'd60, 32'h0000_0013);
+    read_reg(12'h100 + 12'd60);
+    write_ok(12'h200 + 12'(256 * (beams - 2) + 4 * 17), 32'h0155_A5C3);
+    read_reg(12'h200 + 12'(256 * (beams - 2) + 4 * 17));
+    write_ok(12'h00C, 32'h0000_0001);
+    read_reg(12'h004);
+    axi_write_read(12'h100 + 12'd60, 32'h0000_0007);
+    read_reg(12'h7F0);
+    write_ok(12'h004, 32'h0000_0004);
+    read_reg(12'h004);
+  endtask
+
+  // Waits for the count-th output beat with ser_first as given and data not 0,
+  // and returns on the falling clk edge in its cycle.
+  task automatic wait_output(input bit first, input int count);
+    int seen;
+    seen = 0;
+    while (seen < count) begin
+      @(negedge clk);
+      if (ser_valid === 1'b1 && ser_first === first && ser_data !== 64'd0) seen++;
+    end
   endtask
 
   task automatic run_reset_axi();
@@ -1115,6 +1263,23 @@ module mbf_tb;
     if (last_got) fail("read with its response pending got through an AXI reset");
     @(posedge aclk);
     release_axi_reset();
+
+    // AXI reset while awready and then arready are high: neither is accepted
+    begin
+      logic [31:0] old_value;
+      old_value = shadow_value(12'h100 + 12'd44);
+      axi_write(12'h100 + 12'd44, ~old_value & 32'h1F, 4'hF, 0, 4);
+      if (last_got) fail("write got a response through an AXI reset");
+      @(posedge aclk);
+      release_axi_reset();
+      read_reg(12'h100 + 12'd44);
+      axi_read(12'h100 + 12'd44, 0, 4);
+      if (last_got) fail("read got a response through an AXI reset");
+      @(posedge aclk);
+      release_axi_reset();
+      read_reg(12'h000);
+    end
+    if (axi_resets_on_handshake < 4) fail($sformatf("only %0d AXI resets met a ready or valid high", axi_resets_on_handshake));
     read_reg(12'h004);
     read_all_config();
     play(1, 1'b1);
