@@ -6,3 +6,4 @@ top-place-2,2026-12-19,fcca7ae,mbf_top,placement,1.384,0.000,-0.589,0.0998,,1096
 tile-place-2,2026-12-19,733fcfd,mbf_tile,placement,0.581,0.000,0.289,0.1000,,20250,409829,slow corner; ideal clocks; 1046.88 x 816.48 um outline for a 378 um spine at the top; 50.0% of the core
 top-place-3,2026-12-19,de1c836,mbf_top,placement,1.305,0.000,-0.635,0.0995,,10865,220339,five tiles; 294.84 um spine; 17247 tracks over the router's share and congestion left at global route; 49.0% utilization
 top-place-4,2026-12-19,7ea0dbd,mbf_top,placement,1.407,0.000,-0.639,0.0991,,10421,216110,five tiles; 378 um spine; 14 tracks over the router's share and all edges with free tracks at global route; 44.1% utilization
+tile-route-1,2026-12-19,7dd49c3,mbf_tile,routed,0.366,0.000,0.072,0,0,22187,428982,slow and fast corners on extracted wires; clock insertion 1.198 ns at the slow corner; 8 chains of 504 to 505 flops; sign-off +0.445 ns setup and +0.078 ns hold; gatesim fails from random starts as the RTL does

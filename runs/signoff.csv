@@ -1,0 +1,19 @@
+name,figure,value
+mbf_tile,bench_beams,5
+mbf_tile,bench_latency_cycles,21
+mbf_tile,bench_latency_spread_cycles,0
+mbf_tile,bench_sums_per_16_cycles,20
+mbf_tile,bench_traffic_end_ns,36143
+mbf_tile,bench_traffic_start_ns,29066
+mbf_tile,cell_area_um2,428982
+mbf_tile,core_area_um2,826619
+mbf_tile,die_area_um2,854757
+mbf_tile,excepted_endpoints,0
+mbf_tile,exceptions,2
+mbf_tile,hold_slack_ns,0.07801
+mbf_tile,period_ns,7.5
+mbf_tile,power_mw,23.5373
+mbf_tile,setup_slack_ns,0.444581
+mbf_tile,synth_cells,18009
+mbf_tile,timed_endpoints,24632
+mbf_tile,wire_length_um,1.10075e+06
