@@ -75,7 +75,8 @@ model-test:
 ci-floorplan-tile:
 	$(MAKE) --no-print-directory check-floorplan-tile TILE_CHECKED=4_global_place
 
-ci-early-top: synth-top
+# The top's netlist reads the tile's views, which come from the routed tile.
+ci-early-top: synth-top views-tile
 	signoff run $(TOP_SIGNOFF) --early $(BUILD)/synth_top/synth.v
 
 ci-signoff-tile:
