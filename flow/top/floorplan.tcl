@@ -284,7 +284,16 @@ set_io_pin_constraint -pin_names $write_pins -region $first_channel
 set_io_pin_constraint -pin_names $read_pins -region $last_channel
 set_io_pin_constraint -pin_names $west_pins -group -order
 set_io_pin_constraint -pin_names $east_pins -group -order
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# The grid puts a TopMetal1 pair in each channel, 4 um straps 4 um apart
+# from 4 um west of the channel's centre line, and its via stacks reach
+# down to the rails at the die's edge. That stretch of each channel's edge,
+# with 4 um to either side, is kept free of pins, which would short to them.
+set excluded {}
+for {set column 1} {$column < $columns} {incr column} {
+  set centre [expr {$tiles_x + $column * $tile_pitch - $channel_width / 2}]
+  lappend excluded -exclude [format "top:%.2f-%.2f" [expr {$centre - 8.0}] [expr {$centre + 12.0}]]
+}
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$excluded
 
 # summary
 set tile_area [expr {[llength $tiles] * $tile_width * $tile_height}]

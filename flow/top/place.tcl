@@ -1,7 +1,7 @@
-# Top placement: global placement, detailed placement and repairs, timed at the slow corner
+# Top placement: detailed placement and repairs of the stitched design, timed at the slow corner
 
 source $::env(FLOW_DIR)/common.tcl
-load_checkpoint 3_pdn
+load_checkpoint 4_2_stitch
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -10,22 +10,23 @@ proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# ports
-# Every switching port gets its own buffer. scan_en and scan_mode are under
-# case analysis, which buffer_ports passes over, so theirs are put in by
-# hand; the design-rule repair then builds scan_en's tree.
-buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
-foreach port {scan_en scan_mode} {
-  insert_buffer -net $port -buffer_cell $::env(PORT_BUFFER) -buffer_name ${port}_buffer -net_name ${port}_tree
+# port buffers
+# Timing repair takes out buffers that no late path needs, a port's own
+# among them, so every port's buffer is kept as it is.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr port_buffers
+    }
+  }
 }
-
-# global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
-
-# tie-offs
-# The SRAM wrappers tie about 220 pins of each SRAM. Each of these gets a
-# tie cell of its own beside the pin, not a constant net across the strip.
-repair_tie_fanout
+puts "port buffers kept: $port_buffers"
 
 # design rules and timing
 estimate_parasitics -placement
