@@ -7,6 +7,13 @@ must pass the listed flops in the listed order. A four-state simulation with
 cell models from Liberty then shifts random bits through every chain at once
 and compares each scan output with its input, delayed by the chain's length.
 
+A level with hardened blocks (the top) lists in its chains, between its own
+flops, each lockup latch ("lockup NAME") and each block's chain that the
+chain runs through ("block INSTANCE SCAN_IN SCAN_OUT"). The block's netlist
+and chains file are given too: the block is traced on its own, and the
+simulation shifts through both levels, so a chain's length is the level's
+own flops and the lengths of the block chains that it passes.
+
 The simulator command comes from the tool layer (tools/), as
 SIMULATE_4STATE; the script adds the file list and the top.
 """
@@ -26,6 +33,7 @@ PASS_THROUGH = {
     re.compile(r"sg13g2_inv_\d+$"): ("A", "Y", True),
 }
 FLOP = re.compile(r"sg13g2_sdf\w+$")
+LATCH = re.compile(r"sg13g2_dl\w+$")
 
 # The kit's integrated clock gate: a latch, open while CLK is low, holds
 # GATE or SCE, and GCLK is CLK gated by it. Liberty describes it by a state
@@ -63,11 +71,18 @@ def read_chains(path):
             continue
         if words[0] == "chain":
             chains.append({"index": int(words[1]), "input": words[2], "output": words[3],
-                           "length": int(words[4]), "flops": []})
-        elif chains:
-            chains[-1]["flops"].append(words[0].replace("\\", ""))
-        else:
+                           "length": int(words[4]), "flops": [], "elements": []})
+        elif not chains:
             raise Fail(f"chains file {path}: a flop before the first chain")
+        elif words[0] == "lockup" and len(words) == 2:
+            chains[-1]["elements"].append(("lockup", words[1].replace("\\", "")))
+        elif words[0] == "block" and len(words) == 4:
+            chains[-1]["elements"].append(("block", words[1].replace("\\", ""), words[2], words[3]))
+        elif len(words) == 1:
+            chains[-1]["flops"].append(words[0].replace("\\", ""))
+            chains[-1]["elements"].append(("flop", words[0].replace("\\", "")))
+        else:
+            raise Fail(f"chains file {path}: unread line '{line}'")
     for chain in chains:
         if len(chain["flops"]) != chain["length"]:
             raise Fail(f"chain {chain['index']} lists {len(chain['flops'])} flops for a length of {chain['length']}")
@@ -81,7 +96,22 @@ def identifier(name):
     return name[1:] if name.startswith("\\") else name
 
 
-def read_netlist(path):
+def pin_nets(connections):
+    """Pins and their nets; a bus pin's concatenation, most significant bit
+    first, gives one pin a bit."""
+    pins = {}
+    for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", connections):
+        net = net.strip()
+        if net.startswith("{") and net.endswith("}"):
+            bits = [bit.strip() for bit in net[1:-1].split(",")]
+            for index, bit in enumerate(bits):
+                pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+        else:
+            pins[pin] = net
+    return pins
+
+
+def read_netlist(path, blocks=()):
     try:
         text = Path(path).read_text()
     except OSError as error:
@@ -101,6 +131,11 @@ def read_netlist(path):
         pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
         instances[identifier(match.group(2))] = {"cell": match.group(1), "pins": pins,
                                                  "span": match.span(3)}
+    for block in blocks:
+        pattern = re.compile(rf"^\s*({re.escape(block)})\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+        for match in pattern.finditer(body):
+            instances[identifier(match.group(2))] = {"cell": match.group(1), "pins": pin_nets(match.group(3)),
+                                                     "span": match.span(3)}
     if not instances:
         raise Fail(f"netlist {path}: no cells")
     return {"top": module.group(1), "text": text, "body_start": module.start(3),
@@ -126,7 +161,8 @@ def trace(netlist, chains):
         inverted = False
         while True:
             # Buffers and inverters are followed until the nets reached hold
-            # exactly one scan data pin or the chain's scan output.
+            # exactly one scan data pin, lockup latch, block scan input or
+            # the chain's scan output.
             frontier = [(net, inverted)]
             reached = []
             visited = set()
@@ -136,36 +172,47 @@ def trace(netlist, chains):
                     continue
                 visited.add(current)
                 if current.startswith("scan_out"):
-                    reached.append(("port", current, parity))
+                    reached.append((("port", current), parity))
                 for name, pin in loads.get(current, []):
-                    cell = netlist["instances"][name]["cell"]
+                    instance = netlist["instances"][name]
+                    cell = instance["cell"]
                     if pin == "SCD" and FLOP.match(cell):
-                        reached.append(("flop", name, parity))
+                        reached.append((("flop", name), parity))
+                    elif pin == "D" and LATCH.match(cell):
+                        reached.append((("lockup", name), parity))
+                    elif pin.startswith("scan_in[") and not cell.startswith("sg13g2_"):
+                        reached.append((("block", name, pin, pin.replace("scan_in", "scan_out", 1)), parity))
                     for cells, (source, target, inverts) in PASS_THROUGH.items():
-                        if cells.match(cell) and pin == source and target in netlist["instances"][name]["pins"]:
-                            frontier.append((net_key(netlist["instances"][name]["pins"][target]), parity ^ inverts))
+                        if cells.match(cell) and pin == source and target in instance["pins"]:
+                            frontier.append((net_key(instance["pins"][target]), parity ^ inverts))
             if len(reached) != 1:
-                faults.append(f"chain {chain['index']}: after {len(order)} flops the scan path reaches "
-                              f"{len(reached)} scan data pins or outputs")
+                faults.append(f"chain {chain['index']}: after {len(order)} elements the scan path reaches "
+                              f"{len(reached)} scan data pins, latches, block inputs or outputs")
                 break
-            kind, name, inverted = reached[0]
-            if kind == "port":
-                if name != net_key(chain["output"]):
-                    faults.append(f"chain {chain['index']} ends at {name}, not {chain['output']}")
+            element, inverted = reached[0]
+            if element[0] == "port":
+                if element[1] != net_key(chain["output"]):
+                    faults.append(f"chain {chain['index']} ends at {element[1]}, not {chain['output']}")
                 break
-            if name in seen:
-                faults.append(f"chain {chain['index']}: {name} is on a chain twice")
+            if element in seen:
+                faults.append(f"chain {chain['index']}: {' '.join(element[1:])} is on a chain twice")
                 break
-            seen.add(name)
-            order.append(name)
-            net = net_key(netlist["instances"][name]["pins"]["Q"])
+            seen.add(element)
+            order.append(element)
+            pins = netlist["instances"][element[1]]["pins"]
+            following = pins.get("Q" if element[0] != "block" else element[3])
+            if following is None:
+                faults.append(f"chain {chain['index']}: {' '.join(element[1:])} has no scan output connected")
+                break
+            net = net_key(following)
         chain["traced"] = order
         chain["inverted"] = inverted
-        if order != chain["flops"] and not any(f.startswith(f"chain {chain['index']}") for f in faults):
-            first = next((i for i, (a, b) in enumerate(zip(order, chain["flops"])) if a != b), min(len(order), len(chain["flops"])))
-            faults.append(f"chain {chain['index']}: traced {len(order)} flops, listed {len(chain['flops'])}; "
+        if order != chain["elements"] and not any(f.startswith(f"chain {chain['index']}") for f in faults):
+            first = next((i for i, (a, b) in enumerate(zip(order, chain["elements"])) if a != b),
+                         min(len(order), len(chain["elements"])))
+            faults.append(f"chain {chain['index']}: traced {len(order)} elements, listed {len(chain['elements'])}; "
                           f"they differ from position {first}")
-    flops = {name for name, instance in netlist["instances"].items() if FLOP.match(instance["cell"])}
+    flops = {("flop", name) for name, instance in netlist["instances"].items() if FLOP.match(instance["cell"])}
     if flops - seen:
         faults.append(f"{len(flops - seen)} scan flops are on no chain")
     return faults
@@ -208,9 +255,9 @@ def cell_models(liberty, build):
     return models
 
 
-def bench(netlist, chains, seed, build):
+def bench(netlist, chains, seed, build, clocks=("clk",), holds=(("scan_en", "1"),), resets=("rst_n",)):
     """A testbench that shifts random bits through every chain at once."""
-    cycles = 2 * max(chain["length"] for chain in chains) + EXTRA_CYCLES
+    cycles = 2 * max(chain["shift_length"] for chain in chains) + EXTRA_CYCLES
     generator = random.Random(seed)
     patterns = [[generator.randint(0, 1) for _ in range(cycles)] for _ in chains]
     data = build / "patterns.txt"
@@ -224,7 +271,7 @@ def bench(netlist, chains, seed, build):
         lines.append(f"  {declaration} {width + ' ' if width else ''}{name}{start};")
         connections.append(f".{name}({name})")
     count = len(chains)
-    lengths = ", ".join(str(chain["length"]) for chain in chains)
+    lengths = ", ".join(str(chain["shift_length"]) for chain in chains)
     inverted = ", ".join(str(int(chain.get("inverted", False))) for chain in chains)
     lines += [
         f"  localparam int CHAINS = {count};",
@@ -236,17 +283,17 @@ def bench(netlist, chains, seed, build):
         f"  int compared = 0;",
         f"  {netlist['top']} dut ({', '.join(connections)});",
         "",
-        f"  always #{PERIOD_NS // 2} clk = ~clk;",
+        *[f"  always #{PERIOD_NS // 2} {clock} = ~{clock};" for clock in clocks],
         "",
         "  initial begin",
         f"    $readmemb(\"{data}\", pattern);",
-        "    rst_n = 0;",
-        "    scan_en = 1;",
-        "    repeat (2) @(negedge clk);",
-        "    rst_n = 1;",
+        *[f"    {reset} = 0;" for reset in resets],
+        *[f"    {name} = {value};" for name, value in holds],
+        f"    repeat (2) @(negedge {clocks[0]});",
+        *[f"    {reset} = 1;" for reset in resets],
         "    // Bit k enters at the edge after negedge k and is out at negedge k + length.",
         "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
-        "      @(negedge clk);",
+        f"      @(negedge {clocks[0]});",
         "      for (int chain = 0; chain < CHAINS; chain++) begin",
         "        if (cycle >= LENGTH[chain]) begin",
         "          compared++;",
@@ -284,6 +331,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--swap-links", action="store_true",
                         help="simulate a copy with two links of different chains swapped, which must fail")
+    parser.add_argument("--block-netlist", help="netlist of the hardened block that the chains pass")
+    parser.add_argument("--block-chains", help="chains file of that block")
+    parser.add_argument("--macro-model", action="append", default=[], help="simulation model of a macro")
+    parser.add_argument("--clock", action="append", help="clock port, all in phase (default: clk)")
+    parser.add_argument("--hold", action="append", help="input held at a value while shifting, NAME=VALUE "
+                        "(default: scan_en=1)")
+    parser.add_argument("--reset", action="append", help="active-low reset, released before shifting "
+                        "(default: rst_n)")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -292,24 +347,46 @@ def main():
     try:
         if not args.command:
             raise Fail("no simulator command (--command or SIMULATE_4STATE)")
+        if bool(args.block_netlist) != bool(args.block_chains):
+            raise Fail("--block-netlist and --block-chains go together")
         chains = read_chains(args.chains)
-        netlist = read_netlist(args.netlist)
+        blocks = []
+        faults = []
+        block_lengths = {}
+        if args.block_netlist:
+            block = read_netlist(args.block_netlist)
+            block_chains = read_chains(args.block_chains)
+            faults += [f"{block['top']}: {fault}" for fault in trace(block, block_chains)]
+            block_lengths = {chain["input"]: chain["length"] for chain in block_chains}
+            blocks = [block["top"]]
+        netlist = read_netlist(args.netlist, blocks)
         netlist_path = Path(args.netlist).resolve()
         if args.swap_links:
             netlist_path = build / "netlist_swapped.v"
             netlist_path.write_text(swap_links(netlist, chains, args.seed))
-            netlist = read_netlist(netlist_path)
-        faults = trace(netlist, chains)
+            netlist = read_netlist(netlist_path, blocks)
+        for chain in chains:
+            chain["shift_length"] = chain["length"]
+            for element in chain["elements"]:
+                if element[0] == "block":
+                    if element[2] not in block_lengths:
+                        raise Fail(f"chain {chain['index']} passes {element[1]}/{element[2]}, which no block chain starts at")
+                    chain["shift_length"] += block_lengths[element[2]]
+        faults += trace(netlist, chains)
         for fault in faults:
             print(f"  {fault}")
         models = cell_models(args.liberty, build)
-        testbench = bench(netlist, chains, args.seed, build)
+        holds = [tuple(hold.split("=", 1)) for hold in (args.hold or ["scan_en=1"])]
+        testbench = bench(netlist, chains, args.seed, build, args.clock or ["clk"], holds, args.reset or ["rst_n"])
     except Fail as error:
         print(f"SCAN FAIL: {error}")
         return 1
 
     file_list = build / "files.f"
-    file_list.write_text(f"-v {models}\n{netlist_path}\n{testbench}\n")
+    sources = [f"-v {models}"] + [f"-v {Path(model).resolve()}" for model in args.macro_model]
+    if args.block_netlist:
+        sources.append(str(Path(args.block_netlist).resolve()))
+    file_list.write_text("\n".join(sources + [str(netlist_path), str(testbench)]) + "\n")
     command = shlex.split(args.command) + ["-f", str(file_list), "--top", "scan_shift_tb"]
     try:
         result = subprocess.run(command, cwd=build, capture_output=True, text=True, timeout=args.timeout)
@@ -323,7 +400,7 @@ def main():
             print(f"  {line}")
     verdicts = [line for line in output.splitlines() if "SCAN PASS" in line or "SCAN FAIL" in line]
     passed = result.returncode == 0 and len(verdicts) == 1 and "SCAN PASS" in verdicts[0]
-    lengths = " ".join(str(chain["length"]) for chain in chains)
+    lengths = " ".join(str(chain["shift_length"]) for chain in chains)
     if faults or not passed:
         print(f"SCAN FAIL: {len(faults)} faults in the trace; simulation: "
               f"{verdicts[-1].strip() if verdicts else f'no verdict, exit {result.returncode}'} (log {build / 'simulation.log'})")
