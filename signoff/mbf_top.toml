@@ -30,10 +30,59 @@ lib = { slow = "build/mbf_tile/views/mbf_tile_slow_1p08V_125C.lib", typical = "b
 report = "build/signoff/mbf_tile/report.json"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "mbf_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after placement, through the tiles' chains too; the RTL ties scan_out and the tiles' scan inputs low, and with scan_en low no flop reads a scan input"
+
+# Port budgets that the specification leaves open: the scan ports, the
+# functional ports in shift mode, and the drivers and loads of all other
+# ports. Each repeats what the constraints set.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "afe_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "ser_*"
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# AXI4-Lite bits that the register map doesn't use
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register has bits above 26 (the rate in 26:16 is the widest field), and unused bits are ignored on writes"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch in each scan chain where its aclk flops hand over to clk flops; open while aclk is low, it holds the bit for half a cycle so that a clk edge later than aclk's still shifts it once"
 
 # reset pins
 [[crossing]]
