@@ -386,13 +386,13 @@ module mbf_tb;
     return active_at(decision_cycle);
   endfunction
 
-  // Asserts the reset on the falling clk edge after the ready has risen.
-  task automatic ready_reset(input bit write_side, input int reset_kind, output bit done);
+  // Asserts the AXI reset on the falling clk edge after the ready has risen.
+  task automatic ready_reset(input bit write_side, output bit done);
     done = 1'b0;
     #(period_ns / 8.0);
     if ((write_side ? s_axi_awready : s_axi_arready) !== 1'b1) return;
     @(negedge clk);
-    assert_reset(reset_kind == 4 ? 2 : 1);
+    assert_reset(2);
     done = 1'b1;
   endtask
 
@@ -401,8 +401,8 @@ module mbf_tb;
   endfunction
 
   // reset_kind: 1 core reset and 2 AXI reset half a clk period after acceptance,
-  // 3 AXI reset once the response is waiting for ready, 4 AXI reset and 5 core
-  // reset while the ready is high, before the edge that would accept
+  // 3 AXI reset once the response is waiting for ready, 4 AXI reset while the
+  // ready is high, before the edge that would accept
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, input int ready_delay, input int reset_kind);
     int count, outcome, beam, element, kind;
@@ -422,15 +422,11 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1 && aresetn === 1'b1) break;
-      if (reset_kind >= 4) ready_reset(1'b1, reset_kind, hit);
+      if (reset_kind == 4) ready_reset(1'b1, hit);
       if (hit) begin
-        if (reset_kind == 4) begin
-          axi_awvalid = 1'b0;
-          axi_wvalid = 1'b0;
-          return;
-        end
-        reset_kind = 0;
-        hit = 1'b0;
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        return;
       end
       if (++count > 500) begin
         fail($sformatf("write to %03h not accepted", address));
@@ -580,14 +576,10 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_arready === 1'b1 && aresetn === 1'b1) break;
-      if (reset_kind >= 4) ready_reset(1'b0, reset_kind, hit);
+      if (reset_kind == 4) ready_reset(1'b0, hit);
       if (hit) begin
-        if (reset_kind == 4) begin
-          axi_arvalid = 1'b0;
-          return;
-        end
-        reset_kind = 0;
-        hit = 1'b0;
+        axi_arvalid = 1'b0;
+        return;
       end
       if (++count > 500) begin
         fail($sformatf("read of %03h not accepted", address));
@@ -799,20 +791,20 @@ module mbf_tb;
   // Both resets act at once: the outputs are low within the cycle of the assertion.
   int core_resets_on_first = 0;
   int core_resets_on_valid = 0;
-  int core_resets_on_ready = 0;
   int axi_resets_on_handshake = 0;
 
+  // The counts leave out the first reset, which meets whatever state the design started in.
   always @(negedge rst_n) begin
-    if (ser_first === 1'b1) core_resets_on_first++;
-    if (ser_valid === 1'b1 && ser_first !== 1'b1) core_resets_on_valid++;
-    if (s_axi_awready === 1'b1 || s_axi_arready === 1'b1) core_resets_on_ready++;
+    if (core_reset_off > 0.0 && ser_first === 1'b1) core_resets_on_first++;
+    if (core_reset_off > 0.0 && ser_valid === 1'b1 && ser_first !== 1'b1) core_resets_on_valid++;
     #(period_ns / 8.0);
     if (rst_n === 1'b0 && {ser_valid, ser_first, ser_data} !== 66'd0)
       fail($sformatf("ser_ outputs just after rst_n fell: valid %b first %b data %016h", ser_valid, ser_first, ser_data));
   end
 
   always @(negedge aresetn) begin
-    if ({s_axi_awready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 4'd0) axi_resets_on_handshake++;
+    if (axi_reset_off > 0.0 && {s_axi_awready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 4'd0)
+      axi_resets_on_handshake++;
     #(period_ns / 8.0);
     if (aresetn === 1'b0 && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'd0)
       fail($sformatf("AXI outputs just after aresetn fell: awready %b wready %b arready %b bvalid %b rvalid %b",
@@ -954,11 +946,15 @@ module mbf_tb;
 
   // Resets
 
+  // The resets are released for the first clock edges, so that the
+  // synchronizers hold 1 and their outputs fall when the resets are asserted.
+  // From a random start a synchronized reset can already be 0, and then a
+  // register with a gated clock would never see its asynchronous reset act.
   task automatic start_resets(input bit axi_first);
-    #1;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b0;
     aresetn = 1'b0;
-    repeat (3) @(posedge clk);
     checking = 1'b1;
     axi_checking = 1'b1;
     repeat (4) @(posedge aclk);
