@@ -90,14 +90,22 @@ module mbf_axi_slave (
           end
         end
         WRITE_ACCEPT: begin
-          state_q <= WAIT_CORE;
           write_ready_q <= 1'b0;
-          request_toggle <= ~request_toggle;
+          if (core_running) begin
+            state_q <= WAIT_CORE;
+            request_toggle <= ~request_toggle;
+          end else begin
+            state_q <= IDLE;
+          end
         end
         READ_ACCEPT: begin
-          state_q <= WAIT_CORE;
           read_ready_q <= 1'b0;
-          request_toggle <= ~request_toggle;
+          if (core_running) begin
+            state_q <= WAIT_CORE;
+            request_toggle <= ~request_toggle;
+          end else begin
+            state_q <= IDLE;
+          end
         end
         WAIT_CORE: begin
           if (answer & request_write) begin
@@ -167,9 +175,11 @@ module mbf_axi_slave (
     end
   end
 
-  assign s_axi_awready = write_ready_q;
-  assign s_axi_wready = write_ready_q;
-  assign s_axi_arready = read_ready_q;
+  // The core reset's copy here falls as soon as rst_n does, so a ready
+  // already raised drops with it and no transfer is taken during the reset.
+  assign s_axi_awready = write_ready_q & core_running;
+  assign s_axi_wready = write_ready_q & core_running;
+  assign s_axi_arready = read_ready_q & core_running;
   assign s_axi_bvalid = write_valid_q;
   assign s_axi_bresp = {write_error_q, 1'b0};
   assign s_axi_rvalid = read_valid_q;
