@@ -386,13 +386,13 @@ module mbf_tb;
     return active_at(decision_cycle);
   endfunction
 
-  // Asserts the AXI reset on the falling clk edge after the ready has risen.
-  task automatic ready_reset(input bit write_side, output bit done);
+  // Asserts the reset on the falling clk edge after the ready has risen.
+  task automatic ready_reset(input bit write_side, input int reset_kind, output bit done);
     done = 1'b0;
     #(period_ns / 8.0);
     if ((write_side ? s_axi_awready : s_axi_arready) !== 1'b1) return;
     @(negedge clk);
-    assert_reset(2);
+    assert_reset(reset_kind == 4 ? 2 : 1);
     done = 1'b1;
   endtask
 
@@ -401,8 +401,8 @@ module mbf_tb;
   endfunction
 
   // reset_kind: 1 core reset and 2 AXI reset half a clk period after acceptance,
-  // 3 AXI reset once the response is waiting for ready, 4 AXI reset while the
-  // ready is high, before the edge that would accept
+  // 3 AXI reset once the response is waiting for ready, 4 AXI reset and 5 core
+  // reset while the ready is high, before the edge that would accept
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, input int ready_delay, input int reset_kind);
     int count, outcome, beam, element, kind;
@@ -422,11 +422,15 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1 && aresetn === 1'b1) break;
-      if (reset_kind == 4) ready_reset(1'b1, hit);
+      if (reset_kind >= 4) ready_reset(1'b1, reset_kind, hit);
       if (hit) begin
-        axi_awvalid = 1'b0;
-        axi_wvalid = 1'b0;
-        return;
+        if (reset_kind == 4) begin
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+          return;
+        end
+        reset_kind = 0;
+        hit = 1'b0;
       end
       if (++count > 500) begin
         fail($sformatf("write to %03h not accepted", address));
@@ -576,10 +580,14 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_arready === 1'b1 && aresetn === 1'b1) break;
-      if (reset_kind == 4) ready_reset(1'b0, hit);
+      if (reset_kind >= 4) ready_reset(1'b0, reset_kind, hit);
       if (hit) begin
-        axi_arvalid = 1'b0;
-        return;
+        if (reset_kind == 4) begin
+          axi_arvalid = 1'b0;
+          return;
+        end
+        reset_kind = 0;
+        hit = 1'b0;
       end
       if (++count > 500) begin
         fail($sformatf("read of %03h not accepted", address));
@@ -791,12 +799,14 @@ module mbf_tb;
   // Both resets act at once: the outputs are low within the cycle of the assertion.
   int core_resets_on_first = 0;
   int core_resets_on_valid = 0;
+  int core_resets_on_ready = 0;
   int axi_resets_on_handshake = 0;
 
   // The counts leave out the first reset, which meets whatever state the design started in.
   always @(negedge rst_n) begin
     if (core_reset_off > 0.0 && ser_first === 1'b1) core_resets_on_first++;
     if (core_reset_off > 0.0 && ser_valid === 1'b1 && ser_first !== 1'b1) core_resets_on_valid++;
+    if (core_reset_off > 0.0 && (s_axi_awready === 1'b1 || s_axi_arready === 1'b1)) core_resets_on_ready++;
     #(period_ns / 8.0);
     if (rst_n === 1'b0 && {ser_valid, ser_first, ser_data} !== 66'd0)
       fail($sformatf("ser_ outputs just after rst_n fell: valid %b first %b data %016h", ser_valid, ser_first, ser_data));
@@ -1195,6 +1205,27 @@ module mbf_tb;
     read_reg(12'h7F0);
     write_ok(12'h004, 32'h0000_0004);
     read_reg(12'h004);
+
+    // Core reset while arready and then awready are high: nothing is accepted
+    // until the reset has ended, and the transfers then complete as usual.
+    fork
+      axi_read(12'h100 + 12'd60, 0, 5);
+      begin
+        wait (rst_n === 1'b0);
+        wait_cycles(6);
+        release_core_reset();
+      end
+    join
+    fork
+      axi_write(12'h100 + 12'd56, 32'h0000_001E, 4'hF, 0, 5);
+      begin
+        wait (rst_n === 1'b0);
+        wait_cycles(6);
+        release_core_reset();
+      end
+    join
+    read_reg(12'h100 + 12'd56);
+    if (core_resets_on_ready == 0) fail("no core reset was asserted with a ready high");
   endtask
 
   // Waits for the count-th output beat with ser_first as given and data not 0,
