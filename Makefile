@@ -56,7 +56,7 @@ ci-flow: ci-flow-tile
 # lock, design, bench and mutant checks of both levels, and the four-state
 # reset check. Every step runs, and the summary counts them.
 TOP_SIGNOFF ?= signoff/mbf_top.toml
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := model-test ci-flow-tile ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck
 ci:
 	@passed=0; failed=0; \

@@ -102,3 +102,9 @@ reason = "scan_mode bypasses the reset synchronizers, so in test the pins drive 
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# coverage
+[[coverage.exclude]]
+module = "mbf_axi_slave"
+text = ["default: begin"]
+reason = "the state register resets to IDLE and is only ever loaded with one of the six named states, so no input reaches codes 6 and 7"
