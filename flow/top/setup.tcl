@@ -165,7 +165,7 @@ proc report_latencies {file_name} {
         }
         if {$group eq "tile_registers"} {
           set slew [get_property $pin [expr {$scene eq "slow" ? "slew_max_rise" : "slew_min_rise"}]]
-          set arrival [expr {$arrival + [view_insertion $view $slew min]}]
+          set arrival [expr {$arrival + [view_insertion $view $slew]}]
         }
         lappend values $arrival
       }
@@ -306,10 +306,12 @@ proc balance_aclk_delay {buffer parasitics} {
 
 # tile clock delay
 # The tree builder balances the top's registers with the longest clock
-# path that a tile's view gives. A tile's port registers sit at the short
-# end of its tree, and flat timing finds them 0.15 to 0.25 ns ahead of the
-# top's at the slow corner. Buffers in front of each tile's clock pin, with
-# the pin's antenna diode, close that gap, judged like the aclk delay's.
+# path that a tile's view gives. The tile's port registers lie between its
+# shortest and longest paths (inputs near the short end), and flat timing
+# found them 0.15 to 0.25 ns ahead of the top's registers at the slow
+# corner. Buffers in front of each tile's clock pin, with the pin's antenna
+# diode, bring the mean of the two paths to the mean of the top's registers
+# at that tile's ports, judged like the aclk delay.
 proc tile_gaps {tile} {
   if {![dict exists $::tile_registers $tile]} {
     set ends {}
@@ -330,7 +332,7 @@ proc tile_gaps {tile} {
     lassign [latency_summary [dict get $::tile_registers $tile] $scene clk] count top
     set view [view_file [expr {$scene eq "slow" ? $::env(LIB_FILES) : $::env(FAST_LIB_FILES)}]]
     set slew [get_property $clock [expr {$scene eq "slow" ? "slew_max_rise" : "slew_min_rise"}]]
-    lappend gaps [expr {$top - [clock_arrival $clock $scene clk] - [view_insertion $view $slew min]}]
+    lappend gaps [expr {$top - [clock_arrival $clock $scene clk] - [view_insertion $view $slew]}]
   }
   return $gaps
 }
