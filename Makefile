@@ -89,6 +89,38 @@ ci-signoff-top:
 xcheck:
 	SIMULATE_4STATE="$(SIMULATE_4STATE)" $(PYTHON) scripts/xcheck_reset.py
 
+# Sign-off of every level from the sources: the tile to GDS and its views,
+# its whole sign-off run, then the top to GDS and its run, then the project's
+# own checks of what the command does not measure. Every step runs; a level
+# counts as passed only with the verdict SIGNOFF PASS.
+SIGNOFF_THREADS := 8
+SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan-tile check-floorplan-top-final \
+  scan-shift-tile scan-shift-top flat-timing-top xcheck model-test
+.PHONY: signoff signoff-tile signoff-top check-floorplan-top-final
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-tile: gds-tile views-tile
+	signoff run $(TILE_SIGNOFF) -j $(SIGNOFF_THREADS) | tee $(BUILD)/signoff-tile.log
+	tail -n 1 $(BUILD)/signoff-tile.log | grep -q '^SIGNOFF PASS'
+
+signoff-top: gds-top
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_THREADS) | tee $(BUILD)/signoff-top.log
+	tail -n 1 $(BUILD)/signoff-top.log | grep -q '^SIGNOFF PASS'
+
+# floorplan and scan targets of the routed top
+check-floorplan-top-final: final-top
+	$(PYTHON) scripts/check_floorplan.py top --def $(TOP)/final.def --chains \
+	  --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(TOP_SRAM_LEF) --lef $(TOP_TILE_LEF) \
+	  $(addprefix --setting ,$(filter CORE_UTILIZATION=% MIN_ROUTING_LAYER=% MAX_ROUTING_LAYER=%,$(TOP_LAYOUT) $(TOP_FLOORPLAN)))
+
 # floorplan and scan targets of the placed top
 check-floorplan-top: $(TOP)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py top --def $(TOP)/4_place.def \
