@@ -36,3 +36,10 @@ SIMULATE_4STATE := $(SIMULATOR) sim --seed 1
 # latency and skew, global-route overflow and wire, the router's violation
 # counts, antennas, wiring faults, the stage's time and the flow's own lines.
 layout_excerpt = grep -E 'CTS-0(017|018|901)|CTS-09(12|27|28)|GRT-9038|GRT-9011|GRT-0018|DRT-0199|ANT-000[12]|GRT-0302|DRT-9905|^stage |^clock insertion|^router violations|^worst slack' $(1) || true
+
+# The four tools must be installed; CI checks before it starts.
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
