@@ -7,3 +7,5 @@ tile-place-2,2026-12-19,733fcfd,mbf_tile,placement,0.581,0.000,0.289,0.1000,,202
 top-place-3,2026-12-19,de1c836,mbf_top,placement,1.305,0.000,-0.635,0.0995,,10865,220339,five tiles; 294.84 um spine; 17247 tracks over the router's share and congestion left at global route; 49.0% utilization
 top-place-4,2026-12-19,7ea0dbd,mbf_top,placement,1.407,0.000,-0.639,0.0991,,10421,216110,five tiles; 378 um spine; 14 tracks over the router's share and all edges with free tracks at global route; 44.1% utilization
 tile-route-1,2026-12-19,7dd49c3,mbf_tile,routed,0.366,0.000,0.072,0,0,22187,428982,slow and fast corners on extracted wires; clock insertion 1.198 ns at the slow corner; 8 chains of 504 to 505 flops; sign-off +0.445 ns setup and +0.078 ns hold; gatesim fails from random starts as the RTL does
+top-route-1,2026-12-20,9c375f4,mbf_top,routed,1.236,0.000,0.102,0,0,13553,241328,slow and fast corners on extracted wires; tile clock pins delayed to the view's shortest path; 8 chains of 2797 to 2803 flops through the tiles; sign-off +0.862 ns setup and +0.091 ns hold with all checks but levels (AXI RTL changed during the run) and record; flat: beam 0's output registers 0.164 ns behind the top's at the slow corner
+top-route-2,2026-12-20,837f235,mbf_top,routed,0.906,0.000,0.097,0,0,14240,247992,synthesized again from the changed AXI slave; tile clock pins delayed to the mean of the view's paths; sign-off PASS at +0.788 ns setup and +0.081 ns hold; flat timing +0.565 ns setup and +0.081 ns hold over both modes and corners with every cross-level clock gap within 0.13 ns
