@@ -10,6 +10,7 @@ TARGETS = {
     "tile": {
         "utilization_pct": 58.0,
         "utilization_floor_pct": 46.4,
+        "routed_floor_pct": 57.0,
         "signal_layers": ["Metal1", "Metal2", "Metal3", "Metal4"],
         "supply_pin_layers": ["Metal5"],
         "unused_layers": ["TopMetal1", "TopMetal2"],
@@ -19,6 +20,7 @@ TARGETS = {
     "top": {
         "utilization_pct": 53.0,
         "utilization_floor_pct": 52.0,
+        "routed_floor_pct": 52.0,
         "signal_layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
         "supply_pin_layers": ["TopMetal1"],
         "unused_layers": ["TopMetal2"],
@@ -42,13 +44,17 @@ TOP_SIDES = [
 SRAM_ORIENTATIONS = ("R0", "MX")
 
 # An unplaced design can pass no check; allow a little rounding above the
-# target. The floor below it differs by level: the tile's core is sized for
-# its cells after the clock tree and repairs, which add up to a fifth to a
-# placed tile (58 / 1.25), while the top's own cells grow little after
-# placement, so its floor is one point under the target.
+# target. Once routed (the chains are stitched) a level must be within one
+# point under its target. Before that the tile's floor is lower, because its
+# core is sized for its cells after the clock tree and repairs, which add up
+# to a fifth to a placed tile (58 / 1.25), while the top's own cells grow
+# little after placement, so its floor stays one point under the target.
 UTILIZATION_ABOVE = 0.5
 
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
+
+# A scan lockup latch passes the chain on between its clock domains.
+LOCKUP = re.compile(r"sg13g2_dl")
 
 # DEF's names of the orientations
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
@@ -178,7 +184,7 @@ def core_box(design, sites):
             max(r[0] + r[2] for r in rows), max(r[1] + sites[r[3]][1] for r in rows))
 
 
-def check_utilization(level, design, masters, sites, target, faults, figures):
+def check_utilization(level, design, masters, sites, target, faults, figures, routed):
     cells = 0.0
     sram = 0.0
     tiles = 0.0
@@ -203,8 +209,9 @@ def check_utilization(level, design, masters, sites, target, faults, figures):
     figures["utilization_pct"] = round(utilization, 2)
     if utilization > target["utilization_pct"] + UTILIZATION_ABOVE:
         faults.append(f"utilization {utilization:.1f}% is over the target {target['utilization_pct']:g}%")
-    if utilization < target["utilization_floor_pct"]:
-        faults.append(f"utilization {utilization:.1f}% is under the target {target['utilization_pct']:g}% (floor {target['utilization_floor_pct']:g}%)")
+    floor = target["routed_floor_pct" if routed else "utilization_floor_pct"]
+    if utilization < floor:
+        faults.append(f"utilization {utilization:.1f}% is under the target {target['utilization_pct']:g}% (floor {floor:g}%)")
 
 
 def check_keepouts(design, masters, sites, faults):
@@ -422,6 +429,8 @@ def check_scan(design, masters, target, chains_wanted, faults, figures):
                     reached.append(("block", instance, pin))
                 elif PASS_THROUGH.match(master) and pin == "A":
                     frontier += drives.get((instance, "X"), []) + drives.get((instance, "Y"), [])
+                elif LOCKUP.match(master) and pin == "D":
+                    frontier += drives.get((instance, "Q"), [])
         return reached
 
     chains = 0
@@ -480,7 +489,7 @@ def main():
         masters, sites = read_lef(args.lef)
         design = read_def(args.def_file)
         check_settings(args.level, settings, target, faults)
-        check_utilization(args.level, design, masters, sites, target, faults, figures)
+        check_utilization(args.level, design, masters, sites, target, faults, figures, args.chains)
         check_keepouts(design, masters, sites, faults)
         geometry = check_macros(args.level, design, masters, target, faults, figures)
         check_pins(args.level, design, target, faults, geometry)
