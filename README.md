@@ -20,9 +20,9 @@ Both levels are routed to GDS, and the installed sign-off command gives
 SIGNOFF PASS on each: the tile on the tree of commit 449e209 and the top on
 the tree of commit 98e9dc2 (the design sources are the same in both, and
 unchanged since f0efe06). Those were separate runs, not yet one
-`make signoff` from a clean checkout. One target of the specification is
-missed (top utilization), and one own check reports a fault of the check
-itself (the chain trace at the top); both are listed in `signoff/pending`.
+`make signoff` from a clean checkout. Two targets of the specification are
+missed, the utilization of each level, and both are listed with their
+figures in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,8 +34,8 @@ itself (the chain trace at the top); both are listed in `signoff/pending`.
 | throughput | 4 sums per beam per 16 cycles | 20 per 16 cycles | bench `+test=workload` |
 | latency | at most 32 cycles, one value | 21 (L = 19), spread 0 | bench `+test=workload`, `+test=latency` |
 | outline | 1.6:1 | 3,224.64 x 2,018.52 um (1.598) | top-route-1 |
-| tile utilization | 58% | 51.9% of the core, routed | tile-signoff-2 |
-| top utilization | 53% | 45.5% of the die less the tiles (open) | top-route-1 |
+| tile utilization | 58% | 51.9% of the core, routed (open) | tile-signoff-2 |
+| top utilization | 53% | 45.3% of the die less the tiles (open) | top-route-1 |
 | channels | at most 40 um | 39.84 um | top-route-1 |
 | static IR drop | 1.5% per level | 0.140% tile, 0.138% top, fed at the pins | sign-off |
 | scan | 8 chains per tile and top | 8 chains of 504 or 505 flops per tile, 8 of 2,797 to 2,803 through the block, shift simulation passes | tile-route-1, top-route-1 |
