@@ -48,6 +48,11 @@ static drop is computed with the supplies ideal at the level's own pins,
 since the chip's bumps are not known here. Figures that rest on the SRAMs
 use the kit's Liberty views of the macro.
 
+RTL freeze is declared at commit f0efe06, the last change of the RTL, made
+for a failing bench step (a transfer accepted during a core reset). Any later
+change of the RTL needs a reason from a report, a review or a failing test,
+named in its commit.
+
 The run records are in `runs/`, with one table of all runs in
 `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
 
