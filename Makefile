@@ -39,6 +39,7 @@ FORCE:
 
 include flow/tile.mk
 -include flow/top.mk
+-include flow/handoff.mk
 
 .PHONY: help synth ci ci-flow check-floorplan-top
 help:
