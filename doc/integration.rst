@@ -168,29 +168,78 @@ stitched.
 Hand-off views
 --------------
 
-The views below are built from the routed database, which does not exist
-yet, and neither does the make target that will build them.
+``make handoff`` writes the views of the routed top into ``build/handoff``,
+together with ``MANIFEST.txt``, which lists every file with its size and
+SHA-256. Each file is written again only when what it is made from changes.
+Where the top's stage files are not to be rebuilt, give make ``-o`` with
+the paths of ``build/mbf_top/final.odb``, ``final.def``, ``final.v`` and
+``final.gds``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the block's layout with the tiles and SRAMs merged in
-   * - LEF
-     - the block's abstract, with its pins and routing blockages
-   * - Liberty
-     - the block's timing model at the slow and fast corners
-   * - netlist
-     - the routed Verilog netlist of the top and the tile
-   * - SPEF
-     - parasitics of the top and of the tile
-   * - SDC
-     - the constraints of the top, one file per mode (``func`` and
-       ``shift``)
-   * - pin order
-     - the west and east edges, as above
+   * - ``mbf_top.gds``
+     - the block's layout, with the tiles and SRAMs merged in
+   * - ``mbf_top.lef``
+     - the block's abstract (see below)
+   * - ``mbf_top_slow_1p08V_125C.lib``, ``mbf_top_typ_1p20V_25C.lib``,
+       ``mbf_top_fast_1p32V_m40C.lib``
+     - the block's timing model at each corner, in functional mode
+   * - ``mbf_top.v``
+     - the routed netlist of the top, with the tiles and SRAMs as instances
+   * - ``mbf_top_slow_1p08V_125C.spef``, ``mbf_top_typ_1p20V_25C.spef``,
+       ``mbf_top_fast_1p32V_m40C.spef``
+     - parasitics of the top at each corner
+   * - ``mbf_top_func.sdc``, ``mbf_top_shift.sdc``
+     - the top's constraints, one file per mode
+   * - ``afe_pins.csv``, ``ser_pins.csv``
+     - pin order of the west (AFE) and east (serializer) edges, south to
+       north, with each pin's name, layer and centre in um
+   * - ``mbf_tile/mbf_tile.gds``, ``.lef``, ``.v`` and one ``.lib`` per
+       corner
+     - the beam tile's views, for reference only, since the tile is already
+       part of the block's GDS and netlist
+
+In the abstract every signal pin touches its edge, and Metal1 to Metal5 are
+blocked over the whole block except for a window around each pin, open
+towards the edge, so that the chip's wire reaches the pin from outside.
+``VDD`` and ``VSS`` are pins on TopMetal1 alone. They are the block's
+straps, which run 0.22 um past its north and south edges, and TopMetal1
+holds nothing else. TopMetal2 holds nothing.
+
+Each timing model was written with that corner's libraries and parasitics
+alone, and with the inputs ideally driven, so the chip's own drivers add to
+its arcs. The arcs carry no on-chip variation derate. Shift mode has no
+model. The parasitics come from the extraction of the top's sign-off run
+where that run is of the same layout, and otherwise from the platform's
+extraction rules, the same for every corner. Note that both SDC files take
+their port budgets from a helper of the sign-off tool that they source, so
+they can be read only where that helper is installed. The budgets
+themselves are those of the port timing table above.
+
+``make handoff`` also reads the views as the chip's tools do. OpenROAD
+reads the abstract beside the routed DEF and compares every pin. OpenSTA
+reads the three models into one session, one corner each, and times the
+clock-to-output of two ports, with 10 fF on each, against the figures of
+the session that wrote each model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-to-output
+     - slow
+     - typical
+     - fast
+   * - ``clk`` to ``ser_data[0]``
+     - 3.206 ns
+     - 2.014 ns
+     - 1.341 ns
+   * - ``aclk`` to ``s_axi_rdata[0]``
+     - 3.340 ns
+     - 2.061 ns
+     - 1.358 ns
 
 What is not final
 -----------------
