@@ -16,13 +16,12 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Both levels are routed to GDS, and the installed sign-off command gives
-SIGNOFF PASS on each: the tile on the tree of commit 449e209 and the top on
-the tree of commit 98e9dc2 (the design sources are the same in both, and
-unchanged since f0efe06). Those were separate runs, not yet one
-`make signoff` from a clean checkout. Two targets of the specification are
-missed, the utilization of each level, and both are listed with their
-figures in `signoff/pending`.
+Both levels are routed to GDS, and one `make signoff` from a clean checkout
+of commit 5055eab gave SIGNOFF PASS at the tile and at the top, with every
+own check passing except the two utilization targets (run record
+make-signoff-1). Those two misses are listed with their figures in
+`signoff/pending`. The figures below come from that run unless a run is
+named.
 
 | target | specification | measured | run |
 |---|---|---|---|
