@@ -30,19 +30,22 @@ SCAN_TWINS := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 
   sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2
 
 # top arrangement
-# Three tiles across, 40 um channels between them, a die of 1.6:1 and 2 um
-# between the tile rows and the die's edge. The top reads the same values.
+# Three tiles across, channels of at most 40 um between them, a die of
+# exactly 1.6:1 and at least 2 um between the tile rows and the die's edge,
+# all on the site grid. The top reads the same values.
 TOP_ARRANGEMENT := TOP_COLUMNS=3 TOP_CHANNEL=40 TOP_EDGE=2 TOP_ASPECT=1.6
 
 # floorplan
-# The core holds the expected cell area after the tree and repairs (scan
-# flops included, plus 20%, the upper end of the growth seen on IHP) at 58%.
-# Its shape leaves the top a spine of 378 um between the tile rows: a north
-# strip of 110 um, a row of SRAMs (136.97 um) and a south strip of about
-# 130 um, sized in the top's floorplan. Pins run west to east: feed, clock
-# and reset, configuration, sums, scan.
+# The core is sized for the cell area that the routed tile will have, at
+# 58%. AREA_GROWTH is what the tree, the repairs and the port buffers added
+# to the synthesized area with every flop counted as its scan twin in the
+# first routed tile (tile-route-1): 428,982 um2 routed against 396,105 um2,
+# so 8.3%. The core's shape leaves the top a spine of 378 um between the
+# tile rows: a north strip of about 116 um, a row of SRAMs (136.97 um) and
+# a south strip of about 125 um, sized in the top's floorplan. Pins run
+# west to east: feed, clock and reset, configuration, sums, scan.
 TILE_FLOORPLAN := SYNTH_NETLIST=$(TILE)/synth/synth.v PLACE_SITE=CoreSite \
-  CORE_UTILIZATION=58 AREA_GROWTH=0.20 CORE_MARGIN=7.5 $(TOP_ARRANGEMENT) TOP_SPINE=378 \
+  CORE_UTILIZATION=58 AREA_GROWTH=0.083 CORE_MARGIN=7.5 $(TOP_ARRANGEMENT) TOP_SPINE=378 \
   SCAN_TWINS='$(SCAN_TWINS)' PIN_LAYER=Metal4 PIN_SIZE='0.20 1.00' PIN_GROUP_GAP=4 \
   PIN_GROUPS='{feed_data* feed_beat* feed_valid feed_start feed_advance} {clk rst_n scan_en} {cfg_write cfg_read cfg_addr* cfg_wdata* cfg_rdata*} {sum_data* sum_valid} {scan_in* scan_out*}'
 

@@ -50,27 +50,56 @@ set core_area [expr {$expected / ($::env(CORE_UTILIZATION) / 100.0)}]
 # With h = core height + 2 margin_y and w = core area / core height +
 # 2 margin_x, the core height is the positive root of
 #   2 y^2 + (4 margin_y + s + 2 e - (2 n margin_x + (n - 1) c + 2 e) / a) y - n core area / a = 0
-# The height is rounded up to whole rows and the width then taken from the
-# spine, which leaves the core a little more than its area.
 set columns $::env(TOP_COLUMNS)
-set channel $::env(TOP_CHANNEL)
-set edge $::env(TOP_EDGE)
 set top_aspect $::env(TOP_ASPECT)
 set spine $::env(TOP_SPINE)
+set edge $::env(TOP_EDGE)
+set channel [expr {floor($::env(TOP_CHANNEL) / $site_width + 1e-6) * $site_width}]
+set edge_x [expr {ceil($edge / $site_width - 1e-6) * $site_width}]
 set linear [expr {4 * $margin_y + $spine + 2 * $edge
-  - (2 * $columns * $margin_x + ($columns - 1) * $channel + 2 * $edge) / $top_aspect}]
+  - (2 * $columns * $margin_x + ($columns - 1) * $channel + 2 * $edge_x) / $top_aspect}]
 set constant [expr {$columns * $core_area / $top_aspect}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 8 * $constant)) / 4}]
+set root [expr {(-$linear + sqrt($linear * $linear + 8 * $constant)) / 4}]
 
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set top_width [expr {$top_aspect * (2 * $die_height + $spine + 2 * $edge)}]
-set core_width [expr {($top_width - ($columns - 1) * $channel - 2 * $edge) / $columns - 2 * $margin_x}]
-set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-if {$core_width * $core_height < $core_area} {
-  error "core of $core_width x $core_height um is below its area of $core_area um2"
+# The top puts the tiles on its site grid: channels of whole sites, the
+# west and east edges rounded up to whole sites, the south row one whole
+# row above the die's edge and the north row whole rows below it, and the
+# die exactly at its aspect. This is the spine that a core leaves it.
+proc top_die {core_width core_height} {
+  set tile_width [expr {$core_width + 2 * $::margin_x}]
+  set tile_height [expr {$core_height + 2 * $::margin_y}]
+  set width [expr {$::columns * $tile_width + ($::columns - 1) * $::channel + 2 * $::edge_x}]
+  set height [expr {$width / $::top_aspect}]
+  set south [expr {ceil($::edge / $::row_height - 1e-6) * $::row_height}]
+  set north [expr {floor(($height - $::edge - $tile_height) / $::row_height + 1e-6) * $::row_height}]
+  return [list $width $height [expr {$north - $south - $tile_height}]]
 }
+
+# Rows are whole, and for each count near the root the width is the
+# narrowest on the site grid that leaves the top its spine. Of these cores,
+# the smallest that holds the wanted area is taken.
+set best {}
+for {set rows [expr {int($root / $row_height) - 1}]} {$rows <= int($root / $row_height) + 2} {incr rows} {
+  set height [expr {$rows * $row_height}]
+  set width [expr {ceil(($top_aspect * (2 * ($height + 2 * $margin_y) + $spine + 2 * $edge)
+    - ($columns - 1) * $channel - 2 * $edge_x) / $columns / $site_width) * $site_width - 2 * $margin_x}]
+  while {[lindex [top_die $width $height] 2] < $spine - 1e-6} {
+    set width [expr {$width + $site_width}]
+  }
+  while {[lindex [top_die [expr {$width - $site_width}] $height] 2] >= $spine - 1e-6} {
+    set width [expr {$width - $site_width}]
+  }
+  set area [expr {$width * $height}]
+  if {$area >= $core_area && (![llength $best] || $area < [lindex $best 2])} {
+    set best [list $width $height $area]
+  }
+}
+if {![llength $best]} {
+  error "no core near $root um high holds $core_area um2"
+}
+lassign $best core_width core_height
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 set aspect [expr {$core_height / $core_width}]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
@@ -80,12 +109,12 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 set summary [open $reports/floorplan.txt w]
 puts $summary [format "synthesized cell area   %10.0f um2" $synthesized]
 puts $summary [format "with scan flops         %10.0f um2" $scan]
-puts $summary [format "expected after growth   %10.0f um2 (+%.0f%%)" $expected [expr {100 * $::env(AREA_GROWTH)}]]
-puts $summary [format "core                    %10.2f x %.2f um, %.0f um2 at %s%%" $core_width $core_height [expr {$core_width * $core_height}] $::env(CORE_UTILIZATION)]
+puts $summary [format "expected after growth   %10.0f um2 (+%.1f%%)" $expected [expr {100 * $::env(AREA_GROWTH)}]]
+puts $summary [format "core                    %10.2f x %.2f um, %.0f um2 for %.0f um2 at %s%%, expected %.1f%%" \
+  $core_width $core_height [expr {$core_width * $core_height}] $core_area $::env(CORE_UTILIZATION) \
+  [expr {100 * $expected / ($core_width * $core_height)}]]
 puts $summary [format "die                     %10.2f x %.2f um, core height over width %.3f" $die_width $die_height $aspect]
-set top_width [expr {$columns * $die_width + ($columns - 1) * $channel + 2 * $edge}]
-puts $summary [format "top die for this tile   %10.2f x %.2f um, spine %.2f um" $top_width [expr {$top_width / $top_aspect}] \
-  [expr {$top_width / $top_aspect - 2 * $die_height - 2 * $edge}]]
+puts $summary [format "top die for this tile   %10.2f x %.2f um, spine %.2f um" {*}[top_die $core_width $core_height]]
 close $summary
 
 cell_tracks
