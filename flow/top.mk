@@ -20,13 +20,18 @@ TOP_HOLD_INPUTS := flow/top/setup.tcl $(TOP_TILE_FAST_LIB) $(TOP_SRAM_FAST_LIB)
 $(TOP)/%.odb $(TOP)/reports/%.png: THREADS := 6
 
 # every stage
+# The router keeps half of Metal2 here, where the tile keeps 0.35 of it:
+# every net between the strips crosses the spine's SRAM row in its gaps on
+# Metal2 and Metal4, and the gaps are only 271 um wide in all, since the
+# tiles set the die. With 0.35, the placement's global route exceeded the
+# router's share by about 1,200 tracks, nearly all in the gaps.
 TOP_LAYOUT := FLOW_DIR=flow DESIGN_NAME=mbf_top RESULTS_DIR=$(abspath $(TOP)) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
   ADDITIONAL_LEFS='$(TOP_SRAM_LEF) $(TOP_TILE_LEF)' \
   LIB_FILES='$(call cell_lib,$(SLOW_CORNER)) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)' SDC_FILE=$(TOP_SDC) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-  ROUTING_LAYER_ADJUSTMENTS='Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15'
+  ROUTING_LAYER_ADJUSTMENTS='Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15'
 
 # Stages from the clock tree on time hold at the fast corner too, with
 # scan_en free so that the chains get their hold repair.

@@ -102,16 +102,18 @@ require_pins_on_bottom_edge $sram_master
 # north pins' nets. Their width is the limit, less the site rounding.
 set channel $::env(TOP_CHANNEL)
 # The north pins sit right over the channels, so the tile rows keep only
-# this much from the die's edge, which holds the tiles off the boundary.
+# this much from the die's edge, rounded up to whole sites, which holds the
+# tiles off the boundary.
 set edge $::env(TOP_EDGE)
 # Each strip's east-west nets run on Metal3 and Metal5, whose router shares
 # (0.5 and 0.85 of a 0.42 um pitch) give 3.2 tracks per um of height. The
 # north strip holds the feed repeater, advance copies and sum return
 # registers of the north row. Its busiest cut, beside the middle gap, has
 # about 300 nets (north feed, configuration, the west tiles' sums and the
-# AXI nets), which need 93 um. The rest is for the pins' fan-out and the
-# via stacks under the TopMetal1 straps.
-set north_strip 110.0
+# AXI nets), which need 93 um. The rest is for the pins' fan-out, the via
+# stacks under the TopMetal1 straps and the nets that turn east and west
+# out of the middle gap, where the placement's global route is busiest.
+set north_strip 114.0
 # The south strip gets the rest of the spine. It holds the write, read and
 # output registers of the spine's SRAMs, capture and demodulation at its
 # west end, the collector towards its east end and the south feed. Its
@@ -120,22 +122,31 @@ set north_strip 110.0
 # which need 108 um.
 set south_strip_min 120.0
 # The SRAM row is crossed only in its gaps, on Metal2 and Metal4, which
-# give 2.5 tracks per um at the router's share. The AFE and serializer pins
-# stand beside the south strip, so the row ends only carry nets that pass
-# the row at the die's edges.
-set row_end 40.0
+# give 2.8 tracks per um at the router's share. With the die set by the
+# tiles, the gaps have 271 um in all, and their widths below come from
+# trial placements judged at global route. The AFE and serializer pins
+# stand beside the south strip, so the west end carries almost nothing.
+# The east end takes the east tile's sums to the collector, and at 16 um
+# it overflowed.
+set west_end 8.0
+set east_end 20.0
 # Between the two SRAMs of each half row, the outer tiles' configuration
-# and sums cross between the strips, about 120 nets.
-set sram_spacing 70.0
+# (shared by the north and the south tile of a column), read data and sums
+# cross between the strips, about 95 nets, which need 34 um. At 50 um
+# each, only the east space overflowed, so it gets more.
+set west_spacing 47.0
+set east_spacing 54.0
 # The middle gap gets the rest of the row. It takes the feed to the north
 # strip (about 115 nets), the configuration of the north tiles (about 120)
-# and the AXI nets from the north pins (about 110).
-set feed_gap_min 140.0
+# and the AXI nets from the north pins (about 110), which need 123 um.
+set feed_gap_min 125.0
 # In the bay, the two SRAMs of a pair face each other across a channel that
-# holds the write, read and output registers of both.
-set pair_channel 60.0
-# Between the bay's upper pair and the spine, room for the feeder.
-set feeder_room 100.0
+# holds the write, read and output registers of both, and a tie cell for
+# each tied pin.
+set pair_channel 56.0
+# Between the bay's upper pair and the spine, room for the feeder. Its
+# cells can also spread into the south strip above.
+set feeder_room_min 70.0
 # cells keep this far from every macro, for pin access and edge rules
 set halo 10.0
 
@@ -158,11 +169,19 @@ set expected_area [expr {$cell_area * (1.0 + $::env(AREA_GROWTH))}]
 set sram_area [expr {8 * $sram_width * $sram_height}]
 
 # die
-# The north row sets the width (tiles, channels and edges), the aspect the
-# height, and the spine takes what the two tile rows leave.
-set die_width [expr {$columns * $tile_width + ($columns - 1) * $channel + 2 * $edge}]
-set die_width [snap_up $die_width [expr {2 * $site_width}]]
-set die_height [snap_up [expr {$die_width / $::env(TOP_ASPECT)}] $row_height]
+# The north row sets the width: tiles, channels and edges, each a whole
+# number of sites, so that every tile's origin is on the site grid. The
+# height is exactly the width over the aspect. With a width of whole 0.48 um
+# sites and an aspect of 1.6, that is a whole number of 0.3 um steps, so it
+# lies on the manufacturing grid.
+set tile_pitch [snap_down [expr {$tile_width + $channel}] $site_width]
+set tiles_x [snap_up $edge $site_width]
+set die_width [expr {2 * $tiles_x + ($columns - 1) * $tile_pitch + $tile_width}]
+set dbu [$block getDbUnitsPerMicron]
+set die_height [expr {round($die_width * $dbu / $::env(TOP_ASPECT)) / double($dbu)}]
+if {abs($die_width - $::env(TOP_ASPECT) * $die_height) > 0.5 / $dbu} {
+  error [format "die of %.3f x %.3f um is not at the aspect %s" $die_width $die_height $::env(TOP_ASPECT)]
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
@@ -172,11 +191,8 @@ routing_layers
 
 # tile rows
 # The north row is in R0 and the south row in MX, so that every tile's pins
-# face the spine. The tile pitch is rounded down to the site grid so that
-# no channel grows past its limit. The south tiles take the outer columns,
-# under the outer north tiles, and the middle column is the memory bay.
-set tile_pitch [snap_down [expr {$tile_width + $channel}] $site_width]
-set tiles_x [snap_down [expr {($die_width - $columns * $tile_width - ($columns - 1) * $channel) / 2}] $site_width]
+# face the spine. The south tiles take the outer columns, under the outer
+# north tiles, and the middle column is the memory bay.
 set south_tiles_y [snap_up $edge $row_height]
 set north_tiles_y [snap_down [expr {$die_height - $edge - $tile_height}] $row_height]
 set bay_column [expr {$columns / 2}]
@@ -205,34 +221,36 @@ set south_strip [expr {$spine_srams_y - $spine_bottom}]
 if {$south_strip < $south_strip_min} {
   error [format "south strip of %.2f um, at least %.2f um needed" $south_strip $south_strip_min]
 }
-set sram_pitch [snap_up [expr {$sram_width + $sram_spacing}] $site_width]
-set half_row [expr {$sram_pitch + $sram_width}]
-set west_half_x [snap_up $row_end $site_width]
-set east_half_x [snap_down [expr {$die_width - $row_end - $half_row}] $site_width]
-set feed_gap [expr {$east_half_x - $west_half_x - $half_row}]
+set west_half_x [snap_up $west_end $site_width]
+set west_pitch [snap_up [expr {$sram_width + $west_spacing}] $site_width]
+set east_pitch [snap_up [expr {$sram_width + $east_spacing}] $site_width]
+set east_half_x [snap_down [expr {$die_width - $east_end - $east_pitch - $sram_width}] $site_width]
+set feed_gap [expr {$east_half_x - $west_half_x - $west_pitch - $sram_width}]
 if {$feed_gap < $feed_gap_min} {
   error [format "middle gap of the SRAM row is %.2f um, at least %.2f um needed" $feed_gap $feed_gap_min]
 }
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {($column < 2 ? $west_half_x : $east_half_x) + ($column % 2) * $sram_pitch}]
+  set x [expr {$column < 2 ? $west_half_x + $column * $west_pitch : $east_half_x + ($column - 2) * $east_pitch}]
   place_macro -macro_name [lindex $spine_srams $column] -location [list $x $spine_srams_y] -orientation R0 -exact
 }
 
 # memory bay
 # Two pairs, each an R0 SRAM over an MX SRAM with their pins facing each
-# other across the pair's channel: banks 4 over 5 under the spine, banks 6
-# over 7 at the south edge. The feeder sits between the upper pair and the
-# spine, where the bay's read data and the spine's meet.
+# other across the pair's channel: banks 6 over 7 at the south edge, and
+# banks 4 over 5 right above them, the two halos apart. The feeder gets
+# the rest, between the upper pair and the spine, where the bay's read data
+# and the spine's meet.
 set bay_x [expr {$tiles_x + $bay_column * $tile_pitch}]
 set bay_srams_x [snap_down [expr {$bay_x + ($tile_width - $sram_width) / 2}] $site_width]
-set upper_r0_y [snap_down [expr {$spine_bottom - $feeder_room - $sram_height}] $row_height]
-set upper_mx_y [snap_down [expr {$upper_r0_y - $pair_channel - $sram_height}] $row_height]
 set lower_mx_y [snap_up $edge $row_height]
 set lower_r0_y [snap_up [expr {$lower_mx_y + $sram_height + $pair_channel}] $row_height]
-set between_pairs [expr {$upper_mx_y - $lower_r0_y - $sram_height}]
-if {$between_pairs < 2 * $halo} {
-  error [format "the bay's pairs overlap or touch: %.2f um apart" $between_pairs]
+set upper_mx_y [snap_up [expr {$lower_r0_y + $sram_height + 2 * $halo}] $row_height]
+set upper_r0_y [snap_up [expr {$upper_mx_y + $sram_height + $pair_channel}] $row_height]
+set feeder_room [expr {$spine_bottom - $upper_r0_y - $sram_height}]
+if {$feeder_room < $feeder_room_min} {
+  error [format "the bay leaves the feeder %.2f um, at least %.2f um needed" $feeder_room $feeder_room_min]
 }
+set between_pairs [expr {$upper_mx_y - $lower_r0_y - $sram_height}]
 foreach sram $bay_srams y [list $upper_r0_y $upper_mx_y $lower_r0_y $lower_mx_y] orientation {R0 MX R0 MX} {
   place_macro -macro_name $sram -location [list $bay_srams_x $y] -orientation $orientation -exact
 }
@@ -241,7 +259,6 @@ foreach sram $bay_srams y [list $upper_r0_y $upper_mx_y $lower_r0_y $lower_mx_y]
 # The channels between the north tiles are kept free of cells, so that
 # their tracks carry only the north pins' nets and the AXI slave sits in
 # the north strip below them.
-set dbu [$block getDbUnitsPerMicron]
 for {set column 1} {$column < $columns} {incr column} {
   set channel_west [expr {$tiles_x + ($column - 1) * $tile_pitch + $tile_width}]
   set channel_east [expr {$tiles_x + $column * $tile_pitch}]
@@ -307,8 +324,9 @@ puts $summary [format "tiles                     %d of %.2f x %.2f um, %d north 
   [llength $tiles] $tile_width $tile_height [llength $north_tiles] [llength $south_tiles] $channel_width]
 puts $summary [format "spine                     %10.2f um: north strip %.2f, SRAM row %.2f, south strip %.2f" \
   [expr {$spine_top - $spine_bottom}] [expr {$spine_top - $spine_srams_y - $sram_height}] $sram_height $south_strip]
-puts $summary [format "SRAM row                  west end %.2f um, middle gap %.2f um, east end %.2f um" \
-  $west_half_x $feed_gap [expr {$die_width - $east_half_x - $half_row}]]
+puts $summary [format "SRAM row                  west end %.2f, west space %.2f, middle gap %.2f, east space %.2f, east end %.2f um" \
+  $west_half_x [expr {$west_pitch - $sram_width}] $feed_gap [expr {$east_pitch - $sram_width}] \
+  [expr {$die_width - $east_half_x - $east_pitch - $sram_width}]]
 puts $summary [format "memory bay                %.2f x %.2f um: pair channels %.2f and %.2f um, %.2f um between pairs, %.2f um to the spine" \
   $tile_width $spine_bottom [expr {$upper_r0_y - $upper_mx_y - $sram_height}] \
   [expr {$lower_r0_y - $lower_mx_y - $sram_height}] $between_pairs [expr {$spine_bottom - $upper_r0_y - $sram_height}]]
