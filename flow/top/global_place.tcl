@@ -13,6 +13,55 @@ foreach port {scan_en scan_mode} {
   insert_buffer -net $port -buffer_cell $::env(PORT_BUFFER) -buffer_name ${port}_buffer -net_name ${port}_tree
 }
 
+# advance copies
+# A tile's feed_advance drives its clock-gate enables directly and has
+# 1.5 ns of the cycle, while the copy's own input has the whole cycle. So
+# each tile's copy is fixed in the free row nearest its tile's pin, and the
+# long wire from the advance logic ends on the copy's input.
+set block [ord::get_db_block]
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "mbf_tile"} {
+    continue
+  }
+  set net [[$tile findITerm $::env(ADVANCE_PIN)] getNet]
+  set copy {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set copy [$iterm getInst]
+    }
+  }
+  if {$copy eq "" || ![[$copy getMaster] isSequential]} {
+    error "[$tile getName]/$::env(ADVANCE_PIN) is not driven by a register"
+  }
+  set pin [[$tile findITerm $::env(ADVANCE_PIN)] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [[$copy getMaster] getWidth]
+  set nearest {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $pin_x - $width || [$box xMax] < $pin_x + $width} {
+      continue
+    }
+    set gap [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {![llength $nearest] || $gap < [lindex $nearest 1]} {
+      set nearest [list $row $gap]
+    }
+  }
+  if {![llength $nearest]} {
+    error "no row beside [$tile getName]/$::env(ADVANCE_PIN)"
+  }
+  set row [lindex $nearest 0]
+  set site [[$row getSite] getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set x [expr {$row_x + round(($pin_x - $width / 2 - $row_x) / double($site)) * $site}]
+  $copy setOrient [$row getOrient]
+  $copy setLocation $x $row_y
+  $copy setPlacementStatus FIRM
+  puts [format "%s at %.2f %.2f um, %.2f um from %s/%s" [$copy getName] [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns $row_y] [ord::dbu_to_microns [lindex $nearest 1]] [$tile getName] $::env(ADVANCE_PIN)]
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # tie-offs
