@@ -8,11 +8,21 @@ set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # aclk, the chip's divide-by-two of clk
-# Its rising edges coincide with every other rising edge of clk, so both
+# Its rising edges line up with every other rising edge of clk, so both
 # clocks are timed together and the handoff registers need no exception.
 create_clock -name aclk -period [expr {2 * $period}] -waveform [list 0 $period] [get_ports aclk]
 set_clock_uncertainty -setup 0.225 [get_clocks aclk]
 set_clock_uncertainty -hold 0.05 [get_clocks aclk]
+# The interface allows aclk's rising edges to lie up to 0.1 ns either side
+# of clk's at the block's pins, since the chip's divider adds its own delay.
+# That offset is added to the uncertainty of every path between the two
+# clocks, each way, for setup and for hold. A range of source latency on
+# aclk would model it too, but would also count 0.2 ns against the aclk
+# output ports, whose outside budgets already follow aclk itself.
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup [expr {0.225 + 0.1}]
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold [expr {0.05 + 0.1}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -setup [expr {0.225 + 0.1}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold [expr {0.05 + 0.1}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -13,6 +13,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 create_clock -name aclk -period $period [get_ports aclk]
 set_clock_uncertainty -setup 0.225 [get_clocks aclk]
 set_clock_uncertainty -hold 0.05 [get_clocks aclk]
+# As in functional mode, aclk's rising edges may lie up to 0.1 ns either
+# side of clk's at the block's pins, which the uncertainty between the two
+# clocks takes in, each way.
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup [expr {0.225 + 0.1}]
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold [expr {0.05 + 0.1}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -setup [expr {0.225 + 0.1}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold [expr {0.05 + 0.1}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
