@@ -10,6 +10,7 @@ TARGETS = {
     "tile": {
         "utilization_pct": 58.0,
         "utilization_floor_pct": 46.4,
+        "routed_floor_pct": 57.5,
         "signal_layers": ["Metal1", "Metal2", "Metal3", "Metal4"],
         "supply_pin_layers": ["Metal5"],
         "unused_layers": ["TopMetal1", "TopMetal2"],
@@ -24,6 +25,8 @@ TARGETS = {
         "unused_layers": ["TopMetal2"],
         "chains": 8,
         "channel_um": 40.0,
+        "aspect": 1.6,
+        "site_um": 0.48,
     },
 }
 
@@ -42,13 +45,15 @@ TOP_SIDES = [
 SRAM_ORIENTATIONS = ("R0", "MX")
 
 # An unplaced design can pass no check; allow a little rounding above the
-# target. The floor below it differs by level: the tile's core is sized for
-# its cells after the clock tree and repairs, which add up to a fifth to a
-# placed tile (58 / 1.25), while the top's own cells grow little after
-# placement, so its floor is one point under the target.
+# target. The floor below it differs by level and stage: the tile's core is
+# sized for its cells after the clock tree and repairs, which add up to a
+# fifth to a placed tile (58 / 1.25), and the routed tile must be within
+# the same half point below the target as above it. The top's own cells
+# grow little after placement, so its floor is one point under the target.
 UTILIZATION_ABOVE = 0.5
 
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
+LATCH = re.compile(r"sg13g2_dl[a-z]*_")
 
 # DEF's names of the orientations
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
@@ -201,10 +206,13 @@ def check_utilization(level, design, masters, sites, target, faults, figures):
     else:
         utilization = 100 * (cells + sram) / ((x1 - x0) * (y1 - y0) - tiles)
     figures["utilization_pct"] = round(utilization, 2)
+    floor = target["utilization_floor_pct"]
+    if design["wire_layers"] and "routed_floor_pct" in target:
+        floor = target["routed_floor_pct"]
     if utilization > target["utilization_pct"] + UTILIZATION_ABOVE:
         faults.append(f"utilization {utilization:.1f}% is over the target {target['utilization_pct']:g}%")
-    if utilization < target["utilization_floor_pct"]:
-        faults.append(f"utilization {utilization:.1f}% is under the target {target['utilization_pct']:g}% (floor {target['utilization_floor_pct']:g}%)")
+    if utilization < floor:
+        faults.append(f"utilization {utilization:.1f}% is under the target {target['utilization_pct']:g}% (floor {floor:g}%)")
 
 
 def check_keepouts(design, masters, sites, faults):
@@ -302,11 +310,15 @@ def macro_boxes(design, masters):
     return boxes
 
 
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
 def overlaps(low, high, other_low, other_high):
     return low < other_high and other_low < high
 
 
-def check_macros(level, design, masters, target, faults, figures):
+def check_macros(level, design, masters, sites, target, faults, figures):
     """Top: tiles face the spine, SRAMs face their strip or their pair's channel, channels within the limit."""
     boxes = macro_boxes(design, masters)
     for block in boxes:
@@ -315,7 +327,19 @@ def check_macros(level, design, masters, target, faults, figures):
     if level != "top":
         return None
 
+    # outline: the aspect to within a site, the width and every tile's
+    # origin on the site grid, and each tile row on the row grid
     x0, y0, x1, y1 = design["die"]
+    site, row_height = target["site_um"], sites[design["rows"][0][3]][1]
+    figures["aspect"] = round((x1 - x0) / (y1 - y0), 4)
+    if abs((x1 - x0) - target["aspect"] * (y1 - y0)) > site:
+        faults.append(f"die of {x1 - x0:.2f} x {y1 - y0:.2f} um is {(x1 - x0) / (y1 - y0):.4f}:1, not {target['aspect']:g}:1 to within a site")
+    if not on_grid(x1 - x0, site):
+        faults.append(f"die width {x1 - x0:.3f} um is not a whole number of {site:g} um sites")
+    for tile in (b for b in boxes if b["kind"] == "tile"):
+        if not on_grid(tile["box"][0] - x0, site) or not on_grid(tile["box"][1] - y0, row_height):
+            faults.append(f"tile {tile['name']} at ({tile['box'][0]:.3f}, {tile['box'][1]:.3f}) is off the site grid")
+
     middle = (y0 + y1) / 2
     rows = {"north": [], "south": []}
     for tile in (b for b in boxes if b["kind"] == "tile"):
@@ -383,10 +407,11 @@ def check_macros(level, design, masters, target, faults, figures):
 
 
 def check_scan(design, masters, target, chains_wanted, faults, figures):
-    """Trace each scan input to its scan output, through buffers, inverters and hardened blocks.
+    """Trace each scan input to its scan output, through buffers, inverters, lockup latches and hardened blocks.
 
     A hardened block's chain i runs from its scan_in[i] to its scan_out[i],
-    as its own check holds it.
+    as its own check holds it. Chain i of a level with blocks must pass
+    chain i of every block once.
     """
     flops = {n for n, c in design["components"].items() if re.match(r"sg13g2_s?df", c["master"])}
     plain = sorted(n for n in flops if not design["components"][n]["master"].startswith("sg13g2_sdf"))
@@ -420,16 +445,24 @@ def check_scan(design, masters, target, chains_wanted, faults, figures):
                     reached.append(("flop", instance))
                 elif pin.startswith("scan_in") and masters.get(master, {}).get("class", [""])[0] == "BLOCK":
                     reached.append(("block", instance, pin))
+                elif pin == "D" and LATCH.match(master):
+                    reached.append(("latch", instance))
                 elif PASS_THROUGH.match(master) and pin == "A":
                     frontier += drives.get((instance, "X"), []) + drives.get((instance, "Y"), [])
         return reached
 
+    blocks = {n for n, c in design["components"].items()
+              if masters[c["master"]]["class"][0] == "BLOCK" and not c["master"].startswith("RM_")}
     chains = 0
     lengths = []
+    latches = []
     covered = set()
     for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):
         net = next((n for n, pins in design["nets"].items() if ("PIN", port) in pins), None)
+        index = port[len("scan_in"):]
         length = 0
+        passed = []
+        lockups = 0
         while net is not None:
             reached = following(net)
             if len(reached) != 1:
@@ -439,21 +472,35 @@ def check_scan(design, masters, target, chains_wanted, faults, figures):
             if step[0] == "port":
                 if step[1] != port.replace("scan_in", "scan_out"):
                     faults.append(f"the chain from {port} ends at {step[1]}")
+                elif sorted(passed) != sorted(blocks):
+                    faults.append(f"the chain from {port} passes {len(passed)} of the {len(blocks)} blocks once each")
                 else:
                     chains += 1
                     lengths.append(length)
+                    latches.append(lockups)
                 break
             if step[0] == "block":
+                if step[2] != f"scan_in{index}" or step[1] in passed:
+                    faults.append(f"the chain from {port} enters {step[1]} at {step[2]}"
+                                  + (" a second time" if step[1] in passed else ""))
+                    break
+                passed.append(step[1])
                 net = next(iter(drives.get((step[1], step[2].replace("scan_in", "scan_out")), [])), None)
                 continue
             if step[1] in covered:
-                faults.append(f"scan flop {step[1]} is on a chain twice")
+                faults.append(f"scan element {step[1]} is on a chain twice")
                 break
             covered.add(step[1])
-            length += 1
+            if step[0] == "latch":
+                lockups += 1
+            else:
+                length += 1
             net = next(iter(drives.get((step[1], "Q"), [])), None)
     figures["chains"] = chains
     figures["chain_lengths"] = "/".join(str(length) for length in lengths)
+    if blocks:
+        figures["blocks_per_chain"] = len(blocks)
+        figures["lockup_latches"] = "/".join(str(count) for count in latches)
     if chains != chains_wanted:
         faults.append(f"{chains} complete scan chains, not {chains_wanted}")
     if flops - covered:
@@ -482,7 +529,7 @@ def main():
         check_settings(args.level, settings, target, faults)
         check_utilization(args.level, design, masters, sites, target, faults, figures)
         check_keepouts(design, masters, sites, faults)
-        geometry = check_macros(args.level, design, masters, target, faults, figures)
+        geometry = check_macros(args.level, design, masters, sites, target, faults, figures)
         check_pins(args.level, design, target, faults, geometry)
         check_layers(design, target, faults)
         check_scan(design, masters, target, target["chains"] if args.chains else None, faults, figures)
