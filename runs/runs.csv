@@ -7,3 +7,5 @@ tile-place-2,2026-12-19,733fcfd,mbf_tile,placement,0.581,0.000,0.289,0.1000,,202
 top-place-3,2026-12-19,de1c836,mbf_top,placement,1.305,0.000,-0.635,0.0995,,10865,220339,five tiles; 294.84 um spine; 17247 tracks over the router's share and congestion left at global route; 49.0% utilization
 top-place-4,2026-12-19,7ea0dbd,mbf_top,placement,1.407,0.000,-0.639,0.0991,,10421,216110,five tiles; 378 um spine; 14 tracks over the router's share and all edges with free tracks at global route; 44.1% utilization
 tile-route-1,2026-12-19,7dd49c3,mbf_tile,routed,0.366,0.000,0.072,0,0,22187,428982,slow and fast corners on extracted wires; clock insertion 1.198 ns at the slow corner; 8 chains of 504 to 505 flops; sign-off +0.445 ns setup and +0.078 ns hold; gatesim fails from random starts as the RTL does
+tile-route-2,2026-12-20,d339141,mbf_tile,routed,0.393,0.000,0.064,0,0,22013,430122,record floorplan-3; slow and fast corners on extracted wires; 999.36 x 771.12 um outline; 57.8% of a 984.00 x 756.00 um core sized from the routed growth of tile-route-1 (8.3%); clock insertion 1.136 ns at the slow corner; sign-off PASS at +0.439 ns setup and +0.065 ns hold
+top-route-1,2026-12-20,d339141,mbf_top,routed,1.181,0.000,0.083,0,0,13327,239733,record floorplan-3; slow and fast corners on extracted wires; 3082.56 x 1926.60 um die at 1.6:1; 48.1% utilization; 1089 tracks over the router's share at global route with all edges free; sign-off PASS at +1.171 ns setup and +0.034 ns hold; flat timing +0.497 ns setup and +0.034 ns hold
