@@ -16,33 +16,36 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Both levels are routed to GDS, and one `make signoff` from a clean checkout
-of commit 5055eab gave SIGNOFF PASS at the tile and at the top, with every
-own check passing except the two utilization targets (run record
-make-signoff-1). Those two misses are listed with their figures in
-`signoff/pending`. The figures below come from that run unless a run is
-named.
+Both levels are routed to GDS and pass the installed sign-off command:
+SIGNOFF PASS at the tile and at the top on the floorplan of run record
+floorplan-3 (commit db29304). Every own check passes except the top's
+utilization, which stays open in `signoff/pending` with its figure and
+cause. On the previous floorplan, one `make signoff` from a clean checkout
+of commit 5055eab gave SIGNOFF PASS at both levels (run record
+make-signoff-1). The figures below come from the sign-off runs of
+floorplan-3 unless a run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.5 ns | setup slack +0.445 ns tile, +0.788 ns top, +0.565 ns flat | sign-off, flat timing |
-| hold, fast corner | 0 ns or more | +0.078 ns tile, +0.081 ns top and flat | sign-off, flat timing |
-| AXI clock | 15 ns, divided from clk | in the top's sign-off, handoff registers within 0.042 ns of clk | top-route-1 |
-| scan shift | 25 MHz | +9.843 ns setup, +0.081 ns hold at the top | sign-off, shift mode |
+| core clock, slow corner | 7.5 ns | setup slack +0.439 ns tile, +1.171 ns top, +0.497 ns flat | sign-off, flat timing |
+| hold, fast corner | 0 ns or more | +0.065 ns tile, +0.034 ns top and flat | sign-off, flat timing |
+| AXI clock | 15 ns, divided from clk, edges within 0.1 ns | timed with 0.1 ns more uncertainty between the clocks; handoff registers within 0.08 ns of clk | floorplan-3 |
+| scan shift | 25 MHz | +9.369 ns setup, +0.034 ns hold at the top | sign-off, shift mode |
 | beams | 4 to 6, nearest 118,000 placed cells | 5 (111,671 placed cells at the trial) | sizing |
 | throughput | 4 sums per beam per 16 cycles | 20 per 16 cycles | bench `+test=workload` |
 | latency | at most 32 cycles, one value | 21 (L = 19), spread 0 | bench `+test=workload`, `+test=latency` |
-| outline | 1.6:1 | 3,224.64 x 2,018.52 um (1.598) | top-route-1 |
-| tile utilization | 58% | 51.9% of the core, routed (open) | tile-signoff-2 |
-| top utilization | 53% | 45.3% of the die less the tiles (open) | top-route-1 |
-| channels | at most 40 um | 39.84 um | top-route-1 |
-| static IR drop | 1.5% per level | 0.140% tile, 0.138% top, fed at the pins | sign-off |
-| scan | 8 chains per tile and top | 8 chains of 504 or 505 flops per tile, 8 of 2,797 to 2,803 through the block, shift simulation passes | tile-route-1, top-route-1 |
-| power | | 23.5 mW per tile, 164.2 mW at the top with its tiles, on the workload | sign-off |
+| outline | 1.6:1 | 3,082.56 x 1,926.60 um (1.600) | floorplan-3 |
+| tile utilization | 58% | 57.8% of a 984.00 x 756.00 um core, routed | floorplan-3 |
+| top utilization | 53% | 48.1% of the die less the tiles (open) | floorplan-3 |
+| channels | at most 40 um | 39.84 um | floorplan-3 |
+| static IR drop | 1.5% per level | 0.155% tile, 0.136% top, fed at the pins | sign-off |
+| scan | 8 chains per tile and top | 8 chains of 504 or 505 flops per tile, 8 of about 2,800 through the block, shift simulation passes | floorplan-3 |
+| power | | 23.4 mW per tile, 162.4 mW at the top with its tiles, on the workload | sign-off |
 | DRC, LVS | no violation | none at either level | sign-off |
 
-The tile's utilization target is missed because its core was sized from an
-assumed 20% growth over synthesis, while the routed tile grew 8.3%. The
+The top's utilization is missed because the die is three tiles wide at
+1.6:1, the memory bay takes a tile column, and the spine's strips need
+378 um to route. Three floorplans reached 44.2%, 45.3% and 48.1%. The
 static drop is computed with the supplies ideal at the level's own pins,
 since the chip's bumps are not known here. Figures that rest on the SRAMs
 use the kit's Liberty views of the macro.
@@ -80,6 +83,9 @@ scan targets of both routed levels, scan shift through every chain, flat
 timing across the levels in both modes at both corners, the four-state
 reset check). The layout of both levels takes a few minutes on eight
 threads; the two sign-off runs take about 20 and 35 minutes, most of it
-DRC. Other targets: `make place-tile route-tile gds-tile views-tile`,
+DRC. `make handoff` writes the hand-off views of the block (GDS, LEF, Liberty
+per corner, netlist, SPEF, SDC and the AFE and serializer pin orders) into
+`build/handoff/`, as the integration notes describe. Other targets:
+`make place-tile route-tile gds-tile views-tile`,
 `make place-top route-top gds-top flat-timing-top`. `build/` may be a link
 to a cache folder.
