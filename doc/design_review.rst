@@ -71,12 +71,14 @@ the test or run that covers it. Bench runs are named by their plusarg
        to 69% against a target of 58%.
      - The tile core is sized from the expected cell area after the tree and
        repairs, about 0.44 mm2 at 58%, which gives 1,025 x 740 um and a die
-       of about 3,220 x 2,010 um. Both numbers are replaced after the trial
-       placement. With five tiles the core is 1,031.52 x 801.36 um for
-       0.475 mm2 at 58%, and the die 3,224.64 x 2,018.52 um.
-     - The project's floorplan check in CI on the placed tile and top. Run
-       records sizing, tile-place-1 and tile-place-2 (placed tile at 50.0%
-       of its core before the tree), and top-place-1 to top-place-4.
+       of about 3,220 x 2,010 um. Both numbers were replaced from measured
+       areas. With five tiles and the 8.3% growth of the first routed tile,
+       the core is 984.00 x 756.00 um and the die 3,082.56 x 1,926.60 um.
+     - The project's floorplan check in CI on the placed tile and top, and
+       on the routed tile (57.8%, held to 57.5 to 58.5%). Run records
+       sizing, tile-place-1, tile-place-2, top-place-1 to top-place-4,
+       tile-route-1 (51.9% on a core sized for 20% growth) and
+       floorplan-3.
    * - R5
      - high
      - ``aresetn`` is asserted about 1 ns before the ``clk`` edge that samples
@@ -155,13 +157,15 @@ the test or run that covers it. Bench runs are named by their plusarg
        tile by about 0.3 ns at the fast corner. If the top balances to it,
        ``aclk``'s shallow tree makes every ``aclk`` to ``clk`` handoff bit
        miss hold.
-     - The tile's insertion delay is about 1.0 ns at the slow corner and is
-       carried in its views. The top's ``clk`` tree is built against the
-       tile views, ``aclk``'s tree matches ``clk``'s latency at the handoff
-       registers, and the clock gates behind ``feed_advance`` are listed as
-       an offset if sign-off counts them as port registers.
-     - Flat timing across the hierarchy at both corners in both modes, and
-       the top's sign-off hold.
+     - The tile's insertion delay, planned at about 1.0 ns and measured at
+       about 1.2 ns at the slow corner, is carried in its views. The top's
+       ``clk`` tree is built against the tile views, ``aclk``'s tree matches
+       ``clk``'s latency at the handoff registers, and the clock gates
+       behind ``feed_advance`` would be listed as an offset if sign-off
+       counted them as port registers, which it does not.
+     - Flat timing across the hierarchy at both corners in both modes
+       (hold +0.034 ns), and the top's sign-off hold. Run records
+       top-route-1 and floorplan-3.
 
 Some points were folded into the plan without a finding. The feed broadcast
 spans about 3 mm of wire. The top's rails join TopMetal1 directly, because
@@ -224,10 +228,15 @@ them:
        at most 1,016 um wide, at least 841 um tall, and a spine of at most
        268 um, while a 295 um spine already overflowed global routing by
        17,247 tracks.
-     - Recorded as a miss with this derivation in the pending list and the
-       README (44.2% placed), with no further spine trials.
-     - Own floorplan check on the placed top; run records top-place-3 and
-       top-place-4.
+     - No further spine trials. The tile core was sized again from the
+       measured growth, which narrowed the die to 3,082.56 x 1,926.60 um,
+       and the SRAM row gaps and the memory bay were fitted to it. The top
+       reaches 48.1% routed, the best of three floorplans (44.2% and
+       45.3% before), and stays listed as an own check's miss with this
+       derivation.
+     - Own floorplan check on the routed top (48.1%, under its 52% floor).
+       Run records top-place-3, top-place-4, top-route-1 and
+       floorplan-3.
    * - F5
      - medium
      - Counted from the clock pin, the tile's port budgets would fail once
@@ -243,26 +252,40 @@ them:
      - ``feed_advance`` reached the tile pins at 1.50 ns in top-place-4,
        with ideal clocks, against its 1.5 ns budget, because the placer
        drew each tile's advance copy toward its far input.
-     - Each tile's advance copy is to be held within a few rows of its
-       tile's ``feed_advance`` pin, so that the long wire is on the copy's
-       input, which has the whole cycle.
-     - Top placement after the change, and the top's sign-off slack.
+     - Each tile's advance copy, found as the driver of its
+       ``feed_advance`` pin, is fixed before global placement in the free
+       row nearest that pin, 13.73 um away, so that the long wire is on the
+       copy's input, which has the whole cycle. ``feed_advance`` now
+       reaches each tile 0.39 to 0.50 ns after its copy's clock, where the
+       previous routed top took up to 2.02 ns.
+     - Run record floorplan-3, with the top's sign-off slack (+1.171 ns
+       setup) and flat timing (+0.497 ns).
    * - F7
      - medium
      - The interface let ``aclk`` coincide exactly with ``clk``. A chip
        divider delays ``aclk`` by its clock-to-output, and the handoff
        registers have little hold margin to spare.
-     - The integration notes are to give the allowed offset between the two
-       clocks at the block's pins, and the top's constraints to model it as
-       a range of source latency on ``aclk``.
-     - Top sign-off hold and flat timing in func mode.
+     - The interface specification and the integration notes allow 0.1 ns
+       between the two clocks' edges at the block's pins. The top's
+       constraints add 0.1 ns to the setup and hold uncertainty of every
+       path between the two clocks, each way and in both modes. A range of
+       source latency on ``aclk`` was tried first and failed sign-off's
+       output hold on ``s_axi_rdata`` by 0.016 ns, since it also counted
+       against ``aclk``'s own output budgets.
+     - Run record floorplan-3. Worst handoff hold +0.089 ns at the fast
+       corner, top sign-off hold +0.034 ns, flat timing in func mode
+       passing at both corners.
    * - F8
      - low
      - The die was 3,224.64 x 2,018.52 um (1.598:1), and its 2.16 um east
        and west edges put the tiles off the 0.48 um site grid.
-     - The die width is to be taken from the tiles plus whole sites, and
-       the height from 1.6:1.
-     - Own floorplan check (aspect ratio and tile origins).
+     - The die width is taken from three tiles, two channels and two edges
+       in whole 0.48 um sites, and the height is the width over 1.6, so the
+       die is 3,082.56 x 1,926.60 um at exactly 1.6:1 with every tile's
+       origin on the site and row grids.
+     - Own floorplan check (aspect within a site, tile origins on the
+       grid), which fails on a tile moved half a site and on the previous
+       die. Run record floorplan-3.
    * - F9
      - low
      - Strip heights, the feed hop to the north repeater and the tile's

@@ -4,16 +4,19 @@ Hongze-MBF integration notes
 Hongze-MBF forms five receive beams from one 8x8 patch of the matrix probe,
 and the probe ASIC places four of these blocks. Each block takes its 64
 elements from the AFE on its west side and sends its subarray sums to the
-link serializers on its east side. It is configured over AXI4-Lite between firings and runs
-on the chip's 133.33 MHz core clock. The interface specification describes
-what happens at every port.
+link serializers on its east side. It is configured over AXI4-Lite between
+firings and runs on the chip's 133.33 MHz core clock. The block is routed,
+and both the beam tile and the top pass sign-off on the layout of run
+record floorplan-3. The interface specification describes what happens at
+every port.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 3,224.64 x 2,018.52 um (1.598:1), with its long
-sides north and south. Signal pins are on three edges, and positions below
-are measured from the block's south-west corner.
+The block is a rectangle of 3,082.56 x 1,926.60 um (exactly 1.6:1), with
+its long sides north and south. Signal pins are on three edges. The
+positions below are pin centres, measured from the block's south-west
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -28,36 +31,37 @@ are measured from the block's south-west corner.
        south to north
      - 194
      - Metal3
-     - y = 826.98 to 908.04 um
+     - y = 803.04 to 884.10 um
    * - east
      - ``ser_data[63:0]``, ``ser_valid``, ``ser_first``, in bit order from
        south to north
      - 66
      - Metal3
-     - y = 900.90 to 928.20 um
+     - y = 858.06 to 885.36 um
    * - north, first channel
      - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``scan_in[7:0]``
      - 64
      - Metal2 and Metal4
-     - x = 1,049.28 to 1,088.64 um
+     - x = 1,002.24 to 1,041.60 um
    * - north, second channel
      - ``s_axi_ar*``, ``s_axi_r*``, ``clk``, ``aclk``, ``rst_n``,
        ``aresetn``, ``scan_en``, ``scan_mode``, ``scan_out[7:0]``
      - 64
      - Metal2 and Metal4
-     - x = 2,136.00 to 2,175.36 um
+     - x = 2,041.44 to 2,080.80 um
    * - south
      - none
      - 0
      -
      -
 
-The AFE and serializer pins sit beside the south strip of the block's
-spine, where the datapath runs from west to east and the capture registers
-and the collector are. The north pins are grouped right over the two
-channels between the block's three north tiles, because the block keeps its
-top-level signals off its tiles. These positions are those of the placed
-block and hold until the routed hand-off.
+The AFE and serializer pins stand 0.42 um apart beside the south strip of
+the block's spine, where the datapath runs from west to east and the
+capture registers and the collector are. The north pins are grouped right
+over the two channels between the block's three north tiles, because the
+block keeps its top-level signals off its tiles. In each channel they stand
+either side of a 20 um stretch of the edge under the block's TopMetal1
+supply pair. These positions are those of the routed, signed-off block.
 
 The hand-off carries the pin order of the west edge (AFE) and of the east
 edge (serializer), with every pin's name, layer and position along its
@@ -83,12 +87,21 @@ Clocks
 ``aclk`` must be the divide-by-two of ``clk``, with each rising edge of
 ``aclk`` aligned with a rising edge of ``clk``. The block hands AXI writes to
 the core through timed registers without synchronizers, so it relies on
-this relation and works with no other. It is timed with both clocks ideal at
-its pins and 50 ps of hold uncertainty, so any skew that the chip leaves
-between the two at the block's pins comes out of that margin and must be
+this relation and works with no other. At the block's pins the rising
+edges of ``aclk`` may lie up to 0.1 ns either side of those of ``clk``,
+which leaves room for the divider's own clock-to-output. The block's
+constraints take that offset as 0.1 ns more setup and hold uncertainty on
+every path between the two clocks, each way and in both modes, so the
+handoff is timed with 0.325 ns for setup and 0.15 ns for hold, against
+0.225 ns and 0.05 ns within one clock. Its worst hold is +0.089 ns at the
+fast corner with that margin. A larger offset is not covered and must be
 agreed with us. In test both clock ports run at 25 MHz with the chip's
 divider bypassed, ``scan_en`` high for shifting and ``scan_mode`` high
 throughout.
+
+Inside the block, ``clk`` reaches its registers 2.66 ns after the pin on
+average at the slow corner (1.07 ns at the fast corner), and ``aclk``
+2.56 ns (1.04 ns).
 
 Resets
 ------
@@ -150,20 +163,29 @@ Supplies
 
 The block's supply pins are ``VDD`` and ``VSS`` on TopMetal1, as vertical
 straps across the whole block, in pairs of 4.0 um straps 4.0 um apart at a
-77.62 um pitch. TopMetal2 is left to the chip, which can run its own grid
-over the block on it and join the TopMetal1 pins there. The
-block's static drop of 3% per rail ends at its TopMetal1 pins, shared as
-1.5% in the tiles and 1.5% in the top, so the chip's own drop to those pins
-comes on top of it. The block's drop has not been computed yet.
+74.23 um pitch. TopMetal2 is left to the chip, which can run its own grid
+over the block on it and join the TopMetal1 pins there. The block's budget
+of 3% static drop per rail ends at its TopMetal1 pins, shared as 1.5% in
+the tiles and 1.5% in the top, so the chip's own drop to those pins comes
+on top of it. With the supply ideal at those pins and the activity of the
+testbench's workload run, sign-off finds 0.136% in the top and 0.155% in
+each tile's own grid.
+
+The block draws 162.4 mW on that workload at the typical corner, 23.4 mW
+of it in each tile.
 
 Scan
 ----
 
 The block has eight scan chains. Chain i enters at ``scan_in[i]``, runs
 through the top's chain i and then chain i of each of the five tiles, and
-leaves at ``scan_out[i]``. Each chain holds about 2,800 flops, so one load
-takes about 112 us at 25 MHz. ``scan_out`` is 0 until the chains are
-stitched.
+leaves at ``scan_out[i]``. A chain holds 277 or 278 flops of the top and
+504 or 505 of each tile, 2,797 to 2,803 in all, so one load takes
+2,803 shift cycles, or 112 us at 25 MHz. Each chain starts with 10 to 12
+``aclk`` flops and passes a lockup latch, open while ``aclk`` is low,
+before its ``clk`` flops. ``scan_in`` and ``scan_out`` are timed on ``clk``
+in shift mode, with the budgets of the port timing table. A shift
+simulation through all eight chains of the routed netlists passes.
 
 Hand-off views
 --------------
@@ -214,10 +236,7 @@ alone, and with the inputs ideally driven, so the chip's own drivers add to
 its arcs. The arcs carry no on-chip variation derate. Shift mode has no
 model. The parasitics come from the extraction of the top's sign-off run
 where that run is of the same layout, and otherwise from the platform's
-extraction rules, the same for every corner. Note that both SDC files take
-their port budgets from a helper of the sign-off tool that they source, so
-they can be read only where that helper is installed. The budgets
-themselves are those of the port timing table above.
+extraction rules, the same for every corner.
 
 ``make handoff`` also reads the views as the chip's tools do. OpenROAD
 reads the abstract beside the routed DEF and compares every pin. OpenSTA
@@ -244,17 +263,27 @@ the session that wrote each model.
 What is not final
 -----------------
 
-* The outline and the pin positions are those of the placed block. Routing
-  has not been run, and they are final only with the routed hand-off.
-* The beam count is fixed at five. It was set from the placed cell count
-  of the trial placement, within the four to six that the requirements
-  accept.
-* The top's utilization is 44.1% against its target of 53%. Closing that
-  gap may change the outline.
-* The block is not signed off. The Liberty, SPEF and SDC are final only with
-  the signed-off run, and the measured figures are in the README's table of
-  targets.
+* The hand-off views written so far, and the clock-to-output figures
+  above, come from the previous routed layout (3,224.64 x 2,018.52 um, run
+  record top-route-1). ``make handoff`` has not yet been run on the
+  signed-off layout of floorplan-3, whose views will replace them.
+* Metal density is not checked. The layout has no metal fill, and neither
+  sign-off run read the density rules, so fill and its check are left to
+  the chip.
+* Both SDC files source a helper of the sign-off tool, which sets each port
+  budget from the mean clock arrival at the interface's registers. They
+  can be read only where that helper is installed. The budgets are those
+  of the port timing table.
+* The SRAMs' clock pins stay on tree leaves of their own, up to 0.17 ns
+  ahead of the registers at their pins at the slow corner (0.07 ns at the
+  fast corner), where the plan asks for the two to match. That is the safe
+  side for the read's setup and the hold of the SRAM inputs, and sign-off
+  passes with it.
+* The top's utilization is 48.1% against its target of 53%, the best of
+  three floorplans, and stays listed as a miss. The outline above is that
+  of the signed-off layout.
+* The static drop was computed with the supply ideal at the block's pins,
+  since the chip's bumps and grid are not known here.
 * All SRAM timing rests on the kit's Liberty for the macro. At the fast
   corner the kit has SRAM timing at -55 C only, against -40 C for the
   standard cells, and we pair the two.
-* The block gives no power figure yet.

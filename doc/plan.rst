@@ -292,10 +292,22 @@ Clocks, resets and modes
 with a fixed phase, so every path between them is an ordinary timed path of
 7.5 ns, and the slave hands writes to the core through registers without
 synchronizers. A synchronizer would add two or three cycles to every write
-and protect nothing, since no path between the two clocks is asynchronous. Instead the handoff is a one-cycle strobe on a
-``clk`` edge aligned with ``aclk``, and the configuration registers live in
-the core domain. What a handoff does need is equal clock latency on both
-sides, which the clock tree provides (see the timing budgets).
+and protect nothing, since no path between the two clocks is asynchronous.
+Instead the handoff is a one-cycle strobe on a ``clk`` edge aligned with
+``aclk``, and the configuration registers live in the core domain. What a
+handoff does need is equal clock latency on both sides, which the clock
+tree provides (see the timing budgets).
+
+The chip's divider adds its own clock-to-output, so the interface
+specification lets the rising edges of ``aclk`` lie up to 0.1 ns either
+side of those of ``clk`` at the block's pins. The constraints take this
+offset as 0.1 ns more uncertainty on every path between the two clocks,
+each way and in both modes, so those paths are timed with 0.325 ns for
+setup and 0.15 ns for hold. We first wrote it as a source latency range of
+-0.1 to +0.1 ns on ``aclk``, but that also counted 0.2 ns against the AXI
+outputs, whose outside budgets already follow ``aclk``, and sign-off failed
+their hold at the fast corner by 0.016 ns (run record floorplan-3). With
+the uncertainty, the worst handoff hold is +0.089 ns at the fast corner.
 
 ``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Each is
 asserted asynchronously and released through a two-flop synchronizer in its
@@ -363,10 +375,10 @@ waits for the next cycle. The SRAM's clock pin and its DOUT registers are
 driven from one branch of the tree, so that little of the clock path is
 outside the common part.
 
-The placed top (top-place-4, slow corner, ideal clocks) confirms this. Its
-worst path is an SRAM read, 5.53 ns of access into the DOUT register with
-1.41 ns of slack. The placed tile's worst slack is +0.58 ns (tile-place-2),
-at its ``cfg_rdata`` outputs.
+The routed top of floorplan-3 bears this out. Its worst register path at
+the slow corner on extracted wires is an SRAM read, 5.61 ns of access into
+the DOUT register with 1.18 ns of slack. The routed tile's worst slack in
+sign-off is +0.439 ns, at its ``sum_data`` outputs.
 
 SRAM inputs
 ~~~~~~~~~~~
@@ -376,10 +388,10 @@ and enable pins at the slow corner for ordinary slews (about 0.3 ns at the
 fast corner), with a negative setup of about -0.55 to -0.65 ns. A register next to
 the pin can't meet that by itself, so we expect about 0.5 ns of hold
 buffering on each of the roughly 48 timed input pins per macro (about 380 in
-all), and the setup side can afford it. The top's allowance for repairs in
-the sizing covers them. Hold is not repaired in the placed top yet, and its
-worst hold slack with ideal clocks is -0.64 ns at an SRAM data input, as
-expected.
+all), and the setup side can afford it. With ideal clocks the placed top
+missed hold by up to 0.64 ns at an SRAM data input, as expected. The flow
+repairs hold at the slow and the fast corner after the clock tree, and the
+routed top passes sign-off with +0.034 ns of hold at the fast corner.
 
 The figures from the SRAM model in this plan (access time, setup, hold,
 outline and pin positions) rest on the kit's Liberty and LEF views. We have
@@ -392,10 +404,16 @@ The registered gate must stop or start every gated stage in all five tiles
 in the next cycle, and this can't be pipelined, because the time-multiplexed
 phase state is indexed by one shared beat count. The advance register is
 therefore copied 16 times, once for each tile, each bank, the feeder and
-each strip repeater. Every copy is placed at its loads and kept apart in
-synthesis. A copy's input comes from the capture registers at the west end,
-which is up to about 3 mm of buffered wire in a full cycle. Its output
-reaches the tile pin within the 1.5 ns budget, which leaves
+each strip repeater, and every copy is kept apart in synthesis. A copy's
+input comes from the capture registers at the west end, which is up to
+about 3 mm of buffered wire in a full cycle. Each tile's copy is fixed
+before global placement in the free row nearest its tile's
+``feed_advance`` pin, 13.73 um from it, so that the long wire is on the
+copy's input. In the routed top that input has 2.76 to 3.80 ns of setup
+slack, and ``feed_advance`` reaches each tile 0.39 to 0.50 ns after its
+copy's clock at the slow corner. Left to the placer, the copies were drawn
+towards their inputs and ``feed_advance`` took up to 2.02 ns (review F6,
+run record floorplan-3). The 1.5 ns budget to the tile pin leaves
 7.5 - 1.5 - 0.225 = 5.8 ns inside the tile. The clock gates are clocked
 ahead of the leaf flops and have their own setup, so about 5 ns remain for
 the enable net, which fans out to every clock gate of the tile's gated
@@ -412,10 +430,9 @@ strips to the tiles, to three in the north and to the two at the ends of
 the south row, up to about 1.6 mm. Each feed bit thus spans about 3 mm of
 buffered wire across the die, but no hop is longer than about 1.6 mm, and
 the tile's 3.0 ns input budget covers that hop. In the placed top
-(top-place-4) the feed reaches the tile pins by 2.43 ns and
-``feed_advance`` by 1.50 ns, exactly its budget. The tiles' sums take the
-reverse way, through a return register per tile in the strip, to the
-collector towards the east end of the south strip.
+(top-place-4) the feed reached the tile pins by 2.43 ns. The tiles' sums
+take the reverse way, through a return register per tile in the strip, to
+the collector towards the east end of the south strip.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -435,39 +452,80 @@ Clock latency across the levels
    :header-rows: 1
 
    * - point
-     - latency target (slow corner)
-   * - tile clock pin to the tile's leaf flops
-     - about 1.0 ns (about 0.45 ns fast), carried in the tile's timing views
-   * - top registers that launch into a tile or capture from it
-     - the top's latency to the tile's clock pin plus the tile's own, so
-       that they match the tile's port registers
-   * - ``aclk`` registers of the handoff
-     - equal to the ``clk`` latency at the handoff registers
+     - target
+     - routed, slow
+     - routed, fast
+   * - tile clock pin to the tile's flops (mean)
+     - about 1.0 ns, carried in the tile's timing views
+     - 1.196 ns
+     - 0.507 ns
+   * - the top's ``clk`` at the tiles' clock pins
+     - set by the row below
+     - 1.369 ns
+     - 0.576 ns
+   * - the tiles' port registers, and the top registers that launch into
+       them and capture from them
+     - equal
+     - 2.470, 2.488 and 2.433 ns
+     - 1.049, 1.054 and 1.024 ns
+   * - handoff registers on ``clk`` and on ``aclk``
+     - equal
+     - 2.419 and 2.458 ns
+     - 1.029 and 1.039 ns
    * - SRAM clock pins
      - equal to the registers at the same macro's pins
+     - up to 0.169 ns ahead
+     - up to 0.073 ns ahead
    * - clock gates behind ``feed_advance``
-     - ahead of the leaf flops, listed as an offset with this reason if
-       sign-off counts them as port registers
+     - ahead of the leaf flops, listed as an offset if sign-off counts
+       them as port registers
+     - not counted
+     -
 
-The tile's tree is built first and its views carry the insertion delay. The
+The routed figures are means over each group, from the routed top of
+floorplan-3, and the tile's own from its sign-off run. The tile's tree came
+out at 1.23 to 1.31 ns of insertion at the tree stage, about 0.2 ns deeper
+than planned. Its depth is set by the 143 clock gates, with 16 to 190 flops
+each, and the kit's fanout limit of 8, and none of four tree settings came
+nearer 1.0 ns (run record tile-route-1).
+
+The tile's tree is built first and its views carry its clock paths. The
 top's ``clk`` tree is built against those views. If the top ignored them, a
-feed bit launched at about 0 ns would reach a tile flop clocked at 0.45 ns
-at the fast corner and miss hold by about 0.3 ns on every bit. ``aclk``'s
-tree is much shallower than ``clk``'s and is built to the same latency at
-the handoff registers, because any mismatch there is a hold miss on every
-handoff bit.
+feed bit launched at about 0 ns would reach a tile flop clocked at 0.5 ns
+at the fast corner and miss hold on every bit. After routing, each tile's
+clock pin gets buffers in front of it, counted on the extracted wires
+against the mean of the view's shortest and longest clock paths. Aimed at
+the shortest path alone, they left beam 0's output registers 0.164 ns
+behind the top's (run record top-route-1).
+
+``aclk``'s tree is much shallower than ``clk``'s and came out 1.08 ns ahead
+of it at the handoff registers at the slow corner. Buffers between the
+``aclk`` port and its tree close that gap, because any mismatch there is a
+hold miss on every handoff bit. Their count is set at the tree and again
+on the extracted wires, and it weighs the fast corner's gap twice the slow
+one's, since hold binds there. Flat timing across both levels' sign-off
+netlists and parasitics finds the top's registers within 0.105 ns of each
+tile's port registers, and the two sides of the handoff 0.080 ns apart at
+the slow corner, against a limit of 0.15 ns (run record floorplan-3).
+
+The tree builder gives each SRAM's two clock pins a leaf of their own,
+ahead of the registers at the macro's pins. That is the safe side for the
+read's setup and for the hold of the SRAM's inputs, so the pins were left
+there. Sign-off's port skew check counts only the tile's 4,035 flops as its
+port registers and finds them within 0.062 ns, so the clock gates need no
+offset.
 
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with its long sides north and south. Three
-tiles sit in the north row in R0 and two in the south row in MX, at its west
-and east ends, so that every tile's pins are on its edge facing a horizontal
-spine through the middle of the die. The middle column of the south row is
-the memory bay. The spine carries the data from west to east. AFE pins are
-on the west edge and serializer pins on the east edge, both beside the south
-strip, and the AXI, clock, reset and scan pins are on the north edge, right
-over the two channels between the north tiles.
+The die is 3,082.56 x 1,926.60 um, exactly 1.6:1, with its long sides north
+and south. Three tiles sit in the north row in R0 and two in the south row
+in MX, at its west and east ends, so that every tile's pins are on its edge
+facing a horizontal spine through the middle of the die. The middle column
+of the south row is the memory bay. The spine carries the data from west to
+east. AFE pins are on the west edge and serializer pins on the east edge,
+both beside the south strip, and the AXI, clock, reset and scan pins are on
+the north edge, right over the two channels between the north tiles.
 
 The spine holds, from north to south:
 
@@ -476,24 +534,29 @@ The spine holds, from north to south:
 * one row of four SRAMs (banks 0 to 3) in R0 with their pins facing south,
   two on each side of a middle gap,
 * the south strip, with capture and demodulation at its west end, the
-  registers of banks 0 to 3, the south feed repeater and the collector
-  towards its east end.
+  registers of banks 0 to 3, the south feed repeater, the south tiles'
+  advance copies and return registers, and the collector towards its east
+  end.
 
 The memory bay holds banks 4 to 7 as two facing pairs. In each pair an SRAM
 in R0 sits over one in MX, so that their pins face each other across a
-channel that holds the registers of both. Banks 4 over 5 sit just under the
-spine and banks 6 over 7 at the south edge. The feeder sits between the
-upper pair and the spine, where the read data of the bay and of the spine
-meet.
+channel that holds the registers of both. Banks 6 over 7 stand at the south
+edge and banks 4 over 5 right above them, the two halos apart. The feeder
+takes the rest of the bay, between the upper pair and the spine, where the
+read data of the bay and of the spine meet, and its cells can spread into
+the south strip above.
 
 Main sizes
 ~~~~~~~~~~
 
-The tile's core is sized from its expected cell area after the clock tree
-and repairs, not from the synthesized area. Synthesis gave 337,536 um2 of
-cells, which is 396,105 um2 once every flop is its scan twin. We add 20% for
-the tree and repairs, the upper end of what we see on IHP, so 475,326 um2
-at 58% asks for a core of 819,528 um2.
+The tile's core is sized from its cell area after the clock tree and the
+repairs, not from the synthesized area. Synthesis gives 337,536 um2 of
+cells, which is 396,105 um2 once every flop is its scan twin. The first
+routed tile (tile-route-1) grew from there to 428,982 um2, or 8.3%, through
+the clock tree, the repairs and the port buffers. Its core had been sized
+for 20%, the upper end of what we expected on IHP, and it came out at 51.9%.
+The core is now sized for the measured 8.3%, so at 58% it must hold
+428,982 / 0.58 = 739,624 um2.
 
 The spine is sized from the nets that its strips carry. The strips' nets
 run east and west on Metal3 and Metal5, which at the router's share (0.5 and
@@ -503,17 +566,26 @@ feed, configuration, the west tiles' sums and the AXI nets), which need
 93 um. The south strip's busiest cut, over the west tile's pins, has about
 345 nets (the captured beats, the south feed, banks 0 and 1 and the west
 tile's configuration), which need 108 um. Both strips get some more for the
-pins' fan-out and the via stacks under the TopMetal1 straps. The north strip
-is set to 110 um, the SRAM row takes 136.97 um, and the south strip gets the
-rest of a 378 um spine. The 378 um came out of the spine trials in
+pins' fan-out, the via stacks under the TopMetal1 straps and the nets that
+turn out of the middle gap. The north strip is set to at least 114 um
+(116.29 um as placed), the SRAM row takes 136.97 um, and the south strip
+gets the rest of a 378 um spine. The 378 um came out of the spine trials in
 top-place-4, the last of which left 14 tracks over the router's share and
 free tracks on every edge.
 
-The tile's shape then follows from the die. With tiles of w x h, channels c,
-edges e between the tile rows and the die's edge, and the spine s, the die
-is W = 3w + 2c + 2e wide and W / 1.6 = 2h + s + 2e tall. With c = 40 um,
-e = 2 um and s = 378 um, the core height that holds the core area is
-rounded up to whole rows, and the width is taken from the die.
+The tile's shape then follows from the die. With tiles of w x h, channels
+c, edges e between the tile rows and the die's edge, and the spine s, the
+die is W = 3w + 2c + 2e wide and W / 1.6 = 2h + s + 2e tall. Every term is
+kept on the grid, so that each tile's origin lies on the 0.48 um site grid
+and the 3.78 um row grid. The channels are whole sites under 40 um, the
+west and east edges whole sites over 2 um, the south row one row above the
+die's edge and the north row on whole rows below its north edge, and the
+height is exactly the width over 1.6. A width of whole 0.48 um sites over
+1.6 is a whole number of 0.3 um steps, so the height lies on the
+manufacturing grid. For each row count near the solution of these two
+equations, the floorplan takes the narrowest core width on the site grid
+that still leaves a 378 um spine, and it keeps the smallest of these cores
+that holds 739,624 um2.
 
 .. list-table::
    :header-rows: 1
@@ -522,80 +594,113 @@ rounded up to whole rows, and the width is taken from the die.
      - arithmetic
      - result
    * - tile core
-     - 212 rows of 3.78 um, width from the die, on the site grid
-     - 1,031.52 x 801.36 um, 826,619 um2 (819,528 needed)
+     - 200 rows of 3.78 um, 2,050 sites of 0.48 um
+     - 984.00 x 756.00 um, 743,904 um2 (739,624 needed)
    * - tile outline
      - core with margins of 7.68 um (east and west) and 7.56 um (north
        and south)
-     - 1,046.88 x 816.48 um
+     - 999.36 x 771.12 um
    * - die width
-     - 3 x 1,046.88 + 2 x 40 + 2 x 2
-     - 3,224.64 um
+     - 3 x 999.36 + 2 x 39.84 + 2 x 2.40
+     - 3,082.56 um
    * - die height
-     - 3,224.64 / 1.6 = 2,015.40, rounded up to whole rows
-     - 2,018.52 um (534 rows)
-   * - aspect ratio
-     - 3,224.64 / 2,018.52
-     - 1.598:1
-   * - channels
-     - tile pitch 1,086.72 um on the site grid, less the tile
-     - 39.84 um
+     - 3,082.56 / 1.6
+     - 1,926.60 um (1.600:1)
+   * - tile rows
+     - south row one row above the die's edge, north row 305 rows up,
+       2.58 um under the north edge
+     - y = 3.78 and 1,152.90 um
    * - spine
-     - 112.51 (north strip) + 136.97 (SRAM row) + 128.52 (south strip)
+     - 1,152.90 - 3.78 - 771.12, that is 116.29 (north strip) + 136.97
+       (SRAM row) + 124.74 (south strip)
      - 378.00 um
    * - SRAM row
-     - 40.32 + 2 x (2 x 702.83 + 70.45) + 191.89 + 40.21
-     - 191.89 um middle gap
+     - 8.16 + 702.83 + 47.41 + 702.83 + 141.49 + 702.83 + 54.13 + 702.83
+       + 20.05
+     - 141.49 um middle gap
    * - memory bay
-     - one tile column under the spine: 4 x 136.97 um of SRAMs, two pair
-       channels of 63.37 um, 40.69 um between the pairs, 101.17 um for the
-       feeder and 3.78 um at the die's edge
-     - 1,046.88 x 820.26 um
+     - one tile column under the spine: 3.78 um at the die's edge, two
+       pairs of 2 x 136.97 um of SRAMs around a 59.59 um channel, 21.79 um
+       between the pairs and 82.27 um for the feeder
+     - 999.36 x 774.90 um
    * - area outside the tiles
-     - 3,224.64 x 2,018.52 - 5 x 1,046.88 x 816.48 um2
-     - 2.235 mm2
+     - 3,082.56 x 1,926.60 - 5 x 999.36 x 771.12 um2
+     - 2.086 mm2
    * - SRAMs
      - 8 x 702.83 x 136.97 um
      - 0.770 mm2
-   * - top utilization
-     - (0.216 mm2 of placed cells + 0.770 mm2 of SRAMs) / 2.235 mm2
-     - 44.1%
+   * - top utilization, routed
+     - (0.234 mm2 of standard cells, antenna diodes aside, + 0.770 mm2 of
+       SRAMs) / 2.086 mm2
+     - 48.1%
 
 Tile utilization is the tile's standard-cell area over its core, with a
-target of 58%. The placed tile (tile-place-2) has 409,829 um2 of cells, or
-50.0% of its core, which leaves the rest of the 20% for the tree and the
-hold repair. Top utilization is the top's standard-cell and SRAM area over
-the die less the tiles' outlines, with a target of 53%. The channels between
-tiles are at most 40 um.
+target of 58%. The routed tile has 430,122 um2 of cells, 57.8% of its core,
+since the smaller core grew by 8.6% (run record floorplan-3). Top
+utilization is the top's standard-cell and SRAM area over the die less the
+tiles' outlines, with a target of 53%. The channels between tiles are
+39.84 um wide, within the 40 um limit.
 
-The top's 44.1% is below its target, and this is still open. The memory
-bay takes a whole tile column (0.859 mm2) for four SRAMs (0.385 mm2) and the
-feeder, and the die's width is set by three tiles across. The spine was
-first planned at 295 um, where five tiles reach about 49% (the six-tile
-arrangement reached 48.9%), but its strips of 71 and 87 um could not carry
-their nets. Its global route exceeded the router's share by 17,247 tracks,
-mostly in the strips beside the SRAM row (top-place-3).
+The top's 48.1% is below its target, and this stays open as the best of
+three floorplans (44.2% in top-place-4, 45.3% in top-route-2 and 48.1% in
+floorplan-3). At 53% the top's cells and SRAMs would allow at most 1.89 mm2
+outside the tiles, where the die leaves 2.09 mm2. At 1.6:1 the die is
+three tiles wide, the memory bay takes a whole tile column for four SRAMs
+and the feeder, and the spine's strips need their 378 um to route. The
+spine was first planned at 295 um, where five tiles reach about 49%, but
+its global route exceeded the router's share by 17,247 tracks, mostly in
+the strips beside the SRAM row (top-place-3).
 
 Crossings
 ~~~~~~~~~
 
 The SRAMs block Metal1 to Metal4, so signals cross the SRAM row only in its
-gaps, on the vertical layers Metal2 and Metal4, which give 2.5 tracks per um
-at the router's share. The middle gap carries the feed to the north strip
-(about 115 nets), the north tiles' configuration (about 120) and the AXI
-nets from the north pins (about 110), which need about 140 um of its
-191.89 um. The outer tiles' configuration and sums, about 120 nets, cross
-in the 70 um spaces between the two SRAMs of each half row. The AFE and
-serializer pins stand beside the south strip, so the row's 40 um ends only
-carry the nets that pass the row at the die's edges.
+gaps, on the vertical layers Metal2 and Metal4. The top keeps half of
+Metal2 for the router (the tile keeps 0.35 of it), which gives the gaps 2.8
+tracks per um. With the die set by the tiles, the row leaves 271.24 um for
+its gaps in all, against 413 um on the previous die, and their widths come
+from trial placements judged by their global route (run record
+floorplan-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - width
+     - nets that cross it
+   * - west end
+     - 8.16 um
+     - almost none, since the AFE pins stand beside the south strip
+   * - between banks 0 and 1
+     - 47.41 um
+     - configuration of the west column's tiles, with their read data and
+       sums, about 95 nets (34 um)
+   * - middle gap
+     - 141.49 um
+     - the feed to the north strip (about 115 nets), the north tiles'
+       configuration (about 120) and the AXI nets from the north pins
+       (about 110), which need 123 um
+   * - between banks 2 and 3
+     - 54.13 um
+     - as between banks 0 and 1, for the east column
+   * - east end
+     - 20.05 um
+     - the east tile's sums to the collector
+
+At 0.35 of Metal2 the gaps could not hold their nets however the 271 um was
+split, since widening one gap only moved the overflow to another. The
+routed top's global route ends 1,089 tracks over the router's share, in
+the strips and the gaps, all on edges that still have free tracks, and the
+detailed route is clean.
 
 We keep the top's signals off the tiles, whose outlines block Metal1 to
 Metal4 and whose Metal5 carries their supply straps. The 128 north pins
 (106 AXI, 4 clock and reset, 18 scan) therefore come down the two channels
-between the north tiles, 64 each. A 39.84 um channel has about 100 tracks
-at the router's share, and the channels are kept free of cells, so that
-their tracks carry only these nets and the AXI slave sits in the north
-strip below them.
+between the north tiles, 64 each. The channels are kept free of cells, so
+that their tracks carry only these nets and the AXI slave sits in the north
+strip below them. Each channel also carries a TopMetal1 pair, whose via
+stacks reach down to the rails at the die's edge, so the pins keep off a
+20 um stretch of the channel's edge under it.
 
 Power grid
 ----------
@@ -617,14 +722,14 @@ Power grid
    * - top
      - Metal1, 0.44 um
      - TopMetal1 (vertical) over the whole die, VDD and VSS pairs of
-       4.0 um with 4.0 um between them at a 77.62 um pitch. Metal5
+       4.0 um with 4.0 um between them at a 74.23 um pitch. Metal5
        (horizontal) over every SRAM, 3.0 um wide at a 16 um pitch.
      - TopMetal1
      - 1.5%
 
 The drops of the two levels add, so the 3% per rail is shared out as 1.5%
 in the tile and 1.5% in the top. The TopMetal1 pitch is the tile pitch over
-14 (1,086.72 / 14), and one pair is centred on the first channel between
+14 (1,039.20 / 14), and one pair is centred on the first channel between
 the north tiles, so each channel holds a pair. The straps cross the tiles
 and join their Metal5 pins through vias. Metal5 runs parallel to the rails,
 so the top's Metal1 rails join TopMetal1 directly through via stacks, and
@@ -633,9 +738,12 @@ bay's included, gets Metal5 straps across it, which drop to its Metal4
 supply pins (``VDD!``, ``VSS!`` and ``VDDARRAY!``, which joins ``VDD!``) and
 rise to the TopMetal1 straps above. TopMetal2 is left empty for the chip.
 The grid step fails when either net has unconnected shapes, or when a tile
-or an SRAM has no vias to its supply pins on either net. The drop will be
-computed from the activity of the testbench's workload run, and has not
-been computed yet.
+or an SRAM has no vias to its supply pins on either net.
+
+Sign-off computes the static drop from the activity of the testbench's
+workload run, with the supply ideal at each level's own pins. The tile
+drops 0.155% (1.85 mV on ``VDD``) and the top 0.136% (1.63 mV), each
+against its 1.5%.
 
 Test
 ----
@@ -644,20 +752,44 @@ We use full scan with mux-D flops, eight chains in every tile and eight in
 the top. Chain i runs from ``scan_in[i]`` through the top's chain i and then
 through chain i of every tile to ``scan_out[i]``. The tiles follow the
 floorplan, first the north row from west to east and then the south row
-from east to west. Every tile has 4,035 flops, or about 505 per chain, and
-the top 2,220, or about 278 per chain. A full chain is therefore about
-278 + 5 x 505 = 2,800 flops, and one load takes about 112 us at 25 MHz.
-The flops are swapped for their scan twins after the floorplan, and the
-chains are not stitched yet.
+from east to west. The flops are swapped for their scan twins after the
+floorplan, and the chains are stitched by location after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops
+     - flops per chain
+   * - tile
+     - 4,035
+     - 504 or 505
+   * - top's own
+     - 2,220
+     - 277 or 278, and one lockup latch
+   * - whole block
+     - 22,395
+     - 2,797 to 2,803
+
+In the tile the flops are split into eight strips of equal count from west
+to east. Chain i runs north through the west half of strip i and back south
+through its east half, so it starts and ends near the pins on the south
+edge. In the top each chain enters over the first north channel, passes its
+share of the ``aclk`` flops (10 to 12) and a lockup latch, and then
+takes the ``clk`` flops of one eighth of the die from west to east, ending
+beside the first tile's scan pins. The longest chain needs 2,803 shift
+cycles, or 112 us at 25 MHz. The shift simulation traces every chain
+through both levels' final netlists and shifts random bits through all
+eight at once, and it passes on the routed layouts of floorplan-3.
 
 The clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on
-their test enable (``SCE``), so that every flop shifts. The ``aclk``-domain
-flops form a segment of their own in the top chains, and each such segment
-ends with a lockup latch, transparent while ``aclk`` is low, before the chain
-continues into ``clk``-domain flops. The two trees differ in depth, and the
-latch holds the bit for half a cycle, so that a ``clk`` edge arriving later
-than ``aclk``'s still captures the previous bit. A chain that passes from
-``clk`` into the ``aclk`` segment gets a latch on ``clk`` in the same way.
+their test enable (``SCE``), so that every flop shifts. The lockup latch
+(``sg13g2_dllrq_1``) is transparent while ``aclk`` is low and sits where a
+chain leaves its ``aclk`` flops for ``clk`` flops. The two trees differ in
+depth, and the latch holds the bit for half a cycle, so that a ``clk`` edge
+arriving later than ``aclk``'s still captures the previous bit. Every chain
+crosses from ``aclk`` to ``clk`` once and never back, so it has exactly one
+latch.
 
 Sizing
 ------
@@ -850,6 +982,7 @@ So ``NUM_BEAMS`` is 5, and the throughput is 4 x 5 = 20 sums per frame,
 which meets the goal of four sums per beam per frame. The testbench reads
 the beam count from its register. Five tiles need the arrangement described
 under Floorplan. The counts are from placement before the clock tree and
-the hold repair, and the decision stands on them as the rule says. The
-sizing run record gives the runs behind these figures, and the README's
-table of targets gives the current ones.
+the hold repair, and the decision stands on them as the rule says. Routed,
+the tile has 22,013 cells and the top 13,327 (floorplan-3), 123,392 in all
+with five tiles, so five is still the nearest count. The sizing run record
+gives the runs behind the trial figures.
