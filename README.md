@@ -8,7 +8,7 @@ phase accumulator and summing every 4x4 subarray. It runs at 133.33 MHz in
 IHP SG13G2, as a top level (`mbf_top`) holding five copies of one hardened
 beam tile (`mbf_tile`).
 
-![Placed top level: three tiles north, two south around the memory bay, one SRAM row in the spine](runs/mbf_top_placed.png)
+![Routed top level: three tiles north, two south around the memory bay, one SRAM row in the spine](runs/mbf_top_routed.png)
 
 The plan and specification are in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the design review in `doc/design_review.rst` and the
@@ -16,14 +16,12 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Both levels are routed to GDS and pass the installed sign-off command:
-SIGNOFF PASS at the tile and at the top on the floorplan of run record
-floorplan-3 (commit db29304). Every own check passes except the top's
-utilization, which stays open in `signoff/pending` with its figure and
-cause. On the previous floorplan, one `make signoff` from a clean checkout
-of commit 5055eab gave SIGNOFF PASS at both levels (run record
-make-signoff-1). The figures below come from the sign-off runs of
-floorplan-3 unless a run is named.
+Both levels are routed to GDS, and one `make signoff` from a clean checkout
+of commit db29304 gave SIGNOFF PASS at the tile and at the top, with every
+own check passing except the top's utilization (run record
+make-signoff-2). That miss stays open in `signoff/pending` with its figure
+and cause. The figures below come from that run and the sign-off runs of
+floorplan-3, which it repeated.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -81,9 +79,8 @@ counting the steps that passed and failed, and takes about 20 minutes.
 tile and then of the top, and then the project's own checks (floorplan and
 scan targets of both routed levels, scan shift through every chain, flat
 timing across the levels in both modes at both corners, the four-state
-reset check). The layout of both levels takes a few minutes on eight
-threads; the two sign-off runs take about 20 and 35 minutes, most of it
-DRC. `make handoff` writes the hand-off views of the block (GDS, LEF, Liberty
+reset check). The whole target took 68 minutes in make-signoff-2, most of it the two
+sign-off runs' DRC, gate simulation and mutants. `make handoff` writes the hand-off views of the block (GDS, LEF, Liberty
 per corner, netlist, SPEF, SDC and the AFE and serializer pin orders) into
 `build/handoff/`, as the integration notes describe. Other targets:
 `make place-tile route-tile gds-tile views-tile`,
