@@ -79,10 +79,12 @@ counting the steps that passed and failed, and takes about 20 minutes.
 tile and then of the top, and then the project's own checks (floorplan and
 scan targets of both routed levels, scan shift through every chain, flat
 timing across the levels in both modes at both corners, the four-state
-reset check). The whole target took 68 minutes in make-signoff-2, most of it the two
-sign-off runs' DRC, gate simulation and mutants. `make handoff` writes the hand-off views of the block (GDS, LEF, Liberty
+reset check). The whole target took 68 minutes in make-signoff-2, most of
+it the two sign-off runs' DRC, gate simulation and mutants.
+
+`make handoff` writes the hand-off views of the block (GDS, LEF, Liberty
 per corner, netlist, SPEF, SDC and the AFE and serializer pin orders) into
-`build/handoff/`, as the integration notes describe. Other targets:
-`make place-tile route-tile gds-tile views-tile`,
+`build/handoff/`, as the integration notes describe. Other targets are
+`make place-tile route-tile gds-tile views-tile` and
 `make place-top route-top gds-top flat-timing-top`. `build/` may be a link
 to a cache folder.
