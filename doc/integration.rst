@@ -107,9 +107,11 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``aresetn`` the AXI4-Lite slave. Both are
-active low, may be asserted asynchronously at any time and in any order, and
-are released inside the block through two-flop synchronizers on their own
-clock. Either may be asserted alone. A core reset clears the configuration,
+active low and may fall or rise at any time and in any order. Each must
+stay low for at least two ``aclk`` cycles (30 ns) with ``clk`` and ``aclk``
+running, because both are synchronized on ``aclk`` for assertion as well as
+release. A reset therefore takes effect two ``aclk`` edges after its pin
+falls. Either may be asserted alone. A core reset clears the configuration,
 so the chip's software must load the delays, phases and rates again after
 it. A receive gate that is already high when the core reset ends starts
 nothing until it has fallen and risen again. In functional operation

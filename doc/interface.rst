@@ -26,10 +26,10 @@ Clocks and resets
        within 0.1 ns at the block's pins.
    * - ``rst_n``
      - in
-     - core reset, active low, asynchronous assertion
+     - core reset, active low, asynchronous
    * - ``aresetn``
      - in
-     - AXI reset, active low, asynchronous assertion
+     - AXI reset, active low, asynchronous
    * - ``scan_en``
      - in
      - scan shift enable, 0 in functional operation
@@ -43,20 +43,38 @@ Clocks and resets
      - out
      - scan chain outputs, 0 until the chains are stitched
 
-Each reset is released through a two-flop synchronizer clocked by its own
-domain's clock. The synchronized core reset is released on the second
-``clk`` edge after ``rst_n`` rises, and the synchronized AXI reset on the
-second ``aclk`` edge after ``aresetn`` rises. With ``scan_mode`` high, both
-synchronizers are bypassed and the reset pins act directly.
+Either reset pin may fall or rise at any time, and must stay low for at
+least two ``aclk`` cycles (30 ns) with both clocks running. Each pin is
+sampled on every rising edge of ``aclk`` by a two-flop synchronizer. The
+synchronized reset asserts on the second ``aclk`` edge that sees the pin
+low (the assertion edge) and releases on the second ``aclk`` edge that sees
+it high (the release edge). The core reset is synchronized on ``aclk`` too,
+because every ``aclk`` edge is also a ``clk`` edge. Both domains then see
+either reset change on the same edge, and every register and output of the
+block changes only on a clock edge, including the registers that hand
+transfers between the two domains. For example, with ``rst_n`` falling
+shortly after an ``aclk`` edge E, the core reset asserts on the ``aclk`` edge
+two after E, that is four ``clk`` edges after E. With ``scan_mode`` high, both
+synchronizers are bypassed and the reset pins act directly and
+asynchronously.
 
 A core reset clears the pipeline, the firing state, the sticky flags and the
-whole configuration (delays, initial phases and rates read back as 0). While
-it is asserted, AFE beats are ignored, ``ser_valid``, ``ser_first`` and
-``ser_data`` are 0, and the AXI slave accepts no transfer.
+whole configuration (delays, initial phases and rates read back as 0). From
+its assertion edge to its release edge, AFE beats are ignored and the AXI
+slave accepts no transfer (``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are 0 in every cycle that begins on or after the
+assertion edge). ``ser_valid``, ``ser_first`` and ``ser_data`` are cleared
+on the first ``clk`` edge after the assertion edge. In the one cycle
+between those two edges they may still carry a beat that was computed
+before the reset, and from then on they are 0 until the first sum after the
+release edge. A group that the reset cuts short is not completed.
 
-An AXI reset clears only the slave. While it is asserted, ``s_axi_awready``,
-``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
-are 0. The core keeps running and keeps its configuration.
+An AXI reset clears only the slave. ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 in every
+cycle that begins on or after its assertion edge, up to its release edge.
+``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are cleared on the
+first ``aclk`` edge after the assertion edge. The core keeps running and
+keeps its configuration.
 
 AFE input
 ---------
@@ -135,6 +153,9 @@ three. With an odd beam count the upper half of the group's last beat is 0.
 ``ser_data`` and ``ser_first`` are 0 in every cycle in which ``ser_valid``
 is low. Groups leave in subarray order 0 to 3 within each frame, and frames
 in order.
+The stream has no ready, so every cycle with ``ser_valid`` high carries a
+new beat. A hold never repeats or stretches a beat, and a group that has
+started runs to its end whatever the AFE port does meanwhile.
 
 Sums
 ----
@@ -351,7 +372,9 @@ A write is answered with SLVERR and changes nothing when
 
 * its address is unmapped, unaligned (bits 1:0 not 0), or read-only
   (``ID``, ``BEAMS``),
-* ``s_axi_wstrb`` is not 4'b1111,
+* ``s_axi_wstrb`` is not 4'b1111 (a 16-bit store to either half of a
+  ``STEER`` word is refused, so the rate and the initial phase are always
+  written together),
 * it writes ``DELAY`` or ``STEER`` while a firing is active, or
 * the core is reset while it is in flight.
 

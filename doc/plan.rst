@@ -309,15 +309,31 @@ outputs, whose outside budgets already follow ``aclk``, and sign-off failed
 their hold at the fast corner by 0.016 ns (run record floorplan-3). With
 the uncertainty, the worst handoff hold is +0.089 ns at the fast corner.
 
-``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Each is
-asserted asynchronously and released through a two-flop synchronizer in its
-own domain. A core reset clears the pipeline, the firing state, the flags
-and the configuration. An AXI reset clears only the slave, and the core
-keeps running. To keep a reset of one domain from corrupting the other, the
-handoff registers on each side are reset only by their own domain's
-synchronized reset, and each side ignores the other's strobes while its
-registered copy of the other domain's reset is asserted. The outcome for a
-transfer caught by either reset is given in the interface specification.
+``rst_n`` resets the core domain and ``aresetn`` the AXI domain. A core
+reset clears the pipeline, the firing state, the flags and the
+configuration. An AXI reset clears only the slave, and the core keeps
+running. Both pins are synchronized, for assertion as well as release, by
+two-flop synchronizers on ``aclk``. The core reset uses ``aclk`` too, so
+that both resets change on edges that both domains share. Each side reads
+the other side's synchronized reset directly, as an ordinary timed path,
+and ignores the other side's handoff while it is low.
+
+An earlier version asserted both resets asynchronously. That left a hazard
+that no simulation shows. With a write in the slave's handoff registers and
+its toggle about to be taken by the core, ``aresetn`` falling just before
+that ``clk`` edge clears the handoff registers at slightly different times,
+so the core can take the toggle with some address or data bits already
+cleared, or go metastable. A lone core reset did the same to the responses
+entering the running slave, and the outputs fell at any time within the
+cycle. With the assertion synchronized, every reset pin of every register
+changes on a clock edge and is timed for recovery and removal. The
+registers that cross between the domains (the slave's request registers,
+the core's response registers) and the registers that drive outputs are
+cleared synchronously, so their reset is part of their data path and is
+timed like any other path. The price is two ``aclk`` cycles of assertion
+delay and a minimum reset pulse of two ``aclk`` cycles, with the clocks
+running. The outcome for a transfer caught by either reset is given in the
+interface specification.
 
 There are two modes, ``func`` and ``shift``. In shift both clock ports run
 at 25 MHz with ``scan_en`` high, because the chip bypasses its ``aclk``
