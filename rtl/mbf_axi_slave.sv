@@ -2,8 +2,10 @@
 // A write is taken when address and data are both valid, ahead of a read
 // offered on the same edge. The transfer goes to the core as a toggle beside
 // registered address and data, and the answer comes back as the core's
-// response toggle. Nothing is accepted while the core is seen in reset, and a
-// transfer that meets a core reset is answered with SLVERR.
+// response toggle. Nothing is accepted while the core is in reset, and a
+// transfer that meets a core reset is answered with SLVERR. Every register
+// is reset synchronously, so the handoff and the outputs change only on
+// aclk edges.
 
 module mbf_axi_slave (
   input  logic        aclk,
@@ -66,7 +68,7 @@ module mbf_axi_slave (
   assign accept = (state_q == WRITE_ACCEPT) | (state_q == READ_ACCEPT);
 
   // handshake
-  always_ff @(posedge aclk or negedge rst_n) begin
+  always_ff @(posedge aclk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       write_ready_q <= 1'b0;
@@ -140,12 +142,12 @@ module mbf_axi_slave (
   // request registers
   mbf_clock_gate u_gate_request (
     .clk         (aclk),
-    .enable      (accept),
+    .enable      (accept | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
-  always_ff @(posedge request_clk or negedge rst_n) begin
+  always_ff @(posedge request_clk) begin
     if (!rst_n) begin
       request_write <= 1'b0;
       request_address <= '0;
@@ -162,12 +164,12 @@ module mbf_axi_slave (
   // read data
   mbf_clock_gate u_gate_read_data (
     .clk         (aclk),
-    .enable      (answer & ~request_write),
+    .enable      ((answer & ~request_write) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_data_clk)
   );
 
-  always_ff @(posedge read_data_clk or negedge rst_n) begin
+  always_ff @(posedge read_data_clk) begin
     if (!rst_n) begin
       s_axi_rdata <= '0;
     end else begin
@@ -175,14 +177,14 @@ module mbf_axi_slave (
     end
   end
 
-  // The core reset's copy here falls as soon as rst_n does, so a ready
-  // already raised drops with it and no transfer is taken during the reset.
-  assign s_axi_awready = write_ready_q & core_running;
-  assign s_axi_wready = write_ready_q & core_running;
-  assign s_axi_arready = read_ready_q & core_running;
-  assign s_axi_bvalid = write_valid_q;
+  // Either reset drops the readies and valids on its assertion edge, one
+  // aclk cycle before the synchronous clear reaches their registers.
+  assign s_axi_awready = write_ready_q & core_running & rst_n;
+  assign s_axi_wready = write_ready_q & core_running & rst_n;
+  assign s_axi_arready = read_ready_q & core_running & rst_n;
+  assign s_axi_bvalid = write_valid_q & rst_n;
   assign s_axi_bresp = {write_error_q, 1'b0};
-  assign s_axi_rvalid = read_valid_q;
+  assign s_axi_rvalid = read_valid_q & rst_n;
   assign s_axi_rresp = {read_error_q, 1'b0};
 
 endmodule

@@ -99,7 +99,8 @@ module mbf_collector #(
   end
 
   // serializer stream
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset synchronously, so the outputs change only on clock edges
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ser_data <= '0;
       ser_valid <= 1'b0;

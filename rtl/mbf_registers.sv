@@ -71,7 +71,7 @@ module mbf_registers #(
 
   // request handoff
   // Every edge copies the slave's toggle. Nothing is taken in the first cycle
-  // after the core reset or while the AXI reset is seen here, so a toggle left
+  // after the core reset or while the AXI reset is asserted, so a toggle left
   // by either reset never counts as a request.
   assign new_request = tracking_q & axi_running & (request_toggle != request_seen_q);
 
@@ -229,7 +229,9 @@ module mbf_registers #(
 
   assign respond = (pending_q & ~steer_read) | steer_wait_q[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The response registers are reset synchronously, so the slave never
+  // sees them change between clock edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_toggle <= 1'b0;
       response_error <= 1'b0;
@@ -241,12 +243,12 @@ module mbf_registers #(
 
   mbf_clock_gate u_gate_response (
     .clk         (clk),
-    .enable      (respond),
+    .enable      (respond | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_n) begin
+  always_ff @(posedge response_clk) begin
     if (!rst_n) begin
       response_data <= '0;
     end else if (steer_wait_q[2]) begin

@@ -1,4 +1,5 @@
-// Reset synchronizer: asserted at once, released on the second clock edge
+// Reset synchronizer: the pin is sampled on every edge, so the synchronized
+// reset asserts and releases on the second edge that sees the pin change
 
 module mbf_reset_sync (
   input  logic clk,
@@ -10,14 +11,11 @@ module mbf_reset_sync (
   logic first_q;
   logic second_q;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      first_q <= 1'b0;
-      second_q <= 1'b0;
-    end else begin
-      first_q <= 1'b1;
-      second_q <= first_q;
-    end
+  // Neither stage is reset by the pin. An asynchronous clear here would
+  // reach every register of the domain at any point in its cycle.
+  always_ff @(posedge clk) begin
+    first_q <= reset_n;
+    second_q <= first_q;
   end
 
   // The reset pin acts directly in test

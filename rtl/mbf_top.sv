@@ -106,10 +106,11 @@ module mbf_top #(
   assign scan_out = 8'd0;
 
   // reset synchronizers
-  // Each domain also keeps its own copy of the other domain's reset, so that
-  // it can ignore the other side's handoff while that side is in reset.
+  // Both run on aclk, whose edges are clk edges too, so each reset changes
+  // on an edge that both domains share. Each side reads the other side's
+  // synchronized reset directly and ignores its handoff while it is low.
   mbf_reset_sync u_reset_core (
-    .clk            (clk),
+    .clk            (aclk),
     .reset_n        (rst_n),
     .scan_mode      (scan_mode),
     .synced_reset_n (rst_core_n)
@@ -122,19 +123,8 @@ module mbf_top #(
     .synced_reset_n (rst_axi_n)
   );
 
-  mbf_reset_sync u_reset_axi_in_core (
-    .clk            (clk),
-    .reset_n        (aresetn),
-    .scan_mode      (scan_mode),
-    .synced_reset_n (axi_running)
-  );
-
-  mbf_reset_sync u_reset_core_in_axi (
-    .clk            (aclk),
-    .reset_n        (rst_n),
-    .scan_mode      (scan_mode),
-    .synced_reset_n (core_running)
-  );
+  assign axi_running = rst_axi_n;
+  assign core_running = rst_core_n;
 
   // capture, demodulation and firing control
   mbf_capture u_capture (
