@@ -39,8 +39,9 @@ set_input_delay {*}$outside -min 0.0 $registered
 set_input_delay {*}$outside -max 1.5 [get_ports feed_advance]
 set_input_delay {*}$outside -min 0.0 [get_ports feed_advance]
 
-# rst_n comes from the top's reset logic on clk, so its release is timed
-# like a registered input (recovery and removal at every flop).
+# rst_n comes from the top's reset synchronizer, which changes on clk edges,
+# so its assertion and release are timed like a registered input (recovery
+# and removal at every flop).
 set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 

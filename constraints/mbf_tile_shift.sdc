@@ -38,8 +38,8 @@ set_input_delay {*}$outside -min 0.0 $registered
 set_input_delay {*}$outside -max 1.5 [get_ports feed_advance]
 set_input_delay {*}$outside -min 0.0 [get_ports feed_advance]
 
-# rst_n comes from the top's reset logic on clk, so its release is timed
-# like a registered input (recovery and removal at every flop).
+# In test the top's reset pin reaches rst_n directly, within the top's own
+# bound on that pin, and it is timed here like a registered input.
 set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 

@@ -68,8 +68,8 @@ set_output_delay {*}$core -max 3.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
-# rst_n and aresetn are asserted asynchronously and reach only their
-# two-flop synchronizers here. The bound keeps assertion within one clk
-# period, and hold does not apply to an asynchronous input.
+# rst_n and aresetn are asynchronous and reach only the first stage of their
+# two-flop synchronizers on aclk. The bound keeps each pin's change within one
+# clk period of that stage, and hold does not apply to an asynchronous input.
 set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

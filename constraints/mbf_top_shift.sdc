@@ -65,8 +65,9 @@ set_output_delay {*}$core -max 3.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
-# With the synchronizers bypassed, rst_n and aresetn reach every flop and
-# tile directly. The bound keeps their release within half a shift period,
-# and hold does not apply to an asynchronous input.
+# With the synchronizers bypassed, rst_n and aresetn reach every flop's reset
+# and the synchronously cleared flops' data directly. The bound keeps their
+# changes within half a shift period, and hold does not apply to an
+# asynchronous input.
 set_max_delay [expr {$period / 2}] -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

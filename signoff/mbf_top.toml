@@ -86,10 +86,10 @@ reason = "one lockup latch in each scan chain where its aclk flops hand over to 
 
 # reset pins
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through two-flop synchronizers"
+reason = "asynchronous reset pins, each asserted and released through a two-flop synchronizer on aclk"
 
 [[crossing]]
 scheme = "other"

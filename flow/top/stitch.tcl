@@ -79,38 +79,42 @@ foreach inst [$block getInsts] {
 }
 
 # synchronizers
-# A synchronizer's first stage, a flop whose D is tied high (through
-# buffers, maybe) and whose Q feeds one other flop's D, must be followed in
-# its chain by that second stage alone, so each pair is stitched as one
-# unit. No chain then ends on a first stage.
+# A synchronizer's first stage, a flop whose D comes from an input port or a
+# tie cell (through buffers, maybe) and whose Q feeds one other flop's D and
+# nothing else, must be followed in its chain by that second stage alone, so
+# each pair is stitched as one unit. No chain then ends on a first stage.
 proc source_of {net} {
   set driver [driver_of $net]
   while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    set driver [driver_of [[$driver findITerm A] getNet]]
+    set net [[$driver findITerm A] getNet]
+    set driver [driver_of $net]
   }
-  return $driver
+  if {$driver eq "NULL" && [llength [$net getBTerms]] > 0} {
+    return port
+  }
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    return tie
+  }
+  return other
 }
 
 set paired {}
 set units {}
 foreach inst $flops {
-  set tie [source_of [net_of $inst D]]
-  if {$tie eq "NULL" || ![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+  if {[source_of [net_of $inst D]] eq "other"} {
     continue
   }
-  set second {}
-  foreach iterm [[net_of $inst Q] getITerms] {
-    set other [$iterm getInst]
-    if {$other ne $inst && [[$iterm getMTerm] getName] eq "D" && [[$other getMaster] getName] in $scan_masters} {
-      lappend second $other
-    }
+  set loads [lmap iterm [[net_of $inst Q] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} {
+    continue
   }
-  if {[llength $second] != 1 || [llength [[net_of $inst Q] getITerms]] != 3} {
+  set second [[lindex $loads 0] getInst]
+  if {[[[lindex $loads 0] getMTerm] getName] ne "D" || [[$second getMaster] getName] ni $scan_masters} {
     continue
   }
   dict set paired [$inst getName] 1
-  dict set paired [[lindex $second 0] getName] 1
-  lappend units [list [list $inst [lindex $second 0]] [centre [$inst getBBox]]]
+  dict set paired [$second getName] 1
+  lappend units [list [list $inst $second] [centre [$inst getBBox]]]
 }
 foreach inst $flops {
   if {![dict exists $paired [$inst getName]]} {
