@@ -104,7 +104,10 @@ foreach inst $flops {
   if {[source_of [net_of $inst D]] eq "other"} {
     continue
   }
-  set loads [lmap iterm [[net_of $inst Q] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  # The scan swap leaves each flop's own Q on its SCD until stitching.
+  set loads [lmap iterm [[net_of $inst Q] getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getInst] ne $inst ? $iterm : [continue]}
+  }]
   if {[llength $loads] != 1} {
     continue
   }
@@ -121,7 +124,11 @@ foreach inst $flops {
     lappend units [list [list $inst] [centre [$inst getBBox]]]
   }
 }
-puts "synchronizer pairs kept together: [join [lmap unit $units { expr {[llength [lindex $unit 0]] == 2 ? [[lindex $unit 0 0] getName] : [continue]} }] {, }]"
+set pairs [lmap unit $units { expr {[llength [lindex $unit 0]] == 2 ? [[lindex $unit 0 0] getName] : [continue]} }]
+puts "synchronizer pairs kept together: [join $pairs {, }]"
+if {[llength $pairs] != $::env(SYNCHRONIZER_PAIRS)} {
+  error "found [llength $pairs] synchronizer pairs, expected $::env(SYNCHRONIZER_PAIRS)"
+}
 
 # One domain's units, west to east, cut into groups of the given flop counts
 proc split_by_x {units sizes} {
