@@ -6,8 +6,8 @@ import math
 import random
 from pathlib import Path
 
-from mbf_model import (DEFAULT_BEAMS, ELEMENTS, BEATS_PER_FRAME, Config,
-                       pack_beat, simulate)
+from mbf_model import (DEFAULT_BEAMS, ELEMENTS, BEATS_PER_FRAME, LATENCY, Config,
+                       advance_cycles, pack_beat, simulate)
 
 MAGIC = 0x4D424643
 WORD_DIGITS = 48
@@ -383,6 +383,45 @@ def run_hold(beams):
     stimulus.hold(1)
     stimulus.beats(uniform_beats(rng, BEATS_PER_FRAME))
     case.segment(stimulus, config, "holds at both ends of a window that holds have extended")
+
+    # A hold on the port in cycle u holds the advance register in u + 2, and
+    # a group whose subarray ends in cycle t leaves in t + 19 to t + 21, so a
+    # hold in t + 17 + k is under the group's beat k. Subarrays 1, 9, 17 and
+    # 25 of the firing get holds under beat 0, beat 1, beat 2 and all three.
+    under = {1: (0, 1), 9: (1, 1), 17: (2, 1), 25: (0, 3)}
+    holds_after = {4 * subarray + 3 + 16 + first: count for subarray, (first, count) in under.items()}
+    stimulus = Stimulus()
+    stimulus.idle(4)
+    for index, word in enumerate(uniform_beats(rng, 8 * BEATS_PER_FRAME)):
+        stimulus.beats([word])
+        stimulus.hold(holds_after.get(index, 0))
+    number = case.segment(stimulus, config, "holds while beat 0, beat 1, beat 2 and then all three beats"
+                          " of a group are on ser_data")
+    expected = case.segments[number][2]
+    advance = advance_cycles([g for g, _, _ in stimulus.cycles], [v for _, v, _ in stimulus.cycles])
+    for subarray, (first, count) in under.items():
+        group = [b for b in expected if 4 * b.frame + b.subarray == subarray]
+        assert len(group) == (beams + 1) // 2
+        for beat in group:
+            assert beat.cycle - beat.last_beat_cycle == LATENCY + beat.position
+            assert advance[beat.cycle - 2] == (beat.position not in range(first, first + count))
+
+    # A new firing starts while the previous one drains, after the gate has
+    # been low for 1 to 12 cycles, and delivers nothing in the cycle of its
+    # beat 0, 1, 2 or 3. The hold stalls the last group of the previous
+    # firing too, unless the drain has ended.
+    for gap in (1, 2, 4, 8, 12):
+        stimulus = Stimulus()
+        for position in range(4):
+            stimulus.idle(4 if position == 0 else 30)
+            stimulus.beats(uniform_beats(rng, BEATS_PER_FRAME + 4))
+            stimulus.idle(gap, rng)
+            data = uniform_beats(rng, BEATS_PER_FRAME)
+            stimulus.beats(data[:position])
+            stimulus.hold(1)
+            stimulus.beats(data[position:])
+        case.segment(stimulus, config, f"gate low for {gap} cycles between firings, then a hold at beat 0, 1, 2"
+                     " or 3 of the new firing")
     return case
 
 
