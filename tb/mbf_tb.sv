@@ -14,6 +14,16 @@ module mbf_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  // Resets that the AXI tasks apply around their own transfer
+  localparam int NO_RESET = 0;
+  localparam int CORE_ON_DECISION = 1;
+  localparam int AXI_ON_DECISION = 2;
+  localparam int AXI_ON_RESPONSE = 3;
+  localparam int AXI_ON_ACCEPT = 4;
+  localparam int CORE_ON_ACCEPT = 5;
+  localparam int AXI_BEFORE_READY = 6;
+  localparam int CORE_BEFORE_READY = 7;
+
   // Clocks and resets
 
   real period_ns = 7.5;
@@ -21,6 +31,9 @@ module mbf_tb;
   logic aclk = 1'b0;
   logic rst_n = 1'b1;
   logic aresetn = 1'b1;
+  realtime clk_rise_time = -1.0;
+  realtime aclk_rise_time = -1.0;
+  bit aclk_edge_now = 1'b0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -28,6 +41,9 @@ module mbf_tb;
     end
     forever begin
       #(period_ns / 2.0);
+      clk_rise_time = $realtime;
+      aclk_edge_now = !aclk;
+      if (aclk_edge_now) aclk_rise_time = $realtime;
       clk = 1'b1;
       aclk = ~aclk;
       #(period_ns / 2.0);
@@ -108,6 +124,7 @@ module mbf_tb;
   longint watchdog_cycles = 200000;
   bit checking = 1'b0;
   bit axi_checking = 1'b0;
+  bit edge_checking = 1'b0;
   logic [31:0] lfsr = 32'h1234_5678;
 
   task automatic fail(input string message);
@@ -121,19 +138,36 @@ module mbf_tb;
     return lfsr;
   endfunction
 
+  // A fraction of a clk period well clear of both edges
+  function automatic real random_phase();
+    return 0.05 + real'(random_word() % 901) / 1000.0;
+  endfunction
+
   // Counted on the falling edge: at a rising edge, cycle is the cycle that the edge ends.
   always @(negedge clk) begin
     cycle = cycle + 1;
+    if (core_assert_hist[slot(cycle - 1)]) core_reset_asserted();
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       finish_run();
     end
   end
 
+  // The cycle under way, from the time alone. A process woken by the falling
+  // edge may run before cycle has been counted on.
+  function automatic longint in_progress();
+    return longint'($floor($realtime / period_ns + 0.5));
+  endfunction
+
+  function automatic int slot(input longint c);
+    return int'(c & longint'(HISTORY - 1));
+  endfunction
+
   // Expected output, set by the player and consumed by the checker
 
   int expect_index = 0;
   int expect_end = 0;
+  bit segment_running = 1'b0;
   longint segment_start = 0;
   longint latency_min = 1000;
   longint latency_max = 0;
@@ -181,31 +215,144 @@ module mbf_tb;
     return field(config_base + (config_id - 1) * 64 * (1 + beams) + index, 0);
   endfunction
 
-  // Reset timing, kept as times so that asynchronous edges are placed exactly
+  // Reset synchronizers as the bench sees them
+  // Each pin is sampled on every aclk edge, and the synchronized reset follows
+  // it on the second edge that sees the change (the assertion or release
+  // edge). low_hist[c] is the synchronized reset in cycle c, written on the
+  // edge that begins the cycle, and assert_hist[c] marks an assertion edge
+  // that ends cycle c. With scan_mode high the pins act directly.
 
-  realtime core_reset_on = -1.0;
-  realtime core_reset_off = -1.0;
-  realtime axi_reset_on = -1.0;
-  realtime axi_reset_off = -1.0;
+  bit core_low_hist [HISTORY];
+  bit axi_low_hist [HISTORY];
+  bit core_assert_hist [HISTORY];
+  bit axi_assert_hist [HISTORY];
+  bit aclk_edge_hist [HISTORY];
+  bit core_seen_first = 1'b1;
+  bit core_seen_second = 1'b1;
+  bit axi_seen_first = 1'b1;
+  bit axi_seen_second = 1'b1;
 
-  always @(negedge rst_n) core_reset_on = $realtime;
-  always @(posedge rst_n) core_reset_off = $realtime;
-  always @(negedge aresetn) axi_reset_on = $realtime;
-  always @(posedge aresetn) axi_reset_off = $realtime;
+  always @(posedge clk) begin
+    int here, next;
+    here = slot(cycle);
+    next = slot(cycle + 1);
+    aclk_edge_hist[here] = aclk_edge_now;
+    if (aclk_edge_now) begin
+      core_seen_second = core_seen_first;
+      core_seen_first = rst_n === 1'b1;
+      axi_seen_second = axi_seen_first;
+      axi_seen_first = aresetn === 1'b1;
+    end
+    core_low_hist[next] = (scan_mode === 1'b1) ? rst_n !== 1'b1 : !core_seen_second;
+    axi_low_hist[next] = (scan_mode === 1'b1) ? aresetn !== 1'b1 : !axi_seen_second;
+    core_assert_hist[here] = core_low_hist[next] && !core_low_hist[here];
+    axi_assert_hist[here] = axi_low_hist[next] && !axi_low_hist[here];
+  end
 
-  function automatic bit core_reset_within(input realtime from_time, input realtime to_time);
-    realtime off_time;
-    if (core_reset_on < 0.0) return 1'b0;
-    off_time = (rst_n === 1'b1 && core_reset_off >= core_reset_on) ? core_reset_off : to_time + 1.0;
-    return core_reset_on <= to_time && off_time > from_time;
+  // Callers at a rising edge read history up to the cycle that the edge ends,
+  // and assertion edges only up to the edge before.
+  function automatic bit core_assert_between(input longint from_cycle, input longint to_cycle);
+    for (longint c = from_cycle; c <= to_cycle; c++) begin
+      if (c >= 0 && c > cycle - HISTORY + 4 && core_assert_hist[slot(c)]) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
-  // Core is taken as in reset from the assertion until two clk edges after the release.
-  function automatic bit core_in_reset_now();
-    if (rst_n !== 1'b1) return 1'b1;
-    if (core_reset_on < 0.0) return 1'b0;
-    return $realtime - core_reset_off < 2.5 * period_ns || core_reset_on > $realtime - period_ns;
+  function automatic bit axi_assert_between(input longint from_cycle, input longint to_cycle);
+    for (longint c = from_cycle; c <= to_cycle; c++) begin
+      if (c >= 0 && c > cycle - HISTORY + 4 && axi_assert_hist[slot(c)]) return 1'b1;
+    end
+    return 1'b0;
   endfunction
+
+  // Whether the edge that ends cycle c is an aclk edge
+  function automatic bit aclk_edge_at(input longint c);
+    int parity;
+    parity = -1;
+    for (longint k = cycle - 1; k >= cycle - 2 && k >= 0; k--) begin
+      if (aclk_edge_hist[slot(k)]) parity = int'(k % 2);
+    end
+    return parity >= 0 && int'(c % 2) == parity;
+  endfunction
+
+  // Returns at the falling clk edge in the first cycle that begins on or
+  // after the release edge.
+  task automatic wait_core_release();
+    do @(negedge clk); while (rst_n !== 1'b1 || core_low_hist[slot(in_progress())]);
+  endtask
+
+  task automatic wait_axi_release();
+    do @(negedge clk); while (aresetn !== 1'b1 || axi_low_hist[slot(in_progress())]);
+  endtask
+
+  task automatic wait_core_asserted();
+    do @(negedge clk); while (!core_low_hist[slot(in_progress())]);
+  endtask
+
+  // Every reset that the bench applies stays low for two aclk cycles at least.
+  realtime core_fell_time = -1.0;
+  realtime axi_fell_time = -1.0;
+
+  always @(negedge rst_n) core_fell_time = $realtime;
+  always @(negedge aresetn) axi_fell_time = $realtime;
+
+  always @(posedge rst_n) begin
+    if (core_fell_time >= 0.0 && $realtime - core_fell_time < 4.0 * period_ns - 0.001)
+      fail($sformatf("bench applied a core reset of %0.3f ns, under the 30 ns minimum", $realtime - core_fell_time));
+  end
+
+  always @(posedge aresetn) begin
+    if (axi_fell_time >= 0.0 && $realtime - axi_fell_time < 4.0 * period_ns - 0.001)
+      fail($sformatf("bench applied an AXI reset of %0.3f ns, under the 30 ns minimum", $realtime - axi_fell_time));
+  end
+
+  // Outputs change only on rising edges: ser_ on clk, the AXI outputs on
+  // aclk. Each output is also compared just before every edge with its value
+  // just after the edge before. The synchronizers are bypassed in scan mode.
+
+  always @(ser_valid or ser_first or ser_data) begin
+    if (edge_checking && scan_mode === 1'b0 && $realtime != clk_rise_time)
+      fail($sformatf("ser_ outputs changed %0.3f ns after a clk edge: valid %b first %b data %016h",
+                     $realtime - clk_rise_time, ser_valid, ser_first, ser_data));
+  end
+
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp or s_axi_arready
+           or s_axi_rvalid or s_axi_rresp or s_axi_rdata) begin
+    if (edge_checking && scan_mode === 1'b0 && $realtime != aclk_rise_time)
+      fail($sformatf("AXI outputs changed %0.3f ns after an aclk edge: awready %b wready %b bvalid %b bresp %0d arready %b rvalid %b rresp %0d rdata %08h",
+                     $realtime - aclk_rise_time, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
+                     s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata));
+  end
+
+  logic [65:0] ser_after_edge;
+  logic [40:0] axi_after_edge;
+  bit ser_snapshot = 1'b0;
+  bit axi_snapshot = 1'b0;
+
+  always @(posedge clk) begin
+    bit this_aclk;
+    this_aclk = aclk_edge_now;
+    if (edge_checking && ser_snapshot && {ser_valid, ser_first, ser_data} !== ser_after_edge)
+      fail($sformatf("ser_ outputs %b %b %016h just before a clk edge, %b %b %016h just after the one before",
+                     ser_valid, ser_first, ser_data, ser_after_edge[65], ser_after_edge[64], ser_after_edge[63:0]));
+    if (edge_checking && this_aclk && axi_snapshot
+        && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+            s_axi_rresp, s_axi_rdata} !== axi_after_edge)
+      fail("AXI outputs just before an aclk edge differ from their values just after the one before");
+    #(period_ns / 16.0);
+    ser_after_edge = {ser_valid, ser_first, ser_data};
+    ser_snapshot = scan_mode === 1'b0;
+    if (this_aclk) begin
+      axi_after_edge = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+                        s_axi_rresp, s_axi_rdata};
+      axi_snapshot = scan_mode === 1'b0;
+    end
+  end
+
+  always @(scan_mode) begin
+    ser_snapshot = 1'b0;
+    axi_snapshot = 1'b0;
+  end
 
   // Bench view of the AFE port: firings, beats, holds and the firing-active window
 
@@ -221,12 +368,14 @@ module mbf_tb;
   longint last_rise = -1;
   longint last_fall = -1;
 
+  // The pins of a cycle in core reset are ignored, from the cycle that begins
+  // on the assertion edge up to the one that ends on the release edge.
   always @(posedge clk) begin
     int here;
     here = slot(cycle);
     fire_hist[here] = 1'b0;
     hold_hist[here] = 1'b0;
-    reset_hist[here] = core_in_reset_now();
+    reset_hist[here] = core_low_hist[here];
     if (reset_hist[here]) begin
       prev_gate = 1'b1;
       in_firing = 1'b0;
@@ -255,10 +404,6 @@ module mbf_tb;
       prev_gate = afe_gate;
     end
   end
-
-  function automatic int slot(input longint c);
-    return int'(c & longint'(HISTORY - 1));
-  endfunction
 
   // STATUS bit 0 in cycle c: the registered gate or the 12 cycles of drain after it
   function automatic int active_at(input longint c);
@@ -316,12 +461,12 @@ module mbf_tb;
     refused_state = 0;
   endtask
 
-  always @(negedge rst_n) begin
+  // Called in the first cycle after a core assertion edge, once every write
+  // decided on that edge has been counted, since the reset clears them too.
+  task automatic core_reset_asserted();
     clear_shadow();
     either_pending = 1'b0;
-    completion_head = completion_tail;
-    expect_index = expect_end;
-  end
+  endtask
 
   // 0 unmapped, 1 ID, 2 STATUS, 3 BEAMS, 4 DELAY, 5 STEER
   function automatic int decode(input logic [11:0] address, output int beam, output int element);
@@ -347,6 +492,11 @@ module mbf_tb;
     endcase
   endfunction
 
+  function automatic logic [31:0] address_mask(input logic [11:0] address);
+    int beam, element;
+    return register_mask(decode(address, beam, element));
+  endfunction
+
   function automatic logic [31:0] shadow_value(input logic [11:0] address);
     int beam, element, kind;
     kind = decode(address, beam, element);
@@ -361,24 +511,33 @@ module mbf_tb;
 
   // AXI master. Every bench input changes on a falling clk edge, so that the
   // rising edges of clk and aclk sample settled values in every simulator.
+  // Reset pins are the exception: they may change at any time.
 
   longint accept_cycle = 0;
+  longint last_response_edge = 0;
   logic [1:0] last_resp = '0;
   logic [31:0] last_rdata = '0;
   bit last_got = 1'b0;
+  bit last_accepted = 1'b0;
+  bit last_caught = 1'b0;
+  bit last_dropped = 1'b0;
+  bit outside_resets = 1'b0;
   longint decisions [0:255];
   int decision_count = 0;
 
-  task automatic assert_reset(input int kind);
-    if (kind == 1) rst_n = 1'b0;
-    if (kind == 2) aresetn = 1'b0;
+  function automatic bit core_kind(input int reset_kind);
+    return reset_kind == CORE_ON_DECISION || reset_kind == CORE_ON_ACCEPT || reset_kind == CORE_BEFORE_READY;
+  endfunction
+
+  task automatic assert_reset(input int reset_kind);
+    if (core_kind(reset_kind)) rst_n = 1'b0;
+    else aresetn = 1'b0;
   endtask
 
-  // Write outcome at the aclk edge after acceptance: 0 OKAY, 1 SLVERR, 2 either
+  // Write outcome on its decision edge, the aclk edge after acceptance: 0 OKAY, 1 SLVERR
   function automatic int write_outcome(input logic [11:0] address, input logic [3:0] strobe,
-                                       input longint decision_cycle, input realtime from_time);
+                                       input longint decision_cycle);
     int beam, element, kind;
-    if (core_reset_within(from_time, $realtime)) return 1;
     kind = decode(address, beam, element);
     if (kind == 0 || kind == 1 || kind == 3) return 1;
     if (strobe != 4'hF) return 1;
@@ -386,31 +545,45 @@ module mbf_tb;
     return active_at(decision_cycle);
   endfunction
 
-  // Asserts the reset on the falling clk edge after the ready has risen.
+  // The pin falls in the middle of the cycle in which the ready rose, so
+  // that the synchronized reset asserts on the decision edge, one aclk cycle
+  // after the ready has taken the transfer.
   task automatic ready_reset(input bit write_side, input int reset_kind, output bit done);
     done = 1'b0;
     #(period_ns / 8.0);
     if ((write_side ? s_axi_awready : s_axi_arready) !== 1'b1) return;
     @(negedge clk);
-    assert_reset(reset_kind == 4 ? 2 : 1);
+    assert_reset(reset_kind);
     done = 1'b1;
   endtask
 
-  function automatic bit axi_reset_since(input realtime from_time);
-    return aresetn !== 1'b1 || axi_reset_on > from_time;
-  endfunction
+  // The pin falls an aclk cycle before the request is driven, so that the
+  // synchronized reset asserts on the edge that first samples the request.
+  task automatic early_reset(input int reset_kind);
+    @(posedge aclk);
+    #(period_ns * random_phase() / 2.0);
+    assert_reset(reset_kind);
+    @(posedge aclk);
+  endtask
 
-  // reset_kind: 1 core reset and 2 AXI reset half a clk period after acceptance,
-  // 3 AXI reset once the response is waiting for ready, 4 AXI reset and 5 core
-  // reset while the ready is high, before the edge that would accept
+  // reset_kind: CORE_ON_DECISION and AXI_ON_DECISION assert the reset on the
+  // edge after the one that accepts, AXI_ON_RESPONSE once the response waits
+  // for its ready, CORE_ON_ACCEPT and AXI_ON_ACCEPT on the edge that accepts
+  // (the ready is high in the cycle before it), CORE_BEFORE_READY and
+  // AXI_BEFORE_READY on the edge that first samples the request. A request
+  // that an AXI reset meets before its acceptance is withdrawn, as by a
+  // master in reset, and one that a core reset meets is held.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, input int ready_delay, input int reset_kind);
-    int count, outcome, beam, element, kind;
-    bit caught;
-    bit hit = 1'b0;
-    realtime start_time;
+    int count, beam, element, kind;
+    bit hit;
+    longint drive_cycle, first_valid;
     last_got = 1'b0;
+    last_accepted = 1'b0;
+    last_caught = 1'b0;
+    last_dropped = 1'b0;
     kind = decode(address, beam, element);
+    if (reset_kind == CORE_BEFORE_READY || reset_kind == AXI_BEFORE_READY) early_reset(reset_kind);
     @(negedge clk);
     axi_awaddr = address;
     axi_wdata = data;
@@ -418,20 +591,24 @@ module mbf_tb;
     axi_awvalid = 1'b1;
     axi_wvalid = 1'b1;
     axi_bready = 1'b0;
+    drive_cycle = in_progress();
+    if (reset_kind == CORE_ON_ACCEPT || reset_kind == AXI_ON_ACCEPT) begin
+      #(period_ns * random_phase() / 2.0);
+      assert_reset(reset_kind);
+    end
+    hit = 1'b0;
     count = 0;
     forever begin
       @(posedge aclk);
-      if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1 && aresetn === 1'b1) break;
-      if (reset_kind >= 4) ready_reset(1'b1, reset_kind, hit);
-      if (hit) begin
-        if (reset_kind == 4) begin
-          axi_awvalid = 1'b0;
-          axi_wvalid = 1'b0;
-          return;
-        end
-        reset_kind = 0;
-        hit = 1'b0;
+      if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) break;
+      if (axi_assert_between(drive_cycle, cycle - 1)) begin
+        @(negedge clk);
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        return;
       end
+      if (!hit && (reset_kind == CORE_ON_DECISION || reset_kind == AXI_ON_DECISION))
+        ready_reset(1'b1, reset_kind, hit);
       if (++count > 500) begin
         fail($sformatf("write to %03h not accepted", address));
         @(negedge clk);
@@ -441,38 +618,48 @@ module mbf_tb;
       end
     end
     accept_cycle = cycle;
-    start_time = $realtime;
+    last_accepted = 1'b1;
     @(negedge clk);
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
-    assert_reset(reset_kind);
-    outcome = 0;
-    caught = 1'b0;
+    first_valid = -1;
     count = 0;
     forever begin
-      if (count >= ready_delay && reset_kind != 3) axi_bready = 1'b1;
+      if (count >= ready_delay && reset_kind != AXI_ON_RESPONSE) axi_bready = 1'b1;
       @(posedge aclk);
       count++;
       if (count == 1) begin
-        outcome = write_outcome(address, strobe, accept_cycle + 2, start_time);
-        caught = core_reset_within(start_time, $realtime);
         if (kind == 4 || kind == 5) begin
           if (decision_count < 256) decisions[decision_count] = accept_cycle + 2;
           decision_count++;
         end
         if (kind == 2 && data[1] && strobe == 4'hF) clear_decision = accept_cycle + 2;
       end
-      if (axi_reset_since(start_time)) begin
-        @(negedge clk);
-        axi_bready = 1'b0;
-        if (reset_kind < 2) fail($sformatf("write to %03h lost to an AXI reset", address));
-        either_pending = 1'b1;
-        either_address = address;
-        either_old = shadow_value(address);
-        either_new = data & register_mask(kind);
-        return;
+      if (s_axi_bvalid === 1'b1 && first_valid < 0) begin
+        first_valid = cycle;
+        last_response_edge = cycle - 2;
+        last_resp = s_axi_bresp;
+        write_response(address, data, strobe);
       end
       if (s_axi_bvalid === 1'b1 && axi_bready === 1'b1) break;
+      if (axi_assert_between(accept_cycle, cycle - 1)) begin
+        @(negedge clk);
+        axi_bready = 1'b0;
+        last_dropped = 1'b1;
+        if (!outside_resets && (reset_kind == NO_RESET || core_kind(reset_kind))) fail($sformatf("write to %03h lost to an AXI reset", address));
+        // Dropped whole before its response was given: the write has taken
+        // effect entirely or not at all, which the next read shows.
+        if (first_valid < 0) begin
+          either_pending = 1'b1;
+          either_address = address;
+          either_old = shadow_value(address);
+          either_new = (kind == 4 || kind == 5) && strobe == 4'hF ? data & register_mask(kind) : either_old;
+          if (write_outcome(address, strobe, accept_cycle + 2) != 0) refused_state = 2;
+          if (kind == 2 && strobe == 4'hF && data[1]) underrun_state = 2;
+          if (kind == 2 && strobe == 4'hF && data[2]) refused_state = 2;
+        end
+        return;
+      end
       if (count > 500) begin
         fail($sformatf("no response to the write to %03h", address));
         @(negedge clk);
@@ -480,29 +667,34 @@ module mbf_tb;
         return;
       end
       @(negedge clk);
-      if (reset_kind == 3 && s_axi_bvalid === 1'b1) assert_reset(2);
+      if (reset_kind == AXI_ON_RESPONSE && s_axi_bvalid === 1'b1) assert_reset(reset_kind);
     end
     last_got = 1'b1;
-    last_resp = s_axi_bresp;
-    write_response(address, data, strobe, outcome, caught, start_time);
     @(negedge clk);
     axi_bready = 1'b0;
   endtask
 
+  // Checked on the edge that first samples bvalid, which rose on the edge
+  // before. A core reset asserted from the accepting edge up to the edge
+  // before the response rose has caught the write.
   task automatic write_response(input logic [11:0] address, input logic [31:0] data,
-                                input logic [3:0] strobe, input int outcome, input bit caught,
-                                input realtime start_time);
-    int beam, element, kind;
+                                input logic [3:0] strobe);
+    int beam, element, kind, outcome;
     kind = decode(address, beam, element);
-    if (core_reset_within(start_time + 0.001, $realtime) && !caught) begin
-      // reset after the decision: the core has cleared whatever the write did
+    outcome = write_outcome(address, strobe, accept_cycle + 2);
+    last_caught = core_assert_between(accept_cycle, last_response_edge - 1);
+    if (last_caught) begin
+      if (last_resp !== SLVERR)
+        fail($sformatf("write %08h to %03h accepted in cycle %0d, caught by a core reset: response %0d, expected SLVERR",
+                       data, address, accept_cycle, last_resp));
       return;
     end
-    if (outcome != 2 && last_resp !== (outcome == 1 ? SLVERR : OKAY)) begin
+    if (last_resp !== (outcome == 1 ? SLVERR : OKAY)) begin
       fail($sformatf("write %08h to %03h strobe %h decided in cycle %0d: response %0d, expected %0d",
                      data, address, strobe, accept_cycle + 2, last_resp, outcome == 1 ? SLVERR : OKAY));
     end
-    if (caught) return;
+    // A core reset since the decision has cleared whatever the write did.
+    if (core_assert_between(accept_cycle, cycle - 1)) return;
     if (last_resp === OKAY) begin
       case (kind)
         2: begin
@@ -538,16 +730,21 @@ module mbf_tb;
     else value[2] = refused_state[0];
   endfunction
 
-  task automatic read_response(input logic [11:0] address, input realtime start_time);
+  // Checked on the edge that first samples rvalid; the monitor holds the
+  // values to it until rready.
+  task automatic read_response(input logic [11:0] address);
     int beam, element, kind;
     logic [31:0] expected, mask;
     logic [1:0] expected_resp;
-    if (core_reset_within(start_time, start_time + 2.0 * period_ns)) begin
+    last_caught = core_assert_between(accept_cycle, last_response_edge - 1);
+    if (last_caught) begin
       if (last_resp !== SLVERR)
-        fail($sformatf("read of %03h caught by a core reset: response %0d", address, last_resp));
+        fail($sformatf("read of %03h accepted in cycle %0d, caught by a core reset: response %0d, expected SLVERR",
+                       address, accept_cycle, last_resp));
       return;
     end
-    if (core_reset_within(start_time, $realtime)) return;
+    // Answered on an assertion edge, from the registers as they were before it
+    if (core_assert_between(last_response_edge, cycle - 1)) return;
     kind = decode(address, beam, element);
     expected_resp = (kind == 0) ? SLVERR : OKAY;
     mask = 32'hFFFF_FFFF;
@@ -559,6 +756,10 @@ module mbf_tb;
         expected = last_rdata;
         if (kind == 4) shadow_delay[element] = last_rdata[4:0];
         if (kind == 5) shadow_steer[beam][element] = last_rdata[26:0];
+      end else begin
+        fail($sformatf("read of %03h after an AXI reset dropped a write to it: %08h, neither the old %08h nor the new %08h",
+                       address, last_rdata, either_old, either_new));
+        return;
       end
     end
     if (last_resp !== expected_resp || (last_rdata & mask) !== (expected & mask)) begin
@@ -569,26 +770,34 @@ module mbf_tb;
 
   task automatic axi_read(input logic [11:0] address, input int ready_delay, input int reset_kind);
     int count;
-    bit hit = 1'b0;
-    realtime start_time;
+    bit hit;
+    longint drive_cycle, first_valid;
     last_got = 1'b0;
+    last_accepted = 1'b0;
+    last_caught = 1'b0;
+    last_dropped = 1'b0;
+    if (reset_kind == CORE_BEFORE_READY || reset_kind == AXI_BEFORE_READY) early_reset(reset_kind);
     @(negedge clk);
     axi_araddr = address;
     axi_arvalid = 1'b1;
     axi_rready = 1'b0;
+    drive_cycle = in_progress();
+    if (reset_kind == CORE_ON_ACCEPT || reset_kind == AXI_ON_ACCEPT) begin
+      #(period_ns * random_phase() / 2.0);
+      assert_reset(reset_kind);
+    end
+    hit = 1'b0;
     count = 0;
     forever begin
       @(posedge aclk);
-      if (s_axi_arready === 1'b1 && aresetn === 1'b1) break;
-      if (reset_kind >= 4) ready_reset(1'b0, reset_kind, hit);
-      if (hit) begin
-        if (reset_kind == 4) begin
-          axi_arvalid = 1'b0;
-          return;
-        end
-        reset_kind = 0;
-        hit = 1'b0;
+      if (s_axi_arready === 1'b1) break;
+      if (axi_assert_between(drive_cycle, cycle - 1)) begin
+        @(negedge clk);
+        axi_arvalid = 1'b0;
+        return;
       end
+      if (!hit && (reset_kind == CORE_ON_DECISION || reset_kind == AXI_ON_DECISION))
+        ready_reset(1'b0, reset_kind, hit);
       if (++count > 500) begin
         fail($sformatf("read of %03h not accepted", address));
         @(negedge clk);
@@ -597,22 +806,30 @@ module mbf_tb;
       end
     end
     accept_cycle = cycle;
-    start_time = $realtime;
+    last_accepted = 1'b1;
     @(negedge clk);
     axi_arvalid = 1'b0;
-    assert_reset(reset_kind);
+    first_valid = -1;
     count = 0;
     forever begin
-      if (count >= ready_delay && reset_kind != 3) axi_rready = 1'b1;
+      if (count >= ready_delay && reset_kind != AXI_ON_RESPONSE) axi_rready = 1'b1;
       @(posedge aclk);
       count++;
-      if (axi_reset_since(start_time)) begin
-        @(negedge clk);
-        axi_rready = 1'b0;
-        if (reset_kind < 2) fail($sformatf("read of %03h lost to an AXI reset", address));
-        return;
+      if (s_axi_rvalid === 1'b1 && first_valid < 0) begin
+        first_valid = cycle;
+        last_response_edge = cycle - 2;
+        last_resp = s_axi_rresp;
+        last_rdata = s_axi_rdata;
+        read_response(address);
       end
       if (s_axi_rvalid === 1'b1 && axi_rready === 1'b1) break;
+      if (axi_assert_between(accept_cycle, cycle - 1)) begin
+        @(negedge clk);
+        axi_rready = 1'b0;
+        last_dropped = 1'b1;
+        if (!outside_resets && (reset_kind == NO_RESET || core_kind(reset_kind))) fail($sformatf("read of %03h lost to an AXI reset", address));
+        return;
+      end
       if (count > 500) begin
         fail($sformatf("no response to the read of %03h", address));
         @(negedge clk);
@@ -620,29 +837,25 @@ module mbf_tb;
         return;
       end
       @(negedge clk);
-      if (reset_kind == 3 && s_axi_rvalid === 1'b1) assert_reset(2);
+      if (reset_kind == AXI_ON_RESPONSE && s_axi_rvalid === 1'b1) assert_reset(reset_kind);
     end
     last_got = 1'b1;
-    last_resp = s_axi_rresp;
-    last_rdata = s_axi_rdata;
-    read_response(address, start_time);
     @(negedge clk);
     axi_rready = 1'b0;
   endtask
 
   task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
-    axi_write(address, data, 4'hF, int'(random_word() % 3), 0);
+    axi_write(address, data, 4'hF, int'(random_word() % 3), NO_RESET);
   endtask
 
   task automatic read_reg(input logic [11:0] address);
-    axi_read(address, int'(random_word() % 3), 0);
+    axi_read(address, int'(random_word() % 3), NO_RESET);
   endtask
 
   // A write and a read valid on the same aclk edge: the write goes first.
   task automatic axi_write_read(input logic [11:0] address, input logic [31:0] data);
     int count, outcome, beam, element, kind;
     bit write_accepted, write_done, read_accepted, read_done, decided;
-    realtime start_time;
     logic [31:0] expected;
     kind = decode(address, beam, element);
     @(negedge clk);
@@ -661,18 +874,16 @@ module mbf_tb;
     read_done = 1'b0;
     decided = 1'b0;
     outcome = 2;
-    start_time = 0.0;
     count = 0;
     while (!read_done) begin
       @(posedge aclk);
       if (write_accepted && !decided) begin
-        outcome = write_outcome(address, 4'hF, cycle, start_time);
+        outcome = write_outcome(address, 4'hF, cycle);
         decided = 1'b1;
       end
       if (!write_accepted && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
         write_accepted = 1'b1;
         accept_cycle = cycle;
-        start_time = $realtime;
       end
       if (write_accepted && !write_done && s_axi_bvalid === 1'b1) begin
         if (outcome != 2 && s_axi_bresp !== (outcome == 1 ? SLVERR : OKAY))
@@ -723,38 +934,69 @@ module mbf_tb;
   logic [1:0] bresp_kept = '0;
   logic [1:0] rresp_kept = '0;
   logic [31:0] rdata_kept = '0;
-  bit core_reset_last_edge = 1'b0;
+  bit payload_known = 1'b0;
 
   bit axi_trace = 1'b0;
 
+  // What each assertion edge met, counted on the aclk edge after it
+  int core_resets_on_ready = 0;
+  int core_resets_on_request = 0;
+  int axi_resets_on_handshake = 0;
+  int axi_resets_on_request = 0;
+  bit ready_before = 1'b0;
+  bit busy_before = 1'b0;
+  bit request_before = 1'b0;
+
   always @(posedge aclk) begin
-    bit core_reset_now;
+    bit axi_low_now, core_low_now;
     bit write_accept, read_accept, write_done, read_done;
     if (axi_trace)
       $display("axi cycle %0d aw %b%b %03h w %b%b %08h %h b %b%b %0d ar %b%b %03h r %b%b %0d %08h",
                cycle, axi_awvalid, s_axi_awready, axi_awaddr, axi_wvalid, s_axi_wready, axi_wdata, axi_wstrb,
                s_axi_bvalid, axi_bready, s_axi_bresp, axi_arvalid, s_axi_arready, axi_araddr,
                s_axi_rvalid, axi_rready, s_axi_rresp, s_axi_rdata);
-    core_reset_now = rst_n !== 1'b1 || core_reset_on > $realtime - 2.0 * period_ns;
+    axi_low_now = axi_low_hist[slot(cycle)];
+    core_low_now = core_low_hist[slot(cycle)];
+    if (core_assert_hist[slot(cycle - 2)]) begin
+      if (ready_before) core_resets_on_ready++;
+      else if (request_before) core_resets_on_request++;
+    end
+    if (axi_assert_hist[slot(cycle - 2)]) begin
+      if (busy_before) axi_resets_on_handshake++;
+      else if (request_before) axi_resets_on_request++;
+    end
+    ready_before = s_axi_awready === 1'b1 || s_axi_arready === 1'b1;
+    busy_before = ready_before || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1;
+    request_before = (axi_awvalid && axi_wvalid) || axi_arvalid;
     if (axi_checking) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         fail("AXI handshake output unknown");
-      if (aresetn !== 1'b1 || axi_reset_on > $realtime - 0.5 * period_ns) begin
+      if (axi_low_now) begin
+        // From the assertion edge to the release edge no ready or valid is
+        // high, and the payload is cleared on the first aclk edge after the
+        // assertion edge. Until then it keeps the last response's values.
         if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
-          fail("AXI outputs not low in AXI reset");
-        if ({s_axi_bresp, s_axi_rresp, s_axi_rdata} !== 36'd0)
-          fail($sformatf("AXI response payload in AXI reset: bresp %0d rresp %0d rdata %08h",
-                         s_axi_bresp, s_axi_rresp, s_axi_rdata));
-        bresp_kept = '0;
-        rresp_kept = '0;
-        rdata_kept = '0;
+          fail($sformatf("AXI ready or valid high in a cycle of AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                         s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+        if (axi_low_hist[slot(cycle - 2)]) begin
+          if ({s_axi_bresp, s_axi_rresp, s_axi_rdata} !== 36'd0)
+            fail($sformatf("AXI response payload after the first aclk edge of the AXI reset: bresp %0d rresp %0d rdata %08h",
+                           s_axi_bresp, s_axi_rresp, s_axi_rdata));
+          bresp_kept = '0;
+          rresp_kept = '0;
+          rdata_kept = '0;
+          payload_known = 1'b1;
+        end else if (payload_known && {s_axi_bresp, s_axi_rresp, s_axi_rdata} !== {bresp_kept, rresp_kept, rdata_kept}) begin
+          fail($sformatf("AXI response payload changed on the assertion edge: bresp %0d rresp %0d rdata %08h, last response %0d %0d %08h",
+                         s_axi_bresp, s_axi_rresp, s_axi_rdata, bresp_kept, rresp_kept, rdata_kept));
+        end
         write_open = 1'b0;
         read_open = 1'b0;
         b_waiting = 1'b0;
         r_waiting = 1'b0;
       end else begin
-        if ((core_reset_now || core_reset_last_edge) && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
-          fail("AXI slave ready while the core is in reset");
+        if (core_low_now && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
+          fail("AXI slave ready in a cycle of core reset");
         if (s_axi_awready !== s_axi_wready) fail("awready and wready differ");
         if (s_axi_awready === 1'b1 && !(axi_awvalid && axi_wvalid)) fail("awready without awvalid and wvalid");
         if (s_axi_arready === 1'b1 && !axi_arvalid) fail("arready without arvalid");
@@ -777,12 +1019,12 @@ module mbf_tb;
         if (read_accept) read_open = 1'b1;
         // The payload keeps the last response's values between responses.
         if (s_axi_bvalid === 1'b1) bresp_kept = s_axi_bresp;
-        else if (s_axi_bresp !== bresp_kept)
+        else if (payload_known && s_axi_bresp !== bresp_kept)
           fail($sformatf("bresp %0d with bvalid low, last response %0d", s_axi_bresp, bresp_kept));
         if (s_axi_rvalid === 1'b1) begin
           rresp_kept = s_axi_rresp;
           rdata_kept = s_axi_rdata;
-        end else if (s_axi_rresp !== rresp_kept || s_axi_rdata !== rdata_kept) begin
+        end else if (payload_known && (s_axi_rresp !== rresp_kept || s_axi_rdata !== rdata_kept)) begin
           fail($sformatf("rresp %0d rdata %08h with rvalid low, last response %0d %08h",
                          s_axi_rresp, s_axi_rdata, rresp_kept, rdata_kept));
         end
@@ -793,35 +1035,16 @@ module mbf_tb;
         rdata_held = s_axi_rdata;
       end
     end
-    core_reset_last_edge = core_reset_now;
-  end
-
-  // Both resets act at once: the outputs are low within the cycle of the assertion.
-  int core_resets_on_first = 0;
-  int core_resets_on_valid = 0;
-  int core_resets_on_ready = 0;
-  int axi_resets_on_handshake = 0;
-
-  // The counts leave out the first reset, which meets whatever state the design started in.
-  always @(negedge rst_n) begin
-    if (core_reset_off > 0.0 && ser_first === 1'b1) core_resets_on_first++;
-    if (core_reset_off > 0.0 && ser_valid === 1'b1 && ser_first !== 1'b1) core_resets_on_valid++;
-    if (core_reset_off > 0.0 && (s_axi_awready === 1'b1 || s_axi_arready === 1'b1)) core_resets_on_ready++;
-    #(period_ns / 8.0);
-    if (rst_n === 1'b0 && {ser_valid, ser_first, ser_data} !== 66'd0)
-      fail($sformatf("ser_ outputs just after rst_n fell: valid %b first %b data %016h", ser_valid, ser_first, ser_data));
-  end
-
-  always @(negedge aresetn) begin
-    if (axi_reset_off > 0.0 && {s_axi_awready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 4'd0)
-      axi_resets_on_handshake++;
-    #(period_ns / 8.0);
-    if (aresetn === 1'b0 && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'd0)
-      fail($sformatf("AXI outputs just after aresetn fell: awready %b wready %b arready %b bvalid %b rvalid %b",
-                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
   end
 
   // Output checker
+
+  int core_resets_showing_first = 0;
+  int core_resets_showing_valid = 0;
+  int core_resets_cutting_first = 0;
+  int core_resets_cutting_valid = 0;
+  int valid_run = 0;
+  int beats_over_holds [4] = '{0, 0, 0, 0};
 
   function automatic longint expect_cycle(input int index);
     return segment_start + longint'(case_mem[index][107:88]);
@@ -830,8 +1053,45 @@ module mbf_tb;
   always @(posedge clk) begin
     logic [191:0] entry;
     longint last_beat, measured;
-    int position;
+    int position, group_beats;
+
+    // A core reset clears ser_ on the first clk edge after its assertion
+    // edge. The cycle that begins on the assertion edge still carries what
+    // was computed before it, and no group in flight is completed.
+    if (core_low_hist[slot(cycle - 1)]) begin
+      if (expect_index < expect_end) begin
+        if (expect_cycle(expect_index) == cycle) begin
+          if (case_mem[expect_index][64]) core_resets_cutting_first++;
+          else core_resets_cutting_valid++;
+        end
+        expect_index = expect_end;
+      end
+      completion_head = completion_tail;
+    end else if (core_assert_hist[slot(cycle - 1)] && expect_index < expect_end
+                 && expect_cycle(expect_index) == cycle) begin
+      if (case_mem[expect_index][64]) core_resets_showing_first++;
+      else core_resets_showing_valid++;
+    end
+
     if (checking && scan_out !== 8'd0) fail($sformatf("scan_out %b before the chains are stitched", scan_out));
+
+    // Without a ready, every run of ser_valid is one whole group, and
+    // ser_first can only mark its first beat.
+    if (checking) begin
+      group_beats = (beams + 1) / 2;
+      if (ser_valid === 1'b1) begin
+        if (ser_first === 1'b1 && valid_run != 0) fail($sformatf("ser_first on beat %0d of a run of ser_valid", valid_run));
+        valid_run++;
+        if (valid_run == group_beats + 1) fail($sformatf("ser_valid high for more than %0d cycles in a row", group_beats));
+      end else begin
+        if (valid_run != 0 && valid_run < group_beats && !core_low_hist[slot(cycle - 1)])
+          fail($sformatf("run of %0d ser_valid cycles, a group has %0d", valid_run, group_beats));
+        valid_run = 0;
+        if (ser_first !== 1'b0 || ser_data !== 64'd0)
+          fail($sformatf("ser_first %b ser_data %016h with ser_valid low", ser_first, ser_data));
+      end
+    end
+
     if (checking) begin
       if (ser_valid === 1'b1 && cycle >= window_low && cycle < window_high) window_beats++;
       if (expect_index < expect_end && expect_cycle(expect_index) == cycle) begin
@@ -842,6 +1102,8 @@ module mbf_tb;
           fail($sformatf("ser_ beat %0d of a group (subarray's last beat in segment cycle %0d): valid %b first %b data %016h, expected first %b data %016h",
                          position, last_beat - segment_start, ser_valid, ser_first, ser_data, entry[64], entry[63:0]));
         end
+        // A hold on the port two cycles earlier holds the advance register now.
+        if (hold_hist[slot(cycle - 2)]) beats_over_holds[position]++;
         if (position == 0) begin
           if (completion_head == completion_tail) begin
             fail("output group without a complete subarray on the AFE port");
@@ -872,7 +1134,6 @@ module mbf_tb;
   end
 
   // AFE player
-
 
   task automatic configure(input int config_id);
     logic [31:0] word;
@@ -912,6 +1173,7 @@ module mbf_tb;
     end
     expect_index = field(descriptor, 3);
     expect_end = expect_index + field(descriptor, 4);
+    segment_running = 1'b1;
     for (int i = 0; i < length; i++) begin
       @(negedge clk);
       word = case_mem[control + i];
@@ -928,6 +1190,7 @@ module mbf_tb;
     afe_gate = 1'b0;
     afe_valid = 1'b0;
     afe_data = '0;
+    segment_running = 1'b0;
     if (expect_index != expect_end)
       fail($sformatf("segment %0d: %0d output beats still due at its end", number, expect_end - expect_index));
   endtask
@@ -956,18 +1219,19 @@ module mbf_tb;
 
   // Resets
 
-  // The resets are released for the first clock edges, so that the
-  // synchronizers hold 1 and their outputs fall when the resets are asserted.
-  // From a random start a synchronized reset can already be 0, and then a
-  // register with a gated clock would never see its asynchronous reset act.
+  // Every run starts with both pins high for three aclk edges, so that the
+  // synchronizers hold 1 from any start state, and then asserts both.
   task automatic start_resets(input bit axi_first);
-    repeat (3) @(posedge clk);
+    repeat (3) @(posedge aclk);
     @(negedge clk);
     rst_n = 1'b0;
     aresetn = 1'b0;
-    checking = 1'b1;
+    wait_core_asserted();
     axi_checking = 1'b1;
-    repeat (4) @(posedge aclk);
+    edge_checking = 1'b1;
+    @(negedge clk);
+    checking = 1'b1;
+    repeat (2) @(posedge aclk);
     if (axi_first) begin
       release_axi_reset();
       repeat (3) @(posedge clk);
@@ -981,18 +1245,62 @@ module mbf_tb;
     check_beams();
   endtask
 
-  // Both release a quarter of a clk period into an aclk cycle, so that the
-  // next AXI request is driven in the first aclk cycle after the release.
+  // The pin rises a quarter of a clk period after an aclk edge. The task
+  // returns in the first cycle after the release edge, so that the next AXI
+  // request is driven in the first aclk cycle after the reset has ended.
   task automatic release_core_reset();
     @(posedge aclk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
+    wait_core_release();
   endtask
 
   task automatic release_axi_reset();
     @(posedge aclk);
     #(period_ns / 4.0);
     aresetn = 1'b1;
+    wait_axi_release();
+  endtask
+
+  // Plays a segment with a core reset whose assertion edge begins the cycle
+  // of an expected output beat (shown) or the cycle before it (cut), so the
+  // beat is still on ser_data in the first case and cleared in the second.
+  // The beat is the count-th one due with ser_first as given and data other
+  // than 0, and the segment starts in a cycle that puts that edge on aclk.
+  task automatic play_reset_at_output(input int number, input bit first, input int count, input bit shown,
+                                      input int low_cycles);
+    int seen, index, descriptor;
+    longint offset, assertion;
+    descriptor = segment_base + number;
+    index = -1;
+    seen = 0;
+    for (int i = field(descriptor, 3); i < field(descriptor, 3) + field(descriptor, 4); i++) begin
+      if (case_mem[i][64] != first || case_mem[i][63:0] == 64'd0) continue;
+      seen++;
+      if (seen == count) begin
+        index = i;
+        break;
+      end
+    end
+    if (index < 0) begin
+      fail("no output beat to place a core reset at");
+      return;
+    end
+    offset = longint'(case_mem[index][107:88]) - (shown ? 1 : 2);
+    @(negedge clk);
+    while (!aclk_edge_at(in_progress() + 1 + offset)) @(negedge clk);
+    fork
+      play(number, 1'b0);
+      begin
+        wait (segment_running);
+        assertion = segment_start + offset;
+        while (in_progress() < assertion - 2) @(negedge clk);
+        #(period_ns * random_phase() / 2.0);
+        rst_n = 1'b0;
+        wait_cycles(low_cycles);
+        release_core_reset();
+      end
+    join
   endtask
 
   // Checks shared by the runs
@@ -1010,6 +1318,170 @@ module mbf_tb;
                      last_rdata, beams));
       finish_run();
     end
+  endtask
+
+  // Reset sweeps around a pending handoff
+  // One pin falls at a random point of a chosen clk cycle, relative to the
+  // handoff of a transfer, and stays low for the 30 ns minimum or longer.
+  // The bins count the trials by the clk cycle of the fall, relative to the
+  // clk edge on which the core takes the request (AXI reset) or to the aclk
+  // edge on which the core's response reaches the slave (core reset).
+
+  localparam int SWEEP_LOW = -16;
+  localparam int SWEEP_BINS = 40;
+
+  int sweep_hits [4][SWEEP_BINS];
+  int sweep_held = 0;
+  int sweep_caught = 0;
+  int sweep_dropped = 0;
+  int response_latency [4];
+  bit sweep_trace = 1'b0;
+
+  function automatic logic [11:0] sweep_address(input int kind, input int index);
+    int element, beam;
+    element = (7 * index + 3) % 64;
+    beam = index % beams;
+    return (kind % 2 == 1) ? 12'h200 + 12'(256 * beam + 4 * element) : 12'h100 + 12'(4 * element);
+  endfunction
+
+  // kind: 0 DELAY write, 1 STEER write, 2 DELAY read, 3 STEER read. Every
+  // field that a write carries differs from the register's value.
+  task automatic sweep_transfer(input int kind, input logic [11:0] address);
+    if (kind < 2) axi_write(address, ~shadow_value(address) & address_mask(address), 4'hF, 0, NO_RESET);
+    else axi_read(address, 0, NO_RESET);
+  endtask
+
+  task automatic sweep_pulse(input bit core, input real fall_at, input bit shortest, output longint fall_cycle);
+    real rise_at;
+    rise_at = shortest ? fall_at + 4.0 : $floor(fall_at) + 5.0 + real'(random_word() % 3) + random_phase();
+    #(fall_at * period_ns);
+    if (core) rst_n = 1'b0;
+    else aresetn = 1'b0;
+    fall_cycle = in_progress();
+    #((rise_at - fall_at) * period_ns);
+    if (core) rst_n = 1'b1;
+    else aresetn = 1'b1;
+  endtask
+
+  task automatic sweep_record(input int kind, input int bin);
+    if (bin >= SWEEP_LOW && bin < SWEEP_LOW + SWEEP_BINS) sweep_hits[kind][bin - SWEEP_LOW]++;
+  endtask
+
+  task automatic sweep_clear();
+    for (int kind = 0; kind < 4; kind++)
+      for (int bin = 0; bin < SWEEP_BINS; bin++) sweep_hits[kind][bin] = 0;
+    sweep_held = 0;
+    sweep_caught = 0;
+    sweep_dropped = 0;
+  endtask
+
+  task automatic sweep_check(input string name, input int low, input int high);
+    int missing;
+    missing = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int bin = low; bin <= high; bin++) begin
+        if (sweep_hits[kind][bin - SWEEP_LOW] == 0) begin
+          $display("%s sweep: no pin fall %0d cycles from the handoff of transfer kind %0d", name, bin, kind);
+          missing++;
+        end
+      end
+    end
+    if (missing != 0) fail($sformatf("%s sweep left %0d cycles around the handoff untried", name, missing));
+  endtask
+
+  // The drive is 7.5 clk periods after an aclk edge, so the request is
+  // accepted 10 cycles after it and taken by the core on the next clk edge.
+  task automatic axi_sweep_trial(input int kind, input int offset, input int index);
+    logic [11:0] address;
+    longint fall_cycle, accepted;
+    bit was_accepted, dropped;
+    address = sweep_address(kind, index);
+    @(posedge aclk);
+    fork
+      begin
+        #(7.0 * period_ns);
+        sweep_transfer(kind, address);
+        was_accepted = last_accepted;
+        dropped = last_dropped;
+        accepted = accept_cycle;
+      end
+      sweep_pulse(1'b0, 11.0 + real'(offset) + random_phase(), index % 2 == 0, fall_cycle);
+    join
+    wait_axi_release();
+    read_reg(address);
+    if (!was_accepted) sweep_held++;
+    else sweep_record(kind, int'(fall_cycle - 1 - (accepted + 1)));
+    if (dropped) sweep_dropped++;
+    if (sweep_trace)
+      $display("AXI reset sweep: transfer %0d to %03h, pin falls in cycle %0d, %s in cycle %0d%s",
+               kind, address, fall_cycle, was_accepted ? "accepted" : "not accepted", accepted,
+               dropped ? ", dropped" : "");
+  endtask
+
+  task automatic core_sweep_trial(input int kind, input int offset, input int index);
+    logic [11:0] address;
+    longint fall_cycle, accepted;
+    bit caught;
+    address = sweep_address(kind, index);
+    @(posedge aclk);
+    fork
+      begin
+        #(7.0 * period_ns);
+        sweep_transfer(kind, address);
+        caught = last_caught;
+        accepted = accept_cycle;
+      end
+      sweep_pulse(1'b1, 10.0 + real'(offset) + random_phase(), index % 2 == 0, fall_cycle);
+    join
+    wait_core_release();
+    read_reg(12'h004);
+    read_reg(address);
+    if (core_assert_between(fall_cycle - 1, accepted - 1)) sweep_held++;
+    else sweep_record(kind, int'(fall_cycle - 1 - (accepted + response_latency[kind])));
+    if (caught) sweep_caught++;
+    if (sweep_trace)
+      $display("core reset sweep: transfer %0d to %03h, pin falls in cycle %0d, accepted in cycle %0d%s",
+               kind, address, fall_cycle, accepted, caught ? ", caught" : "");
+  endtask
+
+  task automatic axi_sweep();
+    int index;
+    sweep_clear();
+    outside_resets = 1'b1;
+    index = 0;
+    for (int offset = -6; offset <= 5; offset++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        axi_sweep_trial(kind, offset, index);
+        index++;
+      end
+    end
+    outside_resets = 1'b0;
+    $display("AXI reset sweep: %0d trials, %0d requests withdrawn before acceptance, %0d transfers dropped",
+             index, sweep_held, sweep_dropped);
+    sweep_check("AXI reset", -4, 4);
+    if (sweep_held == 0) fail("AXI reset sweep: no request met the reset before its acceptance");
+    if (sweep_dropped == 0) fail("AXI reset sweep: no transfer was dropped");
+  endtask
+
+  task automatic core_sweep();
+    int index;
+    sweep_clear();
+    for (int kind = 0; kind < 4; kind++) begin
+      sweep_transfer(kind, sweep_address(kind, 63));
+      response_latency[kind] = int'(last_response_edge - accept_cycle);
+    end
+    index = 0;
+    for (int offset = -6; offset <= 8; offset++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        core_sweep_trial(kind, offset, index);
+        index++;
+      end
+    end
+    $display("core reset sweep: %0d trials, %0d requests held off, %0d transfers caught",
+             index, sweep_held, sweep_caught);
+    sweep_check("core reset", -6, 2);
+    if (sweep_held == 0) fail("core reset sweep: no request was held off by the reset");
+    if (sweep_caught == 0) fail("core reset sweep: no transfer was caught by the reset");
   endtask
 
   // Runs
@@ -1063,6 +1535,7 @@ module mbf_tb;
     read_reg(12'h004);
   endtask
 
+
   task automatic run_hold();
     start_resets(1'b1);
     play(0, 1'b1);
@@ -1090,6 +1563,17 @@ module mbf_tb;
     read_reg(12'h004);
     play(3, 1'b1);
     read_reg(12'h004);
+
+    // Holds at the ends of an extended window, holds while a group leaves,
+    // and holds of firings that start while the previous one drains
+    for (int number = 4; number < segment_count; number++) begin
+      play(number, 1'b1);
+      read_reg(12'h004);
+    end
+    for (int position = 0; position < (beams + 1) / 2; position++) begin
+      if (beats_over_holds[position] == 0)
+        fail($sformatf("no beat %0d of a group was on ser_data with the advance register low", position));
+    end
   endtask
 
   task automatic run_reset_core();
@@ -1103,11 +1587,11 @@ module mbf_tb;
         wait_segment_cycle(100);
         while (ser_valid !== 1'b1) @(posedge clk);
         read_reg(12'h004);
-        axi_read(12'h200 + 12'(256 * 1 + 4 * 5), 0, 1);
-        if (!last_got) fail("read caught by the core reset got no response");
+        axi_read(12'h200 + 12'(256 * 1 + 4 * 5), 0, CORE_ON_DECISION);
+        if (!last_got || !last_caught) fail("read in flight at the core reset not answered as caught by it");
         wait_cycles(12);
         release_core_reset();
-        axi_read(12'h000, 0, 0);
+        axi_read(12'h000, 0, NO_RESET);
         read_reg(12'h004);
         if (afe_gate !== 1'b1 || last_rdata[0] !== 1'b1)
           fail($sformatf("STATUS %08h with the gate high since before the core reset ended", last_rdata));
@@ -1123,18 +1607,18 @@ module mbf_tb;
 
     // Mid-transfer write, then an access in the first aclk cycle after the reset
     write_ok(12'h100 + 12'd24, 32'h0000_0011);
-    axi_write(12'h100 + 12'd20, 32'h0000_0007, 4'hF, 0, 1);
-    if (!last_got) fail("write caught by the core reset got no response");
+    axi_write(12'h100 + 12'd20, 32'h0000_0007, 4'hF, 0, CORE_ON_DECISION);
+    if (!last_got || !last_caught) fail("write in flight at the core reset not answered as caught by it");
     repeat (6) @(posedge aclk);
     release_core_reset();
-    axi_write(12'h100 + 12'd24, 32'h0000_0009, 4'hF, 0, 0);
+    axi_write(12'h100 + 12'd24, 32'h0000_0009, 4'hF, 0, NO_RESET);
     read_reg(12'h100 + 12'd20);
     read_reg(12'h100 + 12'd24);
     read_reg(12'h004);
 
     // A read waiting for rready when the core is reset
     fork
-      axi_read(12'h100 + 12'd24, 12, 0);
+      axi_read(12'h100 + 12'd24, 12, NO_RESET);
       begin
         wait (s_axi_rvalid === 1'b1);
         wait_cycles(3);
@@ -1169,31 +1653,21 @@ module mbf_tb;
     wait_cycles(8);
     read_reg(12'h000);
 
-    // Core reset in a cycle with ser_first high
-    fork
-      play(3, 1'b1);
-      begin
-        wait_output(1'b1, 2);
-        rst_n = 1'b0;
-        wait_cycles(4);
-        release_core_reset();
-      end
-    join
-    if (core_resets_on_first == 0) fail("no core reset was asserted with ser_first high");
+    // Core resets asserted on the edge that begins the cycle of a group's
+    // first beat, which still leaves, and on the edge before, which stops it
+    configure(field(segment_base + 3, 5));
+    play_reset_at_output(3, 1'b1, 2, 1'b1, 4);
+    play_reset_at_output(3, 1'b1, 2, 1'b0, 4);
+    if (core_resets_showing_first == 0) fail("no core reset was asserted on the edge that puts out a group's first beat");
+    if (core_resets_cutting_first == 0) fail("no core reset was asserted on the edge before a group's first beat");
 
-    // One transfer leaves the core's answers odd in number, then a core reset
-    // alone in a cycle with ser_valid high and ser_first low, then transfers.
+    // One transfer leaves the core's answers odd in number, then core resets
+    // alone around a beat with ser_valid high and ser_first low, then transfers.
     read_reg(12'h000);
-    fork
-      play(3, 1'b0);
-      begin
-        wait_output(1'b0, 1);
-        rst_n = 1'b0;
-        wait_cycles(5);
-        release_core_reset();
-      end
-    join
-    if (core_resets_on_valid == 0) fail("no core reset was asserted with ser_valid high and ser_first low");
+    play_reset_at_output(3, 1'b0, 1, 1'b1, 5);
+    play_reset_at_output(3, 1'b0, 4, 1'b0, 5);
+    if (core_resets_showing_valid == 0) fail("no core reset was asserted on the edge that puts out a beat with ser_first low");
+    if (core_resets_cutting_valid == 0) fail("no core reset was asserted on the edge before a beat with ser_first low");
     read_reg(12'h000);
     write_ok(12'h100 + 12'd60, 32'h0000_0013);
     read_reg(12'h100 + 12'd60);
@@ -1206,107 +1680,152 @@ module mbf_tb;
     write_ok(12'h004, 32'h0000_0004);
     read_reg(12'h004);
 
-    // Core reset while arready and then awready are high: nothing is accepted
-    // until the reset has ended, and the transfers then complete as usual.
+    // Core resets asserted on the edge that accepts a read and then a write:
+    // the ready was high in the cycle before, so both are accepted and caught.
     fork
-      axi_read(12'h100 + 12'd60, 0, 5);
+      axi_read(12'h100 + 12'd60, 0, CORE_ON_ACCEPT);
       begin
         wait (rst_n === 1'b0);
         wait_cycles(6);
         release_core_reset();
       end
     join
+    if (!last_caught) fail("read accepted on the assertion edge not answered as caught by the core reset");
+    write_ok(12'h100 + 12'd60, 32'h0000_0015);
     fork
-      axi_write(12'h100 + 12'd56, 32'h0000_001E, 4'hF, 0, 5);
+      axi_write(12'h100 + 12'd56, 32'h0000_001E, 4'hF, 0, CORE_ON_ACCEPT);
       begin
         wait (rst_n === 1'b0);
         wait_cycles(6);
         release_core_reset();
       end
     join
+    if (!last_caught) fail("write accepted on the assertion edge not answered as caught by the core reset");
     read_reg(12'h100 + 12'd56);
-    if (core_resets_on_ready == 0) fail("no core reset was asserted with a ready high");
-  endtask
+    read_reg(12'h100 + 12'd60);
+    if (core_resets_on_ready < 2) fail("no core reset was asserted on an edge that accepts");
 
-  // Waits for the count-th output beat with ser_first as given and data not 0,
-  // and returns on the falling clk edge in its cycle.
-  task automatic wait_output(input bit first, input int count);
-    int seen;
-    seen = 0;
-    while (seen < count) begin
-      @(negedge clk);
-      if (ser_valid === 1'b1 && ser_first === first && ser_data !== 64'd0) seen++;
-    end
+    // Core resets asserted on the edge that first samples a read and then a
+    // write: nothing is accepted until the reset has ended, and the held
+    // requests then complete as usual.
+    write_ok(12'h100 + 12'd60, 32'h0000_0016);
+    fork
+      axi_read(12'h100 + 12'd60, 0, CORE_BEFORE_READY);
+      begin
+        wait (rst_n === 1'b0);
+        wait_cycles(6);
+        release_core_reset();
+      end
+    join
+    if (last_caught || last_resp !== OKAY) fail("read held off by a core reset was not answered as usual");
+    fork
+      axi_write(12'h100 + 12'd56, 32'h0000_001D, 4'hF, 0, CORE_BEFORE_READY);
+      begin
+        wait (rst_n === 1'b0);
+        wait_cycles(6);
+        release_core_reset();
+      end
+    join
+    if (last_caught || last_resp !== OKAY) fail("write held off by a core reset was not answered as usual");
+    read_reg(12'h100 + 12'd56);
+    if (core_resets_on_request < 2) fail("no core reset was asserted on an edge that first samples a request");
+
+    // rst_n falling in every clk cycle around a transfer's response
+    core_sweep();
+    read_reg(12'h004);
+    read_all_config();
   endtask
 
   task automatic run_reset_axi();
     start_resets(1'b0);
     configure(1);
-    axi_write(12'h000, 32'h0, 4'hF, 0, 0);
+    axi_write(12'h000, 32'h0, 4'hF, 0, NO_RESET);
 
     fork
       play(0, 1'b0);
       begin
         wait_segment_cycle(50);
-        axi_read(12'h004, 0, 2);
+        axi_read(12'h004, 0, AXI_ON_DECISION);
         if (last_got) fail("read caught by an AXI reset got a response");
         repeat (2) @(posedge aclk);
         release_axi_reset();
-        axi_read(12'h100 + 12'd28, 0, 0);
+        axi_read(12'h100 + 12'd28, 0, NO_RESET);
         read_reg(12'h004);
-        axi_write(12'h100 + 12'd32, 32'h0000_0003, 4'hF, 0, 0);
+        axi_write(12'h100 + 12'd32, 32'h0000_0003, 4'hF, 0, NO_RESET);
         read_reg(12'h004);
         write_ok(12'h004, 32'h0000_0004);
         read_reg(12'h004);
-        axi_write(12'h200 + 12'(256 * 2 + 4 * 11), 32'h0000_1234, 4'hF, 4, 0);
-        axi_read(12'h008, 4, 0);
+        axi_write(12'h200 + 12'(256 * 2 + 4 * 11), 32'h0000_1234, 4'hF, 4, NO_RESET);
+        axi_read(12'h008, 4, NO_RESET);
       end
     join
 
-    // A write caught before its decision is dropped whole
+    // A write caught on its decision edge is dropped whole
     begin
       logic [31:0] old_value;
       old_value = shadow_value(12'h200 + 12'(256 * 2 + 4 * 10));
-      axi_write(12'h200 + 12'(256 * 2 + 4 * 10), ~old_value & 32'h07FF_FFFF, 4'hF, 0, 2);
+      axi_write(12'h200 + 12'(256 * 2 + 4 * 10), ~old_value & 32'h07FF_FFFF, 4'hF, 0, AXI_ON_DECISION);
       if (last_got) fail("write caught by an AXI reset got a response");
       @(posedge aclk);
       release_axi_reset();
-      axi_read(12'h200 + 12'(256 * 2 + 4 * 10), 0, 0);
+      axi_read(12'h200 + 12'(256 * 2 + 4 * 10), 0, NO_RESET);
     end
 
     // A write whose response waits for bready when the AXI reset comes
     begin
       logic [31:0] old_value;
       old_value = shadow_value(12'h100 + 12'd36);
-      axi_write(12'h100 + 12'd36, ~old_value & 32'h1F, 4'hF, 0, 3);
+      axi_write(12'h100 + 12'd36, ~old_value & 32'h1F, 4'hF, 0, AXI_ON_RESPONSE);
       if (last_got) fail("write with its response pending got through an AXI reset");
       @(posedge aclk);
       release_axi_reset();
-      axi_read(12'h100 + 12'd36, 0, 0);
+      axi_read(12'h100 + 12'd36, 0, NO_RESET);
     end
 
     // A read whose response waits for rready
-    axi_read(12'h100 + 12'd40, 0, 3);
+    axi_read(12'h100 + 12'd40, 0, AXI_ON_RESPONSE);
     if (last_got) fail("read with its response pending got through an AXI reset");
     @(posedge aclk);
     release_axi_reset();
 
-    // AXI reset while awready and then arready are high: neither is accepted
+    // AXI resets asserted on the edge that accepts a write and then a read:
+    // both are taken and dropped whole, without a response.
     begin
       logic [31:0] old_value;
       old_value = shadow_value(12'h100 + 12'd44);
-      axi_write(12'h100 + 12'd44, ~old_value & 32'h1F, 4'hF, 0, 4);
-      if (last_got) fail("write got a response through an AXI reset");
+      axi_write(12'h100 + 12'd44, ~old_value & 32'h1F, 4'hF, 0, AXI_ON_ACCEPT);
+      if (!last_accepted || last_got) fail("write accepted on the AXI assertion edge was not dropped");
       @(posedge aclk);
       release_axi_reset();
       read_reg(12'h100 + 12'd44);
-      axi_read(12'h100 + 12'd44, 0, 4);
-      if (last_got) fail("read got a response through an AXI reset");
+      axi_read(12'h100 + 12'd44, 0, AXI_ON_ACCEPT);
+      if (!last_accepted || last_got) fail("read accepted on the AXI assertion edge was not dropped");
       @(posedge aclk);
       release_axi_reset();
       read_reg(12'h000);
     end
     if (axi_resets_on_handshake < 4) fail($sformatf("only %0d AXI resets met a ready or valid high", axi_resets_on_handshake));
+
+    // AXI resets asserted on the edge that first samples a write and then a
+    // read: neither is accepted, and the requests are withdrawn.
+    begin
+      logic [31:0] old_value;
+      old_value = shadow_value(12'h100 + 12'd48);
+      axi_write(12'h100 + 12'd48, ~old_value & 32'h1F, 4'hF, 0, AXI_BEFORE_READY);
+      if (last_accepted) fail("write accepted in an AXI reset");
+      @(posedge aclk);
+      release_axi_reset();
+      read_reg(12'h100 + 12'd48);
+      axi_read(12'h100 + 12'd48, 0, AXI_BEFORE_READY);
+      if (last_accepted) fail("read accepted in an AXI reset");
+      @(posedge aclk);
+      release_axi_reset();
+      read_reg(12'h000);
+    end
+    if (axi_resets_on_request < 2) fail("no AXI reset was asserted on an edge that first samples a request");
+
+    // aresetn falling in every clk cycle around the core taking a request
+    axi_sweep();
     read_reg(12'h004);
     read_all_config();
     play(1, 1'b1);
@@ -1360,6 +1879,38 @@ module mbf_tb;
     end
     read_reg(12'h100 + 12'd12);
     for (int i = 0; i < 6; i++) read_reg(12'h200 + 12'(256 * (i % beams) + 4 * i));
+
+    // Partial strobes on a packed STEER word and on DELAY. Each is refused,
+    // and both fields of the word read back as they were.
+    begin
+      logic [11:0] steer_address, delay_address;
+      logic [3:0] partial [0:5];
+      steer_address = 12'h200 + 12'(256 * (beams - 1) + 4 * 21);
+      delay_address = 12'h100 + 12'd84;
+      partial[0] = 4'b0011;
+      partial[1] = 4'b1100;
+      partial[2] = 4'b0001;
+      partial[3] = 4'b0010;
+      partial[4] = 4'b0100;
+      partial[5] = 4'b1000;
+      write_ok(steer_address, 32'h0234_5678);
+      write_ok(delay_address, 32'h0000_0015);
+      axi_write(steer_address, 32'h0000_A987, partial[0], 0, NO_RESET);
+      read_reg(steer_address);
+      axi_write(steer_address, 32'h05CB_0000, partial[1], 0, NO_RESET);
+      read_reg(steer_address);
+      for (int i = 2; i < 6; i++) begin
+        axi_write(steer_address, 32'h05CB_A987, partial[i], 0, NO_RESET);
+        read_reg(steer_address);
+      end
+      for (int i = 0; i < 6; i++) begin
+        axi_write(delay_address, 32'h0000_000A, partial[i], 0, NO_RESET);
+        read_reg(delay_address);
+      end
+      read_reg(12'h004);
+      if (last_rdata[2] !== 1'b1) fail("write refused flag not set by partial strobes");
+      write_ok(12'h004, 32'h0000_0004);
+    end
 
     // STATUS clears, bit 0 read-only
     read_reg(12'h004);
@@ -1478,11 +2029,14 @@ module mbf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
     axi_trace = $test$plusargs("axi_trace");
+    sweep_trace = $test$plusargs("sweep_trace");
     clear_shadow();
     load_cases();
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "registers": watchdog_cycles = 40000;
+      "reset_core": watchdog_cycles = 60000;
+      "reset_axi": watchdog_cycles = 40000;
       default: watchdog_cycles = 25000;
     endcase
     $display("run %s: %0d segments, %0d configurations, %0d beams, clk %.3f ns",

@@ -68,25 +68,38 @@ module mbf_xcheck_tb;
   wire [14:0] control = {ser_valid, ser_first, s_axi_awready, s_axi_wready, s_axi_arready,
                          s_axi_bvalid, s_axi_rvalid, scan_out};
   int unknown_edges = 0;
-  bit checking = 1'b0;
+  bit axi_checking = 1'b0;
+  bit ser_checking = 1'b0;
+  bit payload_checking = 1'b0;
 
-  always @(posedge clk) begin
-    if (checking && $isunknown(control)) begin
+  // Sampled in the middle of each clk cycle. The AXI readies and valids are
+  // checked from the cycle that begins on the assertion edge, ser_ from the
+  // next clk edge and the response payload from the next aclk edge, which
+  // are the edges that clear them.
+  always @(negedge clk) begin
+    if ((axi_checking && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, scan_out}))
+        || (ser_checking && $isunknown({ser_valid, ser_first, ser_data}))
+        || (payload_checking && $isunknown({s_axi_bresp, s_axi_rresp, s_axi_rdata}))) begin
       unknown_edges++;
       if (unknown_edges <= 5)
-        $display("unknown at %0t: ser_valid %b ser_first %b awready %b wready %b arready %b bvalid %b rvalid %b scan_out %b",
+        $display("unknown at %0t: ser_valid %b ser_first %b awready %b wready %b arready %b bvalid %b rvalid %b scan_out %b ser_data %h bresp %b rresp %b rdata %h",
                  $realtime, ser_valid, ser_first, s_axi_awready, s_axi_wready, s_axi_arready,
-                 s_axi_bvalid, s_axi_rvalid, scan_out);
+                 s_axi_bvalid, s_axi_rvalid, scan_out, ser_data, s_axi_bresp, s_axi_rresp, s_axi_rdata);
     end
   end
 
-  // The resets start unknown, like every register, and then fall.
+  // The resets start unknown, like every register, and then fall. The
+  // synchronized resets assert on the second aclk edge that sees them low.
   initial begin
     #1;
     rst_n = 1'b0;
     aresetn = 1'b0;
-    repeat (3) @(posedge clk);
-    checking = 1'b1;
+    repeat (2) @(posedge aclk);
+    axi_checking = 1'b1;
+    @(posedge clk);
+    ser_checking = 1'b1;
+    @(posedge aclk);
+    payload_checking = 1'b1;
     repeat (8) @(posedge clk);
     @(negedge clk);
     aresetn = 1'b1;
@@ -95,7 +108,7 @@ module mbf_xcheck_tb;
     rst_n = 1'b1;
     repeat (64) @(posedge clk);
     if (unknown_edges == 0) $display("XCHECK PASS");
-    else $display("XCHECK FAIL: control outputs unknown on %0d clk edges", unknown_edges);
+    else $display("XCHECK FAIL: outputs unknown in %0d clk cycles", unknown_edges);
     $finish;
   end
 
