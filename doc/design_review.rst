@@ -302,3 +302,78 @@ them:
        Metal4 and its supply pins are on Metal5.
      - Tile sign-off checks grid and routing (top layer Metal4, supply
        layer Metal5).
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements raised four cases,
+found by reasoning and not by a run. Each was turned into a directed test or
+a check on the design as it stood, and only the second needed a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - test or run
+   * - S1
+     - high
+     - If the collector's output register held on advance like the
+       pipeline, a hold while beat j of a group is on ``ser_data`` would
+       show that beat twice, and the serializer, which has no ready, would
+       take it as a new beat and misassign every later sum.
+     - None needed. The collector, its output register and the tiles'
+       completion flag run on the free clock, so a group leaves on
+       consecutive cycles whatever the AFE port does. The interface
+       specification now says so.
+     - Holds timed to meet beats 0, 1 and 2 of a group on ``ser_data``
+       (``+test=hold``), and an assertion in every run that each burst of
+       ``ser_valid`` is exactly ceil(NUM_BEAMS/2) cycles long.
+   * - S2
+     - high
+     - ``aresetn`` falls just before the ``clk`` edge that takes a pending
+       write from the slave. The handoff registers clear asynchronously at
+       slightly different times, so the core can take the request with some
+       address or data bits already cleared, or go metastable, and write a
+       wrong value or register. A lone core reset does the same to a
+       response entering the slave, and the outputs could fall at any point
+       in a cycle. RTL simulation clears every bit at once and static timing
+       does not time an asynchronous assertion, so neither showed it.
+     - Both resets are now synchronized for assertion and release, on
+       ``aclk`` so that both domains see a reset change on the same edge,
+       with a minimum pulse of two ``aclk`` cycles. Each side reads the
+       other side's synchronized reset directly as a timed path. The
+       slave, the core's response registers and the serializer outputs
+       clear synchronously, so every handoff register and output changes
+       only on a clock edge and every reset path is timed for recovery,
+       removal or setup.
+     - Resets of each domain alone in every ``clk`` phase around a pending
+       handoff, and an assertion that no output changes between clock
+       edges (``+test=reset_core``, ``+test=reset_axi``); the top's
+       sign-off timing, which now times each reset's assertion as well.
+   * - S3
+     - medium
+     - With advance = (gate and valid) or drain, a gate that rises again
+       while the drain runs would keep advance high through an underrun
+       in the new firing, so the pipeline would take an empty slot and
+       every later beat of the firing would go to the wrong bank.
+     - None needed. A gate that rises again ends the drain, so an underrun
+       in the new firing holds the pipeline as usual, as the plan and the
+       interface specification already said.
+     - Gate rising again 1, 2, 4, 8 and 12 cycles after it fell, with an
+       underrun at beats 0 to 3 of the new firing, every sum against the
+       model and the latency check (``+test=hold``).
+   * - S4
+     - medium
+     - A 16-bit store to the phase half of a ``STEER`` word sends
+       ``s_axi_wstrb`` = 4'b0011 with zeros above. A slave that treated
+       every write as full width would answer OKAY and clear the rate.
+     - None needed. The interface specification already answered every
+       write whose ``s_axi_wstrb`` is not 4'b1111 with SLVERR and left the
+       register unchanged, one of the choices that AXI4-Lite allows a
+       slave. It now states the consequence for ``STEER``.
+     - Partial strobes on both halves of a ``STEER`` word and on
+       ``DELAY``, with read-back of both fields (``+test=registers``).

@@ -65,16 +65,19 @@ slave accepts no transfer (``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are 0 in every cycle that begins on or after the
 assertion edge). ``ser_valid``, ``ser_first`` and ``ser_data`` are cleared
 on the first ``clk`` edge after the assertion edge. In the one cycle
-between those two edges they may still carry a beat that was computed
-before the reset, and from then on they are 0 until the first sum after the
-release edge. A group that the reset cuts short is not completed.
+between those two edges they show exactly what they would have shown
+without the reset (a beat or 0), and from then on they are 0 until the
+first sum after the release edge. A group that the reset cuts short is not completed.
 
 An AXI reset clears only the slave. ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 in every
 cycle that begins on or after its assertion edge, up to its release edge.
 ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are cleared on the
-first ``aclk`` edge after the assertion edge. The core keeps running and
-keeps its configuration.
+first ``aclk`` edge after the assertion edge. On the assertion edge itself
+the slave still takes its normal step, so a response that it forms on that
+edge can replace them for one cycle, although its valid is already 0 and
+that response is never given. The core keeps running and keeps its
+configuration.
 
 AFE input
 ---------
@@ -316,7 +319,8 @@ written returns the new value (or the old one if the write was refused).
 The responses are OKAY (0) or SLVERR (2). ``s_axi_bvalid`` and
 ``s_axi_rvalid`` stay high until their ready is high. ``s_axi_bresp``,
 ``s_axi_rresp`` and ``s_axi_rdata`` keep the last response's values while
-their valid is low, and are 0 after an AXI reset. Response latency is
+their valid is low (except on an AXI reset's assertion edge, see above),
+and are 0 after an AXI reset. Response latency is
 not part of the interface, beyond the fact that the slave answers every
 transfer it accepts unless a reset ends it.
 
@@ -363,8 +367,9 @@ the registered gate is high until the drain has ended. Note that this
 follows the gate alone, so a gate that is high when the core reset ends
 reads as active (and refuses ``DELAY`` and ``STEER`` writes, and counts
 holds) although it starts no firing. Bit 1 is set by every
-hold (gate high, valid low). Bit 2 is set by every write that is answered
-with SLVERR, except one refused because a core reset caught it, since that
+hold (gate high, valid low). Bit 2 is set by every write that the core
+refuses, including one whose response an AXI reset drops. A write caught
+by a core reset is answered with SLVERR but leaves bit 2 clear, since that
 reset clears the flags. Writing 1 to bit 1 or 2 clears it. A flag being set in the same
 cycle as its clear stays set.
 
@@ -397,12 +402,17 @@ Resets meeting transfers
    * - core reset asserted while a transfer is in flight
      - the transfer completes with SLVERR and changes nothing
    * - core reset asserted, AXI not in reset
-     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay 0
-       until the synchronized core reset has been released and seen by the
-       AXI domain; no transfer is accepted before
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0
+       from the assertion edge, and stay 0 in the ``aclk`` cycle that begins
+       on the release edge, so the earliest transfer is accepted on the
+       second ``aclk`` edge after the release edge. The same holds for an
+       AXI reset
    * - AXI reset asserted while a transfer is in flight
-     - the transfer is dropped whole: no response is given, and a write
-       either takes effect entirely or not at all
+     - the transfer is dropped whole: no response is given. A write takes
+       effect entirely if the slave handed it to the core on an ``aclk``
+       edge before the assertion edge, and not at all otherwise. A write
+       that the core refused sets ``STATUS`` bit 2 even though its
+       response is dropped
    * - access in the first ``aclk`` cycle after a reset ends
      - it is accepted or held off as above, and never half done
    * - AFE beats while the core is in reset
