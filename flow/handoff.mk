@@ -10,7 +10,7 @@ HANDOFF_STA := sta
 $(HANDOFF)/%: private THREADS := 4
 
 HANDOFF_FILES := mbf_top.gds mbf_top.lef mbf_top.v mbf_top_func.sdc mbf_top_shift.sdc \
-  $(CORNERS:%=mbf_top_%.lib) $(CORNERS:%=mbf_top_%.spef) afe_pins.csv ser_pins.csv \
+  $(CORNERS:%=mbf_top_func_%.sdc) $(CORNERS:%=mbf_top_%.lib) $(CORNERS:%=mbf_top_%.spef) afe_pins.csv ser_pins.csv \
   mbf_tile/mbf_tile.gds mbf_tile/mbf_tile.lef mbf_tile/mbf_tile.v $(CORNERS:%=mbf_tile/mbf_tile_%.lib)
 HANDOFF_CHECKS := $(HANDOFF_WORK)/lef.pass $(HANDOFF_WORK)/views.pass
 
@@ -69,7 +69,9 @@ $(HANDOFF)/mbf_top_%.spef: $(HANDOFF_STAMPS)/spef_%
 # timing views
 # One session a corner, with that corner's cells, SRAM and tile views and
 # parasitics alone, from the functional constraints without the port
-# drivers. The kit characterizes the SRAM's fast corner at -55 C.
+# drivers. The constraints as that session read them are handed off too,
+# with each port budget resolved to a reference pin, so that they can be
+# read without the sign-off command's helper. The kit characterizes the SRAM's fast corner at -55 C.
 handoff_sram_lib = $(SRAM_DIR)/lib/$(SRAM)_$(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1)).lib
 HANDOFF_CHECK_PORTS := ser_data[0] s_axi_rdata[0]
 HANDOFF_VIEWS := TOP_DB=$(TOP)/final.odb DESIGN_NAME=mbf_top SDC_FILE=constraints/mbf_top_func.sdc \
@@ -85,6 +87,8 @@ $(HANDOFF)/mbf_top_$(1).lib: $(HANDOFF_STAMPS)/view_$(1)
 	  $$(call run_layout,flow/handoff/views.tcl,$(HANDOFF_WORK)/view_$(1).log)
 	grep -E '^(driving cells|clock-to-output)' $(HANDOFF_WORK)/view_$(1).log
 $(HANDOFF_WORK)/mbf_top_$(1).arrivals: $(HANDOFF)/mbf_top_$(1).lib
+$(HANDOFF)/mbf_top_func_$(1).sdc: $(HANDOFF)/mbf_top_$(1).lib
+	cp $(HANDOFF_WORK)/mbf_top_$(1)_read.sdc $$@
 endef
 $(foreach corner,$(CORNERS),$(eval $(call handoff_view,$(corner))))
 
