@@ -23,6 +23,7 @@ module mbf_tb;
   localparam int CORE_ON_ACCEPT = 5;
   localparam int AXI_BEFORE_READY = 6;
   localparam int CORE_BEFORE_READY = 7;
+  localparam int AXI_ACROSS_RELEASE = 8;
 
   // Clocks and resets
 
@@ -439,11 +440,12 @@ module mbf_tb;
   logic [4:0] shadow_delay [0:63];
   logic [26:0] shadow_steer [0:MAX_BEAMS-1][0:63];
   int underrun_state = 0;
-  int refused_state = 0;
-  bit either_pending = 1'b0;
-  logic [11:0] either_address = '0;
-  logic [31:0] either_old = '0;
-  logic [31:0] either_new = '0;
+  bit refused_flag = 1'b0;
+  bit dropped_pending = 1'b0;
+  bit dropped_taken = 1'b0;
+  logic [11:0] dropped_address = '0;
+  int dropped_taken_count = 0;
+  int dropped_untaken_count = 0;
 
   longint clear_decision = -100000;
 
@@ -458,14 +460,14 @@ module mbf_tb;
       for (int b = 0; b < MAX_BEAMS; b++) shadow_steer[b][e] = '0;
     end
     underrun_state = 0;
-    refused_state = 0;
+    refused_flag = 1'b0;
   endtask
 
   // Called in the first cycle after a core assertion edge, once every write
   // decided on that edge has been counted, since the reset clears them too.
   task automatic core_reset_asserted();
     clear_shadow();
-    either_pending = 1'b0;
+    dropped_pending = 1'b0;
   endtask
 
   // 0 unmapped, 1 ID, 2 STATUS, 3 BEAMS, 4 DELAY, 5 STEER
@@ -573,6 +575,8 @@ module mbf_tb;
   // AXI_BEFORE_READY on the edge that first samples the request. A request
   // that an AXI reset meets before its acceptance is withdrawn, as by a
   // master in reset, and one that a core reset meets is held.
+  // AXI_ACROSS_RELEASE asserts the AXI reset as AXI_BEFORE_READY does, but
+  // holds the request through it, as a master outside that reset would.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, input int ready_delay, input int reset_kind);
     int count, beam, element, kind;
@@ -583,7 +587,8 @@ module mbf_tb;
     last_caught = 1'b0;
     last_dropped = 1'b0;
     kind = decode(address, beam, element);
-    if (reset_kind == CORE_BEFORE_READY || reset_kind == AXI_BEFORE_READY) early_reset(reset_kind);
+    if (reset_kind == CORE_BEFORE_READY || reset_kind == AXI_BEFORE_READY || reset_kind == AXI_ACROSS_RELEASE)
+      early_reset(reset_kind);
     @(negedge clk);
     axi_awaddr = address;
     axi_wdata = data;
@@ -601,7 +606,7 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) break;
-      if (axi_assert_between(drive_cycle, cycle - 1)) begin
+      if (reset_kind != AXI_ACROSS_RELEASE && axi_assert_between(drive_cycle, cycle - 1)) begin
         @(negedge clk);
         axi_awvalid = 1'b0;
         axi_wvalid = 1'b0;
@@ -647,17 +652,7 @@ module mbf_tb;
         axi_bready = 1'b0;
         last_dropped = 1'b1;
         if (!outside_resets && (reset_kind == NO_RESET || core_kind(reset_kind))) fail($sformatf("write to %03h lost to an AXI reset", address));
-        // Dropped whole before its response was given: the write has taken
-        // effect entirely or not at all, which the next read shows.
-        if (first_valid < 0) begin
-          either_pending = 1'b1;
-          either_address = address;
-          either_old = shadow_value(address);
-          either_new = (kind == 4 || kind == 5) && strobe == 4'hF ? data & register_mask(kind) : either_old;
-          if (write_outcome(address, strobe, accept_cycle + 2) != 0) refused_state = 2;
-          if (kind == 2 && strobe == 4'hF && data[1]) underrun_state = 2;
-          if (kind == 2 && strobe == 4'hF && data[2]) refused_state = 2;
-        end
+        if (first_valid < 0) dropped_write(address, data, strobe);
         return;
       end
       if (count > 500) begin
@@ -674,14 +669,55 @@ module mbf_tb;
     axi_bready = 1'b0;
   endtask
 
+  // Shadow update of a write that the core carried out, 0 OKAY, 1 refused
+  task automatic apply_write(input logic [11:0] address, input logic [31:0] data, input int outcome);
+    int beam, element, kind;
+    kind = decode(address, beam, element);
+    if (outcome == 0) begin
+      case (kind)
+        2: begin
+          if (data[1]) underrun_state = hold_between(accept_cycle + 11, cycle - 1) ? 1 :
+                                        hold_between(accept_cycle - 6, accept_cycle + 10) ? 2 : 0;
+          if (data[2]) refused_flag = 1'b0;
+        end
+        4: shadow_delay[element] = data[4:0];
+        5: shadow_steer[beam][element] = data[26:0];
+        default: fail($sformatf("write to %03h answered OKAY", address));
+      endcase
+    end else begin
+      refused_flag = 1'b1;
+    end
+  endtask
+
+  // A write dropped whole by an AXI reset before its response was given.
+  // The slave hands a write to the core on the edge that accepts it, so the
+  // write takes effect, or is refused and sets STATUS bit 2, exactly when
+  // that edge came before the assertion edge. The next read shows which.
+  task automatic dropped_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    dropped_pending = 1'b1;
+    dropped_address = address;
+    dropped_taken = !axi_assert_between(accept_cycle, accept_cycle);
+    if (dropped_taken) dropped_taken_count++;
+    else dropped_untaken_count++;
+    if ((sweep_trace || axi_trace) && dropped_taken)
+      $display("write %08h to %03h accepted in cycle %0d dropped by an AXI reset, handed to the core before the assertion edge",
+               data, address, accept_cycle);
+    if ((sweep_trace || axi_trace) && !dropped_taken)
+      $display("write %08h to %03h accepted in cycle %0d dropped by an AXI reset, accepted on the assertion edge",
+               data, address, accept_cycle);
+    // A core reset since the acceptance has caught the write or cleared what it did.
+    if (!dropped_taken || core_assert_between(accept_cycle, cycle - 1)) return;
+    apply_write(address, data, write_outcome(address, strobe, accept_cycle + 2));
+  endtask
+
   // Checked on the edge that first samples bvalid, which rose on the edge
   // before. A core reset asserted from the accepting edge up to the edge
   // before the response rose has caught the write.
   task automatic write_response(input logic [11:0] address, input logic [31:0] data,
                                 input logic [3:0] strobe);
-    int beam, element, kind, outcome;
-    kind = decode(address, beam, element);
+    int outcome;
     outcome = write_outcome(address, strobe, accept_cycle + 2);
+    dropped_pending = 1'b0;
     last_caught = core_assert_between(accept_cycle, last_response_edge - 1);
     if (last_caught) begin
       if (last_resp !== SLVERR)
@@ -695,20 +731,7 @@ module mbf_tb;
     end
     // A core reset since the decision has cleared whatever the write did.
     if (core_assert_between(accept_cycle, cycle - 1)) return;
-    if (last_resp === OKAY) begin
-      case (kind)
-        2: begin
-          if (data[1]) underrun_state = hold_between(accept_cycle + 11, cycle - 1) ? 1 :
-                                        hold_between(accept_cycle - 6, accept_cycle + 10) ? 2 : 0;
-          if (data[2]) refused_state = 0;
-        end
-        4: shadow_delay[element] = data[4:0];
-        5: shadow_steer[beam][element] = data[26:0];
-        default: fail($sformatf("write to %03h answered OKAY", address));
-      endcase
-    end else begin
-      refused_state = (refused_state == 2) ? 2 : 1;
-    end
+    apply_write(address, data, last_resp === OKAY ? 0 : 1);
   endtask
 
   function automatic void status_expect(input longint first_cycle, input longint last_cycle,
@@ -726,14 +749,14 @@ module mbf_tb;
     state = hold_between(first_cycle - 8, last_cycle) ? 2 : underrun_state;
     if (state == 2) mask[1] = 1'b0;
     else value[1] = state[0];
-    if (refused_state == 2) mask[2] = 1'b0;
-    else value[2] = refused_state[0];
+    value[2] = refused_flag;
   endfunction
 
   // Checked on the edge that first samples rvalid; the monitor holds the
   // values to it until rready.
   task automatic read_response(input logic [11:0] address);
     int beam, element, kind;
+    string note;
     logic [31:0] expected, mask;
     logic [1:0] expected_resp;
     last_caught = core_assert_between(accept_cycle, last_response_edge - 1);
@@ -750,21 +773,13 @@ module mbf_tb;
     mask = 32'hFFFF_FFFF;
     expected = shadow_value(address);
     if (kind == 2) status_expect(accept_cycle, cycle, expected, mask);
-    if (either_pending && address == either_address) begin
-      either_pending = 1'b0;
-      if ((last_rdata & register_mask(kind)) === either_old || (last_rdata & register_mask(kind)) === either_new) begin
-        expected = last_rdata;
-        if (kind == 4) shadow_delay[element] = last_rdata[4:0];
-        if (kind == 5) shadow_steer[beam][element] = last_rdata[26:0];
-      end else begin
-        fail($sformatf("read of %03h after an AXI reset dropped a write to it: %08h, neither the old %08h nor the new %08h",
-                       address, last_rdata, either_old, either_new));
-        return;
-      end
-    end
     if (last_resp !== expected_resp || (last_rdata & mask) !== (expected & mask)) begin
-      fail($sformatf("read of %03h accepted in cycle %0d: %0d %08h, expected %0d %08h (mask %08h)",
-                     address, accept_cycle, last_resp, last_rdata, expected_resp, expected, mask));
+      note = "";
+      if (dropped_pending && (address == dropped_address || kind == 2))
+        note = dropped_taken ? ", after an AXI reset dropped a write handed to the core before its assertion edge"
+                             : ", after an AXI reset dropped a write accepted on its assertion edge";
+      fail($sformatf("read of %03h accepted in cycle %0d: %0d %08h, expected %0d %08h (mask %08h)%s",
+                     address, accept_cycle, last_resp, last_rdata, expected_resp, expected, mask, note));
     end
   endtask
 
@@ -776,7 +791,8 @@ module mbf_tb;
     last_accepted = 1'b0;
     last_caught = 1'b0;
     last_dropped = 1'b0;
-    if (reset_kind == CORE_BEFORE_READY || reset_kind == AXI_BEFORE_READY) early_reset(reset_kind);
+    if (reset_kind == CORE_BEFORE_READY || reset_kind == AXI_BEFORE_READY || reset_kind == AXI_ACROSS_RELEASE)
+      early_reset(reset_kind);
     @(negedge clk);
     axi_araddr = address;
     axi_arvalid = 1'b1;
@@ -791,7 +807,7 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_arready === 1'b1) break;
-      if (axi_assert_between(drive_cycle, cycle - 1)) begin
+      if (reset_kind != AXI_ACROSS_RELEASE && axi_assert_between(drive_cycle, cycle - 1)) begin
         @(negedge clk);
         axi_arvalid = 1'b0;
         return;
@@ -891,7 +907,7 @@ module mbf_tb;
         write_done = 1'b1;
         if (s_axi_bresp === OKAY && kind == 4) shadow_delay[element] = data[4:0];
         if (s_axi_bresp === OKAY && kind == 5) shadow_steer[beam][element] = data[26:0];
-        if (s_axi_bresp !== OKAY) refused_state = (refused_state == 2) ? 2 : 1;
+        if (s_axi_bresp !== OKAY) refused_flag = 1'b1;
       end
       if (!read_accepted && s_axi_arready === 1'b1) begin
         if (!write_done) fail($sformatf("write-read on %03h: read accepted before the write's response", address));
@@ -936,7 +952,42 @@ module mbf_tb;
   logic [31:0] rdata_kept = '0;
   bit payload_known = 1'b0;
 
+  // The transfer open at the slave, as the monitor saw it accepted
+  bit open_write = 1'b0;
+  bit open_answered = 1'b0;
+  logic [11:0] open_address = '0;
+  logic [3:0] open_strobe = '0;
+  longint open_accept = 0;
+  int axi_resets_on_open = 0;
+  int payloads_replaced = 0;
+  int core_releases_on_request = 0;
+  int axi_releases_on_request = 0;
+
   bit axi_trace = 1'b0;
+
+  // Whether the payload in the cycle that begins on an AXI assertion edge is
+  // the response that the slave can form on that edge for the open transfer,
+  // with the other channel's payload kept.
+  function automatic bit formed_response(input longint assertion_cycle);
+    int beam, element, kind;
+    logic [31:0] expected, mask;
+    logic [1:0] expected_resp;
+    bit caught;
+    caught = core_assert_between(open_accept, assertion_cycle - 1);
+    kind = decode(open_address, beam, element);
+    if (open_write) begin
+      expected_resp = (caught || write_outcome(open_address, open_strobe, open_accept + 2) == 1) ? SLVERR : OKAY;
+      return s_axi_bresp === expected_resp && s_axi_rresp === rresp_kept && s_axi_rdata === rdata_kept;
+    end
+    expected_resp = (caught || kind == 0) ? SLVERR : OKAY;
+    expected = shadow_value(open_address);
+    mask = 32'hFFFF_FFFF;
+    if (kind == 2) status_expect(open_accept, assertion_cycle, expected, mask);
+    // A caught read carries no data, and one met by a core reset since has
+    // been read from registers that the bench has cleared already.
+    if (caught || core_assert_between(open_accept, cycle - 1)) mask = '0;
+    return s_axi_bresp === bresp_kept && s_axi_rresp === expected_resp && (s_axi_rdata & mask) === (expected & mask);
+  endfunction
 
   // What each assertion edge met, counted on the aclk edge after it
   int core_resets_on_ready = 0;
@@ -948,7 +999,7 @@ module mbf_tb;
   bit request_before = 1'b0;
 
   always @(posedge aclk) begin
-    bit axi_low_now, core_low_now;
+    bit axi_low_now, core_low_now, request_now;
     bit write_accept, read_accept, write_done, read_done;
     if (axi_trace)
       $display("axi cycle %0d aw %b%b %03h w %b%b %08h %h b %b%b %0d ar %b%b %03h r %b%b %0d %08h",
@@ -957,6 +1008,7 @@ module mbf_tb;
                s_axi_rvalid, axi_rready, s_axi_rresp, s_axi_rdata);
     axi_low_now = axi_low_hist[slot(cycle)];
     core_low_now = core_low_hist[slot(cycle)];
+    request_now = (axi_awvalid && axi_wvalid) || axi_arvalid;
     if (core_assert_hist[slot(cycle - 2)]) begin
       if (ready_before) core_resets_on_ready++;
       else if (request_before) core_resets_on_request++;
@@ -974,7 +1026,8 @@ module mbf_tb;
       if (axi_low_now) begin
         // From the assertion edge to the release edge no ready or valid is
         // high, and the payload is cleared on the first aclk edge after the
-        // assertion edge. Until then it keeps the last response's values.
+        // assertion edge. On the assertion edge itself it keeps the last
+        // response's values or takes those of the response formed there.
         if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
           fail($sformatf("AXI ready or valid high in a cycle of AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                          s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
@@ -986,9 +1039,27 @@ module mbf_tb;
           rresp_kept = '0;
           rdata_kept = '0;
           payload_known = 1'b1;
-        end else if (payload_known && {s_axi_bresp, s_axi_rresp, s_axi_rdata} !== {bresp_kept, rresp_kept, rdata_kept}) begin
-          fail($sformatf("AXI response payload changed on the assertion edge: bresp %0d rresp %0d rdata %08h, last response %0d %0d %08h",
-                         s_axi_bresp, s_axi_rresp, s_axi_rdata, bresp_kept, rresp_kept, rdata_kept));
+        end else begin
+          bit open, kept, formed, cleared;
+          string detail;
+          open = (write_open || read_open) && !open_answered;
+          kept = {s_axi_bresp, s_axi_rresp, s_axi_rdata} === {bresp_kept, rresp_kept, rdata_kept};
+          formed = 1'b0;
+          if (open) begin
+            axi_resets_on_open++;
+            formed = formed_response(cycle - 2);
+          end
+          if (formed && !kept) payloads_replaced++;
+          // With the synchronizers bypassed, the clear lands on the first edge
+          // that sees the pin low, which the bench takes as the assertion edge.
+          cleared = scan_mode === 1'b1 && {s_axi_bresp, s_axi_rresp, s_axi_rdata} === 36'd0;
+          if (payload_known && !kept && !formed && !cleared) begin
+            if (!open) detail = "no transfer waiting for its response";
+            else if (open_write) detail = $sformatf("nor the response to the write of %03h accepted in cycle %0d", open_address, open_accept);
+            else detail = $sformatf("nor the response to the read of %03h accepted in cycle %0d", open_address, open_accept);
+            fail($sformatf("AXI response payload changed on the assertion edge: bresp %0d rresp %0d rdata %08h, last response %0d %0d %08h, %s",
+                           s_axi_bresp, s_axi_rresp, s_axi_rdata, bresp_kept, rresp_kept, rdata_kept, detail));
+          end
         end
         write_open = 1'b0;
         read_open = 1'b0;
@@ -997,6 +1068,20 @@ module mbf_tb;
       end else begin
         if (core_low_now && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
           fail("AXI slave ready in a cycle of core reset");
+        // The readies stay 0 in the aclk cycle that begins on either release
+        // edge, which the synchronizers pass directly in scan mode.
+        if (scan_mode === 1'b0 && !core_low_now && core_low_hist[slot(cycle - 2)]) begin
+          if (request_now) core_releases_on_request++;
+          if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
+            fail($sformatf("AXI slave ready in the aclk cycle that begins on the core release edge: awready %b wready %b arready %b",
+                           s_axi_awready, s_axi_wready, s_axi_arready));
+        end
+        if (scan_mode === 1'b0 && axi_low_hist[slot(cycle - 2)]) begin
+          if (request_now) axi_releases_on_request++;
+          if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
+            fail($sformatf("AXI slave ready in the aclk cycle that begins on the AXI release edge: awready %b wready %b arready %b",
+                           s_axi_awready, s_axi_wready, s_axi_arready));
+        end
         if (s_axi_awready !== s_axi_wready) fail("awready and wready differ");
         if (s_axi_awready === 1'b1 && !(axi_awvalid && axi_wvalid)) fail("awready without awvalid and wvalid");
         if (s_axi_arready === 1'b1 && !axi_arvalid) fail("arready without arvalid");
@@ -1015,8 +1100,22 @@ module mbf_tb;
           fail("read accepted while another transfer is open");
         if (write_done) write_open = 1'b0;
         if (read_done) read_open = 1'b0;
-        if (write_accept) write_open = 1'b1;
-        if (read_accept) read_open = 1'b1;
+        if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) open_answered = 1'b1;
+        if (write_accept) begin
+          write_open = 1'b1;
+          open_write = 1'b1;
+          open_answered = 1'b0;
+          open_address = axi_awaddr;
+          open_strobe = axi_wstrb;
+          open_accept = cycle;
+        end
+        if (read_accept) begin
+          read_open = 1'b1;
+          open_write = 1'b0;
+          open_answered = 1'b0;
+          open_address = axi_araddr;
+          open_accept = cycle;
+        end
         // The payload keeps the last response's values between responses.
         if (s_axi_bvalid === 1'b1) bresp_kept = s_axi_bresp;
         else if (payload_known && s_axi_bresp !== bresp_kept)
@@ -1329,25 +1428,28 @@ module mbf_tb;
 
   localparam int SWEEP_LOW = -16;
   localparam int SWEEP_BINS = 40;
+  localparam int SWEEP_KINDS = 5;
 
-  int sweep_hits [4][SWEEP_BINS];
+  int sweep_hits [SWEEP_KINDS][SWEEP_BINS];
   int sweep_held = 0;
   int sweep_caught = 0;
   int sweep_dropped = 0;
-  int response_latency [4];
+  int response_latency [SWEEP_KINDS];
   bit sweep_trace = 1'b0;
 
   function automatic logic [11:0] sweep_address(input int kind, input int index);
     int element, beam;
     element = (7 * index + 3) % 64;
     beam = index % beams;
-    return (kind % 2 == 1) ? 12'h200 + 12'(256 * beam + 4 * element) : 12'h100 + 12'(4 * element);
+    return (kind == 1 || kind == 3) ? 12'h200 + 12'(256 * beam + 4 * element) : 12'h100 + 12'(4 * element);
   endfunction
 
-  // kind: 0 DELAY write, 1 STEER write, 2 DELAY read, 3 STEER read. Every
-  // field that a write carries differs from the register's value.
+  // kind: 0 DELAY write, 1 STEER write, 2 DELAY read, 3 STEER read, 4 DELAY
+  // write with a partial strobe, which the core refuses. Every field that a
+  // write carries differs from the register's value.
   task automatic sweep_transfer(input int kind, input logic [11:0] address);
     if (kind < 2) axi_write(address, ~shadow_value(address) & address_mask(address), 4'hF, 0, NO_RESET);
+    else if (kind == 4) axi_write(address, ~shadow_value(address) & address_mask(address), 4'b0111, 0, NO_RESET);
     else axi_read(address, 0, NO_RESET);
   endtask
 
@@ -1368,7 +1470,7 @@ module mbf_tb;
   endtask
 
   task automatic sweep_clear();
-    for (int kind = 0; kind < 4; kind++)
+    for (int kind = 0; kind < SWEEP_KINDS; kind++)
       for (int bin = 0; bin < SWEEP_BINS; bin++) sweep_hits[kind][bin] = 0;
     sweep_held = 0;
     sweep_caught = 0;
@@ -1378,7 +1480,7 @@ module mbf_tb;
   task automatic sweep_check(input string name, input int low, input int high);
     int missing;
     missing = 0;
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
       for (int bin = low; bin <= high; bin++) begin
         if (sweep_hits[kind][bin - SWEEP_LOW] == 0) begin
           $display("%s sweep: no pin fall %0d cycles from the handoff of transfer kind %0d", name, bin, kind);
@@ -1409,6 +1511,8 @@ module mbf_tb;
     join
     wait_axi_release();
     read_reg(address);
+    read_reg(12'h004);
+    if (kind == 4) write_ok(12'h004, 32'h0000_0004);
     if (!was_accepted) sweep_held++;
     else sweep_record(kind, int'(fall_cycle - 1 - (accepted + 1)));
     if (dropped) sweep_dropped++;
@@ -1436,6 +1540,7 @@ module mbf_tb;
     wait_core_release();
     read_reg(12'h004);
     read_reg(address);
+    if (kind == 4) write_ok(12'h004, 32'h0000_0004);
     if (core_assert_between(fall_cycle - 1, accepted - 1)) sweep_held++;
     else sweep_record(kind, int'(fall_cycle - 1 - (accepted + response_latency[kind])));
     if (caught) sweep_caught++;
@@ -1450,7 +1555,7 @@ module mbf_tb;
     outside_resets = 1'b1;
     index = 0;
     for (int offset = -6; offset <= 5; offset++) begin
-      for (int kind = 0; kind < 4; kind++) begin
+      for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
         axi_sweep_trial(kind, offset, index);
         index++;
       end
@@ -1466,13 +1571,14 @@ module mbf_tb;
   task automatic core_sweep();
     int index;
     sweep_clear();
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
       sweep_transfer(kind, sweep_address(kind, 63));
       response_latency[kind] = int'(last_response_edge - accept_cycle);
     end
+    write_ok(12'h004, 32'h0000_0004);
     index = 0;
     for (int offset = -6; offset <= 8; offset++) begin
-      for (int kind = 0; kind < 4; kind++) begin
+      for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
         core_sweep_trial(kind, offset, index);
         index++;
       end
@@ -1616,6 +1722,22 @@ module mbf_tb;
     read_reg(12'h100 + 12'd24);
     read_reg(12'h004);
 
+    // Refused writes caught by a core reset on their decision edge leave
+    // STATUS bit 2 clear.
+    axi_write(12'h00C, 32'h0000_0001, 4'hF, 0, CORE_ON_DECISION);
+    if (!last_got || !last_caught) fail("refused write in flight at the core reset not answered as caught by it");
+    repeat (6) @(posedge aclk);
+    release_core_reset();
+    read_reg(12'h004);
+    if (last_rdata[2] !== 1'b0) fail("STATUS bit 2 set after a core reset caught a write to an unmapped address");
+    axi_write(12'h100 + 12'd28, 32'h0000_000B, 4'b1110, 0, CORE_ON_DECISION);
+    if (!last_got || !last_caught) fail("refused write in flight at the core reset not answered as caught by it");
+    repeat (6) @(posedge aclk);
+    release_core_reset();
+    read_reg(12'h004);
+    if (last_rdata[2] !== 1'b0) fail("STATUS bit 2 set after a core reset caught a write with a partial strobe");
+    read_reg(12'h100 + 12'd28);
+
     // A read waiting for rready when the core is reset
     fork
       axi_read(12'h100 + 12'd24, 12, NO_RESET);
@@ -1729,6 +1851,7 @@ module mbf_tb;
     if (last_caught || last_resp !== OKAY) fail("write held off by a core reset was not answered as usual");
     read_reg(12'h100 + 12'd56);
     if (core_resets_on_request < 2) fail("no core reset was asserted on an edge that first samples a request");
+    if (core_releases_on_request < 2) fail("no core release edge met a pending request");
 
     // rst_n falling in every clk cycle around a transfer's response
     core_sweep();
@@ -1824,12 +1947,70 @@ module mbf_tb;
     end
     if (axi_resets_on_request < 2) fail("no AXI reset was asserted on an edge that first samples a request");
 
+    // A write and then a read driven in an AXI reset and held through its
+    // release: no ready in the aclk cycle that begins on the release edge,
+    // and both then complete as usual.
+    fork
+      axi_write(12'h100 + 12'd52, 32'h0000_0019, 4'hF, 0, AXI_ACROSS_RELEASE);
+      begin
+        wait (aresetn === 1'b0);
+        wait_cycles(6);
+        release_axi_reset();
+      end
+    join
+    if (!last_got || last_resp !== OKAY) fail("write held through an AXI reset was not answered as usual");
+    fork
+      axi_read(12'h100 + 12'd52, 0, AXI_ACROSS_RELEASE);
+      begin
+        wait (aresetn === 1'b0);
+        wait_cycles(6);
+        release_axi_reset();
+      end
+    join
+    if (!last_got || last_resp !== OKAY) fail("read held through an AXI reset was not answered as usual");
+    if (axi_releases_on_request < 2) fail("no AXI release edge met a pending request");
+
+    // Refused writes and flag clears dropped by an AXI reset. A write handed
+    // to the core before the assertion edge sets or clears STATUS bit 2, and
+    // one accepted on the assertion edge changes nothing.
+    write_ok(12'h004, 32'h0000_0004);
+    dropped_flag_write(12'h00C, 32'h0000_0001, 4'hF, AXI_ON_DECISION, 1'b1);
+    dropped_flag_write(12'h004, 32'h0000_0004, 4'hF, AXI_ON_ACCEPT, 1'b1);
+    dropped_flag_write(12'h004, 32'h0000_0004, 4'hF, AXI_ON_DECISION, 1'b0);
+    dropped_flag_write(12'h100 + 12'd56, 32'h0000_000A, 4'b0011, AXI_ON_ACCEPT, 1'b0);
+    dropped_flag_write(12'h100 + 12'd56, 32'h0000_000A, 4'b0011, AXI_ON_DECISION, 1'b1);
+    read_reg(12'h100 + 12'd56);
+    write_ok(12'h004, 32'h0000_0004);
+
     // aresetn falling in every clk cycle around the core taking a request
     axi_sweep();
     read_reg(12'h004);
     read_all_config();
     play(1, 1'b1);
     read_reg(12'h004);
+
+    $display("AXI resets on a transfer waiting for its response: %0d, payload replaced on the assertion edge: %0d",
+             axi_resets_on_open, payloads_replaced);
+    $display("writes dropped by an AXI reset: %0d handed to the core before the assertion edge, %0d accepted on it",
+             dropped_taken_count, dropped_untaken_count);
+    if (axi_resets_on_open == 0) fail("no AXI reset was asserted while a transfer waited for its response");
+    if (dropped_taken_count == 0) fail("no write dropped by an AXI reset had been handed to the core before the assertion edge");
+    if (dropped_untaken_count == 0) fail("no write dropped by an AXI reset was accepted on the assertion edge");
+  endtask
+
+  // A write met by an AXI reset, and STATUS bit 2 read back after the release
+  task automatic dropped_flag_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                    input int reset_kind, input bit flag);
+    longint accepted;
+    axi_write(address, data, strobe, 0, reset_kind);
+    accepted = accept_cycle;
+    if (!last_accepted || last_got) fail($sformatf("write to %03h met by an AXI reset was not dropped", address));
+    @(posedge aclk);
+    release_axi_reset();
+    read_reg(12'h004);
+    if (last_rdata[2] !== flag)
+      fail($sformatf("STATUS bit 2 %b after an AXI reset dropped the write %08h strobe %h to %03h accepted in cycle %0d, expected %b",
+                     last_rdata[2], data, strobe, address, accepted, flag));
   endtask
 
   task automatic run_registers();
