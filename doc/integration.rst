@@ -217,7 +217,13 @@ the paths of ``build/mbf_top/final.odb``, ``final.def``, ``final.v`` and
        ``mbf_top_fast_1p32V_m40C.spef``
      - parasitics of the top at each corner
    * - ``mbf_top_func.sdc``, ``mbf_top_shift.sdc``
-     - the top's constraints, one file per mode
+     - the top's constraints, one file per mode, as committed
+   * - ``mbf_top_func_slow_1p08V_125C.sdc``, ``mbf_top_func_typ_1p20V_25C.sdc``,
+       ``mbf_top_func_fast_1p32V_m40C.sdc``
+     - the functional constraints as each corner's view session read them,
+       with every port budget resolved to the register clock pin whose
+       arrival is nearest the mean, so that no helper is needed to read
+       them
    * - ``afe_pins.csv``, ``ser_pins.csv``
      - pin order of the west (AFE) and east (serializer) edges, south to
        north, with each pin's name, layer and centre in um
@@ -272,10 +278,11 @@ What is not final
 * Metal density is not checked. The layout has no metal fill, and neither
   sign-off run read the density rules, so fill and its check are left to
   the chip.
-* Both SDC files source a helper of the sign-off tool, which sets each port
-  budget from the mean clock arrival at the interface's registers. They
-  can be read only where that helper is installed. The budgets are those
-  of the port timing table.
+* Both committed SDC files source a helper of the sign-off tool, which sets
+  each port budget from the mean clock arrival at the interface's
+  registers, so they can be read only where that helper is installed. The
+  resolved functional files above need no helper. Shift mode has no
+  resolved file yet.
 * The SRAMs' clock pins stay on tree leaves of their own, up to 0.17 ns
   ahead of the registers at their pins at the slow corner (0.07 ns at the
   fast corner), where the plan asks for the two to match. That is the safe
