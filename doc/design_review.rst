@@ -350,10 +350,12 @@ a check on the design as it stood, and only the second needed a change.
        clear synchronously, so every handoff register and output changes
        only on a clock edge and every reset path is timed for recovery,
        removal or setup.
-     - Resets of each domain alone in every ``clk`` phase around a pending
-       handoff, and an assertion that no output changes between clock
-       edges (``+test=reset_core``, ``+test=reset_axi``); the top's
-       sign-off timing, which now times each reset's assertion as well.
+     - Resets of each domain alone, at random pin phases, in every ``clk``
+       cycle around a pending handoff, with every register read back
+       (``+test=reset_core``, ``+test=reset_axi``), and an assertion in
+       every run that no output changes between clock edges, which the
+       previous RTL fails. The top's sign-off timing now covers each
+       reset's assertion too.
    * - S3
      - medium
      - With advance = (gate and valid) or drain, a gate that rises again

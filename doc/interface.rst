@@ -409,8 +409,9 @@ Resets meeting transfers
        AXI reset
    * - AXI reset asserted while a transfer is in flight
      - the transfer is dropped whole: no response is given. A write takes
-       effect entirely if the slave handed it to the core on an ``aclk``
-       edge before the assertion edge, and not at all otherwise. A write
+       effect entirely if the ``aclk`` edge that accepted it, on which the
+       slave hands it to the core, came before the assertion edge, and not
+       at all otherwise. A write
        that the core refused sets ``STATUS`` bit 2 even though its
        response is dropped
    * - access in the first ``aclk`` cycle after a reset ends
