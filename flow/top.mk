@@ -36,7 +36,7 @@ TOP_LAYOUT := FLOW_DIR=flow DESIGN_NAME=mbf_top RESULTS_DIR=$(abspath $(TOP)) \
 # Stages from the clock tree on time hold at the fast corner too, with
 # scan_en free so that the chains get their hold repair.
 TOP_TIMING := FAST_LIB_FILES='$(call cell_lib,$(FAST_CORNER)) $(TOP_SRAM_FAST_LIB) $(TOP_TILE_FAST_LIB)' \
-  SCAN_ENABLE=scan_en
+  SCAN_ENABLE=scan_en RESET_PIN=RESET_B
 
 # floorplan
 # The tile rows set the die (the arrangement is shared with the tile's

@@ -122,10 +122,17 @@ proc clock_skew_check {report} {
   }
   set axi_side {}
   set core_side {}
+  # The core reset's synchronizer on aclk reaches every clk register
+  # through its reset pin or synchronous clear and hands over no data, so
+  # an aclk register that drives a reset pin is left out.
+  set reset_pin [expr {[info exists ::env(RESET_PIN)] ? $::env(RESET_PIN) : "RESET_B"}]
   foreach cell [all_registers -clock aclk -edge_triggered -cells] {
+    set ends [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only]
+    if {[lsearch -glob [lmap pin $ends { get_full_name $pin }] */$reset_pin] >= 0} {
+      continue
+    }
     set partners {}
-    foreach pin [concat [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only] \
-                   [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only]] {
+    foreach pin [concat [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only] $ends] {
       if {[dict exists $core [get_full_name [$pin instance]]]} {
         lappend partners $pin
       }

@@ -119,8 +119,15 @@ proc clock_groups {} {
   set axi_side {}
   set core_side {}
   foreach cell $axi {
+    # The core reset's synchronizer runs on aclk and reaches every clk
+    # register through its reset pin or synchronous clear. It hands over no
+    # data, and would swamp the handoff's mean, so it is left out.
+    set ends [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only]
+    if {[lsearch -glob [lmap pin $ends { get_full_name $pin }] */$::env(RESET_PIN)] >= 0} {
+      continue
+    }
     set taken [register_cells [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only]]
-    set given [register_cells [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only]]
+    set given [register_cells $ends]
     set partners [lmap name [concat $taken $given] { expr {$name in $core ? $name : [continue]} }]
     if {[llength $partners]} {
       lappend axi_side [get_full_name $cell]
