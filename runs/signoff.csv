@@ -23,18 +23,18 @@ mbf_top,bench_latency_spread_cycles,0
 mbf_top,bench_sums_per_16_cycles,20
 mbf_top,bench_traffic_end_ns,36218
 mbf_top,bench_traffic_start_ns,29141
-mbf_top,cell_area_um2,241620
+mbf_top,cell_area_um2,241965
 mbf_top,core_area_um2,5.93091e+06
 mbf_top,die_area_um2,5.93886e+06
 mbf_top,excepted_endpoints,4500
 mbf_top,exceptions,8
-mbf_top,hold_slack_ns,0.081595
+mbf_top,hold_slack_ns,0.081583
 mbf_top,latency_spread_between_runs_cycles,0
 mbf_top,max_delays_ns,27.5
 mbf_top,period_ns,7.5
-mbf_top,power_mw,163.195
-mbf_top,setup_slack_ns,0.689982
+mbf_top,power_mw,163.197
+mbf_top,setup_slack_ns,0.590136
 mbf_top,sums_per_frame_over_4_per_beam,0
 mbf_top,synth_cells,4688
 mbf_top,timed_endpoints,15656
-mbf_top,wire_length_um,2.19249e+06
+mbf_top,wire_length_um,2.19283e+06
