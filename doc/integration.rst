@@ -93,8 +93,8 @@ which leaves room for the divider's own clock-to-output. The block's
 constraints take that offset as 0.1 ns more setup and hold uncertainty on
 every path between the two clocks, each way and in both modes, so the
 handoff is timed with 0.325 ns for setup and 0.15 ns for hold, against
-0.225 ns and 0.05 ns within one clock. Its worst hold is +0.089 ns at the
-fast corner with that margin. A larger offset is not covered and must be
+0.225 ns and 0.05 ns within one clock. The worst hold of any path, the
+handoff's included, is +0.082 ns at the fast corner with that margin. A larger offset is not covered and must be
 agreed with us. In test both clock ports run at 25 MHz with the chip's
 divider bypassed, ``scan_en`` high for shifting and ``scan_mode`` high
 throughout.
@@ -173,7 +173,7 @@ on top of it. With the supply ideal at those pins and the activity of the
 testbench's workload run, sign-off finds 0.136% in the top and 0.155% in
 each tile's own grid.
 
-The block draws 162.4 mW on that workload at the typical corner, 23.4 mW
+The block draws 163.2 mW on that workload at the typical corner, 23.4 mW
 of it in each tile.
 
 Scan
@@ -260,21 +260,20 @@ the session that wrote each model.
      - typical
      - fast
    * - ``clk`` to ``ser_data[0]``
-     - 3.206 ns
-     - 2.014 ns
-     - 1.341 ns
+     - 2.825 ns
+     - 1.808 ns
+     - 1.233 ns
    * - ``aclk`` to ``s_axi_rdata[0]``
-     - 3.340 ns
-     - 2.061 ns
-     - 1.358 ns
+     - 2.729 ns
+     - 1.741 ns
+     - 1.193 ns
+
+The figures are from ``make handoff`` on the clean build of run record
+make-signoff-4, with the parasitics of its sign-off run.
 
 What is not final
 -----------------
 
-* The hand-off views written so far, and the clock-to-output figures
-  above, come from the previous routed layout (3,224.64 x 2,018.52 um, run
-  record top-route-1). ``make handoff`` has not yet been run on the
-  signed-off layout of floorplan-3, whose views will replace them.
 * Metal density is not checked. The layout has no metal fill, and neither
   sign-off run read the density rules, so fill and its check are left to
   the chip.
@@ -288,7 +287,7 @@ What is not final
   fast corner), where the plan asks for the two to match. That is the safe
   side for the read's setup and the hold of the SRAM inputs, and sign-off
   passes with it.
-* The top's utilization is 48.1% against its target of 53%, the best of
+* The top's utilization is 48.2% against its target of 53%, the best of
   three floorplans, and stays listed as a miss. The outline above is that
   of the signed-off layout.
 * The static drop was computed with the supply ideal at the block's pins,

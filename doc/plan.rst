@@ -407,7 +407,7 @@ buffering on each of the roughly 48 timed input pins per macro (about 380 in
 all), and the setup side can afford it. With ideal clocks the placed top
 missed hold by up to 0.64 ns at an SRAM data input, as expected. The flow
 repairs hold at the slow and the fast corner after the clock tree, and the
-routed top passes sign-off with +0.034 ns of hold at the fast corner.
+routed top passes sign-off with +0.082 ns of hold at the fast corner.
 
 The figures from the SRAM model in this plan (access time, setup, hold,
 outline and pin positions) rest on the kit's Liberty and LEF views. We have
@@ -519,10 +519,13 @@ of it at the handoff registers at the slow corner. Buffers between the
 ``aclk`` port and its tree close that gap, because any mismatch there is a
 hold miss on every handoff bit. Their count is set at the tree and again
 on the extracted wires, and it weighs the fast corner's gap twice the slow
-one's, since hold binds there. Flat timing across both levels' sign-off
-netlists and parasitics finds the top's registers within 0.105 ns of each
-tile's port registers, and the two sides of the handoff 0.080 ns apart at
-the slow corner, against a limit of 0.15 ns (run record floorplan-3).
+one's, since hold binds there. The core reset's synchronizer runs on
+``aclk`` and reaches every ``clk`` register, so an ``aclk`` register that
+drives a reset pin is not counted as a handoff register, or the whole core
+would set the target (run record make-signoff-3). Flat timing across both
+levels' sign-off netlists and parasitics finds the two sides of the
+handoff 0.115 ns apart at the slow corner and 0.077 ns at the fast corner,
+against a limit of 0.15 ns (run record make-signoff-4).
 
 The tree builder gives each SRAM's two clock pins a leaf of their own,
 ahead of the registers at the macro's pins. That is the safe side for the
