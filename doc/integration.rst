@@ -222,8 +222,8 @@ the paths of ``build/mbf_top/final.odb``, ``final.def``, ``final.v`` and
        ``mbf_top_func_fast_1p32V_m40C.sdc``
      - the functional constraints as each corner's view session read them,
        with every port budget resolved to the register clock pin whose
-       arrival is nearest the mean, so that no helper is needed to read
-       them
+       arrival is nearest the mean, so that they can be read without the
+       sign-off command's SDC procedures
    * - ``afe_pins.csv``, ``ser_pins.csv``
      - pin order of the west (AFE) and east (serializer) edges, south to
        north, with each pin's name, layer and centre in um
@@ -277,10 +277,11 @@ What is not final
 * Metal density is not checked. The layout has no metal fill, and neither
   sign-off run read the density rules, so fill and its check are left to
   the chip.
-* Both committed SDC files source a helper of the sign-off tool, which sets
-  each port budget from the mean clock arrival at the interface's
-  registers, so they can be read only where that helper is installed. The
-  resolved functional files above need no helper. Shift mode has no
+* Both committed SDC files source the sign-off tool's SDC procedures,
+  which set each port budget from the mean clock arrival at the
+  interface's registers, so they can be read only where that tool is
+  installed. The
+  resolved functional files above need neither. Shift mode has no
   resolved file yet.
 * The SRAMs' clock pins stay on tree leaves of their own, up to 0.17 ns
   ahead of the registers at their pins at the slow corner (0.07 ns at the

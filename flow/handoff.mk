@@ -71,7 +71,8 @@ $(HANDOFF)/mbf_top_%.spef: $(HANDOFF_STAMPS)/spef_%
 # parasitics alone, from the functional constraints without the port
 # drivers. The constraints as that session read them are handed off too,
 # with each port budget resolved to a reference pin, so that they can be
-# read without the sign-off command's helper. The kit characterizes the SRAM's fast corner at -55 C.
+# read without the sign-off command's SDC procedures. The kit
+# characterizes the SRAM's fast corner at -55 C.
 handoff_sram_lib = $(SRAM_DIR)/lib/$(SRAM)_$(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1)).lib
 HANDOFF_CHECK_PORTS := ser_data[0] s_axi_rdata[0]
 HANDOFF_VIEWS := TOP_DB=$(TOP)/final.odb DESIGN_NAME=mbf_top SDC_FILE=constraints/mbf_top_func.sdc \
