@@ -1,4 +1,4 @@
-# Beam tile: hardened partition of Hongze-MBF, six instances at the top.
+# Beam tile: hardened partition of Hongze-MBF, one instance per beam at the top (four to six).
 kind = "block"
 kit = "ihp-sg13g2"
 
@@ -26,3 +26,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# outline at 58% utilization: the routed tile's cells (430,122 um2) over
+# 0.575 give a core of 748,000 um2 and, with the 7.68 um ring, this outline
+[[goal]]
+figure = "die_area_um2"
+max = 775000

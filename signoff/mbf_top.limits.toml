@@ -1,4 +1,4 @@
-# Hongze-MBF top level: SRAMs, AFE and serializer ports, AXI4-Lite, six beam tiles as hardened blocks.
+# Hongze-MBF top level: SRAMs, AFE and serializer ports, AXI4-Lite, four to six beam tiles as hardened blocks.
 kind = "block"
 kit = "ihp-sg13g2"
 
@@ -86,3 +86,9 @@ max = 0
 figure = "latency_spread_between_runs_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# die at 53% top utilization: the top's cells and SRAMs (1,005,300 um2)
+# over 0.525 outside five tile outlines of 770,627 um2, at most this die
+[[goal]]
+figure = "die_area_um2"
+max = 5770000
