@@ -478,7 +478,7 @@ read only once the chains are stitched).
    * - ``cfg_read``
      - in
      - 1
-     - read element ``cfg_addr`` into ``cfg_rdata``
+     - read element ``cfg_addr``, which leaves on ``sum_data``
    * - ``cfg_addr``
      - in
      - 6
@@ -487,21 +487,40 @@ read only once the chains are stitched).
      - in
      - 27
      - rate in 26:16, initial phase in 15:0
-   * - ``cfg_rdata``
-     - out
-     - 27
-     - the element read, two cycles after ``cfg_read``
    * - ``sum_data``
      - out
      - 32
-     - Q in 31:16, I in 15:0, rounded and saturated
+     - with ``sum_valid``, Q in 31:16, I in 15:0, rounded and saturated;
+       with ``cfg_rvalid``, the element read in 26:0 and 0 above
    * - ``sum_valid``
      - out
      - 1
      - one-cycle pulse with each subarray's sum
+   * - ``cfg_rvalid``
+     - out
+     - 1
+     - one-cycle pulse with the element read
 
 The feed inputs are sampled when ``feed_advance`` is high. The tile's stages
-are those from t + 9 to t + 16 above. ``sum_data`` holds the last sum between
-pulses of ``sum_valid``, and ``cfg_rdata`` holds the last element read. A
-``cfg_read`` and a ``cfg_write`` of the same element in the same cycle return
-the old value.
+are those from t + 9 to t + 16 above. ``sum_data`` holds the last sum or
+element read between pulses. With ``cfg_read`` high in cycle t, the element
+read leaves on ``sum_data`` with ``cfg_rvalid`` in cycle t + 3, or in cycle
+t + 4 when ``sum_valid`` is high in cycle t + 3. Two sums never leave on
+consecutive cycles, so a read waits at most one cycle, and ``sum_valid`` and
+``cfg_rvalid`` are never high together.
+
+The read data shares the sums' output register and the top's return
+registers, so that the tile's only configuration outputs are one flag, and
+the nets between the tiles and the spine carry no separate read bus.
+
+The top uses the configuration ports in a restricted way, and the tile's
+behaviour outside it is not specified:
+
+* ``cfg_write`` and ``cfg_read`` are never high in the same cycle, and each
+  is high for one cycle per access.
+* A ``cfg_read`` follows the previous one only after its ``cfg_rvalid``.
+* ``cfg_write`` is high at the latest in the first cycle in which a firing is
+  active (``STATUS`` bit 0 high), because the core decides a write in the
+  cycle before its ``cfg_write`` and refuses it while a firing is active.
+* ``cfg_addr`` and ``cfg_wdata`` hold the access's element and data in the
+  cycle in which ``cfg_write`` or ``cfg_read`` is high.

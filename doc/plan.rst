@@ -265,7 +265,13 @@ with a one-cycle ``sum_valid``.
 Every tile port is registered inside the tile except ``feed_advance``, which
 is the tile's own copy of the advance register and drives the clock-gate
 enables directly. The configuration bus writes and reads one element's
-phase and rate at a time. Its ports are listed in the interface
+phase and rate at a time. Its address and write data are shared by all
+tiles, and each tile has its own write and read strobes. A tile returns the
+element read on ``sum_data``, flagged by ``cfg_rvalid``, in a cycle without
+a sum. The top's return registers carry it to the collector, which passes
+the one answer on to the registers. So the only configuration net that
+leaves a tile is one flag, and no read bus runs through the spine (five 27-bit
+buses did before floorplan-4). The ports are listed in the interface
 specification.
 
 Clocks, resets and modes

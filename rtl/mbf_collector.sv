@@ -3,7 +3,9 @@
 // collector and go out as ceil(NUM_BEAMS / 2) consecutive beats on ser_data.
 // Since a tile's sum carries no subarray number, a small queue takes one flag
 // per complete subarray as its last beat enters the feed register, and the
-// flag of subarray 0 marks the group's first beat with ser_first.
+// flag of subarray 0 marks the group's first beat with ser_first. A tile's
+// configuration read data comes back on the same return registers, and the
+// one tile that answers is taken into read_data.
 
 module mbf_collector #(
   parameter int NUM_BEAMS = 6
@@ -15,6 +17,9 @@ module mbf_collector #(
   input  logic                       subarray_first,
   input  logic [NUM_BEAMS-1:0][31:0] return_data,
   input  logic                       return_valid,
+  input  logic [NUM_BEAMS-1:0]       return_read,
+  output logic [26:0]                read_data,
+  output logic                       read_ready,
   output logic [63:0]                ser_data,
   output logic                       ser_valid,
   output logic                       ser_first
@@ -33,6 +38,9 @@ module mbf_collector #(
   logic [1:0]                 pair_q;
 
   logic [3:0][63:0]           pair_data;
+
+  logic [26:0]                read_select;
+  logic                       read_clk;
 
   // subarray queue
   // At most three subarrays are between the feed register and the return
@@ -95,6 +103,37 @@ module mbf_collector #(
       assign pair_data[pair][63:32] = sums_q[2 * pair + 1];
     end else begin : upper_empty
       assign pair_data[pair][63:32] = 32'd0;
+    end
+  end
+
+  // configuration read data
+  always_comb begin
+    read_select = '0;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      read_select = read_select | ({27{return_read[b]}} & return_data[b][26:0]);
+    end
+  end
+
+  mbf_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (|return_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= read_select;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ready <= 1'b0;
+    end else begin
+      read_ready <= |return_read;
     end
   end
 

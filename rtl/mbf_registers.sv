@@ -2,8 +2,9 @@
 // A request from the slave is taken on the first clk edge after its toggle
 // changes, which never coincides with an aclk edge, and is carried out on the
 // next edge, which does. Writes to DELAY and STEER are refused there while a
-// firing is active. STEER goes over the tiles' cfg bus, whose read data returns
-// two cycles after cfg_read, and every answer toggles the response back.
+// firing is active. STEER goes over the tiles' cfg bus. Its read data comes
+// back through the tiles' return registers and the collector, a few cycles
+// after cfg_read, and every answer toggles the response back.
 
 module mbf_registers #(
   parameter int NUM_BEAMS = 6
@@ -27,7 +28,8 @@ module mbf_registers #(
   output logic [NUM_BEAMS-1:0]       cfg_read,
   output logic [5:0]                 cfg_addr,
   output logic [26:0]                cfg_wdata,
-  input  logic [NUM_BEAMS-1:0][26:0] cfg_rdata
+  input  logic [26:0]                read_data,
+  input  logic                       read_ready
 );
 
   localparam logic [31:0] IDENTIFICATION = 32'h4D42_4601;
@@ -61,11 +63,11 @@ module mbf_registers #(
   logic        status_write;
   logic        respond;
   logic [31:0] local_data;
-  logic [7:0][26:0] steer_data;
+  logic        steer_answer;
 
   logic        underrun_q;
   logic        refused_q;
-  logic [2:0]  steer_wait_q;
+  logic        steer_wait_q;
   logic        cfg_clk;
   logic        response_clk;
 
@@ -194,24 +196,18 @@ module mbf_registers #(
     end
   end
 
-  // STEER read data is taken two cycles after cfg_read
+  // STEER read data is answered when the collector has it
+  assign steer_answer = steer_wait_q & read_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      steer_wait_q <= '0;
+      steer_wait_q <= 1'b0;
     end else begin
-      steer_wait_q <= {steer_wait_q[1:0], steer_read};
+      steer_wait_q <= steer_read | (steer_wait_q & ~read_ready);
     end
   end
 
   // response
-  for (genvar b = 0; b < 8; b++) begin : steer_read_data
-    if (b < NUM_BEAMS) begin : beam
-      assign steer_data[b] = cfg_rdata[b];
-    end else begin : empty
-      assign steer_data[b] = '0;
-    end
-  end
-
   always_comb begin
     local_data = '0;
     if (read_error) begin
@@ -227,7 +223,7 @@ module mbf_registers #(
     end
   end
 
-  assign respond = (pending_q & ~steer_read) | steer_wait_q[2];
+  assign respond = (pending_q & ~steer_read) | steer_answer;
 
   // The response registers are reset synchronously, so the slave never
   // sees them change between clock edges.
@@ -237,7 +233,7 @@ module mbf_registers #(
       response_error <= 1'b0;
     end else if (respond) begin
       response_toggle <= ~response_toggle;
-      response_error <= ~steer_wait_q[2] & (write_q ? write_error : read_error);
+      response_error <= ~steer_answer & (write_q ? write_error : read_error);
     end
   end
 
@@ -251,8 +247,8 @@ module mbf_registers #(
   always_ff @(posedge response_clk) begin
     if (!rst_n) begin
       response_data <= '0;
-    end else if (steer_wait_q[2]) begin
-      response_data <= {5'd0, steer_data[steer_beam[2:0]]};
+    end else if (steer_answer) begin
+      response_data <= {5'd0, read_data};
     end else begin
       response_data <= local_data;
     end

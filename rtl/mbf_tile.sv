@@ -2,7 +2,8 @@
 // of the feed carries four elements, which four lanes rotate by their own
 // phases before the lanes are added and four beats make one subarray's sum.
 // Every stage up to the accumulators holds while feed_advance is low, and the
-// rounded sum leaves as a one-cycle pulse.
+// rounded sum leaves as a one-cycle pulse. Configuration read data goes back
+// on the same output register, flagged by cfg_rvalid.
 
 module mbf_tile (
   input  logic         clk,
@@ -19,7 +20,7 @@ module mbf_tile (
   input  logic         cfg_read,
   input  logic [5:0]   cfg_addr,
   input  logic [26:0]  cfg_wdata,
-  output logic [26:0]  cfg_rdata,
+  output logic         cfg_rvalid,
   output logic [31:0]  sum_data,
   output logic         sum_valid
 );
@@ -37,6 +38,8 @@ module mbf_tile (
   logic [26:0]        config_data_pin;
   logic [26:0]        lane_read_data [4];
   logic               read_clk;
+  logic [26:0]        read_data;
+  logic               read_pending;
 
   logic               frame_clk;
   logic               first_frame;
@@ -207,9 +210,19 @@ module mbf_tile (
 
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_rdata <= '0;
+      read_data <= '0;
     end else begin
-      cfg_rdata <= lane_read_data[config_address_pin[1:0]];
+      read_data <= lane_read_data[config_address_pin[1:0]];
+    end
+  end
+
+  // Read data leaves on sum_data in a cycle without a sum. Two sums are
+  // never on consecutive cycles, so a read waits at most one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= config_read_pin | (read_pending & done);
     end
   end
 
@@ -323,7 +336,7 @@ module mbf_tile (
 
   mbf_clock_gate u_gate_output (
     .clk         (clk),
-    .enable      (done),
+    .enable      (done | read_pending),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -332,15 +345,17 @@ module mbf_tile (
     if (!rst_n) begin
       sum_data <= '0;
     end else begin
-      sum_data <= {round_saturate(complete_imaginary), round_saturate(complete_real)};
+      sum_data <= done ? {round_saturate(complete_imaginary), round_saturate(complete_real)} : {5'd0, read_data};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
+      cfg_rvalid <= 1'b0;
     end else begin
       sum_valid <= done;
+      cfg_rvalid <= read_pending & ~done;
     end
   end
 

@@ -97,10 +97,12 @@ module mbf_top #(
   logic [NUM_BEAMS-1:0]       cfg_read;
   logic [5:0]                 cfg_addr;
   logic [26:0]                cfg_wdata;
-  logic [NUM_BEAMS-1:0][26:0] cfg_rdata;
 
   logic [NUM_BEAMS-1:0][31:0] return_data;
   logic [NUM_BEAMS-1:0]       return_valid;
+  logic [NUM_BEAMS-1:0]       return_read;
+  logic [26:0]                read_data;
+  logic                       read_ready;
 
   // Scan chains are stitched in the layout
   assign scan_out = 8'd0;
@@ -252,6 +254,7 @@ module mbf_top #(
     logic        feed_advance;
     logic [31:0] sum_data;
     logic        sum_valid;
+    logic        read_valid;
 
     mbf_advance_copy u_advance_tile (
       .clk          (clk),
@@ -275,7 +278,7 @@ module mbf_top #(
       .cfg_read     (cfg_read[b]),
       .cfg_addr     (cfg_addr),
       .cfg_wdata    (cfg_wdata),
-      .cfg_rdata    (cfg_rdata[b]),
+      .cfg_rvalid   (read_valid),
       .sum_data     (sum_data),
       .sum_valid    (sum_valid)
     );
@@ -285,8 +288,10 @@ module mbf_top #(
       .rst_n        (rst_core_n),
       .sum_data     (sum_data),
       .sum_valid    (sum_valid),
+      .read_valid   (read_valid),
       .return_data  (return_data[b]),
-      .return_valid (return_valid[b])
+      .return_valid (return_valid[b]),
+      .return_read  (return_read[b])
     );
   end
 
@@ -302,6 +307,9 @@ module mbf_top #(
     .subarray_first (subarray_first),
     .return_data    (return_data),
     .return_valid   (return_valid[0]),
+    .return_read    (return_read),
+    .read_data      (read_data),
+    .read_ready     (read_ready),
     .ser_data       (ser_data),
     .ser_valid      (ser_valid),
     .ser_first      (ser_first)
@@ -330,7 +338,8 @@ module mbf_top #(
     .cfg_read            (cfg_read),
     .cfg_addr            (cfg_addr),
     .cfg_wdata           (cfg_wdata),
-    .cfg_rdata           (cfg_rdata)
+    .read_data           (read_data),
+    .read_ready          (read_ready)
   );
 
   // AXI4-Lite slave
