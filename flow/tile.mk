@@ -40,14 +40,15 @@ TOP_ARRANGEMENT := TOP_COLUMNS=3 TOP_CHANNEL=40 TOP_EDGE=2 TOP_ASPECT=1.6
 # 58%. AREA_GROWTH is what the tree, the repairs and the port buffers added
 # to the synthesized area with every flop counted as its scan twin in the
 # first routed tile (tile-route-1): 428,982 um2 routed against 396,105 um2,
-# so 8.3%. The core's shape leaves the top a spine of 378 um between the
-# tile rows: a north strip of about 116 um, a row of SRAMs (136.97 um) and
-# a south strip of about 125 um, sized in the top's floorplan. Pins run
-# west to east: feed, clock and reset, configuration, sums, scan.
+# so 8.3%. The core's shape leaves the top a spine of 317.52 um between the
+# tile rows, which puts the die at 53% top utilization: a north strip, a
+# row of SRAMs (136.97 um) and a south strip, sized in the top's floorplan.
+# Pins run west to east: feed, clock and reset, configuration, sums with the
+# read data flag, scan.
 TILE_FLOORPLAN := SYNTH_NETLIST=$(TILE)/synth/synth.v PLACE_SITE=CoreSite \
-  CORE_UTILIZATION=58 AREA_GROWTH=0.083 CORE_MARGIN=7.5 $(TOP_ARRANGEMENT) TOP_SPINE=378 \
+  CORE_UTILIZATION=58 AREA_GROWTH=0.083 CORE_MARGIN=7.5 $(TOP_ARRANGEMENT) TOP_SPINE=315 \
   SCAN_TWINS='$(SCAN_TWINS)' PIN_LAYER=Metal4 PIN_SIZE='0.20 1.00' PIN_GROUP_GAP=4 \
-  PIN_GROUPS='{feed_data* feed_beat* feed_valid feed_start feed_advance} {clk rst_n scan_en} {cfg_write cfg_read cfg_addr* cfg_wdata* cfg_rdata*} {sum_data* sum_valid} {scan_in* scan_out*}'
+  PIN_GROUPS='{feed_data* feed_beat* feed_valid feed_start feed_advance} {clk rst_n scan_en} {cfg_write cfg_read cfg_addr* cfg_wdata*} {sum_data* sum_valid cfg_rvalid} {scan_in* scan_out*}'
 
 # scan
 TILE_SCAN := SCAN_TWINS='$(SCAN_TWINS)' SCAN_ENABLE=scan_en

@@ -41,7 +41,15 @@ TOP_SIDES = [
 ]
 
 # Orientations of the top's macros: tiles R0 in the north row and MX in the
-# south row, SRAMs R0 in the spine and R0 over MX in the bay's pairs.
+# south row, mirrored east to west besides west of the die's middle (MY and
+# R180), so that their feed pins face the middle; SRAMs R0 in the spine and
+# R0 over MX in the bay's pairs.
+TILE_ORIENTATIONS = {
+    ("north", False): "R0",
+    ("north", True): "MY",
+    ("south", False): "MX",
+    ("south", True): "R180",
+}
 SRAM_ORIENTATIONS = ("R0", "MX")
 
 # An unplaced design can pass no check; allow a little rounding above the
@@ -341,10 +349,12 @@ def check_macros(level, design, masters, sites, target, faults, figures):
             faults.append(f"tile {tile['name']} at ({tile['box'][0]:.3f}, {tile['box'][1]:.3f}) is off the site grid")
 
     middle = (y0 + y1) / 2
+    centre = (x0 + x1) / 2
     rows = {"north": [], "south": []}
     for tile in (b for b in boxes if b["kind"] == "tile"):
         row = "north" if (tile["box"][1] + tile["box"][3]) / 2 > middle else "south"
-        wanted = "R0" if row == "north" else "MX"
+        west = (tile["box"][0] + tile["box"][2]) / 2 < centre - site
+        wanted = TILE_ORIENTATIONS[(row, west)]
         if tile["orient"] != wanted:
             faults.append(f"tile {tile['name']} in the {row} row is in {tile['orient']}, not {wanted}")
         rows[row].append(tile)
