@@ -4,16 +4,75 @@
 import argparse
 import math
 import random
+from collections import Counter
+from contextlib import contextmanager
 from pathlib import Path
 
+import mbf_model
 from mbf_model import (DEFAULT_BEAMS, ELEMENTS, BEATS_PER_FRAME, LATENCY, Config,
                        advance_cycles, pack_beat, simulate)
 
 MAGIC = 0x4D424643
 WORD_DIGITS = 48
-EXPECT_DIGITS = 27
+EXPECT_DIGITS = 33
+VARIANT_FLAG = 1 << 108
+VARIANT_SHIFT = 112
 TAIL_CYCLES = 40
 FULL_SCALE = 4095
+
+
+class RoundingCount:
+    """Subarray totals that the model rounds, by the case they fall in."""
+
+    def __init__(self):
+        self.totals = 0
+        self.ties = 0
+        self.ties_up = 0
+        self.saturated_high = 0
+        self.saturated_low = 0
+
+    def add(self, total):
+        self.totals += 1
+        quotient, remainder = divmod(total, 256)
+        if remainder == 128:
+            self.ties += 1
+            self.ties_up += quotient & 1
+        rounded = quotient + (remainder > 128 or (remainder == 128 and quotient & 1))
+        if rounded > 32767:
+            self.saturated_high += 1
+        if rounded < -32768:
+            self.saturated_low += 1
+
+
+@contextmanager
+def counting(count):
+    rounding = mbf_model.round_shift
+
+    def counted(total):
+        count.add(total)
+        return rounding(total)
+
+    mbf_model.round_shift = counted
+    try:
+        yield
+    finally:
+        mbf_model.round_shift = rounding
+
+
+def gate_low_runs(cycles):
+    """Lengths of the gate's low stretches that lie between two firings."""
+    gates = [gate for gate, _, _ in cycles]
+    runs = []
+    length = None
+    for previous, gate in zip(gates, gates[1:]):
+        if previous and not gate:
+            length = 0
+        if not gate and length is not None:
+            length += 1
+        if gate and not previous and length is not None:
+            runs.append(length)
+            length = None
+    return runs
 
 
 class Stimulus:
@@ -44,19 +103,47 @@ class CaseFile:
         self.beams = beams
         self.configs = []
         self.segments = []
+        self.rounding = RoundingCount()
+        self.gate_low = Counter()
 
     def config(self, delay_words, steer_words, note):
         self.configs.append((Config(self.beams, list(delay_words), [list(w) for w in steer_words]), note))
         return len(self.configs)
 
-    def segment(self, stimulus, config_id, note):
+    def segment(self, stimulus, config_id, note, variants=None):
+        """variants: four configurations, indexed by 1 for the second DELAY
+        value and 2 for the second STEER value of the element that the run
+        writes. A beat whose data differs between them carries the sums of all
+        four for each of its beams, and the bench picks one per beam."""
         stimulus.idle(TAIL_CYCLES)
         config = self.configs[config_id - 1][0] if config_id else Config(self.beams)
-        expected = simulate(stimulus.cycles, config)
+        with counting(self.rounding):
+            expected = simulate(stimulus.cycles, config)
         while expected and expected[-1].cycle + 8 > len(stimulus.cycles):
             stimulus.idle(8)
-        self.segments.append((stimulus.cycles, config_id, expected, note))
+        self.gate_low.update(gate_low_runs(stimulus.cycles))
+        tables = {}
+        if variants is not None:
+            outcomes = [simulate(stimulus.cycles, variant) for variant in variants]
+            for number, beat in enumerate(expected):
+                words = [outcome[number] for outcome in outcomes]
+                assert all((w.cycle, w.first, w.position) == (beat.cycle, beat.first, beat.position) for w in words)
+                assert words[0].data == beat.data
+                if len({w.data for w in words}) > 1:
+                    tables[number] = [sum(((w.data >> (32 * half)) & 0xFFFFFFFF) << (32 * v)
+                                          for v, w in enumerate(words)) for half in range(2)]
+        self.segments.append((stimulus.cycles, config_id, expected, note, tables))
         return len(self.segments) - 1
+
+    def summary(self):
+        lines = []
+        count = self.rounding
+        lines.append(f"{count.totals} rounded totals, {count.ties} exact ties ({count.ties_up} of them"
+                     f" rounded up to an even result), {count.saturated_high} saturated high, {count.saturated_low} low")
+        if self.gate_low:
+            lengths = ", ".join(f"{length} x{number}" for length, number in sorted(self.gate_low.items()))
+            lines.append(f"gate low between firings (cycles x times): {lengths}")
+        return lines
 
     def write(self, path, generator):
         config_words = ELEMENTS * (1 + self.beams)
@@ -64,22 +151,25 @@ class CaseFile:
         cfg_base = seg_base + len(self.segments)
         position = cfg_base + config_words * len(self.configs)
         layout = []
-        for cycles, config_id, expected, note in self.segments:
+        for cycles, config_id, expected, note, tables in self.segments:
             ctl_start = position
             position += len(cycles)
             data_start = position
             position += sum(1 for _, _, data in cycles if data is not None)
             exp_start = position
             position += len(expected)
-            layout.append((ctl_start, data_start, exp_start))
+            table_start = position
+            position += 2 * len(tables)
+            layout.append((ctl_start, data_start, exp_start, table_start))
 
         lines = [f"// generated by {generator} with the reference model model/mbf_model.py; do not edit",
                  f"// run {self.name}: {self.beams} beams, {len(self.configs)} configurations,"
                  f" {len(self.segments)} segments, {position} words"]
+        lines.extend(f"// {line}" for line in self.summary())
         lines.append("@0")
         lines.append(fields([MAGIC, self.beams, len(self.segments), len(self.configs), seg_base, cfg_base]))
         lines.append(f"@{seg_base:x}")
-        for (cycles, config_id, expected, note), (ctl, data, exp) in zip(self.segments, layout):
+        for (cycles, config_id, expected, note, tables), (ctl, data, exp, _) in zip(self.segments, layout):
             lines.append(fields([ctl, len(cycles), data, exp, len(expected), config_id]))
         for number, (config, note) in enumerate(self.configs, 1):
             lines.append(f"// configuration {number}: {note}")
@@ -87,17 +177,26 @@ class CaseFile:
             lines.extend(f"{w & 0xFFFFFFFF:08x}" for w in config.delay_words)
             for beam in range(self.beams):
                 lines.extend(f"{w & 0xFFFFFFFF:08x}" for w in config.steer_words[beam])
-        for number, ((cycles, config_id, expected, note), (ctl, data, exp)) in enumerate(zip(self.segments, layout)):
+        for number, ((cycles, config_id, expected, note, tables), (ctl, data, exp, table)) in enumerate(
+                zip(self.segments, layout)):
             lines.append(f"// segment {number}: {note}; {len(cycles)} cycles, {len(expected)} output beats")
             lines.append(f"@{ctl:x}")
             lines.extend(f"{(data is not None) << 2 | valid << 1 | gate:x}" for gate, valid, data in cycles)
             lines.append(f"@{data:x}")
             lines.extend(f"{word:0{WORD_DIGITS}x}" for _, _, word in cycles if word is not None)
             lines.append(f"@{exp:x}")
-            for beat in expected:
+            pointers = {index: table + 2 * k for k, index in enumerate(sorted(tables))}
+            for index, beat in enumerate(expected):
                 value = (beat.data | beat.first << 64 | beat.position << 65
                          | beat.last_beat_cycle << 68 | beat.cycle << 88)
+                if index in pointers:
+                    value |= VARIANT_FLAG | pointers[index] << VARIANT_SHIFT
                 lines.append(f"{value:0{EXPECT_DIGITS}x}")
+            if tables:
+                lines.append(f"// segment {number}: sums of the four variants, two words per beat")
+                lines.append(f"@{table:x}")
+                for index in sorted(tables):
+                    lines.extend(f"{word:0{WORD_DIGITS}x}" for word in tables[index])
         Path(path).write_text("\n".join(lines) + "\n")
         return position
 
@@ -192,14 +291,6 @@ def spread(total, count, rng):
     return values
 
 
-def silence_element(beats, element):
-    beat = element // 4
-    lane = element % 4
-    mask = ((1 << 48) - 1) << (48 * lane)
-    return [word & ~mask if index % BEATS_PER_FRAME == beat else word
-            for index, word in enumerate(beats)]
-
-
 # Runs
 
 def run_workload(beams):
@@ -239,7 +330,9 @@ def run_latency(beams):
     stimulus.beats(echo_beats(rng, 3))
     stimulus.idle(2, rng)
     stimulus.beats(uniform_beats(rng, 2 * BEATS_PER_FRAME + 6))
-    case.segment(stimulus, config, "four firings: after a full drain, then gaps of 0 and 1 cycles")
+    stimulus.idle(3, rng)
+    stimulus.beats(echo_beats(rng, 2))
+    case.segment(stimulus, config, "five firings: after a full drain, then with the gate low for 1, 2 and 3 cycles")
     return case
 
 
@@ -492,14 +585,40 @@ def run_registers(beams):
 def run_refusal(beams):
     rng = random.Random(909)
     case = CaseFile("refusal", beams)
-    config = case.config(*random_config(rng, beams, delays=[0, 1, 2, 3]), "random delays, phases and rates")
+    delays, steer = random_config(rng, beams, delays=[0, 1, 2, 3])
+    delays[ELEMENTS - 1] = 0
+    first = case.config(delays, steer, "random delays, phases and rates")
+    second_delays = list(delays)
+    second_steer = [list(words) for words in steer]
+    second_delays[ELEMENTS - 1] = 1
+    for beam in range(beams):
+        second_steer[beam][ELEMENTS - 1] = steer_word(rng.randrange(-1024, 1024), rng.getrandbits(16))
+    second = case.config(second_delays, second_steer,
+                         "the same, with the other DELAY and STEER values of element 63 that the run writes")
+
+    # Variant v takes the second DELAY value when bit 0 is set, the second STEER values when bit 1 is.
+    variants = []
+    for v in range(4):
+        variant_steer = second_steer if v & 2 else steer
+        variant_delays = second_delays if v & 1 else delays
+        variants.append(Config(beams, list(variant_delays), [list(words) for words in variant_steer]))
+    assert variants[0].delay_words == delays and variants[3].delay_words == second_delays
 
     for shift in range(20):
+        frames = 2 + shift % 2
         stimulus = Stimulus()
         stimulus.idle(4 + shift)
-        stimulus.beats(silence_element(uniform_beats(rng, 20), ELEMENTS - 1))
-        case.segment(stimulus, config,
-                     f"a firing of 20 beats starting {4 + shift} cycles in, element 63 silent")
+        stimulus.beats(uniform_beats(rng, frames * BEATS_PER_FRAME))
+        number = case.segment(stimulus, first,
+                              f"a firing of {frames} frames starting {4 + shift} cycles in", variants)
+        tables = case.segments[number][4]
+        # Every beam must tell all four variants apart in some beat of the firing.
+        for beam in range(beams):
+            half = beam % 2
+            distinct = [len({(words[half] >> (32 * v)) & 0xFFFFFFFF for v in range(4)}) == 4
+                        for index, words in tables.items()
+                        if case.segments[number][2][index].position == beam // 2]
+            assert any(distinct), f"segment {number}: beam {beam} does not tell the variants apart"
     return case
 
 
@@ -531,6 +650,8 @@ def main():
         size = path.stat().st_size
         total += size
         print(f"{path}: {words} words, {size} bytes")
+        for line in case.summary():
+            print(f"  {line}")
     print(f"total {total} bytes")
 
 

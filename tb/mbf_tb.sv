@@ -131,7 +131,35 @@ module mbf_tb;
   task automatic fail(input string message);
     errors++;
     $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
-    if (errors >= 20) finish_run();
+  endtask
+
+  // A run stops at its 20th error.
+  initial begin
+    wait (errors >= 20);
+    finish_run();
+  end
+
+  // Checks that the specification leaves open at reset edges, counted by
+  // reason and printed at the end of every run
+  localparam int SKIP_REASONS = 6;
+  localparam int SKIP_CAUGHT_READ_DATA = 0;
+  localparam int SKIP_FORMED_READ_DATA = 1;
+  localparam int SKIP_PAYLOAD_KEPT = 2;
+  localparam int SKIP_PAYLOAD_FORMED = 3;
+  localparam int SKIP_SCAN_RELEASE_READY = 4;
+  localparam int SKIP_SCAN_PAYLOAD_CLEARED = 5;
+  int skipped [SKIP_REASONS] = '{0, 0, 0, 0, 0, 0};
+  string skip_reason [SKIP_REASONS] = '{
+    "rdata of a read that a core reset caught (answered SLVERR, data not specified)",
+    "rdata of a read formed on an AXI assertion edge after a core reset caught it or cleared its register",
+    "payload on an AXI assertion edge with a transfer open: kept the last response (either is allowed)",
+    "payload on an AXI assertion edge with a transfer open: took the response formed there (either is allowed)",
+    "readies in the aclk cycle after a release edge in scan mode (synchronizers bypassed)",
+    "payload already 0 on the first edge that sees the AXI reset pin low in scan mode (synchronizers bypassed)"};
+  int answered_on_core_assertion = 0;
+
+  task automatic skip(input int reason);
+    skipped[reason]++;
   endtask
 
   function automatic logic [31:0] random_word();
@@ -368,6 +396,9 @@ module mbf_tb;
   int completion_tail = 0;
   longint last_rise = -1;
   longint last_fall = -1;
+  int gate_low_runs [0:31];
+
+  initial for (int i = 0; i < 32; i++) gate_low_runs[i] = 0;
 
   // The pins of a cycle in core reset are ignored, from the cycle that begins
   // on the assertion edge up to the one that ends on the release edge.
@@ -383,6 +414,7 @@ module mbf_tb;
       beat_count = 0;
     end else begin
       if (afe_gate && !prev_gate) begin
+        if (last_fall > last_rise) gate_low_runs[(cycle - last_fall > 31) ? 31 : int'(cycle - last_fall)]++;
         in_firing = 1'b1;
         beat_count = 0;
         last_rise = cycle;
@@ -463,9 +495,20 @@ module mbf_tb;
     refused_flag = 1'b0;
   endtask
 
+  // The registers as they were before the last core reset, for a read
+  // answered on its assertion edge
+  logic [4:0] delay_before_reset [0:63];
+  logic [26:0] steer_before_reset [0:MAX_BEAMS-1][0:63];
+  int underrun_before_reset = 0;
+  bit refused_before_reset = 1'b0;
+
   // Called in the first cycle after a core assertion edge, once every write
   // decided on that edge has been counted, since the reset clears them too.
   task automatic core_reset_asserted();
+    delay_before_reset = shadow_delay;
+    steer_before_reset = shadow_steer;
+    underrun_before_reset = underrun_state;
+    refused_before_reset = refused_flag;
     clear_shadow();
     dropped_pending = 1'b0;
   endtask
@@ -511,6 +554,16 @@ module mbf_tb;
     endcase
   endfunction
 
+  function automatic logic [31:0] value_before_reset(input logic [11:0] address);
+    int beam, element, kind;
+    kind = decode(address, beam, element);
+    case (kind)
+      4: return {27'd0, delay_before_reset[element]};
+      5: return {5'd0, steer_before_reset[beam][element]};
+      default: return shadow_value(address);
+    endcase
+  endfunction
+
   // AXI master. Every bench input changes on a falling clk edge, so that the
   // rising edges of clk and aclk sample settled values in every simulator.
   // Reset pins are the exception: they may change at any time.
@@ -525,7 +578,43 @@ module mbf_tb;
   bit last_dropped = 1'b0;
   bit outside_resets = 1'b0;
   longint decisions [0:255];
+  bit decision_on_delay [0:255];
   int decision_count = 0;
+
+  // The refusal run writes two values in turn to element 63's DELAY and
+  // STEER registers. It logs the writes that the core took, by decision
+  // cycle, to find the values that a firing runs with.
+  bit logging_writes = 1'b0;
+  logic [4:0] delay_values [2];
+  logic [26:0] steer_values [0:MAX_BEAMS-1][2];
+  logic [4:0] delay_at_start = '0;
+  logic [26:0] steer_at_start [0:MAX_BEAMS-1];
+  longint taken_cycle [0:255];
+  logic [11:0] taken_address [0:255];
+  logic [26:0] taken_value [0:255];
+  int taken_count = 0;
+  int variant_beats = 0;
+
+  // 0 to 3: bit 0 set for the second DELAY value, bit 1 for the second
+  // STEER value of the beam; -1 for a value that the run never writes
+  function automatic int variant_in_force(input int beam);
+    logic [4:0] delay;
+    logic [26:0] steer;
+    int variant;
+    delay = delay_at_start;
+    steer = steer_at_start[beam];
+    for (int i = 0; i < taken_count && i < 256; i++) begin
+      if (taken_cycle[i] > last_rise) continue;
+      if (taken_address[i] == 12'h100 + 12'd252) delay = taken_value[i][4:0];
+      if (taken_address[i] == 12'h200 + 12'(256 * beam) + 12'd252) steer = taken_value[i];
+    end
+    variant = 0;
+    if (delay == delay_values[1]) variant += 1;
+    else if (delay != delay_values[0]) return -1;
+    if (steer == steer_values[beam][1]) variant += 2;
+    else if (steer != steer_values[beam][0]) return -1;
+    return variant;
+  endfunction
 
   function automatic bit core_kind(input int reset_kind);
     return reset_kind == CORE_ON_DECISION || reset_kind == CORE_ON_ACCEPT || reset_kind == CORE_BEFORE_READY;
@@ -635,7 +724,10 @@ module mbf_tb;
       count++;
       if (count == 1) begin
         if (kind == 4 || kind == 5) begin
-          if (decision_count < 256) decisions[decision_count] = accept_cycle + 2;
+          if (decision_count < 256) begin
+            decisions[decision_count] = accept_cycle + 2;
+            decision_on_delay[decision_count] = kind == 4;
+          end
           decision_count++;
         end
         if (kind == 2 && data[1] && strobe == 4'hF) clear_decision = accept_cycle + 2;
@@ -731,11 +823,22 @@ module mbf_tb;
     end
     // A core reset since the decision has cleared whatever the write did.
     if (core_assert_between(accept_cycle, cycle - 1)) return;
+    if (logging_writes && last_resp === OKAY && taken_count < 256) begin
+      taken_cycle[taken_count] = accept_cycle + 2;
+      taken_address[taken_count] = address;
+      taken_value[taken_count] = 27'(data & address_mask(address));
+      taken_count++;
+    end
     apply_write(address, data, last_resp === OKAY ? 0 : 1);
   endtask
 
-  function automatic void status_expect(input longint first_cycle, input longint last_cycle,
-                                        output logic [31:0] value, output logic [31:0] mask);
+  // STATUS as read between two cycles. Bit 0 is left out when the firing
+  // state changed in between, and bit 1 when a hold or a clear was near,
+  // since the interface gives neither the cycle of the read nor the delay
+  // from a hold to the flag.
+  function automatic void status_flags_expect(input longint first_cycle, input longint last_cycle,
+                                              input int underrun, input bit refused,
+                                              output logic [31:0] value, output logic [31:0] mask);
     int active;
     int state;
     value = '0;
@@ -746,10 +849,15 @@ module mbf_tb;
     end
     if (active == 2) mask[0] = 1'b0;
     else value[0] = active[0];
-    state = hold_between(first_cycle - 8, last_cycle) ? 2 : underrun_state;
+    state = hold_between(first_cycle - 8, last_cycle) ? 2 : underrun;
     if (state == 2) mask[1] = 1'b0;
     else value[1] = state[0];
-    value[2] = refused_flag;
+    value[2] = refused;
+  endfunction
+
+  function automatic void status_expect(input longint first_cycle, input longint last_cycle,
+                                        output logic [31:0] value, output logic [31:0] mask);
+    status_flags_expect(first_cycle, last_cycle, underrun_state, refused_flag, value, mask);
   endfunction
 
   // Checked on the edge that first samples rvalid; the monitor holds the
@@ -764,15 +872,24 @@ module mbf_tb;
       if (last_resp !== SLVERR)
         fail($sformatf("read of %03h accepted in cycle %0d, caught by a core reset: response %0d, expected SLVERR",
                        address, accept_cycle, last_resp));
+      skip(SKIP_CAUGHT_READ_DATA);
       return;
     end
-    // Answered on an assertion edge, from the registers as they were before it
-    if (core_assert_between(last_response_edge, cycle - 1)) return;
     kind = decode(address, beam, element);
     expected_resp = (kind == 0) ? SLVERR : OKAY;
     mask = 32'hFFFF_FFFF;
-    expected = shadow_value(address);
-    if (kind == 2) status_expect(accept_cycle, cycle, expected, mask);
+    // A response that rises on a core assertion edge was formed before it,
+    // from the registers as they were before the reset.
+    if (core_assert_between(last_response_edge, cycle - 1)) begin
+      answered_on_core_assertion++;
+      expected = value_before_reset(address);
+      if (kind == 2)
+        status_flags_expect(accept_cycle, last_response_edge, underrun_before_reset, refused_before_reset,
+                            expected, mask);
+    end else begin
+      expected = shadow_value(address);
+      if (kind == 2) status_expect(accept_cycle, cycle, expected, mask);
+    end
     if (last_resp !== expected_resp || (last_rdata & mask) !== (expected & mask)) begin
       note = "";
       if (dropped_pending && (address == dropped_address || kind == 2))
@@ -968,12 +1085,15 @@ module mbf_tb;
   // Whether the payload in the cycle that begins on an AXI assertion edge is
   // the response that the slave can form on that edge for the open transfer,
   // with the other channel's payload kept.
+  bit formed_data_unchecked = 1'b0;
+
   function automatic bit formed_response(input longint assertion_cycle);
     int beam, element, kind;
     logic [31:0] expected, mask;
     logic [1:0] expected_resp;
     bit caught;
     caught = core_assert_between(open_accept, assertion_cycle - 1);
+    formed_data_unchecked = 1'b0;
     kind = decode(open_address, beam, element);
     if (open_write) begin
       expected_resp = (caught || write_outcome(open_address, open_strobe, open_accept + 2) == 1) ? SLVERR : OKAY;
@@ -985,7 +1105,8 @@ module mbf_tb;
     if (kind == 2) status_expect(open_accept, assertion_cycle, expected, mask);
     // A caught read carries no data, and one met by a core reset since has
     // been read from registers that the bench has cleared already.
-    if (caught || core_assert_between(open_accept, cycle - 1)) mask = '0;
+    formed_data_unchecked = caught || core_assert_between(open_accept, cycle - 1);
+    if (formed_data_unchecked) mask = '0;
     return s_axi_bresp === bresp_kept && s_axi_rresp === expected_resp && (s_axi_rdata & mask) === (expected & mask);
   endfunction
 
@@ -1050,9 +1171,13 @@ module mbf_tb;
             formed = formed_response(cycle - 2);
           end
           if (formed && !kept) payloads_replaced++;
+          if (open && kept) skip(SKIP_PAYLOAD_KEPT);
+          if (open && formed && !kept) skip(SKIP_PAYLOAD_FORMED);
+          if (open && formed && !kept && formed_data_unchecked) skip(SKIP_FORMED_READ_DATA);
           // With the synchronizers bypassed, the clear lands on the first edge
           // that sees the pin low, which the bench takes as the assertion edge.
           cleared = scan_mode === 1'b1 && {s_axi_bresp, s_axi_rresp, s_axi_rdata} === 36'd0;
+          if (payload_known && !kept && !formed && cleared) skip(SKIP_SCAN_PAYLOAD_CLEARED);
           if (payload_known && !kept && !formed && !cleared) begin
             if (!open) detail = "no transfer waiting for its response";
             else if (open_write) detail = $sformatf("nor the response to the write of %03h accepted in cycle %0d", open_address, open_accept);
@@ -1070,6 +1195,8 @@ module mbf_tb;
           fail("AXI slave ready in a cycle of core reset");
         // The readies stay 0 in the aclk cycle that begins on either release
         // edge, which the synchronizers pass directly in scan mode.
+        if (scan_mode === 1'b1 && ((!core_low_now && core_low_hist[slot(cycle - 2)]) || axi_low_hist[slot(cycle - 2)]))
+          skip(SKIP_SCAN_RELEASE_READY);
         if (scan_mode === 1'b0 && !core_low_now && core_low_hist[slot(cycle - 2)]) begin
           if (request_now) core_releases_on_request++;
           if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
@@ -1145,13 +1272,92 @@ module mbf_tb;
   int valid_run = 0;
   int beats_over_holds [4] = '{0, 0, 0, 0};
 
+  // Latency of every beam's sum, timed on the ports from the bench's own
+  // count of each subarray's last beat. Beam b of a group leaves
+  // L + floor(b / 2) + h cycles after that beat, with h the holds in its
+  // window, and L must be one value for every group of the run.
+  longint group_last_beat = -1;
+  int group_holds = 0;
+  longint beam_latency_min [MAX_BEAMS];
+  longint beam_latency_max [MAX_BEAMS];
+  longint beam_sums [MAX_BEAMS];
+  longint sums_timed = 0;
+
+  initial begin
+    for (int b = 0; b < MAX_BEAMS; b++) begin
+      beam_latency_min[b] = 1000;
+      beam_latency_max[b] = 0;
+      beam_sums[b] = 0;
+    end
+  end
+
+  task automatic time_beams(input int position);
+    longint measured, offset;
+    int beam;
+    measured = cycle - group_last_beat;
+    for (int half = 0; half < 2; half++) begin
+      beam = 2 * position + half;
+      if (beam >= beams) continue;
+      offset = measured - longint'(position) - longint'(group_holds);
+      if (offset != longint'(LATENCY))
+        fail($sformatf("beam %0d of the subarray whose last beat was in segment cycle %0d left %0d cycles after it, expected L + %0d + %0d holds = %0d",
+                       beam, group_last_beat - segment_start, measured, position, group_holds,
+                       LATENCY + position + group_holds));
+      if (offset < latency_min) latency_min = offset;
+      if (offset > latency_max) latency_max = offset;
+      if (group_holds == 0) begin
+        if (measured < beam_latency_min[beam]) beam_latency_min[beam] = measured;
+        if (measured > beam_latency_max[beam]) beam_latency_max[beam] = measured;
+        if (measured > sum_latency_max) sum_latency_max = measured;
+        beam_sums[beam]++;
+      end
+      sums_timed++;
+    end
+  endtask
+
+  task automatic print_latency();
+    if (groups_seen == 0) begin
+      $display("sums timed on the ports: none");
+      return;
+    end
+    $display("sums timed on the ports: %0d in %0d groups, %0d of them after holds; L from %0d to %0d cycles",
+             sums_timed, groups_seen, groups_after_holds, latency_min, latency_max);
+    for (int b = 0; b < beams; b++) begin
+      if (beam_sums[b] == 0) $display("latency of beam %0d: no sum without holds", b);
+      else $display("latency of beam %0d: %0d to %0d cycles over %0d sums without holds",
+                    b, beam_latency_min[b], beam_latency_max[b], beam_sums[b]);
+    end
+  endtask
+
   function automatic longint expect_cycle(input int index);
     return segment_start + longint'(case_mem[index][107:88]);
   endfunction
 
+  // Data of an expected beat. A beat that depends on the DELAY and STEER
+  // values that the refusal run writes carries the sums of each beam under
+  // all four combinations, and the values in force for the firing pick one.
+  function automatic logic [63:0] expected_data(input logic [191:0] entry);
+    logic [63:0] data;
+    logic [191:0] table_word;
+    int position, beam, pointer;
+    if (!entry[108]) return entry[63:0];
+    data = '0;
+    position = int'(entry[66:65]);
+    pointer = int'(entry[131:112]);
+    for (int half = 0; half < 2; half++) begin
+      beam = 2 * position + half;
+      if (beam >= beams) continue;
+      table_word = case_mem[pointer + half];
+      if (variant_in_force(beam) < 0) data[32 * half +: 32] = 'x;
+      else data[32 * half +: 32] = table_word[32 * variant_in_force(beam) +: 32];
+    end
+    return data;
+  endfunction
+
   always @(posedge clk) begin
     logic [191:0] entry;
-    longint last_beat, measured;
+    logic [63:0] data;
+    longint last_beat;
     int position, group_beats;
 
     // A core reset clears ser_ on the first clk edge after its assertion
@@ -1175,11 +1381,25 @@ module mbf_tb;
     if (checking && scan_out !== 8'd0) fail($sformatf("scan_out %b before the chains are stitched", scan_out));
 
     // Without a ready, every run of ser_valid is one whole group, and
-    // ser_first can only mark its first beat.
+    // ser_first can only mark its first beat. The first beat of a run takes
+    // the oldest complete subarray that the bench counted on the AFE port.
     if (checking) begin
       group_beats = (beams + 1) / 2;
       if (ser_valid === 1'b1) begin
         if (ser_first === 1'b1 && valid_run != 0) fail($sformatf("ser_first on beat %0d of a run of ser_valid", valid_run));
+        if (valid_run == 0) begin
+          group_last_beat = -1;
+          if (completion_head == completion_tail) begin
+            fail("output group without a complete subarray on the AFE port");
+          end else begin
+            group_last_beat = completion[completion_head % 1024];
+            completion_head++;
+            group_holds = holds_in_window(group_last_beat);
+            groups_seen++;
+            if (group_holds > 0) groups_after_holds++;
+          end
+        end
+        if (group_last_beat >= 0 && valid_run < group_beats) time_beams(valid_run);
         valid_run++;
         if (valid_run == group_beats + 1) fail($sformatf("ser_valid high for more than %0d cycles in a row", group_beats));
       end else begin
@@ -1197,33 +1417,19 @@ module mbf_tb;
         entry = case_mem[expect_index];
         position = int'(entry[66:65]);
         last_beat = segment_start + longint'(entry[87:68]);
-        if (ser_valid !== 1'b1 || ser_first !== entry[64] || ser_data !== entry[63:0]) begin
+        data = expected_data(entry);
+        if ($isunknown(data))
+          fail("element 63 runs with a DELAY or STEER value that the refusal run never wrote");
+        if (ser_valid !== 1'b1 || ser_first !== entry[64] || ser_data !== data) begin
           fail($sformatf("ser_ beat %0d of a group (subarray's last beat in segment cycle %0d): valid %b first %b data %016h, expected first %b data %016h",
-                         position, last_beat - segment_start, ser_valid, ser_first, ser_data, entry[64], entry[63:0]));
+                         position, last_beat - segment_start, ser_valid, ser_first, ser_data, entry[64], data));
         end
+        if (entry[108]) variant_beats++;
         // A hold on the port two cycles earlier holds the advance register now.
         if (hold_hist[slot(cycle - 2)]) beats_over_holds[position]++;
-        if (position == 0) begin
-          if (completion_head == completion_tail) begin
-            fail("output group without a complete subarray on the AFE port");
-          end else begin
-            if (completion[completion_head % 1024] != last_beat)
-              fail($sformatf("bench counts the subarray's last beat in cycle %0d, the model in %0d",
-                             completion[completion_head % 1024], last_beat));
-            completion_head++;
-          end
-          measured = cycle - last_beat;
-          if (measured != longint'(LATENCY + holds_in_window(last_beat)))
-            fail($sformatf("group %0d cycles after its subarray's last beat in segment cycle %0d, expected %0d with %0d holds",
-                           measured, last_beat - segment_start, LATENCY + holds_in_window(last_beat),
-                           holds_in_window(last_beat)));
-          if (holds_in_window(last_beat) > 0) groups_after_holds++;
-          if (measured < latency_min) latency_min = measured;
-          if (measured > latency_max) latency_max = measured;
-          groups_seen++;
-        end
-        measured = cycle - last_beat;
-        if (measured > sum_latency_max) sum_latency_max = measured;
+        if (position == 0 && ser_valid === 1'b1 && group_last_beat != last_beat)
+          fail($sformatf("bench counts the subarray's last beat in cycle %0d, the model in %0d",
+                         group_last_beat, last_beat));
         expect_index++;
       end else if (ser_valid !== 1'b0 || ser_first !== 1'b0 || ser_data !== 64'd0) begin
         fail($sformatf("ser_ not idle in segment cycle %0d: valid %b first %b data %016h",
@@ -1404,6 +1610,21 @@ module mbf_tb;
 
   // Checks shared by the runs
 
+  task automatic print_gate_low();
+    string text;
+    text = "";
+    for (int i = 1; i < 31; i++)
+      if (gate_low_runs[i] != 0) text = {text, $sformatf(" %0d x%0d,", i, gate_low_runs[i])};
+    if (gate_low_runs[31] != 0) text = {text, $sformatf(" 31 or more x%0d,", gate_low_runs[31])};
+    if (text == "") text = " none,";
+    $display("firings started after the gate was low for (cycles x times):%s", text.substr(0, text.len() - 2));
+  endtask
+
+  task automatic require_short_gaps();
+    for (int i = 1; i <= 3; i++)
+      if (gate_low_runs[i] == 0) fail($sformatf("no firing started after the gate was low for exactly %0d cycles", i));
+  endtask
+
   task automatic read_all_config();
     for (int e = 0; e < 64; e++) read_reg(12'h100 + 12'(4 * e));
     for (int b = 0; b < beams; b++)
@@ -1527,6 +1748,8 @@ module mbf_tb;
     longint fall_cycle, accepted;
     bit caught;
     address = sweep_address(kind, index);
+    // A read has something other than the reset value to return.
+    if (kind == 2 || kind == 3) write_ok(address, (random_word() | 32'd1) & address_mask(address));
     @(posedge aclk);
     fork
       begin
@@ -1568,17 +1791,24 @@ module mbf_tb;
     if (sweep_dropped == 0) fail("AXI reset sweep: no transfer was dropped");
   endtask
 
+  // The pin falls from 6 cycles before the acceptance to 4 after the
+  // response reaches the slave, as measured for each kind of transfer.
   task automatic core_sweep();
-    int index;
+    int index, latest;
     sweep_clear();
+    latest = 0;
     for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
       sweep_transfer(kind, sweep_address(kind, 63));
       response_latency[kind] = int'(last_response_edge - accept_cycle);
+      if (response_latency[kind] > latest) latest = response_latency[kind];
     end
+    $display("core reset sweep: response latencies %0d %0d %0d %0d %0d cycles (DELAY write, STEER write, DELAY read, STEER read, refused write)",
+             response_latency[0], response_latency[1], response_latency[2], response_latency[3], response_latency[4]);
     write_ok(12'h004, 32'h0000_0004);
     index = 0;
-    for (int offset = -6; offset <= 8; offset++) begin
+    for (int offset = -6; offset <= latest + 4; offset++) begin
       for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+        if (offset > response_latency[kind] + 4) continue;
         core_sweep_trial(kind, offset, index);
         index++;
       end
@@ -1612,6 +1842,7 @@ module mbf_tb;
       $display("FIGURE sums_per_16_cycles %0d", sums * 16 / (window_high - window_low));
       if (sums * 16 / (window_high - window_low) < 4 * beams) fail("throughput below four sums per beam per 16 cycles");
     end
+    if (groups_after_holds != 0) fail("holds in the workload run");
     $display("FIGURE latency_cycles %0d", sum_latency_max);
     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
     $display("FIGURE traffic_start_ns %0d", window_start_ns);
@@ -1621,9 +1852,11 @@ module mbf_tb;
   task automatic run_latency();
     start_resets(1'b0);
     play(0, 1'b1);
-    if (latency_min != latency_max) fail($sformatf("latency varies from %0d to %0d", latency_min, latency_max));
-    if (sum_latency_max > 32) fail($sformatf("last sum of a group %0d cycles after its subarray's last beat", sum_latency_max));
-    if (groups_seen == 0) fail("no output groups");
+    if (latency_min != latency_max) fail($sformatf("L varies from %0d to %0d", latency_min, latency_max));
+    if (sum_latency_max > 32) fail($sformatf("a sum left %0d cycles after its subarray's last beat", sum_latency_max));
+    if (groups_seen == 0 || groups_after_holds != 0) fail("no output groups, or holds in the latency run");
+    for (int b = 0; b < beams; b++) if (beam_sums[b] != groups_seen) fail($sformatf("beam %0d timed in %0d of %0d groups", b, beam_sums[b], groups_seen));
+    require_short_gaps();
     $display("FIGURE latency_cycles %0d", sum_latency_max);
     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
   endtask
@@ -1639,6 +1872,7 @@ module mbf_tb;
     start_resets(1'b0);
     play(0, 1'b1);
     read_reg(12'h004);
+    require_short_gaps();
   endtask
 
 
@@ -2140,44 +2374,94 @@ module mbf_tb;
     read_reg(12'h004);
   endtask
 
+  // Writes on back-to-back transfers across short firings. The writes to
+  // element 63 carry the other of its two values each time, so every write
+  // that the core takes changes the register, and the sums of subarray 3
+  // show which values each firing ran with.
   task automatic run_refusal();
     bit done;
     int rise_hits [0:16];
     int fall_hits [0:32];
     longint offset;
-    int missing;
+    int missing, variant;
+    int delay_runs [2];
+    int steer_runs [2];
+    int late_delay, late_steer, drain_delay;
+    logic [31:0] word;
     start_resets(1'b0);
     configure(1);
+    word = config_word(1, 63);
+    delay_values[0] = word[4:0];
+    word = config_word(2, 63);
+    delay_values[1] = word[4:0];
+    for (int b = 0; b < beams; b++) begin
+      word = config_word(1, 64 * (b + 1) + 63);
+      steer_values[b][0] = word[26:0];
+      word = config_word(2, 64 * (b + 1) + 63);
+      steer_values[b][1] = word[26:0];
+    end
     for (int i = 0; i <= 16; i++) rise_hits[i] = 0;
     for (int i = 0; i <= 32; i++) fall_hits[i] = 0;
+    delay_runs = '{0, 0};
+    steer_runs = '{0, 0};
+    late_delay = 0;
+    late_steer = 0;
+    drain_delay = 0;
     for (int pass = 0; pass < segment_count; pass++) begin
       done = 1'b0;
       decision_count = 0;
+      taken_count = 0;
+      delay_at_start = shadow_delay[63];
+      for (int b = 0; b < beams; b++) steer_at_start[b] = shadow_steer[b][63];
+      logging_writes = 1'b1;
       fork
         begin
           play(pass, 1'b0);
           done = 1'b1;
         end
         begin
-          int step;
+          int step, beam;
+          logic [31:0] value;
           step = 0;
           @(posedge aclk);
           while (!done) begin
-            if (step % 8 == 7) begin
+            if (step % 16 == 7) begin
               axi_read(12'h004, 0, 0);
+            end else if (step % 16 == 15) begin
+              axi_read(12'h200 + 12'(256 * ((step / 16) % beams)) + 12'd252, 0, 0);
+            end else if (step % 2 == 0) begin
+              value = (shadow_delay[63] == delay_values[0]) ? 32'(delay_values[1]) : 32'(delay_values[0]);
+              axi_write(12'h100 + 12'd252, value | (random_word() & 32'hFFFF_FFE0), 4'hF, 0, 0);
             end else begin
-              if (step % 8 == 0) axi_write(12'h100 + 12'd252, random_word(), 4'hF, 0, 0);
-              else axi_write(12'h200 + 12'(256 * (step % beams)) + 12'd252, random_word(), 4'hF, 0, 0);
+              beam = (step / 2) % beams;
+              value = (shadow_steer[beam][63] == steer_values[beam][0]) ? 32'(steer_values[beam][1])
+                                                                       : 32'(steer_values[beam][0]);
+              axi_write(12'h200 + 12'(256 * beam) + 12'd252, value | (random_word() & 32'hF800_0000), 4'hF, 0, 0);
             end
             step++;
           end
         end
       join
+      logging_writes = 1'b0;
       for (int i = 0; i < decision_count && i < 256; i++) begin
         offset = decisions[i] - last_rise;
         if (offset >= -8 && offset <= 8) rise_hits[int'(offset) + 8]++;
         offset = decisions[i] - last_fall;
         if (offset >= -8 && offset <= 24) fall_hits[int'(offset) + 8]++;
+        if (decision_on_delay[i] && offset >= 1 && offset <= longint'(MOVES_TO_ACCUMULATOR) - 1) drain_delay++;
+      end
+      for (int i = 0; i < taken_count && i < 256; i++) begin
+        if (taken_cycle[i] <= last_rise && taken_cycle[i] >= last_rise - 4) begin
+          if (taken_address[i] == 12'h100 + 12'd252) late_delay++;
+          else late_steer++;
+        end
+      end
+      for (int b = 0; b < beams; b++) begin
+        variant = variant_in_force(b);
+        if (variant >= 0) begin
+          if (b == 0) delay_runs[variant % 2]++;
+          steer_runs[variant / 2]++;
+        end
       end
       read_reg(12'h100 + 12'd252);
       for (int b = 0; b < beams; b++) read_reg(12'h200 + 12'(256 * b) + 12'd252);
@@ -2192,11 +2476,26 @@ module mbf_tb;
       for (int i = -4; i <= 16; i++) if (fall_hits[i + 8] == 0) $display("no write decided %0d cycles after the gate fell", i);
       fail($sformatf("writes decided in %0d of the cycles around the gate edges were never tried", missing));
     end
+    $display("refusal: %0d beats compared with the sums of the values in force; DELAY[63] first value in %0d firings, second in %0d; STEER[b][63] first value in %0d beam firings, second in %0d",
+             variant_beats, delay_runs[0], delay_runs[1], steer_runs[0], steer_runs[1]);
+    $display("refusal: writes taken 0 to 4 cycles before the gate rose: %0d DELAY, %0d STEER; DELAY writes decided while the drain ran: %0d",
+             late_delay, late_steer, drain_delay);
+    if (variant_beats == 0) fail("no output beat depended on the values that the run writes");
+    if (delay_runs[0] == 0 || delay_runs[1] == 0) fail("a DELAY value that the run writes was never in force for a firing");
+    if (steer_runs[0] == 0 || steer_runs[1] == 0) fail("a STEER value that the run writes was never in force for a firing");
+    if (late_delay == 0 || late_steer == 0) fail("no DELAY or no STEER write was taken in the 4 cycles before the gate rose");
+    if (drain_delay == 0) fail("no DELAY write was decided while the drain ran");
   endtask
 
   // Main
 
   task automatic finish_run();
+    print_latency();
+    print_gate_low();
+    for (int reason = 0; reason < SKIP_REASONS; reason++)
+      $display("skipped check: %0d x %s", skipped[reason], skip_reason[reason]);
+    $display("reads answered on a core assertion edge, compared with the registers before the reset: %0d",
+             answered_on_core_assertion);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
