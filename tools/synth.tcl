@@ -48,6 +48,13 @@ if {[llength $gates] > 0} {
 }
 puts "clock gates kept: [llength $gates]"
 
+# reset bypass muxes
+set bypasses [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+if {[llength $bypasses] > 0} {
+  set_dont_touch $bypasses
+}
+puts "reset bypass muxes kept: [llength $bypasses]"
+
 # registers kept apart
 # One call per register: each copy keeps its own flop and fan-in, placed
 # later at its own tile's pins.
