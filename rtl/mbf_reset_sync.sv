@@ -18,7 +18,14 @@ module mbf_reset_sync (
     second_q <= first_q;
   end
 
-  // The reset pin acts directly in test
-  assign synced_reset_n = scan_mode ? reset_n : second_q;
+  // The reset pin acts directly in test. The bypass is a kept mux cell, so
+  // that synthesis can't merge the pin into the logic behind it, where
+  // scan_mode = 0 would no longer block its paths in timing.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (second_q),
+    .A1 (reset_n),
+    .S  (scan_mode),
+    .X  (synced_reset_n)
+  );
 
 endmodule
