@@ -111,11 +111,16 @@ A frame is 16 beats. Beat k (0 to 15) of a frame carries elements 4k to
 beats 4s to 4s+3 carry subarray s. For the 8x8 patch, element (row, col)
 has e = 16*s + 4*(row % 4) + col % 4 with s = 2*(row / 4) + col / 4.
 
-All three inputs are registered at the pins in every cycle. A firing starts
-when the registered gate rises, that is, in a cycle where ``afe_gate`` is
-high and it was low in the cycle before. The register holding the previous
-gate value resets to 1, so a gate that is already high when the core reset
-ends starts nothing until it has been low for at least one cycle.
+All three inputs are registered at the pins in every cycle. The core
+samples the port from the cycle that begins on the core reset's release
+edge (its first cycle). A firing starts in a sampled cycle with ``afe_gate``
+high whose previous cycle was also sampled and had ``afe_gate`` low. So the
+first cycle never starts a firing, whatever the gate did during the reset,
+and a gate that is high in the first cycle starts nothing until it has been
+low for at least one cycle. For example, with the gate low in the last cycle
+of the reset and high from the first cycle on, no firing starts. With the
+gate low in the first cycle and high from the second on, the firing starts
+in the second cycle, which is beat 0 of frame 0 if ``afe_valid`` is high.
 
 Inside a firing, every cycle with ``afe_gate`` and ``afe_valid`` both high
 delivers the next beat. The first such cycle from the rising edge on (the
@@ -362,16 +367,27 @@ Registers
 
 Unused bits read as 0 and are ignored on writes. All registers reset to 0.
 
-``STATUS`` bit 0 is high while a firing is active: from the cycle in which
-the registered gate is high until the drain has ended. Note that this
+In the rules below, cycle k is the ``clk`` cycle that begins on ``clk``
+edge k, and the port is said to show a value in cycle k when it is there
+for the edge that ends cycle k. A transfer accepted on ``aclk`` edge A
+reads or writes ``STATUS`` in cycle A + 1, the cycle in which a write's
+refusal is decided, and a write's effect shows from cycle A + 2.
+
+``STATUS`` bit 0 is high while a firing is active. With ``afe_gate`` high
+on the port in cycles r to f - 1 and low in cycle f, bit 0 is high in
+cycles r + 1 to f + 12, the last 12 being the drain. A gate that rises
+again during the drain keeps bit 0 high from then on. Note that this
 follows the gate alone, so a gate that is high when the core reset ends
 reads as active (and refuses ``DELAY`` and ``STEER`` writes, and counts
-holds) although it starts no firing. Bit 1 is set by every
-hold (gate high, valid low). Bit 2 is set by every write that the core
-refuses, including one whose response an AXI reset drops. A write caught
-by a core reset is answered with SLVERR but leaves bit 2 clear, since that
-reset clears the flags. Writing 1 to bit 1 or 2 clears it. A flag being set in the same
-cycle as its clear stays set.
+holds) although it starts no firing. Bit 1 is set by every hold: a cycle
+c with ``afe_gate`` high and ``afe_valid`` low on the port sets bit 1 from
+cycle c + 2 on. Bit 2 is set by every write that the core refuses, from
+cycle A + 2 on, including one whose response an AXI reset drops. A write
+caught by a core reset is answered with SLVERR but leaves bit 2 clear,
+since that reset clears the flags. Writing 1 to bit 1 or 2 clears it from
+cycle A + 2 on. A flag being set in the same cycle as its clear stays set,
+so a hold on the port in cycle A keeps bit 1 set through a clear accepted
+on edge A, and a hold in cycle A - 1 or earlier is cleared by it.
 
 A write is answered with SLVERR and changes nothing when
 
