@@ -22,16 +22,17 @@ $(TOP)/%.odb $(TOP)/reports/%.png: THREADS := 6
 # every stage
 # The router keeps half of Metal2 here, where the tile keeps 0.35 of it:
 # every net between the strips crosses the spine's SRAM row in its gaps on
-# Metal2 and Metal4, and the gaps are only 271 um wide in all, since the
-# tiles set the die. With 0.35, the placement's global route exceeded the
-# router's share by about 1,200 tracks, nearly all in the gaps.
+# Metal2 and Metal4, and the gaps are only 216.52 um wide in all. Metal3,
+# with Metal5 the strips' east-west layer, gets the tile's 0.15: with half
+# of it kept, the first placement of the 317.52 um spine overflowed by
+# 7,205 tracks, 5,300 of them along the strips.
 TOP_LAYOUT := FLOW_DIR=flow DESIGN_NAME=mbf_top RESULTS_DIR=$(abspath $(TOP)) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
   ADDITIONAL_LEFS='$(TOP_SRAM_LEF) $(TOP_TILE_LEF)' \
   LIB_FILES='$(call cell_lib,$(SLOW_CORNER)) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)' SDC_FILE=$(TOP_SDC) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-  ROUTING_LAYER_ADJUSTMENTS='Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15'
+  ROUTING_LAYER_ADJUSTMENTS='Metal2 0.5 Metal3 0.15 Metal4 0.15 Metal5 0.15'
 
 # Stages from the clock tree on time hold at the fast corner too, with
 # scan_en free so that the chains get their hold repair.

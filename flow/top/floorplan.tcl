@@ -106,40 +106,38 @@ set channel $::env(TOP_CHANNEL)
 # tiles off the boundary.
 set edge $::env(TOP_EDGE)
 # Each strip's east-west nets run on Metal3 and Metal5, whose router shares
-# (0.5 and 0.85 of a 0.42 um pitch) give 3.2 tracks per um of height. The
-# north strip holds the feed repeater, advance copies and sum return
-# registers of the north row. Its busiest cut, beside the middle gap, has
-# about 300 nets (north feed, configuration, the west tiles' sums and the
-# AXI nets), which need 93 um. The rest is for the pins' fan-out, the via
-# stacks under the TopMetal1 straps and the nets that turn east and west
-# out of the middle gap, where the placement's global route is busiest.
-set north_strip 114.0
+# (0.85 of a 0.42 um pitch each) give 4 tracks per um of height. The north
+# strip holds the feed repeater, advance copies and sum return registers of
+# the north row, the AXI slave, the registers and the collector. Its
+# busiest cut, between the middle gap and the west tile's feed pins, has
+# about 340 nets as placed (the north feed, the configuration bus, the
+# west and middle tiles' sums and the AXI write side).
+set north_strip 80.0
 # The south strip gets the rest of the spine. It holds the write, read and
 # output registers of the spine's SRAMs, capture and demodulation at its
-# west end, the collector towards its east end and the south feed. Its
-# busiest cut, over the west tile's pins, has about 345 nets (the captured
-# beats, the south feed, banks 0 and 1, the west tile's configuration),
-# which need 108 um.
-set south_strip_min 120.0
+# west end and the south feed. Its busiest cuts, under banks 0 and 2, have
+# about 410 nets as placed, mostly the banks' data on its way between their
+# pins, capture and the feeder.
+set south_strip_min 94.0
 # The SRAM row is crossed only in its gaps, on Metal2 and Metal4, which
-# give 2.8 tracks per um at the router's share. With the die set by the
-# tiles, the gaps have 271 um in all, and their widths below come from
-# trial placements judged at global route. The AFE and serializer pins
-# stand beside the south strip, so the west end carries almost nothing.
-# The east end takes the east tile's sums to the collector, and at 16 um
-# it overflowed.
+# give 2.8 tracks per um at the router's share. The die leaves the gaps
+# 216.52 um in all, and their widths come from trial placements judged at
+# global route. The AFE pins stand beside the south strip and the
+# serializer pins beside the north strip, where the collector is, so the
+# west end carries almost nothing. The east end takes the east column's
+# configuration and the south-east tile's sums, and at 18 um it overflowed.
 set west_end 8.0
-set east_end 20.0
-# Between the two SRAMs of each half row, the outer tiles' configuration
-# (shared by the north and the south tile of a column), read data and sums
-# cross between the strips, about 95 nets, which need 34 um. At 50 um
-# each, only the east space overflowed, so it gets more.
-set west_spacing 47.0
-set east_spacing 54.0
+set east_end 22.0
+# Between the two SRAMs of each half row, the south tile's sums and its
+# configuration cross between the strips, about 35 nets in the west space.
+# In the east space also the collector's read data and feed bits turning
+# south, and at 40 um it overflowed by about 500 tracks, so it gets more.
+set west_spacing 36.0
+set east_spacing 56.0
 # The middle gap gets the rest of the row. It takes the feed to the north
-# strip (about 115 nets), the configuration of the north tiles (about 120)
-# and the AXI nets from the north pins (about 110), which need 123 um.
-set feed_gap_min 125.0
+# strip (about 110 nets) and the configuration and AXI handoff between the
+# registers and the feeder's delays, and left free tracks at 99 um.
+set feed_gap_min 90.0
 # In the bay, the two SRAMs of a pair face each other across a channel that
 # holds the write, read and output registers of both, and a tie cell for
 # each tied pin.
@@ -191,8 +189,12 @@ routing_layers
 
 # tile rows
 # The north row is in R0 and the south row in MX, so that every tile's pins
-# face the spine. The south tiles take the outer columns, under the outer
-# north tiles, and the middle column is the memory bay.
+# face the spine. A tile west of the die's middle is mirrored east to west
+# besides (MY in the north row, R180 in the south row), which turns its
+# feed pins, the west end of its pin row, towards the middle. The feed then
+# reaches it without running along the strip over the tile. The south tiles
+# take the outer columns, under the outer north tiles, and the middle
+# column is the memory bay.
 set south_tiles_y [snap_up $edge $row_height]
 set north_tiles_y [snap_down [expr {$die_height - $edge - $tile_height}] $row_height]
 set bay_column [expr {$columns / 2}]
@@ -204,11 +206,13 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 for {set column 0} {$column < $columns} {incr column} {
   set x [expr {$tiles_x + $column * $tile_pitch}]
-  place_macro -macro_name [lindex $north_tiles $column] -location [list $x $north_tiles_y] -orientation R0 -exact
+  set orientation [expr {$column < $bay_column ? "MY" : "R0"}]
+  place_macro -macro_name [lindex $north_tiles $column] -location [list $x $north_tiles_y] -orientation $orientation -exact
 }
 foreach tile $south_tiles column $south_columns {
   set x [expr {$tiles_x + $column * $tile_pitch}]
-  place_macro -macro_name $tile -location [list $x $south_tiles_y] -orientation MX -exact
+  set orientation [expr {$column < $bay_column ? "R180" : "MX"}]
+  place_macro -macro_name $tile -location [list $x $south_tiles_y] -orientation $orientation -exact
 }
 set spine_bottom [expr {$south_tiles_y + $tile_height}]
 set spine_top $north_tiles_y
@@ -268,17 +272,20 @@ for {set column 1} {$column < $columns} {incr column} {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # pins
-# AFE pins on the west edge of the spine and serializer pins on its east
-# edge, each in bit order and beside the south strip, where the capture
-# registers and the collector are. The north pins sit right over the
-# channels between the north tiles, so their nets drop straight down the
-# channel, about 65 to each: the AXI write side and the scan inputs over
-# the first, the read side with the clocks, resets and the rest of scan
-# over the last.
+# AFE pins on the west edge of the spine beside the south strip, where
+# capture is, and serializer pins on its east edge beside the north strip,
+# where the collector takes the sums of the three north tiles, each in bit
+# order. With the serializer pins beside the south strip, the collector's
+# outputs crossed the SRAM row and overflowed its east space. The north pins
+# sit right over the channels between the north tiles, so their nets drop
+# straight down the channel, about 65 to each: the AXI write side and the
+# scan inputs over the first, the read side with the clocks, resets and the
+# rest of scan over the last.
 set first_channel_x [expr {$tiles_x + $tile_width}]
 set last_channel_x [expr {$tiles_x + ($columns - 2) * $tile_pitch + $tile_width}]
 set channel_width [expr {$tile_pitch - $tile_width}]
 set south_strip_edge [format "%.2f-%.2f" $spine_bottom $spine_srams_y]
+set north_strip_edge [format "%.2f-%.2f" [expr {$spine_srams_y + $sram_height}] $spine_top]
 set first_channel [format "top:%.2f-%.2f" $first_channel_x [expr {$first_channel_x + $channel_width}]]
 set last_channel [format "top:%.2f-%.2f" $last_channel_x [expr {$last_channel_x + $channel_width}]]
 
@@ -296,7 +303,7 @@ foreach port [get_ports *] {
 # A group of pins keeps to one layer. The 194 AFE pins stand one Metal3
 # track apart (0.42 um), which takes 81 um of the south strip's edge.
 set_io_pin_constraint -pin_names $west_pins -region left:$south_strip_edge
-set_io_pin_constraint -pin_names $east_pins -region right:$south_strip_edge
+set_io_pin_constraint -pin_names $east_pins -region right:$north_strip_edge
 set_io_pin_constraint -pin_names $write_pins -region $first_channel
 set_io_pin_constraint -pin_names $read_pins -region $last_channel
 set_io_pin_constraint -pin_names $west_pins -group -order
