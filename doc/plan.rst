@@ -543,25 +543,31 @@ offset.
 Floorplan
 ---------
 
-The die is 3,082.56 x 1,926.60 um, exactly 1.6:1, with its long sides north
-and south. Three tiles sit in the north row in R0 and two in the south row
-in MX, at its west and east ends, so that every tile's pins are on its edge
-facing a horizontal spine through the middle of the die. The middle column
-of the south row is the memory bay. The spine carries the data from west to
-east. AFE pins are on the west edge and serializer pins on the east edge,
-both beside the south strip, and the AXI, clock, reset and scan pins are on
-the north edge, right over the two channels between the north tiles.
+The die is 3,033.60 x 1,896.00 um (5.75 mm2), exactly 1.6:1, with its long
+sides north and south. Three tiles sit in the north row and two in the
+south row, at its west and east ends, so that every tile's pins are on its
+edge facing a horizontal spine through the middle of the die. The north row
+is in R0 and the south row in MX, except that the west tile of each row is
+mirrored east to west besides (MY in the north row, R180 in the south row).
+A tile's feed pins are at the west end of its pin row, so the mirror turns
+the west tiles' feed pins towards the middle of the die, and the feed
+reaches them without running along the strip over the whole tile. The
+middle column of the south row is the memory bay. AFE pins are on the west
+edge beside the south strip and serializer pins on the east edge beside the
+north strip, and the AXI, clock, reset and scan pins are on the north edge,
+right over the two channels between the north tiles.
 
 The spine holds, from north to south:
 
-* the north strip, with the north feed repeater and the north tiles' advance
-  copies and return registers, and the AXI slave under the channels,
+* the north strip, with the north tiles' advance copies and return
+  registers, the AXI slave under the channels and the collector towards its
+  east end (the north feed repeater sits in the middle gap),
 * one row of four SRAMs (banks 0 to 3) in R0 with their pins facing south,
-  two on each side of a middle gap,
+  with a gap near the middle and one between the two SRAMs of each half,
 * the south strip, with capture and demodulation at its west end, the
   registers of banks 0 to 3, the south feed repeater, the south tiles'
-  advance copies and return registers, and the collector towards its east
-  end.
+  advance copies and return registers, and the configuration registers,
+  whose delays the feeder below reads.
 
 The memory bay holds banks 4 to 7 as two facing pairs. In each pair an SRAM
 in R0 sits over one in MX, so that their pins face each other across a
@@ -571,46 +577,49 @@ takes the rest of the bay, between the upper pair and the spine, where the
 read data of the bay and of the spine meet, and its cells can spread into
 the south strip above.
 
+The collector sits with the north tiles because three of the five tiles'
+sums arrive there, and the serializer pins stand beside it. With those
+pins beside the south strip, as in floorplan 3, the collector's 66 outputs
+crossed the SRAM row in its east space and overflowed it.
+
 Main sizes
 ~~~~~~~~~~
 
 The tile's core is sized from its cell area after the clock tree and the
-repairs, not from the synthesized area. Synthesis gives 337,536 um2 of
-cells, which is 396,105 um2 once every flop is its scan twin. The first
-routed tile (tile-route-1) grew from there to 428,982 um2, or 8.3%, through
-the clock tree, the repairs and the port buffers. Its core had been sized
-for 20%, the upper end of what we expected on IHP, and it came out at 51.9%.
-The core is now sized for the measured 8.3%, so at 58% it must hold
-428,982 / 0.58 = 739,624 um2.
+repairs, not from the synthesized area. Synthesis gives 338,014 um2 of
+cells, which is 396,612 um2 once every flop is its scan twin. The first
+routed tile (tile-route-1) grew from there by 8.3% through the clock tree,
+the repairs and the port buffers, so at 58% the core must hold
+396,612 x 1.083 / 0.58 = 740,569 um2.
 
-The spine is sized from the nets that its strips carry. The strips' nets
-run east and west on Metal3 and Metal5, which at the router's share (0.5 and
-0.85 of a 0.42 um pitch) give 3.2 tracks per um of height. The north
-strip's busiest cut, beside the middle gap, has about 300 nets (the north
-feed, configuration, the west tiles' sums and the AXI nets), which need
-93 um. The south strip's busiest cut, over the west tile's pins, has about
-345 nets (the captured beats, the south feed, banks 0 and 1 and the west
-tile's configuration), which need 108 um. Both strips get some more for the
-pins' fan-out, the via stacks under the TopMetal1 straps and the nets that
-turn out of the middle gap. The north strip is set to at least 114 um
-(116.29 um as placed), the SRAM row takes 136.97 um, and the south strip
-gets the rest of a 378 um spine. The 378 um came out of the spine trials in
-top-place-4, the last of which left 14 tracks over the router's share and
-free tracks on every edge.
+The die follows from the top's utilization. The top's cells and SRAMs take
+about 1.01 mm2, so at 53% they need about 1.90 mm2 outside five tiles of
+0.77 mm2, a die of about 5.75 mm2, which at 1.6:1 is about 3,030 um wide.
+That leaves 3,030 - 4 x 702.83 = 219 um of gaps in the SRAM row and a spine
+of about 320 um, where floorplan 3 had 271 um and 378 um. Three changes make
+the spine's nets fit:
 
-The tile's shape then follows from the die. With tiles of w x h, channels
-c, edges e between the tile rows and the die's edge, and the spine s, the
-die is W = 3w + 2c + 2e wide and W / 1.6 = 2h + s + 2e tall. Every term is
-kept on the grid, so that each tile's origin lies on the 0.48 um site grid
-and the 3.78 um row grid. The channels are whole sites under 40 um, the
-west and east edges whole sites over 2 um, the south row one row above the
-die's edge and the north row on whole rows below its north edge, and the
-height is exactly the width over 1.6. A width of whole 0.48 um sites over
-1.6 is a whole number of 0.3 um steps, so the height lies on the
-manufacturing grid. For each row count near the solution of these two
-equations, the floorplan takes the narrowest core width on the site grid
-that still leaves a 378 um spine, and it keeps the smallest of these cores
-that holds 739,624 um2.
+* A tile returns its configuration read data on its sum outputs (see the
+  beam tile), which takes five 27-bit read buses out of the strips and the
+  gaps.
+* The west tiles are mirrored, which takes the feed out of the strips over
+  them.
+* Metal3, which carries the strips' east-west nets with Metal5, keeps the
+  tile's share of 0.15 instead of half. The strips then have 4 tracks per
+  um of height (0.85 of a 0.42 um pitch on each layer).
+
+With tiles of w x h, channels c, edges e between the tile rows and the
+die's edge, and the spine s, the die is W = 3w + 2c + 2e wide and
+W / 1.6 = 2h + s + 2e tall. Every term is kept on the grid, so that each
+tile's origin lies on the 0.48 um site grid and the 3.78 um row grid. The
+channels are whole sites under 40 um, the west and east edges whole sites
+over 2 um, the south row one row above the die's edge and the north row on
+whole rows below its north edge, and the height is exactly the width over
+1.6. A width of whole 0.48 um sites over 1.6 is a whole number of 0.3 um
+steps, so the height lies on the manufacturing grid. For each row count
+near the solution of these two equations, the floorplan takes the narrowest
+core width on the site grid that still leaves a spine of at least 315 um,
+and it keeps the smallest of these cores that holds 740,569 um2.
 
 .. list-table::
    :header-rows: 1
@@ -619,62 +628,57 @@ that holds 739,624 um2.
      - arithmetic
      - result
    * - tile core
-     - 200 rows of 3.78 um, 2,050 sites of 0.48 um
-     - 984.00 x 756.00 um, 743,904 um2 (739,624 needed)
+     - 204 rows of 3.78 um, 2,016 sites of 0.48 um
+     - 967.68 x 771.12 um, 746,197 um2 (740,569 needed)
    * - tile outline
      - core with margins of 7.68 um (east and west) and 7.56 um (north
        and south)
-     - 999.36 x 771.12 um
+     - 983.04 x 786.24 um (772,905 um2)
    * - die width
-     - 3 x 999.36 + 2 x 39.84 + 2 x 2.40
-     - 3,082.56 um
+     - 3 x 983.04 + 2 x 39.84 + 2 x 2.40
+     - 3,033.60 um
    * - die height
-     - 3,082.56 / 1.6
-     - 1,926.60 um (1.600:1)
+     - 3,033.60 / 1.6
+     - 1,896.00 um (1.600:1)
    * - tile rows
-     - south row one row above the die's edge, north row 305 rows up,
-       2.58 um under the north edge
-     - y = 3.78 and 1,152.90 um
+     - south row one row above the die's edge, north row 293 rows up
+     - y = 3.78 and 1,107.54 um
    * - spine
-     - 1,152.90 - 3.78 - 771.12, that is 116.29 (north strip) + 136.97
-       (SRAM row) + 124.74 (south strip)
-     - 378.00 um
+     - 1,107.54 - 3.78 - 786.24, that is 82.27 (north strip) + 136.97
+       (SRAM row) + 98.28 (south strip)
+     - 317.52 um
    * - SRAM row
-     - 8.16 + 702.83 + 47.41 + 702.83 + 141.49 + 702.83 + 54.13 + 702.83
-       + 20.05
-     - 141.49 um middle gap
+     - 8.16 + 702.83 + 36.37 + 702.83 + 99.25 + 702.83 + 56.05 + 702.83
+       + 22.45
+     - 99.25 um middle gap
    * - memory bay
      - one tile column under the spine: 3.78 um at the die's edge, two
        pairs of 2 x 136.97 um of SRAMs around a 59.59 um channel, 21.79 um
-       between the pairs and 82.27 um for the feeder
-     - 999.36 x 774.90 um
+       between the pairs and 97.39 um for the feeder
+     - 983.04 x 790.02 um
    * - area outside the tiles
-     - 3,082.56 x 1,926.60 - 5 x 999.36 x 771.12 um2
-     - 2.086 mm2
+     - 3,033.60 x 1,896.00 - 5 x 983.04 x 786.24 um2
+     - 1.887 mm2
    * - SRAMs
      - 8 x 702.83 x 136.97 um
      - 0.770 mm2
    * - top utilization, routed
-     - (0.234 mm2 of standard cells, antenna diodes aside, + 0.770 mm2 of
-       SRAMs) / 2.086 mm2
-     - 48.1%
+     - (standard cells, antenna diodes aside, + 0.770 mm2 of SRAMs)
+       / 1.887 mm2
+     - 53.1%
 
 Tile utilization is the tile's standard-cell area over its core, with a
-target of 58%. The routed tile has 430,122 um2 of cells, 57.8% of its core,
-since the smaller core grew by 8.6% (run record floorplan-3). Top
-utilization is the top's standard-cell and SRAM area over the die less the
-tiles' outlines, with a target of 53%. The channels between tiles are
-39.84 um wide, within the 40 um limit.
+target of 58%, and the routed tile is at 57.9%. Top utilization is the
+top's standard-cell and SRAM area over the die less the tiles' outlines,
+with a target of 53%. The channels between tiles are 39.84 um wide, within
+the 40 um limit. The figures are from the run record floorplan-4.
 
-The top's 48.1% is below its target, and this stays open as the best of
-three floorplans (44.2% in top-place-4, 45.3% in top-route-2 and 48.1% in
-floorplan-3). At 53% the top's cells and SRAMs would allow at most 1.89 mm2
-outside the tiles, where the die leaves 2.09 mm2. At 1.6:1 the die is
-three tiles wide, the memory bay takes a whole tile column for four SRAMs
-and the feeder, and the spine's strips need their 378 um to route. The
-spine was first planned at 295 um, where five tiles reach about 49%, but
-its global route exceeded the router's share by 17,247 tracks, mostly in
-the strips beside the SRAM row (top-place-3).
+Three earlier floorplans kept the arrangement and changed only the tile's
+size: 44.2% (top-place-4), 45.3% (top-route-2) and 48.1% (floorplan-3). In
+all of them the die was as wide as the SRAM row plus the gaps that the
+nets crossing it needed, and the strips needed their 378 um. The spine was
+first planned at 295 um, where its global route exceeded the router's share
+by 17,247 tracks, mostly in the strips beside the SRAM row (top-place-3).
 
 Crossings
 ~~~~~~~~~
@@ -682,10 +686,9 @@ Crossings
 The SRAMs block Metal1 to Metal4, so signals cross the SRAM row only in its
 gaps, on the vertical layers Metal2 and Metal4. The top keeps half of
 Metal2 for the router (the tile keeps 0.35 of it), which gives the gaps 2.8
-tracks per um. With the die set by the tiles, the row leaves 271.24 um for
-its gaps in all, against 413 um on the previous die, and their widths come
-from trial placements judged by their global route (run record
-floorplan-3).
+tracks per um. The row leaves 216.52 um for its gaps in all, and their
+widths come from trial placements judged by their global route (run record
+floorplan-4).
 
 .. list-table::
    :header-rows: 1
@@ -697,26 +700,22 @@ floorplan-3).
      - 8.16 um
      - almost none, since the AFE pins stand beside the south strip
    * - between banks 0 and 1
-     - 47.41 um
-     - configuration of the west column's tiles, with their read data and
-       sums, about 95 nets (34 um)
+     - 36.37 um
+     - the south-west tile's sums and configuration, about 35 nets
    * - middle gap
-     - 141.49 um
-     - the feed to the north strip (about 115 nets), the north tiles'
-       configuration (about 120) and the AXI nets from the north pins
-       (about 110), which need 123 um
+     - 99.25 um
+     - the feed to the north strip (about 110 nets), and the configuration
+       and AXI handoff between the registers and the feeder's delays
    * - between banks 2 and 3
-     - 54.13 um
-     - as between banks 0 and 1, for the east column
+     - 56.05 um
+     - the south-east tile's sums, the collector's read data and feed
+       bits turning south; at 40 um it overflowed by about 500 tracks
    * - east end
-     - 20.05 um
-     - the east tile's sums to the collector
+     - 22.45 um
+     - the east column's configuration; at 18 um it overflowed
 
-At 0.35 of Metal2 the gaps could not hold their nets however the 271 um was
-split, since widening one gap only moved the overflow to another. The
-routed top's global route ends 1,089 tracks over the router's share, in
-the strips and the gaps, all on edges that still have free tracks, and the
-detailed route is clean.
+The routed top's global route ends 495 tracks over the router's share, all
+on edges that still have free tracks, and the detailed route is clean.
 
 We keep the top's signals off the tiles, whose outlines block Metal1 to
 Metal4 and whose Metal5 carries their supply straps. The 128 north pins
@@ -747,14 +746,14 @@ Power grid
    * - top
      - Metal1, 0.44 um
      - TopMetal1 (vertical) over the whole die, VDD and VSS pairs of
-       4.0 um with 4.0 um between them at a 74.23 um pitch. Metal5
+       4.0 um with 4.0 um between them at a 73.06 um pitch. Metal5
        (horizontal) over every SRAM, 3.0 um wide at a 16 um pitch.
      - TopMetal1
      - 1.5%
 
 The drops of the two levels add, so the 3% per rail is shared out as 1.5%
 in the tile and 1.5% in the top. The TopMetal1 pitch is the tile pitch over
-14 (1,039.20 / 14), and one pair is centred on the first channel between
+14 (1,022.88 / 14), and one pair is centred on the first channel between
 the north tiles, so each channel holds a pair. The straps cross the tiles
 and join their Metal5 pins through vias. Metal5 runs parallel to the rails,
 so the top's Metal1 rails join TopMetal1 directly through via stacks, and

@@ -12,4 +12,10 @@ top-route-2,2026-12-20,837f235,mbf_top,routed,0.906,0.000,0.097,0,0,14240,247992
 tile-route-2,2026-12-20,d339141,mbf_tile,routed,0.393,0.000,0.064,0,0,22013,430122,record floorplan-3; slow and fast corners on extracted wires; 999.36 x 771.12 um outline; 57.8% of a 984.00 x 756.00 um core sized from the routed growth of tile-route-1 (8.3%); clock insertion 1.136 ns at the slow corner; sign-off PASS at +0.439 ns setup and +0.065 ns hold
 top-route-3,2026-12-20,d339141,mbf_top,routed,1.181,0.000,0.083,0,0,13327,239733,record floorplan-3; slow and fast corners on extracted wires; 3082.56 x 1926.60 um die at 1.6:1; 48.1% utilization; 1089 tracks over the router's share at global route with all edges free; sign-off PASS at +1.171 ns setup and +0.034 ns hold; flat timing +0.497 ns setup and +0.034 ns hold
 top-route-4,2026-12-20,9f42886,mbf_top,routed,0.942,0.000,0.096,0,0,13582,241620,record reset-sync-1; both resets synchronized on aclk for assertion and release; slow and fast corners on extracted wires; sign-off of 18 checks (no bench, DRC or LVS) at +0.690 ns setup and +0.082 ns hold; worst path the core reset into the response data register's synchronous clear; flat timing unchanged at +0.497 ns and +0.034 ns
-make-signoff-4,2026-12-20,1b7464f,mbf_top,signed off,0.590,0.000,0.082,0,0,13626,241965,record make-signoff-4; clean make signoff: SIGNOFF PASS at the tile (28 checks) and the top (31 checks); own checks 8 of 9, the top's utilization (48.2%) open; flat handoff gap +0.115 ns slow and +0.077 ns fast
+make-signoff-4,2026-12-20,1b7464f,mbf_top,sign-off passed; own check open,0.590,0.000,0.082,0,0,13626,241965,record make-signoff-4; clean make signoff: SIGNOFF PASS at the tile (28 checks) and the top (31 checks); own checks 8 of 9, the top's utilization (48.2%) open; flat handoff gap +0.115 ns slow and +0.077 ns fast
+top-place-5,2026-12-20,0fb6583,mbf_top,placement,-2.529,-11.424,-0.669,,,10417,219268,record floorplan-4; read data over the sums and west tiles mirrored on a 317.52 um spine; 7205 tracks over the share at placement; worst path aresetn to the AXI readies through logic merged past the reset bypass
+top-place-6,2026-12-20,0fb6583,mbf_top,placement,-2.832,-12.535,-0.657,,,10379,219934,record floorplan-4; Metal3 share 0.15; 1735 tracks over the share; the same reset path
+top-place-7,2026-12-20,c0b5c45,mbf_top,placement,1.112,0.000,-0.672,0.0997,,10263,217227,record floorplan-4; serializer pins beside the north strip; reset bypass as a kept mux cell; 684 tracks over the share
+top-place-8,2026-12-20,68e6e61,mbf_top,placement,1.080,0.000,-0.660,0.0988,,10145,216826,record floorplan-4; east space 56 um and east end 22 um; 85 tracks over the share
+tile-route-3,2026-12-20,68e6e61,mbf_tile,routed,0.348,0.000,0.054,0,0,21841,432272,record floorplan-4; 983.04 x 786.24 um outline for a 317.52 um spine; 57.9% of a 967.68 x 771.12 um core; before extraction
+top-route-5,2026-12-20,68e6e61,mbf_top,routed,0.771,0.000,0.058,0,0,13011,238196,record floorplan-4; 3033.60 x 1896.00 um die; 53.1% utilization; 495 tracks over the share at global route with no edge short; slow and fast corners on extracted wires

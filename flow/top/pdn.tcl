@@ -29,7 +29,7 @@ set second_tile_west [lindex $north_tiles 1 0]
 
 # TopMetal1 straps
 # VSS and VDD in pairs over the whole die, tiles and SRAMs included. The
-# pitch is the tile pitch over 14, about 78 um, and one pair is centred on
+# pitch is the tile pitch over 14, about 73 um, and one pair is centred on
 # the first channel between tiles, so every channel holds a pair. Both are
 # put on a 10 nm grid, which moves the pair in the last channel by a few nm.
 set strap_width 4.0
