@@ -196,14 +196,15 @@ module mbf_registers #(
     end
   end
 
-  // STEER read data is answered when the collector has it
+  // STEER read data is answered when the collector has it. An AXI reset
+  // meanwhile drops the answer, which the slave no longer waits for.
   assign steer_answer = steer_wait_q & read_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       steer_wait_q <= 1'b0;
     end else begin
-      steer_wait_q <= steer_read | (steer_wait_q & ~read_ready);
+      steer_wait_q <= steer_read | (steer_wait_q & ~read_ready & axi_running);
     end
   end
 
