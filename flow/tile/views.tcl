@@ -77,6 +77,11 @@ if {$::env(CORNER) eq $::env(LEF_CORNER)} {
   if {![regsub {  OBS\n.*?\n  END\n} $text $obstruction text]} {
     error "no obstruction section in the written abstract"
   }
+
+  # The top mirrors the tile both ways (MY, MX, R180)
+  if {![regsub {(\n  CLASS BLOCK ;\n)} $text "\\1  SYMMETRY X Y ;\n" text]} {
+    error "no CLASS BLOCK line in the written abstract"
+  }
   set file [open $views/$::env(DESIGN_NAME).lef w]
   puts -nonewline $file $text
   close $file

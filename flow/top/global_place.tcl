@@ -62,6 +62,15 @@ foreach tile [$block getInsts] {
     [ord::dbu_to_microns $row_y] [ord::dbu_to_microns [lindex $nearest 1]] [$tile getName] $::env(ADVANCE_PIN)]
 }
 
+# synchronizers
+# The wire between a reset synchronizer's two stages stays one net, which
+# the timing-driven placement would otherwise buffer.
+set synchronizer_nets [get_nets -quiet *.first_q]
+if {[llength $synchronizer_nets] != 2} {
+  error "[llength $synchronizer_nets] synchronizer nets found, 2 expected"
+}
+set_dont_touch $synchronizer_nets
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # tie-offs

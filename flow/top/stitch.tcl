@@ -200,15 +200,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set last_groups [split_by_x [dict get $by_clock $last_clock] $sizes]
 
 # tiles
-# North row (R0) from west to east, then south row (MX) from east to west.
+# North row from west to east, then south row from east to west. The rows
+# are told apart by their height on the die, since the west tiles are
+# mirrored.
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $::dbu}]
 set north {}
 set south {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mbf_tile"} {
     continue
   }
-  set x [lindex [centre [$inst getBBox]] 0]
-  if {[$inst getOrient] eq "R0"} {
+  lassign [centre [$inst getBBox]] x y
+  if {$y > $die_middle} {
     lappend north [list $inst $x]
   } else {
     lappend south [list $inst $x]
