@@ -379,3 +379,126 @@ a check on the design as it stood, and only the second needed a change.
        slave. It now states the consequence for ``STEER``.
      - Partial strobes on both halves of a ``STEER`` word and on
        ``DELAY``, with read-back of both fields (``+test=registers``).
+
+Review of floorplan 4
+---------------------
+
+Floorplan 4 changed the architecture in two ways after RTL freeze, because
+the top's utilization stayed at 48.2% against 53%: a tile returns its
+configuration read data on its sum outputs instead of a read bus, and the
+west tile of each row is mirrored east to west. The architecture fixed the
+tile's ``cfg_`` ports as a bus with read data back and the rows as R0 and
+MX. Both departures are taken for the utilization target, on the evidence
+of the global route's congestion map (run record floorplan-4). The change
+was reviewed by a reader who had no part in it and was given the
+requirements and the plan, and who ran the flow and the RTL in a scratch
+folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 35 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - P1
+     - high
+     - The strip split as first written (north 84 um, south at least
+       96 um) stops at the floorplan's own check, since the SRAM row lands
+       on the 3.78 um row grid and leaves 94.50 um for the south strip.
+     - The north strip is set to 80 um and lands at 82.27 um, leaving
+       98.28 um for the south strip.
+     - The floorplan stage (floorplan-4).
+   * - P2
+     - high
+     - With that split, the 317.52 um spine overflowed by 7,205 tracks at
+       placement and 10,230 at global route, and the detailed route left
+       two Metal3 spacing faults beside the serializer pins. Taking the
+       read buses out did not make up for the lost spine.
+     - Metal3 keeps the tile's 0.15 share, the serializer pins move beside
+       the north strip where the collector is, and the SRAM row's east
+       space and east end widen to 56.05 and 22.45 um.
+     - floorplan-4: 85 tracks over the share at placement, 495 at global
+       route with no edge short of tracks, no router fault; the sign-off
+       run of the final layout.
+   * - P3
+     - high
+     - Synthesis rebuilt the scan-mode reset bypass as plain gates and
+       merged ``aresetn`` into the AXI readies, so under ``scan_mode`` = 0
+       a path from the pin to five AXI outputs missed its 7.5 ns by
+       2.53 ns.
+     - The bypass is a kept mux cell in the synchronizer wrapper
+       (commit c0b5c45).
+     - Sign-off slack in func mode; placement at +1.080 ns.
+   * - P4
+     - high
+     - The core reset sweep left the STEER read's bins around the handoff
+       untried, since its trial offsets were tied to the old read
+       latency.
+     - The sweep takes its offsets from the response latency it measures.
+     - ``+test=reset_core``, ``+test=reset_axi``.
+   * - P5
+     - medium
+     - No bench run reads a tile while a sum leaves it (0 of 1,515 reads
+       waited), so the one-cycle wait and the sums' priority on
+       ``sum_data`` were untested.
+     - STEER reads during firings at every offset against the output
+       groups, with their values checked.
+     - See the bench's read-during-sums run in the testbench notes.
+   * - P6
+     - medium
+     - Scan stitching took every tile not in R0 for the south row, so the
+       chains ran through beams 1, 2, 4, 0, 3.
+     - The rows are told apart by height: 0, 1, 2, then 4, 3.
+     - The stitch log's tile order.
+   * - P7
+     - medium
+     - Stitching stopped on some trial floorplans, because global
+       placement had put a buffer between a reset synchronizer's two
+       stages.
+     - The net between the stages is kept as one net before placement.
+     - The stitch stage, which stops unless it finds both pairs.
+   * - P8
+     - medium
+     - The flow's own figures put the ``aclk`` and ``clk`` handoff
+       registers 0.155 ns apart at the slow corner, against the 0.15 ns
+       limit.
+     - Judged on flat timing of the signed-off layout, not on the flow's
+       estimate.
+     - Flat timing (make-signoff-5).
+   * - P9
+     - low
+     - In scan mode, an ``aresetn`` pulse right after the core took a
+       STEER read let the core's late answer reach the next transfer. In
+       functional mode the margin was one ``clk`` cycle.
+     - The core drops a STEER answer while the AXI domain is in reset.
+     - ``+test=reset_axi`` on every cycle of the read's path.
+   * - P10
+     - low
+     - The plan and the floorplan scripts' comments still described the
+       378 um spine.
+     - Updated with floorplan 4.
+     - None.
+   * - P11
+     - low
+     - The read path and the mirrored tiles depart from the architecture's
+       fixed tile ports and row orientations.
+     - Taken for the utilization target and recorded here.
+     - None.
+   * - P12
+     - low
+     - The tile's abstract declared no symmetry, yet the top places it in
+       R0, MX, MY and R180.
+     - The abstract declares ``SYMMETRY X Y``.
+     - The tile's LEF.
+
+The reviewer also checked, and found sound: ``sum_valid`` and
+``cfg_rvalid`` never high together over 600,000 cycles with holds, drains
+and restarts; a read answered in cycle t + 3, or t + 4 behind a sum; sums
+bit-identical with and without reads; the collector unable to take read
+data as a sum or the reverse; resets of either domain at every cycle of
+the read path in functional mode; the new paths' setup slack (+1.13 to
++3.34 ns at the slow corner); and mirroring for power, pin access,
+antennas and the tile's clock pins.

@@ -7,4 +7,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 1600 $::env(IMAGE)
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE)

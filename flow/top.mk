@@ -165,6 +165,11 @@ $(TOP)/reports/4_place.png: $(TOP)/4_place.odb flow/picture.tcl
 $(TOP)/reports/final.png: $(TOP)/final.def flow/picture.tcl
 	$(call top_picture,$(TOP)/final.def,$@)
 
+# The README's picture of the routed top, drawn small and kept in runs/
+.PHONY: readme-picture
+readme-picture: $(TOP)/final.def flow/picture.tcl
+	IMAGE_WIDTH=800 $(call top_picture,$(TOP)/final.def,runs/mbf_top_routed.png)
+
 # flat timing across the levels
 # Each mode and corner in a session of its own, from the sign-off runs'
 # netlists and parasitics of the top and the tile; the clock latency check
