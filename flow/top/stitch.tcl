@@ -130,6 +130,13 @@ if {[llength $pairs] != $::env(SYNCHRONIZER_PAIRS)} {
   error "found [llength $pairs] synchronizer pairs, expected $::env(SYNCHRONIZER_PAIRS)"
 }
 
+# The net between a pair's stages is kept as one net from placement on.
+# Stitching moves only the first stage's scan input off it.
+set kept_nets [lmap name $pairs { [[$block findInst $name] findITerm Q] getNet }]
+foreach net $kept_nets {
+  $net setDoNotTouch false
+}
+
 # One domain's units, west to east, cut into groups of the given flop counts
 proc split_by_x {units sizes} {
   set units [lsort -real -index {1 0} $units]
@@ -373,5 +380,9 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
 }
 puts [format "scan chains: %d, top lengths %s, %d flops, %d tiles each, %.0f um of stitching wire" \
   $chains $lengths [llength $flops] [llength $tiles] $wire]
+
+foreach net $kept_nets {
+  $net setDoNotTouch true
+}
 
 save_checkpoint 4_2_stitch
