@@ -465,9 +465,11 @@ folder.
      - The flow's own figures put the ``aclk`` and ``clk`` handoff
        registers 0.155 ns apart at the slow corner, against the 0.15 ns
        limit.
-     - Judged on flat timing of the signed-off layout, not on the flow's
-       estimate.
-     - Flat timing (make-signoff-5).
+     - None needed. Flat timing across both levels' sign-off netlists and
+       parasitics puts them 0.035 ns apart at the slow corner and 0.052 ns
+       at the fast corner on the final floorplan-4 layout. The reviewer's
+       figure came from an earlier trial layout and the flow's estimate.
+     - Flat timing's clock check in every ``make signoff``.
    * - P9
      - low
      - In scan mode, an ``aresetn`` pulse right after the core took a
