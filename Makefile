@@ -95,6 +95,9 @@ xcheck:
 # own checks of what the command does not measure. Every step runs; a level
 # counts as passed only with the verdict SIGNOFF PASS.
 SIGNOFF_THREADS := 8
+# --record writes the run's figures to runs/signoff.csv, --release applies
+# the release bars
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan-tile check-floorplan-top-final \
   scan-shift-tile scan-shift-top flat-timing-top xcheck model-test
 .PHONY: signoff signoff-tile signoff-top check-floorplan-top-final
@@ -109,11 +112,11 @@ signoff:
 	test $$failed -eq 0
 
 signoff-tile: gds-tile views-tile
-	signoff run $(TILE_SIGNOFF) -j $(SIGNOFF_THREADS) | tee $(BUILD)/signoff-tile.log
+	signoff run $(TILE_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff-tile.log
 	tail -n 1 $(BUILD)/signoff-tile.log | grep -q '^SIGNOFF PASS'
 
 signoff-top: gds-top
-	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_THREADS) | tee $(BUILD)/signoff-top.log
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff-top.log
 	tail -n 1 $(BUILD)/signoff-top.log | grep -q '^SIGNOFF PASS'
 
 # floorplan and scan targets of the routed top
