@@ -1,21 +1,31 @@
-# Hand-off views of the routed top for chip integration
+# Hand-off views of the routed block for chip integration
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/mbf_top
+HANDOFF_TILE := $(HANDOFF)/mbf_tile
+HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/mbf_top
+HANDOFF_SIGNOFF_TILE ?= $(BUILD)/signoff/mbf_tile
+HANDOFF_MODES := func shift
 HANDOFF_STA := sta
 
 # Every hand-off session takes four threads.
 $(HANDOFF)/%: private THREADS := 4
 
-HANDOFF_FILES := mbf_top.gds mbf_top.lef mbf_top.v mbf_top_func.sdc mbf_top_shift.sdc \
-  $(CORNERS:%=mbf_top_func_%.sdc) $(CORNERS:%=mbf_top_%.lib) $(CORNERS:%=mbf_top_%.spef) afe_pins.csv ser_pins.csv \
-  mbf_tile/mbf_tile.gds mbf_tile/mbf_tile.lef mbf_tile/mbf_tile.v $(CORNERS:%=mbf_tile/mbf_tile_%.lib)
-HANDOFF_CHECKS := $(HANDOFF_WORK)/lef.pass $(HANDOFF_WORK)/views.pass
+# The kit characterizes the SRAM's fast corner at -55 C.
+handoff_sram_lib = $(SRAM_DIR)/lib/$(SRAM)_$(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1)).lib
+handoff_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(1)_$(mode)_$(corner).lib $(1)_$(mode)_$(corner).sdc))
+
+HANDOFF_FILES := mbf_top.gds mbf_top.lef mbf_top.v $(CORNERS:%=mbf_top_%.spef) $(call handoff_views,mbf_top) \
+  afe_pins.csv ser_pins.csv \
+  mbf_tile/mbf_tile.gds mbf_tile/mbf_tile.lef mbf_tile/mbf_tile.v $(CORNERS:%=mbf_tile/mbf_tile_%.spef) \
+  $(call handoff_views,mbf_tile/mbf_tile)
+HANDOFF_CHECKS := $(HANDOFF_WORK)/gds.pass $(HANDOFF_WORK)/lef.pass $(HANDOFF_WORK)/pins.pass \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/read_$(mode)_$(corner).pass \
+    $(HANDOFF_WORK)/timing_mbf_top_$(mode)_$(corner).pass $(HANDOFF_WORK)/timing_mbf_tile_$(mode)_$(corner).pass))
 
 .PHONY: handoff handoff-broken
-handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF_CHECKS)
+handoff: $(HANDOFF)/MANIFEST.txt
 
 # copies
 # $(call handoff_copy,FILE,SOURCE) copies SOURCE to FILE in the hand-off
@@ -29,12 +39,9 @@ $(HANDOFF)/$(1): $(HANDOFF_STAMPS)/$(subst /,_,$(1))
 endef
 $(eval $(call handoff_copy,mbf_top.gds,$(TOP)/final.gds))
 $(eval $(call handoff_copy,mbf_top.v,$(TOP)/final.v))
-$(eval $(call handoff_copy,mbf_top_func.sdc,constraints/mbf_top_func.sdc))
-$(eval $(call handoff_copy,mbf_top_shift.sdc,constraints/mbf_top_shift.sdc))
 $(eval $(call handoff_copy,mbf_tile/mbf_tile.gds,$(TILE)/final.gds))
 $(eval $(call handoff_copy,mbf_tile/mbf_tile.lef,$(TILE)/views/mbf_tile.lef))
 $(eval $(call handoff_copy,mbf_tile/mbf_tile.v,$(TILE)/final.v))
-$(foreach corner,$(CORNERS),$(eval $(call handoff_copy,mbf_tile/mbf_tile_$(corner).lib,$(TILE)/views/mbf_tile_$(corner).lib)))
 
 # LEF abstract
 HANDOFF_ABSTRACT := TOP_DB=$(TOP)/final.odb OBSTRUCTION_LAYERS='Metal1 Metal2 Metal3 Metal4 Metal5' \
@@ -47,51 +54,57 @@ $(HANDOFF)/mbf_top.lef: $(HANDOFF_STAMPS)/lef
 	grep -E '^(obstruction|supply pin|abstract)' $(HANDOFF_WORK)/abstract.log
 
 # parasitics
-# The sign-off run's extraction, where that run is of the same layout; the
-# DEFs are compared without their comment lines. Otherwise the routed top is
-# extracted here with the platform's rules, the same for every corner.
-HANDOFF_SIGNOFF_FILES := $(wildcard $(HANDOFF_SIGNOFF)/layout/final.def $(CORNERS:%=$(HANDOFF_SIGNOFF)/parasitics/%.spef))
-HANDOFF_EXTRACT := TOP_DB=$(TOP)/final.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-$(HANDOFF_STAMPS)/spef_%: $(TOP)/final.odb $(TOP)/final.def $(HANDOFF_SIGNOFF_FILES) flow/handoff/parasitics.tcl FORCE
-	@$(call stamp,$(filter-out FORCE,$^),$(HANDOFF_EXTRACT) $(HANDOFF_SIGNOFF) $* $(LAYOUT_VERSION))
-$(HANDOFF)/mbf_top_%.spef: $(HANDOFF_STAMPS)/spef_%
-	mkdir -p $(HANDOFF_WORK)
-	if [ -f $(HANDOFF_SIGNOFF)/parasitics/$*.spef ] && [ -f $(HANDOFF_SIGNOFF)/layout/final.def ] \
-	  && cmp -s <(grep -v '^#' $(TOP)/final.def) <(grep -v '^#' $(HANDOFF_SIGNOFF)/layout/final.def); then \
-	  cp $(HANDOFF_SIGNOFF)/parasitics/$*.spef $@; \
-	  echo "$*: parasitics of the sign-off run in $(HANDOFF_SIGNOFF)"; \
+# Sign-off's extraction of a level, where that run is of the same layout;
+# the DEFs are compared without their comment lines. Otherwise the level is
+# extracted here with the platform's rules, the same for every corner. The
+# source of each file goes into the manifest.
+# $(call handoff_spef,DESIGN,LAYOUT,SIGNOFF,FILE,CORNER)
+HANDOFF_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+define handoff_spef
+$(HANDOFF_STAMPS)/spef_$(1)_$(5): $(2)/final.odb $(2)/final.def \
+  $(wildcard $(3)/layout/final.def $(3)/parasitics/$(5).spef) flow/handoff/parasitics.tcl FORCE
+	@$$(call stamp,$$(filter-out FORCE,$$^),$(HANDOFF_RCX_RULES) $(3) $$(LAYOUT_VERSION))
+$(4): $(HANDOFF_STAMPS)/spef_$(1)_$(5)
+	mkdir -p $(HANDOFF_WORK) $$(@D)
+	if [ -f $(3)/parasitics/$(5).spef ] && [ -f $(3)/layout/final.def ] \
+	  && cmp -s <(grep -v '^#' $(2)/final.def) <(grep -v '^#' $(3)/layout/final.def); then \
+	  cp $(3)/parasitics/$(5).spef $$@; \
+	  echo "$$(@F): sign-off extraction in $(3)" | tee $(HANDOFF_WORK)/$$(@F).source; \
 	else \
-	  $(HANDOFF_EXTRACT) SPEF_FILE=$@ $(call run_layout,flow/handoff/parasitics.tcl,$(HANDOFF_WORK)/parasitics_$*.log); \
-	  echo "$*: parasitics extracted from $(TOP)/final.odb"; \
+	  TOP_DB=$(2)/final.odb RCX_RULES=$(HANDOFF_RCX_RULES) SPEF_FILE=$$@ \
+	    $$(call run_layout,flow/handoff/parasitics.tcl,$(HANDOFF_WORK)/parasitics_$(1)_$(5).log); \
+	  echo "$$(@F): extracted from $(2)/final.odb with the platform's rules" | tee $(HANDOFF_WORK)/$$(@F).source; \
 	fi
-.PRECIOUS: $(HANDOFF_STAMPS)/spef_%
+endef
+$(foreach corner,$(CORNERS),$(eval $(call handoff_spef,mbf_top,$(TOP),$(HANDOFF_SIGNOFF_TOP),$(HANDOFF)/mbf_top_$(corner).spef,$(corner))))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_spef,mbf_tile,$(TILE),$(HANDOFF_SIGNOFF_TILE),$(HANDOFF_TILE)/mbf_tile_$(corner).spef,$(corner))))
 
 # timing views
-# One session a corner, with that corner's cells, SRAM and tile views and
-# parasitics alone, from the functional constraints without the port
-# drivers. The constraints as that session read them are handed off too,
-# with each port budget resolved to a reference pin, so that they can be
-# read without the sign-off command's SDC procedures. The kit
-# characterizes the SRAM's fast corner at -55 C.
-handoff_sram_lib = $(SRAM_DIR)/lib/$(SRAM)_$(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1)).lib
-HANDOFF_CHECK_PORTS := ser_data[0] s_axi_rdata[0]
-HANDOFF_VIEWS := TOP_DB=$(TOP)/final.odb DESIGN_NAME=mbf_top SDC_FILE=constraints/mbf_top_func.sdc \
-  ABSTRACT_VIEW=1 VIEW_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) CHECK_PORTS='$(HANDOFF_CHECK_PORTS)'
+# One session a mode and corner, with that corner's cells and parasitics
+# alone. The tile's views are written first, from the same parasitics as
+# its hand-off, and the top's are written with them. Each session also
+# leaves the constraints as read, with every port budget resolved to a
+# reference pin, which the chip gets as the mode's plain SDC.
+# $(call handoff_view,DESIGN,FOLDER,DATABASE,MODE,CORNER,LIBRARIES)
+HANDOFF_FREE_PORTS := scan_en
 define handoff_view
-$(HANDOFF_STAMPS)/view_$(1): $(TOP)/final.odb $(HANDOFF)/mbf_top_$(1).spef constraints/mbf_top_func.sdc \
-  $(call cell_lib,$(1)) $(call handoff_sram_lib,$(1)) $(TILE)/views/mbf_tile_$(1).lib flow/handoff/views.tcl FORCE
-	@$$(call stamp,$$(filter-out FORCE,$$^),$(HANDOFF_VIEWS) $(1) $$(LAYOUT_VERSION))
-$(HANDOFF)/mbf_top_$(1).lib: $(HANDOFF_STAMPS)/view_$(1)
+$(HANDOFF_STAMPS)/view_$(1)_$(4)_$(5): $(3) $(2)/$(1)_$(5).spef constraints/$(1)_$(4).sdc $(6) flow/handoff/views.tcl FORCE
+	@$$(call stamp,$$(filter-out FORCE,$$^),$(HANDOFF_FREE_PORTS) $$(LAYOUT_VERSION))
+$(2)/$(1)_$(4)_$(5).lib: $(HANDOFF_STAMPS)/view_$(1)_$(4)_$(5)
 	mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_VIEWS) CORNER=$(1) SPEF_FILE=$(HANDOFF)/mbf_top_$(1).spef \
-	  LIB_FILES='$(call cell_lib,$(1)) $(call handoff_sram_lib,$(1)) $(TILE)/views/mbf_tile_$(1).lib' \
-	  $$(call run_layout,flow/handoff/views.tcl,$(HANDOFF_WORK)/view_$(1).log)
-	grep -E '^(driving cells|clock-to-output)' $(HANDOFF_WORK)/view_$(1).log
-$(HANDOFF_WORK)/mbf_top_$(1).arrivals: $(HANDOFF)/mbf_top_$(1).lib
-$(HANDOFF)/mbf_top_func_$(1).sdc: $(HANDOFF)/mbf_top_$(1).lib
-	cp $(HANDOFF_WORK)/mbf_top_$(1)_read.sdc $$@
+	TOP_DB=$(strip $(3)) DESIGN_NAME=$(1) MODE=$(4) CORNER=$(5) SDC_FILE=constraints/$(1)_$(4).sdc LIB_FILES='$(strip $(6))' \
+	  SPEF_FILE=$(2)/$(1)_$(5).spef VIEW_FREE_PORTS='$(HANDOFF_FREE_PORTS)' VIEW_DIR=$(2) WORK_DIR=$(HANDOFF_WORK) \
+	  $$(call run_layout,flow/handoff/views.tcl,$(HANDOFF_WORK)/view_$(1)_$(4)_$(5).log)
+	grep -E '^left out' $(HANDOFF_WORK)/view_$(1)_$(4)_$(5).log
+$(HANDOFF_WORK)/$(1)_$(4)_$(5)_compare.sdc: $(2)/$(1)_$(4)_$(5).lib
+$(2)/$(1)_$(4)_$(5).sdc: $(2)/$(1)_$(4)_$(5).lib
+	cp $(HANDOFF_WORK)/$(1)_$(4)_$(5)_read.sdc $$@
 endef
-$(foreach corner,$(CORNERS),$(eval $(call handoff_view,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_view,mbf_tile,$(HANDOFF_TILE),\
+  $(TILE)/final.odb,$(mode),$(corner),$(call cell_lib,$(corner))))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_view,mbf_top,$(HANDOFF),\
+  $(TOP)/final.odb,$(mode),$(corner),$(call cell_lib,$(corner)) $(call handoff_sram_lib,$(corner)) \
+  $(HANDOFF_TILE)/mbf_tile_$(mode)_$(corner).lib))))
 
 # pin order
 # West and east interfaces, south to north along their edges.
@@ -100,72 +113,199 @@ HANDOFF_PINS_ser := --prefix ser_ --edge east
 $(HANDOFF_STAMPS)/pins_%: $(TOP)/final.def scripts/pin_order.py FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(HANDOFF_PINS_$*))
 $(HANDOFF)/%_pins.csv: $(HANDOFF_STAMPS)/pins_%
-	$(PYTHON) scripts/pin_order.py --def $(TOP)/final.def $(HANDOFF_PINS_$*) --out $@
+	mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py write --def $(TOP)/final.def $(HANDOFF_PINS_$*) --out $@
 .PRECIOUS: $(HANDOFF_STAMPS)/pins_%
 
 # checks
-# OpenROAD reads the abstract beside the routed DEF, and OpenSTA reads every
-# timing view, one corner each.
+# GDS: one top cell, the die's size, and the tiles and SRAMs merged in.
+HANDOFF_MACROS := mbf_tile $(SRAM)
+handoff_check_gds = klayout -b -r flow/handoff/check_gds.py -rd gds_file=$(1) -rd def_file=$(TOP)/final.def \
+  -rd top_cell=mbf_top -rd macros='$(HANDOFF_MACROS)' > $(2) 2>&1
+$(HANDOFF_WORK)/gds.pass: $(HANDOFF)/mbf_top.gds $(TOP)/final.def flow/handoff/check_gds.py
+	mkdir -p $(@D)
+	$(call handoff_check_gds,$<,$(HANDOFF_WORK)/gds.log) || { tail -n 20 $(HANDOFF_WORK)/gds.log; exit 1; }
+	tail -n 1 $(HANDOFF_WORK)/gds.log | tee $@
+
+# Abstract: OpenROAD reads it beside the routed DEF and compares every pin
+# with the DEF's, each timing view's and the netlist's.
+HANDOFF_VIEW_LIBS := $(filter %.lib,$(addprefix $(HANDOFF)/,$(call handoff_views,mbf_top)))
 HANDOFF_CHECK_LEF := TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
-  MACRO_LEFS='$(SRAM_DIR)/lef/$(SRAM).lef $(TILE)/views/mbf_tile.lef' DEF_FILE=$(TOP)/final.def \
+  MACRO_LEFS='$(SRAM_DIR)/lef/$(SRAM).lef $(HANDOFF_TILE)/mbf_tile.lef' DEF_FILE=$(TOP)/final.def \
   DESIGN_NAME=mbf_top OBSTRUCTION_LAYERS='Metal1 Metal2 Metal3 Metal4 Metal5' SUPPLY_LAYER=TopMetal1 \
   FREE_LAYERS=TopMetal2
-HANDOFF_CHECK_VIEWS := DESIGN_NAME=mbf_top CORNERS='$(CORNERS)' CHECK_PORTS='$(HANDOFF_CHECK_PORTS)' \
-  CHECK_CLOCKS='clk 7.5 aclk 15' CHECK_LOAD=0.010 CHECK_TOLERANCE=0.02 ARRIVAL_DIR=$(HANDOFF_WORK)
-handoff_check_lef = $(HANDOFF_CHECK_LEF) BLOCK_LEF=$(1) \
-  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/check_lef.tcl > $(2) 2>&1
-handoff_check_views = $(HANDOFF_CHECK_VIEWS) VIEW_DIR=$(1) WORK_DIR=$(dir $(2)) \
-  $(HANDOFF_STA) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/check_views.tcl > $(2) 2>&1
-
-$(HANDOFF_STAMPS)/check_lef: $(HANDOFF)/mbf_top.lef $(TOP)/final.def $(TILE)/views/mbf_tile.lef \
-  flow/handoff/check_lef.tcl FORCE
-	@$(call stamp,$(filter-out FORCE,$^),$(HANDOFF_CHECK_LEF))
-$(HANDOFF_WORK)/lef.pass: $(HANDOFF_STAMPS)/check_lef
-	$(call handoff_check_lef,$(HANDOFF)/mbf_top.lef,$(HANDOFF_WORK)/lef.log) || { tail -n 20 $(HANDOFF_WORK)/lef.log; exit 1; }
+handoff_check_lef = $(HANDOFF_CHECK_LEF) BLOCK_LEF=$(1) VIEW_LIBS='$(2)' NETLIST=$(3) \
+  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/check_lef.tcl > $(4) 2>&1
+$(HANDOFF_WORK)/lef.pass: $(HANDOFF)/mbf_top.lef $(HANDOFF_VIEW_LIBS) $(HANDOFF)/mbf_top.v $(TOP)/final.def \
+  $(HANDOFF_TILE)/mbf_tile.lef flow/handoff/check_lef.tcl
+	$(call handoff_check_lef,$<,$(HANDOFF_VIEW_LIBS),$(HANDOFF)/mbf_top.v,$(HANDOFF_WORK)/lef.log) \
+	  || { tail -n 20 $(HANDOFF_WORK)/lef.log; exit 1; }
 	tail -n 1 $(HANDOFF_WORK)/lef.log | tee $@
 
-$(HANDOFF_STAMPS)/check_views: $(CORNERS:%=$(HANDOFF)/mbf_top_%.lib) $(CORNERS:%=$(HANDOFF_WORK)/mbf_top_%.arrivals) \
-  flow/handoff/check_views.tcl FORCE
-	@$(call stamp,$(filter-out FORCE,$^),$(HANDOFF_CHECK_VIEWS))
-$(HANDOFF_WORK)/views.pass: $(HANDOFF_STAMPS)/check_views
-	$(call handoff_check_views,$(HANDOFF),$(HANDOFF_WORK)/views.log) || { tail -n 20 $(HANDOFF_WORK)/views.log; exit 1; }
-	grep -E '^[a-z]+_[0-9p]+V_' $(HANDOFF_WORK)/views.log
-	tail -n 1 $(HANDOFF_WORK)/views.log | tee $@
+# Pin orders: every pin on the specification's edge, and each written order
+# as in the DEF.
+HANDOFF_SIDES := --side 'west=afe_*' --side 'east=ser_*' \
+  --side 'north=s_axi_*,clk,aclk,rst_n,aresetn,scan_en,scan_mode,scan_in*,scan_out*'
+handoff_check_pins = $(PYTHON) scripts/pin_order.py check --def $(1) $(HANDOFF_SIDES) \
+  --order $(2):afe_:west --order $(3):ser_:east > $(4) 2>&1
+$(HANDOFF_WORK)/pins.pass: $(TOP)/final.def $(HANDOFF)/afe_pins.csv $(HANDOFF)/ser_pins.csv scripts/pin_order.py
+	mkdir -p $(@D)
+	$(call handoff_check_pins,$<,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_WORK)/pins.log) \
+	  || { cat $(HANDOFF_WORK)/pins.log; exit 1; }
+	tail -n 1 $(HANDOFF_WORK)/pins.log | tee $@
+
+# Ports are grouped by interface for the figures of the integration notes.
+HANDOFF_PORT_GROUPS_mbf_top := afe {afe_*} serializer {ser_*} axi {s_axi_*} scan {scan_in* scan_out*} \
+  scan_enable {scan_en} reset {rst_n aresetn}
+HANDOFF_PORT_GROUPS_mbf_tile := feed {feed_*} configuration {cfg_*} sums {sum_*} scan {scan_in* scan_out*} \
+  scan_enable {scan_en} reset {rst_n}
+
+# Netlist, views and parasitics: the top's netlist read with the SRAM's and
+# the tile's LEF and Liberty, its parasitics and the mode's plain SDC, one
+# mode and corner a session. Only the drivers listed here may lack
+# parasitics, and only the endpoints listed here may be unconstrained. They
+# are bounded by a maximum delay from the asynchronous reset pins, which
+# check_setup does not count: the first stages of the reset synchronizers,
+# and in shift, where scan_mode bypasses the synchronizers, also the tiles'
+# reset pins.
+HANDOFF_UNANNOTATED :=
+HANDOFF_UNCONSTRAINED_func := u_reset_axi.first_q*/D u_reset_core.first_q*/D
+HANDOFF_UNCONSTRAINED_shift := $(HANDOFF_UNCONSTRAINED_func) beam*.u_tile/rst_n
+handoff_check_read = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(SC_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(HANDOFF_TILE)/mbf_tile.lef' \
+  CELL_LIBS='$(call cell_lib,$(2)) $(call handoff_sram_lib,$(2)) $(HANDOFF_TILE)/mbf_tile_$(1)_$(2).lib' \
+  DESIGN_NAME=mbf_top NETLIST=$(HANDOFF)/mbf_top.v SPEF_FILE=$(3) SDC_FILE=$(5) \
+  MODE=$(1) CORNER=$(2) PORT_GROUPS='$(HANDOFF_PORT_GROUPS_mbf_top)' ALLOWED_UNANNOTATED='$(HANDOFF_UNANNOTATED)' ALLOWED_UNCONSTRAINED='$(HANDOFF_UNCONSTRAINED_$(1))' \
+  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/check_read.tcl > $(4) 2>&1
+define handoff_read
+$(HANDOFF_WORK)/read_$(1)_$(2).pass: $(HANDOFF)/mbf_top.v $(HANDOFF)/mbf_top_$(2).spef $(HANDOFF)/mbf_top_$(1)_$(2).sdc \
+  $(HANDOFF_TILE)/mbf_tile.lef $(HANDOFF_TILE)/mbf_tile_$(1)_$(2).lib flow/handoff/check_read.tcl
+	$$(call handoff_check_read,$(1),$(2),$(HANDOFF)/mbf_top_$(2).spef,$(HANDOFF_WORK)/read_$(1)_$(2).log,$(HANDOFF)/mbf_top_$(1)_$(2).sdc) \
+	  || { tail -n 20 $(HANDOFF_WORK)/read_$(1)_$(2).log; exit 1; }
+	grep -E '^$(1) $(2):' $(HANDOFF_WORK)/read_$(1)_$(2).log
+	tail -n 1 $(HANDOFF_WORK)/read_$(1)_$(2).log | tee $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_read,$(mode),$(corner)))))
+
+# Port timing: each view against flat timing of the same netlists and
+# parasitics, with the tiles from their own netlist at the top, in the same
+# constraints. Setup and hold slack at every input and the latest and
+# earliest arrival at every output must agree within the tolerance, and the
+# scan ports must have their arcs.
+HANDOFF_TOLERANCE := 0.025
+HANDOFF_REQUIRED := scan_in* scan_out* scan_en
+handoff_flat_top = LIB_FILES='$(call cell_lib,$(2)) $(call handoff_sram_lib,$(2))' \
+  NETLIST=$(HANDOFF)/mbf_top.v SPEF_FILE=$(HANDOFF)/mbf_top_$(2).spef \
+  BLOCK=mbf_tile BLOCK_NETLIST=$(HANDOFF_TILE)/mbf_tile.v BLOCK_SPEF_FILE=$(HANDOFF_TILE)/mbf_tile_$(2).spef
+handoff_flat_tile = LIB_FILES='$(call cell_lib,$(2))' NETLIST=$(HANDOFF_TILE)/mbf_tile.v SPEF_FILE=$(HANDOFF_TILE)/mbf_tile_$(2).spef
+handoff_flat_top_files = $(HANDOFF)/mbf_top.v $(HANDOFF)/mbf_top_$(2).spef $(HANDOFF_TILE)/mbf_tile.v $(HANDOFF_TILE)/mbf_tile_$(2).spef
+handoff_flat_tile_files = $(HANDOFF_TILE)/mbf_tile.v $(HANDOFF_TILE)/mbf_tile_$(2).spef
+handoff_port_timing = DESIGN_NAME=$(1) MODE=$(2) CORNER=$(3) WORK_DIR=$(HANDOFF_WORK) \
+  COMPARE_SDC=$(HANDOFF_WORK)/$(1)_$(2)_$(3)_compare.sdc PORT_GROUPS='$(HANDOFF_PORT_GROUPS_$(1))' TOLERANCE=$(HANDOFF_TOLERANCE) REQUIRED='$(HANDOFF_REQUIRED)' \
+  $(HANDOFF_STA) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/port_timing.tcl > $(4) 2>&1
+# $(call handoff_timing,DESIGN,FOLDER,MODE,CORNER,FLAT)
+define handoff_timing
+$(HANDOFF_WORK)/flat_$(1)_$(3)_$(4).table: $(HANDOFF_WORK)/$(1)_$(3)_$(4)_compare.sdc \
+  $(call $(5)_files,$(3),$(4)) flow/handoff/port_timing.tcl
+	SOURCE=flat TABLE=$$@.new $(call $(5),$(3),$(4)) \
+	  $$(call handoff_port_timing,$(1),$(3),$(4),$(HANDOFF_WORK)/flat_$(1)_$(3)_$(4).log) \
+	  || { tail -n 20 $(HANDOFF_WORK)/flat_$(1)_$(3)_$(4).log; exit 1; }
+	mv $$@.new $$@
+$(HANDOFF_WORK)/timing_$(1)_$(3)_$(4).pass: $(2)/$(1)_$(3)_$(4).lib $(HANDOFF_WORK)/flat_$(1)_$(3)_$(4).table
+	SOURCE=model LIB_FILES=$(2)/$(1)_$(3)_$(4).lib FLAT_TABLE=$(HANDOFF_WORK)/flat_$(1)_$(3)_$(4).table \
+	  TABLE=$(HANDOFF_WORK)/view_$(1)_$(3)_$(4).table \
+	  $$(call handoff_port_timing,$(1),$(3),$(4),$(HANDOFF_WORK)/timing_$(1)_$(3)_$(4).log) \
+	  || { tail -n 25 $(HANDOFF_WORK)/timing_$(1)_$(3)_$(4).log; exit 1; }
+	tail -n 1 $(HANDOFF_WORK)/timing_$(1)_$(3)_$(4).log | tee $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call handoff_timing,mbf_top,$(HANDOFF),$(mode),$(corner),handoff_flat_top)) \
+  $(eval $(call handoff_timing,mbf_tile,$(HANDOFF_TILE),$(mode),$(corner),handoff_flat_tile))))
+
+# figures
+# The sessions' own figures, for the integration notes: each clock's mean
+# arrival at its registers, the worst slack of each interface under its
+# budgets, and each interface's clock-to-output from the views.
+$(HANDOFF)/FIGURES.txt: $(HANDOFF_CHECKS)
+	{ echo "Figures of the hand-off sessions: clock arrival, budget slack and clock-to-output, ns"; \
+	  grep -h '^figure: ' $(HANDOFF_WORK)/view_mbf_top_*.log $(HANDOFF_WORK)/read_*.log \
+	    $(HANDOFF_WORK)/timing_*.log | sed 's/^figure: //' | sort; } > $@.new
+	mv $@.new $@
 
 # manifest
-$(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS)
-	cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
-	  printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) $$file; \
-	done > $(@F).new
-	{ echo "Hand-off views of mbf_top: bytes, sha256, file"; cat $@.new; } > $@
-	rm $@.new
+# Each file's size and checksum, the commit that the hand-off was built
+# from, whether its work tree had changes, and where the parasitics came
+# from.
+$(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/FIGURES.txt $(HANDOFF_CHECKS)
+	commit=$$(git rev-parse HEAD); \
+	changed=$$(git status --porcelain --untracked-files=no | wc -l); \
+	{ echo "Hand-off views of mbf_top"; \
+	  echo "commit $$commit"; \
+	  if [ $$changed -eq 0 ]; then echo "work tree clean"; \
+	  else echo "work tree dirty: $$changed tracked files changed"; fi; \
+	  echo; \
+	  cat $(HANDOFF_WORK)/*.spef.source; \
+	  echo; \
+	  echo "bytes  sha256  file"; \
+	  cd $(HANDOFF) && for file in $(HANDOFF_FILES) FIGURES.txt; do \
+	    printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) $$file; \
+	  done; \
+	  echo; \
+	  cat $(HANDOFF_CHECKS:$(HANDOFF)/%=%); \
+	} > $@.new
+	mv $@.new $@
 	cat $@
 
-# Each check on a bad input must fail: an AFE pin moved to the north edge,
-# a DEF that is missing, an obstruction on TopMetal2, and the slow view
-# given as the fast one.
+# Each check on a changed input must fail: the tile's GDS as the block's,
+# an obstruction on TopMetal2, a view with a renamed pin, an AFE pin moved
+# to the south edge, an AXI pin moved there too, a pin order with two rows
+# swapped, a DEF that is missing, parasitics without one net, the committed
+# SDC that sources the sign-off procedures, the typical view given as the
+# slow one, and a view written with the scan enable held.
 HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
+HANDOFF_BROKEN_VIEW := mbf_top_func_$(SLOW_CORNER)
 handoff-broken: private THREADS := 4
-handoff-broken: $(TOP)/final.def $(HANDOFF)/mbf_top.lef $(CORNERS:%=$(HANDOFF)/mbf_top_%.lib) \
-  $(CORNERS:%=$(HANDOFF_WORK)/mbf_top_%.arrivals)
+handoff-broken: $(HANDOFF)/MANIFEST.txt
+	rm -rf $(HANDOFF_BROKEN)
 	mkdir -p $(HANDOFF_BROKEN)
-	sed -E '/^    - afe_data\[5\] /,/;$$/ s/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) N/+ PLACED ( 20000 2018420 ) N/' \
-	  $(TOP)/final.def > $(HANDOFF_BROKEN)/moved_pin.def
-	! $(PYTHON) scripts/pin_order.py --def $(HANDOFF_BROKEN)/moved_pin.def --prefix afe_ --edge west \
-	  --out $(HANDOFF_BROKEN)/afe_pins.csv 2> $(HANDOFF_BROKEN)/moved_pin.log
-	cat $(HANDOFF_BROKEN)/moved_pin.log
-	grep -q '^PIN ORDER FAIL: pin afe_data\[5\] .* is not on the west edge' $(HANDOFF_BROKEN)/moved_pin.log
-	! $(PYTHON) scripts/pin_order.py --def $(HANDOFF_BROKEN)/missing.def --prefix ser_ --edge east \
-	  --out $(HANDOFF_BROKEN)/ser_pins.csv 2> $(HANDOFF_BROKEN)/missing.log
-	cat $(HANDOFF_BROKEN)/missing.log
-	grep -q '^PIN ORDER FAIL: .*missing.def: No such file' $(HANDOFF_BROKEN)/missing.log
+	! $(call handoff_check_gds,$(HANDOFF_TILE)/mbf_tile.gds,$(HANDOFF_BROKEN)/gds.log)
+	grep 'HANDOFF GDS FAIL: top cells \[.mbf_tile.\], expected mbf_top alone' $(HANDOFF_BROKEN)/gds.log
 	sed 's/^  OBS$$/&\n    LAYER TopMetal2 ;\n      RECT 0 0 10 10 ;/' $(HANDOFF)/mbf_top.lef > $(HANDOFF_BROKEN)/mbf_top.lef
-	! $(call handoff_check_lef,$(HANDOFF_BROKEN)/mbf_top.lef,$(HANDOFF_BROKEN)/lef.log)
-	grep -E '^(fault|HANDOFF)' $(HANDOFF_BROKEN)/lef.log
-	grep -q '^fault: obstruction on TopMetal2' $(HANDOFF_BROKEN)/lef.log
-	for corner in $(CORNERS); do cp $(HANDOFF)/mbf_top_$$corner.lib $(HANDOFF_BROKEN)/; done
-	sed 's/library (mbf_top_$(SLOW_CORNER))/library (mbf_top_fast_1p32V_m40C)/' $(HANDOFF)/mbf_top_$(SLOW_CORNER).lib \
-	  > $(HANDOFF_BROKEN)/mbf_top_fast_1p32V_m40C.lib
-	! $(call handoff_check_views,$(HANDOFF_BROKEN),$(HANDOFF_BROKEN)/views.log)
-	grep -E '^(fault|HANDOFF)' $(HANDOFF_BROKEN)/views.log
-	grep -q '^fault: ser_data\[0\] at fast_1p32V_m40C: .* in the view against' $(HANDOFF_BROKEN)/views.log
+	! $(call handoff_check_lef,$(HANDOFF_BROKEN)/mbf_top.lef,$(HANDOFF_VIEW_LIBS),$(HANDOFF)/mbf_top.v,$(HANDOFF_BROKEN)/lef.log)
+	grep '^fault: obstruction on TopMetal2' $(HANDOFF_BROKEN)/lef.log
+	sed 's/pin("afe_valid")/pin("afe_ready")/' $(HANDOFF)/$(HANDOFF_BROKEN_VIEW).lib > $(HANDOFF_BROKEN)/$(HANDOFF_BROKEN_VIEW).lib
+	! $(call handoff_check_lef,$(HANDOFF)/mbf_top.lef,$(HANDOFF_BROKEN)/$(HANDOFF_BROKEN_VIEW).lib,$(HANDOFF)/mbf_top.v,$(HANDOFF_BROKEN)/lef_pin.log)
+	grep '^fault: $(HANDOFF_BROKEN_VIEW).lib has no pin afe_valid' $(HANDOFF_BROKEN)/lef_pin.log
+	sed -E -e '/^    - afe_data\[5\] /,/;$$/ s/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) N/+ PLACED ( 20000 100 ) N/' \
+	  -e '/^    - s_axi_awvalid /,/;$$/ s/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) N/+ PLACED ( 30000 360 ) N/' \
+	  $(TOP)/final.def > $(HANDOFF_BROKEN)/moved_pin.def
+	! $(PYTHON) scripts/pin_order.py write --def $(HANDOFF_BROKEN)/moved_pin.def $(HANDOFF_PINS_afe) \
+	  --out $(HANDOFF_BROKEN)/afe_pins.csv 2> $(HANDOFF_BROKEN)/moved_pin.log
+	grep '^PIN ORDER FAIL: pin afe_data\[5\] .* is on south edge, not the west edge' $(HANDOFF_BROKEN)/moved_pin.log
+	! $(call handoff_check_pins,$(HANDOFF_BROKEN)/moved_pin.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_BROKEN)/sides.log)
+	grep '^PIN ORDER FAIL: pin s_axi_awvalid .* is on south edge, not the north edge' $(HANDOFF_BROKEN)/sides.log
+	sed '3{h;d};4G' $(HANDOFF)/ser_pins.csv > $(HANDOFF_BROKEN)/ser_pins.csv
+	! $(call handoff_check_pins,$(TOP)/final.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF_BROKEN)/ser_pins.csv,$(HANDOFF_BROKEN)/order.log)
+	grep '^PIN ORDER FAIL: .*ser_pins.csv: row .* against the DEF' $(HANDOFF_BROKEN)/order.log
+	! $(call handoff_check_pins,$(HANDOFF_BROKEN)/missing.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_BROKEN)/missing.log)
+	grep '^PIN ORDER FAIL: .*missing.def: No such file' $(HANDOFF_BROKEN)/missing.log
+	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	  $(HANDOFF)/mbf_top_$(SLOW_CORNER).spef > $(HANDOFF_BROKEN)/mbf_top.spef
+	! $(call handoff_check_read,func,$(SLOW_CORNER),$(HANDOFF_BROKEN)/mbf_top.spef,$(HANDOFF_BROKEN)/read_spef.log,$(HANDOFF)/mbf_top_func_$(SLOW_CORNER).sdc)
+	grep '^fault: driver .* has loads and no parasitics' $(HANDOFF_BROKEN)/read_spef.log
+	! $(call handoff_check_read,func,$(SLOW_CORNER),$(HANDOFF)/mbf_top_$(SLOW_CORNER).spef,$(HANDOFF_BROKEN)/read_sdc.log,constraints/mbf_top_func.sdc)
+	grep '^fault: constraints/mbf_top_func.sdc: source /opt/signoff/sdc.tcl' $(HANDOFF_BROKEN)/read_sdc.log
+	sed 's/library ("\?mbf_top_func_typ_1p20V_25C"\?)/library (mbf_top_func_$(SLOW_CORNER))/' \
+	  $(HANDOFF)/mbf_top_func_typ_1p20V_25C.lib > $(HANDOFF_BROKEN)/typical.lib
+	! SOURCE=model LIB_FILES=$(HANDOFF_BROKEN)/typical.lib FLAT_TABLE=$(HANDOFF_WORK)/flat_mbf_top_func_$(SLOW_CORNER).table \
+	  TABLE=$(HANDOFF_BROKEN)/typical.table \
+	  $(call handoff_port_timing,mbf_top,func,$(SLOW_CORNER),$(HANDOFF_BROKEN)/typical.log)
+	grep '^HANDOFF TIMING FAIL: mbf_top func $(SLOW_CORNER), [0-9]* faults' $(HANDOFF_BROKEN)/typical.log
+	TOP_DB=$(TOP)/final.odb DESIGN_NAME=mbf_top MODE=func CORNER=$(SLOW_CORNER) SDC_FILE=constraints/mbf_top_func.sdc \
+	  LIB_FILES='$(call cell_lib,$(SLOW_CORNER)) $(call handoff_sram_lib,$(SLOW_CORNER)) $(HANDOFF_TILE)/mbf_tile_func_$(SLOW_CORNER).lib' \
+	  SPEF_FILE=$(HANDOFF)/mbf_top_$(SLOW_CORNER).spef VIEW_FREE_PORTS= VIEW_DIR=$(HANDOFF_BROKEN) WORK_DIR=$(HANDOFF_BROKEN) \
+	  $(call run_layout,flow/handoff/views.tcl,$(HANDOFF_BROKEN)/held_view.log)
+	! SOURCE=model LIB_FILES=$(HANDOFF_BROKEN)/$(HANDOFF_BROKEN_VIEW).lib \
+	  FLAT_TABLE=$(HANDOFF_WORK)/flat_mbf_top_func_$(SLOW_CORNER).table TABLE=$(HANDOFF_BROKEN)/held.table \
+	  $(call handoff_port_timing,mbf_top,func,$(SLOW_CORNER),$(HANDOFF_BROKEN)/held.log)
+	grep '^fault: scan_en has no setup arc in the view' $(HANDOFF_BROKEN)/held.log
+	@echo "HANDOFF BROKEN PASS: every check failed on its changed input"

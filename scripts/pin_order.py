@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Pin order of one interface along its die edge, from a routed DEF."""
+"""Pin order of the block's edges from its routed DEF, and its check."""
 
 import argparse
 import csv
+import fnmatch
 import re
 import sys
 
@@ -18,8 +19,9 @@ ORIENTATIONS = {
     "FE": lambda x, y: (-y, -x),
 }
 
-# Edges walked south to north, or west to east along the north and south edges.
+# West and east edges are walked south to north, north and south edges west to east.
 EDGES = ("west", "east", "north", "south")
+COLUMNS = ["order", "pin", "layer", "x_um", "y_um"]
 
 
 class Fail(Exception):
@@ -41,11 +43,17 @@ def read_pins(path):
     scale = float(units.group(1))
 
     pins = {}
+    supplies = set()
     for statement in re.split(r";\s*\n", section.group(2)):
         statement = statement.strip()
         if not statement.startswith("-"):
             continue
         name = statement.split()[1]
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)\b", statement):
+            supplies.add(name)
+            continue
+        if len(re.findall(r"\+\s+PORT\b", statement)) > 1:
+            raise Fail(f"{path}: signal pin {name} has more than one port")
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
         if not layer or not place:
@@ -60,58 +68,145 @@ def read_pins(path):
         xs = [origin_x + x for x, _ in corners]
         ys = [origin_y + y for _, y in corners]
         pins[name] = {"layer": layer.group(1), "box": (min(xs), min(ys), max(xs), max(ys))}
-    if len(pins) != int(section.group(1)):
-        raise Fail(f"{path}: {len(pins)} pins read, the section declares {section.group(1)}")
+    if len(pins) + len(supplies) != int(section.group(1)):
+        raise Fail(f"{path}: {len(pins) + len(supplies)} pins read, the section declares {section.group(1)}")
     return pins, tuple(int(value) for value in die.groups()), scale
 
 
-def on_edge(box, die, edge):
+def edges_of(box, die):
     x0, y0, x1, y1 = box
     left, bottom, right, top = die
-    return {"west": x0 == left, "east": x1 == right, "south": y0 == bottom, "north": y1 == top}[edge]
+    touched = {"west": x0 == left, "east": x1 == right, "south": y0 == bottom, "north": y1 == top}
+    return [edge for edge in EDGES if touched[edge]]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the top")
-    parser.add_argument("--prefix", required=True, help="name prefix of the interface's pins, such as afe_")
-    parser.add_argument("--edge", required=True, choices=EDGES, help="die edge that the pins must touch")
-    parser.add_argument("--out", required=True, help="CSV file to write")
-    args = parser.parse_args()
+def microns(box, scale):
+    return " ".join(f"{value / scale:.3f}" for value in box)
 
-    try:
-        pins, die, scale = read_pins(args.def_file)
-        group = {name: pin for name, pin in pins.items() if name.startswith(args.prefix)}
-        if not group:
-            raise Fail(f"{args.def_file}: no pin starts with {args.prefix}")
-        faults = []
-        for name, pin in sorted(group.items()):
-            if pin is None:
-                faults.append(f"pin {name} has no placed shape")
-            elif not on_edge(pin["box"], die, args.edge):
-                x0, y0, x1, y1 = (value / scale for value in pin["box"])
-                faults.append(f"pin {name} ({x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} um) is not on the {args.edge} edge")
-        if faults:
-            raise Fail("\n".join(faults))
-    except Fail as error:
-        print(f"PIN ORDER FAIL: {error}", file=sys.stderr)
-        return 1
 
-    # pin centres, in order along the edge
-    along = 1 if args.edge in ("west", "east") else 0
+def ordered_rows(pins, prefix, edge, scale):
+    """Rows of the pins whose names start with prefix, in order along their edge."""
+    along = 1 if edge in ("west", "east") else 0
     rows = []
-    for name, pin in group.items():
+    for name, pin in pins.items():
+        if not name.startswith(prefix):
+            continue
         x0, y0, x1, y1 = pin["box"]
         centre = ((x0 + x1) / 2 / scale, (y0 + y1) / 2 / scale)
         rows.append((centre[along], name, pin["layer"], centre))
     rows.sort()
+    positions = [row[0] for row in rows]
+    if len(set(positions)) != len(positions):
+        raise Fail(f"two {prefix} pins share a position along the {edge} edge")
+    return [
+        {"order": str(index), "pin": name, "layer": layer, "x_um": f"{x:.3f}", "y_um": f"{y:.3f}"}
+        for index, (_, name, layer, (x, y)) in enumerate(rows)
+    ]
 
+
+def side_faults(pins, die, scale, sides):
+    """Every signal pin on exactly the edge that its group names, and every group present."""
+    faults = []
+    used = {pattern: 0 for _, patterns in sides for pattern in patterns}
+    for name, pin in sorted(pins.items()):
+        wanted = [(edge, pattern) for edge, patterns in sides for pattern in patterns if fnmatch.fnmatchcase(name, pattern)]
+        if not wanted:
+            faults.append(f"pin {name} belongs to no edge's group")
+            continue
+        if len({edge for edge, _ in wanted}) > 1:
+            faults.append(f"pin {name} matches groups of several edges")
+            continue
+        edge, pattern = wanted[0]
+        used[pattern] += 1
+        if pin is None:
+            faults.append(f"pin {name} has no placed shape")
+            continue
+        touched = edges_of(pin["box"], die)
+        if touched != [edge]:
+            where = " and ".join(touched) if touched else "no"
+            faults.append(f"pin {name} ({microns(pin['box'], scale)} um) is on {where} edge, not the {edge} edge")
+    faults += [f"no pin matches {pattern}" for pattern, count in used.items() if not count]
+    return faults
+
+
+def parse_sides(values):
+    sides = []
+    for value in values:
+        edge, _, patterns = value.partition("=")
+        if edge not in EDGES or not patterns:
+            raise Fail(f"--side {value}: give EDGE=PATTERN,PATTERN")
+        sides.append((edge, patterns.split(",")))
+    return sides
+
+
+def write(args):
+    pins, die, scale = read_pins(args.def_file)
+    faults = side_faults(pins, die, scale, [(args.edge, [args.prefix + "*"])])
+    faults = [fault for fault in faults if "belongs to no edge's group" not in fault]
+    if faults:
+        raise Fail("\n".join(faults))
+    rows = ordered_rows(pins, args.prefix, args.edge, scale)
     with open(args.out, "w", newline="") as file:
-        writer = csv.writer(file, lineterminator="\n")
-        writer.writerow(["pin", "layer", "x_um", "y_um"])
-        for _, name, layer, (x, y) in rows:
-            writer.writerow([name, layer, f"{x:.3f}", f"{y:.3f}"])
-    print(f"{args.out}: {len(rows)} pins on the {args.edge} edge, {rows[0][1]} first and {rows[-1][1]} last")
+        writer = csv.DictWriter(file, COLUMNS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+    print(f"{args.out}: {len(rows)} pins on the {args.edge} edge, {rows[0]['pin']} first and {rows[-1]['pin']} last")
+
+
+def check(args):
+    pins, die, scale = read_pins(args.def_file)
+    faults = side_faults(pins, die, scale, parse_sides(args.side))
+
+    # each written order against the DEF
+    for value in args.order:
+        path, prefix, edge = value.split(":")
+        try:
+            with open(path, newline="") as file:
+                reader = csv.DictReader(file)
+                written = list(reader)
+                header = reader.fieldnames
+        except OSError as error:
+            raise Fail(f"{path}: {error.strerror}")
+        if header != COLUMNS:
+            faults.append(f"{path}: columns {header}, expected {COLUMNS}")
+            continue
+        expected = ordered_rows({name: pin for name, pin in pins.items() if pin}, prefix, edge, scale)
+        if len(written) != len(expected):
+            faults.append(f"{path}: {len(written)} pins, the DEF has {len(expected)} starting with {prefix}")
+        for row, wanted in zip(written, expected):
+            if row != wanted:
+                faults.append(f"{path}: row {row} against the DEF's {wanted}")
+                break
+        print(f"{path}: {len(written)} rows against the {edge} edge of the DEF")
+
+    if faults:
+        raise Fail("\n".join(faults))
+    counts = {edge: sum(1 for pin in pins.values() if pin and edges_of(pin["box"], die) == [edge]) for edge in EDGES}
+    print("PIN ORDER PASS: " + ", ".join(f"{counts[edge]} pins {edge}" for edge in EDGES)
+          + f", {len(args.order)} orders as in the DEF")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    writer = commands.add_parser("write", help="write the order of one interface along its edge")
+    writer.add_argument("--def", dest="def_file", required=True, help="routed DEF of the block")
+    writer.add_argument("--prefix", required=True, help="name prefix of the interface's pins, such as afe_")
+    writer.add_argument("--edge", required=True, choices=EDGES, help="die edge that the pins must touch")
+    writer.add_argument("--out", required=True, help="CSV file to write")
+    checker = commands.add_parser("check", help="check pin sides and written orders against the DEF")
+    checker.add_argument("--def", dest="def_file", required=True, help="routed DEF of the block")
+    checker.add_argument("--side", action="append", default=[], required=True,
+                         help="EDGE=PATTERN,... for the pins that belong on that edge")
+    checker.add_argument("--order", action="append", default=[], help="CSV:PREFIX:EDGE written by the write command")
+    args = parser.parse_args()
+
+    try:
+        write(args) if args.command == "write" else check(args)
+    except Fail as error:
+        for line in str(error).splitlines():
+            print(f"PIN ORDER FAIL: {line}", file=sys.stderr)
+        return 1
     return 0
 
 

@@ -137,11 +137,86 @@ foreach layer $::env(FREE_LAYERS) {
   }
 }
 
+# timing views and netlist
+# Each timing view and the netlist's module have the abstract's signal pins,
+# each with the same direction.
+set abstract {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    dict set abstract [$mterm getName] [string tolower [$mterm getIoType]]
+  }
+}
+proc compare_pins {what pins} {
+  dict for {name direction} $::abstract {
+    if {![dict exists $pins $name]} {
+      fault "$what has no pin $name"
+    } elseif {[dict get $pins $name] ne $direction} {
+      fault "$what: $name is [dict get $pins $name], the abstract's is $direction"
+    }
+  }
+  foreach name [dict keys $pins] {
+    if {![dict exists $::abstract $name]} {
+      fault "$what has the pin $name, which the abstract lacks"
+    }
+  }
+}
+
+# The two modes' views hold different arcs, which OpenSTA reports (STA-1111)
+# when it reads both into one session. The port timing check reads each
+# view alone.
+foreach lib $::env(VIEW_LIBS) {
+  sta::redirect_string_begin
+  set failed [catch { read_liberty $lib } result]
+  set messages [sta::redirect_string_end]
+  if {$failed} {
+    fault "$lib: $result"
+    continue
+  }
+  foreach line [split $messages \n] {
+    if {[regexp -nocase {warning|error} $line] && ![regexp {STA-1111} $line]} {
+      fault "$lib: $line"
+    }
+  }
+  set library [file rootname [file tail $lib]]
+  set pins {}
+  foreach pin [get_lib_pins -quiet $library/$::env(DESIGN_NAME)/*] {
+    set name [get_name $pin]
+    if {[string first \[ $name] < 0 && [llength [get_lib_pins -quiet "$library/$::env(DESIGN_NAME)/$name\[*\]"]]} {
+      continue
+    }
+    dict set pins $name [get_property $pin direction]
+  }
+  compare_pins [file tail $lib] $pins
+}
+
+set file [open $::env(NETLIST)]
+set text [read $file]
+close $file
+set start [string first "module $::env(DESIGN_NAME) (" $text]
+set end [string first "\nendmodule" $text $start]
+if {$start < 0 || $end < 0} {
+  fault "no module $::env(DESIGN_NAME) in $::env(NETLIST)"
+} else {
+  set pins {}
+  foreach line [split [string range $text $start $end] \n] {
+    if {[regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\S+)\s*;} $line -> direction range high low name]} {
+      if {$range eq ""} {
+        dict set pins $name $direction
+        continue
+      }
+      for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+        dict set pins "$name\[$bit\]" $direction
+      }
+    }
+  }
+  compare_pins [file tail $::env(NETLIST)] $pins
+}
+
 foreach text $faults {
   puts "fault: $text"
 }
 if {[llength $faults]} {
   error "HANDOFF LEF FAIL: [llength $faults] faults"
 }
-puts "HANDOFF LEF PASS: $signal_pins signal pins as in the DEF, $supply_shapes supply shapes on $supply_layer,\
-  obstructions on [lsort [dict keys $obstructions]], nothing on $::env(FREE_LAYERS)"
+puts "HANDOFF LEF PASS: $signal_pins signal pins as in the DEF, [llength $::env(VIEW_LIBS)] timing views and the netlist,\
+  $supply_shapes supply shapes on $supply_layer, obstructions on [lsort [dict keys $obstructions]], nothing on $::env(FREE_LAYERS)"
