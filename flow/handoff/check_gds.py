@@ -71,5 +71,14 @@ for fault in faults:
 if faults:
     fail(f"{len(faults)} faults")
 
+# metal fill, which the kit draws on datatype 22 of each metal layer
+fill = 0
+for layer in layout.layer_indexes():
+    if layout.get_info(layer).datatype == 22:
+        shapes = top.begin_shapes_rec(layer)
+        while not shapes.at_end():
+            fill += 1
+            shapes.next()
+
 print(f"HANDOFF GDS PASS: top cell {settings['top_cell']}, {box.width():.3f} x {box.height():.3f} um, "
-      f"{len(layout.layer_indexes())} layers, hardened cells {settings['macros']} merged")
+      f"{len(layout.layer_indexes())} layers, hardened cells {settings['macros']} merged, {fill} fill shapes")
