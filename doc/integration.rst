@@ -5,39 +5,45 @@ Hongze-MBF forms five receive beams from one 8x8 patch of the matrix probe,
 and the probe ASIC places four of these blocks. Each block takes its 64
 elements from the AFE on its west side and sends its subarray sums to the
 link serializers on its east side. It is configured over AXI4-Lite between
-firings and runs on the chip's 133.33 MHz core clock. The block is routed,
-and both the beam tile and the top pass sign-off on the layout of run
-record floorplan-3. The interface specification describes what happens at
-every port.
+firings and runs on the chip's 133.33 MHz core clock. The interface
+specification describes what happens at every port, and this note covers
+what the chip needs around the block.
+
+Every figure below names the run that made it. Sign-off figures come from
+run record make-signoff-4. The hand-off's own figures come from run record
+handoff-1, and ``make handoff`` writes them again into ``FIGURES.txt``,
+the pin orders and ``MANIFEST.txt`` of the hand-off, so that a new layout
+can be read off those files.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 3,082.56 x 1,926.60 um (exactly 1.6:1), with
-its long sides north and south. Signal pins are on three edges. The
-positions below are pin centres, measured from the block's south-west
-corner.
+The block is a rectangle of 3,082.56 x 1,926.60 um (1.6:1), with its long
+sides north and south (handoff-1). Signal pins are on three edges, as the
+specification asks: the AFE on the west, the serializer on the east, and
+AXI, clocks, resets and scan on the north. Positions are pin centres from
+the block's south-west corner (handoff-1).
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports
+     - ports, in order
      - pins
      - layer
      - position
    * - west
-     - ``afe_data[191:0]``, ``afe_valid``, ``afe_gate``, in bit order from
-       south to north
+     - ``afe_data[0]`` to ``afe_data[191]``, ``afe_valid``, ``afe_gate``,
+       from south to north
      - 194
      - Metal3
-     - y = 803.04 to 884.10 um
+     - y = 796.74 to 877.80 um, 0.42 um apart
    * - east
-     - ``ser_data[63:0]``, ``ser_valid``, ``ser_first``, in bit order from
-       south to north
+     - ``ser_data[0]`` to ``ser_data[63]``, ``ser_valid``, ``ser_first``,
+       from south to north
      - 66
      - Metal3
-     - y = 858.06 to 885.36 um
+     - y = 864.36 to 891.66 um, 0.42 um apart
    * - north, first channel
      - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``scan_in[7:0]``
      - 64
@@ -55,18 +61,16 @@ corner.
      -
      -
 
-The AFE and serializer pins stand 0.42 um apart beside the south strip of
-the block's spine, where the datapath runs from west to east and the
-capture registers and the collector are. The north pins are grouped right
-over the two channels between the block's three north tiles, because the
-block keeps its top-level signals off its tiles. In each channel they stand
-either side of a 20 um stretch of the edge under the block's TopMetal1
-supply pair. These positions are those of the routed, signed-off block.
+The north pins sit over the two channels between the block's three north
+tiles, because the block keeps its top-level signals off its tiles. In each
+channel they stand either side of a 20 um stretch of the edge under a
+TopMetal1 supply pair.
 
-The hand-off carries the pin order of the west edge (AFE) and of the east
-edge (serializer), with every pin's name, layer and position along its
-edge. The chip's AFE and serializer routing should be laid out from these
-files. The order changes only with a new hand-off.
+``afe_pins.csv`` and ``ser_pins.csv`` give the west and east orders, one
+row a pin, with its place along the edge, name, layer and centre. They are
+written from the routed DEF by ``make handoff``, which also checks them
+against the DEF, so the chip's AFE and serializer routing should be laid
+out from these files.
 
 Clocks
 ------
@@ -76,49 +80,68 @@ Clocks
 
    * - port
      - functional
-     - test (shift)
+     - scan shift
    * - ``clk``
      - 133.33 MHz (7.5 ns)
      - 25 MHz (40 ns)
    * - ``aclk``
-     - 66.67 MHz (15 ns)
-     - 25 MHz (40 ns)
+     - 66.67 MHz (15 ns), divided by two from ``clk``
+     - 25 MHz (40 ns), the divider bypassed
 
-``aclk`` must be the divide-by-two of ``clk``, with each rising edge of
-``aclk`` aligned with a rising edge of ``clk``. The block hands AXI writes to
-the core through timed registers without synchronizers, so it relies on
-this relation and works with no other. At the block's pins the rising
-edges of ``aclk`` may lie up to 0.1 ns either side of those of ``clk``,
-which leaves room for the divider's own clock-to-output. The block's
-constraints take that offset as 0.1 ns more setup and hold uncertainty on
-every path between the two clocks, each way and in both modes, so the
-handoff is timed with 0.325 ns for setup and 0.15 ns for hold, against
-0.225 ns and 0.05 ns within one clock. The worst hold of any path, the
-handoff's included, is +0.082 ns at the fast corner with that margin. A larger offset is not covered and must be
-agreed with us. In test both clock ports run at 25 MHz with the chip's
-divider bypassed, ``scan_en`` high for shifting and ``scan_mode`` high
-throughout.
+``aclk`` must be the chip's divide-by-two of ``clk``, with each rising edge
+of ``aclk`` on a rising edge of ``clk``. The block hands AXI writes to the
+core through timed registers without synchronizers, so it works with this
+relation and no other. At the block's pins the rising edges of ``aclk`` may
+lie up to 0.1 ns either side of those of ``clk``, which leaves room for the
+divider's clock-to-output. The block's constraints add that 0.1 ns to the
+setup and hold uncertainty of every path between the two clocks, in both
+modes. A larger offset is not covered.
 
-Inside the block, ``clk`` reaches its registers 2.66 ns after the pin on
-average at the slow corner (1.07 ns at the fast corner), and ``aclk``
-2.56 ns (1.04 ns).
+In test the chip bypasses its divider, so that both clock ports run at the
+shift clock of 25 MHz in phase. ``scan_mode`` is high throughout test.
+
+Inside the block the clocks reach their registers after the following mean
+delays from the pins (handoff-1). The port budgets below count from these
+means.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 2.433 ns
+     - 1.539 ns
+     - 1.033 ns
+   * - ``aclk``
+     - 2.399 ns
+     - 1.493 ns
+     - 0.992 ns
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``aresetn`` the AXI4-Lite slave. Both are
-active low and may fall or rise at any time and in any order. Each must
-stay low for at least two ``aclk`` cycles (30 ns) with ``clk`` and ``aclk``
-running, because both are synchronized on ``aclk`` for assertion as well as
-release. A reset therefore takes effect two ``aclk`` edges after its pin
-falls. Either may be asserted alone. A core reset clears the configuration,
-so the chip's software must load the delays, phases and rates again after
-it. A receive gate that is already high when the core reset ends starts
-nothing until it has fallen and risen again. In functional operation
-``scan_mode`` must be held low, because it bypasses the reset synchronizers.
+active low and may fall or rise at any time and in any order. Each pin is
+synchronized on ``aclk`` by two flops, for assertion as well as release, so
+a reset takes effect on the second ``aclk`` edge that sees the pin low. The
+chip must therefore keep ``clk`` and ``aclk`` running while a reset is
+asserted, and must hold each pin low for at least two ``aclk`` cycles
+(30 ns). Either reset may be asserted alone. A core reset clears the
+configuration, so the chip's software must load the delays, phases and
+rates again after it.
+
+``scan_mode`` bypasses both synchronizers, so that the reset pins act
+directly in test. It must be held low in functional operation.
 
 Port timing
 -----------
+
+Every port but the resets is registered at the block's pins. The budgets
+outside the block are those of the specification, taken from the mean clock
+arrival at each interface's registers.
 
 .. list-table::
    :header-rows: 1
@@ -136,68 +159,165 @@ Port timing
      - ``aclk``
      - 7.5 ns each way
    * - ``scan_in``, ``scan_out``
-     - ``clk`` in shift
+     - ``clk``
      - 3.0 ns in, 3.4 ns out
 
-Every one of these ports is registered at the block's pins. The budgets are
-taken from the mean clock arrival at each interface's port registers.
+The budgets are met with the following worst slack at the slow corner for
+setup and at the fast corner for hold, in the plain constraints of the
+hand-off (handoff-1). The reset pins are bounded by a maximum delay instead,
+with no hold check.
 
-Latency
--------
+.. list-table::
+   :header-rows: 1
 
-The block's latency is fixed at L = 19 cycles of ``clk``, counted from the
-cycle in which a subarray's last beat is on the AFE port to the cycle in
-which the first beat of its group (beams 0 and 1) is on ``ser_data``. Beams
-2 and 3 follow at 20 and beam 4 at 21, in the lower half of the group's
-third beat, whose upper half is 0. L is the same for every subarray, beam
-pair and firing, and doesn't depend on the coarse delays. The system
-beamformer aligns the channels of many ASICs by this figure. A cycle in
-which the gate is high and ``afe_valid`` is low (a hold) delays the groups
-whose last beat is still in the pipeline by one cycle, in the window that
-the interface specification gives.
+   * - ports
+     - functional setup
+     - functional hold
+     - shift setup
+     - shift hold
+   * - AFE
+     - +1.676 ns
+     - +0.109 ns
+     - +34.176 ns
+     - +0.109 ns
+   * - serializer
+     - +1.722 ns
+     - +0.196 ns
+     - +34.222 ns
+     - +0.196 ns
+   * - AXI
+     - +3.411 ns
+     - +0.114 ns
+     - +7.488 ns
+     - +0.114 ns
+   * - scan
+     - +1.070 ns
+     - +0.223 ns
+     - +33.570 ns
+     - +0.223 ns
+   * - resets
+     - +5.431 ns
+     -
+     - +7.488 ns
+     -
 
-The block emits 20 subarray sums every 16 cycles in 12 beats of
-``ser_data``, four sums for each of its five beams. The beam count can be
-read from the ``BEAMS`` register.
+Clock-to-output at the pins, with 10 fF on each output and the clock ideal
+at the block's clock pin, from the timing views of the functional mode
+(handoff-1):
 
-Supplies
---------
+.. list-table::
+   :header-rows: 1
 
-The block's supply pins are ``VDD`` and ``VSS`` on TopMetal1, as vertical
-straps across the whole block, in pairs of 4.0 um straps 4.0 um apart at a
-74.23 um pitch. TopMetal2 is left to the chip, which can run its own grid
-over the block on it and join the TopMetal1 pins there. The block's budget
-of 3% static drop per rail ends at its TopMetal1 pins, shared as 1.5% in
-the tiles and 1.5% in the top, so the chip's own drop to those pins comes
-on top of it. With the supply ideal at those pins and the activity of the
-testbench's workload run, sign-off finds 0.136% in the top and 0.155% in
-each tile's own grid.
+   * - outputs
+     - slow
+     - typical
+     - fast
+   * - serializer
+     - 2.735 to 4.168 ns
+     - 1.750 to 2.564 ns
+     - 1.195 to 1.661 ns
+   * - AXI
+     - 2.587 to 5.743 ns
+     - 1.636 to 3.466 ns
+     - 1.109 to 2.245 ns
+   * - ``scan_out``
+     - 3.937 to 4.787 ns
+     - 2.507 to 2.997 ns
+     - 1.711 to 1.983 ns
 
-The block draws 163.2 mW on that workload at the typical corner, 23.4 mW
-of it in each tile.
+The AXI maximum is ``s_axi_arready``, which passes the AXI reset
+synchronizer's output. In shift mode that path is shorter (4.663 ns at
+the slow corner).
+
+Whole-block timing from make-signoff-4 is +0.590 ns setup at the slow
+corner and +0.082 ns hold at the fast corner in functional mode, and
++7.488 ns and +0.082 ns in shift mode.
 
 Scan
 ----
 
-The block has eight scan chains. Chain i enters at ``scan_in[i]``, runs
-through the top's chain i and then chain i of each of the five tiles, and
-leaves at ``scan_out[i]``. A chain holds 277 or 278 flops of the top and
-504 or 505 of each tile, 2,797 to 2,803 in all, so one load takes
-2,803 shift cycles, or 112 us at 25 MHz. Each chain starts with 10 to 12
-``aclk`` flops and passes a lockup latch, open while ``aclk`` is low,
-before its ``clk`` flops. ``scan_in`` and ``scan_out`` are timed on ``clk``
-in shift mode, with the budgets of the port timing table. A shift
-simulation through all eight chains of the routed netlists passes.
+The block has eight scan chains, all muxed-D. Chain i enters at
+``scan_in[i]``, runs through the top's chain i and then chain i of each of
+the five tiles, and leaves at ``scan_out[i]``. A chain holds 277 or 278
+flops of the top and 504 or 505 of each tile, 2,797 to 2,802 flops in all
+(make-signoff-4), so one load takes 2,802 shift cycles, or 112 us at
+25 MHz. Each chain starts with 10 to 12 ``aclk`` flops and passes one
+lockup latch, open while ``aclk`` is low, before its ``clk`` flops.
+
+``scan_en`` high selects shift, and it also opens every clock gate.
+``scan_mode`` high bypasses the reset synchronizers. ``scan_en`` drives
+every flop of the block through a long buffer tree. In the shift view it
+must settle 10.83 ns before the clock edge at the pins and stay 1.52 ns
+after it, at the slow corner (handoff-1). A shift simulation through all
+eight chains of both levels' routed netlists passes (make-signoff-4).
+
+The SRAMs have no test access. Their BIST ports are tied off (see below),
+so the chains cover the logic around the SRAMs but not the arrays.
+
+Power
+-----
+
+The block's supply pins are ``VDD`` and ``VSS``, on TopMetal1 alone, each
+as 43 vertical straps across the whole block (handoff-1). The straps come in
+pairs of 4.0 um with 4.0 um between them at a 74.23 um pitch. TopMetal2 is
+left to the chip, which can run its own grid over the block there and join
+the TopMetal1 pins with its vias.
+
+Inside the block the top's Metal1 rails join TopMetal1 through via stacks,
+every SRAM has Metal5 straps, and each tile has a Metal4 and Metal5 grid
+with its pins on Metal5, which the TopMetal1 straps cross. The
+specification's 3% static drop per rail is shared out as 1.5% in the tiles
+and 1.5% in the top. Sign-off finds 0.155% in each tile's own grid and
+0.136% in the top's, with the supply ideal at each level's pins and the
+activity of the testbench's workload (make-signoff-4). By that allocation
+the whole 3% is spent inside the block. By the measured drops, which add,
+the block uses 0.29% from its TopMetal1 pins down, so a chip that holds
+each rail to 3% from its bumps has 2.71% left for its own grid down to
+those pins.
+
+The block draws 163.2 mW on that workload at the typical corner, 23.4 mW
+of it in each tile (make-signoff-4). That is a mean current of about
+136 mA in each of ``VDD`` and ``VSS`` at 1.20 V. Peak current was not
+analysed.
+
+Fill and density
+----------------
+
+.. note::
+
+   Provisional. The following describes the hand-off of run record
+   handoff-1, which has no metal fill, and is to be replaced once fill is
+   part of the flow.
+
+The GDS of handoff-1 holds no shape on the kit's fill datatype, and
+neither level's sign-off run checked metal density (make-signoff-4).
+Metal1 to Metal5 and TopMetal1 inside the block therefore carry no fill,
+and whether they meet the kit's density rules is not known. TopMetal2 is
+the chip's own layer and must be filled by the chip over the block. Until
+the block carries its own fill, the chip's fill on the lower layers should
+leave the block's outline alone.
+
+SRAMs
+-----
+
+The eight SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` from the kit, with
+port A for writes and port B for reads. Every BIST pin is tied low,
+``A_REN``, ``B_WEN`` and ``B_BM`` are tied low, ``A_BM`` is tied high, and
+``A_DLY`` and ``B_DLY`` are tied high as the datasheet asks. The kit has
+Liberty views of the macro at the slow (1.08 V, 125 C) and typical
+(1.20 V, 25 C) corners, and at the fast corner only at 1.32 V and -55 C,
+against -40 C for the standard cells. The hand-off pairs the -55 C view
+with the -40 C cells.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed top into ``build/handoff``,
-together with ``MANIFEST.txt``, which lists every file with its size and
-SHA-256. Each file is written again only when what it is made from changes.
-Where the top's stage files are not to be rebuilt, give make ``-o`` with
-the paths of ``build/mbf_top/final.odb``, ``final.def``, ``final.v`` and
-``final.gds``.
+``make handoff`` writes the views of both levels into ``build/handoff``,
+each file again only when what it is made from changes. ``MANIFEST.txt``
+lists every file with its size and SHA-256, the commit that the hand-off
+was built from, whether the work tree had changes, and where each SPEF
+came from. On the layouts of make-signoff-4 the whole hand-off took 6 minutes
+(handoff-1).
 
 .. list-table::
    :header-rows: 1
@@ -205,94 +325,142 @@ the paths of ``build/mbf_top/final.odb``, ``final.def``, ``final.v`` and
    * - file
      - contents
    * - ``mbf_top.gds``
-     - the block's layout, with the tiles and SRAMs merged in
+     - the block's layout, top cell ``mbf_top``, with the tiles and SRAMs
+       merged in
    * - ``mbf_top.lef``
      - the block's abstract (see below)
-   * - ``mbf_top_slow_1p08V_125C.lib``, ``mbf_top_typ_1p20V_25C.lib``,
-       ``mbf_top_fast_1p32V_m40C.lib``
-     - the block's timing model at each corner, in functional mode
    * - ``mbf_top.v``
-     - the routed netlist of the top, with the tiles and SRAMs as instances
-   * - ``mbf_top_slow_1p08V_125C.spef``, ``mbf_top_typ_1p20V_25C.spef``,
-       ``mbf_top_fast_1p32V_m40C.spef``
+     - the routed netlist of the top, with the tiles and SRAMs as
+       instances
+   * - ``mbf_top_CORNER.spef``
      - parasitics of the top at each corner
-   * - ``mbf_top_func.sdc``, ``mbf_top_shift.sdc``
-     - the top's constraints, one file per mode, as committed
-   * - ``mbf_top_func_slow_1p08V_125C.sdc``, ``mbf_top_func_typ_1p20V_25C.sdc``,
-       ``mbf_top_func_fast_1p32V_m40C.sdc``
-     - the functional constraints as each corner's view session read them,
-       with every port budget resolved to the register clock pin whose
-       arrival is nearest the mean, so that they can be read without the
-       sign-off command's SDC procedures
-   * - ``afe_pins.csv``, ``ser_pins.csv``
-     - pin order of the west (AFE) and east (serializer) edges, south to
-       north, with each pin's name, layer and centre in um
-   * - ``mbf_tile/mbf_tile.gds``, ``.lef``, ``.v`` and one ``.lib`` per
+   * - ``mbf_top_MODE_CORNER.lib``
+     - the block's timing view for each mode (``func``, ``shift``) and
        corner
-     - the beam tile's views, for reference only, since the tile is already
-       part of the block's GDS and netlist
+   * - ``mbf_top_MODE_CORNER.sdc``
+     - the block's constraints for each mode and corner as plain SDC
+   * - ``afe_pins.csv``, ``ser_pins.csv``
+     - pin orders of the west and east edges
+   * - ``mbf_tile/mbf_tile.gds``, ``.lef``, ``.v``
+     - the tile's layout, abstract and routed netlist
+   * - ``mbf_tile/mbf_tile_CORNER.spef``
+     - parasitics of the tile at each corner
+   * - ``mbf_tile/mbf_tile_MODE_CORNER.lib``, ``.sdc``
+     - the tile's timing views and plain constraints
+   * - ``FIGURES.txt``
+     - the figures of this note's timing tables
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The tile's files are needed only for flat timing of
+the block, since the tile is already part of the block's GDS and netlist.
+For flat timing, read ``mbf_top.v`` with ``mbf_tile.v``, the top's SPEF on
+the top and the tile's SPEF on each of the five tile instances.
 
 In the abstract every signal pin touches its edge, and Metal1 to Metal5 are
 blocked over the whole block except for a window around each pin, open
-towards the edge, so that the chip's wire reaches the pin from outside.
-``VDD`` and ``VSS`` are pins on TopMetal1 alone. They are the block's
-straps, which run 0.22 um past its north and south edges, and TopMetal1
-holds nothing else. TopMetal2 holds nothing.
+towards the edge. ``VDD`` and ``VSS`` are pins on TopMetal1 alone, which
+holds nothing else, and TopMetal2 holds nothing.
 
-Each timing model was written with that corner's libraries and parasitics
-alone, and with the inputs ideally driven, so the chip's own drivers add to
-its arcs. The arcs carry no on-chip variation derate. Shift mode has no
-model. The parasitics come from the extraction of the top's sign-off run
-where that run is of the same layout, and otherwise from the platform's
-extraction rules, the same for every corner.
+Each timing view was written in a session of its own, with that corner's
+libraries and parasitics alone, from the mode's constraints with three
+changes. The input drivers are left out, so that the chip's own drivers add
+to the arcs. The on-chip variation derates are left out, so the arcs carry
+none and the chip applies its own. The case analysis on ``scan_en`` is left
+out, so that its arcs and those of ``scan_in`` and ``scan_out`` are in the
+views of both modes (the functional case analysis removes every ``scan_en``
+arc). The shift view differs from the functional one in the reset paths,
+which ``scan_mode`` takes past the synchronizers. The top's views are
+written with the tile's hand-off views, and both levels' parasitics are
+sign-off's own extraction where sign-off ran on the same layout, otherwise
+the platform's extraction, the same at every corner.
 
-``make handoff`` also reads the views as the chip's tools do. OpenROAD
-reads the abstract beside the routed DEF and compares every pin. OpenSTA
-reads the three models into one session, one corner each, and times the
-clock-to-output of two ports, with 10 fF on each, against the figures of
-the session that wrote each model.
+The plain SDC files are the mode's constraints as the view session read
+them, with every port budget resolved to the register clock pin whose
+arrival is nearest the mean, so that they need no procedure of the sign-off
+command. They keep the input drivers, derates and case analysis of sign-off.
+When they are read with the tile's views, OpenSTA warns that the case
+analysis on ``scan_en`` stops at the tiles' pins. The views carry the arcs
+for both values, so the warning is expected.
+
+Checks of the hand-off
+----------------------
+
+``make handoff`` reads the views as the chip's tools do and fails when a
+check fails. ``make handoff-broken`` feeds each check a changed input and
+fails unless every check fails on it.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock-to-output
-     - slow
-     - typical
-     - fast
-   * - ``clk`` to ``ser_data[0]``
-     - 2.825 ns
-     - 1.808 ns
-     - 1.233 ns
-   * - ``aclk`` to ``s_axi_rdata[0]``
-     - 2.729 ns
-     - 1.741 ns
-     - 1.193 ns
+   * - check
+     - what it compares
+     - changed input that fails it
+   * - GDS
+     - one top cell ``mbf_top``, the die's size, and the tile and the
+       SRAM placed with layouts of their own (it also counts the fill
+       shapes)
+     - the tile's GDS given as the block's
+   * - abstract
+     - the LEF read beside the routed DEF, with every pin's shapes, the
+       obstructions by layer and nothing on TopMetal2, and each view's and
+       the netlist's pins and directions against the LEF's
+     - an obstruction on TopMetal2, a view with a renamed pin
+   * - pin orders
+     - every signal pin on the specification's edge, and each order file
+       row by row against the DEF
+     - an AFE and an AXI pin moved to the south edge, two rows swapped, a
+       missing DEF
+   * - netlist, views and parasitics
+     - the top's netlist read at each mode and corner with the tile's and
+       SRAM's LEF and Liberty, the top's SPEF and the plain SDC, with no
+       link or read warning, no loaded driver without parasitics, no source
+       line or sign-off procedure, and no unconstrained endpoint beyond the
+       listed ones
+     - a SPEF without one net, the committed SDC
+   * - timing views
+     - setup and hold slack at every input and the latest and earliest
+       arrival at every output, from each view of both levels against flat
+       timing of the same netlists and parasitics in the same constraints,
+       within 25 ps, with the scan ports' arcs present
+     - the typical view given as the slow one, a view written with
+       ``scan_en`` held
 
-The figures are from ``make handoff`` on the clean build of run record
-make-signoff-4, with the parasitics of its sign-off run.
+The listed unconstrained endpoints are the first stages of the two reset
+synchronizers and, in shift mode, the tiles' reset pins. Each is bounded
+by a maximum delay from an asynchronous reset pin, which the timer's setup
+check does not count. No driver lacks parasitics.
+
+In handoff-1 the top's views agree with flat timing within 21 ps at every
+corner and mode, and the tile's within 2 ps. The largest difference is the
+hold slack at ``s_axi_arvalid``, which the view puts 21 ps lower than flat
+timing at the slow corner, on the safe side. With the tile's layout views
+in place of its hand-off views, ``scan_out`` came out 64 to 88 ps early
+against flat timing, since those views are written from the layout tool's
+own extraction.
+
+Estimates
+---------
+
+These figures rest on models or assumptions rather than on the layout
+alone:
+
+* All SRAM timing rests on the kit's Liberty for the macro, and at the fast
+  corner on its -55 C view.
+* The static drop was computed with the supply ideal at each level's pins,
+  since the chip's bumps and grid are not known here. The current is the
+  mean of the typical corner on the testbench's workload.
+* The timing views carry no derate, so their arcs are 5% more optimistic
+  than sign-off, which applies one.
 
 What is not final
 -----------------
 
-* Metal density is not checked. The layout has no metal fill, and neither
-  sign-off run read the density rules, so fill and its check are left to
-  the chip.
-* Both committed SDC files source the sign-off tool's SDC procedures,
-  which set each port budget from the mean clock arrival at the
-  interface's registers, so they can be read only where that tool is
-  installed. The
-  resolved functional files above need neither. Shift mode has no
-  resolved file yet.
+* The outline and every position above are those of the current layout.
+  A new die size is planned, and the figures are then read again from the
+  next hand-off.
+* The layout has no metal fill, and density is not checked (see Fill and
+  density).
+* The top's utilization stays listed as a miss in sign-off.
 * The SRAMs' clock pins stay on tree leaves of their own, up to 0.17 ns
-  ahead of the registers at their pins at the slow corner (0.07 ns at the
-  fast corner), where the plan asks for the two to match. That is the safe
-  side for the read's setup and the hold of the SRAM inputs, and sign-off
-  passes with it.
-* The top's utilization is 48.2% against its target of 53%, the best of
-  three floorplans, and stays listed as a miss. The outline above is that
-  of the signed-off layout.
-* The static drop was computed with the supply ideal at the block's pins,
-  since the chip's bumps and grid are not known here.
-* All SRAM timing rests on the kit's Liberty for the macro. At the fast
-  corner the kit has SRAM timing at -55 C only, against -40 C for the
-  standard cells, and we pair the two.
+  ahead of the registers at their pins at the slow corner, which is the
+  safe side for the read's setup and the SRAM inputs' hold.

@@ -13,3 +13,4 @@ tile-route-2,2026-12-20,d339141,mbf_tile,routed,0.393,0.000,0.064,0,0,22013,4301
 top-route-3,2026-12-20,d339141,mbf_top,routed,1.181,0.000,0.083,0,0,13327,239733,record floorplan-3; slow and fast corners on extracted wires; 3082.56 x 1926.60 um die at 1.6:1; 48.1% utilization; 1089 tracks over the router's share at global route with all edges free; sign-off PASS at +1.171 ns setup and +0.034 ns hold; flat timing +0.497 ns setup and +0.034 ns hold
 top-route-4,2026-12-20,9f42886,mbf_top,routed,0.942,0.000,0.096,0,0,13582,241620,record reset-sync-1; both resets synchronized on aclk for assertion and release; slow and fast corners on extracted wires; sign-off of 18 checks (no bench, DRC or LVS) at +0.690 ns setup and +0.082 ns hold; worst path the core reset into the response data register's synchronous clear; flat timing unchanged at +0.497 ns and +0.034 ns
 make-signoff-4,2026-12-20,1b7464f,mbf_top,signed off,0.590,0.000,0.082,0,0,13626,241965,record make-signoff-4; clean make signoff: SIGNOFF PASS at the tile (28 checks) and the top (31 checks); own checks 8 of 9, the top's utilization (48.2%) open; flat handoff gap +0.115 ns slow and +0.077 ns fast
+handoff-1,2026-12-20,7788f59,mbf_top,hand-off,0.590,0.000,0.082,,,,,record handoff-1; make handoff on a clean make signoff build of commit 57caab4 with the figures of make-signoff-4: views of both levels in func and shift at three corners within 21 ps of flat timing; plain SDC read back to sign-off's slack; every check passed and each failed on its changed input; 5 min 43 s
