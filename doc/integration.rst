@@ -460,7 +460,7 @@ What is not final
   next hand-off.
 * The layout has no metal fill, and density is not checked (see Fill and
   density).
-* The top's utilization stays listed as a miss in sign-off.
-* The SRAMs' clock pins stay on tree leaves of their own, up to 0.17 ns
-  ahead of the registers at their pins at the slow corner, which is the
-  safe side for the read's setup and the SRAM inputs' hold.
+* The top's utilization stays listed as a miss (make-signoff-4).
+* The SRAMs' clock pins stay on tree leaves of their own, ahead of the
+  registers at their pins, which is the safe side for the read's setup
+  and the SRAM inputs' hold.
