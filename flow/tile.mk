@@ -85,8 +85,15 @@ TILE_GLOBAL_ROUTE := $(TILE_HOLD) ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=3
 TILE_DETAIL_ROUTE := $(TILE_HOLD) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 # fill
-# Plain fill cells only: the kit's decap cells break rule M1.b.
-TILE_FILL := FILL_CELLS='sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1'
+# Plain fill cells only: the kit's decap cells break rule M1.b. Metal fill
+# follows the platform's fill rules on Metal1 to Metal4, which the tile's
+# abstract blocks whole. Metal5 is left to the top, since the abstract
+# leaves it open between the grid's straps and the top's router runs wires
+# there. The fill keeps 5 um inside the outline, more than the widest
+# spacing in the rules (4.9 um on TopMetal1), so the top's wires that end
+# on the pins are clear of it.
+TILE_FILL := FILL_CELLS='sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1' \
+  FILL_RULES=$(PLATFORM_DIR)/fill.json FILL_LAYERS='Metal1 Metal2 Metal3 Metal4' FILL_MARGIN=5.0
 
 # reports
 # Each stage's timing with the parasitics that it has: placement estimates,
@@ -170,7 +177,8 @@ $(TILE)/10_detail_route.odb: $(TILE_STAMPS)/10_detail_route
 	$(call layout_excerpt,$(TILE)/10_detail_route.log)
 
 # final database, DEF and netlist
-$(TILE_STAMPS)/final: $(TILE)/10_detail_route.odb flow/common.tcl flow/tile/fill.tcl $(TILE_SDC) FORCE
+$(TILE_STAMPS)/final: $(TILE)/10_detail_route.odb flow/common.tcl flow/tile/fill.tcl flow/metal_fill.tcl \
+  $(PLATFORM_DIR)/fill.json $(TILE_SDC) FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(TILE_LAYOUT) $(TILE_FILL) $(LAYOUT_VERSION))
 $(TILE)/final.odb: $(TILE_STAMPS)/final
 	$(TILE_LAYOUT) $(TILE_FILL) $(call run_layout,flow/tile/fill.tcl,$(TILE)/final.log)

@@ -68,7 +68,13 @@ TOP_DETAIL_ROUTE := ROUTE_TIME_LIMIT=7200 CLOCK_DELAY_CELL=sg13g2_buf_2 TILE_CLO
 
 # fill and the final views; the kit's decap cells break M1.b, so the rows
 # are filled with plain filler cells only
-TOP_FINAL := FILL_CELLS='sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1'
+# Metal fill follows the platform's fill rules on Metal1 to TopMetal1, and
+# TopMetal2 is left to the chip. The tiles' abstracts block Metal1 to Metal4,
+# whose fill comes with the tiles' own layouts. Metal5 and TopMetal1 are
+# filled over the tiles too, since the tiles leave Metal5 to the top's
+# router. As in the tile, the fill keeps 5 um inside the outline.
+TOP_FINAL := FILL_CELLS='sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1' \
+  FILL_RULES=$(PLATFORM_DIR)/fill.json FILL_LAYERS='Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1' FILL_MARGIN=5.0
 
 .PHONY: floorplan-top place-top clock-top route-top final-top gds-top
 floorplan-top: $(TOP)/3_pdn.odb
@@ -132,7 +138,8 @@ $(TOP)/6_route.odb: $(TOP_STAMPS)/6_route
 	cat $(TOP)/reports/6_route_figures.txt
 
 # final database, DEF and netlist under the names that sign-off reads
-$(TOP_STAMPS)/7_final: $(TOP)/6_route.odb $(TOP_INPUTS) $(TOP_HOLD_INPUTS) flow/top/final.tcl FORCE
+$(TOP_STAMPS)/7_final: $(TOP)/6_route.odb $(TOP_INPUTS) $(TOP_HOLD_INPUTS) flow/top/final.tcl flow/metal_fill.tcl \
+  $(PLATFORM_DIR)/fill.json FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(TOP_LAYOUT) $(TOP_TIMING) $(TOP_FINAL) $(LAYOUT_VERSION))
 $(TOP)/final.def: $(TOP_STAMPS)/7_final
 	$(TOP_LAYOUT) $(TOP_TIMING) $(TOP_FINAL) $(call run_layout,flow/top/final.tcl,$(TOP)/7_final.log)

@@ -1,4 +1,4 @@
-# Top fill cells, and the final database, DEF and netlist
+# Top fill cells and metal fill, and the final database, DEF and netlist
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/setup.tcl
@@ -7,6 +7,8 @@ load_clocked_checkpoint 6_route
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+source $::env(FLOW_DIR)/metal_fill.tcl
 
 save_checkpoint final
 write_verilog -remove_cells $::env(FILL_CELLS) $results/final.v
