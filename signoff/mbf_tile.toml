@@ -7,6 +7,10 @@ synth = "build/mbf_tile/synth/synth.v"
 def = "build/mbf_tile/final.def"
 gds = "build/mbf_tile/final.gds"
 
+# the kit's density rules, on the metal fill of the final stage
+[decks]
+density = true
+
 # the SRAMs of the top's RTL, which the tile's bench runs in
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

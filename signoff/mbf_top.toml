@@ -11,6 +11,10 @@ synth = "build/synth_top/synth.v"
 def = "build/mbf_top/final.def"
 gds = "build/mbf_top/final.gds"
 
+# the kit's density rules, on the metal fill of the final stage
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mbf_top_func.sdc"]
