@@ -22,16 +22,17 @@ $(TOP)/%.odb $(TOP)/reports/%.png: THREADS := 6
 # every stage
 # The router keeps half of Metal2 here, where the tile keeps 0.35 of it:
 # every net between the strips crosses the spine's SRAM row in its gaps on
-# Metal2 and Metal4, and the gaps are only 271 um wide in all, since the
-# tiles set the die. With 0.35, the placement's global route exceeded the
-# router's share by about 1,200 tracks, nearly all in the gaps.
+# Metal2 and Metal4, and the gaps are only 216.52 um wide in all. Metal3,
+# with Metal5 the strips' east-west layer, gets the tile's 0.15: with half
+# of it kept, the first placement of the 317.52 um spine overflowed by
+# 7,205 tracks, 5,300 of them along the strips.
 TOP_LAYOUT := FLOW_DIR=flow DESIGN_NAME=mbf_top RESULTS_DIR=$(abspath $(TOP)) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
   ADDITIONAL_LEFS='$(TOP_SRAM_LEF) $(TOP_TILE_LEF)' \
   LIB_FILES='$(call cell_lib,$(SLOW_CORNER)) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)' SDC_FILE=$(TOP_SDC) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-  ROUTING_LAYER_ADJUSTMENTS='Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15'
+  ROUTING_LAYER_ADJUSTMENTS='Metal2 0.5 Metal3 0.15 Metal4 0.15 Metal5 0.15'
 
 # Stages from the clock tree on time hold at the fast corner too, with
 # scan_en free so that the chains get their hold repair.
@@ -68,7 +69,13 @@ TOP_DETAIL_ROUTE := ROUTE_TIME_LIMIT=7200 CLOCK_DELAY_CELL=sg13g2_buf_2 TILE_CLO
 
 # fill and the final views; the kit's decap cells break M1.b, so the rows
 # are filled with plain filler cells only
-TOP_FINAL := FILL_CELLS='sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1'
+# Metal fill follows the platform's fill rules on Metal1 to TopMetal1, and
+# TopMetal2 is left to the chip. The tiles' abstracts block Metal1 to Metal4,
+# whose fill comes with the tiles' own layouts. Metal5 and TopMetal1 are
+# filled over the tiles too, since the tiles leave Metal5 to the top's
+# router. As in the tile, the fill keeps 5 um inside the outline.
+TOP_FINAL := FILL_CELLS='sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1' \
+  FILL_RULES=$(PLATFORM_DIR)/fill.json FILL_LAYERS='Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1' FILL_MARGIN=5.0
 
 .PHONY: floorplan-top place-top clock-top route-top final-top gds-top
 floorplan-top: $(TOP)/3_pdn.odb
@@ -132,7 +139,8 @@ $(TOP)/6_route.odb: $(TOP_STAMPS)/6_route
 	cat $(TOP)/reports/6_route_figures.txt
 
 # final database, DEF and netlist under the names that sign-off reads
-$(TOP_STAMPS)/7_final: $(TOP)/6_route.odb $(TOP_INPUTS) $(TOP_HOLD_INPUTS) flow/top/final.tcl FORCE
+$(TOP_STAMPS)/7_final: $(TOP)/6_route.odb $(TOP_INPUTS) $(TOP_HOLD_INPUTS) flow/top/final.tcl flow/metal_fill.tcl \
+  $(PLATFORM_DIR)/fill.json FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(TOP_LAYOUT) $(TOP_TIMING) $(TOP_FINAL) $(LAYOUT_VERSION))
 $(TOP)/final.def: $(TOP_STAMPS)/7_final
 	$(TOP_LAYOUT) $(TOP_TIMING) $(TOP_FINAL) $(call run_layout,flow/top/final.tcl,$(TOP)/7_final.log)
@@ -163,6 +171,11 @@ $(TOP)/reports/4_place.png: $(TOP)/4_place.odb flow/picture.tcl
 	$(call top_picture,$(TOP)/4_place.def,$@)
 $(TOP)/reports/final.png: $(TOP)/final.def flow/picture.tcl
 	$(call top_picture,$(TOP)/final.def,$@)
+
+# The README's picture of the routed top, drawn small and kept in runs/
+.PHONY: readme-picture
+readme-picture: $(TOP)/final.def flow/picture.tcl
+	IMAGE_WIDTH=800 $(call top_picture,$(TOP)/final.def,runs/mbf_top_routed.png)
 
 # flat timing across the levels
 # Each mode and corner in a session of its own, from the sign-off runs'

@@ -130,6 +130,13 @@ if {[llength $pairs] != $::env(SYNCHRONIZER_PAIRS)} {
   error "found [llength $pairs] synchronizer pairs, expected $::env(SYNCHRONIZER_PAIRS)"
 }
 
+# The net between a pair's stages is kept as one net from placement on.
+# Stitching moves only the first stage's scan input off it.
+set kept_nets [lmap name $pairs { [[$block findInst $name] findITerm Q] getNet }]
+foreach net $kept_nets {
+  $net setDoNotTouch false
+}
+
 # One domain's units, west to east, cut into groups of the given flop counts
 proc split_by_x {units sizes} {
   set units [lsort -real -index {1 0} $units]
@@ -200,15 +207,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set last_groups [split_by_x [dict get $by_clock $last_clock] $sizes]
 
 # tiles
-# North row (R0) from west to east, then south row (MX) from east to west.
+# North row from west to east, then south row from east to west. The rows
+# are told apart by their height on the die, since the west tiles are
+# mirrored.
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $::dbu}]
 set north {}
 set south {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mbf_tile"} {
     continue
   }
-  set x [lindex [centre [$inst getBBox]] 0]
-  if {[$inst getOrient] eq "R0"} {
+  lassign [centre [$inst getBBox]] x y
+  if {$y > $die_middle} {
     lappend north [list $inst $x]
   } else {
     lappend south [list $inst $x]
@@ -370,5 +380,9 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
 }
 puts [format "scan chains: %d, top lengths %s, %d flops, %d tiles each, %.0f um of stitching wire" \
   $chains $lengths [llength $flops] [llength $tiles] $wire]
+
+foreach net $kept_nets {
+  $net setDoNotTouch true
+}
 
 save_checkpoint 4_2_stitch
