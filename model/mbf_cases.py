@@ -408,6 +408,14 @@ def run_gate(beams):
         stimulus.beats(uniform_beats(rng, BEATS_PER_FRAME + last_beat + 1))
     case.segment(stimulus, config,
                  "the gate falls after beat 0 to 15 of frame 1, low for 1, 2, 3 or 20 cycles between firings")
+
+    # STATUS bit 0 changes in cycles of both parities, for the bench's reads
+    stimulus = Stimulus()
+    stimulus.idle(4)
+    for index in range(12):
+        stimulus.beats(uniform_beats(rng, BEATS_PER_FRAME + index % 2))
+        stimulus.idle(20 + index % 3, rng)
+    case.segment(stimulus, config, "firings of 16 and 17 beats with the gate low for 20 to 22 cycles between them")
     return case
 
 
@@ -515,6 +523,16 @@ def run_hold(beams):
             stimulus.beats(data[position:])
         case.segment(stimulus, config, f"gate low for {gap} cycles between firings, then a hold at beat 0, 1, 2"
                      " or 3 of the new firing")
+
+    # Single holds 30 to 36 beats apart, around which the bench places STATUS
+    # clears and reads
+    stimulus = Stimulus()
+    stimulus.idle(4)
+    for index in range(48):
+        stimulus.beats(uniform_beats(rng, 30 + index % 7))
+        stimulus.hold(1)
+    stimulus.beats(uniform_beats(rng, BEATS_PER_FRAME))
+    case.segment(stimulus, config, "single holds 30 to 36 beats apart, for STATUS clears and reads around them")
     return case
 
 

@@ -3,7 +3,7 @@
 
 module mbf_tb;
 
-  localparam int CASE_WORDS = 8192;
+  localparam int CASE_WORDS = 16384;
   localparam int MAX_BEAMS = 8;
   localparam int HISTORY = 4096;
   localparam int LOOKBACK = 13;
@@ -425,7 +425,7 @@ module mbf_tb;
       fire_hist[here] = afe_gate;
       if (afe_gate && !afe_valid) begin
         hold_hist[here] = 1'b1;
-        underrun_hold();
+        hold_cycles.push_back(cycle);
       end
       if (afe_gate && afe_valid && in_firing) begin
         if (beat_count % 4 == 3) begin
@@ -460,18 +460,10 @@ module mbf_tb;
     return holds;
   endfunction
 
-  function automatic bit hold_between(input longint from_cycle, input longint to_cycle);
-    for (longint k = from_cycle; k <= to_cycle; k++) begin
-      if (k >= 0 && k < cycle && hold_hist[slot(k)]) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
   // Register shadow
 
   logic [4:0] shadow_delay [0:63];
   logic [26:0] shadow_steer [0:MAX_BEAMS-1][0:63];
-  int underrun_state = 0;
   bit refused_flag = 1'b0;
   bit dropped_pending = 1'b0;
   bit dropped_taken = 1'b0;
@@ -479,19 +471,45 @@ module mbf_tb;
   int dropped_taken_count = 0;
   int dropped_untaken_count = 0;
 
-  longint clear_decision = -100000;
+  // STATUS bit 1. A hold on the port in cycle c sets it from cycle c + 2 on.
+  // A clear accepted on the aclk edge that ends cycle a clears the holds of
+  // cycles up to a, and a core reset those up to its assertion edge.
+  longint hold_cycles [$];
+  longint holds_cleared_to = -1;
+  longint holds_cleared_before_reset = -1;
 
-  // A hold sets the flag a cycle or two later, so a clear within 8 cycles of one leaves it unknown.
-  task automatic underrun_hold();
-    underrun_state = (cycle > clear_decision + 8) ? 1 : 2;
+  // STATUS reads that a one-cycle shift would change: bit 0 read a cycle
+  // earlier or later, bit 1 with the hold seen a cycle later or earlier, and
+  // with the last clear taking one cycle less or more of the holds
+  int status_shifts [6] = '{0, 0, 0, 0, 0, 0};
+  string status_shift_name [6] = '{"bit 0 read a cycle earlier", "bit 0 read a cycle later",
+                                    "bit 1 after a hold a cycle later", "bit 1 after a hold a cycle earlier",
+                                    "bit 1 cleared a cycle shorter", "bit 1 cleared a cycle longer"};
+
+  task automatic count_status_shifts(input longint k);
+    bit active, underrun;
+    active = active_at(k) != 0;
+    underrun = underrun_at(k, holds_cleared_to);
+    if ((active_at(k - 1) != 0) != active) status_shifts[0]++;
+    if ((active_at(k + 1) != 0) != active) status_shifts[1]++;
+    if (underrun_at(k - 1, holds_cleared_to) != underrun) status_shifts[2]++;
+    if (underrun_at(k + 1, holds_cleared_to) != underrun) status_shifts[3]++;
+    if (underrun_at(k, holds_cleared_to - 1) != underrun) status_shifts[4]++;
+    if (underrun_at(k, holds_cleared_to + 1) != underrun) status_shifts[5]++;
   endtask
+
+  function automatic bit underrun_at(input longint k, input longint cleared_to);
+    for (int i = hold_cycles.size() - 1; i >= 0; i--) begin
+      if (hold_cycles[i] <= k - 2) return hold_cycles[i] > cleared_to;
+    end
+    return 1'b0;
+  endfunction
 
   task automatic clear_shadow();
     for (int e = 0; e < 64; e++) begin
       shadow_delay[e] = '0;
       for (int b = 0; b < MAX_BEAMS; b++) shadow_steer[b][e] = '0;
     end
-    underrun_state = 0;
     refused_flag = 1'b0;
   endtask
 
@@ -499,7 +517,6 @@ module mbf_tb;
   // answered on its assertion edge
   logic [4:0] delay_before_reset [0:63];
   logic [26:0] steer_before_reset [0:MAX_BEAMS-1][0:63];
-  int underrun_before_reset = 0;
   bit refused_before_reset = 1'b0;
 
   // Called in the first cycle after a core assertion edge, once every write
@@ -507,7 +524,8 @@ module mbf_tb;
   task automatic core_reset_asserted();
     delay_before_reset = shadow_delay;
     steer_before_reset = shadow_steer;
-    underrun_before_reset = underrun_state;
+    holds_cleared_before_reset = holds_cleared_to;
+    holds_cleared_to = cycle - 1;
     refused_before_reset = refused_flag;
     clear_shadow();
     dropped_pending = 1'b0;
@@ -730,7 +748,6 @@ module mbf_tb;
           end
           decision_count++;
         end
-        if (kind == 2 && data[1] && strobe == 4'hF) clear_decision = accept_cycle + 2;
       end
       if (s_axi_bvalid === 1'b1 && first_valid < 0) begin
         first_valid = cycle;
@@ -768,8 +785,7 @@ module mbf_tb;
     if (outcome == 0) begin
       case (kind)
         2: begin
-          if (data[1]) underrun_state = hold_between(accept_cycle + 11, cycle - 1) ? 1 :
-                                        hold_between(accept_cycle - 6, accept_cycle + 10) ? 2 : 0;
+          if (data[1] && accept_cycle > holds_cleared_to) holds_cleared_to = accept_cycle;
           if (data[2]) refused_flag = 1'b0;
         end
         4: shadow_delay[element] = data[4:0];
@@ -832,32 +848,10 @@ module mbf_tb;
     apply_write(address, data, last_resp === OKAY ? 0 : 1);
   endtask
 
-  // STATUS as read between two cycles. Bit 0 is left out when the firing
-  // state changed in between, and bit 1 when a hold or a clear was near,
-  // since the interface gives neither the cycle of the read nor the delay
-  // from a hold to the flag.
-  function automatic void status_flags_expect(input longint first_cycle, input longint last_cycle,
-                                              input int underrun, input bit refused,
-                                              output logic [31:0] value, output logic [31:0] mask);
-    int active;
-    int state;
-    value = '0;
-    mask = 32'hFFFF_FFFF;
-    active = active_at(first_cycle);
-    for (longint c = first_cycle + 1; c <= last_cycle; c++) begin
-      if (active_at(c) != active) active = 2;
-    end
-    if (active == 2) mask[0] = 1'b0;
-    else value[0] = active[0];
-    state = hold_between(first_cycle - 8, last_cycle) ? 2 : underrun;
-    if (state == 2) mask[1] = 1'b0;
-    else value[1] = state[0];
-    value[2] = refused;
-  endfunction
-
-  function automatic void status_expect(input longint first_cycle, input longint last_cycle,
-                                        output logic [31:0] value, output logic [31:0] mask);
-    status_flags_expect(first_cycle, last_cycle, underrun_state, refused_flag, value, mask);
+  // STATUS as the core reads it for a transfer accepted on the aclk edge
+  // that ends cycle a, in cycle a + 2
+  function automatic logic [31:0] status_at(input longint accepted, input longint cleared_to, input bit refused);
+    return {29'd0, refused, underrun_at(accepted + 2, cleared_to), active_at(accepted + 2) != 0};
   endfunction
 
   // Checked on the edge that first samples rvalid; the monitor holds the
@@ -865,7 +859,7 @@ module mbf_tb;
   task automatic read_response(input logic [11:0] address);
     int beam, element, kind;
     string note;
-    logic [31:0] expected, mask;
+    logic [31:0] expected;
     logic [1:0] expected_resp;
     last_caught = core_assert_between(accept_cycle, last_response_edge - 1);
     if (last_caught) begin
@@ -877,26 +871,26 @@ module mbf_tb;
     end
     kind = decode(address, beam, element);
     expected_resp = (kind == 0) ? SLVERR : OKAY;
-    mask = 32'hFFFF_FFFF;
     // A response that rises on a core assertion edge was formed before it,
     // from the registers as they were before the reset.
     if (core_assert_between(last_response_edge, cycle - 1)) begin
       answered_on_core_assertion++;
       expected = value_before_reset(address);
-      if (kind == 2)
-        status_flags_expect(accept_cycle, last_response_edge, underrun_before_reset, refused_before_reset,
-                            expected, mask);
+      if (kind == 2) expected = status_at(accept_cycle, holds_cleared_before_reset, refused_before_reset);
     end else begin
       expected = shadow_value(address);
-      if (kind == 2) status_expect(accept_cycle, cycle, expected, mask);
+      if (kind == 2) begin
+        expected = status_at(accept_cycle, holds_cleared_to, refused_flag);
+        count_status_shifts(accept_cycle + 2);
+      end
     end
-    if (last_resp !== expected_resp || (last_rdata & mask) !== (expected & mask)) begin
+    if (last_resp !== expected_resp || last_rdata !== expected) begin
       note = "";
       if (dropped_pending && (address == dropped_address || kind == 2))
         note = dropped_taken ? ", after an AXI reset dropped a write handed to the core before its assertion edge"
                              : ", after an AXI reset dropped a write accepted on its assertion edge";
-      fail($sformatf("read of %03h accepted in cycle %0d: %0d %08h, expected %0d %08h (mask %08h)%s",
-                     address, accept_cycle, last_resp, last_rdata, expected_resp, expected, mask, note));
+      fail($sformatf("read of %03h accepted in cycle %0d: %0d %08h, expected %0d %08h%s",
+                     address, accept_cycle, last_resp, last_rdata, expected_resp, expected, note));
     end
   endtask
 
@@ -1102,7 +1096,7 @@ module mbf_tb;
     expected_resp = (caught || kind == 0) ? SLVERR : OKAY;
     expected = shadow_value(open_address);
     mask = 32'hFFFF_FFFF;
-    if (kind == 2) status_expect(open_accept, assertion_cycle, expected, mask);
+    if (kind == 2) expected = status_at(open_accept, holds_cleared_to, refused_flag);
     // A caught read carries no data, and one met by a core reset since has
     // been read from registers that the bench has cleared already.
     formed_data_unchecked = caught || core_assert_between(open_accept, cycle - 1);
@@ -1514,6 +1508,44 @@ module mbf_tb;
     return -1;
   endfunction
 
+  // The first cycle at or after a given one in which STATUS bit 0 of a
+  // segment under way differs from the cycle before, or -1. Bit 0 is high
+  // in a cycle when the gate was high in one of the 13 cycles before it.
+  function automatic longint next_active_change(input int number, input longint from_cycle);
+    int control, length;
+    logic [191:0] word;
+    bit now_active, before_active;
+    control = field(segment_base + number, 0);
+    length = field(segment_base + number, 1);
+    for (longint i = from_cycle - segment_start; i < longint'(length); i++) begin
+      if (i < 1) continue;
+      now_active = 1'b0;
+      before_active = 1'b0;
+      for (longint j = i - 14; j < i; j++) begin
+        if (j < 0) continue;
+        word = case_mem[control + int'(j)];
+        if (word[0] && j >= i - 13) now_active = 1'b1;
+        if (word[0] && j < i - 1) before_active = 1'b1;
+      end
+      if (now_active != before_active) return segment_start + i;
+    end
+    return -1;
+  endfunction
+
+  // The first hold of a segment under way at or after a cycle, or -1
+  function automatic longint next_hold(input int number, input longint from_cycle);
+    int control, length;
+    logic [191:0] word;
+    control = field(segment_base + number, 0);
+    length = field(segment_base + number, 1);
+    for (longint i = from_cycle - segment_start; i < longint'(length); i++) begin
+      if (i < 0) continue;
+      word = case_mem[control + int'(i)];
+      if (word[0] && !word[1]) return segment_start + i;
+    end
+    return -1;
+  endfunction
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -1868,11 +1900,29 @@ module mbf_tb;
     read_reg(12'h004);
   endtask
 
+  // STATUS reads aimed at the cycle in which bit 0 changes and at the one
+  // before, in turn, so that it is read on both sides of its changes
   task automatic run_gate();
     start_resets(1'b0);
     play(0, 1'b1);
     read_reg(12'h004);
+    fork
+      play(1, 1'b1);
+      begin
+        longint change;
+        wait (segment_running);
+        for (int trial = 0; ; trial++) begin
+          change = next_active_change(1, in_progress() + 8);
+          if (change < 0) break;
+          while (in_progress() < change - 5 - longint'(trial % 2)) @(negedge clk);
+          axi_read(12'h004, 0, NO_RESET);
+        end
+      end
+    join
+    read_reg(12'h004);
     require_short_gaps();
+    for (int i = 0; i < 2; i++)
+      if (status_shifts[i] == 0) fail($sformatf("no STATUS read would differ with %s", status_shift_name[i]));
   endtask
 
 
@@ -1906,7 +1956,7 @@ module mbf_tb;
 
     // Holds at the ends of an extended window, holds while a group leaves,
     // and holds of firings that start while the previous one drains
-    for (int number = 4; number < segment_count; number++) begin
+    for (int number = 4; number < segment_count - 1; number++) begin
       play(number, 1'b1);
       read_reg(12'h004);
     end
@@ -1914,6 +1964,34 @@ module mbf_tb;
       if (beats_over_holds[position] == 0)
         fail($sformatf("no beat %0d of a group was on ser_data with the advance register low", position));
     end
+
+    // STATUS reads and clears driven from 5 cycles before to 2 after single
+    // holds, 31 to 37 cycles apart. Each read follows a clear after the hold
+    // before, and each clear is read back before the next hold.
+    fork
+      play(segment_count - 1, 1'b1);
+      begin
+        longint hold;
+        int offset;
+        wait (segment_running);
+        for (int trial = 0; ; trial++) begin
+          offset = trial % 8 - 5;
+          hold = next_hold(segment_count - 1, in_progress() + 20);
+          if (hold < 0) break;
+          while (in_progress() < hold - 18) @(negedge clk);
+          write_ok(12'h004, 32'h0000_0002);
+          while (in_progress() < hold + offset) @(negedge clk);
+          axi_read(12'h004, 0, NO_RESET);
+          hold = next_hold(segment_count - 1, in_progress() + 12);
+          if (hold < 0) break;
+          while (in_progress() < hold + offset) @(negedge clk);
+          axi_write(12'h004, 32'h0000_0002, 4'hF, 0, NO_RESET);
+          axi_read(12'h004, 0, NO_RESET);
+        end
+      end
+    join
+    for (int i = 2; i < 6; i++)
+      if (status_shifts[i] == 0) fail($sformatf("no STATUS read would differ with %s", status_shift_name[i]));
   endtask
 
   task automatic run_reset_core();
@@ -2496,6 +2574,8 @@ module mbf_tb;
       $display("skipped check: %0d x %s", skipped[reason], skip_reason[reason]);
     $display("reads answered on a core assertion edge, compared with the registers before the reset: %0d",
              answered_on_core_assertion);
+    for (int i = 0; i < 6; i++)
+      $display("STATUS reads that would differ with %s: %0d", status_shift_name[i], status_shifts[i]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
