@@ -567,6 +567,11 @@ def run_reset_core(beams):
     stimulus.idle(4)
     stimulus.beats(uniform_beats(rng, 3 * BEATS_PER_FRAME))
     case.segment(stimulus, 0, "a firing with the cleared configuration that a core reset cuts in an output beat")
+
+    stimulus = Stimulus()
+    stimulus.idle(2)
+    stimulus.beats(uniform_beats(rng, 2 * BEATS_PER_FRAME))
+    case.segment(stimulus, 0, "a firing whose gate rises two cycles after a core reset ends in scan mode")
     return case
 
 

@@ -1356,9 +1356,10 @@ module mbf_tb;
 
     // A core reset clears ser_ on the first clk edge after its assertion
     // edge. The cycle that begins on the assertion edge still carries what
-    // was computed before it, and no group in flight is completed.
+    // was computed before it, and no group in flight is completed. A segment
+    // that starts while the core is in reset keeps its expected beats.
     if (core_low_hist[slot(cycle - 1)]) begin
-      if (expect_index < expect_end) begin
+      if (!core_low_hist[slot(cycle - 2)] && expect_index < expect_end) begin
         if (expect_cycle(expect_index) == cycle) begin
           if (case_mem[expect_index][64]) core_resets_cutting_first++;
           else core_resets_cutting_valid++;
@@ -2081,6 +2082,31 @@ module mbf_tb;
     repeat (3) @(posedge aclk);
     read_reg(12'h004);
     play(2, 1'b1);
+    read_reg(12'h004);
+
+    // An AXI reset meets a read response waiting for its ready, and the
+    // bypassed synchronizer must clear rvalid at once.
+    axi_read(12'h008, 0, AXI_ON_RESPONSE);
+    if (last_got) fail("read with its response pending got through an AXI reset in scan mode");
+    wait_cycles(4);
+    release_axi_reset();
+
+    // The pin rises in the middle of a cycle with the gate low, which stays
+    // low for one more cycle. A bypassed synchronizer lets the core sample
+    // both, so the firing starts when the gate rises. The synchronized
+    // release would come later, with the gate already high.
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(5);
+    fork
+      play(4, 1'b0);
+      begin
+        wait (segment_running);
+        @(negedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+      end
+    join
     read_reg(12'h004);
     @(negedge clk);
     scan_mode = 1'b0;
