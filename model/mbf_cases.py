@@ -110,15 +110,20 @@ class CaseFile:
         self.configs.append((Config(self.beams, list(delay_words), [list(w) for w in steer_words]), note))
         return len(self.configs)
 
-    def segment(self, stimulus, config_id, note, variants=None):
+    def segment(self, stimulus, config_id, note, variants=None, first_sampled=0):
         """variants: four configurations, indexed by 1 for the second DELAY
         value and 2 for the second STEER value of the element that the run
         writes. A beat whose data differs between them carries the sums of all
-        four for each of its beams, and the bench picks one per beam."""
+        four for each of its beams, and the bench picks one per beam.
+        first_sampled: the first cycle after a core reset that the bench
+        releases during the segment, before which the port is ignored."""
         stimulus.idle(TAIL_CYCLES)
         config = self.configs[config_id - 1][0] if config_id else Config(self.beams)
         with counting(self.rounding):
-            expected = simulate(stimulus.cycles, config)
+            expected = simulate(stimulus.cycles[first_sampled:], config, prev_gate=int(first_sampled > 0))
+        for beat in expected:
+            beat.cycle += first_sampled
+            beat.last_beat_cycle += first_sampled
         while expected and expected[-1].cycle + 8 > len(stimulus.cycles):
             stimulus.idle(8)
         self.gate_low.update(gate_low_runs(stimulus.cycles))
@@ -572,6 +577,14 @@ def run_reset_core(beams):
     stimulus.idle(2)
     stimulus.beats(uniform_beats(rng, 2 * BEATS_PER_FRAME))
     case.segment(stimulus, 0, "a firing whose gate rises two cycles after a core reset ends in scan mode")
+
+    # The bench releases the core reset so that cycle 3 is the first cycle.
+    for low_cycles, note in ((3, "low in the last cycle of the reset and high from the first, which starts nothing"),
+                             (4, "low in the first cycle and high from the second, which starts a firing")):
+        stimulus = Stimulus()
+        stimulus.idle(low_cycles)
+        stimulus.beats(uniform_beats(rng, 2 * BEATS_PER_FRAME))
+        case.segment(stimulus, 0, f"the gate {note}", first_sampled=3)
     return case
 
 

@@ -1270,6 +1270,8 @@ module mbf_tb;
   // count of each subarray's last beat. Beam b of a group leaves
   // L + floor(b / 2) + h cycles after that beat, with h the holds in its
   // window, and L must be one value for every group of the run.
+  int segment_number = 0;
+  int groups_in_segment [64];
   longint group_last_beat = -1;
   int group_holds = 0;
   longint beam_latency_min [MAX_BEAMS];
@@ -1278,6 +1280,7 @@ module mbf_tb;
   longint sums_timed = 0;
 
   initial begin
+    for (int i = 0; i < 64; i++) groups_in_segment[i] = 0;
     for (int b = 0; b < MAX_BEAMS; b++) begin
       beam_latency_min[b] = 1000;
       beam_latency_max[b] = 0;
@@ -1391,6 +1394,7 @@ module mbf_tb;
             completion_head++;
             group_holds = holds_in_window(group_last_beat);
             groups_seen++;
+            if (segment_number < 64) groups_in_segment[segment_number]++;
             if (group_holds > 0) groups_after_holds++;
           end
         end
@@ -1459,6 +1463,7 @@ module mbf_tb;
     int descriptor, control, data, length;
     logic [191:0] word;
     descriptor = segment_base + number;
+    segment_number = number;
     control = field(descriptor, 0);
     length = field(descriptor, 1);
     data = field(descriptor, 2);
@@ -1637,6 +1642,30 @@ module mbf_tb;
         rst_n = 1'b0;
         wait_cycles(low_cycles);
         release_core_reset();
+      end
+    join
+  endtask
+
+  // Plays a segment while the core reset ends, with the release edge
+  // beginning the segment's given cycle. The pin rises a quarter period
+  // after an aclk edge, the next two aclk edges see it high, and the second
+  // is the release edge.
+  task automatic play_from_release(input int number, input int first_cycle);
+    longint release_cycle;
+    @(posedge aclk);
+    release_cycle = cycle + 5;
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    fork
+      play(number, 1'b0);
+      begin
+        wait (segment_running);
+        if (segment_start + longint'(first_cycle) != release_cycle)
+          fail($sformatf("segment %0d starts in cycle %0d, its cycle %0d is not the first after the release (%0d)",
+                         number, segment_start, first_cycle, release_cycle));
+        wait_core_release();
+        if (in_progress() != release_cycle)
+          fail($sformatf("the core reset ended in cycle %0d, expected %0d", in_progress(), release_cycle));
       end
     join
   endtask
@@ -2112,6 +2141,21 @@ module mbf_tb;
     scan_mode = 1'b0;
     wait_cycles(8);
     read_reg(12'h000);
+
+    // The first cycle after a core reset. The gate low in the last cycle of
+    // the reset and high from the first starts nothing, and low in the first
+    // and high from the second starts a firing in the second.
+    for (int number = 5; number <= 6; number++) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_core_asserted();
+      wait_cycles(4);
+      play_from_release(number, 3);
+      read_reg(12'h004);
+    end
+    if (groups_in_segment[5] != 0 || groups_in_segment[6] == 0)
+      fail($sformatf("%0d output groups after the gate rose in the first cycle, %0d after it rose in the second",
+                     groups_in_segment[5], groups_in_segment[6]));
 
     // Core resets asserted on the edge that begins the cycle of a group's
     // first beat, which still leaves, and on the edge before, which stops it
