@@ -13,3 +13,4 @@ tile-route-2,2026-12-20,d339141,mbf_tile,routed,0.393,0.000,0.064,0,0,22013,4301
 top-route-3,2026-12-20,d339141,mbf_top,routed,1.181,0.000,0.083,0,0,13327,239733,record floorplan-3; slow and fast corners on extracted wires; 3082.56 x 1926.60 um die at 1.6:1; 48.1% utilization; 1089 tracks over the router's share at global route with all edges free; sign-off PASS at +1.171 ns setup and +0.034 ns hold; flat timing +0.497 ns setup and +0.034 ns hold
 top-route-4,2026-12-20,9f42886,mbf_top,routed,0.942,0.000,0.096,0,0,13582,241620,record reset-sync-1; both resets synchronized on aclk for assertion and release; slow and fast corners on extracted wires; sign-off of 18 checks (no bench, DRC or LVS) at +0.690 ns setup and +0.082 ns hold; worst path the core reset into the response data register's synchronous clear; flat timing unchanged at +0.497 ns and +0.034 ns
 make-signoff-4,2026-12-20,1b7464f,mbf_top,signed off,0.590,0.000,0.082,0,0,13626,241965,record make-signoff-4; clean make signoff: SIGNOFF PASS at the tile (28 checks) and the top (31 checks); own checks 8 of 9, the top's utilization (48.2%) open; flat handoff gap +0.115 ns slow and +0.077 ns fast
+fill-1,2026-12-20,db05543,mbf_top,filled,1.175,0.000,0.063,0,49,13407,240642,record fill-1; metal fill by the platform's rules on Metal1 to TopMetal1 (the tile Metal1 to Metal4); top rebuilt from its floorplan on the filled tile's views; sign-off drc fails on density rules alone (49 markers at the top: global Activ and Metal1 to Metal4 and TopMetal2 and 43 windows on Metal2 to Metal4; 7 global minimums at the tile); lvs connections clean at both levels but the top's inside/mbf_tile unchecked while the tile's drc fails; tile slack unchanged as sign-off's extraction leaves the fill out
