@@ -7,9 +7,13 @@ synth = "build/mbf_tile/synth/synth.v"
 def = "build/mbf_tile/final.def"
 gds = "build/mbf_tile/final.gds"
 
-# the kit's density rules, on the metal fill of the final stage
+# Density is checked at the top, on its GDS with the tiles' fill merged in.
+# At the tile the kit's deck holds the block to global minimums on
+# TopMetal1 and TopMetal2, which belong to the top and the chip, so its drc
+# could never pass, and a tile without a clean drc makes the top check every
+# tile's inside again and leaves the top's lvs without its tile.
 [decks]
-density = true
+density = false
 
 # the SRAMs of the top's RTL, which the tile's bench runs in
 [[macro]]
