@@ -504,3 +504,83 @@ data as a sum or the reverse; resets of either domain at every cycle of
 the read path in functional mode; the new paths' setup slack (+1.13 to
 +3.34 ns at the slow corner); and mirroring for power, pin access,
 antennas and the tile's clock pins.
+
+Testbench and specification gaps
+--------------------------------
+
+A reading of the testbench and the specification after floorplan 4 found
+the gaps below. Each was closed by a test or by a change of the
+specification, or is listed as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 35 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - G1
+     - medium
+     - Mutant survivors were not listed by name, and the tile's scores
+       named none.
+     - The testbench notes list every survivor at both levels with the
+       reason no port shows it. The bypass mux's select stuck at 0, drawn
+       at the top after the mux became a cell, has no test yet and is
+       listed as open in the README.
+     - The mutants check of both levels.
+   * - G2
+     - medium
+     - The refusal run silenced element 63, so its sums could not show
+       whether a write decided just before the gate rose was used, nor
+       which delays applied in the drain.
+     - Element 63 carries data, and each dependent beat is checked against
+       the sums of every allowed outcome.
+     - ``+test=refusal``.
+   * - G3
+     - medium
+     - The latency figures looked only at a group's first beat.
+     - Every beam's own latency is timed in every group and must be
+       L + floor(b / 2) with one L per run. The specification states how
+       one latency for every beam is met and which figure each limit
+       binds.
+     - Every run, and the printed ``latency_cycles`` (21) and
+       ``latency_spread_cycles`` (0).
+   * - G4
+     - medium
+     - ``STATUS`` bits 0 and 1 had no exact cycle in the specification,
+       so the bench masked them over windows of up to 16 cycles.
+     - The specification gives both bits and the read's sampling cycle
+       against the accepting ``aclk`` edge, and the bench compares every
+       bit of every read.
+     - ``+test=hold``, ``+test=gate``, ``+test=registers``.
+   * - G5
+     - low
+     - The first cycle after a core reset had two differing sentences in
+       the specification and no test.
+     - One rule, with its two examples.
+     - Open in the bench: no run sets the gate in the last reset cycle and
+       the first cycle after it.
+   * - G6
+     - low
+     - Checks at reset edges were skipped silently.
+     - Each skipped check is counted and printed with its reason in every
+       run, and listed in the testbench notes.
+     - Every run's log.
+   * - G7
+     - low
+     - Tile port cases that the top can't reach were unspecified.
+     - The tile's section of the specification lists what the top
+       guarantees on the configuration ports.
+     - Open in the bench: no assertion holds the top to those guarantees
+       yet.
+   * - G8
+     - low
+     - The runs table and README called a run signed off while an own
+       check failed, the tile's IR drop named no run, and the testbench
+       notes gave figures that nothing counted.
+     - The runs table and README say signed off only where every level
+       and every own check passed; the case generator counts and prints
+       the rounding ties.
+     - The README's status and the case files' headers.
