@@ -526,10 +526,12 @@ specification, or is listed as open.
      - Mutant survivors were not listed by name, and the tile's scores
        named none.
      - The testbench notes list every survivor at both levels with the
-       reason no port shows it. The bypass mux's select stuck at 0, drawn
-       at the top after the mux became a cell, has no test yet and is
-       listed as open in the README.
-     - The mutants check of both levels.
+       reason no port shows it, and leave them to a proof of equivalence,
+       which is not done. The bypass mux's select stuck at 0, drawn at the
+       top once the mux became a cell, is now caught by scan-mode resets
+       that only a bypassed synchronizer passes.
+     - The mutants check of both levels; ``+test=reset_core`` and
+       ``+test=reset_axi`` for the bypass.
    * - G2
      - medium
      - The refusal run silenced element 63, so its sums could not show
@@ -560,8 +562,7 @@ specification, or is listed as open.
      - The first cycle after a core reset had two differing sentences in
        the specification and no test.
      - One rule, with its two examples.
-     - Open in the bench: no run sets the gate in the last reset cycle and
-       the first cycle after it.
+     - Both examples in the bench (``+test=reset_core``).
    * - G6
      - low
      - Checks at reset edges were skipped silently.
@@ -573,8 +574,9 @@ specification, or is listed as open.
      - Tile port cases that the top can't reach were unspecified.
      - The tile's section of the specification lists what the top
        guarantees on the configuration ports.
-     - Open in the bench: no assertion holds the top to those guarantees
-       yet.
+     - Open: sign-off runs the bench on the top's ports alone, so an
+       assertion on the tiles' ports would have to sit in the RTL, and
+       none is written yet.
    * - G8
      - low
      - The runs table and README called a run signed off while an own
