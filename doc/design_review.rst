@@ -466,9 +466,9 @@ folder.
        registers 0.155 ns apart at the slow corner, against the 0.15 ns
        limit.
      - None needed. Flat timing across both levels' sign-off netlists and
-       parasitics puts them 0.035 ns apart at the slow corner and 0.052 ns
-       at the fast corner on the final floorplan-4 layout. The reviewer's
-       figure came from an earlier trial layout and the flow's estimate.
+       parasitics puts them 0.140 ns apart at the slow corner and 0.049 ns
+       at the fast corner on the final floorplan-4 layout with its metal
+       fill (make-signoff-5), within the limit but with little to spare.
      - Flat timing's clock check in every ``make signoff``.
    * - P9
      - low

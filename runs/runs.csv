@@ -21,3 +21,5 @@ tile-route-3,2026-12-20,68e6e61,mbf_tile,routed,0.348,0.000,0.054,0,0,21841,4322
 top-route-5,2026-12-20,68e6e61,mbf_top,routed,0.771,0.000,0.058,0,0,13011,238196,record floorplan-4; 3033.60 x 1896.00 um die; 53.1% utilization; 495 tracks over the share at global route with no edge short; slow and fast corners on extracted wires
 handoff-1,2026-12-20,7788f59,mbf_top,hand-off,0.590,0.000,0.082,,,,,record handoff-1; make handoff on a clean make signoff build of commit 57caab4 with the figures of make-signoff-4: views of both levels in func and shift at three corners within 21 ps of flat timing; plain SDC read back to sign-off's slack; every check passed and each failed on its changed input; 5 min 43 s
 fill-1,2026-12-20,db05543,mbf_top,filled,1.175,0.000,0.063,0,49,13407,240642,record fill-1; metal fill by the platform's rules on Metal1 to TopMetal1 (the tile Metal1 to Metal4); top rebuilt from its floorplan on the filled tile's views; sign-off drc fails on density rules alone (49 markers at the top: global Activ and Metal1 to Metal4 and TopMetal2 and 43 windows on Metal2 to Metal4; 7 global minimums at the tile); lvs connections clean at both levels but the top's inside/mbf_tile unchecked while the tile's drc fails; tile slack unchanged as sign-off's extraction leaves the fill out
+make-signoff-5,2026-12-20,dd3357e,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record make-signoff-5; clean make signoff with --record; SIGNOFF PASS (28 checks); 57.9% of a 967.68 x 771.12 um core; 983.04 x 786.24 um outline; IR 0.146%; 23.7 mW
+make-signoff-5,2026-12-20,dd3357e,mbf_top,sign-off open on density,0.348,0.000,0.089,0,0,13469,244802,record make-signoff-5; clean make signoff with --record; SIGNOFF OPEN (29 passed; drc open on the pending density rows); 3033.60 x 1896.00 um die; 53.5% utilization; own checks 8 of 8; flat +0.348/+0.077 ns; handoff clock gap 0.140 ns slow

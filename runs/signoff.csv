@@ -3,38 +3,38 @@ mbf_tile,bench_beams,5
 mbf_tile,bench_latency_cycles,21
 mbf_tile,bench_latency_spread_cycles,0
 mbf_tile,bench_sums_per_16_cycles,20
-mbf_tile,bench_traffic_end_ns,36143
-mbf_tile,bench_traffic_start_ns,29066
-mbf_tile,cell_area_um2,430122
-mbf_tile,core_area_um2,743904
-mbf_tile,die_area_um2,770626
+mbf_tile,bench_traffic_end_ns,36218
+mbf_tile,bench_traffic_start_ns,29141
+mbf_tile,cell_area_um2,432237
+mbf_tile,core_area_um2,746197
+mbf_tile,die_area_um2,772905
 mbf_tile,excepted_endpoints,0
 mbf_tile,exceptions,2
-mbf_tile,hold_slack_ns,0.065415
+mbf_tile,hold_slack_ns,0.053248
 mbf_tile,period_ns,7.5
-mbf_tile,power_mw,23.3603
-mbf_tile,setup_slack_ns,0.438773
-mbf_tile,synth_cells,18009
-mbf_tile,timed_endpoints,24632
-mbf_tile,wire_length_um,1.08089e+06
+mbf_tile,power_mw,23.7074
+mbf_tile,setup_slack_ns,0.495711
+mbf_tile,synth_cells,18059
+mbf_tile,timed_endpoints,24592
+mbf_tile,wire_length_um,1.08851e+06
 mbf_top,bench_beams,5
 mbf_top,bench_latency_cycles,21
 mbf_top,bench_latency_spread_cycles,0
 mbf_top,bench_sums_per_16_cycles,20
 mbf_top,bench_traffic_end_ns,36218
 mbf_top,bench_traffic_start_ns,29141
-mbf_top,cell_area_um2,241965
-mbf_top,core_area_um2,5.93091e+06
-mbf_top,die_area_um2,5.93886e+06
-mbf_top,excepted_endpoints,4500
+mbf_top,cell_area_um2,244802
+mbf_top,core_area_um2,5.74497e+06
+mbf_top,die_area_um2,5.75171e+06
+mbf_top,excepted_endpoints,4534
 mbf_top,exceptions,8
-mbf_top,hold_slack_ns,0.081583
+mbf_top,hold_slack_ns,0.089457
 mbf_top,latency_spread_between_runs_cycles,0
 mbf_top,max_delays_ns,27.5
 mbf_top,period_ns,7.5
-mbf_top,power_mw,163.197
-mbf_top,setup_slack_ns,0.590136
+mbf_top,power_mw,164.318
+mbf_top,setup_slack_ns,0.348305
 mbf_top,sums_per_frame_over_4_per_beam,0
-mbf_top,synth_cells,4688
-mbf_top,timed_endpoints,15656
-mbf_top,wire_length_um,2.19283e+06
+mbf_top,synth_cells,4630
+mbf_top,timed_endpoints,15829
+mbf_top,wire_length_um,1.9609e+06
