@@ -1424,7 +1424,7 @@ module mbf_tb;
   // handoff of a transfer, and stays low for the 30 ns minimum or longer.
   // The bins count the trials by the clk cycle of the fall, relative to the
   // clk edge on which the core takes the request (AXI reset) or to the aclk
-  // edge on which the core's response reaches the slave (core reset).
+  // edge that accepts the transfer (core reset).
 
   localparam int SWEEP_LOW = -16;
   localparam int SWEEP_BINS = 40;
@@ -1477,19 +1477,17 @@ module mbf_tb;
     sweep_dropped = 0;
   endtask
 
-  task automatic sweep_check(input string name, input int low, input int high);
+  function automatic int sweep_missing(input string name, input int kind, input int low, input int high);
     int missing;
     missing = 0;
-    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
-      for (int bin = low; bin <= high; bin++) begin
-        if (sweep_hits[kind][bin - SWEEP_LOW] == 0) begin
-          $display("%s sweep: no pin fall %0d cycles from the handoff of transfer kind %0d", name, bin, kind);
-          missing++;
-        end
+    for (int bin = low; bin <= high; bin++) begin
+      if (bin < SWEEP_LOW || bin >= SWEEP_LOW + SWEEP_BINS || sweep_hits[kind][bin - SWEEP_LOW] == 0) begin
+        $display("%s sweep: no pin fall %0d cycles from the handoff of transfer kind %0d", name, bin, kind);
+        missing++;
       end
     end
-    if (missing != 0) fail($sformatf("%s sweep left %0d cycles around the handoff untried", name, missing));
-  endtask
+    return missing;
+  endfunction
 
   // The drive is 7.5 clk periods after an aclk edge, so the request is
   // accepted 10 cycles after it and taken by the core on the next clk edge.
@@ -1542,7 +1540,7 @@ module mbf_tb;
     read_reg(address);
     if (kind == 4) write_ok(12'h004, 32'h0000_0004);
     if (core_assert_between(fall_cycle - 1, accepted - 1)) sweep_held++;
-    else sweep_record(kind, int'(fall_cycle - 1 - (accepted + response_latency[kind])));
+    else sweep_record(kind, int'(fall_cycle - 1 - accepted));
     if (caught) sweep_caught++;
     if (sweep_trace)
       $display("core reset sweep: transfer %0d to %03h, pin falls in cycle %0d, accepted in cycle %0d%s",
@@ -1550,7 +1548,7 @@ module mbf_tb;
   endtask
 
   task automatic axi_sweep();
-    int index;
+    int index, missing;
     sweep_clear();
     outside_resets = 1'b1;
     index = 0;
@@ -1563,29 +1561,53 @@ module mbf_tb;
     outside_resets = 1'b0;
     $display("AXI reset sweep: %0d trials, %0d requests withdrawn before acceptance, %0d transfers dropped",
              index, sweep_held, sweep_dropped);
-    sweep_check("AXI reset", -4, 4);
+    missing = 0;
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) missing += sweep_missing("AXI reset", kind, -4, 4);
+    if (missing != 0) fail($sformatf("AXI reset sweep left %0d cycles around the handoff untried", missing));
     if (sweep_held == 0) fail("AXI reset sweep: no request met the reset before its acceptance");
     if (sweep_dropped == 0) fail("AXI reset sweep: no transfer was dropped");
   endtask
 
-  task automatic core_sweep();
-    int index;
-    sweep_clear();
+  // Response latency is not part of the interface, so each kind's is
+  // measured first and the trials reach 4 cycles past its response.
+  task automatic measure_response_latency();
     for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
       sweep_transfer(kind, sweep_address(kind, 63));
       response_latency[kind] = int'(last_response_edge - accept_cycle);
+      $display("response of transfer kind %0d on the aclk edge %0d cycles after its acceptance",
+               kind, response_latency[kind]);
+      if (response_latency[kind] + 4 >= SWEEP_LOW + SWEEP_BINS)
+        fail($sformatf("reset sweeps have no bin %0d cycles after an acceptance", response_latency[kind] + 4));
     end
     write_ok(12'h004, 32'h0000_0004);
+  endtask
+
+  function automatic int longest_response();
+    int longest;
+    longest = 0;
+    for (int kind = 0; kind < SWEEP_KINDS; kind++)
+      if (response_latency[kind] > longest) longest = response_latency[kind];
+    return longest;
+  endfunction
+
+  task automatic core_sweep();
+    int index, missing;
+    sweep_clear();
+    measure_response_latency();
     index = 0;
-    for (int offset = -6; offset <= 8; offset++) begin
+    for (int offset = -6; offset <= longest_response() + 4; offset++) begin
       for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+        if (offset > response_latency[kind] + 4) continue;
         core_sweep_trial(kind, offset, index);
         index++;
       end
     end
     $display("core reset sweep: %0d trials, %0d requests held off, %0d transfers caught",
              index, sweep_held, sweep_caught);
-    sweep_check("core reset", -6, 2);
+    missing = 0;
+    for (int kind = 0; kind < SWEEP_KINDS; kind++)
+      missing += sweep_missing("core reset", kind, -4, response_latency[kind] + 2);
+    if (missing != 0) fail($sformatf("core reset sweep left %0d cycles around the handoff untried", missing));
     if (sweep_held == 0) fail("core reset sweep: no request was held off by the reset");
     if (sweep_caught == 0) fail("core reset sweep: no transfer was caught by the reset");
   endtask
