@@ -49,10 +49,10 @@ class CaseFile:
         self.configs.append((Config(self.beams, list(delay_words), [list(w) for w in steer_words]), note))
         return len(self.configs)
 
-    def segment(self, stimulus, config_id, note):
+    def segment(self, stimulus, config_id, note, prev_gate=0):
         stimulus.idle(TAIL_CYCLES)
         config = self.configs[config_id - 1][0] if config_id else Config(self.beams)
-        expected = simulate(stimulus.cycles, config)
+        expected = simulate(stimulus.cycles, config, prev_gate)
         while expected and expected[-1].cycle + 8 > len(stimulus.cycles):
             stimulus.idle(8)
         self.segments.append((stimulus.cycles, config_id, expected, note))
@@ -456,6 +456,25 @@ def run_reset_core(beams):
     stimulus.idle(4)
     stimulus.beats(uniform_beats(rng, 3 * BEATS_PER_FRAME))
     case.segment(stimulus, 0, "a firing with the cleared configuration that a core reset cuts in an output beat")
+
+    # Played from the first cycle after a core reset's release edge. The
+    # first cycle can't start a firing, so it counts as following a high gate.
+    stimulus = Stimulus()
+    stimulus.beats(uniform_beats(rng, 2 * BEATS_PER_FRAME))
+    stimulus.idle(3)
+    stimulus.beats(uniform_beats(rng, 2 * BEATS_PER_FRAME))
+    number = case.segment(stimulus, 0, "the gate high from the first cycle after the core reset, which starts"
+                          " nothing, then a firing after 3 cycles with the gate low", prev_gate=1)
+    expected = case.segments[number][2]
+    assert expected and min(b.last_beat_cycle for b in expected) == 2 * BEATS_PER_FRAME + 3 + 3
+
+    stimulus = Stimulus()
+    stimulus.idle(1)
+    stimulus.beats(uniform_beats(rng, 2 * BEATS_PER_FRAME))
+    number = case.segment(stimulus, 0, "the gate low in the first cycle after the core reset and high from the"
+                          " second, which starts a firing", prev_gate=1)
+    expected = case.segments[number][2]
+    assert expected and min(b.last_beat_cycle for b in expected) == 4
     return case
 
 

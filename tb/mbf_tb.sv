@@ -393,7 +393,6 @@ module mbf_tb;
       fire_hist[here] = afe_gate;
       if (afe_gate && !afe_valid) begin
         hold_hist[here] = 1'b1;
-        underrun_hold();
       end
       if (afe_gate && afe_valid && in_firing) begin
         if (beat_count % 4 == 3) begin
@@ -435,11 +434,30 @@ module mbf_tb;
     return 1'b0;
   endfunction
 
+  // STATUS bit 1 cycle by cycle. A hold on the port in cycle c sets it from
+  // cycle c + 2, a clear accepted on the aclk edge that ends cycle a clears it
+  // from cycle a + 3, a set wins over a clear in the same cycle, and the
+  // core reset holds it at 0. Computed on the edge that ends each cycle, from
+  // clears that the AXI monitor entered on the aclk edge after their acceptance.
+
+  bit underrun_hist [HISTORY];
+  bit underrun_clear_hist [HISTORY];
+  longint underrun_clear_accepted = -1;
+
+  always @(posedge clk) begin
+    int here;
+    here = slot(cycle);
+    if (core_low_hist[here]) underrun_hist[here] = 1'b0;
+    else if (hold_hist[slot(cycle - 2)]) underrun_hist[here] = 1'b1;
+    else if (underrun_clear_hist[here]) underrun_hist[here] = 1'b0;
+    else underrun_hist[here] = underrun_hist[slot(cycle - 1)];
+    underrun_clear_hist[here] = 1'b0;
+  end
+
   // Register shadow
 
   logic [4:0] shadow_delay [0:63];
   logic [26:0] shadow_steer [0:MAX_BEAMS-1][0:63];
-  int underrun_state = 0;
   bit refused_flag = 1'b0;
   bit dropped_pending = 1'b0;
   bit dropped_taken = 1'b0;
@@ -447,19 +465,11 @@ module mbf_tb;
   int dropped_taken_count = 0;
   int dropped_untaken_count = 0;
 
-  longint clear_decision = -100000;
-
-  // A hold sets the flag a cycle or two later, so a clear within 8 cycles of one leaves it unknown.
-  task automatic underrun_hold();
-    underrun_state = (cycle > clear_decision + 8) ? 1 : 2;
-  endtask
-
   task automatic clear_shadow();
     for (int e = 0; e < 64; e++) begin
       shadow_delay[e] = '0;
       for (int b = 0; b < MAX_BEAMS; b++) shadow_steer[b][e] = '0;
     end
-    underrun_state = 0;
     refused_flag = 1'b0;
   endtask
 
@@ -638,7 +648,6 @@ module mbf_tb;
           if (decision_count < 256) decisions[decision_count] = accept_cycle + 2;
           decision_count++;
         end
-        if (kind == 2 && data[1] && strobe == 4'hF) clear_decision = accept_cycle + 2;
       end
       if (s_axi_bvalid === 1'b1 && first_valid < 0) begin
         first_valid = cycle;
@@ -675,11 +684,7 @@ module mbf_tb;
     kind = decode(address, beam, element);
     if (outcome == 0) begin
       case (kind)
-        2: begin
-          if (data[1]) underrun_state = hold_between(accept_cycle + 11, cycle - 1) ? 1 :
-                                        hold_between(accept_cycle - 6, accept_cycle + 10) ? 2 : 0;
-          if (data[2]) refused_flag = 1'b0;
-        end
+        2: if (data[2]) refused_flag = 1'b0;
         4: shadow_delay[element] = data[4:0];
         5: shadow_steer[beam][element] = data[26:0];
         default: fail($sformatf("write to %03h answered OKAY", address));
@@ -734,22 +739,16 @@ module mbf_tb;
     apply_write(address, data, last_resp === OKAY ? 0 : 1);
   endtask
 
-  function automatic void status_expect(input longint first_cycle, input longint last_cycle,
-                                        output logic [31:0] value, output logic [31:0] mask);
-    int active;
-    int state;
+  // STATUS as read by a transfer accepted on the aclk edge that ends cycle
+  // accepted, which reads it in the cycle after the next. Bit 2 follows the
+  // writes, whose responses all came before this read was accepted.
+  function automatic logic [31:0] status_expect(input longint accepted);
+    logic [31:0] value;
     value = '0;
-    mask = 32'hFFFF_FFFF;
-    active = active_at(first_cycle);
-    for (longint c = first_cycle + 1; c <= last_cycle; c++) begin
-      if (active_at(c) != active) active = 2;
-    end
-    if (active == 2) mask[0] = 1'b0;
-    else value[0] = active[0];
-    state = hold_between(first_cycle - 8, last_cycle) ? 2 : underrun_state;
-    if (state == 2) mask[1] = 1'b0;
-    else value[1] = state[0];
+    value[0] = active_at(accepted + 2) != 0;
+    value[1] = underrun_hist[slot(accepted + 2)];
     value[2] = refused_flag;
+    return value;
   endfunction
 
   // Checked on the edge that first samples rvalid; the monitor holds the
@@ -757,7 +756,7 @@ module mbf_tb;
   task automatic read_response(input logic [11:0] address);
     int beam, element, kind;
     string note;
-    logic [31:0] expected, mask;
+    logic [31:0] expected;
     logic [1:0] expected_resp;
     last_caught = core_assert_between(accept_cycle, last_response_edge - 1);
     if (last_caught) begin
@@ -770,16 +769,15 @@ module mbf_tb;
     if (core_assert_between(last_response_edge, cycle - 1)) return;
     kind = decode(address, beam, element);
     expected_resp = (kind == 0) ? SLVERR : OKAY;
-    mask = 32'hFFFF_FFFF;
     expected = shadow_value(address);
-    if (kind == 2) status_expect(accept_cycle, cycle, expected, mask);
-    if (last_resp !== expected_resp || (last_rdata & mask) !== (expected & mask)) begin
+    if (kind == 2) expected = status_expect(accept_cycle);
+    if (last_resp !== expected_resp || last_rdata !== expected) begin
       note = "";
       if (dropped_pending && (address == dropped_address || kind == 2))
         note = dropped_taken ? ", after an AXI reset dropped a write handed to the core before its assertion edge"
                              : ", after an AXI reset dropped a write accepted on its assertion edge";
-      fail($sformatf("read of %03h accepted in cycle %0d: %0d %08h, expected %0d %08h (mask %08h)%s",
-                     address, accept_cycle, last_resp, last_rdata, expected_resp, expected, mask, note));
+      fail($sformatf("read of %03h accepted in cycle %0d: %0d %08h, expected %0d %08h%s",
+                     address, accept_cycle, last_resp, last_rdata, expected_resp, expected, note));
     end
   endtask
 
@@ -982,7 +980,7 @@ module mbf_tb;
     expected_resp = (caught || kind == 0) ? SLVERR : OKAY;
     expected = shadow_value(open_address);
     mask = 32'hFFFF_FFFF;
-    if (kind == 2) status_expect(open_accept, assertion_cycle, expected, mask);
+    if (kind == 2) expected = status_expect(open_accept);
     // A caught read carries no data, and one met by a core reset since has
     // been read from registers that the bench has cleared already.
     if (caught || core_assert_between(open_accept, cycle - 1)) mask = '0;
@@ -1006,8 +1004,16 @@ module mbf_tb;
                cycle, axi_awvalid, s_axi_awready, axi_awaddr, axi_wvalid, s_axi_wready, axi_wdata, axi_wstrb,
                s_axi_bvalid, axi_bready, s_axi_bresp, axi_arvalid, s_axi_arready, axi_araddr,
                s_axi_rvalid, axi_rready, s_axi_rresp, s_axi_rdata);
-    axi_low_now = axi_low_hist[slot(cycle)];
+    // With the synchronizers bypassed, a pin that fell within the cycle has
+    // already cleared the slave.
+    axi_low_now = axi_low_hist[slot(cycle)] || (scan_mode === 1'b1 && aresetn !== 1'b1);
     core_low_now = core_low_hist[slot(cycle)];
+    // An underrun clear takes effect unless the AXI reset asserted on the edge that accepted it.
+    if (underrun_clear_accepted >= 0) begin
+      if (!axi_assert_hist[slot(underrun_clear_accepted)])
+        underrun_clear_hist[slot(underrun_clear_accepted + 3)] = 1'b1;
+      underrun_clear_accepted = -1;
+    end
     request_now = (axi_awvalid && axi_wvalid) || axi_arvalid;
     if (core_assert_hist[slot(cycle - 2)]) begin
       if (ready_before) core_resets_on_ready++;
@@ -1102,6 +1108,7 @@ module mbf_tb;
         if (read_done) read_open = 1'b0;
         if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) open_answered = 1'b1;
         if (write_accept) begin
+          if (axi_awaddr == 12'h004 && axi_wstrb == 4'hF && axi_wdata[1]) underrun_clear_accepted = cycle;
           write_open = 1'b1;
           open_write = 1'b1;
           open_answered = 1'b0;
@@ -1158,7 +1165,7 @@ module mbf_tb;
     // edge. The cycle that begins on the assertion edge still carries what
     // was computed before it, and no group in flight is completed.
     if (core_low_hist[slot(cycle - 1)]) begin
-      if (expect_index < expect_end) begin
+      if (expect_index < expect_end && segment_start < cycle) begin
         if (expect_cycle(expect_index) == cycle) begin
           if (case_mem[expect_index][64]) core_resets_cutting_first++;
           else core_resets_cutting_valid++;
@@ -1255,6 +1262,12 @@ module mbf_tb;
   endtask
 
   task automatic play(input int number, input bit set_config);
+    play_from(number, set_config, 1'b0);
+  endtask
+
+  // With now set, called on a falling edge, the segment's first cycle is the
+  // one under way.
+  task automatic play_from(input int number, input bit set_config, input bit now);
     int descriptor, control, data, length;
     logic [191:0] word;
     descriptor = segment_base + number;
@@ -1263,8 +1276,12 @@ module mbf_tb;
     data = field(descriptor, 2);
     if (set_config) configure(field(descriptor, 5));
     if (expect_index != expect_end) fail("previous segment still has output due");
-    @(posedge clk);
-    segment_start = cycle + 1;
+    if (now) begin
+      segment_start = in_progress();
+    end else begin
+      @(posedge clk);
+      segment_start = cycle + 1;
+    end
     if (number == window_segment) begin
       window_low = segment_start + window_offset;
       window_high = window_low + 16 * 32;
@@ -1274,7 +1291,7 @@ module mbf_tb;
     expect_end = expect_index + field(descriptor, 4);
     segment_running = 1'b1;
     for (int i = 0; i < length; i++) begin
-      @(negedge clk);
+      if (!now || i != 0) @(negedge clk);
       word = case_mem[control + i];
       afe_gate = word[0];
       afe_valid = word[1];
@@ -1400,6 +1417,21 @@ module mbf_tb;
         release_core_reset();
       end
     join
+  endtask
+
+  // Plays a segment from the first cycle after a core reset, with the gate
+  // low in the reset's last cycle
+  task automatic play_after_core_reset(input int number);
+    @(negedge clk);
+    afe_gate = 1'b0;
+    afe_valid = 1'b0;
+    afe_data = '0;
+    @(posedge aclk);
+    #(period_ns * random_phase() / 2.0);
+    rst_n = 1'b0;
+    wait_cycles(6);
+    release_core_reset();
+    play_from(number, 1'b0, 1'b1);
   endtask
 
   // Checks shared by the runs
@@ -1875,6 +1907,12 @@ module mbf_tb;
     if (core_resets_on_request < 2) fail("no core reset was asserted on an edge that first samples a request");
     if (core_releases_on_request < 2) fail("no core release edge met a pending request");
 
+    // The first cycle after a core reset: a gate high from it starts no
+    // firing, and one low in it and high from the second cycle starts a
+    // firing in the second cycle.
+    play_after_core_reset(4);
+    play_after_core_reset(5);
+
     // rst_n falling in every clk cycle around a transfer's response
     core_sweep();
     read_reg(12'h004);
@@ -2035,6 +2073,100 @@ module mbf_tb;
                      last_rdata[2], data, strobe, address, accepted, flag));
   endtask
 
+  // STATUS bits 0 and 1 at their edges. The AFE port carries only holds
+  // here, which deliver no beat. The readies rise one aclk cycle before the
+  // accepting edge, so the falling edge that first sees them is in cycle
+  // A - 1 of the transfer's edge A, counted as the cycles that begin on it.
+
+  task automatic wait_ready_seen(input bit write_side);
+    do @(negedge clk);
+    while ((write_side ? s_axi_awready : s_axi_arready) !== 1'b1);
+  endtask
+
+  task automatic gate_pulse(input int high_cycles, output longint fall);
+    afe_gate = 1'b1;
+    afe_valid = 1'b0;
+    afe_data = '0;
+    repeat (high_cycles) @(negedge clk);
+    afe_gate = 1'b0;
+    fall = in_progress();
+  endtask
+
+  task automatic status_edges();
+    int hits [0:31];
+    longint fall, read_at;
+    int missing;
+
+    // Holds in cycles A - 2 to A + 1 of a clear of bit 1 accepted on edge A
+    for (int position = -2; position <= 1; position++) begin
+      write_ok(12'h004, 32'h0000_0002);
+      @(negedge clk);
+      fork
+        axi_write(12'h004, 32'h0000_0002, 4'hF, 0, NO_RESET);
+        begin
+          wait_ready_seen(1'b1);
+          repeat (position + 2) @(negedge clk);
+          afe_gate = 1'b1;
+          afe_valid = 1'b0;
+          @(negedge clk);
+          afe_gate = 1'b0;
+        end
+      join
+      read_reg(12'h004);
+      if (last_rdata[1] !== (position >= 0))
+        fail($sformatf("STATUS bit 1 %b after a hold in cycle A %s %0d of a clear accepted on edge A",
+                       last_rdata[1], position < 0 ? "-" : "+", position < 0 ? -position : position));
+      wait_cycles(16);
+    end
+
+    // Reads around the drain's end, also with the gate rising again 1, 12
+    // and 13 cycles after it fell, in the drain, in its last cycle and in
+    // the first cycle after it
+    for (int variant = 0; variant < 4; variant++) begin
+      int gap;
+      longint again;
+      bit expected;
+      gap = (variant == 1) ? 1 : (variant == 2) ? 12 : (variant == 3) ? 13 : 0;
+      for (int i = 0; i < 32; i++) hits[i] = 0;
+      for (int delay = 0; delay < 36; delay++) begin
+        wait_cycles(30);
+        write_ok(12'h004, 32'h0000_0002);
+        repeat (1 + delay % 2) @(negedge clk);
+        again = -1;
+        fork
+          begin
+            gate_pulse(3, fall);
+            if (gap != 0) begin
+              repeat (gap) @(negedge clk);
+              again = in_progress();
+              afe_gate = 1'b1;
+              repeat (2) @(negedge clk);
+              afe_gate = 1'b0;
+            end
+          end
+          begin
+            repeat (3 + delay / 2) @(negedge clk);
+            read_reg(12'h004);
+          end
+        join
+        read_at = accept_cycle + 2;
+        if (read_at - fall >= 0 && read_at - fall < 32) hits[int'(read_at - fall)]++;
+        expected = read_at - fall <= 12 || (again >= 0 && read_at > again && read_at <= again + 14);
+        if (last_rdata[0] !== expected)
+          fail($sformatf("STATUS bit 0 %b read %0d cycles after the gate fell, gate high again %0d cycles after it fell",
+                         last_rdata[0], read_at - fall, gap));
+      end
+      missing = 0;
+      for (int offset = 11; offset <= 14; offset++) begin
+        if (hits[offset] == 0) begin
+          $display("no STATUS read %0d cycles after the gate fell, gate high again %0d cycles after it fell", offset, gap);
+          missing++;
+        end
+      end
+      if (missing != 0) fail($sformatf("%0d cycles around the end of the drain not read", missing));
+    end
+  endtask
+
   task automatic run_registers();
     logic [11:0] unmapped [0:13];
     logic [3:0] strobes [0:5];
@@ -2116,6 +2248,7 @@ module mbf_tb;
     end
 
     // STATUS clears, bit 0 read-only
+    status_edges();
     read_reg(12'h004);
     write_ok(12'h004, 32'h0000_0001);
     read_reg(12'h004);
