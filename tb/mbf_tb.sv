@@ -2395,6 +2395,100 @@ module mbf_tb;
                      last_rdata[2], data, strobe, address, accepted, flag));
   endtask
 
+  // STATUS bits 0 and 1 at their edges. The AFE port carries only holds
+  // here, which deliver no beat. The readies rise one aclk cycle before the
+  // accepting edge, so the falling edge that first sees them is in cycle
+  // A - 1 of the transfer's edge A, counted as the cycles that begin on it.
+
+  task automatic wait_ready_seen(input bit write_side);
+    do @(negedge clk);
+    while ((write_side ? s_axi_awready : s_axi_arready) !== 1'b1);
+  endtask
+
+  task automatic gate_pulse(input int high_cycles, output longint fall);
+    afe_gate = 1'b1;
+    afe_valid = 1'b0;
+    afe_data = '0;
+    repeat (high_cycles) @(negedge clk);
+    afe_gate = 1'b0;
+    fall = in_progress();
+  endtask
+
+  task automatic status_edges();
+    int hits [0:31];
+    longint fall, read_at;
+    int missing;
+
+    // Holds in cycles A - 2 to A + 1 of a clear of bit 1 accepted on edge A
+    for (int position = -2; position <= 1; position++) begin
+      write_ok(12'h004, 32'h0000_0002);
+      @(negedge clk);
+      fork
+        axi_write(12'h004, 32'h0000_0002, 4'hF, 0, NO_RESET);
+        begin
+          wait_ready_seen(1'b1);
+          repeat (position + 2) @(negedge clk);
+          afe_gate = 1'b1;
+          afe_valid = 1'b0;
+          @(negedge clk);
+          afe_gate = 1'b0;
+        end
+      join
+      read_reg(12'h004);
+      if (last_rdata[1] !== (position >= 0))
+        fail($sformatf("STATUS bit 1 %b after a hold in cycle A %s %0d of a clear accepted on edge A",
+                       last_rdata[1], position < 0 ? "-" : "+", position < 0 ? -position : position));
+      wait_cycles(16);
+    end
+
+    // Reads around the drain's end, also with the gate rising again 1, 12
+    // and 13 cycles after it fell, in the drain, in its last cycle and in
+    // the first cycle after it
+    for (int variant = 0; variant < 4; variant++) begin
+      int gap;
+      longint again;
+      bit expected;
+      gap = (variant == 1) ? 1 : (variant == 2) ? 12 : (variant == 3) ? 13 : 0;
+      for (int i = 0; i < 32; i++) hits[i] = 0;
+      for (int delay = 0; delay < 36; delay++) begin
+        wait_cycles(30);
+        write_ok(12'h004, 32'h0000_0002);
+        repeat (1 + delay % 2) @(negedge clk);
+        again = -1;
+        fork
+          begin
+            gate_pulse(3, fall);
+            if (gap != 0) begin
+              repeat (gap) @(negedge clk);
+              again = in_progress();
+              afe_gate = 1'b1;
+              repeat (2) @(negedge clk);
+              afe_gate = 1'b0;
+            end
+          end
+          begin
+            repeat (3 + delay / 2) @(negedge clk);
+            read_reg(12'h004);
+          end
+        join
+        read_at = accept_cycle + 2;
+        if (read_at - fall >= 0 && read_at - fall < 32) hits[int'(read_at - fall)]++;
+        expected = read_at - fall <= 12 || (again >= 0 && read_at > again && read_at <= again + 14);
+        if (last_rdata[0] !== expected)
+          fail($sformatf("STATUS bit 0 %b read %0d cycles after the gate fell, gate high again %0d cycles after it fell",
+                         last_rdata[0], read_at - fall, gap));
+      end
+      missing = 0;
+      for (int offset = 11; offset <= 14; offset++) begin
+        if (hits[offset] == 0) begin
+          $display("no STATUS read %0d cycles after the gate fell, gate high again %0d cycles after it fell", offset, gap);
+          missing++;
+        end
+      end
+      if (missing != 0) fail($sformatf("%0d cycles around the end of the drain not read", missing));
+    end
+  endtask
+
   task automatic run_registers();
     logic [11:0] unmapped [0:13];
     logic [3:0] strobes [0:5];
@@ -2476,6 +2570,7 @@ module mbf_tb;
     end
 
     // STATUS clears, bit 0 read-only
+    status_edges();
     read_reg(12'h004);
     write_ok(12'h004, 32'h0000_0001);
     read_reg(12'h004);
