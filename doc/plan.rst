@@ -530,8 +530,10 @@ one's, since hold binds there. The core reset's synchronizer runs on
 drives a reset pin is not counted as a handoff register, or the whole core
 would set the target (run record make-signoff-3). Flat timing across both
 levels' sign-off netlists and parasitics finds the two sides of the
-handoff 0.115 ns apart at the slow corner and 0.077 ns at the fast corner,
-against a limit of 0.15 ns (run record make-signoff-4).
+handoff 0.140 ns apart at the slow corner and 0.049 ns at the fast corner,
+against a limit of 0.15 ns (run record make-signoff-5). That is close to
+the limit: the gap was 0.035 ns on floorplan 4 before metal fill changed
+the tile's views, and the top's tree was then built again against them.
 
 The tree builder gives each SRAM's two clock pins a leaf of their own,
 ahead of the registers at the macro's pins. That is the safe side for the
@@ -766,8 +768,8 @@ or an SRAM has no vias to its supply pins on either net.
 
 Sign-off computes the static drop from the activity of the testbench's
 workload run, with the supply ideal at each level's own pins. The tile
-drops 0.155% (1.85 mV on ``VDD``) and the top 0.136% (1.63 mV), each
-against its 1.5%.
+drops 0.146% (1.75 mV on ``VDD``) and the top 0.137% (1.65 mV), each
+against its 1.5% (run record make-signoff-5).
 
 Test
 ----
