@@ -10,19 +10,22 @@ specification describes what happens at every port, and this note covers
 what the chip needs around the block.
 
 Every figure below names the run that made it. Sign-off figures come from
-run record make-signoff-4. The hand-off's own figures come from run record
-handoff-1, and ``make handoff`` writes them again into ``FIGURES.txt``,
-the pin orders and ``MANIFEST.txt`` of the hand-off, so that a new layout
-can be read off those files.
+run record make-signoff-5. The hand-off's own figures come from run record
+release-1.0, whose hand-off was made on the build of make-signoff-5.
+``make handoff`` writes them again into ``FIGURES.txt``, the pin orders and
+``MANIFEST.txt`` of the hand-off, so that a new layout can be read off
+those files.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 3,082.56 x 1,926.60 um (1.6:1), with its long
-sides north and south (handoff-1). Signal pins are on three edges, as the
+The block is a rectangle of 3,033.60 x 1,896.00 um (1.6:1), with its long
+sides north and south (release-1.0). Signal pins are on three edges, as the
 specification asks: the AFE on the west, the serializer on the east, and
-AXI, clocks, resets and scan on the north. Positions are pin centres from
-the block's south-west corner (handoff-1).
+AXI, clocks, resets and scan on the north. The AFE pins stand beside the
+south strip of cells between the two tile rows, and the serializer pins
+beside the north strip, next to the collector that drives them. Positions
+are pin centres from the block's south-west corner (release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -37,24 +40,24 @@ the block's south-west corner (handoff-1).
        from south to north
      - 194
      - Metal3
-     - y = 796.74 to 877.80 um, 0.42 um apart
+     - y = 795.48 to 876.54 um, 0.42 um apart
    * - east
      - ``ser_data[0]`` to ``ser_data[63]``, ``ser_valid``, ``ser_first``,
        from south to north
      - 66
      - Metal3
-     - y = 864.36 to 891.66 um, 0.42 um apart
+     - y = 1,048.74 to 1,076.04 um, 0.42 um apart
    * - north, first channel
      - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``scan_in[7:0]``
      - 64
      - Metal2 and Metal4
-     - x = 1,002.24 to 1,041.60 um
+     - x = 985.92 to 1,025.28 um
    * - north, second channel
      - ``s_axi_ar*``, ``s_axi_r*``, ``clk``, ``aclk``, ``rst_n``,
        ``aresetn``, ``scan_en``, ``scan_mode``, ``scan_out[7:0]``
      - 64
      - Metal2 and Metal4
-     - x = 2,041.44 to 2,080.80 um
+     - x = 2,008.80 to 2,048.16 um
    * - south
      - none
      - 0
@@ -101,8 +104,8 @@ In test the chip bypasses its divider, so that both clock ports run at the
 shift clock of 25 MHz in phase. ``scan_mode`` is high throughout test.
 
 Inside the block the clocks reach their registers after the following mean
-delays from the pins (handoff-1). The port budgets below count from these
-means.
+delays from the pins (release-1.0), the same in both modes. The port
+budgets below count from these means.
 
 .. list-table::
    :header-rows: 1
@@ -112,13 +115,13 @@ means.
      - typical
      - fast
    * - ``clk``
-     - 2.433 ns
-     - 1.539 ns
-     - 1.033 ns
+     - 2.578 ns
+     - 1.622 ns
+     - 1.078 ns
    * - ``aclk``
-     - 2.399 ns
-     - 1.493 ns
-     - 0.992 ns
+     - 2.477 ns
+     - 1.540 ns
+     - 1.023 ns
 
 Resets
 ------
@@ -164,7 +167,7 @@ arrival at each interface's registers.
 
 The budgets are met with the following worst slack at the slow corner for
 setup and at the fast corner for hold, in the plain constraints of the
-hand-off (handoff-1). The reset pins are bounded by a maximum delay instead,
+hand-off (release-1.0). The reset pins are bounded by a maximum delay instead,
 with no hold check.
 
 .. list-table::
@@ -176,34 +179,34 @@ with no hold check.
      - shift setup
      - shift hold
    * - AFE
-     - +1.676 ns
-     - +0.109 ns
-     - +34.176 ns
-     - +0.109 ns
+     - +1.463 ns
+     - +0.096 ns
+     - +33.963 ns
+     - +0.096 ns
    * - serializer
-     - +1.722 ns
-     - +0.196 ns
-     - +34.222 ns
-     - +0.196 ns
+     - +2.525 ns
+     - +0.203 ns
+     - +35.025 ns
+     - +0.203 ns
    * - AXI
-     - +3.411 ns
-     - +0.114 ns
-     - +7.488 ns
-     - +0.114 ns
+     - +4.468 ns
+     - +0.139 ns
+     - +9.337 ns
+     - +0.139 ns
    * - scan
-     - +1.070 ns
-     - +0.223 ns
-     - +33.570 ns
-     - +0.223 ns
+     - +1.116 ns
+     - +0.167 ns
+     - +33.616 ns
+     - +0.167 ns
    * - resets
-     - +5.431 ns
+     - +6.224 ns
      -
-     - +7.488 ns
+     - +9.337 ns
      -
 
 Clock-to-output at the pins, with 10 fF on each output and the clock ideal
 at the block's clock pin, from the timing views of the functional mode
-(handoff-1):
+(release-1.0):
 
 .. list-table::
    :header-rows: 1
@@ -213,43 +216,72 @@ at the block's clock pin, from the timing views of the functional mode
      - typical
      - fast
    * - serializer
-     - 2.735 to 4.168 ns
-     - 1.750 to 2.564 ns
-     - 1.195 to 1.661 ns
+     - 2.841 to 3.468 ns
+     - 1.807 to 2.183 ns
+     - 1.224 to 1.464 ns
    * - AXI
-     - 2.587 to 5.743 ns
-     - 1.636 to 3.466 ns
-     - 1.109 to 2.245 ns
+     - 2.881 to 4.612 ns
+     - 1.811 to 2.849 ns
+     - 1.220 to 1.856 ns
    * - ``scan_out``
-     - 3.937 to 4.787 ns
-     - 2.507 to 2.997 ns
-     - 1.711 to 1.983 ns
+     - 4.262 to 4.812 ns
+     - 2.658 to 2.975 ns
+     - 1.761 to 1.941 ns
 
-The AXI maximum is ``s_axi_arready``, which passes the AXI reset
-synchronizer's output. In shift mode that path is shorter (4.663 ns at
+The AXI maximum is ``s_axi_awready``, which passes the AXI reset
+synchronizer's output. In shift mode that path is shorter (4.162 ns at
 the slow corner).
 
-Whole-block timing from make-signoff-4 is +0.590 ns setup at the slow
-corner and +0.082 ns hold at the fast corner in functional mode, and
-+7.488 ns and +0.082 ns in shift mode.
+Sign-off gives the block the following worst slack, with the tiles timed
+through their Liberty views (make-signoff-5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow setup
+     - slow hold
+     - typical setup
+     - typical hold
+     - fast setup
+     - fast hold
+   * - functional
+     - +0.348 ns
+     - +0.203 ns
+     - +2.241 ns
+     - +0.146 ns
+     - +2.842 ns
+     - +0.089 ns
+   * - shift
+     - +9.337 ns
+     - +0.203 ns
+     - +10.592 ns
+     - +0.146 ns
+     - +11.310 ns
+     - +0.089 ns
+
+Flat timing of both levels' netlists and parasitics in the same run agrees
+at the slow corner and gives +2.858 ns setup and +0.077 ns hold at the fast
+corner in functional mode, and +11.310 ns and +0.077 ns in shift mode
+(make-signoff-5).
 
 Scan
 ----
 
 The block has eight scan chains, all muxed-D. Chain i enters at
 ``scan_in[i]``, runs through the top's chain i and then chain i of each of
-the five tiles, and leaves at ``scan_out[i]``. A chain holds 277 or 278
-flops of the top and 504 or 505 of each tile, 2,797 to 2,802 flops in all
-(make-signoff-4), so one load takes 2,802 shift cycles, or 112 us at
+the five tiles, and leaves at ``scan_out[i]``. A chain holds 280 or 281
+flops of the top and 504 or 505 of each tile, 2,800 to 2,806 flops in all
+(make-signoff-5), so one load takes 2,806 shift cycles, or 112 us at
 25 MHz. Each chain starts with 10 to 12 ``aclk`` flops and passes one
 lockup latch, open while ``aclk`` is low, before its ``clk`` flops.
 
 ``scan_en`` high selects shift, and it also opens every clock gate.
 ``scan_mode`` high bypasses the reset synchronizers. ``scan_en`` drives
 every flop of the block through a long buffer tree. In the shift view it
-must settle 10.83 ns before the clock edge at the pins and stay 1.52 ns
-after it, at the slow corner (handoff-1). A shift simulation through all
-eight chains of both levels' routed netlists passes (make-signoff-4).
+must settle 10.67 ns before the clock edge at the pins and stay 1.40 ns
+after it, at the slow corner (release-1.0). A shift simulation through all
+eight chains of both levels' routed netlists passes (make-signoff-5).
 
 The SRAMs have no test access. Their BIST ports are tied off (see below),
 so the chains cover the logic around the SRAMs but not the arrays.
@@ -258,8 +290,9 @@ Power
 -----
 
 The block's supply pins are ``VDD`` and ``VSS``, on TopMetal1 alone, each
-as 43 vertical straps across the whole block (handoff-1). The straps come in
-pairs of 4.0 um with 4.0 um between them at a 74.23 um pitch. TopMetal2 is
+as 41 vertical straps across the whole block and three short pieces over
+the row of SRAMs, 44 pin shapes a net (release-1.0). The straps come in
+pairs of 4.0 um with 4.0 um between them at a 73.06 um pitch. TopMetal2 is
 left to the chip, which can run its own grid over the block there and join
 the TopMetal1 pins with its vias.
 
@@ -267,35 +300,75 @@ Inside the block the top's Metal1 rails join TopMetal1 through via stacks,
 every SRAM has Metal5 straps, and each tile has a Metal4 and Metal5 grid
 with its pins on Metal5, which the TopMetal1 straps cross. The
 specification's 3% static drop per rail is shared out as 1.5% in the tiles
-and 1.5% in the top. Sign-off finds 0.155% in each tile's own grid and
-0.136% in the top's, with the supply ideal at each level's pins and the
-activity of the testbench's workload (make-signoff-4). By that allocation
+and 1.5% in the top. Sign-off finds 0.146% in each tile's own grid and
+0.137% in the top's, with the supply ideal at each level's pins and the
+activity of the testbench's workload (make-signoff-5). By that allocation
 the whole 3% is spent inside the block. By the measured drops, which add,
-the block uses 0.29% from its TopMetal1 pins down, so a chip that holds
-each rail to 3% from its bumps has 2.71% left for its own grid down to
+the block uses 0.28% from its TopMetal1 pins down, so a chip that holds
+each rail to 3% from its bumps has 2.72% left for its own grid down to
 those pins.
 
-The block draws 163.2 mW on that workload at the typical corner, 23.4 mW
-of it in each tile (make-signoff-4). That is a mean current of about
-136 mA in each of ``VDD`` and ``VSS`` at 1.20 V. Peak current was not
+The block draws 164.3 mW on that workload at the typical corner, 23.7 mW
+of it in each tile (make-signoff-5). That is a mean current of about
+137 mA in each of ``VDD`` and ``VSS`` at 1.20 V. Peak current was not
 analysed.
 
 Fill and density
 ----------------
 
-.. note::
+Both levels carry metal fill from the platform's fill rules, kept 5 um
+inside each outline (fill-1, make-signoff-5). The tile is filled on
+Metal1 to Metal4 and the top on Metal1 to TopMetal1, with Metal5 and
+TopMetal1 filled over the tiles as well. Little Metal1 fill fits between
+the cell rows, whose rails leave 3.34 um for shapes of 2 x 5 um (fill-1).
+The hand-off's GDS holds 406,506 fill shapes (release-1.0).
 
-   Provisional. The following describes the hand-off of run record
-   handoff-1, which has no metal fill, and is to be replaced once fill is
-   part of the flow.
+Density is checked at the top, on the GDS with the tiles and SRAMs merged
+in. Its global densities are below (make-signoff-5). Besides these, 22
+windows of 800 x 800 um hold less than 25% of Metal2 and 20 less than 25%
+of Metal3. The shortfalls stay open in the top's sign-off, so the block is
+not signed off.
 
-The GDS of handoff-1 holds no shape on the kit's fill datatype, and
-neither level's sign-off run checked metal density (make-signoff-4).
-Metal1 to Metal5 and TopMetal1 inside the block therefore carry no fill,
-and whether they meet the kit's density rules is not known. TopMetal2 is
-the chip's own layer and must be filled by the chip over the block. Until
-the block carries its own fill, the chip's fill on the lower layers should
-leave the block's outline alone.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global density
+     - kit's minimum
+   * - Activ
+     - 33.87%
+     - 35%
+   * - GatPoly
+     - 22.09%
+     - 15%
+   * - Metal1
+     - 28.56%
+     - 35%
+   * - Metal2
+     - 20.15%
+     - 35%
+   * - Metal3
+     - 24.33%
+     - 35%
+   * - Metal4
+     - 29.27%
+     - 35%
+   * - Metal5
+     - 45.27%
+     - 35%
+   * - TopMetal1
+     - 42.27%
+     - 25%
+   * - TopMetal2
+     - 0%
+     - 25%, the chip's layer
+
+The chip must still fill TopMetal2 everywhere, over the block included,
+and Activ and GatPoly to its own rules. It must also fill Metal1 to Metal4
+so that the chip meets the global minimum of 35%, since the block stays
+below it on each of them. The block's fill keeps 5 um inside its outline,
+so the chip's fill must keep its own spacing from the block's edge wires
+and pins.
 
 SRAMs
 -----
@@ -316,8 +389,8 @@ Hand-off views
 each file again only when what it is made from changes. ``MANIFEST.txt``
 lists every file with its size and SHA-256, the commit that the hand-off
 was built from, whether the work tree had changes, and where each SPEF
-came from. On the layouts of make-signoff-4 the whole hand-off took 6 minutes
-(handoff-1).
+came from. On the layouts of make-signoff-5 the whole hand-off took about
+7 minutes (release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +445,8 @@ arc). The shift view differs from the functional one in the reset paths,
 which ``scan_mode`` takes past the synchronizers. The top's views are
 written with the tile's hand-off views, and both levels' parasitics are
 sign-off's own extraction where sign-off ran on the same layout, otherwise
-the platform's extraction, the same at every corner.
+the platform's extraction, the same at every corner. In release-1.0 all six
+are sign-off's.
 
 The plain SDC files are the mode's constraints as the view session read
 them, with every port budget resolved to the register clock pin whose
@@ -430,13 +504,10 @@ synchronizers and, in shift mode, the tiles' reset pins. Each is bounded
 by a maximum delay from an asynchronous reset pin, which the timer's setup
 check does not count. No driver lacks parasitics.
 
-In handoff-1 the top's views agree with flat timing within 21 ps at every
+In release-1.0 the top's views agree with flat timing within 7 ps at every
 corner and mode, and the tile's within 2 ps. The largest difference is the
-hold slack at ``s_axi_arvalid``, which the view puts 21 ps lower than flat
-timing at the slow corner, on the safe side. With the tile's layout views
-in place of its hand-off views, ``scan_out`` came out 64 to 88 ps early
-against flat timing, since those views are written from the layout tool's
-own extraction.
+latest arrival at ``s_axi_arready``, which the view puts 6 ps later than
+flat timing at the slow corner, on the safe side.
 
 Estimates
 ---------
@@ -455,12 +526,8 @@ alone:
 What is not final
 -----------------
 
-* The outline and every position above are those of the current layout.
-  A new die size is planned, and the figures are then read again from the
-  next hand-off.
-* The layout has no metal fill, and density is not checked (see Fill and
-  density).
-* The top's utilization stays listed as a miss (make-signoff-4).
+* The top's sign-off is open on metal density, so the block is not signed
+  off (make-signoff-5, see Fill and density).
 * The SRAMs' clock pins stay on tree leaves of their own, ahead of the
   registers at their pins, which is the safe side for the read's setup
   and the SRAM inputs' hold.

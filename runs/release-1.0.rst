@@ -17,7 +17,7 @@ A release allows nothing open, so the top's density rows fail it. They stand
 in ``signoff/pending`` with their figures and causes. **The block is not
 signed off.**
 
-``make handoff`` ran for about 5 minutes after the sign-off and all its
+``make handoff`` ran for about 7 minutes after the sign-off and all its
 checks passed:
 
 .. code-block:: text
