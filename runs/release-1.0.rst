@@ -11,7 +11,7 @@ the hand-off views.
 .. code-block:: text
 
    SIGNOFF PASS mbf_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-   @TOP_RELEASE_LINE@
+   SIGNOFF FAIL mbf_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
 
 A release allows nothing open, so the top's density rows fail it. They stand
 in ``signoff/pending`` with their figures and causes. **The block is not
@@ -74,4 +74,5 @@ The commits after dd3357e change only the testbench (scan-mode resets that
 catch the surviving mutant of the core reset bypass, the two examples of the
 first cycle after a core reset, exact ``STATUS`` edges), its notes, the
 documents and the run records. Their bench, coverage and mutants at both
-levels were run by CI on the landed commit, not by this release.
+levels were run by ``.ci/run`` from a clean clone of commit 1dc7b7b with an
+empty HOME, which passed 7 of 7 steps in 19 minutes, not by this release.

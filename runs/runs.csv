@@ -23,3 +23,5 @@ handoff-1,2026-12-20,7788f59,mbf_top,hand-off,0.590,0.000,0.082,,,,,record hando
 fill-1,2026-12-20,db05543,mbf_top,filled,1.175,0.000,0.063,0,49,13407,240642,record fill-1; metal fill by the platform's rules on Metal1 to TopMetal1 (the tile Metal1 to Metal4); top rebuilt from its floorplan on the filled tile's views; sign-off drc fails on density rules alone (49 markers at the top: global Activ and Metal1 to Metal4 and TopMetal2 and 43 windows on Metal2 to Metal4; 7 global minimums at the tile); lvs connections clean at both levels but the top's inside/mbf_tile unchecked while the tile's drc fails; tile slack unchanged as sign-off's extraction leaves the fill out
 make-signoff-5,2026-12-20,dd3357e,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record make-signoff-5; clean make signoff with --record; SIGNOFF PASS (28 checks); 57.9% of a 967.68 x 771.12 um core; 983.04 x 786.24 um outline; IR 0.146%; 23.7 mW
 make-signoff-5,2026-12-20,dd3357e,mbf_top,sign-off open on density,0.348,0.000,0.089,0,0,13469,244802,record make-signoff-5; clean make signoff with --record; SIGNOFF OPEN (29 passed; drc open on the pending density rows); 3033.60 x 1896.00 um die; 53.5% utilization; own checks 8 of 8; flat +0.348/+0.077 ns; handoff clock gap 0.140 ns slow
+release-1.0,2026-12-20,dd3357e,mbf_tile,release passed,0.496,0.000,0.053,0,0,21841,432237,record release-1.0; signoff run --release on the make-signoff-5 build; SIGNOFF PASS (29 checks)
+release-1.0,2026-12-20,dd3357e,mbf_top,release failed on density,0.348,0.000,0.089,0,0,13469,244802,record release-1.0; signoff run --release on the make-signoff-5 build; SIGNOFF FAIL (30 passed; drc failed on the density rows that a release may not leave open); make handoff and make handoff-broken passed
