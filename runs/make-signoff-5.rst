@@ -2,7 +2,7 @@ Clean make signoff of floorplan 4
 =================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit
-dd3357e, with ``../shared`` beside it and eight threads for each sign-off
+dd3357e, with the locked limits beside it and eight threads for each sign-off
 run, from 14:53 to 15:41 (48 minutes). It rebuilt both levels from the RTL
 with floorplan 4, metal fill and the changes of review rows P3, P6, P7, P9
 and P12, ran both sign-off runs with ``--record`` and then the project's own
