@@ -7,11 +7,9 @@ synth = "build/mbf_tile/synth/synth.v"
 def = "build/mbf_tile/final.def"
 gds = "build/mbf_tile/final.gds"
 
-# Density is checked at the top, on its GDS with the tiles' fill merged in.
-# At the tile the kit's deck holds the block to global minimums on
-# TopMetal1 and TopMetal2, which belong to the top and the chip, so its drc
-# could never pass, and a tile without a clean drc makes the top check every
-# tile's inside again and leaves the top's lvs without its tile.
+# The kit's density rules are left to the chip, whose fill adds TopMetal2,
+# Activ and GatPoly and is read on the whole die. The tile's GDS is filled on
+# the metals that it routes.
 [decks]
 density = false
 
@@ -27,14 +25,8 @@ sdc = ["constraints/mbf_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/mbf_tile_shift.sdc"]
 
-# port budgets of the tile, from the plan's timing section
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 1.5]
-output_ns = [0.0, 6.0]
-driver = "sg13g2_buf_2"
-load_ff = 10
-
+# port budgets of the tile, from the plan's timing section; for each key the
+# first entry that matches binds, so the catch-all comes last
 [[timing.port]]
 name = "feed_data*"
 input_ns = [0.0, 3.0]
@@ -54,6 +46,22 @@ input_ns = [0.0, 3.0]
 [[timing.port]]
 name = "cfg_*"
 input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "feed_advance"
+input_ns = [0.0, 1.5]
+
+# the synchronized core reset, timed as a registered input
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0 }

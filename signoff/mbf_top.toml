@@ -11,9 +11,11 @@ synth = "build/synth_top/synth.v"
 def = "build/mbf_top/final.def"
 gds = "build/mbf_top/final.gds"
 
-# the kit's density rules, on the metal fill of the final stage
+# The kit's density rules are left to the chip, whose fill adds TopMetal2,
+# Activ and GatPoly and is read on the whole die. The top's GDS is filled on
+# Metal1 to TopMetal1, and the tiles bring their own fill.
 [decks]
-density = true
+density = false
 
 [[mode]]
 name = "func"
