@@ -249,6 +249,16 @@ module mbf_top #(
     .start_out (south_start)
   );
 
+  logic firing_active_previous;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      firing_active_previous <= 1'b0;
+    end else begin
+      firing_active_previous <= firing_active;
+    end
+  end
+
   // beam tiles
   for (genvar b = 0; b < NUM_BEAMS; b++) begin : beam
     logic        feed_advance;
@@ -293,6 +303,45 @@ module mbf_top #(
       .return_valid (return_valid[b]),
       .return_read  (return_read[b])
     );
+
+    // configuration port checks
+    // The tile's specification holds the top to these rules on its
+    // configuration ports, and leaves the tile's behaviour outside them open.
+    // They are checked in simulation only and never reach the netlist.
+    logic write_previous;
+    logic read_previous;
+    logic read_waiting;
+
+    always_ff @(posedge clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        write_previous <= 1'b0;
+        read_previous <= 1'b0;
+        read_waiting <= 1'b0;
+      end else begin
+        write_previous <= cfg_write[b];
+        read_previous <= cfg_read[b];
+        read_waiting <= cfg_read[b] | (read_waiting & ~read_valid);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_core_n & ~scan_en) begin
+        assert (!(cfg_write[b] & cfg_read[b]))
+          else $error("tile %0d: cfg_write and cfg_read high together", b);
+        assert (!(cfg_write[b] & write_previous))
+          else $error("tile %0d: cfg_write high for two cycles", b);
+        assert (!(cfg_read[b] & read_previous))
+          else $error("tile %0d: cfg_read high for two cycles", b);
+        assert (!(cfg_read[b] & read_waiting))
+          else $error("tile %0d: cfg_read before the previous read's cfg_rvalid", b);
+        assert (!(cfg_write[b] & firing_active & firing_active_previous))
+          else $error("tile %0d: cfg_write after the first cycle of an active firing", b);
+        assert (!((cfg_write[b] | cfg_read[b]) & (cfg_addr != u_registers.address_q[7:2])))
+          else $error("tile %0d: cfg_addr %0d is not the access's element %0d", b, cfg_addr, u_registers.address_q[7:2]);
+        assert (!(cfg_write[b] & (cfg_wdata != u_registers.data_q)))
+          else $error("tile %0d: cfg_wdata %h is not the access's data %h", b, cfg_wdata, u_registers.data_q);
+      end
+    end
   end
 
   // output collector
