@@ -55,10 +55,12 @@ ci-flow: ci-flow-tile
 # placement with its checks and equivalence, the floorplan and scan targets
 # on that placement, the top's constraints on its synthesized netlist, the
 # lock, design, bench and mutant checks of both levels, and the four-state
-# reset check. Every step runs, and the summary counts them.
+# reset check, and the assertion faults. Every step runs, and the summary
+# counts them.
 TOP_SIGNOFF ?= signoff/mbf_top.toml
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := model-test ci-flow-tile ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck
+CI_STEPS := model-test ci-flow-tile ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck \
+  assertion-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -69,7 +71,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: model-test ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck
+.PHONY: model-test ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck assertion-faults
 model-test:
 	cd model && $(PYTHON) -m unittest -q test_mbf_model
 
@@ -89,6 +91,11 @@ ci-signoff-top:
 # unknown register contents, then both resets: no control output may stay X
 xcheck:
 	SIMULATE_4STATE="$(SIMULATE_4STATE)" $(PYTHON) scripts/xcheck_reset.py
+
+# each assertion on the tiles' configuration ports against a copy of the RTL
+# that breaks its rule
+assertion-faults:
+	SIMULATE_4STATE="$(SIMULATE_4STATE)" $(PYTHON) scripts/assertion_faults.py
 
 # Sign-off of every level from the sources: the tile to GDS and its views,
 # its whole sign-off run, then the top to GDS and its run, then the project's
