@@ -54,9 +54,8 @@ ci-flow: ci-flow-tile
 # Every landing: the model's self-test, the tile's flow through global
 # placement with its checks and equivalence, the floorplan and scan targets
 # on that placement, the top's constraints on its synthesized netlist, the
-# lock, design, bench and mutant checks of both levels, and the four-state
-# reset check, and the assertion faults. Every step runs, and the summary
-# counts them.
+# lock, design, bench and mutant checks of both levels, the four-state reset
+# check and the assertion faults. Every step runs, and the summary counts them.
 TOP_SIGNOFF ?= signoff/mbf_top.toml
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := model-test ci-flow-tile ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck \
