@@ -574,9 +574,11 @@ specification, or is listed as open.
      - Tile port cases that the top can't reach were unspecified.
      - The tile's section of the specification lists what the top
        guarantees on the configuration ports.
-     - Open: sign-off runs the bench on the top's ports alone, so an
-       assertion on the tiles' ports would have to sit in the RTL, and
-       none is written yet.
+     - Assertions in ``mbf_top`` on each tile's configuration ports,
+       checked in every bench run on the RTL (commit 1be36c2); synthesis
+       drops them, and the top's netlist is unchanged. Each assertion
+       fails on a copy of the RTL that breaks its rule
+       (``make assertion-faults``).
    * - G8
      - low
      - The runs table and README called a run signed off while an own

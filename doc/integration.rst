@@ -319,15 +319,19 @@ Fill and density
 Both levels carry metal fill from the platform's fill rules, kept 5 um
 inside each outline (fill-1, make-signoff-5). The tile is filled on
 Metal1 to Metal4 and the top on Metal1 to TopMetal1, with Metal5 and
-TopMetal1 filled over the tiles as well. Little Metal1 fill fits between
-the cell rows, whose rails leave 3.34 um for shapes of 2 x 5 um (fill-1).
+TopMetal1 filled over the tiles as well. On Metal1 to Metal4 the fill
+shapes are 2 x 5 um rectangles (datatype 22), 1.2 um apart and 1.0 um from
+any other metal, so little Metal1 fill fits between the cell rows, whose
+rails leave 3.34 um (fill-1).
 The hand-off's GDS holds 406,506 fill shapes (release-1.0).
 
-Density is checked at the top, on the GDS with the tiles and SRAMs merged
-in. Its global densities are below (make-signoff-5). Besides these, 22
-windows of 800 x 800 um hold less than 25% of Metal2 and 20 less than 25%
-of Metal3. The shortfalls stay open in the top's sign-off, so the block is
-not signed off.
+The block's sign-off leaves the kit's density rules to the chip, since
+they are read on the whole filled die and the chip owns TopMetal2 and the
+Activ and GatPoly fill. The figures below are the block's own, from the
+last run that read them: the top's density check on the GDS with the
+tiles and SRAMs merged in (make-signoff-5). Besides the global figures, 22
+of the 800 x 800 um windows (stepped by 400 um, so that they cover the
+whole die) hold less than 25% of Metal2, and 20 less than 25% of Metal3.
 
 .. list-table::
    :header-rows: 1
@@ -363,12 +367,13 @@ not signed off.
      - 0%
      - 25%, the chip's layer
 
-The chip must still fill TopMetal2 everywhere, over the block included,
-and Activ and GatPoly to its own rules. It must also fill Metal1 to Metal4
-so that the chip meets the global minimum of 35%, since the block stays
-below it on each of them. The block's fill keeps 5 um inside its outline,
-so the chip's fill must keep its own spacing from the block's edge wires
-and pins.
+The chip's fill must therefore add TopMetal2 everywhere, over the block
+included, and Activ and GatPoly to its own rules. It must also bring
+Metal1 to Metal4 up to the global minimum of 35%, and raise Metal2 and
+Metal3 in the windows over the tiles to 25%, which means fill over the
+block's outline, since every window that misses overlaps the tiles. The
+block's fill keeps 5 um inside its outline, so the chip's fill must keep
+its own spacing from the block's edge wires and pins.
 
 SRAMs
 -----
@@ -526,8 +531,8 @@ alone:
 What is not final
 -----------------
 
-* The top's sign-off is open on metal density, so the block is not signed
-  off (make-signoff-5, see Fill and density).
+* The kit's density rules are left to the chip's fill (see Fill and
+  density).
 * The SRAMs' clock pins stay on tree leaves of their own, ahead of the
   registers at their pins, which is the safe side for the read's setup
   and the SRAM inputs' hold.

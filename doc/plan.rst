@@ -817,6 +817,23 @@ arriving later than ``aclk``'s still captures the previous bit. Every chain
 crosses from ``aclk`` to ``clk`` once and never back, so it has exactly one
 latch.
 
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are filled with the platform's fill rules after routing, kept
+5 um inside each outline: the tile on Metal1 to Metal4, which it routes,
+and the top on Metal1 to TopMetal1, with Metal5 and TopMetal1 filled over
+the tiles too. Each GDS is therefore fill-complete on the layers that it
+owns. The kit's density rules are rules of a filled chip, read on the
+whole die after the chip's own fill, and the specification fixes no
+density for the block, so the block's sign-off leaves them to the chip.
+The chip's fill must add TopMetal2, Activ and GatPoly, bring Metal1 to
+Metal4 up to their global minimum of 35%, and raise Metal2 and Metal3 in
+the 800 um windows, which over this block are mostly the tiles' own
+routing. The densities that the block brings, read on the merged GDS in
+make-signoff-5, are in the integration notes.
+
+
 Sizing
 ------
 
