@@ -4,6 +4,8 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
 HANDOFF_TILE := $(HANDOFF)/mbf_tile
+# the routed top that ships, and its sign-off run
+HANDOFF_LAYOUT ?= $(TOP)
 HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/mbf_top
 HANDOFF_SIGNOFF_TILE ?= $(BUILD)/signoff/mbf_tile
 HANDOFF_MODES := func shift
@@ -37,16 +39,16 @@ $(HANDOFF)/$(1): $(HANDOFF_STAMPS)/$(subst /,_,$(1))
 	mkdir -p $$(@D)
 	cp $(2) $$@
 endef
-$(eval $(call handoff_copy,mbf_top.gds,$(TOP)/final.gds))
-$(eval $(call handoff_copy,mbf_top.v,$(TOP)/final.v))
+$(eval $(call handoff_copy,mbf_top.gds,$(HANDOFF_LAYOUT)/final.gds))
+$(eval $(call handoff_copy,mbf_top.v,$(HANDOFF_LAYOUT)/final.v))
 $(eval $(call handoff_copy,mbf_tile/mbf_tile.gds,$(TILE)/final.gds))
 $(eval $(call handoff_copy,mbf_tile/mbf_tile.lef,$(TILE)/views/mbf_tile.lef))
 $(eval $(call handoff_copy,mbf_tile/mbf_tile.v,$(TILE)/final.v))
 
 # LEF abstract
-HANDOFF_ABSTRACT := TOP_DB=$(TOP)/final.odb OBSTRUCTION_LAYERS='Metal1 Metal2 Metal3 Metal4 Metal5' \
+HANDOFF_ABSTRACT := TOP_DB=$(HANDOFF_LAYOUT)/final.odb OBSTRUCTION_LAYERS='Metal1 Metal2 Metal3 Metal4 Metal5' \
   SUPPLY_LAYER=TopMetal1
-$(HANDOFF_STAMPS)/lef: $(TOP)/final.odb flow/handoff/abstract.tcl FORCE
+$(HANDOFF_STAMPS)/lef: $(HANDOFF_LAYOUT)/final.odb flow/handoff/abstract.tcl FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(HANDOFF_ABSTRACT) $(LAYOUT_VERSION))
 $(HANDOFF)/mbf_top.lef: $(HANDOFF_STAMPS)/lef
 	mkdir -p $(HANDOFF_WORK)
@@ -76,7 +78,7 @@ $(4): $(HANDOFF_STAMPS)/spef_$(1)_$(5)
 	  echo "$$(@F): extracted from $(2)/final.odb with the platform's rules" | tee $(HANDOFF_WORK)/$$(@F).source; \
 	fi
 endef
-$(foreach corner,$(CORNERS),$(eval $(call handoff_spef,mbf_top,$(TOP),$(HANDOFF_SIGNOFF_TOP),$(HANDOFF)/mbf_top_$(corner).spef,$(corner))))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_spef,mbf_top,$(HANDOFF_LAYOUT),$(HANDOFF_SIGNOFF_TOP),$(HANDOFF)/mbf_top_$(corner).spef,$(corner))))
 $(foreach corner,$(CORNERS),$(eval $(call handoff_spef,mbf_tile,$(TILE),$(HANDOFF_SIGNOFF_TILE),$(HANDOFF_TILE)/mbf_tile_$(corner).spef,$(corner))))
 
 # timing views
@@ -103,26 +105,26 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_view,mbf_tile,$(HANDOFF_TILE),\
   $(TILE)/final.odb,$(mode),$(corner),$(call cell_lib,$(corner))))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_view,mbf_top,$(HANDOFF),\
-  $(TOP)/final.odb,$(mode),$(corner),$(call cell_lib,$(corner)) $(call handoff_sram_lib,$(corner)) \
+  $(HANDOFF_LAYOUT)/final.odb,$(mode),$(corner),$(call cell_lib,$(corner)) $(call handoff_sram_lib,$(corner)) \
   $(HANDOFF_TILE)/mbf_tile_$(mode)_$(corner).lib))))
 
 # pin order
 # West and east interfaces, south to north along their edges.
 HANDOFF_PINS_afe := --prefix afe_ --edge west
 HANDOFF_PINS_ser := --prefix ser_ --edge east
-$(HANDOFF_STAMPS)/pins_%: $(TOP)/final.def scripts/pin_order.py FORCE
+$(HANDOFF_STAMPS)/pins_%: $(HANDOFF_LAYOUT)/final.def scripts/pin_order.py FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(HANDOFF_PINS_$*))
 $(HANDOFF)/%_pins.csv: $(HANDOFF_STAMPS)/pins_%
 	mkdir -p $(@D)
-	$(PYTHON) scripts/pin_order.py write --def $(TOP)/final.def $(HANDOFF_PINS_$*) --out $@
+	$(PYTHON) scripts/pin_order.py write --def $(HANDOFF_LAYOUT)/final.def $(HANDOFF_PINS_$*) --out $@
 .PRECIOUS: $(HANDOFF_STAMPS)/pins_%
 
 # checks
 # GDS: one top cell, the die's size, and the tiles and SRAMs merged in.
 HANDOFF_MACROS := mbf_tile $(SRAM)
-handoff_check_gds = klayout -b -r flow/handoff/check_gds.py -rd gds_file=$(1) -rd def_file=$(TOP)/final.def \
+handoff_check_gds = klayout -b -r flow/handoff/check_gds.py -rd gds_file=$(1) -rd def_file=$(HANDOFF_LAYOUT)/final.def \
   -rd top_cell=mbf_top -rd macros='$(HANDOFF_MACROS)' > $(2) 2>&1
-$(HANDOFF_WORK)/gds.pass: $(HANDOFF)/mbf_top.gds $(TOP)/final.def flow/handoff/check_gds.py
+$(HANDOFF_WORK)/gds.pass: $(HANDOFF)/mbf_top.gds $(HANDOFF_LAYOUT)/final.def flow/handoff/check_gds.py
 	mkdir -p $(@D)
 	$(call handoff_check_gds,$<,$(HANDOFF_WORK)/gds.log) || { tail -n 20 $(HANDOFF_WORK)/gds.log; exit 1; }
 	tail -n 1 $(HANDOFF_WORK)/gds.log | tee $@
@@ -131,12 +133,12 @@ $(HANDOFF_WORK)/gds.pass: $(HANDOFF)/mbf_top.gds $(TOP)/final.def flow/handoff/c
 # with the DEF's, each timing view's and the netlist's.
 HANDOFF_VIEW_LIBS := $(filter %.lib,$(addprefix $(HANDOFF)/,$(call handoff_views,mbf_top)))
 HANDOFF_CHECK_LEF := TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
-  MACRO_LEFS='$(SRAM_DIR)/lef/$(SRAM).lef $(HANDOFF_TILE)/mbf_tile.lef' DEF_FILE=$(TOP)/final.def \
+  MACRO_LEFS='$(SRAM_DIR)/lef/$(SRAM).lef $(HANDOFF_TILE)/mbf_tile.lef' DEF_FILE=$(HANDOFF_LAYOUT)/final.def \
   DESIGN_NAME=mbf_top OBSTRUCTION_LAYERS='Metal1 Metal2 Metal3 Metal4 Metal5' SUPPLY_LAYER=TopMetal1 \
   FREE_LAYERS=TopMetal2
 handoff_check_lef = $(HANDOFF_CHECK_LEF) BLOCK_LEF=$(1) VIEW_LIBS='$(2)' NETLIST=$(3) \
   $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/check_lef.tcl > $(4) 2>&1
-$(HANDOFF_WORK)/lef.pass: $(HANDOFF)/mbf_top.lef $(HANDOFF_VIEW_LIBS) $(HANDOFF)/mbf_top.v $(TOP)/final.def \
+$(HANDOFF_WORK)/lef.pass: $(HANDOFF)/mbf_top.lef $(HANDOFF_VIEW_LIBS) $(HANDOFF)/mbf_top.v $(HANDOFF_LAYOUT)/final.def \
   $(HANDOFF_TILE)/mbf_tile.lef flow/handoff/check_lef.tcl
 	$(call handoff_check_lef,$<,$(HANDOFF_VIEW_LIBS),$(HANDOFF)/mbf_top.v,$(HANDOFF_WORK)/lef.log) \
 	  || { tail -n 20 $(HANDOFF_WORK)/lef.log; exit 1; }
@@ -148,7 +150,7 @@ HANDOFF_SIDES := --side 'west=afe_*' --side 'east=ser_*' \
   --side 'north=s_axi_*,clk,aclk,rst_n,aresetn,scan_en,scan_mode,scan_in*,scan_out*'
 handoff_check_pins = $(PYTHON) scripts/pin_order.py check --def $(1) $(HANDOFF_SIDES) \
   --order $(2):afe_:west --order $(3):ser_:east > $(4) 2>&1
-$(HANDOFF_WORK)/pins.pass: $(TOP)/final.def $(HANDOFF)/afe_pins.csv $(HANDOFF)/ser_pins.csv scripts/pin_order.py
+$(HANDOFF_WORK)/pins.pass: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/afe_pins.csv $(HANDOFF)/ser_pins.csv scripts/pin_order.py
 	mkdir -p $(@D)
 	$(call handoff_check_pins,$<,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_WORK)/pins.log) \
 	  || { cat $(HANDOFF_WORK)/pins.log; exit 1; }
@@ -277,14 +279,14 @@ handoff-broken: $(HANDOFF)/MANIFEST.txt
 	grep '^fault: $(HANDOFF_BROKEN_VIEW).lib has no pin afe_valid' $(HANDOFF_BROKEN)/lef_pin.log
 	sed -E -e '/^    - afe_data\[5\] /,/;$$/ s/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) N/+ PLACED ( 20000 100 ) N/' \
 	  -e '/^    - s_axi_awvalid /,/;$$/ s/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) N/+ PLACED ( 30000 360 ) N/' \
-	  $(TOP)/final.def > $(HANDOFF_BROKEN)/moved_pin.def
+	  $(HANDOFF_LAYOUT)/final.def > $(HANDOFF_BROKEN)/moved_pin.def
 	! $(PYTHON) scripts/pin_order.py write --def $(HANDOFF_BROKEN)/moved_pin.def $(HANDOFF_PINS_afe) \
 	  --out $(HANDOFF_BROKEN)/afe_pins.csv 2> $(HANDOFF_BROKEN)/moved_pin.log
 	grep '^PIN ORDER FAIL: pin afe_data\[5\] .* is on south edge, not the west edge' $(HANDOFF_BROKEN)/moved_pin.log
 	! $(call handoff_check_pins,$(HANDOFF_BROKEN)/moved_pin.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_BROKEN)/sides.log)
 	grep '^PIN ORDER FAIL: pin s_axi_awvalid .* is on south edge, not the north edge' $(HANDOFF_BROKEN)/sides.log
 	sed '3{h;d};4G' $(HANDOFF)/ser_pins.csv > $(HANDOFF_BROKEN)/ser_pins.csv
-	! $(call handoff_check_pins,$(TOP)/final.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF_BROKEN)/ser_pins.csv,$(HANDOFF_BROKEN)/order.log)
+	! $(call handoff_check_pins,$(HANDOFF_LAYOUT)/final.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF_BROKEN)/ser_pins.csv,$(HANDOFF_BROKEN)/order.log)
 	grep '^PIN ORDER FAIL: .*ser_pins.csv: row .* against the DEF' $(HANDOFF_BROKEN)/order.log
 	! $(call handoff_check_pins,$(HANDOFF_BROKEN)/missing.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_BROKEN)/missing.log)
 	grep '^PIN ORDER FAIL: .*missing.def: No such file' $(HANDOFF_BROKEN)/missing.log
@@ -300,7 +302,7 @@ handoff-broken: $(HANDOFF)/MANIFEST.txt
 	  TABLE=$(HANDOFF_BROKEN)/typical.table \
 	  $(call handoff_port_timing,mbf_top,func,$(SLOW_CORNER),$(HANDOFF_BROKEN)/typical.log)
 	grep '^HANDOFF TIMING FAIL: mbf_top func $(SLOW_CORNER), [0-9]* faults' $(HANDOFF_BROKEN)/typical.log
-	TOP_DB=$(TOP)/final.odb DESIGN_NAME=mbf_top MODE=func CORNER=$(SLOW_CORNER) SDC_FILE=constraints/mbf_top_func.sdc \
+	TOP_DB=$(HANDOFF_LAYOUT)/final.odb DESIGN_NAME=mbf_top MODE=func CORNER=$(SLOW_CORNER) SDC_FILE=constraints/mbf_top_func.sdc \
 	  LIB_FILES='$(call cell_lib,$(SLOW_CORNER)) $(call handoff_sram_lib,$(SLOW_CORNER)) $(HANDOFF_TILE)/mbf_tile_func_$(SLOW_CORNER).lib' \
 	  SPEF_FILE=$(HANDOFF)/mbf_top_$(SLOW_CORNER).spef VIEW_FREE_PORTS= VIEW_DIR=$(HANDOFF_BROKEN) WORK_DIR=$(HANDOFF_BROKEN) \
 	  $(call run_layout,flow/handoff/views.tcl,$(HANDOFF_BROKEN)/held_view.log)
