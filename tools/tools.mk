@@ -21,8 +21,9 @@ run_synthesis = SYNTH_THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl > $(1) 2>&
   grep -E 'FLOW-040|^cells|^area|^worst|kept apart' $(1)
 
 # One layout stage: $(call run_layout,SCRIPT,LOG), with the stage's
-# settings given before it on the same line.
-run_layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+# settings given before it on the same line. The layout tool's own commands
+# that the scripts use are in layout_commands.tcl.
+run_layout = LAYOUT_COMMANDS=tools/layout_commands.tcl $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { tail -n 30 $(2); exit 1; }
 
 # Equivalence of a netlist with the RTL: $(call run_equivalence,NETLIST,FOLDER),
