@@ -10,7 +10,7 @@ THREADS := 6
 
 # Versions join the content stamps, so a new tool reruns its steps.
 SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>/dev/null)
-LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>/dev/null | head -n 1)
+LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>/dev/null | head -n 1) $(shell sha256sum tools/layout_commands.tcl | cut -c1-16)
 EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null)
 
 # Synthesis of one level: $(call run_synthesis,LOG), with the SYNTH_*
