@@ -29,6 +29,9 @@ if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# the layout tool's own commands, under the flow's names
+source $::env(LAYOUT_COMMANDS)
+
 # wire RC
 # The platform's values, which sign-off's extraction matches within about 11%.
 source $::env(PLATFORM_DIR)/setRC.tcl

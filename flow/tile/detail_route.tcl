@@ -7,7 +7,7 @@ load_checkpoint 9_global_route
 detailed_route -output_drc $reports/10_detail_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas]
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "router violations: $violations, antenna violations: $antennas, wiring faults: $faults"
 
 # timing on extracted wires

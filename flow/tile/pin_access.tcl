@@ -4,6 +4,7 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(BLOCK_LEF)
 set results $::env(RESULTS_DIR)
+source $::env(LAYOUT_COMMANDS)
 
 # A scratch design holds one tile, with a channel below it as wide as the
 # spine's strips are at their narrowest, and one port for each signal pin of
@@ -65,7 +66,7 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 global_route
 detailed_route -output_drc $results/pin_access_drc.rpt -verbose 0
 set violations [detailed_route_num_drvs]
-set faults [check_wiring]
+set faults [wiring_faults]
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {

@@ -42,11 +42,10 @@ foreach tile [get_cells -filter "ref_name == mbf_tile" *] {
 }
 
 # timing on extracted wires
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -route_args $route_args
+repair_extracted_timing $::env(SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $route_args
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/6_route_antenna.rpt]
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "router violations: $violations, antenna violations: $antennas, wiring faults: $faults"
 
 # The checkpoint is written before the last extraction, which drops the

@@ -57,7 +57,7 @@ global_route -congestion_report_file $congestion
 # The routes make the trees' wires longer than the estimate that built
 # them, so the trees are evened out again.
 estimate_parasitics -global_routing
-repair_clock_tree -max_skew $::env(CLOCK_MAX_SKEW)
+repair_routed_clock_skew $::env(CLOCK_MAX_SKEW)
 
 # timing on the routes
 # Cells that the repairs add or move are routed again at the end of the
