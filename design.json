@@ -63,7 +63,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=registers",
-      "+test=refusal"
+      "+test=refusal",
+      "+test=reads"
     ]
   },
   "spec": "doc/plan.rst",

@@ -52,7 +52,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=registers",
-      "+test=refusal"
+      "+test=refusal",
+      "+test=reads"
     ]
   },
   "spec": "doc/plan.rst",

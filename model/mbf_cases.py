@@ -658,6 +658,31 @@ def run_refusal(beams):
     return case
 
 
+def run_reads(beams):
+    rng = random.Random(1010)
+    case = CaseFile("reads", beams)
+    config = case.config(*random_config(rng, beams), "random delays, phases and rates")
+
+    # Every hold moves the later sums one cycle against aclk, so the bench's
+    # STEER reads can meet sums of both parities.
+    stimulus = Stimulus()
+    stimulus.idle(4)
+    beats = 64 * BEATS_PER_FRAME
+    while beats > 0:
+        length = min(beats, rng.randrange(3, 10))
+        stimulus.beats(uniform_beats(rng, length))
+        beats -= length
+        if beats > 0:
+            stimulus.hold(1, rng)
+    stimulus.idle(1, rng)
+    stimulus.beats(uniform_beats(rng, 6 * BEATS_PER_FRAME))
+    stimulus.idle(20, rng)
+    stimulus.beats(uniform_beats(rng, 4 * BEATS_PER_FRAME))
+    case.segment(stimulus, config, "a firing of 64 frames with single holds 3 to 9 beats apart, then firings"
+                 " of 6 and 4 frames after the gate was low for 1 and 20 cycles")
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -668,6 +693,7 @@ RUNS = {
     "reset_axi": run_reset_axi,
     "registers": run_registers,
     "refusal": run_refusal,
+    "reads": run_reads,
 }
 
 

@@ -9,6 +9,7 @@ module mbf_tb;
   localparam int LOOKBACK = 13;
   localparam int LATENCY = 19;
   localparam int MOVES_TO_ACCUMULATOR = 12;
+  localparam int SUM_LEAVES_TILE = 16;
   localparam logic [31:0] MAGIC = 32'h4D424643;
   localparam logic [31:0] ID_VALUE = 32'h4D424601;
   localparam logic [1:0] OKAY = 2'b00;
@@ -406,6 +407,7 @@ module mbf_tb;
     int here;
     here = slot(cycle);
     fire_hist[here] = 1'b0;
+    tile_sum_hist[slot(cycle + 64)] = 1'b0;
     hold_hist[here] = 1'b0;
     reset_hist[here] = core_low_hist[here];
     if (reset_hist[here]) begin
@@ -892,6 +894,11 @@ module mbf_tb;
       fail($sformatf("read of %03h accepted in cycle %0d: %0d %08h, expected %0d %08h%s",
                      address, accept_cycle, last_resp, last_rdata, expected_resp, expected, note));
     end
+    // STEER reads answered without a core reset since, for the count of reads meeting sums
+    if (kind == 5 && !core_assert_between(accept_cycle, cycle - 1)) begin
+      read_due.push_back(accept_cycle + READ_DATA_DUE);
+      read_beam.push_back(beam);
+    end
   endtask
 
   task automatic axi_read(input logic [11:0] address, input int ready_delay, input int reset_kind);
@@ -1266,6 +1273,42 @@ module mbf_tb;
   int valid_run = 0;
   int beats_over_holds [4] = '{0, 0, 0, 0};
 
+  // STEER reads against the sums leaving the tiles, both predicted from the
+  // ports. A subarray whose last beat was on the AFE port in cycle t leaves
+  // the tiles in t + 16 + h. A STEER read accepted on aclk edge A raises
+  // cfg_read in cycle A + 2, as a write raises cfg_write, and its data leaves
+  // the tile 3 cycles later, or one more when a sum leaves then. In the
+  // bench's count that is 6 cycles after the accepting edge.
+  localparam int READ_DATA_DUE = 6;
+  localparam int READ_OFFSET_SPAN = 3;
+  bit tile_sum_hist [HISTORY];
+  longint read_due [$];
+  int read_beam [$];
+  int tile_reads = 0;
+  int tile_reads_met = 0;
+  int read_offset_hits [MAX_BEAMS][2 * READ_OFFSET_SPAN + 1];
+
+  initial begin
+    for (int i = 0; i < HISTORY; i++) tile_sum_hist[i] = 1'b0;
+    for (int b = 0; b < MAX_BEAMS; b++)
+      for (int i = 0; i <= 2 * READ_OFFSET_SPAN; i++) read_offset_hits[b][i] = 0;
+  end
+
+  // Offsets are counted against every sum within 3 cycles of the data's due
+  // cycle, negative when the data is due before the sum.
+  task automatic count_tile_reads();
+    longint due;
+    int beam;
+    while (read_due.size() > 0 && cycle > read_due[0] + READ_OFFSET_SPAN + LATENCY - SUM_LEAVES_TILE) begin
+      due = read_due.pop_front();
+      beam = read_beam.pop_front();
+      tile_reads++;
+      if (tile_sum_hist[slot(due)]) tile_reads_met++;
+      for (int offset = -READ_OFFSET_SPAN; offset <= READ_OFFSET_SPAN; offset++)
+        if (tile_sum_hist[slot(due - offset)]) read_offset_hits[beam][offset + READ_OFFSET_SPAN]++;
+    end
+  endtask
+
   // Latency of every beam's sum, timed on the ports from the bench's own
   // count of each subarray's last beat. Beam b of a group leaves
   // L + floor(b / 2) + h cycles after that beat, with h the holds in its
@@ -1393,6 +1436,7 @@ module mbf_tb;
             group_last_beat = completion[completion_head % 1024];
             completion_head++;
             group_holds = holds_in_window(group_last_beat);
+            tile_sum_hist[slot(group_last_beat + SUM_LEAVES_TILE + group_holds)] = 1'b1;
             groups_seen++;
             if (segment_number < 64) groups_in_segment[segment_number]++;
             if (group_holds > 0) groups_after_holds++;
@@ -1435,6 +1479,8 @@ module mbf_tb;
                        cycle - segment_start, ser_valid, ser_first, ser_data));
       end
     end
+
+    count_tile_reads();
   end
 
   // AFE player
@@ -2730,6 +2776,104 @@ module mbf_tb;
     if (drain_delay == 0) fail("no DELAY write was decided while the drain ran");
   endtask
 
+  // STEER reads aimed at the sums of long firings, one read at a time. Each
+  // read is placed so that its data is due at a chosen offset from a group's
+  // sum leaving the tiles, taking the offset and then the beam with the fewest
+  // reads aimed so far, with three times as many aimed at the sum itself as
+  // at each other offset. Every hold moves the later sums one cycle against
+  // aclk, so every offset comes within reach.
+  task automatic run_reads();
+    localparam int OFFSETS = 2 * READ_OFFSET_SPAN + 1;
+    int aimed [MAX_BEAMS][OFFSETS];
+    int first_entry, entries, accept_delay, missing;
+    longint called;
+    string text;
+    start_resets(1'b0);
+    configure(1);
+    for (int b = 0; b < MAX_BEAMS; b++)
+      for (int i = 0; i < OFFSETS; i++) aimed[b][i] = 0;
+
+    // Delay from a call to the accepting edge, with the call in the cycle
+    // before one that ends on an aclk edge
+    @(negedge clk);
+    while (!aclk_edge_at(in_progress() + 1)) @(negedge clk);
+    called = in_progress();
+    axi_read(12'h200 + 12'd4, 0, NO_RESET);
+    accept_delay = int'(accept_cycle - called);
+    $display("reads: a read called in cycle c, with an aclk edge ending c + 1, is accepted in cycle c + %0d",
+             accept_delay);
+
+    first_entry = field(segment_base, 3);
+    entries = field(segment_base, 4);
+    fork
+      play(0, 1'b0);
+      begin
+        int index, beam, offset, least, total;
+        bit found;
+        longint sum_cycle, chosen_sum, accepted, earliest, latest;
+        wait (segment_running);
+        @(negedge clk);
+        index = first_entry;
+        forever begin
+          // The next groups whose sums a read called now can still meet,
+          // accepted up to 8 cycles later than the first that fits
+          found = 1'b0;
+          least = 1 << 30;
+          earliest = in_progress() + accept_delay + 1;
+          latest = -1;
+          for (int i = index; i < first_entry + entries; i++) begin
+            if (case_mem[i][66:65] != 2'd0) continue;
+            sum_cycle = expect_cycle(i) - longint'(LATENCY - SUM_LEAVES_TILE);
+            if (sum_cycle + READ_OFFSET_SPAN - READ_DATA_DUE < earliest) begin
+              index = i + 1;
+              continue;
+            end
+            if (found && sum_cycle - READ_OFFSET_SPAN - READ_DATA_DUE > latest) break;
+            for (int o = -READ_OFFSET_SPAN; o <= READ_OFFSET_SPAN; o++) begin
+              accepted = sum_cycle + o - READ_DATA_DUE;
+              if (!aclk_edge_at(accepted) || accepted < earliest) continue;
+              if (latest < 0) latest = accepted + 8;
+              total = 0;
+              for (int b = 0; b < beams; b++) total += aimed[b][o + READ_OFFSET_SPAN];
+              if (o != 0) total *= 3;
+              if (total < least) begin
+                least = total;
+                offset = o;
+                chosen_sum = sum_cycle;
+                found = 1'b1;
+              end
+            end
+          end
+          if (!found) break;
+          beam = 0;
+          for (int b = 1; b < beams; b++)
+            if (aimed[b][offset + READ_OFFSET_SPAN] < aimed[beam][offset + READ_OFFSET_SPAN]) beam = b;
+          aimed[beam][offset + READ_OFFSET_SPAN]++;
+          accepted = chosen_sum + offset - READ_DATA_DUE;
+          while (in_progress() < accepted - accept_delay) @(negedge clk);
+          axi_read(12'h200 + 12'(256 * beam + 4 * (random_word() % 64)), 0, NO_RESET);
+          if (accept_cycle != accepted)
+            $display("reads: read aimed at cycle %0d accepted in cycle %0d", accepted, accept_cycle);
+        end
+      end
+    join
+    read_reg(12'h004);
+    wait_cycles(20);
+
+    missing = 0;
+    for (int b = 0; b < beams; b++) begin
+      text = "";
+      for (int i = 0; i < OFFSETS; i++) begin
+        text = {text, $sformatf(" %0d", read_offset_hits[b][i])};
+        if (read_offset_hits[b][i] == 0) missing++;
+      end
+      $display("reads of beam %0d by the offset of their data from a sum leaving the tile, -%0d to %0d cycles:%s",
+               b, READ_OFFSET_SPAN, READ_OFFSET_SPAN, text);
+    end
+    if (tile_reads_met == 0) fail("no STEER read met a sum leaving its tile");
+    if (missing != 0) fail($sformatf("%0d offsets of a beam's STEER reads against its sums never occurred", missing));
+  endtask
+
   // Main
 
   task automatic finish_run();
@@ -2739,6 +2883,8 @@ module mbf_tb;
       $display("skipped check: %0d x %s", skipped[reason], skip_reason[reason]);
     $display("reads answered on a core assertion edge, compared with the registers before the reset: %0d",
              answered_on_core_assertion);
+    $display("STEER reads whose data met a sum leaving the tile, so that it waited a cycle: %0d of %0d",
+             tile_reads_met, tile_reads);
     for (int i = 0; i < 6; i++)
       $display("STATUS reads that would differ with %s: %0d", status_shift_name[i], status_shifts[i]);
     if (errors == 0) begin
@@ -2776,6 +2922,7 @@ module mbf_tb;
       "reset_axi": run_reset_axi();
       "registers": run_registers();
       "refusal": run_refusal();
+      "reads": run_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(40);
