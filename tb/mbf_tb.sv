@@ -25,6 +25,7 @@ module mbf_tb;
   localparam int AXI_BEFORE_READY = 6;
   localparam int CORE_BEFORE_READY = 7;
   localparam int AXI_ACROSS_RELEASE = 8;
+  localparam int HELD_THROUGH_AXI_RESET = 9;
 
   // Clocks and resets
 
@@ -686,6 +687,8 @@ module mbf_tb;
   // master in reset, and one that a core reset meets is held.
   // AXI_ACROSS_RELEASE asserts the AXI reset as AXI_BEFORE_READY does, but
   // holds the request through it, as a master outside that reset would.
+  // HELD_THROUGH_AXI_RESET holds it through an AXI reset that the caller
+  // has applied.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, input int ready_delay, input int reset_kind);
     int count, beam, element, kind;
@@ -715,7 +718,8 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) break;
-      if (reset_kind != AXI_ACROSS_RELEASE && axi_assert_between(drive_cycle, cycle - 1)) begin
+      if (reset_kind != AXI_ACROSS_RELEASE && reset_kind != HELD_THROUGH_AXI_RESET
+          && axi_assert_between(drive_cycle, cycle - 1)) begin
         @(negedge clk);
         axi_awvalid = 1'b0;
         axi_wvalid = 1'b0;
@@ -925,7 +929,8 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_arready === 1'b1) break;
-      if (reset_kind != AXI_ACROSS_RELEASE && axi_assert_between(drive_cycle, cycle - 1)) begin
+      if (reset_kind != AXI_ACROSS_RELEASE && reset_kind != HELD_THROUGH_AXI_RESET
+          && axi_assert_between(drive_cycle, cycle - 1)) begin
         @(negedge clk);
         axi_arvalid = 1'b0;
         return;
@@ -1760,6 +1765,8 @@ module mbf_tb;
   localparam int SWEEP_KINDS = 5;
 
   int sweep_hits [SWEEP_KINDS][SWEEP_BINS];
+  int path_falls [2][SWEEP_BINS];
+  int path_assertions [2][SWEEP_BINS];
   int sweep_held = 0;
   int sweep_caught = 0;
   int sweep_dropped = 0;
@@ -1801,6 +1808,12 @@ module mbf_tb;
   task automatic sweep_clear();
     for (int kind = 0; kind < SWEEP_KINDS; kind++)
       for (int bin = 0; bin < SWEEP_BINS; bin++) sweep_hits[kind][bin] = 0;
+    for (int scan = 0; scan < 2; scan++) begin
+      for (int bin = 0; bin < SWEEP_BINS; bin++) begin
+        path_falls[scan][bin] = 0;
+        path_assertions[scan][bin] = 0;
+      end
+    end
     sweep_held = 0;
     sweep_caught = 0;
     sweep_dropped = 0;
@@ -1820,13 +1833,30 @@ module mbf_tb;
     if (missing != 0) fail($sformatf("%s sweep left %0d cycles around the handoff untried", name, missing));
   endtask
 
+  // The response latency is not part of the interface, so each sweep
+  // measures it for every kind of transfer first.
+  task automatic measure_latencies(input string name, output int latest);
+    latest = 0;
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      sweep_transfer(kind, sweep_address(kind, 63));
+      response_latency[kind] = int'(last_response_edge - accept_cycle);
+      if (response_latency[kind] > latest) latest = response_latency[kind];
+    end
+    $display("%s sweep: response latencies %0d %0d %0d %0d %0d cycles (DELAY write, STEER write, DELAY read, STEER read, refused write)",
+             name, response_latency[0], response_latency[1], response_latency[2], response_latency[3], response_latency[4]);
+    write_ok(12'h004, 32'h0000_0004);
+  endtask
+
   // The drive is 7.5 clk periods after an aclk edge, so the request is
   // accepted 10 cycles after it and taken by the core on the next clk edge.
+  // A STEER read's register holds a value above 7 first, so that an answer
+  // that outlived the reset can't pass for the STATUS read that follows it.
   task automatic axi_sweep_trial(input int kind, input int offset, input int index);
     logic [11:0] address;
     longint fall_cycle, accepted;
     bit was_accepted, dropped;
     address = sweep_address(kind, index);
+    if (kind == 3) write_ok(address, (random_word() | 32'h0000_0100) & address_mask(address));
     @(posedge aclk);
     fork
       begin
@@ -1839,11 +1869,12 @@ module mbf_tb;
       sweep_pulse(1'b0, 11.0 + real'(offset) + random_phase(), index % 2 == 0, fall_cycle);
     join
     wait_axi_release();
-    read_reg(address);
     read_reg(12'h004);
+    read_reg(address);
     if (kind == 4) write_ok(12'h004, 32'h0000_0004);
     if (!was_accepted) sweep_held++;
     else sweep_record(kind, int'(fall_cycle - 1 - (accepted + 1)));
+    if (was_accepted && kind == 3) path_record(1'b0, fall_cycle, accepted);
     if (dropped) sweep_dropped++;
     if (sweep_trace)
       $display("AXI reset sweep: transfer %0d to %03h, pin falls in cycle %0d, %s in cycle %0d%s",
@@ -1880,21 +1911,126 @@ module mbf_tb;
                kind, address, fall_cycle, accepted, caught ? ", caught" : "");
   endtask
 
+  // The STEER read's path under an AXI reset, by the cycle of the pin's fall
+  // and by the assertion edge, both counted from the accepting edge. A fall
+  // from 4 cycles before that edge asserts the reset on it.
+  localparam int PATH_LOW = -4;
+
+  task automatic path_record(input bit scan, input longint fall_cycle, input longint accepted);
+    int bin;
+    bin = int'(fall_cycle - 1 - accepted) - PATH_LOW;
+    if (bin >= 0 && bin < SWEEP_BINS) path_falls[scan][bin]++;
+    for (longint c = fall_cycle; c <= fall_cycle + 4; c++) begin
+      if (axi_assert_hist[slot(c)]) begin
+        bin = int'(c - accepted) - PATH_LOW;
+        if (bin >= 0 && bin < SWEEP_BINS) path_assertions[scan][bin]++;
+        break;
+      end
+    end
+  endtask
+
+  // With the synchronizers bypassed the release comes on the first aclk
+  // edge that sees the pin high, and a request held through the reset is
+  // accepted on the next. A STATUS read held through the shortest pulse
+  // after a STEER read then waits for the core while the STEER read's answer
+  // can still arrive, which the core must drop. The pin falls from the cycle
+  // that begins on the accepting edge to the one before the response edge,
+  // so that no response is formed.
+  task automatic scan_path_trial(input int offset, input int index);
+    logic [11:0] address;
+    longint fall_cycle, accepted;
+    bit was_accepted;
+    address = sweep_address(3, index);
+    write_ok(address, (random_word() | 32'h0000_0100) & address_mask(address));
+    @(posedge aclk);
+    fork
+      begin
+        #(7.0 * period_ns);
+        sweep_transfer(3, address);
+        was_accepted = last_accepted;
+        accepted = accept_cycle;
+        if (last_dropped) axi_read(12'h004, 0, HELD_THROUGH_AXI_RESET);
+      end
+      sweep_pulse(1'b0, 11.0 + real'(offset) + random_phase(), 1'b1, fall_cycle);
+    join
+    wait_axi_release();
+    read_reg(12'h004);
+    read_reg(address);
+    if (!was_accepted) sweep_held++;
+    else path_record(1'b1, fall_cycle, accepted);
+    if (sweep_trace)
+      $display("AXI reset sweep, synchronizers bypassed: STEER read of %03h, pin falls in cycle %0d, %s in cycle %0d",
+               address, fall_cycle, was_accepted ? "accepted" : "not accepted", accepted);
+  endtask
+
+  task automatic path_check(input bit scan);
+    int missing, tried, low, high, first_edge, last_edge;
+    string falls, edges, mode;
+    low = scan ? 0 : PATH_LOW;
+    high = scan ? response_latency[3] - 1 : response_latency[3];
+    first_edge = scan ? 2 : 0;
+    last_edge = scan ? response_latency[3] : response_latency[3] + 4;
+    mode = scan ? ", synchronizers bypassed" : "";
+    missing = 0;
+    tried = 0;
+    falls = "";
+    edges = "";
+    for (int offset = low; offset <= high; offset++) begin
+      falls = {falls, $sformatf(" %0d", path_falls[scan][offset - PATH_LOW])};
+      if (path_falls[scan][offset - PATH_LOW] == 0) begin
+        $display("AXI reset sweep%s: no pin fall %0d cycles from the edge that accepts a STEER read", mode, offset);
+        missing++;
+      end else begin
+        tried++;
+      end
+    end
+    for (int offset = first_edge; offset <= last_edge; offset += 2) begin
+      edges = {edges, $sformatf(" %0d", path_assertions[scan][offset - PATH_LOW])};
+      if (offset <= response_latency[3] && path_assertions[scan][offset - PATH_LOW] == 0) begin
+        $display("AXI reset sweep%s: no assertion edge %0d cycles after the edge that accepts a STEER read", mode, offset);
+        missing++;
+      end
+    end
+    $display("AXI reset sweep over the STEER read's path%s: pin fell in %0d of the %0d cycles from %0d to %0d after the accepting edge, the response edge being %0d after it (trials per cycle:%s)",
+             mode, tried, high - low + 1, low, high, response_latency[3], falls);
+    $display("AXI reset sweep over the STEER read's path%s: assertion edges on every aclk edge from %0d to %0d cycles after the accepting edge (trials per edge:%s)",
+             mode, first_edge, last_edge, edges);
+    if (missing != 0) fail($sformatf("AXI reset sweep%s left %0d cycles of the STEER read's path untried", mode, missing));
+  endtask
+
+  // The pin falls from 6 cycles before to 5 after the core takes the
+  // request, and for a STEER read on to 2 after its response. The STEER
+  // read's path is then swept again with the synchronizers bypassed (see
+  // scan_path_trial).
   task automatic axi_sweep();
-    int index;
+    int index, latest;
     sweep_clear();
+    measure_latencies("AXI reset", latest);
     outside_resets = 1'b1;
     index = 0;
-    for (int offset = -6; offset <= 5; offset++) begin
+    for (int offset = -6; offset <= response_latency[3] + 1; offset++) begin
       for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+        if (offset > 5 && kind != 3) continue;
         axi_sweep_trial(kind, offset, index);
         index++;
       end
     end
+    @(negedge clk);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    for (int offset = -1; offset <= response_latency[3] - 2; offset++) begin
+      scan_path_trial(offset, index);
+      index++;
+    end
+    @(negedge clk);
+    scan_mode = 1'b0;
+    wait_cycles(8);
     outside_resets = 1'b0;
     $display("AXI reset sweep: %0d trials, %0d requests withdrawn before acceptance, %0d transfers dropped",
              index, sweep_held, sweep_dropped);
     sweep_check("AXI reset", -4, 4);
+    path_check(1'b0);
+    path_check(1'b1);
     if (sweep_held == 0) fail("AXI reset sweep: no request met the reset before its acceptance");
     if (sweep_dropped == 0) fail("AXI reset sweep: no transfer was dropped");
   endtask
@@ -1904,15 +2040,7 @@ module mbf_tb;
   task automatic core_sweep();
     int index, latest;
     sweep_clear();
-    latest = 0;
-    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
-      sweep_transfer(kind, sweep_address(kind, 63));
-      response_latency[kind] = int'(last_response_edge - accept_cycle);
-      if (response_latency[kind] > latest) latest = response_latency[kind];
-    end
-    $display("core reset sweep: response latencies %0d %0d %0d %0d %0d cycles (DELAY write, STEER write, DELAY read, STEER read, refused write)",
-             response_latency[0], response_latency[1], response_latency[2], response_latency[3], response_latency[4]);
-    write_ok(12'h004, 32'h0000_0004);
+    measure_latencies("core reset", latest);
     index = 0;
     for (int offset = -6; offset <= latest + 4; offset++) begin
       for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
