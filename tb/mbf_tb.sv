@@ -9,6 +9,7 @@ module mbf_tb;
   localparam int LOOKBACK = 13;
   localparam int LATENCY = 19;
   localparam int MOVES_TO_ACCUMULATOR = 12;
+  localparam int SUM_LEAVES_TILE = 16;
   localparam logic [31:0] MAGIC = 32'h4D424643;
   localparam logic [31:0] ID_VALUE = 32'h4D424601;
   localparam logic [1:0] OKAY = 2'b00;
@@ -24,6 +25,7 @@ module mbf_tb;
   localparam int AXI_BEFORE_READY = 6;
   localparam int CORE_BEFORE_READY = 7;
   localparam int AXI_ACROSS_RELEASE = 8;
+  localparam int HELD_THROUGH_AXI_RESET = 9;
 
   // Clocks and resets
 
@@ -406,6 +408,7 @@ module mbf_tb;
     int here;
     here = slot(cycle);
     fire_hist[here] = 1'b0;
+    tile_sum_hist[slot(cycle + 64)] = 1'b0;
     hold_hist[here] = 1'b0;
     reset_hist[here] = core_low_hist[here];
     if (reset_hist[here]) begin
@@ -684,6 +687,8 @@ module mbf_tb;
   // master in reset, and one that a core reset meets is held.
   // AXI_ACROSS_RELEASE asserts the AXI reset as AXI_BEFORE_READY does, but
   // holds the request through it, as a master outside that reset would.
+  // HELD_THROUGH_AXI_RESET holds it through an AXI reset that the caller
+  // has applied.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, input int ready_delay, input int reset_kind);
     int count, beam, element, kind;
@@ -713,7 +718,8 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) break;
-      if (reset_kind != AXI_ACROSS_RELEASE && axi_assert_between(drive_cycle, cycle - 1)) begin
+      if (reset_kind != AXI_ACROSS_RELEASE && reset_kind != HELD_THROUGH_AXI_RESET
+          && axi_assert_between(drive_cycle, cycle - 1)) begin
         @(negedge clk);
         axi_awvalid = 1'b0;
         axi_wvalid = 1'b0;
@@ -892,6 +898,11 @@ module mbf_tb;
       fail($sformatf("read of %03h accepted in cycle %0d: %0d %08h, expected %0d %08h%s",
                      address, accept_cycle, last_resp, last_rdata, expected_resp, expected, note));
     end
+    // STEER reads answered without a core reset since, for the count of reads meeting sums
+    if (kind == 5 && !core_assert_between(accept_cycle, cycle - 1)) begin
+      read_due.push_back(accept_cycle + READ_DATA_DUE);
+      read_beam.push_back(beam);
+    end
   endtask
 
   task automatic axi_read(input logic [11:0] address, input int ready_delay, input int reset_kind);
@@ -918,7 +929,8 @@ module mbf_tb;
     forever begin
       @(posedge aclk);
       if (s_axi_arready === 1'b1) break;
-      if (reset_kind != AXI_ACROSS_RELEASE && axi_assert_between(drive_cycle, cycle - 1)) begin
+      if (reset_kind != AXI_ACROSS_RELEASE && reset_kind != HELD_THROUGH_AXI_RESET
+          && axi_assert_between(drive_cycle, cycle - 1)) begin
         @(negedge clk);
         axi_arvalid = 1'b0;
         return;
@@ -1266,6 +1278,42 @@ module mbf_tb;
   int valid_run = 0;
   int beats_over_holds [4] = '{0, 0, 0, 0};
 
+  // STEER reads against the sums leaving the tiles, both predicted from the
+  // ports. A subarray whose last beat was on the AFE port in cycle t leaves
+  // the tiles in t + 16 + h. A STEER read accepted on aclk edge A raises
+  // cfg_read in cycle A + 2, as a write raises cfg_write, and its data leaves
+  // the tile 3 cycles later, or one more when a sum leaves then. In the
+  // bench's count that is 6 cycles after the accepting edge.
+  localparam int READ_DATA_DUE = 6;
+  localparam int READ_OFFSET_SPAN = 3;
+  bit tile_sum_hist [HISTORY];
+  longint read_due [$];
+  int read_beam [$];
+  int tile_reads = 0;
+  int tile_reads_met = 0;
+  int read_offset_hits [MAX_BEAMS][2 * READ_OFFSET_SPAN + 1];
+
+  initial begin
+    for (int i = 0; i < HISTORY; i++) tile_sum_hist[i] = 1'b0;
+    for (int b = 0; b < MAX_BEAMS; b++)
+      for (int i = 0; i <= 2 * READ_OFFSET_SPAN; i++) read_offset_hits[b][i] = 0;
+  end
+
+  // Offsets are counted against every sum within 3 cycles of the data's due
+  // cycle, negative when the data is due before the sum.
+  task automatic count_tile_reads();
+    longint due;
+    int beam;
+    while (read_due.size() > 0 && cycle > read_due[0] + READ_OFFSET_SPAN + LATENCY - SUM_LEAVES_TILE) begin
+      due = read_due.pop_front();
+      beam = read_beam.pop_front();
+      tile_reads++;
+      if (tile_sum_hist[slot(due)]) tile_reads_met++;
+      for (int offset = -READ_OFFSET_SPAN; offset <= READ_OFFSET_SPAN; offset++)
+        if (tile_sum_hist[slot(due - offset)]) read_offset_hits[beam][offset + READ_OFFSET_SPAN]++;
+    end
+  endtask
+
   // Latency of every beam's sum, timed on the ports from the bench's own
   // count of each subarray's last beat. Beam b of a group leaves
   // L + floor(b / 2) + h cycles after that beat, with h the holds in its
@@ -1393,6 +1441,7 @@ module mbf_tb;
             group_last_beat = completion[completion_head % 1024];
             completion_head++;
             group_holds = holds_in_window(group_last_beat);
+            tile_sum_hist[slot(group_last_beat + SUM_LEAVES_TILE + group_holds)] = 1'b1;
             groups_seen++;
             if (segment_number < 64) groups_in_segment[segment_number]++;
             if (group_holds > 0) groups_after_holds++;
@@ -1435,6 +1484,8 @@ module mbf_tb;
                        cycle - segment_start, ser_valid, ser_first, ser_data));
       end
     end
+
+    count_tile_reads();
   end
 
   // AFE player
@@ -1714,6 +1765,8 @@ module mbf_tb;
   localparam int SWEEP_KINDS = 5;
 
   int sweep_hits [SWEEP_KINDS][SWEEP_BINS];
+  int path_falls [2][SWEEP_BINS];
+  int path_assertions [2][SWEEP_BINS];
   int sweep_held = 0;
   int sweep_caught = 0;
   int sweep_dropped = 0;
@@ -1755,6 +1808,12 @@ module mbf_tb;
   task automatic sweep_clear();
     for (int kind = 0; kind < SWEEP_KINDS; kind++)
       for (int bin = 0; bin < SWEEP_BINS; bin++) sweep_hits[kind][bin] = 0;
+    for (int scan = 0; scan < 2; scan++) begin
+      for (int bin = 0; bin < SWEEP_BINS; bin++) begin
+        path_falls[scan][bin] = 0;
+        path_assertions[scan][bin] = 0;
+      end
+    end
     sweep_held = 0;
     sweep_caught = 0;
     sweep_dropped = 0;
@@ -1774,13 +1833,30 @@ module mbf_tb;
     if (missing != 0) fail($sformatf("%s sweep left %0d cycles around the handoff untried", name, missing));
   endtask
 
+  // The response latency is not part of the interface, so each sweep
+  // measures it for every kind of transfer first.
+  task automatic measure_latencies(input string name, output int latest);
+    latest = 0;
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      sweep_transfer(kind, sweep_address(kind, 63));
+      response_latency[kind] = int'(last_response_edge - accept_cycle);
+      if (response_latency[kind] > latest) latest = response_latency[kind];
+    end
+    $display("%s sweep: response latencies %0d %0d %0d %0d %0d cycles (DELAY write, STEER write, DELAY read, STEER read, refused write)",
+             name, response_latency[0], response_latency[1], response_latency[2], response_latency[3], response_latency[4]);
+    write_ok(12'h004, 32'h0000_0004);
+  endtask
+
   // The drive is 7.5 clk periods after an aclk edge, so the request is
   // accepted 10 cycles after it and taken by the core on the next clk edge.
+  // A STEER read's register holds a value above 7 first, so that an answer
+  // that outlived the reset can't pass for the STATUS read that follows it.
   task automatic axi_sweep_trial(input int kind, input int offset, input int index);
     logic [11:0] address;
     longint fall_cycle, accepted;
     bit was_accepted, dropped;
     address = sweep_address(kind, index);
+    if (kind == 3) write_ok(address, (random_word() | 32'h0000_0100) & address_mask(address));
     @(posedge aclk);
     fork
       begin
@@ -1793,11 +1869,12 @@ module mbf_tb;
       sweep_pulse(1'b0, 11.0 + real'(offset) + random_phase(), index % 2 == 0, fall_cycle);
     join
     wait_axi_release();
-    read_reg(address);
     read_reg(12'h004);
+    read_reg(address);
     if (kind == 4) write_ok(12'h004, 32'h0000_0004);
     if (!was_accepted) sweep_held++;
     else sweep_record(kind, int'(fall_cycle - 1 - (accepted + 1)));
+    if (was_accepted && kind == 3) path_record(1'b0, fall_cycle, accepted);
     if (dropped) sweep_dropped++;
     if (sweep_trace)
       $display("AXI reset sweep: transfer %0d to %03h, pin falls in cycle %0d, %s in cycle %0d%s",
@@ -1834,21 +1911,126 @@ module mbf_tb;
                kind, address, fall_cycle, accepted, caught ? ", caught" : "");
   endtask
 
+  // The STEER read's path under an AXI reset, by the cycle of the pin's fall
+  // and by the assertion edge, both counted from the accepting edge. A fall
+  // from 4 cycles before that edge asserts the reset on it.
+  localparam int PATH_LOW = -4;
+
+  task automatic path_record(input bit scan, input longint fall_cycle, input longint accepted);
+    int bin;
+    bin = int'(fall_cycle - 1 - accepted) - PATH_LOW;
+    if (bin >= 0 && bin < SWEEP_BINS) path_falls[scan][bin]++;
+    for (longint c = fall_cycle; c <= fall_cycle + 4; c++) begin
+      if (axi_assert_hist[slot(c)]) begin
+        bin = int'(c - accepted) - PATH_LOW;
+        if (bin >= 0 && bin < SWEEP_BINS) path_assertions[scan][bin]++;
+        break;
+      end
+    end
+  endtask
+
+  // With the synchronizers bypassed the release comes on the first aclk
+  // edge that sees the pin high, and a request held through the reset is
+  // accepted on the next. A STATUS read held through the shortest pulse
+  // after a STEER read then waits for the core while the STEER read's answer
+  // can still arrive, which the core must drop. The pin falls from the cycle
+  // that begins on the accepting edge to the one before the response edge,
+  // so that no response is formed.
+  task automatic scan_path_trial(input int offset, input int index);
+    logic [11:0] address;
+    longint fall_cycle, accepted;
+    bit was_accepted;
+    address = sweep_address(3, index);
+    write_ok(address, (random_word() | 32'h0000_0100) & address_mask(address));
+    @(posedge aclk);
+    fork
+      begin
+        #(7.0 * period_ns);
+        sweep_transfer(3, address);
+        was_accepted = last_accepted;
+        accepted = accept_cycle;
+        if (last_dropped) axi_read(12'h004, 0, HELD_THROUGH_AXI_RESET);
+      end
+      sweep_pulse(1'b0, 11.0 + real'(offset) + random_phase(), 1'b1, fall_cycle);
+    join
+    wait_axi_release();
+    read_reg(12'h004);
+    read_reg(address);
+    if (!was_accepted) sweep_held++;
+    else path_record(1'b1, fall_cycle, accepted);
+    if (sweep_trace)
+      $display("AXI reset sweep, synchronizers bypassed: STEER read of %03h, pin falls in cycle %0d, %s in cycle %0d",
+               address, fall_cycle, was_accepted ? "accepted" : "not accepted", accepted);
+  endtask
+
+  task automatic path_check(input bit scan);
+    int missing, tried, low, high, first_edge, last_edge;
+    string falls, edges, mode;
+    low = scan ? 0 : PATH_LOW;
+    high = scan ? response_latency[3] - 1 : response_latency[3];
+    first_edge = scan ? 2 : 0;
+    last_edge = scan ? response_latency[3] : response_latency[3] + 4;
+    mode = scan ? ", synchronizers bypassed" : "";
+    missing = 0;
+    tried = 0;
+    falls = "";
+    edges = "";
+    for (int offset = low; offset <= high; offset++) begin
+      falls = {falls, $sformatf(" %0d", path_falls[scan][offset - PATH_LOW])};
+      if (path_falls[scan][offset - PATH_LOW] == 0) begin
+        $display("AXI reset sweep%s: no pin fall %0d cycles from the edge that accepts a STEER read", mode, offset);
+        missing++;
+      end else begin
+        tried++;
+      end
+    end
+    for (int offset = first_edge; offset <= last_edge; offset += 2) begin
+      edges = {edges, $sformatf(" %0d", path_assertions[scan][offset - PATH_LOW])};
+      if (offset <= response_latency[3] && path_assertions[scan][offset - PATH_LOW] == 0) begin
+        $display("AXI reset sweep%s: no assertion edge %0d cycles after the edge that accepts a STEER read", mode, offset);
+        missing++;
+      end
+    end
+    $display("AXI reset sweep over the STEER read's path%s: pin fell in %0d of the %0d cycles from %0d to %0d after the accepting edge, the response edge being %0d after it (trials per cycle:%s)",
+             mode, tried, high - low + 1, low, high, response_latency[3], falls);
+    $display("AXI reset sweep over the STEER read's path%s: assertion edges on every aclk edge from %0d to %0d cycles after the accepting edge (trials per edge:%s)",
+             mode, first_edge, last_edge, edges);
+    if (missing != 0) fail($sformatf("AXI reset sweep%s left %0d cycles of the STEER read's path untried", mode, missing));
+  endtask
+
+  // The pin falls from 6 cycles before to 5 after the core takes the
+  // request, and for a STEER read on to 2 after its response. The STEER
+  // read's path is then swept again with the synchronizers bypassed (see
+  // scan_path_trial).
   task automatic axi_sweep();
-    int index;
+    int index, latest;
     sweep_clear();
+    measure_latencies("AXI reset", latest);
     outside_resets = 1'b1;
     index = 0;
-    for (int offset = -6; offset <= 5; offset++) begin
+    for (int offset = -6; offset <= response_latency[3] + 1; offset++) begin
       for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+        if (offset > 5 && kind != 3) continue;
         axi_sweep_trial(kind, offset, index);
         index++;
       end
     end
+    @(negedge clk);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    for (int offset = -1; offset <= response_latency[3] - 2; offset++) begin
+      scan_path_trial(offset, index);
+      index++;
+    end
+    @(negedge clk);
+    scan_mode = 1'b0;
+    wait_cycles(8);
     outside_resets = 1'b0;
     $display("AXI reset sweep: %0d trials, %0d requests withdrawn before acceptance, %0d transfers dropped",
              index, sweep_held, sweep_dropped);
     sweep_check("AXI reset", -4, 4);
+    path_check(1'b0);
+    path_check(1'b1);
     if (sweep_held == 0) fail("AXI reset sweep: no request met the reset before its acceptance");
     if (sweep_dropped == 0) fail("AXI reset sweep: no transfer was dropped");
   endtask
@@ -1858,15 +2040,7 @@ module mbf_tb;
   task automatic core_sweep();
     int index, latest;
     sweep_clear();
-    latest = 0;
-    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
-      sweep_transfer(kind, sweep_address(kind, 63));
-      response_latency[kind] = int'(last_response_edge - accept_cycle);
-      if (response_latency[kind] > latest) latest = response_latency[kind];
-    end
-    $display("core reset sweep: response latencies %0d %0d %0d %0d %0d cycles (DELAY write, STEER write, DELAY read, STEER read, refused write)",
-             response_latency[0], response_latency[1], response_latency[2], response_latency[3], response_latency[4]);
-    write_ok(12'h004, 32'h0000_0004);
+    measure_latencies("core reset", latest);
     index = 0;
     for (int offset = -6; offset <= latest + 4; offset++) begin
       for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
@@ -2730,6 +2904,104 @@ module mbf_tb;
     if (drain_delay == 0) fail("no DELAY write was decided while the drain ran");
   endtask
 
+  // STEER reads aimed at the sums of long firings, one read at a time. Each
+  // read is placed so that its data is due at a chosen offset from a group's
+  // sum leaving the tiles, taking the offset and then the beam with the fewest
+  // reads aimed so far, with three times as many aimed at the sum itself as
+  // at each other offset. Every hold moves the later sums one cycle against
+  // aclk, so every offset comes within reach.
+  task automatic run_reads();
+    localparam int OFFSETS = 2 * READ_OFFSET_SPAN + 1;
+    int aimed [MAX_BEAMS][OFFSETS];
+    int first_entry, entries, accept_delay, missing;
+    longint called;
+    string text;
+    start_resets(1'b0);
+    configure(1);
+    for (int b = 0; b < MAX_BEAMS; b++)
+      for (int i = 0; i < OFFSETS; i++) aimed[b][i] = 0;
+
+    // Delay from a call to the accepting edge, with the call in the cycle
+    // before one that ends on an aclk edge
+    @(negedge clk);
+    while (!aclk_edge_at(in_progress() + 1)) @(negedge clk);
+    called = in_progress();
+    axi_read(12'h200 + 12'd4, 0, NO_RESET);
+    accept_delay = int'(accept_cycle - called);
+    $display("reads: a read called in cycle c, with an aclk edge ending c + 1, is accepted in cycle c + %0d",
+             accept_delay);
+
+    first_entry = field(segment_base, 3);
+    entries = field(segment_base, 4);
+    fork
+      play(0, 1'b0);
+      begin
+        int index, beam, offset, least, total;
+        bit found;
+        longint sum_cycle, chosen_sum, accepted, earliest, latest;
+        wait (segment_running);
+        @(negedge clk);
+        index = first_entry;
+        forever begin
+          // The next groups whose sums a read called now can still meet,
+          // accepted up to 8 cycles later than the first that fits
+          found = 1'b0;
+          least = 1 << 30;
+          earliest = in_progress() + accept_delay + 1;
+          latest = -1;
+          for (int i = index; i < first_entry + entries; i++) begin
+            if (case_mem[i][66:65] != 2'd0) continue;
+            sum_cycle = expect_cycle(i) - longint'(LATENCY - SUM_LEAVES_TILE);
+            if (sum_cycle + READ_OFFSET_SPAN - READ_DATA_DUE < earliest) begin
+              index = i + 1;
+              continue;
+            end
+            if (found && sum_cycle - READ_OFFSET_SPAN - READ_DATA_DUE > latest) break;
+            for (int o = -READ_OFFSET_SPAN; o <= READ_OFFSET_SPAN; o++) begin
+              accepted = sum_cycle + o - READ_DATA_DUE;
+              if (!aclk_edge_at(accepted) || accepted < earliest) continue;
+              if (latest < 0) latest = accepted + 8;
+              total = 0;
+              for (int b = 0; b < beams; b++) total += aimed[b][o + READ_OFFSET_SPAN];
+              if (o != 0) total *= 3;
+              if (total < least) begin
+                least = total;
+                offset = o;
+                chosen_sum = sum_cycle;
+                found = 1'b1;
+              end
+            end
+          end
+          if (!found) break;
+          beam = 0;
+          for (int b = 1; b < beams; b++)
+            if (aimed[b][offset + READ_OFFSET_SPAN] < aimed[beam][offset + READ_OFFSET_SPAN]) beam = b;
+          aimed[beam][offset + READ_OFFSET_SPAN]++;
+          accepted = chosen_sum + offset - READ_DATA_DUE;
+          while (in_progress() < accepted - accept_delay) @(negedge clk);
+          axi_read(12'h200 + 12'(256 * beam + 4 * (random_word() % 64)), 0, NO_RESET);
+          if (accept_cycle != accepted)
+            $display("reads: read aimed at cycle %0d accepted in cycle %0d", accepted, accept_cycle);
+        end
+      end
+    join
+    read_reg(12'h004);
+    wait_cycles(20);
+
+    missing = 0;
+    for (int b = 0; b < beams; b++) begin
+      text = "";
+      for (int i = 0; i < OFFSETS; i++) begin
+        text = {text, $sformatf(" %0d", read_offset_hits[b][i])};
+        if (read_offset_hits[b][i] == 0) missing++;
+      end
+      $display("reads of beam %0d by the offset of their data from a sum leaving the tile, -%0d to %0d cycles:%s",
+               b, READ_OFFSET_SPAN, READ_OFFSET_SPAN, text);
+    end
+    if (tile_reads_met == 0) fail("no STEER read met a sum leaving its tile");
+    if (missing != 0) fail($sformatf("%0d offsets of a beam's STEER reads against its sums never occurred", missing));
+  endtask
+
   // Main
 
   task automatic finish_run();
@@ -2739,6 +3011,8 @@ module mbf_tb;
       $display("skipped check: %0d x %s", skipped[reason], skip_reason[reason]);
     $display("reads answered on a core assertion edge, compared with the registers before the reset: %0d",
              answered_on_core_assertion);
+    $display("STEER reads whose data met a sum leaving the tile, so that it waited a cycle: %0d of %0d",
+             tile_reads_met, tile_reads);
     for (int i = 0; i < 6; i++)
       $display("STATUS reads that would differ with %s: %0d", status_shift_name[i], status_shifts[i]);
     if (errors == 0) begin
@@ -2776,6 +3050,7 @@ module mbf_tb;
       "reset_axi": run_reset_axi();
       "registers": run_registers();
       "refusal": run_refusal();
+      "reads": run_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(40);
