@@ -446,7 +446,7 @@ folder.
        ``sum_data`` were untested.
      - STEER reads during firings at every offset against the output
        groups, with their values checked.
-     - See the bench's read-during-sums run in the testbench notes.
+     - ``+test=reads``, which counts the reads that meet a sum (19 of 71).
    * - P6
      - medium
      - Scan stitching took every tile not in R0 for the south row, so the
@@ -476,7 +476,8 @@ folder.
        STEER read let the core's late answer reach the next transfer. In
        functional mode the margin was one ``clk`` cycle.
      - The core drops a STEER answer while the AXI domain is in reset.
-     - ``+test=reset_axi`` on every cycle of the read's path.
+     - ``+test=reset_axi`` on every cycle of the read's path, in both
+       modes; an RTL copy without the fix fails its scan-mode pass.
    * - P10
      - low
      - The plan and the floorplan scripts' comments still described the

@@ -539,8 +539,10 @@ The read data shares the sums' output register and the top's return
 registers, so that the tile's only configuration outputs are one flag, and
 the nets between the tiles and the spine carry no separate read bus.
 
-The top uses the configuration ports in a restricted way, and the tile's
-behaviour outside it is not specified:
+A ``STEER`` write or read accepted on ``aclk`` edge A that the core carries
+out raises ``cfg_write`` or ``cfg_read`` of its beam's tile in cycle A + 2,
+the cycle after the core decides it. The top uses the configuration ports
+in a restricted way, and the tile's behaviour outside it is not specified:
 
 * ``cfg_write`` and ``cfg_read`` are never high in the same cycle, and each
   is high for one cycle per access.
