@@ -164,3 +164,5 @@ $(SYNTH_TOP_DIR)/equivalence.stamp: $(SYNTH_TOP_DIR)/synth.v $(TOP_RTL) tools/eq
 $(SYNTH_TOP_DIR)/equivalence.pass: $(SYNTH_TOP_DIR)/equivalence.stamp
 	$(TOP_EQUIV) $(call run_equivalence,$(SYNTH_TOP_DIR)/synth.v,$(SYNTH_TOP_DIR)/equivalence)
 	tail -n 1 $(SYNTH_TOP_DIR)/equivalence/run.log | tee $@
+
+include eco/eco.mk

@@ -1012,3 +1012,38 @@ the hold repair, and the decision stands on them as the rule says. Routed,
 the tile has 22,013 cells and the top 13,327 (floorplan-3), 123,392 in all
 with five tiles, so five is still the nearest count. The sizing run record
 gives the runs behind the trial figures.
+
+ECO 1
+-----
+
+ECO 1 adds the read-only register FIRINGS at 0x00C, a 16-bit count of the
+firings started since the core reset, and changes ID to 0x4D424602. The
+counter is a clock-gated register in the register file (``firings_q``,
+behind its own gate ``u_gate_firings``), enabled by the capture's
+registered gate rise. The frozen top is changed by a script on its routed
+database, from a patched copy of the RTL (``eco/``).
+
+We estimate its size from the frozen top's synthesized netlist and the new
+one, simulated on the same 262,144 patterns of their registers, ports and
+macro outputs. 51 register and gate inputs differ: the 16 new flops' data
+and reset, 16 bits of ``response_data``, ``response_error``, and the new
+gate's enable and test enable. Their cones need 97 logic cells that the
+frozen netlist lacks, so with the 16 flops and the gate we expect 114 cells
+added and 44 cells of the old cones left dead. The nets on these cells and
+on the changed inputs, 258 in all, are the nets to route again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - sign-off bound
+   * - cells added
+     - 114
+     - 228
+   * - nets rerouted
+     - 258
+     - 516
+   * - cells moved
+     - 0
+     - 0

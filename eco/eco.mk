@@ -1,0 +1,120 @@
+# ECO 1 on the frozen top: the FIRINGS register, from a patched copy of the sources to a routed database
+
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_STAMPS := $(ECO)/stamps
+ECO_PATCH := eco/firings.patch
+
+# patched sources
+# The repository's sources are copied as they are, and the patch is applied
+# to the copy, so the frozen design still builds from the checkout.
+ECO_SOURCES := $(sort $(shell find rtl tb model tests constraints -type f -not -path '*/__pycache__/*') design.json)
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_SDC := $(ECO_SRC)/$(TOP_SYNTH_SDC)
+
+$(ECO_STAMPS)/src: $(ECO_SOURCES) $(ECO_PATCH) eco/design.py FORCE
+	@$(call stamp,$(filter-out FORCE,$^))
+
+# build/eco/design.json is generated here: the repository's design file
+# with every source path moved into the patched copy, and the copy's case
+# folder given to each run of the bench.
+$(ECO)/design.json: $(ECO_STAMPS)/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	$(PYTHON) eco/design.py --design design.json --source $(ECO_SRC) --output $@
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO)/design.json
+
+# synthesis
+# The top's script and settings, on the patched RTL and constraints. The
+# frozen build's files are read and hashed into the stamps, never named as
+# prerequisites, so make does not rebuild the frozen design here.
+ECO_SYNTH_DIR := $(ECO)/synth
+ECO_SYNTH = $(subst SYNTH_OUT=$(SYNTH_TOP_DIR),SYNTH_OUT=$(ECO_SYNTH_DIR),$(subst \
+  SYNTH_RTL='$(TOP_RTL)',SYNTH_RTL='$(ECO_RTL)',$(subst SYNTH_SDC=$(TOP_SYNTH_SDC),SYNTH_SDC=$(ECO_SDC),$(TOP_SYNTH))))
+
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+$(ECO_STAMPS)/synth: $(ECO)/design.json tools/synth.tcl FORCE
+	@$(call stamp,$(ECO_RTL) $(ECO_SDC) $(TOP_SYNTH_VIEWS) tools/synth.tcl,$(ECO_SYNTH) $(SYNTHESIS_VERSION))
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_STAMPS)/synth
+	mkdir -p $(@D)
+	$(ECO_SYNTH) $(call run_synthesis,$(ECO_SYNTH_DIR)/synth.log)
+
+# estimate
+# Cells added and nets whose pins change, from the frozen top's synthesized
+# netlist and the new one, before any layout.
+ECO_ESTIMATE_SETTINGS := ECO_DIR=eco TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS='$(TOP_SRAM_LEF) $(TOP_TILE_LEF)' \
+  CELL_LIBERTY=$(call cell_lib,$(SLOW_CORNER)) FROZEN_NETLIST=$(SYNTH_TOP_DIR)/synth.v ECO_NETLIST=$(ECO_SYNTH_DIR)/synth.v \
+  ESTIMATE_FILE=$(ECO)/estimate.txt
+.PHONY: eco-estimate
+eco-estimate: $(ECO)/estimate.txt
+$(ECO_STAMPS)/estimate: $(ECO_SYNTH_DIR)/synth.v eco/estimate.tcl eco/netlist.tcl FORCE
+	@$(call stamp,$(filter-out FORCE,$^) $(SYNTH_TOP_DIR)/synth.v $(TOP_TILE_LEF),$(ECO_ESTIMATE_SETTINGS) $(LAYOUT_VERSION))
+$(ECO)/estimate.txt: $(ECO_STAMPS)/estimate
+	$(ECO_ESTIMATE_SETTINGS) $(call run_layout,eco/estimate.tcl,$(ECO)/estimate.log)
+	grep -vE '^(end|register|logic|dead) ' $@
+
+# layout
+# The top's settings, with results in the ECO's folder. The frozen build's
+# files are hashed into each stamp, never made prerequisites.
+ECO_LAYOUT = $(subst RESULTS_DIR=$(abspath $(TOP)),RESULTS_DIR=$(abspath $(ECO)),$(subst \
+  SDC_FILE=$(TOP_SDC),SDC_FILE=$(ECO_SDC),$(TOP_LAYOUT)))
+ECO_FROZEN := $(TOP)/final.odb $(TOP)/scan_chains.txt $(SYNTH_TOP_DIR)/synth.v $(filter-out flow/common.tcl $(TOP_SDC),$(TOP_INPUTS))
+ECO_FROZEN_HOLD := $(filter-out flow/top/setup.tcl,$(TOP_HOLD_INPUTS))
+
+# patch
+# The new cells take names behind ECO_PREFIX. The new gate joins the tree
+# beside the register file's gates, with an inverter pair below it.
+ECO_PATCH_SETTINGS := ECO_DIR=eco ECO_START=$(TOP)/final.odb ECO_START_CHAINS=$(TOP)/scan_chains.txt \
+  FROZEN_NETLIST=$(SYNTH_TOP_DIR)/synth.v ECO_NETLIST=$(ECO_SYNTH_DIR)/synth.v ECO_PREFIX=eco1_ \
+  SCAN_TWINS='$(SCAN_TWINS)' SCAN_ENABLE=scan_en CLOCK_GATE=$(CLOCK_GATE) CLOCK_NEIGHBOURS='u_registers.*' \
+  CLOCK_INVERTERS='sg13g2_inv_4 sg13g2_inv_4'
+
+.PHONY: eco-patch eco-route eco-final eco-gds eco
+eco-patch: $(ECO)/1_patch.odb
+eco: $(ECO)/final.gds
+
+$(ECO_STAMPS)/1_patch: $(ECO_SYNTH_DIR)/synth.v $(ECO)/design.json eco/patch.tcl eco/netlist.tcl flow/common.tcl FORCE
+	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_SDC),$(ECO_LAYOUT) $(ECO_PATCH_SETTINGS) $(LAYOUT_VERSION))
+$(ECO)/1_patch.odb: $(ECO_STAMPS)/1_patch
+	$(ECO_LAYOUT) $(ECO_PATCH_SETTINGS) $(call run_layout,eco/patch.tcl,$(ECO)/1_patch.log)
+	grep -E '^(changed ends|new cells|dead cells|scan chain|new clock gate|stage)' $(ECO)/1_patch.log
+$(ECO)/scan_chains.txt: $(ECO)/1_patch.odb
+
+# repair and routes
+ECO_ROUTE_SETTINGS := SETUP_MARGIN=0.4 ROUTED_HOLD_MARGIN=0.05 ROUTE_TIME_LIMIT=7200 ANTENNA_CELL='sg13g2_antennanp A'
+eco-route: $(ECO)/2_route.odb
+
+$(ECO_STAMPS)/2_route: $(ECO)/1_patch.odb eco/route.tcl flow/common.tcl flow/top/setup.tcl FORCE
+	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_FROZEN_HOLD) $(ECO_SDC),$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_ROUTE_SETTINGS) $(LAYOUT_VERSION))
+$(ECO)/2_route.odb: $(ECO_STAMPS)/2_route
+	$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_ROUTE_SETTINGS) $(call run_layout,eco/route.tcl,$(ECO)/2_route.log)
+	grep -E '^(new paths|antenna violations|router violations|stage)' $(ECO)/2_route.log
+
+# fillers, fill and the final views
+ECO_FINAL := $(TOP_FINAL) FILL_PREFIX=ECO1_FILLER_
+eco-final: $(ECO)/final.def
+
+$(ECO_STAMPS)/final: $(ECO)/2_route.odb eco/final.tcl flow/common.tcl flow/top/setup.tcl flow/metal_fill.tcl FORCE
+	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_FROZEN_HOLD) $(ECO_SDC) $(PLATFORM_DIR)/fill.json,$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_FINAL) $(LAYOUT_VERSION))
+$(ECO)/final.def: $(ECO_STAMPS)/final
+	$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_FINAL) $(call run_layout,eco/final.tcl,$(ECO)/final.log)
+	grep -E '^(fillers restored|stage)' $(ECO)/final.log
+	cat $(ECO)/reports/final_figures.txt
+$(ECO)/final.v $(ECO)/final.odb: $(ECO)/final.def
+
+# GDS, streamed as the top's
+ECO_GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_SRAM_GDS) $(TOP_TILE_GDS)
+eco-gds: $(ECO)/final.gds
+$(ECO_STAMPS)/gds: $(ECO)/final.def flow/top/stream.py FORCE
+	@$(call stamp,$(filter-out FORCE,$^) $(ECO_GDS_CELLS),$(ECO_GDS_CELLS) $(KLAYOUT_VERSION))
+$(ECO)/final.gds: $(ECO_STAMPS)/gds
+	klayout -b -r flow/top/stream.py -rd def_file=$(ECO)/final.def -rd gds_file=$@ \
+	  -rd lef_files='$(TECH_LEF) $(SC_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)' -rd cell_files='$(ECO_GDS_CELLS)' \
+	  -rd technology=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  > $(ECO)/stream.log 2>&1 || { tail -n 20 $(ECO)/stream.log; exit 1; }
+	tail -n 1 $(ECO)/stream.log
