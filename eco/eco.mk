@@ -118,3 +118,31 @@ $(ECO)/final.gds: $(ECO_STAMPS)/gds
 	  -rd technology=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  > $(ECO)/stream.log 2>&1 || { tail -n 20 $(ECO)/stream.log; exit 1; }
 	tail -n 1 $(ECO)/stream.log
+
+# checks
+# Sign-off of the ECO, and the project's own checks on its top: scan shift
+# through every chain, flat timing across the levels from the ECO's sign-off
+# outputs, and the floorplan and scan targets of its DEF. The frozen tile's
+# files are read as they are.
+ECO_SIGNOFF := signoff/mbf_top_eco1.toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/mbf_top_eco1
+.PHONY: eco-signoff scan-shift-eco flat-timing-eco check-floorplan-eco
+eco-signoff: $(ECO)/final.gds
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) | tee $(ECO)/signoff.log
+	tail -n 1 $(ECO)/signoff.log | grep -q '^SIGNOFF PASS'
+
+ECO_SCAN_SHIFT = $(subst --chains $(TOP)/scan_chains.txt,--chains $(ECO)/scan_chains.txt,$(subst \
+  --netlist $(TOP)/final.v,--netlist $(ECO)/final.v,$(TOP_SCAN_SHIFT)))
+scan-shift-eco: $(ECO)/scan_shift/pass
+$(ECO)/scan_shift/pass: $(ECO)/final.v $(ECO)/scan_chains.txt scripts/scan_shift.py
+	mkdir -p $(@D)
+	SIMULATE_4STATE="$(SIMULATE_4STATE)" $(ECO_SCAN_SHIFT) --build $(ECO)/scan_shift | tee $@.log
+	mv $@.log $@
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing-top TOP_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FLAT_OUT=$(ECO)/flat
+
+check-floorplan-eco: $(ECO)/final.def
+	$(PYTHON) scripts/check_floorplan.py top --def $(ECO)/final.def --chains \
+	  --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(TOP_SRAM_LEF) --lef $(TOP_TILE_LEF) \
+	  $(addprefix --setting ,$(filter CORE_UTILIZATION=% MIN_ROUTING_LAYER=% MAX_ROUTING_LAYER=%,$(TOP_LAYOUT) $(TOP_FLOORPLAN)))

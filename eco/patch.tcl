@@ -57,7 +57,8 @@ foreach inst [$block getInsts] {
 
 # new cells
 # Flops become their scan twins under their RTL names, like every flop of
-# the top. Logic cells take the new netlist's names behind the prefix.
+# the top. Logic cells take the new netlist's names behind the prefix, and
+# their nets another prefix, since the netlist writer needs the two apart.
 set twins [dict create {*}[string map {= " "} $::env(SCAN_TWINS)]]
 set created {}
 foreach name [concat $::new_boundary $::built] {
@@ -84,7 +85,7 @@ dict for {name inst} $created {
     if {[is_output $::new_master($name) $pin] && ![is_clock_pin $::new_master($name) $pin]} {
       set layout_name [database_name $net]
       if {[string match _* $net] || [$block findNet $layout_name] ne "NULL"} {
-        set layout_name $prefix[string trim $net _]
+        set layout_name ${prefix}net_[string trim $net _]
       }
       set layout_net [odb::dbNet_create $block $layout_name]
       [$inst findITerm $pin] connect $layout_net
@@ -401,7 +402,7 @@ place_new
 lassign $::env(CLOCK_INVERTERS) root_cell leaf_cell
 set root [odb::dbInst_create $block [$db findMaster $root_cell] ${prefix}clock_root]
 [$root findITerm A] connect [[$gate findITerm GCLK] getNet]
-set root_net [odb::dbNet_create $block ${prefix}clock_root]
+set root_net [odb::dbNet_create $block ${prefix}clock_root_net]
 $root_net setSigType CLOCK
 [$root findITerm Y] connect $root_net
 $root setLocation [expr {round($gate_x)}] [expr {round($gate_y)}]
@@ -412,7 +413,7 @@ set groups [expr {([llength $sorted] + 7) / 8}]
 for {set group 0} {$group < $groups} {incr group} {
   set members [lmap item [lrange $sorted [expr {$group * 8}] [expr {$group * 8 + 7}]] { lindex $item 0 }]
   set inverter [odb::dbInst_create $block [$db findMaster $leaf_cell] ${prefix}clock_leaf_$group]
-  set net [odb::dbNet_create $block ${prefix}clock_leaf_$group]
+  set net [odb::dbNet_create $block ${prefix}clock_leaf_${group}_net]
   $net setSigType CLOCK
   [$inverter findITerm A] connect $root_net
   [$inverter findITerm Y] connect $net

@@ -183,10 +183,11 @@ readme-picture: $(TOP)/final.def flow/picture.tcl
 # runs in the same session.
 TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/mbf_top
 TILE_SIGNOFF_OUT ?= $(BUILD)/signoff/mbf_tile
+FLAT_OUT ?= $(TOP)/flat
 STA := sta
 .PHONY: flat-timing-top
 flat-timing-top:
-	mkdir -p $(TOP)/flat
+	mkdir -p $(FLAT_OUT)
 	@failed=0; \
 	for mode in func shift; do for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
 	  case $$corner in $(SLOW_CORNER)) sram=$(TOP_SRAM_LIB);; *) sram=$(TOP_SRAM_FAST_LIB);; esac; \
@@ -194,10 +195,10 @@ flat-timing-top:
 	  FLAT_SDC=constraints/mbf_top_$$mode.sdc \
 	  FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef \
 	  FLAT_BLOCK=mbf_tile FLAT_BLOCK_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v \
-	  FLAT_BLOCK_SPEF=$(TILE_SIGNOFF_OUT)/parasitics/$$corner.spef FLAT_REPORT=$(TOP)/flat/$${mode}_$$corner.rpt \
-	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(TOP)/flat/$${mode}_$$corner.log 2>&1 || true; \
-	  grep -E '^(FLAT|CLOCK SKEW)' $(TOP)/flat/$${mode}_$$corner.log || tail -n 5 $(TOP)/flat/$${mode}_$$corner.log; \
-	  grep -q '^FLAT TIMING PASS' $(TOP)/flat/$${mode}_$$corner.log || failed=$$((failed + 1)); \
+	  FLAT_BLOCK_SPEF=$(TILE_SIGNOFF_OUT)/parasitics/$$corner.spef FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || true; \
+	  grep -E '^(FLAT|CLOCK SKEW)' $(FLAT_OUT)/$${mode}_$$corner.log || tail -n 5 $(FLAT_OUT)/$${mode}_$$corner.log; \
+	  grep -q '^FLAT TIMING PASS' $(FLAT_OUT)/$${mode}_$$corner.log || failed=$$((failed + 1)); \
 	done; done; \
 	test $$failed -eq 0
 
