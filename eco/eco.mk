@@ -69,7 +69,7 @@ ECO_FROZEN_HOLD := $(filter-out flow/top/setup.tcl,$(TOP_HOLD_INPUTS))
 # patch
 # The new cells take names behind ECO_PREFIX. The new gate joins the tree
 # beside the register file's gates, with an inverter pair below it.
-ECO_PATCH_SETTINGS := ECO_DIR=eco ECO_START=$(TOP)/final.odb ECO_START_CHAINS=$(TOP)/scan_chains.txt \
+ECO_PATCH_SETTINGS := ECO_DIR=eco PLACE_ROUNDS=40 ECO_START=$(TOP)/final.odb ECO_START_CHAINS=$(TOP)/scan_chains.txt \
   FROZEN_NETLIST=$(SYNTH_TOP_DIR)/synth.v ECO_NETLIST=$(ECO_SYNTH_DIR)/synth.v ECO_PREFIX=eco1_ \
   SCAN_TWINS='$(SCAN_TWINS)' SCAN_ENABLE=scan_en CLOCK_GATE=$(CLOCK_GATE) CLOCK_NEIGHBOURS='u_registers.*' \
   CLOCK_INVERTERS='sg13g2_inv_4 sg13g2_inv_4'

@@ -137,82 +137,14 @@ foreach end $::changed_ends {
   lappend loads [list $inst $pin $net]
 }
 
-# places
-# Each new cell goes to the mean of the cells that it joins, new ones
-# included, drawn a little towards the changed flops, in a few rounds. The
-# legalizer then finds free sites.
+# buffer trees of the frozen signals
+# A new load takes the net of the signal's buffer tree whose driver is
+# nearest, among the nets with fewer than eight loads, as repair left them.
 proc centre_of {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
-set home_x 0.0
-set home_y 0.0
-set count 0
-foreach load $loads {
-  set inst [lindex $load 0]
-  if {[lsearch -exact [dict values $created] $inst] < 0} {
-    lassign [centre_of $inst] x y
-    set home_x [expr {$home_x + $x}]
-    set home_y [expr {$home_y + $y}]
-    incr count
-  }
-}
-if {$count == 0} {
-  error "no changed frozen cell to place the new cells beside"
-}
-set home [list [expr {$home_x / $count}] [expr {$home_y / $count}]]
-puts [format "new cells placed from (%.1f, %.1f) um" {*}[lmap value $home { expr {$value / $dbu} }]]
 
-proc neighbours {inst} {
-  set points {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$cell ne $inst && [[$cell getMaster] isCore] && [llength [$net getITerms]] < 20} {
-        lappend points $cell
-      }
-    }
-  }
-  return $points
-}
-
-dict for {name inst} $created {
-  set location($inst) $home
-}
-for {set round 0} {$round < 6} {incr round} {
-  dict for {name inst} $created {
-    set x [expr {0.5 * [lindex $home 0]}]
-    set y [expr {0.5 * [lindex $home 1]}]
-    set weight 0.5
-    foreach other [neighbours $inst] {
-      if {[info exists location($other)]} {
-        lassign $location($other) ox oy
-      } else {
-        lassign [centre_of $other] ox oy
-      }
-      set x [expr {$x + $ox}]
-      set y [expr {$y + $oy}]
-      set weight [expr {$weight + 1}]
-    }
-    set location($inst) [list [expr {$x / $weight}] [expr {$y / $weight}]]
-  }
-}
-dict for {name inst} $created {
-  lassign $location($inst) x y
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-}
-
-# connections to the frozen logic
-# A load takes the net of the signal's buffer tree whose driver is nearest,
-# among the nets with fewer than eight loads, as repair left them.
 proc sinks {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -242,10 +174,9 @@ proc tree_nets {net} {
   return $nets
 }
 
-proc nearest_net {net inst} {
-  lassign [centre_of $inst] x y
-  set best $net
-  set best_distance inf
+# The nets of a tree that can take a load, each with its driver's place
+proc tree_taps {net} {
+  set taps {}
   foreach candidate [tree_nets $net] {
     if {[sinks $candidate] >= 8} {
       continue
@@ -258,19 +189,130 @@ proc nearest_net {net inst} {
     }
     if {$driver eq ""} {
       set box [[lindex [$candidate getBTerms] 0] getBBox]
-      set point [list [$box xMin] [$box yMin]]
+      lappend taps $candidate [list [$box xMin] [$box yMin]]
     } else {
-      set point [centre_of $driver]
+      lappend taps $candidate [centre_of $driver]
     }
+  }
+  if {[llength $taps] == 0} {
+    set taps [list $net [centre_of_net $net]]
+  }
+  return $taps
+}
+
+proc centre_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre_of [$iterm getInst]]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  list [$box xMin] [$box yMin]
+}
+
+proc nearest_tap {taps x y} {
+  set best ""
+  set best_distance inf
+  foreach {net point} $taps {
     set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
     if {$distance < $best_distance} {
-      set best $candidate
+      set best [list $net $point]
       set best_distance $distance
     }
   }
   return $best
 }
 
+proc nearest_net {net inst} {
+  lindex [nearest_tap [tree_taps $net] {*}[centre_of $inst]] 0
+}
+
+# places
+# Each new cell goes to the mean of what it will join: the new cells that
+# drive it or that it drives, the nearest tap of each frozen signal that it
+# reads, and the frozen loads that it drives, until the places settle. The
+# old cone's cells that fall dead free sites along the same paths. The
+# legalizer then finds free sites.
+set new_cells [dict values $created]
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+dict for {name inst} $created {
+  set pulls($inst) {}
+}
+foreach load $loads {
+  lassign $load inst pin net
+  set is_new [expr {[lsearch -exact $new_cells $inst] >= 0}]
+  if {[dict exists $new_nets $net]} {
+    set driver [driver_of [dict get $new_nets $net]]
+    lappend pulls($driver) [list cell $inst]
+    if {$is_new} {
+      lappend pulls($inst) [list cell $driver]
+    }
+  } elseif {$is_new} {
+    lappend pulls($inst) [list taps [tree_taps [source_net $net]]]
+  }
+}
+# Flops and their clock gate draw together.
+dict for {name inst} $created {
+  dict for {pin net} $::new_pins($name) {
+    if {[is_clock_pin $::new_master($name) $pin] && [dict exists $new_nets $net]} {
+      set driver [driver_of [dict get $new_nets $net]]
+      lappend pulls($driver) [list cell $inst]
+      lappend pulls($inst) [list cell $driver]
+    }
+  }
+}
+
+set home [centre_of [lindex [lindex $loads 0] 0]]
+foreach load $loads {
+  set inst [lindex $load 0]
+  if {[lsearch -exact $new_cells $inst] < 0} {
+    set home [centre_of $inst]
+    break
+  }
+}
+foreach inst $new_cells {
+  set location($inst) $home
+}
+for {set round 0} {$round < $::env(PLACE_ROUNDS)} {incr round} {
+  set moved 0.0
+  foreach inst $new_cells {
+    if {[llength $pulls($inst)] == 0} {
+      continue
+    }
+    lassign $location($inst) old_x old_y
+    set x 0.0
+    set y 0.0
+    foreach pull $pulls($inst) {
+      lassign $pull kind what
+      if {$kind eq "taps"} {
+        lassign [lindex [nearest_tap $what $old_x $old_y] 1] ox oy
+      } elseif {[info exists location($what)]} {
+        lassign $location($what) ox oy
+      } else {
+        lassign [centre_of $what] ox oy
+      }
+      set x [expr {$x + $ox / [llength $pulls($inst)]}]
+      set y [expr {$y + $oy / [llength $pulls($inst)]}]
+    }
+    set moved [expr {max($moved, abs($x - $old_x) + abs($y - $old_y))}]
+    set location($inst) [list $x $y]
+  }
+}
+puts [format "new cells placed in %d rounds, the last moving a cell %.1f um at most" $::env(PLACE_ROUNDS) [expr {$moved / $dbu}]]
+foreach inst $new_cells {
+  lassign $location($inst) x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# connections to the frozen logic
 set touched [lmap net $old_nets { $net getName }]
 foreach load $loads {
   lassign $load inst pin net
