@@ -74,7 +74,7 @@ ECO_PATCH_SETTINGS := ECO_DIR=eco PLACE_ROUNDS=40 ECO_START=$(TOP)/final.odb ECO
   SCAN_TWINS='$(SCAN_TWINS)' SCAN_ENABLE=scan_en CLOCK_GATE=$(CLOCK_GATE) CLOCK_NEIGHBOURS='u_registers.*' \
   CLOCK_INVERTERS='sg13g2_inv_4 sg13g2_inv_4'
 
-.PHONY: eco-patch eco-route eco-final eco-gds eco
+.PHONY: eco-patch eco-repair eco-route eco-final eco-gds eco
 eco-patch: $(ECO)/1_patch.odb
 eco: $(ECO)/final.gds
 
@@ -85,21 +85,41 @@ $(ECO)/1_patch.odb: $(ECO_STAMPS)/1_patch
 	grep -E '^(changed ends|new cells|dead cells|scan chain|new clock gate|stage)' $(ECO)/1_patch.log
 $(ECO)/scan_chains.txt: $(ECO)/1_patch.odb
 
-# repair and routes
-ECO_ROUTE_SETTINGS := SETUP_MARGIN=0.4 ROUTED_HOLD_MARGIN=0.05 ROUTE_TIME_LIMIT=7200 ANTENNA_CELL='sg13g2_antennanp A'
-eco-route: $(ECO)/2_route.odb
+# repair
+# The new paths are repaired on global routes, with a setup margin for the
+# wires that the route will add, since the routed layout is not repaired.
+ECO_REPAIR_SETTINGS := SETUP_MARGIN=0.4 ROUTED_HOLD_MARGIN=0.05
+eco-repair: $(ECO)/2_repair.odb
 
-$(ECO_STAMPS)/2_route: $(ECO)/1_patch.odb eco/route.tcl flow/common.tcl flow/top/setup.tcl FORCE
+$(ECO_STAMPS)/2_repair: $(ECO)/1_patch.odb eco/repair.tcl flow/common.tcl flow/top/setup.tcl FORCE
+	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_FROZEN_HOLD) $(ECO_SDC),$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_REPAIR_SETTINGS) $(LAYOUT_VERSION))
+$(ECO)/2_repair.odb: $(ECO_STAMPS)/2_repair
+	$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_REPAIR_SETTINGS) $(call run_layout,eco/repair.tcl,$(ECO)/2_repair.log)
+	grep -E '^(new paths|nets to route|stage)' $(ECO)/2_repair.log
+$(ECO)/2_repair.def $(ECO)/2_repair_nets.txt: $(ECO)/2_repair.odb
+
+# route
+# The changed nets are routed in a scratch session in which every other
+# wire is held, their wiring is spliced into the repaired DEF, and the
+# result is checked, timed and saved as the stage's database.
+ECO_ROUTE_SETTINGS := ROUTE_TIME_LIMIT=3600 PIN_LAYERS='Metal1 Metal2'
+eco-route: $(ECO)/3_route.odb
+
+$(ECO_STAMPS)/3_route: $(ECO)/2_repair.odb eco/route.tcl eco/splice.py eco/routed.tcl flow/common.tcl flow/top/setup.tcl FORCE
 	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_FROZEN_HOLD) $(ECO_SDC),$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_ROUTE_SETTINGS) $(LAYOUT_VERSION))
-$(ECO)/2_route.odb: $(ECO_STAMPS)/2_route
-	$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_ROUTE_SETTINGS) $(call run_layout,eco/route.tcl,$(ECO)/2_route.log)
-	grep -E '^(new paths|antenna violations|router violations|stage)' $(ECO)/2_route.log
+$(ECO)/3_route.odb: $(ECO_STAMPS)/3_route
+	$(ECO_LAYOUT) $(ECO_ROUTE_SETTINGS) $(call run_layout,eco/route.tcl,$(ECO)/3_route_scratch.log)
+	grep -E '^(held|router violations|stage)' $(ECO)/3_route_scratch.log
+	$(PYTHON) eco/splice.py --base $(ECO)/2_repair.def --wires $(ECO)/3_route_scratch.def \
+	  --nets $(ECO)/3_route_nets.txt --output $(ECO)/3_route_spliced.def
+	$(ECO_LAYOUT) $(TOP_TIMING) $(call run_layout,eco/routed.tcl,$(ECO)/3_route.log)
+	grep -E '^(router violations|new paths|stage)' $(ECO)/3_route.log
 
 # fillers, fill and the final views
 ECO_FINAL := $(TOP_FINAL) FILL_PREFIX=ECO1_FILLER_
 eco-final: $(ECO)/final.def
 
-$(ECO_STAMPS)/final: $(ECO)/2_route.odb eco/final.tcl flow/common.tcl flow/top/setup.tcl flow/metal_fill.tcl FORCE
+$(ECO_STAMPS)/final: $(ECO)/3_route.odb eco/final.tcl flow/common.tcl flow/top/setup.tcl flow/metal_fill.tcl FORCE
 	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_FROZEN_HOLD) $(ECO_SDC) $(PLATFORM_DIR)/fill.json,$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_FINAL) $(LAYOUT_VERSION))
 $(ECO)/final.def: $(ECO_STAMPS)/final
 	$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_FINAL) $(call run_layout,eco/final.tcl,$(ECO)/final.log)

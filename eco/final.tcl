@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/setup.tcl
-load_clocked_checkpoint 2_route
+load_clocked_checkpoint 3_route
 
 set db [ord::get_db]
 set block [ord::get_db_block]
