@@ -3,10 +3,11 @@ ECO 1: the FIRINGS register on the routed top
 
 ECO 1 adds the read-only FIRINGS register at 0x00C and changes ID to
 0x4D424602 (plan, ECO 1). ``make eco-gds`` builds it from the frozen top's
-routed database in three stages and a stream: the patch, the repair with
-the incremental routes, and the fillers with metal fill. Each stage is a
-database of its own under ``build/eco``. The frozen build was not run
-again.
+routed database in four stages and a stream: the patch, the repair on
+global routes, the route of the changed nets, and the fillers with metal
+fill. Each stage is a database of its own under ``build/eco``. The frozen
+build was not run again. This record covers two runs of the scripts: the
+first, and the second, which cut the rerouted nets from 737 to 355.
 
 The patch compares the frozen top's synthesized netlist with the patched
 RTL's by simulating both on the same 262,144 biased random patterns. The
@@ -18,71 +19,171 @@ a read of 0x00C; blocks of patterns biased towards 0 or 1 found all 51
 changed inputs. The sign-off's equivalence proof has not yet confirmed the
 result.
 
+Second run
+----------
+
 .. code-block:: text
 
    changed ends: 51, new flops and clock gates: 17, new logic cells: 97
+   new cells placed in 40 rounds, the last moving a cell 0.7 um at most
    dead cells removed: 49
-   new clock gate on clknet_leaf_16_clk, 5 loads
-   scan chain 6: 16 flops after u_repeater_north.data_out[38]$_DFF_PN0_, 297 in all
-   new paths on extracted wires before repair: setup 0.141 ns, hold 0.106 ns
+   scan chain 6: 16 flops after u_repeater_north.data_out[35]$_DFF_PN0_, 297 in all
+   new paths before repair: setup -1.354 ns, hold 0.103 ns
+   new paths after repair: setup 0.738 ns, hold 0.107 ns
+   held wires over the pins of new cells, routed again: 58
+   held nets: 12875, nets to route: 306
    router violations: 0, antenna violations: 0, wiring faults: 0
-   new paths on extracted wires: setup 0.573 ns, hold 0.107 ns
+   new paths on extracted wires: setup 0.728 ns, hold 0.089 ns
 
-Three faults were found and fixed on the way. The new decode cells tap
-frozen nets far from them, and repair at zero margin on the global routes
-left the new paths at -0.364 ns once extracted. A second repair on
-extracted wires and a setup margin of 0.4 ns on the new paths fixed them.
-That repair's own legalizer moved 251 frozen cells, and a cell move of the
-first repair moved two more. The frozen cells now stay locked through the
-whole stage, and no cell moved. The netlist writer could not tell a new
-inverter from its net of the same name, which stopped the sign-off's
-netlist read, so new nets take a prefix of their own.
+Of the first run's 737 rerouted nets, 330 had changed pins and 407 had
+not, 21 clock nets among them. There were two causes. The placement loop
+looked for each new cell's neighbours before the cell's inputs were
+connected, so it saw almost none, and every cell was drawn to one point
+beside the response flops at (2092, 1063) um. The legalizer spread them
+up to 137 um from there. The decode cells then read signals up to 980 um
+away, near (1550, 800) um, where the old read mux's cells had stood.
+Repair put 77 buffers on these wires, the incremental global route
+overflowed by 406 tracks, and the detailed router began with 1,037
+violations. It loads the routed wires and moves them to make way, so it
+tore up the neighbours, and the repair on extracted wires ran it again.
+
+The patch now draws each new cell to the mean of what it will join: the
+new cells that drive it or that it drives, the nearest tap of each frozen
+signal's buffer tree that it reads, and the frozen loads that it drives,
+for 40 rounds. The legalizer still moved 15 cells by up to 106 um. The
+wire of their nets (half-perimeter, after repair) fell from 40,154 um to
+17,851 um, repair added 42 buffers (13 for slew and fanout, 24 for setup,
+5 for hold), and the global route's overflow fell to 33 tracks.
+
+The route is now a stage of its own, in a scratch session from the
+repaired DEF. Every net that kept its wire is made special there, with its
+shapes as special wires, so the router can only route around it. The
+changed nets are routed, and their wiring is spliced into the repaired
+DEF, which a third session checks and saves as ``3_route.odb``. With every
+wire held, the router stopped with DRT-0073 on 27 pins of new cells, under
+held Metal2 wires. Nets with a Metal1 or Metal2 shape over a new cell's pin
+now lose their wire and are routed too (58 nets). A first rule, which
+released every net within 0.48 um of any pin of the changed nets, took 310
+and was dropped. The scratch session counts 8 Metal4 spacing markers
+between held wires, which the check of the spliced layout does not find.
+
+No repair runs after the route, since it would route the whole top again.
+The repair on global routes keeps its 0.4 ns setup margin. The layout
+tool's global routes now foretell its extracted slack on the new paths
+within 0.01 ns, but sign-off reads the worst new path
+(``address_q[6]`` to ``response_data[0]``) 0.37 ns worse than it does.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - frozen top
-     - ECO 1
-   * - setup slack, slow corner, layout tool's extraction
-     - +0.661 ns
-     - +0.527 ns
-   * - hold slack, fast corner, layout tool's extraction
-     - +0.090 ns
-     - +0.101 ns
-   * - setup slack, sign-off, func, slow corner
-     - +0.348 ns
-     - not run
-   * - hold slack, sign-off, func, fast corner
-     - +0.089 ns
-     - not run
-   * - cells (fillers aside)
-     - 13,469
-     - 13,614
+     - first run
+     - second run
    * - cells added, removed, resized, moved (sign-off frozen check)
      -
      - 194, 49, 0, 0
-   * - nets rerouted (sign-off frozen check)
+     - 159, 49, 0, 0
+   * - repair buffers among the cells added
      -
-     - 737, against a goal of 516
-   * - utilization (own floorplan check)
-     - 53.47%
-     - 53.59%, over the 53.5% allowed
+     - 77
+     - 42
+   * - nets rerouted (goal 516)
+     -
+     - 737
+     - 355
+   * - router violations, antenna faults
+     -
+     - 0, 0
+     - 0, 0
+   * - setup slack, new paths, layout tool's extraction
+     -
+     - +0.573 ns
+     - +0.728 ns
+   * - hold slack, new paths, layout tool's extraction
+     -
+     - +0.107 ns
+     - +0.089 ns
 
-The 194 added cells are 97 logic cells, 16 scan flops, the clock gate, its
-three clock inverters, and 77 repair buffers. The 49 removed cells fed only
-the changed ``response_data`` bits. The stages took 21 s (estimate), 24 s
-(patch), 28 s (repair and routes), 8 s (fillers, fill and reports) and
-9 s (GDS) on six threads.
+The 159 added cells are 97 logic cells, 16 scan flops, the clock gate, its
+three clock inverters and 42 repair buffers. The 49 removed cells fed only
+the changed ``response_data`` bits. Sign-off's slack per mode and corner,
+before (the frozen top's sign-off) and after (the second run's check):
 
-Checks run on this layout: ``signoff run --only frozen`` passed (6 of 6),
-``--only lock,design,bench`` passed design and failed bench on the ID read
-(0x4D424602 against the testbench's 0x4D424601 in four runs), since the
-testbench change of the patch is not in yet. ``make scan-shift-eco``
-passed (eight chains, 2,822 flops on chain 6). ``make check-floorplan-eco``
-failed on utilization.
+.. list-table::
+   :header-rows: 1
 
-Open: the router rerouted 737 nets against the goal of 516, most of them
-neighbours of the changed nets; the utilization is 0.09 points over the
-allowance, which the ECO's own cells already exceed; the whole sign-off
-run and ``make flat-timing-eco`` were not run.
+   * - mode, corner
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+   * - func, slow
+     - +0.348 ns
+     - +0.360 ns
+     - +0.203 ns
+     - +0.184 ns
+   * - func, typical
+     - +2.241 ns
+     - +2.242 ns
+     - +0.146 ns
+     - +0.146 ns
+   * - func, fast
+     - +2.842 ns
+     - +2.842 ns
+     - +0.089 ns
+     - +0.089 ns
+   * - shift, slow
+     - +9.337 ns
+     - +9.279 ns
+     - +0.203 ns
+     - +0.184 ns
+   * - shift, typical
+     - +10.592 ns
+     - +10.559 ns
+     - +0.146 ns
+     - +0.146 ns
+   * - shift, fast
+     - +11.310 ns
+     - +11.290 ns
+     - +0.089 ns
+     - +0.089 ns
+
+The frozen paths moved by up to 0.06 ns of setup and 0.02 ns of hold at
+the slow corner. The final stage lays metal fill anew over the whole die,
+which may explain it; that was not checked.
+
+With four threads the stages took 23 s (patch), 3 s (repair), 7 s (the
+route's three sessions and the splice), 5 s (fillers, fill and reports)
+and 9 s (GDS, first run). Built again from the patch, the second run's
+``final.def`` came out byte for byte the same.
+
+Checks
+------
+
+``signoff run signoff/mbf_top_eco1.toml --only
+frozen,routing,antenna,slack,drc,lvs -j 4 --out build/signoff/eco_check``
+on the second run's layout passed all six checks in 18 minutes (drc 1,098 s,
+lvs 530 s, routing 285 s):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 24 s
+   PASS  slack        45 of 45 items passed, 53 s
+   PASS  frozen       6 of 6 items passed, 87 s
+   PASS  routing      6 of 6 items passed, 285 s
+   PASS  lvs          11 of 11 items passed, 530 s
+   PASS  drc          3 of 3 items passed, 1098 s
+   figures: wire_length_um=1.9715e+06 period_ns=7.5 setup_slack_ns=0.36032 hold_slack_ns=0.089457
+
+The drc ran without the density rules, as at the top. ``make
+scan-shift-eco`` passed (eight chains, 2,822 flops on chain 6).
+``make check-floorplan-eco`` failed on utilization only (53.58% against
+the check's 53.5%), which the ECO's own cells exceed on this floorplan.
+In the first run, ``--only lock,design,bench`` passed design and failed
+bench on the ID read (0x4D424602 against the testbench's 0x4D424601),
+since the testbench change of the patch is not in yet.
+
+Not run on the second run's layout: the other sign-off checks (equiv
+among them, which would confirm the changed cones), the bench, and
+``make flat-timing-eco``.
