@@ -109,7 +109,7 @@ $(ECO_STAMPS)/3_route: $(ECO)/2_repair.odb eco/route.tcl eco/splice.py eco/route
 	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_FROZEN_HOLD) $(ECO_SDC),$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_ROUTE_SETTINGS) $(LAYOUT_VERSION))
 $(ECO)/3_route.odb: $(ECO_STAMPS)/3_route
 	$(ECO_LAYOUT) $(ECO_ROUTE_SETTINGS) $(call run_layout,eco/route.tcl,$(ECO)/3_route_scratch.log)
-	grep -E '^(held|router violations|stage)' $(ECO)/3_route_scratch.log
+	grep -E '^(held|router markers|stage)' $(ECO)/3_route_scratch.log
 	$(PYTHON) eco/splice.py --base $(ECO)/2_repair.def --wires $(ECO)/3_route_scratch.def \
 	  --nets $(ECO)/3_route_nets.txt --output $(ECO)/3_route_spliced.def
 	$(ECO_LAYOUT) $(TOP_TIMING) $(call run_layout,eco/routed.tcl,$(ECO)/3_route.log)

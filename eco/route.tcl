@@ -153,14 +153,13 @@ foreach name $open_nets {
 puts "held nets: $held, nets to route: [llength $open_nets]"
 
 # routes
-# Antennas on the new wires are cured with metal bridges alone, so the
-# cells stay as the repair stage left them.
+# The held nets' special shapes are checked as such here: spacing markers
+# within one of them are expected, and the spliced layout is checked whole.
 global_route -congestion_report_file $reports/3_route_congestion.rpt
-detailed_route -output_drc $reports/3_route_drc.rpt -bridge_antennas -no_timing \
-  -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+detailed_route -output_drc $reports/3_route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/3_route_antenna.rpt]
-puts "router violations: $violations, antenna violations: $antennas"
+puts "router markers, held shapes included: $violations, antenna violations: $antennas"
 
 write_def $results/3_route_scratch.def
 set file [open $results/3_route_nets.txt w]

@@ -12,8 +12,9 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 set block [ord::get_db_block]
 
 # checks of the whole layout
-detailed_route -check_only -output_drc $reports/3_route_drc.rpt
-set violations [detailed_route_num_drvs]
+drt::check_drc -output_file $reports/3_route_drc.rpt
+set markers [$block findMarkerCategory DRC]
+set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 set antennas [check_antennas -report_file $reports/3_route_antenna.rpt]
 set faults [check_wiring]
 puts "router violations: $violations, antenna violations: $antennas, wiring faults: $faults"

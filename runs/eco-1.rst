@@ -64,8 +64,9 @@ wire held, the router stopped with DRT-0073 on 27 pins of new cells, under
 held Metal2 wires. Nets with a Metal1 or Metal2 shape over a new cell's pin
 now lose their wire and are routed too (58 nets). A first rule, which
 released every net within 0.48 um of any pin of the changed nets, took 310
-and was dropped. The scratch session counts 8 Metal4 spacing markers
-between held wires, which the check of the spliced layout does not find.
+and was dropped. The scratch session counts 8 Metal4 spacing
+markers, each within the shapes of one held net, which the check of the
+spliced layout does not find.
 
 No repair runs after the route, since it would route the whole top again.
 The repair on global routes keeps its 0.4 ns setup margin. The layout
