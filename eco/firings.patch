@@ -1,5 +1,6 @@
 ECO 1: the FIRINGS register at 0x00C and ID 0x4D424602, with the model's
-firing count. Applied by make with patch -p1 to a copy of the frozen design.
+firing count and the testbench's checks of both. Applied by make with
+patch -p1 to a copy of the frozen design.
 
 diff --git a/model/mbf_model.py b/model/mbf_model.py
 index 2bc0ef9..72ad7a8 100644
@@ -196,3 +197,577 @@ index d87595a..9b5235a 100644
      .hold                (hold),
      .delays              (delays),
      .cfg_write           (cfg_write),
+diff --git a/tb/README.rst b/tb/README.rst
+index 6c15547..7fc91b3 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -10,7 +10,8 @@ the model, every run of consecutive ``ser_valid`` cycles must be exactly one
+ group long (ceil(NUM_BEAMS / 2) beats, three here), ``ser_first`` may only be
+ high on the first beat of a run, and ``ser_first`` and ``ser_data`` must be 0
+ whenever ``ser_valid`` is low. AXI responses are checked against a register
+-shadow kept in the bench, and a protocol monitor checks the handshakes on
++shadow kept in the bench, ``FIRINGS`` against the bench's own count of
++firings on the AFE port, and a protocol monitor checks the handshakes on
+ every ``aclk`` edge. It also checks that ``s_axi_bresp``, ``s_axi_rresp`` and
+ ``s_axi_rdata`` keep the last response's values while their valid is low,
+ apart from the AXI reset's assertion edge described below.
+@@ -196,6 +197,85 @@ a clear taking one cycle more or fewer of the holds. The gate run fails
+ unless both shifts of bit 0 occur, and the hold run unless all four shifts
+ of bit 1 occur.
+ 
++FIRINGS
++~~~~~~~
++
++Every read of ``FIRINGS`` is compared in all 32 bits with the count that the
++bench keeps of the firings started on the AFE port since the core reset. A
++firing starts in a sampled cycle with the gate high whose previous cycle was
++sampled with the gate low, and a read accepted on ``aclk`` edge A includes
++the firings that started up to cycle A - 1. Bits 31:16 must read 0. The
++count is kept for every cycle, so a read answered on a core assertion edge
++is compared with the count before that reset, and an AXI reset leaves it
++alone. Writes to ``FIRINGS`` must be answered with SLVERR and set
++``STATUS`` bit 2.
++
++The reference model's ``firings_count`` gives the same count for one
++stretch of the port that begins with the core's first cycle. The runs also
++move the gate outside their case segments (the gate pulses of the registers
++and ``reset_axi`` runs) and reset the core in the middle of them, so we
++count on the port, where the specification defines the count, and not in
++the case files.
++
++Each run prints how many ``FIRINGS`` reads it made, how many of them
++included a firing that started in cycle A - 1 of their edge A (the latest
++that counts) and how many missed one that started in cycle A. The registers
++run fails unless both occur and the gate rose in every cycle from A - 2 to
++A + 2 of some read.
++
++The wrap from 65,535 to 0 is not simulated. It takes 65,536 firings of two
++cycles at least, so 131,072 cycles, more than the nine runs take together
++(about 102,000), and sign-off repeats every run on two netlists from four
++start states and for every mutant. The bench's count is taken modulo 65,536
++all the same.
++
++The checks were seen to fail on copies of the RTL that break the count or
++the ``ID``, built with the Verilator options that sign-off uses and run with
++its plusargs. The other runs passed on each copy.
++
++.. list-table::
++   :header-rows: 1
++
++   * - copy of the RTL
++     - failing runs (errors)
++     - what failed
++   * - the count moves one cycle early, in cycle r + 1
++     - ``registers`` (4)
++     - the four reads with the gate rising in cycle A, which return the
++       new count
++   * - the count moves one cycle late, in cycle r + 3
++     - ``registers`` (4)
++     - the four reads with the gate rising in cycle A - 1, which return the
++       old count
++   * - ``ID`` left at 0x4D424601
++     - ``workload`` (1), ``reset_core`` (4), ``reset_axi`` (2),
++       ``registers`` (3)
++     - every read of ``ID``
++   * - the count not cleared by the core reset
++     - ``reset_core`` (9)
++     - every read after the mid-traffic reset and after the two
++       first-cycle cases
++   * - no count while the AXI reset is asserted
++     - ``reset_axi`` (5)
++     - the reads after the AXI resets, and the three firings in one
++   * - a write to ``FIRINGS`` answered OKAY, clearing it
++     - ``reset_core`` (2), ``reset_axi`` (7), ``registers`` (8)
++     - the responses, ``STATUS`` bit 2 and the count after the writes
++   * - bits 31:16 a copy of the count
++     - ``workload`` (6), ``reset_core`` (7), ``reset_axi`` (5),
++       ``registers`` (20, where a run stops)
++     - every read of a count above 0
++
++The bench as it was before ``FIRINGS``, which expects ``ID`` 0x4D424601
++and SLVERR for a read of 0x00C, was run on the RTL with ``FIRINGS`` by the
++same command (``--out build/signoff/eco_bench_base``). Five runs passed,
++and the other four failed on 12 errors, every one a read of ``ID`` or of
++0x00C:
++``workload`` 1 (``ID``), ``reset_core`` 4 (``ID``), ``reset_axi`` 2
++(``ID``) and ``registers`` 5 (``ID`` twice, the write and read of ``ID`` on
++one edge, the read of 0x00C answered OKAY, and the write and read of 0x00C
++on one edge, which returned a count of 256).
++
+ Runs
+ ----
+ 
+@@ -207,7 +287,9 @@ Runs
+    * - ``+test=workload``
+      - two configurations of random delays, phases and rates, four firings
+        of echo-like data (the gate low for 3 and for 1 cycle between two of
+-       them); prints the figures below
++       them), ``FIRINGS`` read in every firing 3 to 18 cycles after it
++       started and after each segment (the run fails unless every firing
++       got its read); prints the figures below
+    * - ``+test=latency``
+      - zero delay, five firings (after a full drain and with the gate low
+        for 1, 2 and 3 cycles); every beam of every group timed, one L for
+@@ -254,7 +336,10 @@ Runs
+        SLVERR) and on the edge that first samples them (both held until the
+        release), writes to an unmapped address and with a partial strobe
+        caught on their decision edge (``STATUS`` bit 2 clear after), the
+-       ``rst_n`` sweep
++       ``rst_n`` sweep. ``FIRINGS`` reads 1 in the first firing before the
++       mid-traffic reset, 0 after its release with the gate high across it,
++       and 1 after the next firing, and it reads 0 and 1 after the two
++       first-cycle cases
+    * - ``+test=reset_axi``
+      - AXI reset in mid-traffic with a read in flight, a write dropped on
+        its decision edge, a write and a read waiting for their ready, AXI
+@@ -264,7 +349,10 @@ Runs
+        aclk cycle after the release, refused writes and ``STATUS`` clears
+        dropped on their accepting and on their decision edge with ``STATUS``
+        read back, the ``aresetn`` sweep with a ``STEER`` read's whole path,
+-       also with the synchronizers bypassed, flags and configuration kept
++       also with the synchronizers bypassed, flags and configuration kept,
++       ``FIRINGS`` kept across the mid-traffic reset, and three gate pulses
++       while an AXI reset is asserted, which must start three firings there
++       and add 3 to ``FIRINGS``
+    * - ``+test=registers``
+      - read-back of every register, every SLVERR case (unmapped, unaligned,
+        read-only, partial ``wstrb``, beams at or above NUM_BEAMS, writes
+@@ -276,7 +364,10 @@ Runs
+        or A + 1, clear after one in A - 2 or A - 1), and ``STATUS`` read in
+        every cycle from 11 to 14 after the gate fell, also with the gate
+        rising again 1, 12 and 13 cycles after it fell (the port then carries
+-       gate pulses with holds only)
++       gate pulses with holds only), ``FIRINGS`` read on edges A with the
++       gate rising in each cycle from A - 2 to A + 2 (20 reads), three
++       firings of which two start in a drain, and writes of all ones and of
++       0 to ``FIRINGS``, refused, with the count read back unchanged
+    * - ``+test=refusal``
+      - 20 firings of two or three frames with writes to element 63's
+        ``DELAY`` and ``STEER`` registers on back-to-back transfers, so that
+@@ -420,6 +511,37 @@ window for power. The latency run prints the two latency figures as well.
+ Neither the workload nor the latency run has holds, and both fail if one
+ occurs.
+ 
++In the bench check of ``signoff run signoff/mbf_top.toml --only
++lock,design,bench --out build/signoff/eco_bench_final`` on the RTL with
++``FIRINGS``, every run passed with the same figures as before: 5 beams, 20
++sums per 16 cycles, latency 21 cycles with a spread of 0, and the traffic
++window from 29,141 to 36,218 ns. The nine runs took 7.0 s together. The
++``FIRINGS`` reads of that check were:
++
++.. list-table::
++   :header-rows: 1
++
++   * - run
++     - reads
++     - with a firing started in cycle A - 1
++     - with a firing started in cycle A
++   * - ``registers``
++     - 22
++     - 4
++     - 4
++   * - ``workload``
++     - 6
++     - 0
++     - 0
++   * - ``reset_core``
++     - 6
++     - 0
++     - 0
++   * - ``reset_axi``
++     - 4
++     - 0
++     - 0
++
+ Mutants
+ -------
+ 
+@@ -429,6 +551,19 @@ them. Each is a lost reset or an extra clock enable that only changes a
+ register whose value is overwritten before any output depends on it, so no
+ test can kill them, and they are left to a proof of equivalence.
+ 
++On the RTL with ``FIRINGS``, ``signoff run signoff/mbf_top.toml --only
++coverage,mutants --out build/signoff/eco_coverage_mutants`` covered 100% of
++the lines (813) and branches (435) and caught 29 of 30 mutants, and 20 of 20
++in control logic. The one survivor is ``start_input`` below. That draw had
++no mutant in the ``FIRINGS`` logic, and neither had a second one with
++``--seed 2`` (``--out build/signoff/eco_mutants_seed2``, 29 of 30 and 19 of
++20 caught). The second draw left two survivors in logic that ``FIRINGS``
++does not touch, which are not yet answered by a test or a reason:
++``write_enable_q`` of bank 5 never reset, and ``valid_stage`` stuck at 1 in
++the write enable of accumulator entry 6 of lane 3 in ``mbf_tile_phase``
++(beam 1). The copies of the RTL under "FIRINGS" above stand in for the
++``FIRINGS`` mutants that neither draw made.
++
+ The four-state reset check (``make xcheck``) was run on copies of the RTL
+ without each of the four lost resets below (``start_input``, ``odd_real``,
+ ``valid_stage`` of every lane and every accumulator entry of
+diff --git a/tb/mbf_tb.sv b/tb/mbf_tb.sv
+index 41eadf0..27757c1 100644
+--- a/tb/mbf_tb.sv
++++ b/tb/mbf_tb.sv
+@@ -11,7 +11,7 @@ module mbf_tb;
+   localparam int MOVES_TO_ACCUMULATOR = 12;
+   localparam int SUM_LEAVES_TILE = 16;
+   localparam logic [31:0] MAGIC = 32'h4D424643;
+-  localparam logic [31:0] ID_VALUE = 32'h4D424601;
++  localparam logic [31:0] ID_VALUE = 32'h4D424602;
+   localparam logic [1:0] OKAY = 2'b00;
+   localparam logic [1:0] SLVERR = 2'b10;
+ 
+@@ -399,6 +399,9 @@ module mbf_tb;
+   longint last_rise = -1;
+   longint last_fall = -1;
+   int gate_low_runs [0:31];
++  int started_hist [HISTORY];
++  int firings_started = 0;
++  int firings_in_axi_reset = 0;
+ 
+   initial for (int i = 0; i < 32; i++) gate_low_runs[i] = 0;
+ 
+@@ -415,12 +418,15 @@ module mbf_tb;
+       prev_gate = 1'b1;
+       in_firing = 1'b0;
+       beat_count = 0;
++      firings_started = 0;
+     end else begin
+       if (afe_gate && !prev_gate) begin
+         if (last_fall > last_rise) gate_low_runs[(cycle - last_fall > 31) ? 31 : int'(cycle - last_fall)]++;
+         in_firing = 1'b1;
+         beat_count = 0;
+         last_rise = cycle;
++        firings_started++;
++        if (axi_low_hist[here]) firings_in_axi_reset++;
+       end
+       if (!afe_gate && prev_gate && in_firing) last_fall = cycle;
+       if (!afe_gate) in_firing = 1'b0;
+@@ -439,6 +445,7 @@ module mbf_tb;
+       end
+       prev_gate = afe_gate;
+     end
++    started_hist[here] = firings_started;
+   end
+ 
+   // STATUS bit 0 in cycle c: the registered gate or the 12 cycles of drain after it
+@@ -450,6 +457,24 @@ module mbf_tb;
+     return 0;
+   endfunction
+ 
++  // FIRINGS in cycle c: the firings started since the core reset up to cycle
++  // c - 2, modulo 65,536
++  function automatic logic [31:0] firings_at(input longint c);
++    if (reset_hist[slot(c)]) return 32'd0;
++    return {16'd0, 16'(started_hist[slot(c - 2)])};
++  endfunction
++
++  // FIRINGS reads in cycle c that include a firing started in c - 2, the
++  // latest that counts, and that miss one started in c - 1
++  int firings_reads = 0;
++  int firings_reads_on_start [2] = '{0, 0};
++
++  task automatic count_firings_read(input longint c);
++    firings_reads++;
++    if (firings_at(c - 1) != firings_at(c)) firings_reads_on_start[0]++;
++    if (firings_at(c + 1) != firings_at(c)) firings_reads_on_start[1]++;
++  endtask
++
+   // A group leaves at t + 19 + h, where h counts the holds in a window of
+   // 12 cycles after t that every hold extends by one cycle.
+   function automatic int holds_in_window(input longint last_beat);
+@@ -534,7 +559,7 @@ module mbf_tb;
+     dropped_pending = 1'b0;
+   endtask
+ 
+-  // 0 unmapped, 1 ID, 2 STATUS, 3 BEAMS, 4 DELAY, 5 STEER
++  // 0 unmapped, 1 ID, 2 STATUS, 3 BEAMS, 4 DELAY, 5 STEER, 6 FIRINGS
+   function automatic int decode(input logic [11:0] address, output int beam, output int element);
+     beam = 0;
+     element = int'(address[7:2]);
+@@ -542,6 +567,7 @@ module mbf_tb;
+     if (address == 12'h000) return 1;
+     if (address == 12'h004) return 2;
+     if (address == 12'h008) return 3;
++    if (address == 12'h00C) return 6;
+     if (address[11:8] == 4'h1) return 4;
+     if (address >= 12'h200 && int'(address[11:8]) - 2 < beams) begin
+       beam = int'(address[11:8]) - 2;
+@@ -651,7 +677,7 @@ module mbf_tb;
+                                        input longint decision_cycle);
+     int beam, element, kind;
+     kind = decode(address, beam, element);
+-    if (kind == 0 || kind == 1 || kind == 3) return 1;
++    if (kind == 0 || kind == 1 || kind == 3 || kind == 6) return 1;
+     if (strobe != 4'hF) return 1;
+     if (kind == 2) return 0;
+     return active_at(decision_cycle);
+@@ -890,6 +916,10 @@ module mbf_tb;
+         count_status_shifts(accept_cycle + 2);
+       end
+     end
++    if (kind == 6) begin
++      expected = firings_at(accept_cycle + 2);
++      count_firings_read(accept_cycle + 2);
++    end
+     if (last_resp !== expected_resp || last_rdata !== expected) begin
+       note = "";
+       if (dropped_pending && (address == dropped_address || kind == 2))
+@@ -996,6 +1026,7 @@ module mbf_tb;
+     int count, outcome, beam, element, kind;
+     bit write_accepted, write_done, read_accepted, read_done, decided;
+     logic [31:0] expected;
++    longint read_accept;
+     kind = decode(address, beam, element);
+     @(negedge clk);
+     axi_awaddr = address;
+@@ -1035,9 +1066,10 @@ module mbf_tb;
+       if (!read_accepted && s_axi_arready === 1'b1) begin
+         if (!write_done) fail($sformatf("write-read on %03h: read accepted before the write's response", address));
+         read_accepted = 1'b1;
++        read_accept = cycle;
+       end
+       if (read_accepted && s_axi_rvalid === 1'b1) begin
+-        expected = shadow_value(address);
++        expected = (kind == 6) ? firings_at(read_accept + 2) : shadow_value(address);
+         if (s_axi_rdata !== expected || s_axi_rresp !== (kind == 0 ? SLVERR : OKAY))
+           fail($sformatf("write-read on %03h: read %0d %08h, expected %08h", address, s_axi_rresp, s_axi_rdata, expected));
+         read_done = 1'b1;
+@@ -1109,6 +1141,7 @@ module mbf_tb;
+     expected = shadow_value(open_address);
+     mask = 32'hFFFF_FFFF;
+     if (kind == 2) expected = status_at(open_accept, holds_cleared_to, refused_flag);
++    if (kind == 6) expected = firings_at(open_accept + 2);
+     // A caught read carries no data, and one met by a core reset since has
+     // been read from registers that the bench has cleared already.
+     formed_data_unchecked = caught || core_assert_between(open_accept, cycle - 1);
+@@ -2058,6 +2091,31 @@ module mbf_tb;
+ 
+   // Runs
+ 
++  // FIRINGS read in every firing of a segment, a few cycles after the bench
++  // has seen it start
++  int firings_read_in_firing = 0;
++
++  task automatic play_reading_firings(input int number);
++    int seen;
++    configure(field(segment_base + number, 5));
++    seen = firings_started;
++    fork
++      play(number, 1'b0);
++      begin
++        wait (segment_running);
++        while (segment_running) begin
++          @(negedge clk);
++          if (firings_started != seen) begin
++            seen = firings_started;
++            wait_cycles(3 + int'(random_word() % 16));
++            read_reg(12'h00C);
++            firings_read_in_firing++;
++          end
++        end
++      end
++    join
++  endtask
++
+   task automatic run_workload();
+     longint window_start_ns, window_end_ns;
+     start_resets(1'b1);
+@@ -2066,11 +2124,15 @@ module mbf_tb;
+     $display("FIGURE beams %0d", last_rdata);
+     window_segment = 0;
+     window_offset = segment_first_frame(0, 2);
+-    play(0, 1'b1);
++    play_reading_firings(0);
+     window_start_ns = longint'(window_start_time);
+     window_end_ns = longint'($realtime);
+-    play(1, 1'b1);
++    read_reg(12'h00C);
++    play_reading_firings(1);
++    read_reg(12'h00C);
+     read_reg(12'h004);
++    if (firings_started == 0 || firings_read_in_firing != firings_started)
++      fail($sformatf("FIRINGS read in %0d of %0d firings", firings_read_in_firing, firings_started));
+     begin
+       longint beats_per_group, sums;
+       beats_per_group = longint'((beams + 1) / 2);
+@@ -2208,12 +2270,16 @@ module mbf_tb;
+       begin
+         wait_segment_cycle(100);
+         while (ser_valid !== 1'b1) @(posedge clk);
++        read_reg(12'h00C);
++        if (last_rdata !== 32'd1) fail($sformatf("FIRINGS %08h in the run's first firing", last_rdata));
+         read_reg(12'h004);
+         axi_read(12'h200 + 12'(256 * 1 + 4 * 5), 0, CORE_ON_DECISION);
+         if (!last_got || !last_caught) fail("read in flight at the core reset not answered as caught by it");
+         wait_cycles(12);
+         release_core_reset();
+         axi_read(12'h000, 0, NO_RESET);
++        read_reg(12'h00C);
++        if (last_rdata !== 32'd0) fail($sformatf("FIRINGS %08h after the core reset, the gate high across its release", last_rdata));
+         read_reg(12'h004);
+         if (afe_gate !== 1'b1 || last_rdata[0] !== 1'b1)
+           fail($sformatf("STATUS %08h with the gate high since before the core reset ended", last_rdata));
+@@ -2226,6 +2292,8 @@ module mbf_tb;
+     read_reg(12'h004);
+     read_all_config();
+     play(1, 1'b1);
++    read_reg(12'h00C);
++    if (last_rdata !== 32'd1) fail($sformatf("FIRINGS %08h after the first firing since the core reset", last_rdata));
+ 
+     // Mid-transfer write, then an access in the first aclk cycle after the reset
+     write_ok(12'h100 + 12'd24, 32'h0000_0011);
+@@ -2240,7 +2308,7 @@ module mbf_tb;
+ 
+     // Refused writes caught by a core reset on their decision edge leave
+     // STATUS bit 2 clear.
+-    axi_write(12'h00C, 32'h0000_0001, 4'hF, 0, CORE_ON_DECISION);
++    axi_write(12'h010, 32'h0000_0001, 4'hF, 0, CORE_ON_DECISION);
+     if (!last_got || !last_caught) fail("refused write in flight at the core reset not answered as caught by it");
+     repeat (6) @(posedge aclk);
+     release_core_reset();
+@@ -2311,6 +2379,7 @@ module mbf_tb;
+       end
+     join
+     read_reg(12'h004);
++    read_reg(12'h00C);
+     @(negedge clk);
+     scan_mode = 1'b0;
+     wait_cycles(8);
+@@ -2326,6 +2395,10 @@ module mbf_tb;
+       wait_cycles(4);
+       play_from_release(number, 3);
+       read_reg(12'h004);
++      read_reg(12'h00C);
++      if (last_rdata !== 32'(number - 5))
++        fail($sformatf("FIRINGS %08h after a core reset with the gate rising in its %0s cycle",
++                       last_rdata, number == 5 ? "first" : "second"));
+     end
+     if (groups_in_segment[5] != 0 || groups_in_segment[6] == 0)
+       fail($sformatf("%0d output groups after the gate rose in the first cycle, %0d after it rose in the second",
+@@ -2429,6 +2502,7 @@ module mbf_tb;
+         repeat (2) @(posedge aclk);
+         release_axi_reset();
+         axi_read(12'h100 + 12'd28, 0, NO_RESET);
++        read_reg(12'h00C);
+         read_reg(12'h004);
+         axi_write(12'h100 + 12'd32, 32'h0000_0003, 4'hF, 0, NO_RESET);
+         read_reg(12'h004);
+@@ -2542,8 +2616,10 @@ module mbf_tb;
+     axi_sweep();
+     read_reg(12'h004);
+     read_all_config();
++    firings_in_axi_reset_pulses();
+     play(1, 1'b1);
+     read_reg(12'h004);
++    read_reg(12'h00C);
+ 
+     $display("AXI resets on a transfer waiting for its response: %0d, payload replaced on the assertion edge: %0d",
+              axi_resets_on_open, payloads_replaced);
+@@ -2569,6 +2645,30 @@ module mbf_tb;
+                      last_rdata[2], data, strobe, address, accepted, flag));
+   endtask
+ 
++  // Gate pulses while the AXI reset is asserted. The core counts their
++  // firings, and the count is kept through the reset.
++  task automatic firings_in_axi_reset_pulses();
++    logic [31:0] count;
++    longint fall;
++    int counted;
++    read_reg(12'h00C);
++    count = last_rdata;
++    counted = firings_in_axi_reset;
++    @(negedge clk);
++    aresetn = 1'b0;
++    do @(negedge clk); while (!axi_low_hist[slot(in_progress())]);
++    for (int i = 0; i < 3; i++) begin
++      gate_pulse(2, fall);
++      @(negedge clk);
++    end
++    release_axi_reset();
++    read_reg(12'h00C);
++    if (firings_in_axi_reset - counted != 3) fail("gate pulses in the AXI reset did not start 3 firings there");
++    if (last_rdata !== count + 32'd3)
++      fail($sformatf("FIRINGS %08h after 3 firings in an AXI reset, %08h before it", last_rdata, count));
++    wait_cycles(16);
++  endtask
++
+   // STATUS bits 0 and 1 at their edges. The AFE port carries only holds
+   // here, which deliver no beat. The readies rise one aclk cycle before the
+   // accepting edge, so the falling edge that first sees them is in cycle
+@@ -2663,6 +2763,51 @@ module mbf_tb;
+     end
+   endtask
+ 
++  // FIRINGS read on edge A with the gate rising in each cycle from A - 2 to
++  // A + 2, a gate that rises again in the drain, and writes to FIRINGS
++  task automatic firings_edges();
++    int hits [5];
++    longint fall, offset;
++    logic [31:0] count;
++    hits = '{0, 0, 0, 0, 0};
++    for (int trial = 0; trial < 20; trial++) begin
++      wait_cycles(16);
++      fork
++        axi_read(12'h00C, 0, NO_RESET);
++        begin
++          wait_ready_seen(1'b0);
++          repeat (trial % 5) @(negedge clk);
++          gate_pulse(2, fall);
++        end
++      join
++      offset = last_rise - (accept_cycle + 1);
++      if (offset >= -2 && offset <= 2) hits[int'(offset) + 2]++;
++    end
++    for (int i = 0; i < 5; i++)
++      if (hits[i] == 0)
++        fail($sformatf("no FIRINGS read on edge A with the gate rising in cycle A %s %0d", i < 2 ? "-" : "+", i < 2 ? 2 - i : i - 2));
++    if (firings_reads_on_start[0] == 0 || firings_reads_on_start[1] == 0)
++      fail("FIRINGS not read both on the last edge that counts a firing and on the first that misses it");
++
++    wait_cycles(16);
++    read_reg(12'h00C);
++    count = last_rdata;
++    gate_pulse(2, fall);
++    @(negedge clk);
++    gate_pulse(2, fall);
++    repeat (12) @(negedge clk);
++    gate_pulse(2, fall);
++    wait_cycles(16);
++    write_ok(12'h00C, 32'hFFFF_FFFF);
++    write_ok(12'h00C, 32'h0000_0000);
++    read_reg(12'h00C);
++    if (last_rdata !== count + 32'd3)
++      fail($sformatf("FIRINGS %08h after three firings, two of them started in a drain, and two writes; %08h before",
++                     last_rdata, count));
++    read_reg(12'h004);
++    write_ok(12'h004, 32'h0000_0004);
++  endtask
++
+   task automatic run_registers();
+     logic [11:0] unmapped [0:13];
+     logic [3:0] strobes [0:5];
+@@ -2673,7 +2818,7 @@ module mbf_tb;
+     configure(1);
+     read_all_config();
+ 
+-    unmapped[0] = 12'h00C;
++    unmapped[0] = 12'h014;
+     unmapped[1] = 12'h010;
+     unmapped[2] = 12'h0FC;
+     unmapped[3] = 12'h200 + 12'(256 * beams);
+@@ -2745,6 +2890,7 @@ module mbf_tb;
+ 
+     // STATUS clears, bit 0 read-only
+     status_edges();
++    firings_edges();
+     read_reg(12'h004);
+     write_ok(12'h004, 32'h0000_0001);
+     read_reg(12'h004);
+@@ -3015,6 +3161,8 @@ module mbf_tb;
+              tile_reads_met, tile_reads);
+     for (int i = 0; i < 6; i++)
+       $display("STATUS reads that would differ with %s: %0d", status_shift_name[i], status_shifts[i]);
++    $display("FIRINGS reads: %0d, %0d including a firing that started in cycle A - 1 of their edge A, %0d missing one that started in cycle A",
++             firings_reads, firings_reads_on_start[0], firings_reads_on_start[1]);
+     if (errors == 0) begin
+       $display("BENCH PASS");
+     end else begin
