@@ -357,7 +357,7 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D424601
+     - 0x4D424602
    * - 0x004
      - ``STATUS``
      - RO / W1C
@@ -366,6 +366,10 @@ Registers
      - ``BEAMS``
      - RO
      - NUM_BEAMS (5)
+   * - 0x00C
+     - ``FIRINGS``
+     - RO
+     - 15:0 firings started since the core reset, modulo 65,536
    * - 0x100 + 4e
      - ``DELAY[e]``, e = 0 to 63
      - RW
@@ -399,10 +403,28 @@ cycle A + 2 on. A flag being set in the same cycle as its clear stays set,
 so a hold on the port in cycle A keeps bit 1 set through a clear accepted
 on edge A, and a hold in cycle A - 1 or earlier is cleared by it.
 
+``FIRINGS`` counts the firings that the core has started since its reset,
+so that a system with several blocks can check that all of them took the
+same firings. A block that misses a receive gate returns its sums one
+firing out of step with the others, and its count falls behind theirs. The
+count moves one cycle after ``STATUS`` bit 0 rises. With a firing starting
+in cycle r (``afe_gate`` high on the port in cycle r and low in cycle
+r - 1, see "AFE input"), ``FIRINGS`` shows the new count from cycle r + 2
+on. A read accepted on ``aclk`` edge A reads it in cycle A + 1, so the read
+includes that firing when r is at most A - 1. For r = A the read returns the
+previous count, although ``STATUS`` read on the same edge shows bit 0 high.
+A gate that rises again during a drain starts a firing, which counts. A
+gate that is high when the core reset ends starts no firing and is not
+counted. The count goes from 65,535 to 0. A core reset clears it, and it
+reads 0 from the release edge on until the first firing counts. An AXI
+reset alone leaves it unchanged, and firings that start during the AXI
+reset are counted. Release 1.1 of the block has no ``FIRINGS``: its ``ID``
+reads 0x4D424601, and it answers a read of 0x00C with SLVERR.
+
 A write is answered with SLVERR and changes nothing when
 
 * its address is unmapped, unaligned (bits 1:0 not 0), or read-only
-  (``ID``, ``BEAMS``),
+  (``ID``, ``BEAMS``, ``FIRINGS``),
 * ``s_axi_wstrb`` is not 4'b1111 (a 16-bit store to either half of a
   ``STEER`` word is refused, so the rate and the initial phase are always
   written together),
