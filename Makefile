@@ -37,13 +37,18 @@ stamp = mkdir -p $(@D); \
 .PHONY: FORCE
 FORCE:
 
+# The block ships as ECO 1's top. Release 1.1's frozen top is handed off
+# with HANDOFF_LAYOUT=$(BUILD)/mbf_top HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/mbf_top.
+HANDOFF_LAYOUT ?= $(BUILD)/eco
+HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/mbf_top_eco1
+
 include flow/tile.mk
 -include flow/top.mk
 -include flow/handoff.mk
 
 .PHONY: help synth ci ci-flow check-floorplan-top
 help:
-	@echo "targets: synth synth-tile synth-top place-tile views-tile place-top check-floorplan-tile check-floorplan-top ci-flow ci"
+	@echo "targets: synth synth-tile synth-top place-tile views-tile place-top check-floorplan-tile check-floorplan-top ci-flow ci signoff eco handoff"
 
 synth: synth-tile synth-top
 
@@ -55,11 +60,12 @@ ci-flow: ci-flow-tile
 # placement with its checks and equivalence, the floorplan and scan targets
 # on that placement, the top's constraints on its synthesized netlist, the
 # lock, design, bench and mutant checks of both levels, the four-state reset
-# check and the assertion faults. Every step runs, and the summary counts them.
+# check, the assertion faults, and the lock, design and bench checks of ECO 1
+# on its patched copy. Every step runs, and the summary counts them.
 TOP_SIGNOFF ?= signoff/mbf_top.toml
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := model-test ci-flow-tile ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck \
-  assertion-faults
+  assertion-faults ci-signoff-eco
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -98,14 +104,16 @@ assertion-faults:
 
 # Sign-off of every level from the sources: the tile to GDS and its views,
 # its whole sign-off run, then the top to GDS and its run, then the project's
-# own checks of what the command does not measure. Every step runs; a level
-# counts as passed only with the verdict SIGNOFF PASS.
+# own checks of what the command does not measure, and then ECO 1 on the
+# routed top with its sign-off run and the same own checks. Every step runs;
+# a level counts as passed only with the verdict SIGNOFF PASS.
 SIGNOFF_THREADS := 8
 # --record writes the run's figures to runs/signoff.csv, --release applies
 # the release bars
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan-tile check-floorplan-top-final \
-  scan-shift-tile scan-shift-top flat-timing-top xcheck model-test
+  scan-shift-tile scan-shift-top flat-timing-top xcheck model-test \
+  eco-signoff check-floorplan-eco scan-shift-eco flat-timing-eco xcheck-eco
 .PHONY: signoff signoff-tile signoff-top check-floorplan-top-final
 signoff:
 	@passed=0; failed=0; \

@@ -30,15 +30,15 @@ eco-src: $(ECO)/design.json
 
 # synthesis
 # The top's script and settings, on the patched RTL and constraints. The
-# frozen build's files are read and hashed into the stamps, never named as
-# prerequisites, so make does not rebuild the frozen design here.
+# frozen design's results are prerequisites of the ECO's stages, so a clean
+# make builds the frozen top first and then changes a copy of it.
 ECO_SYNTH_DIR := $(ECO)/synth
 ECO_SYNTH = $(subst SYNTH_OUT=$(SYNTH_TOP_DIR),SYNTH_OUT=$(ECO_SYNTH_DIR),$(subst \
   SYNTH_RTL='$(TOP_RTL)',SYNTH_RTL='$(ECO_RTL)',$(subst SYNTH_SDC=$(TOP_SYNTH_SDC),SYNTH_SDC=$(ECO_SDC),$(TOP_SYNTH))))
 
 eco-synth: $(ECO_SYNTH_DIR)/synth.v
 
-$(ECO_STAMPS)/synth: $(ECO)/design.json tools/synth.tcl FORCE
+$(ECO_STAMPS)/synth: $(ECO)/design.json tools/synth.tcl $(TOP_SYNTH_VIEWS) FORCE
 	@$(call stamp,$(ECO_RTL) $(ECO_SDC) $(TOP_SYNTH_VIEWS) tools/synth.tcl,$(ECO_SYNTH) $(SYNTHESIS_VERSION))
 $(ECO_SYNTH_DIR)/synth.v: $(ECO_STAMPS)/synth
 	mkdir -p $(@D)
@@ -52,7 +52,7 @@ ECO_ESTIMATE_SETTINGS := ECO_DIR=eco TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDIT
   ESTIMATE_FILE=$(ECO)/estimate.txt
 .PHONY: eco-estimate
 eco-estimate: $(ECO)/estimate.txt
-$(ECO_STAMPS)/estimate: $(ECO_SYNTH_DIR)/synth.v eco/estimate.tcl eco/netlist.tcl FORCE
+$(ECO_STAMPS)/estimate: $(ECO_SYNTH_DIR)/synth.v eco/estimate.tcl eco/netlist.tcl $(SYNTH_TOP_DIR)/synth.v $(TOP_TILE_LEF) FORCE
 	@$(call stamp,$(filter-out FORCE,$^) $(SYNTH_TOP_DIR)/synth.v $(TOP_TILE_LEF),$(ECO_ESTIMATE_SETTINGS) $(LAYOUT_VERSION))
 $(ECO)/estimate.txt: $(ECO_STAMPS)/estimate
 	$(ECO_ESTIMATE_SETTINGS) $(call run_layout,eco/estimate.tcl,$(ECO)/estimate.log)
@@ -60,11 +60,12 @@ $(ECO)/estimate.txt: $(ECO_STAMPS)/estimate
 
 # layout
 # The top's settings, with results in the ECO's folder. The frozen build's
-# files are hashed into each stamp, never made prerequisites.
+# results are prerequisites and join each stamp.
 ECO_LAYOUT = $(subst RESULTS_DIR=$(abspath $(TOP)),RESULTS_DIR=$(abspath $(ECO)),$(subst \
   SDC_FILE=$(TOP_SDC),SDC_FILE=$(ECO_SDC),$(TOP_LAYOUT)))
 ECO_FROZEN := $(TOP)/final.odb $(TOP)/scan_chains.txt $(SYNTH_TOP_DIR)/synth.v $(filter-out flow/common.tcl $(TOP_SDC),$(TOP_INPUTS))
 ECO_FROZEN_HOLD := $(filter-out flow/top/setup.tcl,$(TOP_HOLD_INPUTS))
+$(TOP)/scan_chains.txt: $(TOP)/4_2_stitch.odb
 
 # patch
 # The new cells take names behind ECO_PREFIX. The new gate joins the tree
@@ -78,7 +79,7 @@ ECO_PATCH_SETTINGS := ECO_DIR=eco PLACE_ROUNDS=40 ECO_START=$(TOP)/final.odb ECO
 eco-patch: $(ECO)/1_patch.odb
 eco: $(ECO)/final.gds
 
-$(ECO_STAMPS)/1_patch: $(ECO_SYNTH_DIR)/synth.v $(ECO)/design.json eco/patch.tcl eco/netlist.tcl flow/common.tcl FORCE
+$(ECO_STAMPS)/1_patch: $(ECO_FROZEN) $(ECO_SYNTH_DIR)/synth.v $(ECO)/design.json eco/patch.tcl eco/netlist.tcl flow/common.tcl FORCE
 	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_SDC),$(ECO_LAYOUT) $(ECO_PATCH_SETTINGS) $(LAYOUT_VERSION))
 $(ECO)/1_patch.odb: $(ECO_STAMPS)/1_patch
 	$(ECO_LAYOUT) $(ECO_PATCH_SETTINGS) $(call run_layout,eco/patch.tcl,$(ECO)/1_patch.log)
@@ -130,7 +131,7 @@ $(ECO)/final.v $(ECO)/final.odb: $(ECO)/final.def
 # GDS, streamed as the top's
 ECO_GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_SRAM_GDS) $(TOP_TILE_GDS)
 eco-gds: $(ECO)/final.gds
-$(ECO_STAMPS)/gds: $(ECO)/final.def flow/top/stream.py FORCE
+$(ECO_STAMPS)/gds: $(ECO)/final.def flow/top/stream.py $(ECO_GDS_CELLS) FORCE
 	@$(call stamp,$(filter-out FORCE,$^) $(ECO_GDS_CELLS),$(ECO_GDS_CELLS) $(KLAYOUT_VERSION))
 $(ECO)/final.gds: $(ECO_STAMPS)/gds
 	klayout -b -r flow/top/stream.py -rd def_file=$(ECO)/final.def -rd gds_file=$@ \
@@ -146,7 +147,7 @@ $(ECO)/final.gds: $(ECO_STAMPS)/gds
 # files are read as they are.
 ECO_SIGNOFF := signoff/mbf_top_eco1.toml
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/mbf_top_eco1
-.PHONY: eco-signoff scan-shift-eco flat-timing-eco check-floorplan-eco
+.PHONY: eco-signoff scan-shift-eco flat-timing-eco check-floorplan-eco xcheck-eco ci-signoff-eco
 eco-signoff: $(ECO)/final.gds
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) | tee $(ECO)/signoff.log
 	tail -n 1 $(ECO)/signoff.log | grep -q '^SIGNOFF PASS'
@@ -166,3 +167,12 @@ check-floorplan-eco: $(ECO)/final.def
 	$(PYTHON) scripts/check_floorplan.py top --def $(ECO)/final.def --chains \
 	  --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(TOP_SRAM_LEF) --lef $(TOP_TILE_LEF) \
 	  $(addprefix --setting ,$(filter CORE_UTILIZATION=% MIN_ROUTING_LAYER=% MAX_ROUTING_LAYER=%,$(TOP_LAYOUT) $(TOP_FLOORPLAN)))
+
+# four-state reset check on the patched RTL
+xcheck-eco: $(ECO)/design.json
+	SIMULATE_4STATE="$(SIMULATE_4STATE)" $(PYTHON) scripts/xcheck_reset.py --rtl $(ECO_SRC)/rtl --build $(ECO)/xcheck
+
+# the lock, design and bench checks of the ECO's configuration on the
+# patched copy, for CI
+ci-signoff-eco: $(ECO)/design.json
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco

@@ -16,7 +16,7 @@ drt::check_drc -output_file $reports/3_route_drc.rpt
 set markers [$block findMarkerCategory DRC]
 set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 set antennas [check_antennas -report_file $reports/3_route_antenna.rpt]
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "router violations: $violations, antenna violations: $antennas, wiring faults: $faults"
 
 save_checkpoint 3_route
