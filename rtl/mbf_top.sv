@@ -249,7 +249,20 @@ module mbf_top #(
     .start_out (south_start)
   );
 
+  // port check state
+  // The checks below start with the first core reset, since the registers
+  // hold any value before it. The flag is for simulation, and synthesis
+  // drops it with the checks.
+  logic checking;
   logic firing_active_previous;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always @(negedge rst_core_n) begin
+    checking <= 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -325,7 +338,7 @@ module mbf_top #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst_core_n & ~scan_en) begin
+      if (checking & rst_core_n & ~scan_en) begin
         assert (!(cfg_write[b] & cfg_read[b]))
           else $error("tile %0d: cfg_write and cfg_read high together", b);
         assert (!(cfg_write[b] & write_previous))
