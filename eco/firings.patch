@@ -170,7 +170,7 @@ index 7b8e915..26bd583 100644
        local_data = {27'd0, delays[element]};
      end
 diff --git a/rtl/mbf_top.sv b/rtl/mbf_top.sv
-index d87595a..9b5235a 100644
+index 433f1c9..7a5874e 100644
 --- a/rtl/mbf_top.sv
 +++ b/rtl/mbf_top.sv
 @@ -58,6 +58,7 @@ module mbf_top #(
@@ -189,7 +189,7 @@ index d87595a..9b5235a 100644
      .hold          (hold)
    );
  
-@@ -381,6 +383,7 @@ module mbf_top #(
+@@ -394,6 +396,7 @@ module mbf_top #(
      .response_error      (response_error),
      .response_data       (response_data),
      .firing_active       (firing_active),
