@@ -47,6 +47,12 @@ while {[gets $file line] >= 0} {
 close $file
 puts "fillers restored: $restored, left out: $left_out"
 filler_placement -prefix $::env(FILL_PREFIX) $::env(FILL_CELLS)
+
+# supply pins of the fillers
+# The routed database was read back from the spliced DEF, which carries no
+# global connection rules, so the grid's rules are given again.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 

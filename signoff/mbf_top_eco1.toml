@@ -176,9 +176,10 @@ from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so in test the pins drive the registers' resets directly"
 
-# power from the workload's first segment of AFE traffic
+# power from the workload's first segment of AFE traffic, in the run that
+# reads the patched copy's case files
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
