@@ -25,3 +25,5 @@ make-signoff-5,2026-12-20,dd3357e,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0
 make-signoff-5,2026-12-20,dd3357e,mbf_top,sign-off open on density,0.348,0.000,0.089,0,0,13469,244802,record make-signoff-5; clean make signoff with --record; SIGNOFF OPEN (29 passed; drc open on the pending density rows); 3033.60 x 1896.00 um die; 53.5% utilization; own checks 8 of 8; flat +0.348/+0.077 ns; handoff clock gap 0.140 ns slow
 release-1.0,2026-12-20,dd3357e,mbf_tile,release passed,0.496,0.000,0.053,0,0,21841,432237,record release-1.0; signoff run --release on the make-signoff-5 build; SIGNOFF PASS (29 checks)
 release-1.0,2026-12-20,dd3357e,mbf_top,release failed on density,0.348,0.000,0.089,0,0,13469,244802,record release-1.0; signoff run --release on the make-signoff-5 build; SIGNOFF FAIL (30 passed; drc failed on the density rows that a release may not leave open); make handoff and make handoff-broken passed
+release-1.1,2026-12-20,081c948,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record release-1.1; clean make signoff with --record; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29); layout byte-identical to release 1.0
+release-1.1,2026-12-20,081c948,mbf_top,sign-off passed,0.348,0.000,0.089,0,0,13469,244802,record release-1.1; clean make signoff with --record; SIGNOFF PASS (30 checks); --release SIGNOFF PASS (31); own checks 9 of 9; flat +0.348/+0.077 ns; handoff clock gap 0.140 ns slow; make handoff and make handoff-broken passed
