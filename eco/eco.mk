@@ -176,3 +176,8 @@ xcheck-eco: $(ECO)/design.json
 # patched copy, for CI
 ci-signoff-eco: $(ECO)/design.json
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco
+
+# the README's picture of the routed top that ships, drawn small
+.PHONY: readme-picture-eco
+readme-picture-eco: $(ECO)/final.def flow/picture.tcl
+	IMAGE_WIDTH=800 $(call top_picture,$(ECO)/final.def,runs/mbf_top_routed.png)
