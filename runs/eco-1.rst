@@ -185,6 +185,122 @@ In the first run, ``--only lock,design,bench`` passed design and failed
 bench on the ID read (0x4D424602 against the testbench's 0x4D424601),
 since the testbench change of the patch is not in yet.
 
-Not run on the second run's layout: the other sign-off checks (equiv
-among them, which would confirm the changed cones), the bench, and
-``make flat-timing-eco``.
+Sign-off
+--------
+
+The whole sign-off of ECO 1 ran in the clean ``make signoff`` of run record
+release-1.2, on the layout that the committed scripts build from release
+1.1's routed top (the second run's, with the fillers' supply pins connected
+again, below):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  goals        10 of 10 items passed      (cells_added 159 of at most 228, nets_rerouted 355 of at most 516, cells_moved 0)
+   SIGNOFF PASS mbf_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+
+The equivalence and RTL checks prove the routed top against the patched
+RTL's synthesis and the patched RTL, so the cones that the patch found by
+simulation are complete. A full sign-off of the second run's layout, before
+release-1.2, failed on the grid: the route is read back from the spliced
+DEF, which carries no global connection rules, so the final stage's
+``global_connect`` left the supply pins of 46,671 fillers on no net. The
+final stage now gives the grid's rules again. The same run showed that the
+power check needs the workload named as the ECO's bench runs it
+(``test=workload,cases=cases``, since every run of the patched copy reads
+its case files from the copy).
+
+Release 1.1's testbench, run unchanged on the ECO's second run (its bench
+file copied over the patched one in ``build/eco/src`` and ``signoff run
+signoff/mbf_top_eco1.toml --only bench,gatesim``), failed only where it
+reads ``ID`` or 0x00C. Four of its ten runs failed (workload, reset_core,
+reset_axi and registers) on the patched RTL, and on the synthesized and
+the routed netlist from each of four start states, and the other six
+passed. Each of these nine passes over the runs gave the same 12 errors:
+
+.. code-block:: text
+
+   9  read of 000: 0 4d424602, expected 0 4d424601
+   1  read of 00c: 0 00000000, expected 2 00000000       (OKAY where release 1.1 answers SLVERR)
+   1  write-read on 000: read 0 4d424602, expected 4d424601
+   1  write-read on 00c: read 0 00000100, expected 00000000
+
+With the patched testbench every run passes at every level of the ECO.
+
+In release-1.2 sign-off's slack in every mode and at every corner is the
+second run's, in the table above, within 1 ps.
+
+The project's own checks on the ECO's top, in release-1.2:
+
+.. code-block:: text
+
+   SCAN PASS: 8 chains of 2800 2806 2801 2806 2806 2801 2822 2806 flops traced and shifted; SCAN PASS 8 chains, 22832 bits compared
+   FLAT func slow_1p08V_125C: setup WNS 0.360 ns TNS 0.000 ns, hold WNS 0.184 ns TNS 0.000 ns, 0 unannotated drivers
+   CLOCK SKEW FAIL: func slow_1p08V_125C, limit 0.15 ns: handoff: clk registers +0.217 ns from the aclk ones
+   FLAT func fast_1p32V_m40C: setup WNS 2.854 ns TNS 0.000 ns, hold WNS 0.077 ns TNS 0.000 ns, 0 unannotated drivers
+   FLAT shift slow_1p08V_125C: setup WNS 9.279 ns TNS 0.000 ns, hold WNS 0.184 ns TNS 0.000 ns, 0 unannotated drivers
+   CLOCK SKEW FAIL: shift slow_1p08V_125C, limit 0.15 ns: handoff: clk registers +0.218 ns from the aclk ones
+   FLAT shift fast_1p32V_m40C: setup WNS 11.290 ns TNS 0.000 ns, hold WNS 0.077 ns TNS 0.000 ns, 0 unannotated drivers
+   utilization 53.6% is over the target 53%      (floorplan check, 53.58%; every other item passed)
+   XCHECK PASS: control outputs known after both resets
+
+Two own checks fail on the ECO's top.
+
+The handoff clock gap is 0.217 ns at the slow corner (0.075 ns fast)
+against the flat check's limit of 0.15 ns; release 1.1's top has 0.140
+ns. Setup and hold across the handoff still pass in flat timing. The
+mean clock arrival at the handoff registers moved by +0.034 ns on the
+``aclk`` side and +0.111 ns on the ``clk`` side, and every register of the
+block arrives 6 to 235 ps later. Only five clock nets have new wiring, but
+78 clock nets gained capacitance in sign-off's extraction, up to 46 fF
+(``clknet_leaf_19_clk``, 127 to 173 fF), with their own wires unchanged.
+The route held the frozen wires as special wires, which drop the clock
+nets' non-default rule, so the router laid the new wires beside the clock
+trunks at the minimum spacing instead of the rule's. The new clock gate
+also hangs on ``clknet_leaf_16_clk``, which drives two tree buffers as
+well as the response registers' gate, and its extracted load grew from
+108 to 128 fF.
+
+Two attempts on the ECO's build, neither committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - handoff gap, slow
+     - setup, slow
+     - hold, fast
+     - left open
+   * - as released
+     - +0.217 ns
+     - +0.360 ns
+     - +0.089 ns
+     -
+   * - each clock shape held with an obstruction as wide as its rule's
+       spacing exceeds the layer's
+     - +0.152 ns
+     - +0.427 ns
+     - +0.089 ns
+     - one antenna fault (ratio 210 against 200, on the scan link into
+       ``firings_q[6]``)
+   * - the same, and the gate on a leaf that drives clock gates alone
+       (beside the delay registers' gates)
+     - +0.143 ns, shift +0.153 ns
+     - +0.119 ns
+     - +0.059 ns
+     - two antenna faults
+
+The obstructions took most of the coupling off, and the gap then rests on
+the new gate's load on the tree. Moving the gate moved the delay
+registers' clocks instead, which cost hold and setup elsewhere. Closing it
+needs diodes for the rerouted nets in the scratch route, which the splice
+does not yet carry, and a leaf with room that feeds neither the handoff
+registers nor their neighbours; neither was done.
+
+The floorplan check's utilization also fails. The ECO's top is at 53.58%,
+and the check allows 0.5 points above the 53% target. Release 1.1's top is
+at 53.47%, which leaves 566 um2 under the allowance, less than the 16 new
+scan flops alone. Both checks stay failed in ``make signoff``, and both
+items stand in ``signoff/pending``.
