@@ -27,3 +27,7 @@ release-1.0,2026-12-20,dd3357e,mbf_tile,release passed,0.496,0.000,0.053,0,0,218
 release-1.0,2026-12-20,dd3357e,mbf_top,release failed on density,0.348,0.000,0.089,0,0,13469,244802,record release-1.0; signoff run --release on the make-signoff-5 build; SIGNOFF FAIL (30 passed; drc failed on the density rows that a release may not leave open); make handoff and make handoff-broken passed
 release-1.1,2026-12-20,081c948,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record release-1.1; clean make signoff with --record; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29); layout byte-identical to release 1.0
 release-1.1,2026-12-20,081c948,mbf_top,sign-off passed,0.348,0.000,0.089,0,0,13469,244802,record release-1.1; clean make signoff with --record; SIGNOFF PASS (30 checks); --release SIGNOFF PASS (31); own checks 9 of 9; flat +0.348/+0.077 ns; handoff clock gap 0.140 ns slow; make handoff and make handoff-broken passed
+eco-1,2026-12-20,4ba3d53,mbf_top_eco1,routed ECO,0.360,0.000,0.089,0,0,13579,246804,record eco-1; FIRINGS register and ID 0x4D424602 by script on release 1.1's routed top; 159 cells added 49 removed 0 moved; 355 nets rerouted; equiv and rtl proved
+release-1.2,2026-12-20,4ba3d53,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record release-1.2; clean make signoff with --record; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29)
+release-1.2,2026-12-20,4ba3d53,mbf_top,sign-off passed,0.348,0.000,0.089,0,0,13469,244802,record release-1.2; release 1.1's top rebuilt by the same make signoff; SIGNOFF PASS (30 checks); own checks passed
+release-1.2,2026-12-20,4ba3d53,mbf_top_eco1,sign-off passed; own checks open,0.360,0.000,0.089,0,0,13579,246804,record release-1.2; SIGNOFF PASS (31 checks); --release SIGNOFF PASS (32); own checks 12 of 14: utilization 53.58% and handoff clock gap 0.217 ns fail; make handoff and make handoff-broken passed on ECO 1's top
