@@ -23,8 +23,9 @@ handoff`` and ``make handoff-broken`` followed, handing off ECO 1's top.
    SIGNOFF PASS mbf_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults      (--release, 20:55 to 21:18)
    SIGNOFF PASS mbf_top_eco1: 32 passed; not applicable: rebuilt, faults                          (--release, 20:55 to 21:21)
 
-The sign-off command passes all three configurations, with and without
-the release bars. Two of the project's own checks fail on ECO 1's top, so
+The sign-off command passes all three configurations, and the release
+bars at the tile and ECO 1 (release 1.1's top passed them in release-1.1).
+Two of the project's own checks fail on ECO 1's top, so
 release 1.2 is not signed off by the project's own rule, which asks for
 every own check too:
 
