@@ -21,28 +21,32 @@ Release 1.2 is the block that ships: release 1.1 with ECO 1, which adds the
 routed top (run record eco-1). One `make signoff SIGNOFF_ARGS=--record`
 from a clean checkout of commit 4ba3d53 (run record release-1.2) rebuilt
 the tile, release 1.1's top and ECO 1 and gave SIGNOFF PASS at all three
-{{ECO_OWN}}. Release 1.1, the frozen design, passed the same way on its own
-commit (run record release-1.1). The figures in this README come from
-release-1.2 unless another run is named.
+configurations. Two of the project's own checks fail on ECO 1's top, the
+floorplan check's utilization and flat timing's handoff clock gap, so
+**release 1.2 is not signed off**; both are listed below and in
+`signoff/pending`. Release 1.1, the frozen design, is signed off: its own
+clean run on commit 081c948 gave SIGNOFF PASS at both levels with every
+own check passing (run record release-1.1). The figures in this README come
+from release-1.2 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.5 ns | setup slack {{T_SETUP}} tile, {{E_SETUP}} top, {{F_SETUP}} flat | sign-off, flat timing |
-| hold, fast corner | 0 ns or more | {{T_HOLD}} tile, {{E_HOLD}} top, {{F_HOLD}} flat | sign-off, flat timing |
-| AXI clock | 15 ns, divided from clk, edges within 0.1 ns | timed with 0.1 ns more uncertainty between the clocks; handoff registers' clocks {{GAP}} apart (limit 0.15) | sign-off, flat timing |
-| scan shift | 25 MHz | {{E_SHIFT}} setup, {{E_HOLD}} hold at the top | sign-off, shift mode |
+| core clock, slow corner | 7.5 ns | setup slack +0.496 ns tile, +0.360 ns top, +0.360 ns flat | sign-off, flat timing |
+| hold, fast corner | 0 ns or more | +0.053 ns tile, +0.089 ns top, +0.077 ns flat | sign-off, flat timing |
+| AXI clock | 15 ns, divided from clk, edges within 0.1 ns | timed with 0.1 ns more uncertainty between the clocks; handoff registers' clocks 0.217 ns apart after ECO 1, 0.140 ns at release 1.1 (limit 0.15; open) | sign-off, flat timing |
+| scan shift | 25 MHz | +9.279 ns setup, +0.089 ns hold at the top | sign-off, shift mode |
 | beams | 4 to 6, nearest 118,000 placed cells | 5 (111,671 placed cells at the trial) | sizing |
 | throughput | 4 sums per beam per 16 cycles | 20 per 16 cycles, bit for bit against the model | bench `+test=workload` |
 | latency | at most 32 cycles, one value | 21 for the last beam (L = 19, beam b at L + floor(b/2)), spread 0 | bench `+test=workload`, `+test=latency` |
 | outline | 1.6:1, at most 5,770,000 um2 (top), 775,000 um2 (tile) | 3,033.60 x 1,896.00 um (1.600, 5,751,706 um2); tile 983.04 x 786.24 um (772,905 um2) | sign-off goals |
 | tile utilization | 58% | 57.9% of a 967.68 x 771.12 um core, routed | own floorplan check |
-| top utilization | 53% | 53.47% at release 1.1, {{E_UTIL}} after ECO 1 (open, see below) | own floorplan check |
+| top utilization | 53% | 53.47% at release 1.1, 53.58% after ECO 1 (open, see below) | own floorplan check |
 | channels | at most 40 um | 39.84 um | own floorplan check |
-| static IR drop | 1.5% per level | {{T_IR}} tile, {{E_IR}} top, fed at the pins | sign-off |
+| static IR drop | 1.5% per level | 0.146% tile, 0.137% top, fed at the pins | sign-off |
 | scan | 8 chains per tile and top | 8 chains of 504 or 505 flops per tile, 8 of 2,800 to 2,822 through the block, shift simulation passes | own scan shift check |
-| power | | {{T_POWER}} per tile, {{E_POWER}} at the top with its tiles, on the workload | sign-off |
+| power | | 23.7 mW per tile, 164.4 mW at the top with its tiles, on the workload | sign-off |
 | DRC, LVS | no violation | none at either level | sign-off |
-| ECO 1 size | cells added and nets rerouted at most twice the estimate, no cell moved | {{E_ADDED}} cells added (at most 228), {{E_NETS}} nets rerouted (at most 516), 0 moved | sign-off frozen check |
+| ECO 1 size | cells added and nets rerouted at most twice the estimate, no cell moved | 159 cells added (at most 228), 355 nets rerouted (at most 516), 0 moved | sign-off frozen check |
 | metal density | a figure for the chip, not a sign-off check of the block | Metal1 to Metal4 at 28.6, 20.2, 24.3 and 29.3%, Activ 33.9%, TopMetal2 empty; the chip's fill brings them to the kit's minimums | density check at the top, make-signoff-5 |
 
 The kit's density rules are rules of a filled chip, read on the whole die
@@ -66,7 +70,7 @@ use the kit's Liberty views of the macro.
 
 Known weaknesses and open work:
 
-* ECO 1's top is at {{E_UTIL}} utilization, over the floorplan check's
+* ECO 1's top is at 53.58% utilization, over the floorplan check's
   allowance of 0.5 points above the 53% target. The frozen top is at 53.47%,
   and the ECO's cells cannot fit under 53.5% on a floorplan that an ECO may
   not change. It stands in `signoff/pending`, and `make signoff` counts the
@@ -74,8 +78,14 @@ Known weaknesses and open work:
 * Sign-off's extraction ignores metal fill, so the signed-off timing leaves
   out its coupling. The layout tool's extraction puts its cost at 2 ps of
   setup at the tile and 14 ps at the top (run record fill-1).
-* The handoff registers' clocks are {{GAP}} apart at the slow corner
-  against a limit of 0.15 ns.
+* ECO 1's top puts the `clk` registers of the `aclk` to `clk` handoff
+  0.217 ns after the `aclk` ones at the slow corner, against flat timing's
+  limit of 0.15 ns (0.140 ns at release 1.1); setup and hold across the
+  handoff pass. The ECO's route held the frozen wires as special wires,
+  which drop the clock nets' wider spacing, so its new wires run beside
+  clock trunks at the minimum spacing, and its clock gate loads a tree net
+  that also drives tree buffers. Two attempts reached 0.152 and 0.153 ns
+  and left antenna faults (run record eco-1).
 * Mutants that no port can show are listed in `tb/README.rst` and left to a
   proof of equivalence, which is not done.
 * ECO 1 found its changed logic by simulating the two synthesized netlists
@@ -103,7 +113,16 @@ The run records are in `runs/`, with one table of all runs in
 ## Release 1.2
 
 Release 1.2 is commit 4ba3d53. Its clean `make signoff` is run record
-release-1.2. {{REL12}}
+release-1.2. On that build it gave SIGNOFF PASS at the tile (28 checks), release 1.1's top
+(30) and ECO 1 (31), and `signoff run --release` passed at the tile and
+ECO 1. `make handoff` handed off ECO 1's top with every check passing, and
+`make handoff-broken` passed. The project's own checks passed 12 of 14: on
+ECO 1's top the floorplan check fails on utilization (53.58%) and flat
+timing fails on the handoff clock gap (0.217 ns), both in
+`signoff/pending`. Release 1.2 is therefore not signed off. ECO 1 added
+159 cells, removed 49, moved none and rerouted 355 nets, within its goals
+of 228, 0 and 516, and sign-off's equivalence and RTL checks prove its top
+against the patched RTL.
 
 `make signoff` still rebuilds release 1.1's routed top in `build/mbf_top`
 from the frozen RTL and scripts, signs it off and then applies ECO 1 to a
@@ -149,14 +168,14 @@ mutants at both levels, the four-state reset check, the assertion faults
 (each assertion on the tiles' configuration ports against a copy of the RTL
 that breaks its rule) and the lock, design and bench checks of ECO 1 on its
 patched copy. It ends with a line counting the steps that passed and
-failed, and takes about {{CI_MIN}} minutes.
+failed, and takes about 18 minutes.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of the
 tile and then of the top, and then the project's own checks (floorplan and
 scan targets of both routed levels, scan shift through every chain, flat
 timing across the levels in both modes at both corners, the four-state
 reset check and the model's self-test). It then applies ECO 1 to the routed
-top, signs it off and runs the same own checks on it. It took {{MS_MIN}}
+top, signs it off and runs the same own checks on it. It took 76
 minutes in release-1.2. `SIGNOFF_ARGS=--record` writes the runs' figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars.
 
