@@ -576,7 +576,8 @@ specification, or is listed as open.
      - The tile's section of the specification lists what the top
        guarantees on the configuration ports.
      - Assertions in ``mbf_top`` on each tile's configuration ports,
-       checked in every bench run on the RTL (commit 1be36c2); synthesis
+       checked in every bench run on the RTL from the first core reset
+       on (commits 1be36c2 and 081c948); synthesis
        drops them, and the top's netlist is unchanged. Each assertion
        fails on a copy of the RTL that breaks its rule
        (``make assertion-faults``).

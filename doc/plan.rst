@@ -1064,3 +1064,6 @@ on the changed inputs, 258 in all, are the nets to route again.
    * - cells moved
      - 0
      - 0
+
+The ECO came out at 159 cells added, 42 of them repair buffers, 49 removed,
+none moved, and 355 nets rerouted (run record eco-1), within both bounds.
