@@ -68,31 +68,36 @@ ECO_FROZEN_HOLD := $(filter-out flow/top/setup.tcl,$(TOP_HOLD_INPUTS))
 $(TOP)/scan_chains.txt: $(TOP)/4_2_stitch.odb
 
 # patch
-# The new cells take names behind ECO_PREFIX. The new gate joins the tree
-# beside the register file's gates, with an inverter pair below it.
+# The new cells take names behind ECO_PREFIX. The new gate joins a tree
+# leaf beside it, with an inverter pair below it. Frozen signals with a
+# buffer tree reach the new cells through new buffers (TAP_BUFFER) on the
+# tree's leaves. New cells stay out of a strip of 0.3 um (a via's
+# enclosure and a grid step) beyond the clock rule's spacing along each
+# clock wire on Metal1 and Metal2.
+ECO_KEEPOUT := KEEPOUT_LAYERS='Metal1 Metal2' KEEPOUT_MARGIN=0.3
 ECO_PATCH_SETTINGS := ECO_DIR=eco PLACE_ROUNDS=40 ECO_START=$(TOP)/final.odb ECO_START_CHAINS=$(TOP)/scan_chains.txt \
   FROZEN_NETLIST=$(SYNTH_TOP_DIR)/synth.v ECO_NETLIST=$(ECO_SYNTH_DIR)/synth.v ECO_PREFIX=eco1_ \
-  SCAN_TWINS='$(SCAN_TWINS)' SCAN_ENABLE=scan_en CLOCK_GATE=$(CLOCK_GATE) CLOCK_NEIGHBOURS='u_registers.*' \
-  CLOCK_INVERTERS='sg13g2_inv_4 sg13g2_inv_4'
+  SCAN_TWINS='$(SCAN_TWINS)' SCAN_ENABLE=scan_en CLOCK_GATE=$(CLOCK_GATE) CLOCK_INVERTERS='sg13g2_inv_4 sg13g2_inv_4' \
+  TAP_BUFFER=sg13g2_buf_2 $(ECO_KEEPOUT)
 
 .PHONY: eco-patch eco-repair eco-route eco-final eco-gds eco
 eco-patch: $(ECO)/1_patch.odb
 eco: $(ECO)/final.gds
 
-$(ECO_STAMPS)/1_patch: $(ECO_FROZEN) $(ECO_SYNTH_DIR)/synth.v $(ECO)/design.json eco/patch.tcl eco/netlist.tcl flow/common.tcl FORCE
-	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_SDC),$(ECO_LAYOUT) $(ECO_PATCH_SETTINGS) $(LAYOUT_VERSION))
+$(ECO_STAMPS)/1_patch: $(ECO_FROZEN) $(ECO_SYNTH_DIR)/synth.v $(ECO)/design.json eco/patch.tcl eco/netlist.tcl eco/keepout.tcl flow/common.tcl flow/top/setup.tcl FORCE
+	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_FROZEN_HOLD) $(ECO_SDC),$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_PATCH_SETTINGS) $(LAYOUT_VERSION))
 $(ECO)/1_patch.odb: $(ECO_STAMPS)/1_patch
-	$(ECO_LAYOUT) $(ECO_PATCH_SETTINGS) $(call run_layout,eco/patch.tcl,$(ECO)/1_patch.log)
-	grep -E '^(changed ends|new cells|dead cells|scan chain|new clock gate|stage)' $(ECO)/1_patch.log
+	$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_PATCH_SETTINGS) $(call run_layout,eco/patch.tcl,$(ECO)/1_patch.log)
+	grep -E '^(changed ends|new cells|dead cells|scan chain|handoff registers|clock leaf|new clock gate|frozen buffer trees|stage)' $(ECO)/1_patch.log
 $(ECO)/scan_chains.txt: $(ECO)/1_patch.odb
 
 # repair
 # The new paths are repaired on global routes, with a setup margin for the
 # wires that the route will add, since the routed layout is not repaired.
-ECO_REPAIR_SETTINGS := SETUP_MARGIN=0.4 ROUTED_HOLD_MARGIN=0.05
+ECO_REPAIR_SETTINGS := SETUP_MARGIN=0.4 ROUTED_HOLD_MARGIN=0.05 ECO_DIR=eco $(ECO_KEEPOUT)
 eco-repair: $(ECO)/2_repair.odb
 
-$(ECO_STAMPS)/2_repair: $(ECO)/1_patch.odb eco/repair.tcl flow/common.tcl flow/top/setup.tcl FORCE
+$(ECO_STAMPS)/2_repair: $(ECO)/1_patch.odb eco/repair.tcl eco/keepout.tcl flow/common.tcl flow/top/setup.tcl FORCE
 	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_FROZEN_HOLD) $(ECO_SDC),$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_REPAIR_SETTINGS) $(LAYOUT_VERSION))
 $(ECO)/2_repair.odb: $(ECO_STAMPS)/2_repair
 	$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_REPAIR_SETTINGS) $(call run_layout,eco/repair.tcl,$(ECO)/2_repair.log)
@@ -103,18 +108,24 @@ $(ECO)/2_repair.def $(ECO)/2_repair_nets.txt: $(ECO)/2_repair.odb
 # The changed nets are routed in a scratch session in which every other
 # wire is held, their wiring is spliced into the repaired DEF, and the
 # result is checked, timed and saved as the stage's database.
-ECO_ROUTE_SETTINGS := ROUTE_TIME_LIMIT=3600 PIN_LAYERS='Metal1 Metal2'
+# Diodes that the new wires need are added in the scratch session and
+# spliced in with the wiring. The resets' trees, from the pins and from
+# the bypass muxes, keep the new wires one spacing further off.
+ECO_ROUTE_SETTINGS := ROUTE_TIME_LIMIT=3600 PIN_LAYERS='Metal1 Metal2' $(TOP_GLOBAL_ROUTE) \
+  WIDE_TREES='rst_n aresetn u_reset_core.u_bypass/X u_reset_axi.u_bypass/X' \
+  ECO_DIR=eco ECO_PREFIX=eco1_ CLOCK_GATE=$(CLOCK_GATE)
 eco-route: $(ECO)/3_route.odb
 
-$(ECO_STAMPS)/3_route: $(ECO)/2_repair.odb eco/route.tcl eco/splice.py eco/routed.tcl flow/common.tcl flow/top/setup.tcl FORCE
+$(ECO_STAMPS)/3_route: $(ECO)/2_repair.odb eco/route.tcl eco/splice.py eco/routed.tcl eco/clock_spacing.tcl flow/common.tcl flow/top/setup.tcl FORCE
 	@$(call stamp,$(filter-out FORCE,$^) $(ECO_FROZEN) $(ECO_FROZEN_HOLD) $(ECO_SDC),$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_ROUTE_SETTINGS) $(LAYOUT_VERSION))
 $(ECO)/3_route.odb: $(ECO_STAMPS)/3_route
 	$(ECO_LAYOUT) $(ECO_ROUTE_SETTINGS) $(call run_layout,eco/route.tcl,$(ECO)/3_route_scratch.log)
-	grep -E '^(held|router markers|stage)' $(ECO)/3_route_scratch.log
+	grep -E '^(held|nets of the resets|antenna violations|router markers|stage)' $(ECO)/3_route_scratch.log
 	$(PYTHON) eco/splice.py --base $(ECO)/2_repair.def --wires $(ECO)/3_route_scratch.def \
-	  --nets $(ECO)/3_route_nets.txt --output $(ECO)/3_route_spliced.def
-	$(ECO_LAYOUT) $(TOP_TIMING) $(call run_layout,eco/routed.tcl,$(ECO)/3_route.log)
-	grep -E '^(router violations|new paths|stage)' $(ECO)/3_route.log
+	  --nets $(ECO)/3_route_nets.txt --cells $(ECO)/3_route_diodes.txt \
+	  --output $(ECO)/3_route_spliced.def
+	$(ECO_LAYOUT) $(TOP_TIMING) $(ECO_ROUTE_SETTINGS) $(call run_layout,eco/routed.tcl,$(ECO)/3_route.log)
+	grep -E '^(router violations|clock spacing|clock arrival|new paths|stage)' $(ECO)/3_route.log
 
 # fillers, fill and the final views
 ECO_FINAL := $(TOP_FINAL) FILL_PREFIX=ECO1_FILLER_

@@ -1,7 +1,9 @@
 # ECO 1 patch: the new synthesis's changed cones, flops, clock gate and scan links in the frozen routed top
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/setup.tcl
 source $::env(ECO_DIR)/netlist.tcl
+source $::env(ECO_DIR)/keepout.tcl
 
 read_db $::env(ECO_START)
 set db [ord::get_db]
@@ -313,17 +315,90 @@ foreach inst $new_cells {
 }
 
 # connections to the frozen logic
+# A frozen signal with a buffer tree (a reset, the scan enable) reaches the
+# new cells through new buffers, one for every eight loads, each on the
+# tree's leaf nearest to its loads. The tree then carries one buffer input
+# more on a leaf, where the new pins and their wire on an inner net would
+# have delayed every load behind it, the tiles' resets among them.
+proc leaf_taps {net} {
+  set taps {}
+  foreach candidate [tree_nets $net] {
+    if {[sinks $candidate] >= 8} {
+      continue
+    }
+    set inner 0
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [[[$iterm getInst] getMaster] getName]]} {
+        set inner 1
+      }
+    }
+    if {!$inner} {
+      lappend taps $candidate [centre_of_net $candidate]
+    }
+  }
+  return $taps
+}
+
+set tap_count 0
+proc connect_through_buffers {source pins} {
+  global block db prefix created tap_count
+  set sorted [lsort -real -index 2 [lmap pin $pins { list {*}$pin [lindex [centre_of [lindex $pin 0]] 0] }]]
+  # Where every leaf is full, an inner net with room takes the buffer.
+  set taps [leaf_taps $source]
+  if {![llength $taps]} {
+    set taps [tree_taps $source]
+    puts "no leaf of [$source getName] has room, an inner net takes the buffer"
+  }
+  set nets {}
+  for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+    set group [lrange $sorted $first [expr {$first + 7}]]
+    set name ${prefix}tap_$tap_count
+    incr tap_count
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(TAP_BUFFER)] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $net
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+      lassign $item inst pin
+      [$inst findITerm $pin] connect $net
+      lassign [centre_of $inst] ix iy
+      set x [expr {$x + $ix / [llength $group]}]
+      set y [expr {$y + $iy / [llength $group]}]
+    }
+    set leaf [lindex [nearest_tap $taps $x $y] 0]
+    [$buffer findITerm A] connect $leaf
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    dict set created $name $buffer
+    lappend nets $leaf $net
+  }
+  return $nets
+}
+
 set touched [lmap net $old_nets { $net getName }]
+set buffered {}
 foreach load $loads {
   lassign $load inst pin net
   if {[dict exists $new_nets $net]} {
     set layout_net [dict get $new_nets $net]
   } else {
-    set layout_net [nearest_net [source_net $net] $inst]
+    set source [source_net $net]
+    if {[llength [tree_nets $source]] > 1} {
+      dict lappend buffered $source [list $inst $pin]
+      continue
+    }
+    set layout_net [nearest_net $source $inst]
   }
   [$inst findITerm $pin] connect $layout_net
   lappend touched [$layout_net getName]
 }
+dict for {source pins} $buffered {
+  foreach net [connect_through_buffers $source $pins] {
+    lappend touched [$net getName]
+  }
+}
+puts "frozen buffer trees read through new buffers: [dict size $buffered], $tap_count buffers"
 
 # dead logic
 # Cells of the frozen layout whose outputs now reach nothing go, with the
@@ -380,34 +455,82 @@ puts $file [join $removed \n]
 close $file
 
 # clock gate
-# The new gate hangs on the clock tree leaf of a register file gate nearest
-# to it that has room for one more load. The tree is not built again.
+# The new gate takes its clock from a tree leaf that clocks flops alone,
+# none of them at the aclk to clk handoff and none behind a clock gate,
+# with room for one more load: the nearest such leaf to the new gate, which
+# sits among the new register's flops.
+# The tree is not built again. On a net that also drives tree buffers or
+# gates, or the handoff registers, the new load would delay those too and
+# widen the handoff's clock gap.
 set gate ""
-set flops {}
+set new_flops {}
 dict for {name inst} $created {
   set cell [[$inst getMaster] getName]
   if {$cell eq $::env(CLOCK_GATE)} {
     set gate $inst
   } elseif {$cell in [dict values $twins]} {
-    lappend flops $inst
+    lappend new_flops $inst
   }
 }
-if {$gate eq "" || [llength $flops] == 0} {
+if {$gate eq "" || [llength $new_flops] == 0} {
   error "expected a new clock gate and its flops"
 }
+
+set ::clock_tree_built 1
+read_constraints
+set groups [clock_groups]
+set handoff {}
+foreach pin [concat [dict get $groups handoff_clk] [dict get $groups handoff_aclk]] {
+  dict set handoff [get_full_name [get_cells -of_objects $pin]] 1
+}
+set core_flops {}
+foreach cell [all_registers -clock clk -edge_triggered -cells] {
+  dict set core_flops [get_full_name $cell] 1
+}
+puts "handoff registers: [dict size $handoff]"
+
+proc free_running {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set function [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $function]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+lassign [centre_of $gate] gate_x gate_y
 set leaf ""
 set best_distance inf
-lassign [centre_of $gate] gate_x gate_y
-foreach inst [$block getInsts] {
-  if {![string match $::env(CLOCK_NEIGHBOURS) [$inst getName]] || [[$inst getMaster] getName] ne $::env(CLOCK_GATE)
-      || $inst eq $gate} {
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [sinks $net] >= 8 || [sinks $net] == 0} {
     continue
   }
-  set net [[$inst findITerm CLK] getNet]
-  if {[sinks $net] >= 8} {
+  set suitable 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [string map {\\ ""} [[$iterm getInst] getName]]
+    if {![dict exists $core_flops $name] || [dict exists $handoff $name]
+        || [[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE)} {
+      set suitable 0
+      break
+    }
+  }
+  if {!$suitable || ![free_running $net]} {
     continue
   }
-  lassign [centre_of $inst] x y
+  lassign [centre_of_net $net] x y
   set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
   if {$distance < $best_distance} {
     set leaf $net
@@ -415,9 +538,13 @@ foreach inst [$block getInsts] {
   }
 }
 if {$leaf eq ""} {
-  error "no clock leaf of $::env(CLOCK_NEIGHBOURS) has room for the new gate"
+  error "no clock leaf of flops alone has room for the new gate"
 }
+puts [format "clock leaf %.1f um from the new gate" [expr {$best_distance / $dbu}]]
 [$gate findITerm CLK] connect $leaf
+set file [open $results/1_patch_clock_leaf.txt w]
+puts $file [$leaf getName]
+close $file
 lappend touched [$leaf getName]
 puts "new clock gate on [$leaf getName], [sinks $leaf] loads"
 
@@ -431,7 +558,9 @@ proc place_new {} {
       lappend kept $inst $status
     }
   }
+  set keepouts [add_clock_keepouts $::env(KEEPOUT_LAYERS) $::env(KEEPOUT_MARGIN)]
   detailed_placement
+  remove_clock_keepouts $keepouts
   foreach {inst status} $kept {
     $inst setPlacementStatus $status
   }
@@ -440,7 +569,8 @@ place_new
 
 # clock tree below the gate
 # As the tree builder did below the other gates: an inverter at the gate,
-# then one leaf inverter for every eight flops, west to east.
+# then one leaf inverter for every eight flops, west to east. A single
+# buffer stage in their place was slower, since the gate is weak.
 lassign $::env(CLOCK_INVERTERS) root_cell leaf_cell
 set root [odb::dbInst_create $block [$db findMaster $root_cell] ${prefix}clock_root]
 [$root findITerm A] connect [[$gate findITerm GCLK] getNet]
@@ -450,7 +580,7 @@ $root_net setSigType CLOCK
 $root setLocation [expr {round($gate_x)}] [expr {round($gate_y)}]
 $root setPlacementStatus PLACED
 [[$gate findITerm GCLK] getNet] setSigType CLOCK
-set sorted [lsort -real -index 1 [lmap flop $flops { list $flop [lindex [centre_of $flop] 0] }]]
+set sorted [lsort -real -index 1 [lmap flop $new_flops { list $flop [lindex [centre_of $flop] 0] }]]
 set groups [expr {([llength $sorted] + 7) / 8}]
 for {set group 0} {$group < $groups} {incr group} {
   set members [lmap item [lrange $sorted [expr {$group * 8}] [expr {$group * 8 + 7}]] { lindex $item 0 }]
@@ -481,10 +611,10 @@ set lines [split [string trimright [read $chains_file] \n] \n]
 close $chains_file
 set x 0.0
 set y 0.0
-foreach flop $flops {
+foreach flop $new_flops {
   lassign [centre_of $flop] fx fy
-  set x [expr {$x + $fx / [llength $flops]}]
-  set y [expr {$y + $fy / [llength $flops]}]
+  set x [expr {$x + $fx / [llength $new_flops]}]
+  set y [expr {$y + $fy / [llength $new_flops]}]
 }
 set best ""
 set best_distance inf
@@ -517,7 +647,7 @@ for {set index 0} {$index < [llength $lines] - 1} {incr index} {
 set previous [$block findInst [database_name [lindex $lines $best]]]
 set successor [$block findInst [database_name [lindex $lines $best+1]]]
 set order {}
-set remaining $flops
+set remaining $new_flops
 set at [centre_of $previous]
 while {[llength $remaining]} {
   set pick 0
@@ -546,11 +676,9 @@ foreach flop $order {
 }
 [$successor findITerm SCD] connect $link
 
-# scan enable of the new flops, from the nearest net of its tree
+# scan enable of the new flops, from its tree through new buffers
 set scan_enable [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
-foreach flop $flops {
-  set net [nearest_net $scan_enable $flop]
-  [$flop findITerm SCE] connect $net
+foreach net [connect_through_buffers $scan_enable [lmap flop $new_flops { list $flop SCE }]] {
   lappend touched [$net getName]
 }
 

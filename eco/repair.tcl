@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(ECO_DIR)/keepout.tcl
 load_clocked_checkpoint 1_patch
 
 set block [ord::get_db_block]
@@ -83,7 +84,9 @@ puts "new paths before repair: [new_path_slack]"
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_last_gasp -skip_cell_moves
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+set keepouts [add_clock_keepouts $::env(KEEPOUT_LAYERS) $::env(KEEPOUT_MARGIN)]
 detailed_placement
+remove_clock_keepouts $keepouts
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts "new paths after repair: [new_path_slack]"

@@ -1,22 +1,22 @@
 #!/usr/bin/env python3
-"""Put the wiring of routed nets from one DEF into another of the same layout."""
+"""Put the wiring of routed nets, and the cells that their route added, from one DEF into another of the same layout."""
 
 import argparse
 import re
 import sys
 
 
-def net_entries(lines):
-    """Spans (first, last line) of each net in the NETS section, by name."""
+def section_entries(lines, section):
+    """Spans (first, last line) of each entry of a DEF section, by name."""
     entries = {}
     inside = False
     name = None
     for index, line in enumerate(lines):
         text = line.strip()
-        if re.match(r"NETS \d+ ;", text):
+        if re.match(section + r" \d+ ;", text):
             inside = True
             continue
-        if text == "END NETS":
+        if text == "END " + section:
             return entries
         if not inside:
             continue
@@ -26,15 +26,15 @@ def net_entries(lines):
         if name is not None and text.endswith(";"):
             entries[name] = (first, index)
             name = None
-    raise ValueError("no complete NETS section")
+    raise ValueError(f"no complete {section} section")
 
 
-def components(lines):
-    for line in lines:
-        match = re.match(r"COMPONENTS (\d+) ;", line.strip())
+def section_header(lines, section):
+    for index, line in enumerate(lines):
+        match = re.match(section + r" (\d+) ;", line.strip())
         if match:
-            return int(match.group(1))
-    raise ValueError("no COMPONENTS section")
+            return index, int(match.group(1))
+    raise ValueError(f"no {section} section")
 
 
 def main():
@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--base", required=True, help="DEF whose other nets are kept as they are")
     parser.add_argument("--wires", required=True, help="DEF with the routed nets")
     parser.add_argument("--nets", required=True, help="names of the routed nets, one a line")
+    parser.add_argument("--cells", required=True, help="names of the cells that the route added, one a line")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -51,11 +52,23 @@ def main():
         wires = file.readlines()
     with open(args.nets) as file:
         names = [line.strip() for line in file if line.strip()]
+    with open(args.cells) as file:
+        cells = [line.strip() for line in file if line.strip()]
 
-    if components(base) != components(wires):
-        sys.exit(f"{args.wires} has {components(wires)} components, {args.base} {components(base)}")
-    base_entries = net_entries(base)
-    wire_entries = net_entries(wires)
+    # cells that the route added, such as antenna diodes
+    base_cells = section_entries(base, "COMPONENTS")
+    wire_cells = section_entries(wires, "COMPONENTS")
+    for name in cells:
+        if name in base_cells or name not in wire_cells:
+            sys.exit(f"new cell {name} is {'already in ' + args.base if name in base_cells else 'missing from ' + args.wires}")
+    if len(wire_cells) != len(base_cells) + len(cells) or set(base_cells) - set(wire_cells):
+        sys.exit(f"{args.wires} has {len(wire_cells)} components, {args.base} {len(base_cells)} and {len(cells)} new")
+    header, count = section_header(base, "COMPONENTS")
+    end = max(last for first, last in base_cells.values()) if base_cells else header
+    added = "".join("".join(wires[wire_cells[name][0]:wire_cells[name][1] + 1]) for name in cells)
+
+    base_entries = section_entries(base, "NETS")
+    wire_entries = section_entries(wires, "NETS")
 
     replacements = {}
     for name in names:
@@ -74,10 +87,15 @@ def main():
                 last, text = replacements[index]
                 file.write(text)
                 index = last + 1
+                continue
+            if index == header:
+                file.write(f"COMPONENTS {count + len(cells)} ;\n")
             else:
                 file.write(base[index])
-                index += 1
-    print(f"nets spliced: {len(replacements)}")
+            if index == end:
+                file.write(added)
+            index += 1
+    print(f"nets spliced: {len(replacements)}, cells added: {len(cells)}")
 
 
 if __name__ == "__main__":

@@ -25,6 +25,7 @@ except = [
   "u_registers.firings_q*",
   "u_registers.u_gate_firings.u_cell",
   "eco1_clock_*",
+  # dead cells: the patch stage's list, build/eco/1_patch_removed.txt
   "_03525_",
   "_03735_",
   "_03736_",
@@ -60,7 +61,6 @@ except = [
   "rebuffer7710",
   "rebuffer7720",
   "_03625_",
-  "rebuffer3793",
   "_03723_",
   "_05208_",
   "_03465_",
@@ -75,7 +75,7 @@ except = [
   "_03547_",
   "_03697_",
 ]
-reason = "the FIRINGS counter adds 16 scan flops, a clock gate and two inverter stages below it to the clk tree as new leaves; the read mux's old cells that fed only the changed response bits are removed"
+reason = "the FIRINGS counter adds 16 scan flops and a clock gate with two inverter stages below it, the gate on a clk tree leaf that clocks flops alone; the read mux's old cells that fed only the changed response bits are removed"
 
 # ECO size: twice the estimate from the synthesized netlists (plan, ECO 1)
 [[goal]]
