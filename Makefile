@@ -113,7 +113,7 @@ SIGNOFF_THREADS := 8
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan-tile check-floorplan-top-final \
   scan-shift-tile scan-shift-top flat-timing-top xcheck model-test \
-  eco-signoff check-floorplan-eco scan-shift-eco flat-timing-eco xcheck-eco
+  eco-signoff check-floorplan-eco scan-shift-eco flat-timing-eco eco-compare xcheck-eco
 .PHONY: signoff signoff-tile signoff-top check-floorplan-top-final
 signoff:
 	@passed=0; failed=0; \

@@ -179,6 +179,18 @@ check-floorplan-eco: $(ECO)/final.def
 	  --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(TOP_SRAM_LEF) --lef $(TOP_TILE_LEF) \
 	  $(addprefix --setting ,$(filter CORE_UTILIZATION=% MIN_ROUTING_LAYER=% MAX_ROUTING_LAYER=%,$(TOP_LAYOUT) $(TOP_FLOORPLAN)))
 
+# The frozen top against the ECO: each clock net's capacitance from the
+# sign-off runs' parasitics, every frozen endpoint's slack from flat timing
+# of both, and the metal fill laid again. A report, read with the run
+# record; it fails only when an input is missing.
+.PHONY: eco-compare
+eco-compare:
+	$(PYTHON) eco/compare.py --frozen-def $(TOP)/final.def --eco-def $(ECO)/final.def \
+	  --frozen-parasitics $(TOP_SIGNOFF_OUT)/parasitics --eco-parasitics $(ECO_SIGNOFF_OUT)/parasitics \
+	  --frozen-flat $(TOP)/flat --eco-flat $(ECO)/flat --changed $(ECO)/3_route_cells.txt \
+	  --routed $(ECO)/3_route_nets.txt \
+	  --report $(ECO)/compare.txt
+
 # four-state reset check on the patched RTL
 xcheck-eco: $(ECO)/design.json
 	SIMULATE_4STATE="$(SIMULATE_4STATE)" $(PYTHON) scripts/xcheck_reset.py --rtl $(ECO_SRC)/rtl --build $(ECO)/xcheck

@@ -196,6 +196,7 @@ flat-timing-top:
 	  FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef \
 	  FLAT_BLOCK=mbf_tile FLAT_BLOCK_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v \
 	  FLAT_BLOCK_SPEF=$(TILE_SIGNOFF_OUT)/parasitics/$$corner.spef FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt \
+	  FLAT_ENDPOINTS=$(FLAT_OUT)/$${mode}_$$corner.endpoints \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || true; \
 	  grep -E '^(FLAT|CLOCK SKEW)' $(FLAT_OUT)/$${mode}_$$corner.log || tail -n 5 $(FLAT_OUT)/$${mode}_$$corner.log; \
 	  grep -q '^FLAT TIMING PASS' $(FLAT_OUT)/$${mode}_$$corner.log || failed=$$((failed + 1)); \

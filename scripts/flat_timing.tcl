@@ -108,6 +108,38 @@ source [file join [file dirname [info script]] clock_skew.tcl]
 set skew_faults [clock_skew_check $report]
 close $report
 
+# slack of every endpoint, with its register's clock latency, for comparing
+# two layouts of the same design
+proc write_endpoint {file end latency} {
+  set setup [get_property $end slack_max]
+  set hold [get_property $end slack_min]
+  if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 && abs($hold) > 1e6} {
+    return
+  }
+  puts $file [format "%s %.4f %.4f %s" [get_full_name $end] $setup $hold [expr {$latency eq "" ? "-" : [format %.4f $latency]}]]
+}
+
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+  set ends [concat [all_registers -data_pins] [all_registers -async_pins]]
+  foreach cell [get_cells -hierarchical -filter "is_macro"] {
+    lappend ends {*}[get_pins -of_objects $cell -filter "direction == input && !is_clock"]
+  }
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    dict set latencies [get_full_name [$pin instance]] [clock_latency $pin]
+  }
+  set file [open $::env(FLAT_ENDPOINTS) w]
+  puts $file "endpoint setup_ns hold_ns clock_ns"
+  foreach end $ends {
+    set cell [get_full_name [$end instance]]
+    write_endpoint $file $end [expr {[dict exists $latencies $cell] ? [dict get $latencies $cell] : ""}]
+  }
+  foreach end [all_outputs] {
+    write_endpoint $file $end ""
+  }
+  close $file
+}
+
 set faults {}
 if {$setup_wns < 0} {
   lappend faults "setup slack $setup_wns ns"
