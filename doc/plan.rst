@@ -675,6 +675,13 @@ top's standard-cell and SRAM area over the die less the tiles' outlines,
 with a target of 53%. The channels between tiles are 39.84 um wide, within
 the 40 um limit. The figures are from the run record floorplan-4.
 
+The outline leaves no room for a later ECO. The routed top is at 53.47%
+(release 1.1), and the floorplan check allows 0.5 points above the 53%
+target, which leaves 566 um2: less than nine of the kit's smallest scan
+flops (63.5 um2 each), with no gate, logic or buffer. ECO 1 needs more
+than that (see ECO 1), and a block that expects functional ECOs would need
+this room planned into its floorplan.
+
 Three earlier floorplans kept the arrangement and changed only the tile's
 size: 44.2% (top-place-4), 45.3% (top-route-2) and 48.1% (floorplan-3). In
 all of them the die was as wide as the SRAM row plus the gaps that the
@@ -1065,5 +1072,34 @@ on the changed inputs, 258 in all, are the nets to route again.
      - 0
      - 0
 
-The ECO came out at 159 cells added, 42 of them repair buffers, 49 removed,
-none moved, and 355 nets rerouted (run record eco-1), within both bounds.
+A released block's frozen nets keep their wires and the room around them.
+The changed nets are routed in a scratch session in which every other net
+is held as special wiring. A special wire carries no non-default rule, so
+each held clock shape gets an obstruction as wide as its rule's spacing
+exceeds the layer's, and a clock net's wire is never released. The router
+keeps no spacing to an obstruction at a pin's access via, so the new cells
+are legalized outside strips along the clock wires on Metal1 and Metal2,
+as wide as the clock spacing plus 0.3 um. After the splice, a check
+measures every routed net's metal against each held clock net's shapes and
+fails below the rule's spacing.
+
+The new clock gate takes its clock from a tree leaf that clocks flops
+alone, none of them at the aclk to clk handoff and none behind a clock
+gate, with room for one more load. It is the leaf nearest to the gate
+(``clknet_leaf_151_clk``, 39 um away), and the gate drives the 16 flops
+through an inverter at the gate and one leaf inverter for every eight
+flops. Frozen signals with a buffer tree, such as the core reset and the
+scan enable, reach the new cells through new buffers on the trees' leaves,
+one for every eight loads, so the rest of each tree sees one buffer input
+more. The gate and its inverters clock the new flops 0.45 ns (slow) after
+the leaf's own flops, later than any frozen clk register. Antenna repair
+runs in the scratch session with a 10% margin on the ratios, and the
+splice carries the diodes that it adds.
+
+The route also keeps new wires one spacing further from the resets' buffer
+trees and from the clock leaves that have no rule, whose long runs beside
+new wires had moved the tiles' resets by up to 0.09 ns.
+
+The ECO came out at 167 cells added (35 of them repair buffers and 15 tap
+buffers), 48 removed, none moved, and 354 nets rerouted (run record
+eco-1), within both bounds.
