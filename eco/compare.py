@@ -145,7 +145,7 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    lines = []
+    lines = [f"Written by eco/compare.py (make eco-compare): {args.frozen_def} against {args.eco_def}"]
     clocks = clock_nets(args.frozen_def)
     spefs = sorted(Path(args.frozen_parasitics).glob("*.spef"))
     if not spefs:
