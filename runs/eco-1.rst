@@ -6,8 +6,10 @@ ECO 1 adds the read-only FIRINGS register at 0x00C and changes ID to
 routed database in four stages and a stream: the patch, the repair on
 global routes, the route of the changed nets, and the fillers with metal
 fill. Each stage is a database of its own under ``build/eco``. The frozen
-build was not run again. This record covers two runs of the scripts: the
-first, and the second, which cut the rerouted nets from 737 to 355.
+build was not run again. This record covers three runs of the scripts:
+the first, the second, which cut the rerouted nets from 737 to 355 and was
+released as 1.2, and the third, which leaves the frozen clock tree and its
+neighbourhood as released 1.1 has them (release 1.3).
 
 The patch compares the frozen top's synthesized netlist with the patched
 RTL's by simulating both on the same 262,144 biased random patterns. The
@@ -304,3 +306,222 @@ and the check allows 0.5 points above the 53% target. Release 1.1's top is
 at 53.47%, which leaves 566 um2 under the allowance, less than the 16 new
 scan flops alone. Both checks stay failed in ``make signoff``, and both
 items stand in ``signoff/pending``.
+
+Third run: the frozen layout left alone
+---------------------------------------
+
+Release 1.2's route harmed the frozen clock tree (above), and moved frozen
+paths by up to 0.06 ns. The third run changes the scripts so that every
+frozen net keeps its wire and, as far as the route allows, its
+neighbourhood:
+
+* The scratch route gives each held clock shape an obstruction as wide as
+  its rule's spacing exceeds the layer's, and never releases a clock net.
+* The router keeps no spacing to an obstruction at a pin's access via (a
+  new cell under a clock wire got an access via 0.28 um from it, against
+  the rule's 0.56 um, with obstructions of either width). The patch and
+  the repair now legalize new cells outside keep-outs along every clock
+  wire on Metal1 and Metal2, the clock spacing plus 0.3 um wide.
+* The new gate takes its clock from the nearest tree leaf to the gate that
+  clocks flops alone, none at the handoff and none behind a gate, with
+  room for a load: ``clknet_leaf_151_clk``, 39 um away, which clocks
+  ``bank[1].u_advance_bank.advance``, ``u_capture.gate_q`` and two
+  other capture flops. The first choice, the leaf nearest the register
+  file's centre, lay 560 um from the gate, since the new flops sit beside
+  the response registers.
+* Frozen signals with a buffer tree reach the new cells through new
+  buffers on the tree's leaves (15 after repair). Before, the new flops'
+  reset pins hung on an inner net of the core reset's tree, ahead of the
+  tiles.
+* The resets' trees, from the pins and from the bypass muxes (452 nets),
+  and the clock leaves without a rule keep new wires one spacing further
+  off.
+* Antenna repair runs in the scratch session with a 10% margin and every
+  placed cell locked, and the splice adds the cells that it inserts.
+* After the splice, a check measures every routed net's metal against the
+  held clock nets' shapes at their rule's spacing. On release 1.2's route
+  it finds 1,150 faults on 70 clock nets; on the third run's, none.
+
+.. code-block:: text
+
+   handoff registers: 161
+   clock leaf 38.9 um from the new gate
+   new clock gate on clknet_leaf_151_clk, 5 loads
+   frozen buffer trees read through new buffers: 13, 15 buffers
+   dead cells removed: 48
+   nets of the resets' trees held one spacing wider: 452
+   held wires over the pins of new cells, routed again: 56
+   held nets: 12883, nets to route: 307
+   antenna violations after the first route: 0
+   router violations: 0, antenna violations: 0, wiring faults: 0
+   clock spacing: 422 clock nets with a rule, 11819 routed metal boxes, 0 faults
+
+No net needed a diode. A run of the route stage alone with a margin of 80%
+inserted two (``ANTENNA_101`` and ``ANTENNA_102``); the splice added them
+to the layout, and the check of the spliced layout found no router,
+antenna, placement or clock spacing fault.
+
+The steps on the development build, each judged by sign-off's slack, flat
+timing and ``make eco-compare`` (func, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - handoff gap
+     - setup
+     - frozen endpoints moved over 10 ps
+     - outcome
+   * - release 1.2
+     - +0.217 ns
+     - +0.360 ns
+     -
+     -
+   * - clock obstructions, keep-outs, gate on the flop-only leaf
+     - +0.139 ns
+     - +0.358 ns
+     - 21,381
+     - the tiles' reset arrives up to 0.09 ns later
+   * - tap buffers on the trees' leaves
+     -
+     - +0.481 ns
+     - 14,080
+     - the reset tree's nets still gain up to 17 fF with their wires
+       unchanged
+   * - new wires routed with twice the spacing (a rule of their own)
+     -
+     - -0.077 ns
+     - 23,280
+     - longer new paths; dropped
+   * - the resets' trees held one spacing wider
+     - +0.141 ns
+     - +0.497 ns
+     - 1,101
+     -
+   * - and the clock leaves without a rule
+     - +0.141 ns
+     - +0.374 ns
+     - 1,210
+     - clock nets over 1 fF from 34 to 11; kept
+   * - and the 2,043 nets at the tiles' pins
+     -
+     -
+     -
+     - 133 router violations; dropped
+
+Metal fill is not the cause: sign-off's parasitics of the ECO's layout
+with release 1.1's fill put back in its place were identical, net for
+net, so sign-off's extraction does not read fill. Re-laying fill over the
+whole die changed 2,505 of 312,151 fill shapes (1,403 gone, 1,102 new),
+between x = 1,011 and 2,752 um, 357 of them farther than 10 um from every
+routed net's wire. Since they move no frozen net in sign-off, the fill is
+still laid over the whole die.
+
+The new gate and its two inverter stages clock the new flops after the
+leaf's own flops (layout tool's extraction, third run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - leaf's flops
+     - new flops
+     - frozen clk registers
+   * - slow
+     - 2.429 ns
+     - 2.890 ns
+     - 2.113 to 2.516 ns
+   * - fast
+     - 1.067 ns
+     - 1.258 ns
+     - 0.966 to 1.075 ns
+
+So the new flops are 0.46 ns (slow) and 0.19 ns (fast) behind their leaf,
+outside the top's skew there; no leaf is early enough to bring them inside
+the frozen registers' span at either corner. Every path to and from them
+meets timing (new paths on extracted wires: setup +0.778 ns, hold +0.175
+ns). A single buffer stage below the gate in place of the inverters made
+it 0.58 ns, since the gate is weak.
+
+Comparison with release 1.1's top
+---------------------------------
+
+``make eco-compare`` in the clean run of release-1.3 compares the two tops
+from their sign-off parasitics, flat timing of both and their DEFs. Its
+whole listing is ``runs/eco-1-compare.txt``. Clock nets that moved by more
+than 1 fF at the slow corner, where the most moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock net
+     - release 1.1
+     - ECO 1
+     - cause
+   * - ``clknet_leaf_151_clk``
+     - 10.54 fF
+     - 16.50 fF
+     - the new gate's leaf: its clock pin and the wire to it
+   * - ``clknet_leaf_16_clk``, ``clknet_0__00725_``,
+       ``clknet_12_28__f_clk``, ``clknet_leaf_17__00793_``
+     - 121.49, 36.04, 93.18, 8.63 fF
+     - 125.31, 38.31, 94.83, 9.68 fF
+     - new wires at the rule's spacing beside them, among the new logic
+   * - ``clknet_11_10_0_clk``, ``clknet_7_2_0_clk``, ``clknet_3_1_0_clk``,
+       ``clknet_leaf_19_clk``, ``clknet_2_2_0__00793_``,
+       ``clknet_leaf_13__00793_``
+     - 91.55, 144.03, 48.37, 141.81, 94.33, 26.97 fF
+     - 90.04, 142.48, 46.78, 140.38, 93.24, 25.93 fF
+     - less: wires of the read mux's removed cells beside them are gone
+
+At the fast corner 8 clock nets moved by more than 1 fF, the same nets but
+three, and the leaf by +4.69 fF. No clock net has a new wire but the leaf.
+
+Frozen endpoints (67,593 compared) that moved by more than 10 ps in setup
+or hold slack, grouped by cause. A group's cause was read from the worst
+path of its largest movers in both tops' flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - func slow
+     - func fast
+     - cause
+   * - registers with a pin on a routed net
+     - 172
+     - 108
+     - the ECO changed their inputs: the response data, the new read mux's
+       loads, the scan link of chain 6
+   * - reset pins
+     - 292
+     - 264
+     - reset leaves that a tap buffer joins are routed again whole (for
+       example ``net7495``, 6 fF more, -34 ps at
+       ``bank[2].u_advance_bank.advance``)
+   * - the capture's counters and ``cfg_write``
+     - 21
+     - 19
+     - ``u_capture.rise_q`` and the address decode's nets now also feed
+       the new logic near the response registers, with their whole wire
+       routed again: ``rise_q`` went from 21 to 227 fF and its flop's
+       delay from 0.43 to 1.32 ns (-1.37 ns at ``frame_number``, slack
+       still +4.55 ns)
+   * - the tiles' inputs, the SRAMs' address paths and other nets near
+       the new logic
+     - 648
+     - 245
+     - new wires beside frozen feed, advance and address nets, 13 to 14 fF
+       on the nets read (``u_repeater_north.beat_out[2]``, ``_02964_``),
+       up to 198 ps at ``sample_input``
+   * - faster endpoints
+     - 77
+     - 19
+     - removed cells' loads and wires
+
+Every path still meets timing in flat timing and sign-off (setup +0.374 ns,
+hold +0.089 ns). The target, no frozen endpoint moved but those at the
+changed registers and the leaf's, is missed. The largest remaining cause
+is frozen nets that the new logic reads without a buffer of its own: such
+a net is routed again whole with a branch to the new cells, up to 600 um
+away.
