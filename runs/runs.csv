@@ -31,3 +31,7 @@ eco-1,2026-12-20,4ba3d53,mbf_top_eco1,routed ECO,0.360,0.000,0.089,0,0,13579,246
 release-1.2,2026-12-20,4ba3d53,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record release-1.2; clean make signoff with --record; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29)
 release-1.2,2026-12-20,4ba3d53,mbf_top,sign-off passed,0.348,0.000,0.089,0,0,13469,244802,record release-1.2; release 1.1's top rebuilt by the same make signoff; SIGNOFF PASS (30 checks); own checks passed
 release-1.2,2026-12-20,4ba3d53,mbf_top_eco1,sign-off passed; own checks open,0.360,0.000,0.089,0,0,13579,246804,record release-1.2; SIGNOFF PASS (31 checks); --release SIGNOFF PASS (32); own checks 12 of 14: utilization 53.58% and handoff clock gap 0.217 ns fail; make handoff and make handoff-broken passed on ECO 1's top
+eco-1,2026-12-21,a0c2db4,mbf_top_eco1,routed ECO (third run),0.374,0.000,0.089,0,0,13588,246905,record eco-1; frozen clock tree left as released: clock rule spacing held by obstructions and keep-outs; gate on a flop-only leaf; tap buffers; resets' trees and rule-less clock leaves one spacing wider; 167 cells added 48 removed 0 moved; 354 nets rerouted; 0 clock spacing faults; handoff clock gap 0.141 ns
+release-1.3,2026-12-21,a0c2db4,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record release-1.3; clean make signoff with --record; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29)
+release-1.3,2026-12-21,a0c2db4,mbf_top,sign-off passed,0.348,0.000,0.089,0,0,13469,244802,record release-1.3; release 1.1's top rebuilt by the same make signoff; SIGNOFF PASS (30 checks); own checks passed
+release-1.3,2026-12-21,a0c2db4,mbf_top_eco1,sign-off passed; own check open,0.374,0.000,0.089,0,0,13588,246905,record release-1.3; SIGNOFF PASS (31 checks); --release SIGNOFF PASS (32); own checks: utilization 53.58% fails; handoff clock gap 0.141 ns passes; 1210 frozen endpoints moved over 10 ps; make handoff and make handoff-broken passed on ECO 1's top

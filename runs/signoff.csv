@@ -44,7 +44,7 @@ mbf_top_eco1,bench_latency_spread_cycles,0
 mbf_top_eco1,bench_sums_per_16_cycles,20
 mbf_top_eco1,bench_traffic_end_ns,36218
 mbf_top_eco1,bench_traffic_start_ns,29141
-mbf_top_eco1,cell_area_um2,246804
+mbf_top_eco1,cell_area_um2,246905
 mbf_top_eco1,core_area_um2,5.74497e+06
 mbf_top_eco1,die_area_um2,5.75171e+06
 mbf_top_eco1,excepted_endpoints,4566
@@ -53,9 +53,9 @@ mbf_top_eco1,hold_slack_ns,0.089457
 mbf_top_eco1,latency_spread_between_runs_cycles,0
 mbf_top_eco1,max_delays_ns,27.5
 mbf_top_eco1,period_ns,7.5
-mbf_top_eco1,power_mw,164.393
-mbf_top_eco1,setup_slack_ns,0.360322
+mbf_top_eco1,power_mw,164.346
+mbf_top_eco1,setup_slack_ns,0.373717
 mbf_top_eco1,sums_per_frame_over_4_per_beam,0
 mbf_top_eco1,synth_cells,4704
 mbf_top_eco1,timed_endpoints,15927
-mbf_top_eco1,wire_length_um,1.97149e+06
+mbf_top_eco1,wire_length_um,1.97626e+06
