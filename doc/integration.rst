@@ -10,8 +10,8 @@ specification describes what happens at every port, and this note covers
 what the chip needs around the block.
 
 Every figure below names the run that made it. The block that ships is
-release 1.2, and its sign-off and hand-off figures come from run record
-release-1.2, whose clean ``make signoff`` built release 1.1's top and ECO 1
+release 1.3, and its sign-off and hand-off figures come from run record
+release-1.3, whose clean ``make signoff`` built release 1.1's top and ECO 1
 on it, and whose hand-off was made from ECO 1's top. Figures named
 release-1.0 or make-signoff-5 are of release 1.1's layout, which is release
 1.0's byte for byte, and were not read again on ECO 1's top.
@@ -19,12 +19,13 @@ release-1.0 or make-signoff-5 are of release 1.1's layout, which is release
 ``MANIFEST.txt`` of the hand-off, so that a new layout can be read off
 those files.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with ECO 1, a functional change made on the
-routed top of release 1.1 (run record eco-1). The chip sees it in three
-places:
+Release 1.3 is release 1.1 with ECO 1, a functional change made on the
+routed top of release 1.1 (run record eco-1). It replaces release 1.2,
+which made the same change with a route that slowed the frozen clock
+tree. The chip sees it in three places:
 
 * The register map has ``FIRINGS`` at 0x00C, a read-only count of the
   firings that the core has started since its reset, and ``ID`` reads
@@ -34,10 +35,10 @@ places:
   and the whole chain 2,822, which sets the load to 2,822 shift cycles.
 * Every view of the hand-off is written again from the changed top. The
   outline, the pins and their order, the supplies, the tiles and the SRAMs
-  are those of release 1.1, which sign-off's frozen check holds. The
-  timing figures below move by up to 74 ps against release 1.1's (the
-  latest AXI clock-to-output at the slow corner), since the clocks reach
-  the block's registers 6 to 235 ps later (run record eco-1).
+  are those of release 1.1, which sign-off's frozen check holds, and the
+  clock tree is release 1.1's. Every figure of the hand-off's
+  ``FIGURES.txt`` (clock arrival, budget slack, clock-to-output) is within
+  10 ps of release 1.1's (release-1.1, release-1.3).
 
 Outline and pins
 ----------------
@@ -127,7 +128,7 @@ In test the chip bypasses its divider, so that both clock ports run at the
 shift clock of 25 MHz in phase. ``scan_mode`` is high throughout test.
 
 Inside the block the clocks reach their registers after the following mean
-delays from the pins (release-1.2), the same in both modes. The port
+delays from the pins (release-1.3), the same in both modes. The port
 budgets below count from these means.
 
 .. list-table::
@@ -138,13 +139,13 @@ budgets below count from these means.
      - typical
      - fast
    * - ``clk``
-     - 2.613 ns
-     - 1.644 ns
-     - 1.092 ns
+     - 2.581 ns
+     - 1.624 ns
+     - 1.080 ns
    * - ``aclk``
-     - 2.512 ns
-     - 1.562 ns
-     - 1.038 ns
+     - 2.479 ns
+     - 1.541 ns
+     - 1.024 ns
 
 Resets
 ------
@@ -190,7 +191,7 @@ arrival at each interface's registers.
 
 The budgets are met with the following worst slack at the slow corner for
 setup and at the fast corner for hold, in the plain constraints of the
-hand-off (release-1.2). The reset pins are bounded by a maximum delay instead,
+hand-off (release-1.3). The reset pins are bounded by a maximum delay instead,
 with no hold check.
 
 .. list-table::
@@ -202,34 +203,34 @@ with no hold check.
      - shift setup
      - shift hold
    * - AFE
-     - +1.447 ns
-     - +0.098 ns
-     - +33.947 ns
-     - +0.098 ns
+     - +1.458 ns
+     - +0.097 ns
+     - +33.958 ns
+     - +0.097 ns
    * - serializer
-     - +2.539 ns
-     - +0.215 ns
-     - +35.039 ns
-     - +0.215 ns
+     - +2.530 ns
+     - +0.199 ns
+     - +35.030 ns
+     - +0.199 ns
    * - AXI
-     - +4.491 ns
+     - +4.468 ns
      - +0.139 ns
-     - +9.279 ns
+     - +9.338 ns
      - +0.139 ns
    * - scan
-     - +1.119 ns
-     - +0.169 ns
-     - +33.619 ns
-     - +0.169 ns
+     - +1.107 ns
+     - +0.167 ns
+     - +33.607 ns
+     - +0.167 ns
    * - resets
      - +6.224 ns
      -
-     - +9.279 ns
+     - +9.338 ns
      -
 
 Clock-to-output at the pins, with 10 fF on each output and the clock ideal
 at the block's clock pin, from the timing views of the functional mode
-(release-1.2):
+(release-1.3):
 
 .. list-table::
    :header-rows: 1
@@ -239,24 +240,24 @@ at the block's clock pin, from the timing views of the functional mode
      - typical
      - fast
    * - serializer
-     - 2.891 to 3.490 ns
-     - 1.851 to 2.196 ns
-     - 1.249 to 1.472 ns
+     - 2.832 to 3.466 ns
+     - 1.802 to 2.182 ns
+     - 1.220 to 1.463 ns
    * - AXI
-     - 2.949 to 4.686 ns
-     - 1.853 to 2.897 ns
-     - 1.249 to 1.888 ns
+     - 2.884 to 4.611 ns
+     - 1.812 to 2.848 ns
+     - 1.222 to 1.856 ns
    * - ``scan_out``
-     - 4.286 to 4.841 ns
-     - 2.673 to 2.994 ns
-     - 1.771 to 1.953 ns
+     - 4.270 to 4.822 ns
+     - 2.662 to 2.983 ns
+     - 1.764 to 1.946 ns
 
 The AXI maximum is ``s_axi_awready``, which passes the AXI reset
-synchronizer's output. In shift mode that path is shorter (4.215 ns at
+synchronizer's output. In shift mode that path is shorter (4.165 ns at
 the slow corner).
 
 Sign-off gives the block the following worst slack, with the tiles timed
-through their Liberty views (release-1.2).
+through their Liberty views (release-1.3).
 
 .. list-table::
    :header-rows: 1
@@ -269,30 +270,29 @@ through their Liberty views (release-1.2).
      - fast setup
      - fast hold
    * - functional
-     - +0.360 ns
-     - +0.184 ns
-     - +2.242 ns
+     - +0.374 ns
+     - +0.206 ns
+     - +2.235 ns
      - +0.146 ns
-     - +2.842 ns
+     - +2.838 ns
      - +0.089 ns
    * - shift
-     - +9.279 ns
-     - +0.184 ns
-     - +10.559 ns
+     - +9.338 ns
+     - +0.206 ns
+     - +10.593 ns
      - +0.146 ns
-     - +11.291 ns
+     - +11.310 ns
      - +0.089 ns
 
 Flat timing of both levels' netlists and parasitics in the same run agrees
-at the slow corner and gives +2.854 ns setup and +0.077 ns hold at the fast
-corner in functional mode, and +11.290 ns and +0.077 ns in shift mode
-(release-1.2). Its check of the clock arrivals fails on ECO 1's top: the
-``clk`` registers of the ``aclk`` to ``clk`` handoff are clocked 0.217 ns
-after the ``aclk`` ones at the slow corner (0.075 ns at the fast corner),
-against the check's limit of 0.15 ns, where release 1.1 had 0.140 ns. The
-paths across the handoff still meet setup and hold in flat timing, so the
-chip's ``aclk`` may still lead or trail ``clk`` by the 0.1 ns that the
-constraints allow, but the margin that the check keeps for it is used up.
+at the slow corner and gives +2.853 ns setup and +0.077 ns hold at the fast
+corner in functional mode, and +11.310 ns and +0.077 ns in shift mode
+(release-1.3). Its check of the clock arrivals passes: the ``clk``
+registers of the ``aclk`` to ``clk`` handoff are clocked 0.141 ns after the
+``aclk`` ones at the slow corner and 0.049 ns at the fast corner, against
+the check's limit of 0.15 ns (release 1.1: 0.140 and 0.049 ns). The chip's
+``aclk`` may lead or trail ``clk`` by the 0.1 ns that the constraints
+allow.
 
 Scan
 ----
@@ -311,7 +311,7 @@ every flop of the block through a long buffer tree. In the shift view it
 must settle 10.67 ns before the clock edge at the pins and stay 1.40 ns
 after it, at the slow corner (release-1.0, not read again on ECO 1's
 top). A shift simulation through all eight chains of both levels' routed
-netlists passes on ECO 1's top (release-1.2).
+netlists passes on ECO 1's top (release-1.3).
 
 The SRAMs have no test access. Their BIST ports are tied off (see below),
 so the chains cover the logic around the SRAMs but not the arrays.
@@ -332,14 +332,14 @@ with its pins on Metal5, which the TopMetal1 straps cross. The
 specification's 3% static drop per rail is shared out as 1.5% in the tiles
 and 1.5% in the top. Sign-off finds 0.146% in each tile's own grid and
 0.137% in the top's, with the supply ideal at each level's pins and the
-activity of the testbench's workload (release-1.2). By that allocation
+activity of the testbench's workload (release-1.3). By that allocation
 the whole 3% is spent inside the block. By the measured drops, which add,
 the block uses 0.28% from its TopMetal1 pins down, so a chip that holds
 each rail to 3% from its bumps has 2.72% left for its own grid down to
 those pins.
 
-The block draws 164.4 mW on that workload at the typical corner, 23.7 mW
-of it in each tile (release-1.2). That is a mean current of about
+The block draws 164.3 mW on that workload at the typical corner, 23.7 mW
+of it in each tile (release-1.3). That is a mean current of about
 137 mA in each of ``VDD`` and ``VSS`` at 1.20 V. Peak current was not
 analysed.
 
@@ -353,9 +353,9 @@ TopMetal1 filled over the tiles as well. On Metal1 to Metal4 the fill
 shapes are 2 x 5 um rectangles (datatype 22), 1.2 um apart and 1.0 um from
 any other metal, so little Metal1 fill fits between the cell rows, whose
 rails leave 3.34 um (fill-1).
-The hand-off's GDS holds 406,327 fill shapes (release-1.2). ECO 1 took
-its fill out and laid it again, and 99.4% of the shapes are where release
-1.1 has them.
+The hand-off's GDS holds 406,205 fill shapes (release-1.3). ECO 1 took
+the top's fill out and laid it again, and 2,505 of its 312,151 shapes
+changed (run record eco-1).
 
 The block's sign-off leaves the kit's density rules to the chip, since
 they are read on the whole filled die and the chip owns TopMetal2 and the
@@ -426,8 +426,8 @@ Hand-off views
 each file again only when what it is made from changes. ``MANIFEST.txt``
 lists every file with its size and SHA-256, the commit that the hand-off
 was built from, whether the work tree had changes, and where each SPEF
-came from. On the build of release-1.2 the whole hand-off took about
-5 minutes.
+came from. On the build of release-1.3 the whole hand-off took about
+6 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +482,7 @@ arc). The shift view differs from the functional one in the reset paths,
 which ``scan_mode`` takes past the synchronizers. The top's views are
 written with the tile's hand-off views, and both levels' parasitics are
 sign-off's own extraction where sign-off ran on the same layout, otherwise
-the platform's extraction, the same at every corner. In release-1.2 all six
+the platform's extraction, the same at every corner. In release-1.3 all six
 are sign-off's.
 
 The plain SDC files are the mode's constraints as the view session read
@@ -541,7 +541,7 @@ synchronizers and, in shift mode, the tiles' reset pins. Each is bounded
 by a maximum delay from an asynchronous reset pin, which the timer's setup
 check does not count. No driver lacks parasitics.
 
-In release-1.2 the top's views agree with flat timing within 7 ps at every
+In release-1.3 the top's views agree with flat timing within 7 ps at every
 corner and mode, and the tile's within 2 ps. The largest difference is the
 latest arrival at ``s_axi_arready``, which the view puts 6 ps later than
 flat timing at the slow corner, on the safe side.
@@ -568,8 +568,11 @@ What is not final
 * The SRAMs' clock pins stay on tree leaves of their own, ahead of the
   registers at their pins, which is the safe side for the read's setup
   and the SRAM inputs' hold.
-* ECO 1's top misses two of the project's own checks: the handoff clock
-  gap (0.217 ns against 0.15 ns, see Port timing) and the floorplan
-  check's utilization (53.58% against 53% and its 0.5-point allowance).
-  Both stand in ``signoff/pending`` with their causes. Release 1.1 passes
-  both.
+* ECO 1's top misses one of the project's own checks, the floorplan
+  check's utilization (53.58% against 53% and its 0.5-point allowance),
+  which stands in ``signoff/pending`` with its cause. Release 1.1 passes
+  it.
+* ECO 1 moved 1,210 frozen endpoints by more than 10 ps (functional mode,
+  slow corner), through new wires beside frozen nets, reset leaves joined
+  by new buffers and removed cells (run record eco-1). Every path meets
+  timing.

@@ -16,25 +16,28 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Release 1.2 is the block that ships: release 1.1 with ECO 1, which adds the
+Release 1.3 is the block that ships: release 1.1 with ECO 1, which adds the
 `FIRINGS` register and changes `ID` by a functional ECO on release 1.1's
-routed top (run record eco-1). One `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit 4ba3d53 (run record release-1.2) rebuilt
-the tile, release 1.1's top and ECO 1 and gave SIGNOFF PASS at all three
-configurations. Two of the project's own checks fail on ECO 1's top, the
-floorplan check's utilization and flat timing's handoff clock gap, so
-**release 1.2 is not signed off**; both are listed below and in
-`signoff/pending`. Release 1.1, the frozen design, is signed off: its own
-clean run on commit 081c948 gave SIGNOFF PASS at both levels with every
-own check passing (run record release-1.1). The figures in this README come
-from release-1.2 unless another run is named.
+routed top, laid out so that the frozen clock tree and its neighbourhood
+stay as released (run record eco-1). One `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit a0c2db4 (run record release-1.3) rebuilt
+the tile, release 1.1's top and ECO 1, gave SIGNOFF PASS at all three
+configurations, and every own check passed except the floorplan check's
+utilization on ECO 1's top (53.58% against 53%), which no ECO with this
+function can meet on the frozen outline. **Release 1.3 is therefore not
+signed off**; the miss is listed below and in `signoff/pending`. Release
+1.1, the frozen design, stays signed off: its own clean run on commit
+081c948 gave SIGNOFF PASS at both levels with every own check passing (run
+record release-1.1), and `make signoff` rebuilds it in `build/mbf_top`
+before applying ECO 1. The figures in this README come from release-1.3
+unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.5 ns | setup slack +0.496 ns tile, +0.360 ns top, +0.360 ns flat | sign-off, flat timing |
+| core clock, slow corner | 7.5 ns | setup slack +0.496 ns tile, +0.374 ns top, +0.374 ns flat | sign-off, flat timing |
 | hold, fast corner | 0 ns or more | +0.053 ns tile, +0.089 ns top, +0.077 ns flat | sign-off, flat timing |
-| AXI clock | 15 ns, divided from clk, edges within 0.1 ns | timed with 0.1 ns more uncertainty between the clocks; handoff registers' clocks 0.217 ns apart after ECO 1, 0.140 ns at release 1.1 (limit 0.15; open) | sign-off, flat timing |
-| scan shift | 25 MHz | +9.279 ns setup, +0.089 ns hold at the top | sign-off, shift mode |
+| AXI clock | 15 ns, divided from clk, edges within 0.1 ns | timed with 0.1 ns more uncertainty between the clocks; handoff registers' clocks 0.141 ns apart after ECO 1, 0.140 ns at release 1.1 (limit 0.15) | sign-off, flat timing |
+| scan shift | 25 MHz | +9.338 ns setup, +0.089 ns hold at the top | sign-off, shift mode |
 | beams | 4 to 6, nearest 118,000 placed cells | 5 (111,671 placed cells at the trial) | sizing |
 | throughput | 4 sums per beam per 16 cycles | 20 per 16 cycles, bit for bit against the model | bench `+test=workload` |
 | latency | at most 32 cycles, one value | 21 for the last beam (L = 19, beam b at L + floor(b/2)), spread 0 | bench `+test=workload`, `+test=latency` |
@@ -44,9 +47,9 @@ from release-1.2 unless another run is named.
 | channels | at most 40 um | 39.84 um | own floorplan check |
 | static IR drop | 1.5% per level | 0.146% tile, 0.137% top, fed at the pins | sign-off |
 | scan | 8 chains per tile and top | 8 chains of 504 or 505 flops per tile, 8 of 2,800 to 2,822 through the block, shift simulation passes | own scan shift check |
-| power | | 23.7 mW per tile, 164.4 mW at the top with its tiles, on the workload | sign-off |
+| power | | 23.7 mW per tile, 164.3 mW at the top with its tiles, on the workload | sign-off |
 | DRC, LVS | no violation | none at either level | sign-off |
-| ECO 1 size | cells added and nets rerouted at most twice the estimate, no cell moved | 159 cells added (at most 228), 355 nets rerouted (at most 516), 0 moved | sign-off frozen check |
+| ECO 1 size | cells added and nets rerouted at most twice the estimate, no cell moved | 167 cells added (at most 228), 354 nets rerouted (at most 516), 0 moved | sign-off frozen check |
 | metal density | a figure for the chip, not a sign-off check of the block | Metal1 to Metal4 at 28.6, 20.2, 24.3 and 29.3%, Activ 33.9%, TopMetal2 empty; the chip's fill brings them to the kit's minimums | density check at the top, make-signoff-5 |
 
 The kit's density rules are rules of a filled chip, read on the whole die
@@ -71,21 +74,25 @@ use the kit's Liberty views of the macro.
 Known weaknesses and open work:
 
 * ECO 1's top is at 53.58% utilization, over the floorplan check's
-  allowance of 0.5 points above the 53% target. The frozen top is at 53.47%,
-  and the ECO's cells cannot fit under 53.5% on a floorplan that an ECO may
-  not change. It stands in `signoff/pending`, and `make signoff` counts the
-  check as failed.
+  allowance of 0.5 points above the 53% target. The frozen top is at
+  53.47%, which leaves 566 um2 under 53.5%, and the ECO's 16 scan flops
+  alone take 1,016 um2 on an outline that an ECO may not change. It stands
+  in `signoff/pending`, and `make signoff` counts the check as failed.
+* ECO 1 moves frozen paths. `make eco-compare` finds 1,210 of 67,593
+  frozen endpoints more than 10 ps from release 1.1's slack (functional
+  mode, slow corner; 655 at the fast corner), 172 of them at registers
+  whose pins the ECO changed, and 11 clock nets more than 1 fF from their
+  capacitance, the new gate's leaf among them (+6.0 fF). The rest comes
+  from new wires beside frozen nets, from reset leaves that the ECO's tap
+  buffers join and from removed cells' wires. Every path meets timing, and
+  the handoff clock gap is 0.141 ns (0.140 ns at release 1.1). Run record
+  eco-1 lists the causes.
+* The new `FIRINGS` flops are clocked 0.46 ns (slow) after the tree leaf
+  that their gate hangs on, outside the top's skew there, since the gate
+  and its inverters sit below a leaf. Their paths meet timing.
 * Sign-off's extraction ignores metal fill, so the signed-off timing leaves
   out its coupling. The layout tool's extraction puts its cost at 2 ps of
   setup at the tile and 14 ps at the top (run record fill-1).
-* ECO 1's top puts the `clk` registers of the `aclk` to `clk` handoff
-  0.217 ns after the `aclk` ones at the slow corner, against flat timing's
-  limit of 0.15 ns (0.140 ns at release 1.1); setup and hold across the
-  handoff pass. The ECO's route held the frozen wires as special wires,
-  which drop the clock nets' wider spacing, so its new wires run beside
-  clock trunks at the minimum spacing, and its clock gate loads a tree net
-  that also drives tree buffers. Two attempts reached 0.152 and 0.153 ns
-  and left antenna faults (run record eco-1).
 * Mutants that no port can show are listed in `tb/README.rst` and left to a
   proof of equivalence, which is not done.
 * ECO 1 found its changed logic by simulating the two synthesized netlists
@@ -110,29 +117,34 @@ reason in its commit. ECO 1 changes the RTL only through its patch in
 The run records are in `runs/`, with one table of all runs in
 `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 4ba3d53. Its clean `make signoff` is run record
-release-1.2. On that build it gave SIGNOFF PASS at the tile (28 checks), release 1.1's top
-(30) and ECO 1 (31), and `signoff run --release` passed at the tile and
-ECO 1. `make handoff` handed off ECO 1's top with every check passing, and
-`make handoff-broken` passed. The project's own checks passed 12 of 14: on
-ECO 1's top the floorplan check fails on utilization (53.58%) and flat
-timing fails on the handoff clock gap (0.217 ns), both in
-`signoff/pending`. Release 1.2 is therefore not signed off. ECO 1 added
-159 cells, removed 49, moved none and rerouted 355 nets, within its goals
-of 228, 0 and 516, and sign-off's equivalence and RTL checks prove its top
-against the patched RTL.
+Release 1.3 is commit a0c2db4. Its clean `make signoff` is run record
+release-1.3. On that build it gave SIGNOFF PASS at the tile (28 checks),
+release 1.1's top (30) and ECO 1 (31), and `signoff run --release` passed
+at the tile and ECO 1. `make handoff` handed off ECO 1's top with every
+check passing, and `make handoff-broken` passed. The project's own checks
+passed 14 of 15: on ECO 1's top the floorplan check fails on utilization
+(53.58%), which stands in `signoff/pending`, so release 1.3 is not signed
+off. ECO 1 added 167 cells, removed 48, moved none and rerouted 354 nets,
+within its goals of 228, 0 and 516, and sign-off's equivalence and RTL
+checks prove its top against the patched RTL.
 
-`make signoff` still rebuilds release 1.1's routed top in `build/mbf_top`
-from the frozen RTL and scripts, signs it off and then applies ECO 1 to a
-copy of it in `build/eco`, from `eco/firings.patch` and the scripts in
-`eco/`. ECO 1 has its own sign-off configuration,
-`signoff/mbf_top_eco1.toml`, with the top's locked limits, a `[frozen]`
-table on release 1.1's routed top and its own goals. `make handoff` hands
-off ECO 1's top; release 1.1's views come from
+`make signoff` rebuilds release 1.1's routed top in `build/mbf_top` from
+the frozen RTL and scripts, signs it off and then applies ECO 1 to a copy
+of it in `build/eco`, from `eco/firings.patch` and the scripts in `eco/`.
+ECO 1 has its own sign-off configuration, `signoff/mbf_top_eco1.toml`,
+with the top's locked limits, a `[frozen]` table on release 1.1's routed
+top and its own goals. Its route keeps the clock nets' non-default spacing
+and the clock tree as released; `make eco-compare` compares its top with
+release 1.1's. `make handoff` hands off ECO 1's top; release 1.1's views
+come from
 `make handoff HANDOFF_LAYOUT=build/mbf_top HANDOFF_SIGNOFF_TOP=build/signoff/mbf_top`,
 or from a checkout of its commit.
+
+Release 1.2 (commit 4ba3d53, run record release-1.2) laid ECO 1 out with
+new wires beside the clock trunks at the minimum spacing, which widened
+the handoff clock gap to 0.217 ns; release 1.3 replaces it.
 
 ## Release 1.1
 
@@ -175,8 +187,9 @@ tile and then of the top, and then the project's own checks (floorplan and
 scan targets of both routed levels, scan shift through every chain, flat
 timing across the levels in both modes at both corners, the four-state
 reset check and the model's self-test). It then applies ECO 1 to the routed
-top, signs it off and runs the same own checks on it. It took 76
-minutes in release-1.2. `SIGNOFF_ARGS=--record` writes the runs' figures to
+top, signs it off, runs the same own checks on it and compares it with
+release 1.1's top (`make eco-compare`). It took 81 minutes in
+release-1.3. `SIGNOFF_ARGS=--record` writes the runs' figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars.
 
 `make handoff`, after `make signoff`, writes the hand-off views of the block
