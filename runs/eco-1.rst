@@ -525,3 +525,13 @@ changed registers and the leaf's, is missed. The largest remaining cause
 is frozen nets that the new logic reads without a buffer of its own: such
 a net is routed again whole with a branch to the new cells, up to 600 um
 away.
+
+After release-1.3, the development build tried the same new buffers for
+frozen nets without a tree whose new loads lie far from their driver, each
+buffer beside the driver. With a threshold of 50 um (59 signals, 61
+buffers) the new paths missed setup on extracted wires by 0.111 ns; with
+150 um (31 signals, 33 buffers) they met it by 0.034 ns in the layout
+tool, but sign-off read setup -0.471 ns at the slow corner. The new paths
+then need repair on extracted wires, which the ECO does not run, so the
+attempt was dropped and is not in the scripts. ``rise_q`` and its
+neighbours keep their long branches in release 1.3.

@@ -84,9 +84,13 @@ Known weaknesses and open work:
   whose pins the ECO changed, and 11 clock nets more than 1 fF from their
   capacitance, the new gate's leaf among them (+6.0 fF). The rest comes
   from new wires beside frozen nets, from reset leaves that the ECO's tap
-  buffers join and from removed cells' wires. Every path meets timing, and
-  the handoff clock gap is 0.141 ns (0.140 ns at release 1.1). Run record
-  eco-1 lists the causes.
+  buffers join and from removed cells' wires, and most of all from frozen
+  nets that the new logic reads without a buffer of its own, which are
+  routed again whole with a long branch (`u_capture.rise_q`, 21 to 227 fF,
+  -1.37 ns at the capture's counters, slack still +4.55 ns). Every path
+  meets timing, and the handoff clock gap is 0.141 ns (0.140 ns at
+  release 1.1). Run record eco-1 lists the causes and an attempt to buffer
+  those branches, whose new paths then missed setup.
 * The new `FIRINGS` flops are clocked 0.46 ns (slow) after the tree leaf
   that their gate hangs on, outside the top's skew there, since the gate
   and its inverters sit below a leaf. Their paths meet timing.
