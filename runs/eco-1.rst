@@ -443,6 +443,52 @@ meets timing (new paths on extracted wires: setup +0.778 ns, hold +0.175
 ns). A single buffer stage below the gate in place of the inverters made
 it 0.58 ns, since the gate is weak.
 
+Before and after
+----------------
+
+Sign-off's slack and flat timing's handoff clock gap (limit 0.15 ns), for
+release 1.1's top and ECO 1's top in release 1.2 and release 1.3, each
+from its clean run (release-1.2 and release-1.3 for the first two). Flat
+timing reads the slow and fast corners only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup 1.1 / 1.2 / 1.3 (ns)
+     - hold 1.1 / 1.2 / 1.3 (ns)
+     - handoff gap 1.1 / 1.2 / 1.3 (ns)
+   * - func, slow
+     - +0.348 / +0.360 / +0.374
+     - +0.203 / +0.184 / +0.206
+     - 0.140 / 0.217 / 0.141
+   * - func, typical
+     - +2.241 / +2.242 / +2.235
+     - +0.146 / +0.146 / +0.146
+     -
+   * - func, fast
+     - +2.842 / +2.842 / +2.838
+     - +0.089 / +0.089 / +0.089
+     - 0.049 / 0.075 / 0.049
+   * - shift, slow
+     - +9.337 / +9.279 / +9.338
+     - +0.203 / +0.184 / +0.206
+     - 0.140 / 0.218 / 0.141
+   * - shift, typical
+     - +10.592 / +10.559 / +10.593
+     - +0.146 / +0.146 / +0.146
+     -
+   * - shift, fast
+     - +11.310 / +11.291 / +11.310
+     - +0.089 / +0.089 / +0.089
+     - 0.048 / 0.075 / 0.048
+
+The third run's route: 307 nets routed in the scratch session (56 of them
+frozen nets released over the pins of new cells, none a clock net), 0
+router violations, antenna faults and wiring faults after the splice, and
+0 clock spacing faults. Sign-off's frozen check counts 167 cells added,
+48 removed, none resized or moved, and 354 nets rerouted.
+
 Comparison with release 1.1's top
 ---------------------------------
 
