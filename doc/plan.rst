@@ -1091,7 +1091,7 @@ through an inverter at the gate and one leaf inverter for every eight
 flops. Frozen signals with a buffer tree, such as the core reset and the
 scan enable, reach the new cells through new buffers on the trees' leaves,
 one for every eight loads, so the rest of each tree sees one buffer input
-more. The gate and its inverters clock the new flops 0.45 ns (slow) after
+more. The gate and its inverters clock the new flops 0.46 ns (slow) after
 the leaf's own flops, later than any frozen clk register. Antenna repair
 runs in the scratch session with a 10% margin on the ratios, and the
 splice carries the diodes that it adds.

@@ -207,7 +207,7 @@ check failing on a changed input. The integration notes describe the views.
 `make readme-picture-eco` draws the picture above from ECO 1's routed top. Other
 targets are `make place-tile route-tile gds-tile views-tile`,
 `make place-top route-top gds-top flat-timing-top` and
-`make eco eco-signoff flat-timing-eco`. `build/` may be a link
+`make eco eco-signoff flat-timing-eco eco-compare`. `build/` may be a link
 to a cache folder.
 
 The tools and their versions, and which tool runs each step, are in
