@@ -512,7 +512,8 @@ than 1 fF at the slow corner, where the most moved:
        ``clknet_12_28__f_clk``, ``clknet_leaf_17__00793_``
      - 121.49, 36.04, 93.18, 8.63 fF
      - 125.31, 38.31, 94.83, 9.68 fF
-     - new wires at the rule's spacing beside them, among the new logic
+     - new wires beside them among the new logic, at the rule's spacing
+       (or twice the minimum for the rule-less leaf)
    * - ``clknet_11_10_0_clk``, ``clknet_7_2_0_clk``, ``clknet_3_1_0_clk``,
        ``clknet_leaf_19_clk``, ``clknet_2_2_0__00793_``,
        ``clknet_leaf_13__00793_``
