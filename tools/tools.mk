@@ -33,6 +33,10 @@ run_equivalence = EQUIV_THREADS=$(THREADS) tools/equivalence.sh $(1) $(2)
 # Four-state simulation from unknown register contents, for the reset check
 SIMULATE_4STATE := $(SIMULATOR) sim --seed 1
 
+# Testbench runs outside sign-off, such as ECO 1's FIRINGS wrap. Both
+# thread counts are set because the simulator otherwise takes every core.
+SIMULATE_BENCH := $(SIMULATOR) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS)
+
 # The layout tool's summary lines in a stage log: the clock tree's buffers,
 # latency and skew, global-route overflow and wire, the router's violation
 # counts, antennas, wiring faults, the stage's time and the flow's own lines.
