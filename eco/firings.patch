@@ -403,7 +403,7 @@ index 6c15547..7fc91b3 100644
  without each of the four lost resets below (``start_input``, ``odd_real``,
  ``valid_stage`` of every lane and every accumulator entry of
 diff --git a/tb/mbf_tb.sv b/tb/mbf_tb.sv
-index 41eadf0..27757c1 100644
+index 41eadf0..436b5e0 100644
 --- a/tb/mbf_tb.sv
 +++ b/tb/mbf_tb.sv
 @@ -11,7 +11,7 @@ module mbf_tb;
@@ -415,6 +415,18 @@ index 41eadf0..27757c1 100644
    localparam logic [1:0] OKAY = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
  
+@@ -225,9 +225,9 @@ module mbf_tb;
+     return int'(case_mem[address][32*index +: 32]);
+   endfunction
+ 
+-  task automatic load_cases();
++  task automatic load_cases(input string name);
+     string path;
+-    path = {cases_dir, "/", test_name, ".hex"};
++    path = {cases_dir, "/", name, ".hex"};
+     for (int i = 0; i < CASE_WORDS; i++) case_mem[i] = '0;
+     $readmemh(path, case_mem);
+     if (case_mem[0][31:0] != MAGIC) begin
 @@ -399,6 +399,9 @@ module mbf_tb;
    longint last_rise = -1;
    longint last_fall = -1;
@@ -762,7 +774,82 @@ index 41eadf0..27757c1 100644
      read_reg(12'h004);
      write_ok(12'h004, 32'h0000_0001);
      read_reg(12'h004);
-@@ -3015,6 +3161,8 @@ module mbf_tb;
+@@ -3002,6 +3148,74 @@ module mbf_tb;
+     if (missing != 0) fail($sformatf("%0d offsets of a beam's STEER reads against its sums never occurred", missing));
+   endtask
+ 
++  // FIRINGS across its wrap from 65,535 to 0. The gate is high in every
++  // other cycle, with holds only, so that a firing takes two cycles. FIRINGS
++  // is read every 4,000 cycles or so while the gate moves, and with the gate
++  // low at 0, at 65,534 and 65,535, and after each of the next four firings.
++  localparam int FIRINGS_MODULUS = 65536;
++  int firings_played = 0;
++  string firings_wrap_counts = "";
++
++  task automatic fire_back_to_back(input int count);
++    longint fall;
++    repeat (count) begin
++      gate_pulse(1, fall);
++      @(negedge clk);
++      firings_played++;
++    end
++  endtask
++
++  task automatic read_firings_idle();
++    logic [31:0] expected;
++    wait_cycles(4);
++    if (firings_started != firings_played)
++      fail($sformatf("bench counted %0d firings on the AFE port, %0d played", firings_started, firings_played));
++    expected = 32'(firings_played % FIRINGS_MODULUS);
++    read_reg(12'h00C);
++    if (last_rdata !== expected)
++      fail($sformatf("FIRINGS %08h after %0d firings since the core reset, expected %08h",
++                     last_rdata, firings_played, expected));
++    firings_wrap_counts = {firings_wrap_counts, $sformatf(" %0d", last_rdata)};
++  endtask
++
++  task automatic run_firings_wrap();
++    longint first_cycle, next_read;
++    bit moving;
++    int moving_reads;
++    start_resets(1'b1);
++    first_cycle = cycle;
++    read_firings_idle();
++
++    moving = 1'b1;
++    moving_reads = 0;
++    fork
++      begin
++        fire_back_to_back(FIRINGS_MODULUS - 2);
++        moving = 1'b0;
++      end
++      while (moving) begin
++        next_read = cycle + 4000 + longint'(random_word() % 97);
++        while (moving && cycle < next_read) @(posedge clk);
++        if (moving) begin
++          read_reg(12'h00C);
++          moving_reads++;
++        end
++      end
++    join
++    read_firings_idle();
++    fire_back_to_back(1);
++    read_firings_idle();
++
++    // the wrap and the firings after it
++    for (int i = 0; i < 4; i++) begin
++      fire_back_to_back(1);
++      read_firings_idle();
++    end
++    if (firings_played <= FIRINGS_MODULUS) fail("FIRINGS did not pass its wrap");
++    $display("FIRINGS wrap: %0d firings in %0d cycles, %0d reads with the gate moving, read with the gate low:%s",
++             firings_played, cycle - first_cycle, moving_reads, firings_wrap_counts);
++  endtask
++
+   // Main
+ 
+   task automatic finish_run();
+@@ -3015,6 +3229,8 @@ module mbf_tb;
               tile_reads_met, tile_reads);
      for (int i = 0; i < 6; i++)
        $display("STATUS reads that would differ with %s: %0d", status_shift_name[i], status_shifts[i]);
@@ -771,3 +858,28 @@ index 41eadf0..27757c1 100644
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
+@@ -3030,12 +3246,15 @@ module mbf_tb;
+     axi_trace = $test$plusargs("axi_trace");
+     sweep_trace = $test$plusargs("sweep_trace");
+     clear_shadow();
+-    load_cases();
++    // The wrap run plays no segment and takes only the beam count from the
++    // registers run's case file.
++    load_cases(test_name == "firings_wrap" ? "registers" : test_name);
+     case (test_name)
+       "workload": watchdog_cycles = 40000;
+       "registers": watchdog_cycles = 40000;
+       "reset_core": watchdog_cycles = 60000;
+       "reset_axi": watchdog_cycles = 40000;
++      "firings_wrap": watchdog_cycles = 140000;
+       default: watchdog_cycles = 25000;
+     endcase
+     $display("run %s: %0d segments, %0d configurations, %0d beams, clk %.3f ns",
+@@ -3051,6 +3270,7 @@ module mbf_tb;
+       "registers": run_registers();
+       "refusal": run_refusal();
+       "reads": run_reads();
++      "firings_wrap": run_firings_wrap();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     wait_cycles(40);
