@@ -204,3 +204,17 @@ ci-signoff-eco: $(ECO)/design.json
 .PHONY: readme-picture-eco
 readme-picture-eco: $(ECO)/final.def flow/picture.tcl
 	IMAGE_WIDTH=800 $(call top_picture,$(ECO)/final.def,runs/mbf_top_routed.png)
+
+# FIRINGS wrap
+# The bench's firings_wrap run takes the count past its wrap from 65,535 to
+# 0 and lasts 131,176 cycles, so it stays out of the plusargs that sign-off
+# repeats and runs here on its own, in 8 to 12 s on four threads
+# (THREADS=4). The broken target runs it on a copy whose count stops at
+# 65,535 and passes only when that run fails on the FIRINGS reads.
+.PHONY: firings-wrap firings-wrap-broken
+firings-wrap: $(ECO)/design.json eco/firings_wrap.py
+	SIMULATE_BENCH="$(SIMULATE_BENCH)" $(PYTHON) eco/firings_wrap.py --source $(ECO_SRC) --build $(ECO)/firings_wrap
+
+firings-wrap-broken: $(ECO)/design.json eco/firings_wrap.py
+	SIMULATE_BENCH="$(SIMULATE_BENCH)" $(PYTHON) eco/firings_wrap.py --source $(ECO_SRC) --build $(ECO)/firings_wrap_broken \
+	  --stop-at-65535
