@@ -198,7 +198,7 @@ index 433f1c9..7a5874e 100644
      .delays              (delays),
      .cfg_write           (cfg_write),
 diff --git a/tb/README.rst b/tb/README.rst
-index 6c15547..7fc91b3 100644
+index 6c15547..53fa47e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -10,7 +10,8 @@ the model, every run of consecutive ``ser_valid`` cycles must be exactly one
@@ -211,7 +211,17 @@ index 6c15547..7fc91b3 100644
  every ``aclk`` edge. It also checks that ``s_axi_bresp``, ``s_axi_rresp`` and
  ``s_axi_rdata`` keep the last response's values while their valid is low,
  apart from the AXI reset's assertion edge described below.
-@@ -196,6 +197,85 @@ a clear taking one cycle more or fewer of the holds. The gate run fails
+@@ -18,7 +19,8 @@ apart from the AXI reset's assertion edge described below.
+ Each run reads one case file, ``tests/cases/RUN.hex``, written by
+ ``model/mbf_cases.py``. A case file holds the configurations that the run
+ writes over AXI, and segments of AFE input (gate, valid and data per cycle)
+-with the expected output beats and their cycles.
++with the expected output beats and their cycles. The ``firings_wrap`` run
++plays no segment and takes only the beam count from ``registers.hex``.
+ 
+ The bench also times every sum on the ports, apart from the model. It counts
+ the firings and beats on the AFE port itself, and pairs each run of
+@@ -196,6 +198,121 @@ a clear taking one cycle more or fewer of the holds. The gate run fails
  unless both shifts of bit 0 occur, and the hold run unless all four shifts
  of bit 1 occur.
  
@@ -241,11 +251,47 @@ index 6c15547..7fc91b3 100644
 +run fails unless both occur and the gate rose in every cycle from A - 2 to
 +A + 2 of some read.
 +
-+The wrap from 65,535 to 0 is not simulated. It takes 65,536 firings of two
-+cycles at least, so 131,072 cycles, more than the nine runs take together
-+(about 102,000), and sign-off repeats every run on two netlists from four
-+start states and for every mutant. The bench's count is taken modulo 65,536
-+all the same.
++The wrap from 65,535 to 0 takes 65,536 firings of two cycles at least, so
++131,072 cycles. That is more than the nine runs take together (about
++102,000), and sign-off repeats every run on two netlists from four start
++states and for every mutant, so the wrap has a run of its own,
++``+test=firings_wrap``, which is not among sign-off's plusargs. The run
++plays firings back to back from the core reset, with the gate high in every
++other cycle and holds only. It reads ``FIRINGS`` with the gate low at 0,
++65,534 and 65,535 and after each of the next four firings, and about every
++4,000 cycles while the gate moves. It fails unless the bench counted every
++firing that it played and the count passed the wrap.
++
++``make firings-wrap`` runs it on the patched copy with the simulator, and
++``make firings-wrap-broken`` on a copy of the RTL whose count stops at
++65,535. The second target passes only if that run fails on the ``FIRINGS``
++reads. Both runs take 131,176 cycles and took 8 to 13 s on four threads
++(``THREADS=4``).
++
++.. list-table::
++   :header-rows: 1
++
++   * - target
++     - RTL
++     - result
++   * - ``make firings-wrap``
++     - the patched copy
++     - passed, 65,539 firings and 39 ``FIRINGS`` reads, 32 of them with
++       the gate moving, and the reads with the gate low returned 0,
++       65,534, 65,535, 0, 1, 2 and 3
++   * - ``make firings-wrap-broken``
++     - the count stops at 65,535
++     - failed with 8 errors, as it must. The four reads after the wrap
++       returned 0x0000FFFF instead of 0 to 3, and each was reported by the
++       read check and by the run's own ``FIRINGS`` check
++
++Note that the gate's period of two cycles is that of ``aclk``, so every
++read with the gate moving missed a firing that started in cycle A of its
++edge A, and none included one that started in cycle A - 1. The registers
++run covers both. The run also passed on the bench that sign-off's bench
++check builds with Verilator, in the same 131,176 cycles, and with it in the
++bench ``signoff run signoff/mbf_top_eco1.toml --only lock,design,bench``
++passed every run with the figures given under "Figures".
 +
 +The checks were seen to fail on copies of the RTL that break the count or
 +the ``ID``, built with the Verilator options that sign-off uses and run with
@@ -297,7 +343,7 @@ index 6c15547..7fc91b3 100644
  Runs
  ----
  
-@@ -207,7 +287,9 @@ Runs
+@@ -207,7 +324,9 @@ Runs
     * - ``+test=workload``
       - two configurations of random delays, phases and rates, four firings
         of echo-like data (the gate low for 3 and for 1 cycle between two of
@@ -308,7 +354,7 @@ index 6c15547..7fc91b3 100644
     * - ``+test=latency``
       - zero delay, five firings (after a full drain and with the gate low
         for 1, 2 and 3 cycles); every beam of every group timed, one L for
-@@ -254,7 +336,10 @@ Runs
+@@ -254,7 +373,10 @@ Runs
         SLVERR) and on the edge that first samples them (both held until the
         release), writes to an unmapped address and with a partial strobe
         caught on their decision edge (``STATUS`` bit 2 clear after), the
@@ -320,7 +366,7 @@ index 6c15547..7fc91b3 100644
     * - ``+test=reset_axi``
       - AXI reset in mid-traffic with a read in flight, a write dropped on
         its decision edge, a write and a read waiting for their ready, AXI
-@@ -264,7 +349,10 @@ Runs
+@@ -264,7 +386,10 @@ Runs
         aclk cycle after the release, refused writes and ``STATUS`` clears
         dropped on their accepting and on their decision edge with ``STATUS``
         read back, the ``aresetn`` sweep with a ``STEER`` read's whole path,
@@ -332,7 +378,7 @@ index 6c15547..7fc91b3 100644
     * - ``+test=registers``
       - read-back of every register, every SLVERR case (unmapped, unaligned,
         read-only, partial ``wstrb``, beams at or above NUM_BEAMS, writes
-@@ -276,7 +364,10 @@ Runs
+@@ -276,7 +401,10 @@ Runs
         or A + 1, clear after one in A - 2 or A - 1), and ``STATUS`` read in
         every cycle from 11 to 14 after the gate fell, also with the gate
         rising again 1, 12 and 13 cycles after it fell (the port then carries
@@ -344,7 +390,23 @@ index 6c15547..7fc91b3 100644
     * - ``+test=refusal``
       - 20 firings of two or three frames with writes to element 63's
         ``DELAY`` and ``STEER`` registers on back-to-back transfers, so that
-@@ -420,6 +511,37 @@ window for power. The latency run prints the two latency figures as well.
+@@ -288,9 +416,14 @@ Runs
+        holds 3 to 9 beats apart and two shorter firings, each aimed so that
+        its data is due in a chosen cycle from 3 before to 3 after a sum
+        leaves the tiles (see below)
++   * - ``+test=firings_wrap``
++     - 65,539 firings of two cycles from the core reset, ``FIRINGS`` read
++       across its wrap from 65,535 to 0 (see "FIRINGS"). Not among
++       sign-off's plusargs
+ 
+ The first release order is AXI then core in ``workload``, ``datapath``,
+-``hold``, ``reset_core`` and ``registers``, and core then AXI in the others.
++``hold``, ``reset_core``, ``registers`` and ``firings_wrap``, and core then
++AXI in the others.
+ 
+ The gate and latency runs fail unless firings started after the gate had
+ been low for exactly 1, 2 and 3 cycles, which the bench counts on the port.
+@@ -420,6 +553,37 @@ window for power. The latency run prints the two latency figures as well.
  Neither the workload nor the latency run has holds, and both fail if one
  occurs.
  
@@ -382,7 +444,7 @@ index 6c15547..7fc91b3 100644
  Mutants
  -------
  
-@@ -429,6 +551,19 @@ them. Each is a lost reset or an extra clock enable that only changes a
+@@ -429,6 +593,19 @@ them. Each is a lost reset or an extra clock enable that only changes a
  register whose value is overwritten before any output depends on it, so no
  test can kill them, and they are left to a proof of equivalence.
  
