@@ -208,7 +208,7 @@ readme-picture-eco: $(ECO)/final.def flow/picture.tcl
 # FIRINGS wrap
 # The bench's firings_wrap run takes the count past its wrap from 65,535 to
 # 0 and lasts 131,176 cycles, so it stays out of the plusargs that sign-off
-# repeats and runs here on its own, in 8 to 12 s on four threads
+# repeats and runs here on its own, in 8 to 13 s on four threads
 # (THREADS=4). The broken target runs it on a copy whose count stops at
 # 65,535 and passes only when that run fails on the FIRINGS reads.
 .PHONY: firings-wrap firings-wrap-broken
