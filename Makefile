@@ -37,10 +37,10 @@ stamp = mkdir -p $(@D); \
 .PHONY: FORCE
 FORCE:
 
-# The block ships as ECO 1's top. Release 1.1's frozen top is handed off
+# The block ships as ECO 2's top. Release 1.1's frozen top is handed off
 # with HANDOFF_LAYOUT=$(BUILD)/mbf_top HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/mbf_top.
-HANDOFF_LAYOUT ?= $(BUILD)/eco
-HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/mbf_top_eco1
+HANDOFF_LAYOUT ?= $(BUILD)/eco2
+HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/mbf_top_eco2
 
 include flow/tile.mk
 -include flow/top.mk
@@ -60,12 +60,13 @@ ci-flow: ci-flow-tile
 # placement with its checks and equivalence, the floorplan and scan targets
 # on that placement, the top's constraints on its synthesized netlist, the
 # lock, design, bench and mutant checks of both levels, the four-state reset
-# check, the assertion faults, and the lock, design and bench checks of ECO 1
-# on its patched copy. Every step runs, and the summary counts them.
+# check, the assertion faults, the lock, design and bench checks of ECO 1
+# on its patched copy, the lock and design checks of ECO 2, and the FIRINGS
+# wrap run with its broken copy. Every step runs, and the summary counts them.
 TOP_SIGNOFF ?= signoff/mbf_top.toml
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := model-test ci-flow-tile ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck \
-  assertion-faults ci-signoff-eco
+  assertion-faults ci-signoff-eco ci-signoff-eco2 firings-wrap firings-wrap-broken
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -104,16 +105,22 @@ assertion-faults:
 
 # Sign-off of every level from the sources: the tile to GDS and its views,
 # its whole sign-off run, then the top to GDS and its run, then the project's
-# own checks of what the command does not measure, and then ECO 1 on the
-# routed top with its sign-off run and the same own checks. Every step runs;
-# a level counts as passed only with the verdict SIGNOFF PASS.
+# own checks of what the command does not measure. ECO 1 on the routed top
+# follows with its sign-off run, the flat timing that ECO 2 is compared
+# with, its comparison with the frozen top, the four-state reset check of
+# the patched RTL and the FIRINGS wrap. ECO 2 on ECO 1's top, the block
+# that ships, ends it with its sign-off run, its own rules, the own checks
+# and its comparison with ECO 1. Every step runs; a level counts as passed
+# only with the verdict SIGNOFF PASS.
 SIGNOFF_THREADS := 8
 # --record writes the run's figures to runs/signoff.csv, --release applies
 # the release bars
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan-tile check-floorplan-top-final \
   scan-shift-tile scan-shift-top flat-timing-top xcheck model-test \
-  eco-signoff check-floorplan-eco scan-shift-eco flat-timing-eco eco-compare xcheck-eco
+  eco-signoff flat-timing-eco eco1-compare xcheck-eco firings-wrap firings-wrap-broken \
+  eco2-signoff eco2-recovery-check eco2-recovery-check-broken check-floorplan-eco2 scan-shift-eco2 \
+  flat-timing-eco2 eco-compare
 .PHONY: signoff signoff-tile signoff-top check-floorplan-top-final
 signoff:
 	@passed=0; failed=0; \
@@ -180,3 +187,4 @@ $(SYNTH_TOP_DIR)/equivalence.pass: $(SYNTH_TOP_DIR)/equivalence.stamp
 	tail -n 1 $(SYNTH_TOP_DIR)/equivalence/run.log | tee $@
 
 include eco/eco.mk
+include eco/eco2.mk

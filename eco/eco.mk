@@ -183,8 +183,8 @@ check-floorplan-eco: $(ECO)/final.def
 # sign-off runs' parasitics, every frozen endpoint's slack from flat timing
 # of both, and the metal fill laid again. A report, read with the run
 # record; it fails only when an input is missing.
-.PHONY: eco-compare
-eco-compare:
+.PHONY: eco1-compare
+eco1-compare:
 	$(PYTHON) eco/compare.py --frozen-def $(TOP)/final.def --eco-def $(ECO)/final.def \
 	  --frozen-parasitics $(TOP_SIGNOFF_OUT)/parasitics --eco-parasitics $(ECO_SIGNOFF_OUT)/parasitics \
 	  --frozen-flat $(TOP)/flat --eco-flat $(ECO)/flat --changed $(ECO)/3_route_cells.txt \
