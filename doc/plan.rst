@@ -680,7 +680,8 @@ The outline leaves no room for a later ECO. The routed top is at 53.47%
 target, which leaves 566 um2: less than nine of the kit's smallest scan
 flops (63.5 um2 each), with no gate, logic or buffer. ECO 1 needs more
 than that (see ECO 1), and a block that expects functional ECOs would need
-this room planned into its floorplan.
+this room planned into its floorplan. ECO 2 returns the area by recovery
+on ECO 1's routed top (see ECO 2).
 
 Three earlier floorplans kept the arrangement and changed only the tile's
 size: 44.2% (top-place-4), 45.3% (top-route-2) and 48.1% (floorplan-3). In
@@ -1103,3 +1104,76 @@ new wires had moved the tiles' resets by up to 0.09 ns.
 The ECO came out at 167 cells added (35 of them repair buffers and 15 tap
 buffers), 48 removed, none moved, and 354 nets rerouted (run record
 eco-1), within both bounds.
+
+ECO 2
+-----
+
+ECO 2 returns area and power on ECO 1's routed top, so that the top that
+ships is back within its utilization. The top's flow buffers and upsizes
+at placement, after the clock tree and at global route, and it never
+recovers cells whose paths later gained slack. ECO 2 changes no function
+and no other part of the design: it resizes cells in place and takes out
+buffers that the flow's repair added, on ECO 1's routed database, with
+ECO 1's route, splice and final stages (``eco/``).
+
+A cell may take a smaller drive of the same function, in place, with its
+lower-left corner kept. A buffer named by the repair (``rebuffer``,
+``hold``, ``fanout``, ``load_slew``, ``max_length``, ``split``) may be
+taken out, and its loads join its input net. The clock trees and every
+cell on a clock net, the reset trees and bypass cells, every cell on a
+port's net, the synchronizers, the lockup latches, the SRAMs and the
+tiles stay as they are.
+
+The choice is made on ECO 1's sign-off parasitics with sign-off's 5%
+derate, in both modes at all three corners, by static timing alone:
+
+* A resized cell keeps its smaller drive only where every path through it
+  has at least a tenth of its clock's period (0.75 ns on clk, 1.5 ns on
+  aclk) and 0.1 ns more of setup slack at the slow corner, and so do the
+  cells that it drives, because a slower edge into one input slows their
+  output on every path.
+* A buffer goes only where the paths through it keep that setup slack and
+  their hold slack, less the buffer's own delay, stays 20 ps above the
+  worst hold at each corner, with at most one buffer out on each net.
+  Their two nets are timed as one, with both wires joined where the
+  buffer stood.
+* In every mode and corner the worst setup and hold slack may move by at
+  most 5 ps. Where one moves further, the changes on its path and beside
+  it are undone.
+* The router keeps no clock rule's spacing at a pin's access via. A change
+  stays out where a moved pin lies within 0.3 um of a clock or reset tree
+  wire, or where a net that it routes has a pin within 0.86 um (the clock
+  rule's 0.56 um and a grid step) of a clock wire. Other held wires within
+  0.3 um of a moved pin are routed again.
+
+The estimate (run record eco-2) resizes 119 cells and takes out 122
+buffers, 120 of them hold delay cells, for 2,351 um2. That brings the top
+from 53.58% to 53.46%, below release 1.1's 53.47%. The workload's power in the
+top's own cells falls by 0.06 mW at the typical corner. It routes 342
+nets again, 221 on moved pins and 122 joined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - sign-off bound
+   * - cells resized
+     - 119
+     - 238
+   * - nets rerouted
+     - 342
+     - 684
+   * - cells added
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+
+After layout, a check on ECO 2's sign-off parasitics holds every resized
+cell and every joined net to the same setup limits in both modes, and
+their hold to the routed flow's 0.05 ns margin at every corner, and each
+mode's and corner's worst setup and hold slack within 10 ps of ECO 1's
+(``make eco2-recovery-check``).
+

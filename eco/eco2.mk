@@ -23,13 +23,21 @@ ECO2_CANDIDATES := --clock-roots clk aclk --reset-roots rst_n aresetn u_reset_co
 # corners. A cell keeps its smaller drive where every path through it has
 # a tenth of its clock's period (the limits) and the selection's margin
 # left at the slow corner, and the worst slack of every mode and corner
-# stays within the guard. A buffer that the repair added (by its name) is
-# taken out where its paths keep that setup slack and their hold slack
-# stays above the floors, the worst hold at each corner (slow, typical,
-# fast) less the guard, after the buffer's own delay and an allowance.
+# stays within the guard, and no net on a changed cell passes half of the
+# Liberty's capacitance and transition limits, since its new route can
+# come out longer. A buffer that the repair added (by its name) is taken
+# out where its paths keep that setup slack and their hold slack stays
+# above the floors, the worst hold at each corner (slow, typical, fast)
+# less the guard, by the allowance, after the buffer's own delay and its
+# joined net's wire delay. The allowance covers a joined net that comes
+# out shorter than its two old wires, whose driver then runs faster.
+
+# the Liberty's capacitance and transition limits on every output and input
+ECO2_RULES := --max-capacitance 0.3 --max-transition 2.5074
 ECO2_REPAIR_NAMES := ^(hold|rebuffer|fanout|load_slew|max_length|split)[0-9]
 ECO2_SELECT := --limit-clocks clk aclk --limits 0.75 1.5 --margin 0.1 --guard 0.005 --derate 0.05 \
-  --hold-margin 0.05 --hold-floors 0.20 0.14 0.085 --hold-allowance 0.02 --removal-area 2000 \
+  --hold-margin 0.05 --hold-floors 0.20 0.14 0.085 --hold-allowance 0.05 --removal-area 2000 \
+  --rule-share 0.5 $(ECO2_RULES) \
   --repair-names '$(ECO2_REPAIR_NAMES)'
 
 # pin access
@@ -92,7 +100,8 @@ ECO2_POWER = touch $(ECO2)/select/none.txt; RECOVERY_LIBS='$(call eco2_libs,typ_
 ECO2_LAYOUT = $(subst RESULTS_DIR=$(abspath $(ECO)),RESULTS_DIR=$(abspath $(ECO2)),$(ECO_LAYOUT))
 ECO2_RECOVER := ECO_DIR=eco ECO_START=$(ECO)/final.odb ECO_CLOCK_LEAF=$(ECO)/1_patch_clock_leaf.txt \
   RECOVERY_CHANGES=$(ECO2)/select/changes.txt RECOVERY_REMOVALS=$(ECO2)/select/removals.txt \
-  RECOVERY_CELLS=$(ECO2)/select/cells.txt RECOVERY_TREES=$(ECO2)/select/trees.txt $(ECO2_ACCESS)
+  RECOVERY_CELLS=$(ECO2)/select/cells.txt RECOVERY_TREES=$(ECO2)/select/trees.txt \
+  RECOVERY_CRITICAL=$(ECO2)/select/critical.txt $(ECO2_ACCESS)
 
 $(ECO2_STAMPS)/2_repair: $(ECO2)/estimate.txt $(ECO2_START) eco/recover.tcl eco/access.tcl flow/common.tcl FORCE
 	@$(call stamp,$(filter-out FORCE,$^) $(wildcard $(ECO2)/select/*.txt) $(ECO_FROZEN) $(ECO_SDC),$(ECO2_LAYOUT) $(ECO2_RECOVER) $(LAYOUT_VERSION))
@@ -142,23 +151,23 @@ eco2-signoff: $(ECO2)/final.gds
 # every joined net at the slow corner's setup limit in both modes, and
 # their hold at the flow's hold margin at every corner; then each mode's
 # and corner's worst slack against ECO 1's sign-off run, within 10 ps.
-ECO2_CHECK_ARGS := --limit-clocks clk aclk --limits 0.75 1.5 --derate 0.05 --hold-margin 0.05 --tolerance 0.010
-eco2-recovery-check: $(ECO2)/estimate.txt
+ECO2_CHECK_ARGS := --limit-clocks clk aclk --limits 0.75 1.5 --derate 0.05 --hold-margin 0.05 --tolerance 0.010 $(ECO2_RULES)
+eco2-recovery-check: $(ECO2)/final.def
 	$(PYTHON) eco/recovery.py check --sta '$(STA) -no_init -exit' --script eco/recovery.tcl --work $(ECO2)/check \
 	  --netlist $(ECO2_SIGNOFF_OUT)/layout/final.v --parasitics $(ECO2_SIGNOFF_OUT)/parasitics \
 	  --modes func shift --sdc $(TOP_SDC) constraints/mbf_top_shift.sdc --corners $(ECO2_CORNER_ORDER) \
 	  --libs $(foreach corner,$(ECO2_CORNER_ORDER),'$(call eco2_libs,$(corner))') \
-	  --changes $(ECO2)/select/changes.txt --removals $(ECO2)/select/removals.txt \
+	  --changes $(ECO2)/2_repair_changes.txt --removals $(ECO2)/select/removals.txt --removed $(ECO2)/2_repair_removed.txt \
 	  --before $(ECO_SIGNOFF_OUT)/report.json --after $(ECO2_SIGNOFF_OUT)/report.json $(ECO2_CHECK_ARGS)
 
 # The same check on ECO 1's top, with its worst path's cells named as
 # resized: it must fail.
-eco2-recovery-check-broken: $(ECO2)/estimate.txt
+eco2-recovery-check-broken: $(ECO2)/final.def
 	$(PYTHON) eco/recovery.py check --broken --sta '$(STA) -no_init -exit' --script eco/recovery.tcl --work $(ECO2)/check_broken \
 	  --netlist $(ECO_SIGNOFF_OUT)/layout/final.v --parasitics $(ECO_SIGNOFF_OUT)/parasitics \
 	  --modes func shift --sdc $(TOP_SDC) constraints/mbf_top_shift.sdc --corners $(ECO2_CORNER_ORDER) \
 	  --libs $(foreach corner,$(ECO2_CORNER_ORDER),'$(call eco2_libs,$(corner))') \
-	  --changes $(ECO2)/select/changes.txt --removals $(ECO2)/select/removals.txt \
+	  --changes $(ECO2)/2_repair_changes.txt --removals $(ECO2)/select/removals.txt --removed $(ECO2)/2_repair_removed.txt \
 	  --before $(ECO_SIGNOFF_OUT)/report.json --after $(ECO_SIGNOFF_OUT)/report.json $(ECO2_CHECK_ARGS)
 
 ECO2_SCAN_SHIFT = $(subst --chains $(TOP)/scan_chains.txt,--chains $(ECO)/scan_chains.txt,$(subst \

@@ -87,6 +87,13 @@ foreach row [read_rows $::env(RECOVERY_CHANGES)] {
 # with a pin that near a clock wire.
 access_setup $::env(RECOVERY_TREES)
 
+# Nets whose hold needs their wire delay keep their wires, so a resized
+# cell that would route one again keeps its drive.
+set critical {}
+foreach name [read_rows $::env(RECOVERY_CRITICAL)] {
+  dict set critical $name 1
+}
+
 proc keep_drive {name} {
   lassign [dict get $::changes $name] old new
   set inst [find_inst $name]
@@ -149,6 +156,8 @@ for {set round 0} {$round < 10} {incr round} {
   dict for {net_name names} $behind {
     if {[near_clock [$block findNet $net_name]]} {
       lappend undo {*}$names
+    } elseif {[dict exists $critical [string map {\\ ""} $net_name]]} {
+      lappend undo {*}[lmap name $names { expr {[string match "buffer *" $name] ? [continue] : $name} }]
     }
   }
   if {![llength $undo]} {

@@ -208,7 +208,7 @@ def candidates(args):
     reset = tree_nets(roots_of(args.reset_roots), components, nets, by_pin)
     left = collections.Counter()
     held = {}
-    for name in clock | reset:
+    for name in sorted(clock | reset):
         for inst, _ in nets[name]["pins"]:
             if inst != "PIN":
                 held.setdefault(inst, "clock tree" if name in clock else "reset tree")
@@ -542,10 +542,14 @@ def run_session(args, work, mode, corner, name, settings):
         "RECOVERY_CHECKS": "setup hold" if corner == args.corners[0] else "hold",
         "RECOVERY_DERATE": str(args.derate),
         "RECOVERY_HOLD_MARGIN": str(args.hold_margin),
-        "RECOVERY_HOLD_FLOOR": str(args.hold_floors[args.corners.index(corner)]),
+        "RECOVERY_HOLD_FLOOR": str(args.hold_floors[args.corners.index(corner)] + args.hold_allowance),
         "RECOVERY_CHANGES": f"{work}/changes.txt",
         "RECOVERY_REPORT": f"{work}/{name}.txt",
+        "RECOVERY_MAX_CAPACITANCE": str(args.max_capacitance),
+        "RECOVERY_MAX_TRANSITION": str(args.max_transition),
     })
+    if args.rule_share:
+        env["RECOVERY_RULE_SHARE"] = str(args.rule_share)
     env.update(settings)
     log = f"{work}/{name}.log"
     with open(log, "w") as file:
@@ -640,6 +644,7 @@ def select(args):
             "RECOVERY_REMOVALS": str(work / "removals.txt"), "spef": str(work / f"{session[1]}.spef"),
             "RECOVERY_BEFORE": " ".join(before[session]), "RECOVERY_GUARD": str(args.guard),
             "RECOVERY_REVERTED": f"{work}/check_{session[0]}_{session[1]}_reverted.txt",
+            "RECOVERY_NET_TABLE": f"{work}/nets_{session[0]}_{session[1]}.txt",
             **({"RECOVERY_MODULES": f"{work}/modules.txt"} if session == first else {})}) for session in sessions}
         results = finish(runs)
         stay = set()
@@ -664,6 +669,20 @@ def select(args):
         print(f"{session[0]} {session[1]}: worst setup {result['before'][0]} -> {result['after'][0]} ns, "
               f"hold {result['before'][1]} -> {result['after'][1]} ns")
 
+    # Nets on paths under the setup limit and its margin, and nets whose
+    # hold would fall under the floor if a new route took away their wire
+    # delay: the layout stage routes none of them again for a resized cell
+    # or a held wire beside one.
+    critical = set()
+    for mode, corner in sessions:
+        floor = args.hold_floors[args.corners.index(corner)] + args.hold_allowance
+        for line in read_lines(f"{work}/nets_{mode}_{corner}.txt"):
+            net, setup, hold, wire = line.split()
+            if float(hold) - float(wire) < floor or (corner == args.corners[0] and float(setup) < min(args.limits) + args.margin):
+                critical.add(net)
+    (work / "critical.txt").write_text("".join(name + "\n" for name in sorted(critical)))
+    print(f"nets whose hold needs their wire: {len(critical)}")
+
 
 # the check after layout
 
@@ -673,13 +692,18 @@ def check(args):
         shutil.rmtree(work)
     work.mkdir(parents=True)
     sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
-    changes, removed = args.changes, args.removals
+    taken = set(read_lines(args.removed))
+    rows = [line for line in read_lines(args.removals) if line.split()[0] in taken]
+    if len(rows) != len(taken):
+        raise Fail(f"{args.removed} names buffers that {args.removals} does not list")
+    (work / "removals.txt").write_text("".join(line + "\n" for line in rows))
+    changes, removed = args.changes, str(work / "removals.txt")
     if args.broken:
         first = (args.modes[0], args.corners[0])
         (work / "none.txt").write_text("")
-        finish({first: run_session(args, work, *first, "worst", {
+        finish({first: run_session(args, work, *first, "worst_path_run", {
             "RECOVERY_CHANGES": str(work / "none.txt"), "RECOVERY_WORST_PATH": str(work / "worst.txt")})})
-        cells = sorted({tuple(line.split()) for line in read_lines(work / "worst.txt")})
+        cells = sorted({tuple(line.split()) for line in read_lines(work / "worst.txt") if len(line.split()) == 2})
         if not cells:
             raise Fail("no cells on the worst path")
         (work / "changes.txt").write_text("".join(f"{name} {master} {master}\n" for name, master in cells))
@@ -714,9 +738,10 @@ def check(args):
                 raise Fail(f"no figure {key} in a sign-off report")
             change = after[key] - before[key]
             compared += 1
-            flag = "" if abs(change) <= args.tolerance else "  over the tolerance"
+            flag = "  worse than the tolerance" if change < -args.tolerance else \
+                "  better by more than the tolerance" if change > args.tolerance else ""
             print(f"{key}: {before[key]:.4f} -> {after[key]:.4f} ns ({1e3 * change:+.1f} ps){flag}")
-            if flag:
+            if change < -args.tolerance:
                 faults += 1
     if compared != 2 * len(sessions):
         raise Fail("not every mode and corner compared")
@@ -808,12 +833,15 @@ def main():
     command.add_argument("--hold-floors", nargs="+", type=float, required=True)
     command.add_argument("--hold-allowance", type=float, required=True)
     command.add_argument("--removal-area", type=float, required=True)
+    command.add_argument("--rule-share", type=float, required=True)
+    command.add_argument("--max-capacitance", type=float, required=True)
+    command.add_argument("--max-transition", type=float, required=True)
     command.add_argument("--rounds", type=int, default=5)
 
     command = commands.add_parser("check")
     command.add_argument("--broken", action="store_true")
     for name in ("--sta", "--script", "--work", "--netlist", "--parasitics", "--changes", "--removals",
-                 "--before", "--after"):
+                 "--removed", "--before", "--after"):
         command.add_argument(name, required=True)
     command.add_argument("--modes", nargs="+", required=True)
     command.add_argument("--sdc", nargs="+", required=True)
@@ -824,10 +852,15 @@ def main():
     command.add_argument("--derate", type=float, required=True)
     command.add_argument("--hold-margin", type=float, required=True)
     command.add_argument("--tolerance", type=float, required=True)
+    command.add_argument("--max-capacitance", type=float, required=True)
+    command.add_argument("--max-transition", type=float, required=True)
 
     args = parser.parse_args()
     if args.command in ("select", "check"):
-        args.hold_floors = [args.hold_margin] * len(args.corners) if args.command == "check" else args.hold_floors
+        if args.command == "check":
+            args.hold_floors = [args.hold_margin] * len(args.corners)
+            args.hold_allowance = 0.0
+            args.rule_share = None
         args.sdc = dict(zip(args.modes, args.sdc))
         args.libs = dict(zip(args.corners, args.libs))
     try:

@@ -68,6 +68,19 @@ if {[catch {
 }
 set_propagated_clock [all_clocks]
 
+# While choosing, the Liberty's capacitance and transition limits count
+# only at a share, since the new route of a changed net can come out longer.
+if {[info exists ::env(RECOVERY_RULE_SHARE)]} {
+  set_max_capacitance [expr {$::env(RECOVERY_RULE_SHARE) * $::env(RECOVERY_MAX_CAPACITANCE)}] [current_design]
+  set_max_transition [expr {$::env(RECOVERY_RULE_SHARE) * $::env(RECOVERY_MAX_TRANSITION)}] [current_design]
+}
+
+set removed_nets {}
+dict for {name entry} $removed {
+  dict set removed_nets [lindex $entry 1] $name
+}
+set changes {}
+
 # Sign-off derates every cell and net by the specification's 5%.
 set_timing_derate -early [expr {1.0 - $::env(RECOVERY_DERATE)}]
 set_timing_derate -late [expr {1.0 + $::env(RECOVERY_DERATE)}]
@@ -151,6 +164,36 @@ proc violators {} {
     fail "unread design rule report"
   }
   return [lsort -unique $pins]
+}
+
+# Violations that a change made or shares a net with: each with the
+# changed cells and removed buffers on the violating pin's net
+proc touched_violations {} {
+  set found {}
+  foreach name [violators] {
+    set pin [get_pins -quiet $name]
+    set cells {}
+    if {[llength $pin]} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+      set nets [get_nets -quiet -of_objects $pin]
+    } else {
+      set nets [get_nets -quiet $name]
+    }
+    set buffers {}
+    foreach net $nets {
+      foreach other [get_pins -quiet -of_objects $net] {
+        lappend cells [get_full_name [get_cells -of_objects $other]]
+      }
+      if {[dict exists $::removed_nets [get_full_name $net]]} {
+        lappend buffers [dict get $::removed_nets [get_full_name $net]]
+      }
+    }
+    set changed [lmap cell [lsort -unique $cells] { expr {[dict exists $::changes $cell] ? $cell : [continue]} }]
+    if {$name ni $::before_violators || [llength $changed] || [llength $buffers]} {
+      lappend found [list $name $changed $buffers]
+    }
+  }
+  return $found
 }
 
 set report [open $::env(RECOVERY_REPORT) w]
@@ -252,31 +295,24 @@ if {[info exists ::env(RECOVERY_CANDIDATES)]} {
     }
   }
 
-  # A cell that leaves a design rule violation takes its old drive back,
-  # as do the cells whose load it drives, until none is left.
+  # A cell that leaves a design rule violation on its net takes its old
+  # drive back, as do the cells on the net, until none is left.
   for {set round 0} {$round < 10} {incr round} {
-    set new_violators [lmap pin [violators] { expr {$pin in $before_violators ? [continue] : $pin} }]
-    if {![llength $new_violators]} {
+    set touched [touched_violations]
+    if {![llength $touched]} {
       break
     }
-    foreach pin $new_violators {
-      set name [get_full_name [get_cells -of_objects [get_pins $pin]]]
-      set nets [get_nets -quiet -of_objects [get_pins $pin]]
-      set around [list $name]
-      foreach net $nets {
-        foreach other [get_pins -quiet -of_objects $net] {
-          lappend around [get_full_name [get_cells -of_objects $other]]
+    foreach entry $touched {
+      foreach other [lindex $entry 1] {
+        if {![dict exists $changes $other]} {
+          continue
         }
-      }
-      foreach other $around {
-        if {[dict exists $changes $other]} {
-          replace_cell [get_cells $other] [lib_cell [lindex [dict get $changes $other] 0]]
-          dict unset changes $other
-        }
+        replace_cell [get_cells $other] [lib_cell [lindex [dict get $changes $other] 0]]
+        dict unset changes $other
       }
     }
   }
-  if {[llength [lmap pin [violators] { expr {$pin in $before_violators ? [continue] : $pin} }]]} {
+  if {[llength [touched_violations]]} {
     fail "design rule violations left after ten rounds"
   }
   set file [open $::env(RECOVERY_CHANGES) w]
@@ -312,10 +348,6 @@ set reverted {}
 set kept_buffers {}
 if {[info exists ::env(RECOVERY_GUARD)]} {
   set guard $::env(RECOVERY_GUARD)
-  set removed_nets {}
-  dict for {name entry} $removed {
-    dict set removed_nets [lindex $entry 1] $name
-  }
   for {set round 0} {$round < 500} {incr round} {
     if {[worst_slack -max] < $before_setup - $guard} {
       set kind max
@@ -363,12 +395,77 @@ if {[info exists ::env(RECOVERY_GUARD)]} {
       fail [format "worst %s slack %.4f ns at %s, and no change on its path" $kind [$end slack] [get_full_name [$end pin]]]
     }
   }
+  # A change on a net that breaks a design rule is undone; a removed buffer
+  # there stays, for the next round.
+  if {![info exists ::env(RECOVERY_CANDIDATES)]} {
+    foreach entry [touched_violations] {
+      foreach name [lindex $entry 1] {
+        if {![dict exists $changes $name]} {
+          continue
+        }
+        replace_cell [get_cells $name] [lib_cell [lindex [dict get $changes $name] 0]]
+        dict unset changes $name
+        lappend reverted $name
+      }
+      lappend kept_buffers {*}[lindex $entry 2]
+    }
+  }
   puts "guard: [llength $reverted] cells take their old drive back, [llength [lsort -unique $kept_buffers]] removed buffers stay"
   if {[info exists ::env(RECOVERY_REVERTED)]} {
     set file [open $::env(RECOVERY_REVERTED) w]
     puts $file [join [concat $reverted [lmap name [lsort -unique $kept_buffers] { string cat "buffer " $name }]] \n]
     close $file
   }
+}
+
+# The net's longest wire delay to a load at the early arrival, which a new
+# route may take away, and its pins' worst hold slack
+proc net_wire_delay {net} {
+  set drivers {}
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers $pin
+    } else {
+      lappend loads $pin
+    }
+  }
+  set most 0.0
+  foreach driver $drivers {
+    foreach load $loads {
+      foreach edge {rise fall} {
+        if {![catch {expr {[get_property $load arrival_min_$edge] - [get_property $driver arrival_min_$edge]}} delay]
+            && $delay < 1e3 && $delay > $most} {
+          set most $delay
+        }
+      }
+    }
+  }
+  return $most
+}
+
+proc net_slack {net kind} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slack [get_property $pin slack_$kind]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+if {[info exists ::env(RECOVERY_NET_TABLE)]} {
+  set file [open $::env(RECOVERY_NET_TABLE) w]
+  foreach net [get_nets *] {
+    set hold [net_slack $net min]
+    set setup [net_slack $net max]
+    if {$hold < 1e6 || $setup < 1e6} {
+      puts $file [format "%s %.4f %.4f %.4f" [get_full_name $net] [expr {min($setup, 1e6)}] [expr {min($hold, 1e6)}] \
+        [net_wire_delay $net]]
+    }
+  }
+  close $file
 }
 
 # cells of the worst setup path, for the check's broken run
@@ -429,7 +526,7 @@ proc module_of {pins} {
     }
     dict incr counts $module
   }
-  set best "none timed"
+  set best "untimed"
   set most 0
   dict for {module count} $counts {
     if {$count > $most} {
@@ -469,6 +566,10 @@ dict for {name entry} $removed {
       if {[string is double -strict $value]} { set hold [expr {min($hold, $value)}] }
     }
   }
+  # The joined net is routed again, and may lose its wire delay.
+  if {![info exists ::env(RECOVERY_APPLIED)]} {
+    set hold [expr {$hold - [net_wire_delay [get_nets $source]]}]
+  }
   set limit [limit_of $name]
   puts $report [format "removed %s %s %.2f %.4f %.4f %s" $name $master $limit [expr {min($setup, 1e6)}] \
     [expr {min($hold, 1e6)}] $source]
@@ -500,7 +601,7 @@ if {[info exists ::env(RECOVERY_ACTIVITY)]} {
   close $power
 }
 
-set faults [expr {[llength $after_violators] > [llength $before_violators]}]
+set faults [llength [touched_violations]]
 set removal_faults [expr {$removal_faults + [llength [lsort -unique $kept_buffers]]}]
 if {$setup_faults || $hold_faults || $removal_faults || $faults} {
   puts "RECOVERY FAIL: $setup_faults cells under their setup limit, $hold_faults under the hold margin,\

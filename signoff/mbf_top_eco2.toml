@@ -25,11 +25,10 @@ except = [
   "load_slew7064",
   "hold10111",
   "hold8221",
-  "hold8232",
+  "hold8233",
   "hold8235",
   "hold8238",
-  "hold8240",
-  "hold8242",
+  "hold8241",
   "hold8248",
   "hold8249",
   "hold8251",
@@ -49,48 +48,32 @@ except = [
   "hold8283",
   "hold8285",
   "hold8292",
-  "hold8294",
-  "hold8297",
+  "hold8295",
+  "hold8298",
   "hold8309",
-  "hold8311",
-  "hold8313",
+  "hold8312",
   "hold8314",
   "hold8316",
-  "hold8320",
-  "hold8322",
   "hold8325",
   "hold8344",
   "hold8353",
-  "hold8356",
-  "hold8359",
-  "hold8365",
-  "hold8368",
   "hold8371",
-  "hold8374",
-  "hold8377",
   "hold8379",
   "hold8383",
-  "hold8385",
-  "hold8386",
-  "hold8389",
-  "hold8392",
+  "hold8393",
   "hold8401",
-  "hold8536",
-  "hold8553",
   "hold8761",
   "hold8839",
   "hold8841",
   "hold8843",
   "hold8846",
   "hold8852",
-  "hold8853",
   "hold8857",
   "hold8859",
   "hold8872",
   "hold8981",
-  "hold9057",
+  "hold8996",
   "hold9071",
-  "hold9097",
   "hold9132",
   "hold9134",
   "hold9252",
@@ -111,8 +94,6 @@ except = [
   "hold9295",
   "hold9296",
   "hold9300",
-  "hold9304",
-  "hold9305",
   "hold9306",
   "hold9307",
   "hold9308",
@@ -129,13 +110,14 @@ except = [
   "hold9326",
   "hold9327",
   "hold9330",
+  "hold9331",
   "hold9332",
+  "hold9333",
   "hold9334",
   "hold9336",
   "hold9341",
   "hold9342",
   "hold9345",
-  "hold9347",
   "hold9348",
   "hold9349",
   "hold9352",
@@ -143,6 +125,24 @@ except = [
   "hold9355",
   "hold9357",
   "hold9358",
+  "hold9360",
+  "hold9362",
+  "hold9365",
+  "hold9367",
+  "hold9375",
+  "hold9376",
+  "hold9377",
+  "hold9380",
+  "hold9381",
+  "hold9387",
+  "hold9388",
+  "hold9390",
+  "hold9394",
+  "hold9396",
+  "hold9397",
+  "hold9399",
+  "hold9412",
+  "hold9417",
 ]
 reason = "the recovery takes out buffers that the flow's timing and hold repair added where their paths keep a tenth of the clock's period of setup slack and their hold slack stays within 5 ps of the worst"
 
@@ -157,11 +157,11 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 238
+max = 88
 
 [[goal]]
 figure = "nets_rerouted"
-max = 684
+max = 404
 
 [[mode]]
 name = "func"
