@@ -198,3 +198,24 @@ eco-compare:
 # is ECO 1's, which ci-signoff-eco runs
 ci-signoff-eco2: $(ECO)/design.json
 	signoff run $(ECO2_SIGNOFF) --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_eco2
+
+# Causes of the frozen endpoints that moved by more than 10 ps, for the run
+# record: what ECO 2 put on each one's worst path in functional mode, setup
+# at the slow corner and hold at the fast one. A report, read by hand.
+.PHONY: eco-causes
+eco-causes:
+	@for view in $(SLOW_CORNER):max $(FAST_CORNER):min; do corner=$${view%:*}; path=$${view#*:}; \
+	  case $$corner in $(SLOW_CORNER)) sram=$(TOP_SRAM_LIB);; *) sram=$(TOP_SRAM_FAST_LIB);; esac; \
+	  awk -v head="func_$$corner:" '$$1 == head {on = 1; next} /^[^ ]/ {on = 0} on {print $$1}' \
+	    $(ECO2)/compare.txt > $(ECO2)/causes_$$corner.ends; \
+	  FLAT_LIBS="$(call cell_lib,$$corner) $$sram" FLAT_SDC=$(TOP_SDC) \
+	  FLAT_TOP_NETLIST=$(ECO2_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  FLAT_BLOCK=mbf_tile FLAT_BLOCK_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v \
+	  FLAT_BLOCK_SPEF=$(TILE_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  CAUSES_ENDS=$(ECO2)/causes_$$corner.ends CAUSES_PATH=$$path CAUSES_RESIZED=$(ECO2)/2_repair_changes.txt \
+	  CAUSES_JOINED=$(ECO2)/check/removals.txt CAUSES_ROUTED=$(ECO2)/3_route_nets.txt \
+	  CAUSES_REPORT=$(ECO2)/causes_$$corner.txt \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit eco/causes.tcl > $(ECO2)/causes_$$corner.log 2>&1 \
+	  || { tail -n 5 $(ECO2)/causes_$$corner.log; exit 1; }; \
+	  grep '^CAUSES' $(ECO2)/causes_$$corner.log; \
+	done
