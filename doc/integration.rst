@@ -10,22 +10,24 @@ specification describes what happens at every port, and this note covers
 what the chip needs around the block.
 
 Every figure below names the run that made it. The block that ships is
-release 1.3, and its sign-off and hand-off figures come from run record
-release-1.3, whose clean ``make signoff`` built release 1.1's top and ECO 1
-on it, and whose hand-off was made from ECO 1's top. Figures named
-release-1.0 or make-signoff-5 are of release 1.1's layout, which is release
-1.0's byte for byte, and were not read again on ECO 1's top.
+release 1.4, and its sign-off and hand-off figures come from run record
+release-1.4, whose clean ``make signoff`` built release 1.1's top, ECO 1
+on it and ECO 2 on ECO 1's top, and whose hand-off was made from ECO 2's
+top. Figures named release-1.0 or make-signoff-5 are of release 1.1's
+layout, which is release 1.0's byte for byte, and were not read again on
+the ECOs' tops.
 ``make handoff`` writes them again into ``FIGURES.txt``, the pin orders and
 ``MANIFEST.txt`` of the hand-off, so that a new layout can be read off
 those files.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is release 1.1 with ECO 1, a functional change made on the
-routed top of release 1.1 (run record eco-1). It replaces release 1.2,
-which made the same change with a route that slowed the frozen clock
-tree. The chip sees it in three places:
+Release 1.4 is release 1.1 with two ECOs on its routed top. ECO 1 is a
+functional change (run record eco-1), and ECO 2 returns the area and power
+that the flow's repair left on ECO 1's top, by smaller drives in place and
+fewer repair buffers, with no change of function (run record eco-2). The
+chip sees them in four places:
 
 * The register map has ``FIRINGS`` at 0x00C, a read-only count of the
   firings that the core has started since its reset, and ``ID`` reads
@@ -33,12 +35,18 @@ tree. The chip sees it in three places:
   SLVERR). The interface specification gives the count's timing.
 * Scan chain 6 is 16 flops longer: the top's part of it holds 297 flops,
   and the whole chain 2,822, which sets the load to 2,822 shift cycles.
-* Every view of the hand-off is written again from the changed top. The
+* ECO 2 took out hold delay cells in front of some serializer outputs, so
+  the earliest clock-to-output of the serializer falls by up to 0.11 ns (to
+  2.722 ns at the slow corner and 1.164 ns at the fast corner), and its
+  hold slack against the specification's budget to +0.146 ns at the fast
+  corner.
+* Every view of the hand-off is written again from ECO 2's top. The
   outline, the pins and their order, the supplies, the tiles and the SRAMs
-  are those of release 1.1, which sign-off's frozen check holds, and the
-  clock tree is release 1.1's. Every figure of the hand-off's
+  are those of release 1.1, which sign-off's frozen checks hold, and the
+  clock tree is release 1.1's. Every other figure of the hand-off's
   ``FIGURES.txt`` (clock arrival, budget slack, clock-to-output) is within
-  10 ps of release 1.1's (release-1.1, release-1.3).
+  6 ps of ECO 1's, which were within 10 ps of release 1.1's (release-1.3,
+  release-1.4).
 
 Outline and pins
 ----------------
@@ -128,7 +136,7 @@ In test the chip bypasses its divider, so that both clock ports run at the
 shift clock of 25 MHz in phase. ``scan_mode`` is high throughout test.
 
 Inside the block the clocks reach their registers after the following mean
-delays from the pins (release-1.3), the same in both modes. The port
+delays from the pins (release-1.4), the same in both modes. The port
 budgets below count from these means.
 
 .. list-table::
@@ -139,9 +147,9 @@ budgets below count from these means.
      - typical
      - fast
    * - ``clk``
-     - 2.581 ns
+     - 2.580 ns
      - 1.624 ns
-     - 1.080 ns
+     - 1.079 ns
    * - ``aclk``
      - 2.479 ns
      - 1.541 ns
@@ -191,7 +199,7 @@ arrival at each interface's registers.
 
 The budgets are met with the following worst slack at the slow corner for
 setup and at the fast corner for hold, in the plain constraints of the
-hand-off (release-1.3). The reset pins are bounded by a maximum delay instead,
+hand-off (release-1.4). The reset pins are bounded by a maximum delay instead,
 with no hold check.
 
 .. list-table::
@@ -209,28 +217,28 @@ with no hold check.
      - +0.097 ns
    * - serializer
      - +2.530 ns
-     - +0.199 ns
+     - +0.146 ns
      - +35.030 ns
-     - +0.199 ns
+     - +0.146 ns
    * - AXI
      - +4.468 ns
      - +0.139 ns
      - +9.338 ns
      - +0.139 ns
    * - scan
-     - +1.107 ns
+     - +1.113 ns
      - +0.167 ns
-     - +33.607 ns
+     - +33.613 ns
      - +0.167 ns
    * - resets
-     - +6.224 ns
+     - +6.228 ns
      -
      - +9.338 ns
      -
 
 Clock-to-output at the pins, with 10 fF on each output and the clock ideal
 at the block's clock pin, from the timing views of the functional mode
-(release-1.3):
+(release-1.4):
 
 .. list-table::
    :header-rows: 1
@@ -240,24 +248,24 @@ at the block's clock pin, from the timing views of the functional mode
      - typical
      - fast
    * - serializer
-     - 2.832 to 3.466 ns
-     - 1.802 to 2.182 ns
-     - 1.220 to 1.463 ns
+     - 2.722 to 3.465 ns
+     - 1.728 to 2.182 ns
+     - 1.164 to 1.463 ns
    * - AXI
      - 2.884 to 4.611 ns
      - 1.812 to 2.848 ns
-     - 1.222 to 1.856 ns
+     - 1.221 to 1.856 ns
    * - ``scan_out``
-     - 4.270 to 4.822 ns
-     - 2.662 to 2.983 ns
-     - 1.764 to 1.946 ns
+     - 4.264 to 4.816 ns
+     - 2.658 to 2.979 ns
+     - 1.761 to 1.944 ns
 
 The AXI maximum is ``s_axi_awready``, which passes the AXI reset
-synchronizer's output. In shift mode that path is shorter (4.165 ns at
+synchronizer's output. In shift mode that path is shorter (4.163 ns at
 the slow corner).
 
 Sign-off gives the block the following worst slack, with the tiles timed
-through their Liberty views (release-1.3).
+through their Liberty views (release-1.4).
 
 .. list-table::
    :header-rows: 1
@@ -270,27 +278,28 @@ through their Liberty views (release-1.3).
      - fast setup
      - fast hold
    * - functional
-     - +0.374 ns
-     - +0.206 ns
-     - +2.235 ns
-     - +0.146 ns
-     - +2.838 ns
-     - +0.089 ns
+     - +0.421 ns
+     - +0.205 ns
+     - +2.239 ns
+     - +0.147 ns
+     - +2.840 ns
+     - +0.090 ns
    * - shift
      - +9.338 ns
-     - +0.206 ns
+     - +0.205 ns
      - +10.593 ns
-     - +0.146 ns
+     - +0.147 ns
      - +11.310 ns
-     - +0.089 ns
+     - +0.090 ns
 
 Flat timing of both levels' netlists and parasitics in the same run agrees
-at the slow corner and gives +2.853 ns setup and +0.077 ns hold at the fast
+at the slow corner and gives +2.854 ns setup and +0.077 ns hold at the fast
 corner in functional mode, and +11.310 ns and +0.077 ns in shift mode
-(release-1.3). Its check of the clock arrivals passes: the ``clk``
-registers of the ``aclk`` to ``clk`` handoff are clocked 0.141 ns after the
-``aclk`` ones at the slow corner and 0.049 ns at the fast corner, against
-the check's limit of 0.15 ns (release 1.1: 0.140 and 0.049 ns). The chip's
+(release-1.4). Its check of the clock arrivals passes: the ``clk``
+registers of the ``aclk`` to ``clk`` handoff are clocked 0.139 ns after the
+``aclk`` ones at the slow corner and 0.048 ns at the fast corner, against
+the check's limit of 0.15 ns (release 1.1: 0.140 and 0.049 ns; ECO 1:
+0.141 and 0.049 ns). The chip's
 ``aclk`` may lead or trail ``clk`` by the 0.1 ns that the constraints
 allow.
 
@@ -309,9 +318,9 @@ lockup latch, open while ``aclk`` is low, before its ``clk`` flops.
 ``scan_mode`` high bypasses the reset synchronizers. ``scan_en`` drives
 every flop of the block through a long buffer tree. In the shift view it
 must settle 10.67 ns before the clock edge at the pins and stay 1.40 ns
-after it, at the slow corner (release-1.0, not read again on ECO 1's
-top). A shift simulation through all eight chains of both levels' routed
-netlists passes on ECO 1's top (release-1.3).
+after it, at the slow corner (release-1.0, not read again on the ECOs'
+tops). A shift simulation through all eight chains of both levels' routed
+netlists passes on ECO 2's top (release-1.4).
 
 The SRAMs have no test access. Their BIST ports are tied off (see below),
 so the chains cover the logic around the SRAMs but not the arrays.
@@ -332,14 +341,14 @@ with its pins on Metal5, which the TopMetal1 straps cross. The
 specification's 3% static drop per rail is shared out as 1.5% in the tiles
 and 1.5% in the top. Sign-off finds 0.146% in each tile's own grid and
 0.137% in the top's, with the supply ideal at each level's pins and the
-activity of the testbench's workload (release-1.3). By that allocation
+activity of the testbench's workload (release-1.4). By that allocation
 the whole 3% is spent inside the block. By the measured drops, which add,
 the block uses 0.28% from its TopMetal1 pins down, so a chip that holds
 each rail to 3% from its bumps has 2.72% left for its own grid down to
 those pins.
 
 The block draws 164.3 mW on that workload at the typical corner, 23.7 mW
-of it in each tile (release-1.3). That is a mean current of about
+of it in each tile and 24.2 mW in the top's own cells (release-1.4). That is a mean current of about
 137 mA in each of ``VDD`` and ``VSS`` at 1.20 V. Peak current was not
 analysed.
 
@@ -353,9 +362,10 @@ TopMetal1 filled over the tiles as well. On Metal1 to Metal4 the fill
 shapes are 2 x 5 um rectangles (datatype 22), 1.2 um apart and 1.0 um from
 any other metal, so little Metal1 fill fits between the cell rows, whose
 rails leave 3.34 um (fill-1).
-The hand-off's GDS holds 406,205 fill shapes (release-1.3). ECO 1 took
-the top's fill out and laid it again, and 2,505 of its 312,151 shapes
-changed (run record eco-1).
+The hand-off's GDS holds 406,124 fill shapes (release-1.4). Each ECO took
+the top's fill out and laid it again: 2,505 of 312,151 shapes changed in
+ECO 1 (run record eco-1), and 3,141 of ECO 1's 311,850 in ECO 2, which
+laid 3,060 in their place (run record eco-2).
 
 The block's sign-off leaves the kit's density rules to the chip, since
 they are read on the whole filled die and the chip owns TopMetal2 and the
@@ -426,7 +436,7 @@ Hand-off views
 each file again only when what it is made from changes. ``MANIFEST.txt``
 lists every file with its size and SHA-256, the commit that the hand-off
 was built from, whether the work tree had changes, and where each SPEF
-came from. On the build of release-1.3 the whole hand-off took about
+came from. On the build of release-1.4 the whole hand-off took about
 6 minutes.
 
 .. list-table::
@@ -482,7 +492,7 @@ arc). The shift view differs from the functional one in the reset paths,
 which ``scan_mode`` takes past the synchronizers. The top's views are
 written with the tile's hand-off views, and both levels' parasitics are
 sign-off's own extraction where sign-off ran on the same layout, otherwise
-the platform's extraction, the same at every corner. In release-1.3 all six
+the platform's extraction, the same at every corner. In release-1.4 all six
 are sign-off's.
 
 The plain SDC files are the mode's constraints as the view session read
@@ -541,7 +551,7 @@ synchronizers and, in shift mode, the tiles' reset pins. Each is bounded
 by a maximum delay from an asynchronous reset pin, which the timer's setup
 check does not count. No driver lacks parasitics.
 
-In release-1.3 the top's views agree with flat timing within 7 ps at every
+In release-1.4 the top's views agree with flat timing within 7 ps at every
 corner and mode, and the tile's within 2 ps. The largest difference is the
 latest arrival at ``s_axi_arready``, which the view puts 6 ps later than
 flat timing at the slow corner, on the safe side.
@@ -568,11 +578,8 @@ What is not final
 * The SRAMs' clock pins stay on tree leaves of their own, ahead of the
   registers at their pins, which is the safe side for the read's setup
   and the SRAM inputs' hold.
-* ECO 1's top misses one of the project's own checks, the floorplan
-  check's utilization (53.58% against 53% and its 0.5-point allowance),
-  which stands in ``signoff/pending`` with its cause. Release 1.1 passes
-  it.
 * ECO 1 moved 1,210 frozen endpoints by more than 10 ps (functional mode,
   slow corner), through new wires beside frozen nets, reset leaves joined
-  by new buffers and removed cells (run record eco-1). Every path meets
-  timing.
+  by new buffers and removed cells (run record eco-1), and ECO 2 moved 967
+  of ECO 1's, most of them through coupling to the nets that it routed
+  again (run record eco-2). Every path meets timing.

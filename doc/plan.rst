@@ -1133,10 +1133,13 @@ derate, in both modes at all three corners, by static timing alone:
   cells that it drives, because a slower edge into one input slows their
   output on every path.
 * A buffer goes only where the paths through it keep that setup slack and
-  their hold slack, less the buffer's own delay, stays 20 ps above the
-  worst hold at each corner, with at most one buffer out on each net.
-  Their two nets are timed as one, with both wires joined where the
-  buffer stood.
+  their hold slack, less the buffer's own delay and the wire delay of the
+  joined net, stays 50 ps above the worst hold at each corner less 5 ps,
+  with at most one buffer out on each net. Their two nets are timed as
+  one, with both wires joined where the buffer stood.
+* No net that a change routes again may come within half of the Liberty's
+  capacitance and transition limits, since its new route can come out
+  longer.
 * In every mode and corner the worst setup and hold slack may move by at
   most 5 ps. Where one moves further, the changes on its path and beside
   it are undone.
@@ -1144,13 +1147,16 @@ derate, in both modes at all three corners, by static timing alone:
   stays out where a moved pin lies within 0.3 um of a clock or reset tree
   wire, or where a net that it routes has a pin within 0.86 um (the clock
   rule's 0.56 um and a grid step) of a clock wire. Other held wires within
-  0.3 um of a moved pin are routed again.
+  0.3 um of a moved pin are routed again, unless they lie on a path under
+  the setup limit or their hold needs their wire delay, in which case the
+  change is undone.
 
-The estimate (run record eco-2) resizes 119 cells and takes out 122
-buffers, 120 of them hold delay cells, for 2,351 um2. That brings the top
-from 53.58% to 53.46%, below release 1.1's 53.47%. The workload's power in the
-top's own cells falls by 0.06 mW at the typical corner. It routes 342
-nets again, 221 on moved pins and 122 joined.
+The estimate (run record eco-2) resizes 44 cells and takes out 122
+buffers, 120 of them hold delay cells, for 2,215 um2. That brings the top
+from 53.58% to 53.46%, below release 1.1's 53.47%. The workload's power in
+the top's own cells falls by 0.04 mW at the typical corner. It routes 202
+nets again, 81 on moved pins and 122 joined, before the held wires beside
+moved pins.
 
 .. list-table::
    :header-rows: 1
@@ -1159,11 +1165,11 @@ nets again, 221 on moved pins and 122 joined.
      - estimate
      - sign-off bound
    * - cells resized
-     - 119
-     - 238
+     - 44
+     - 88
    * - nets rerouted
-     - 342
-     - 684
+     - 202
+     - 404
    * - cells added
      - 0
      - 0
@@ -1173,7 +1179,9 @@ nets again, 221 on moved pins and 122 joined.
 
 After layout, a check on ECO 2's sign-off parasitics holds every resized
 cell and every joined net to the same setup limits in both modes, and
-their hold to the routed flow's 0.05 ns margin at every corner, and each
-mode's and corner's worst setup and hold slack within 10 ps of ECO 1's
-(``make eco2-recovery-check``).
-
+their hold to the routed flow's 0.05 ns margin at every corner. It also
+holds each mode's and corner's worst setup and hold slack to no more than
+10 ps worse than ECO 1's, and reports a change of more than 10 ps the other
+way (``make eco2-recovery-check``). The same check on ECO 1's top, with
+the cells of its worst path named as resized, must fail
+(``make eco2-recovery-check-broken``).

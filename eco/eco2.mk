@@ -219,3 +219,8 @@ eco-causes:
 	  || { tail -n 5 $(ECO2)/causes_$$corner.log; exit 1; }; \
 	  grep '^CAUSES' $(ECO2)/causes_$$corner.log; \
 	done
+
+# the README's picture of the routed top that ships, drawn small
+.PHONY: readme-picture-eco2
+readme-picture-eco2: $(ECO2)/final.def flow/picture.tcl
+	IMAGE_WIDTH=800 $(call top_picture,$(ECO2)/final.def,runs/mbf_top_routed.png)

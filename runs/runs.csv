@@ -35,3 +35,8 @@ eco-1,2026-12-21,a0c2db4,mbf_top_eco1,routed ECO (third run),0.374,0.000,0.089,0
 release-1.3,2026-12-21,a0c2db4,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record release-1.3; clean make signoff with --record; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29)
 release-1.3,2026-12-21,a0c2db4,mbf_top,sign-off passed,0.348,0.000,0.089,0,0,13469,244802,record release-1.3; release 1.1's top rebuilt by the same make signoff; SIGNOFF PASS (30 checks); own checks passed
 release-1.3,2026-12-21,a0c2db4,mbf_top_eco1,sign-off passed; own check open,0.374,0.000,0.089,0,0,13588,246905,record release-1.3; SIGNOFF PASS (31 checks); --release SIGNOFF PASS (32); own checks: utilization 53.58% fails; handoff clock gap 0.141 ns passes; 1210 frozen endpoints moved over 10 ps; make handoff and make handoff-broken passed on ECO 1's top
+eco-2,2026-12-21,460bbf6,mbf_top_eco2,routed ECO,0.421,0.000,0.090,0,0,13466,244715,record eco-2; 38 cells resized (at most 88) and 122 repair buffers removed; 0 added 0 moved; 326 nets rerouted (at most 404); utilization 53.46%; worst slacks within 0.6 ps of ECO 1's but slow setup +47.6 ps; 0 clock spacing faults; handoff clock gap 0.139 ns
+release-1.4,2026-12-21,460bbf6,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record release-1.4; clean make signoff with --record; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29)
+release-1.4,2026-12-21,460bbf6,mbf_top,sign-off passed,0.348,0.000,0.089,0,0,13469,244802,record release-1.4; release 1.1's top rebuilt by the same make signoff; SIGNOFF PASS (30 checks); own checks passed
+release-1.4,2026-12-21,460bbf6,mbf_top_eco1,sign-off passed,0.374,0.000,0.089,0,0,13588,246905,record release-1.4; intermediate database; SIGNOFF PASS (31 checks); flat timing passed; layout the same as release-1.3's
+release-1.4,2026-12-21,460bbf6,mbf_top_eco2,signed off,0.421,0.000,0.090,0,0,13466,244715,record release-1.4; SIGNOFF PASS (31 checks); --release SIGNOFF PASS (32); own checks passed: utilization 53.46%, recovery check, scan shift, flat timing with handoff clock gap 0.139 ns; make handoff and make handoff-broken passed on ECO 2's top

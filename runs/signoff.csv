@@ -59,3 +59,24 @@ mbf_top_eco1,sums_per_frame_over_4_per_beam,0
 mbf_top_eco1,synth_cells,4704
 mbf_top_eco1,timed_endpoints,15927
 mbf_top_eco1,wire_length_um,1.97626e+06
+mbf_top_eco2,bench_beams,5
+mbf_top_eco2,bench_latency_cycles,21
+mbf_top_eco2,bench_latency_spread_cycles,0
+mbf_top_eco2,bench_sums_per_16_cycles,20
+mbf_top_eco2,bench_traffic_end_ns,36218
+mbf_top_eco2,bench_traffic_start_ns,29141
+mbf_top_eco2,cell_area_um2,244715
+mbf_top_eco2,core_area_um2,5.74497e+06
+mbf_top_eco2,die_area_um2,5.75171e+06
+mbf_top_eco2,excepted_endpoints,4566
+mbf_top_eco2,exceptions,8
+mbf_top_eco2,hold_slack_ns,0.089555
+mbf_top_eco2,latency_spread_between_runs_cycles,0
+mbf_top_eco2,max_delays_ns,27.5
+mbf_top_eco2,period_ns,7.5
+mbf_top_eco2,power_mw,164.279
+mbf_top_eco2,setup_slack_ns,0.421356
+mbf_top_eco2,sums_per_frame_over_4_per_beam,0
+mbf_top_eco2,synth_cells,4704
+mbf_top_eco2,timed_endpoints,15927
+mbf_top_eco2,wire_length_um,1.97592e+06

@@ -16,40 +16,40 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Release 1.3 is the block that ships: release 1.1 with ECO 1, which adds the
-`FIRINGS` register and changes `ID` by a functional ECO on release 1.1's
-routed top, laid out so that the frozen clock tree and its neighbourhood
-stay as released (run record eco-1). One `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit a0c2db4 (run record release-1.3) rebuilt
-the tile, release 1.1's top and ECO 1, gave SIGNOFF PASS at all three
-configurations, and every own check passed except the floorplan check's
-utilization on ECO 1's top (53.58% against 53%), which no ECO with this
-function can meet on the frozen outline. **Release 1.3 is therefore not
-signed off**; the miss is listed below and in `signoff/pending`. Release
-1.1, the frozen design, stays signed off: its own clean run on commit
-081c948 gave SIGNOFF PASS at both levels with every own check passing (run
-record release-1.1), and `make signoff` rebuilds it in `build/mbf_top`
-before applying ECO 1. The figures in this README come from release-1.3
-unless another run is named.
+Release 1.4 is the block that ships: release 1.1 with two ECOs on its
+routed top. ECO 1 adds the `FIRINGS` register and changes `ID` (run
+record eco-1); ECO 2 recovers area and power on ECO 1's routed top by
+resizing cells in place and taking out buffers that the flow's repair
+added, so that the top is back within its utilization (run record eco-2).
+One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+460bbf6 (run record release-1.4) rebuilt the tile, release 1.1's top,
+ECO 1 and ECO 2, gave SIGNOFF PASS at all four configurations, and every
+own check passed on release 1.1's top and on ECO 2's top. **Release 1.4 is
+signed off.** Release 1.1 (commit 081c948) stays the signed-off frozen
+design: `make signoff` rebuilds it in `build/mbf_top` before applying ECO
+1 in `build/eco` and ECO 2 in `build/eco2`. The figures in this README
+come from release-1.4 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.5 ns | setup slack +0.496 ns tile, +0.374 ns top, +0.374 ns flat | sign-off, flat timing |
-| hold, fast corner | 0 ns or more | +0.053 ns tile, +0.089 ns top, +0.077 ns flat | sign-off, flat timing |
-| AXI clock | 15 ns, divided from clk, edges within 0.1 ns | timed with 0.1 ns more uncertainty between the clocks; handoff registers' clocks 0.141 ns apart after ECO 1, 0.140 ns at release 1.1 (limit 0.15) | sign-off, flat timing |
-| scan shift | 25 MHz | +9.338 ns setup, +0.089 ns hold at the top | sign-off, shift mode |
+| core clock, slow corner | 7.5 ns | setup slack +0.496 ns tile, +0.421 ns top, +0.421 ns flat | sign-off, flat timing |
+| hold, fast corner | 0 ns or more | +0.053 ns tile, +0.090 ns top, +0.077 ns flat | sign-off, flat timing |
+| AXI clock | 15 ns, divided from clk, edges within 0.1 ns | timed with 0.1 ns more uncertainty between the clocks; handoff registers' clocks 0.139 ns apart after ECO 2, 0.141 ns after ECO 1, 0.140 ns at release 1.1 (limit 0.15) | sign-off, flat timing |
+| scan shift | 25 MHz | +9.338 ns setup, +0.090 ns hold at the top | sign-off, shift mode |
 | beams | 4 to 6, nearest 118,000 placed cells | 5 (111,671 placed cells at the trial) | sizing |
 | throughput | 4 sums per beam per 16 cycles | 20 per 16 cycles, bit for bit against the model | bench `+test=workload` |
 | latency | at most 32 cycles, one value | 21 for the last beam (L = 19, beam b at L + floor(b/2)), spread 0 | bench `+test=workload`, `+test=latency` |
 | outline | 1.6:1, at most 5,770,000 um2 (top), 775,000 um2 (tile) | 3,033.60 x 1,896.00 um (1.600, 5,751,706 um2); tile 983.04 x 786.24 um (772,905 um2) | sign-off goals |
 | tile utilization | 58% | 57.9% of a 967.68 x 771.12 um core, routed | own floorplan check |
-| top utilization | 53% | 53.47% at release 1.1, 53.58% after ECO 1 (open, see below) | own floorplan check |
+| top utilization | 53% | 53.46% after ECO 2; 53.47% at release 1.1, 53.58% after ECO 1 | own floorplan check |
 | channels | at most 40 um | 39.84 um | own floorplan check |
 | static IR drop | 1.5% per level | 0.146% tile, 0.137% top, fed at the pins | sign-off |
 | scan | 8 chains per tile and top | 8 chains of 504 or 505 flops per tile, 8 of 2,800 to 2,822 through the block, shift simulation passes | own scan shift check |
-| power | | 23.7 mW per tile, 164.3 mW at the top with its tiles, on the workload | sign-off |
+| power | | 23.7 mW per tile, 164.3 mW at the top with its tiles, on the workload; the top's own cells 24.16 mW after ECO 2, 24.23 mW after ECO 1 | sign-off |
 | DRC, LVS | no violation | none at either level | sign-off |
 | ECO 1 size | cells added and nets rerouted at most twice the estimate, no cell moved | 167 cells added (at most 228), 354 nets rerouted (at most 516), 0 moved | sign-off frozen check |
+| ECO 2 size | cells resized and nets rerouted at most twice the estimate, none added or moved | 38 cells resized (at most 88), 122 buffers removed, 326 nets rerouted (at most 404), 0 added, 0 moved | sign-off frozen check |
+| ECO 2 timing | worst slack of every mode and corner within 10 ps of ECO 1's; resized cells and joined nets at a tenth of the period of setup slack and the 0.05 ns hold margin | hold within 0.6 ps everywhere; setup within 4 ps except +47.6 ps (better) at the slow corner in functional mode; every resized cell and joined net within its limits | own recovery check |
 | metal density | a figure for the chip, not a sign-off check of the block | Metal1 to Metal4 at 28.6, 20.2, 24.3 and 29.3%, Activ 33.9%, TopMetal2 empty; the chip's fill brings them to the kit's minimums | density check at the top, make-signoff-5 |
 
 The kit's density rules are rules of a filled chip, read on the whole die
@@ -73,12 +73,29 @@ use the kit's Liberty views of the macro.
 
 Known weaknesses and open work:
 
-* ECO 1's top is at 53.58% utilization, over the floorplan check's
-  allowance of 0.5 points above the 53% target. The frozen top is at
-  53.47%, which leaves 566 um2 under 53.5%, and the ECO's 16 scan flops
-  alone take 1,016 um2 on an outline that an ECO may not change. It stands
-  in `signoff/pending`, and `make signoff` counts the check as failed.
-* ECO 1 moves frozen paths. `make eco-compare` finds 1,210 of 67,593
+* ECO 2 moves frozen paths too. `make eco-compare` finds 967 of 67,641
+  frozen endpoints more than 10 ps from ECO 1's slack (functional mode,
+  slow corner; 366 at the fast corner), and 3 clock nets more than 1 fF
+  from their capacitance (at most 3.3 fF), none of them with a new wire.
+  `make eco-causes` puts 247 of the 967 behind a removed buffer, a resized
+  cell or a net routed again on their worst path, 716 behind a net on the
+  path that couples to a net routed again, and 4 behind nothing that the
+  trace finds; the target was none outside a changed cell or net. The new wires beside frozen nets also raise the worst setup
+  slack at the slow corner by 47.6 ps, through 8 fF less coupling on one
+  net of the worst path; the recovery check counts only a loss of more
+  than 10 ps as a fault and reports this gain.
+* ECO 2 took out hold delay cells in front of some serializer outputs, so
+  their earliest clock-to-output comes up to 0.110 ns sooner than in
+  release 1.3 (2.722 ns at the slow corner, 1.164 ns at the fast), and
+  their hold slack against the specification's budget falls to +0.146 ns
+  at the fast corner. Every other hand-off figure is within 6 ps of
+  release 1.3's.
+* ECO 2's choice times buffers taken out with their two old wires joined
+  at the buffer's place, and the new route of a joined net is often
+  shorter, so its hold can come out lower than estimated. The choice keeps
+  50 ps of hold and the joined net's wire delay in hand for it, and the
+  sign-off runs and the recovery check read the routed result.
+* ECO 1 moved frozen paths. `make eco1-compare` finds 1,210 of 67,593
   frozen endpoints more than 10 ps from release 1.1's slack (functional
   mode, slow corner; 655 at the fast corner), 172 of them at registers
   whose pins the ECO changed, and 11 clock nets more than 1 fF from their
@@ -121,34 +138,52 @@ reason in its commit. ECO 1 changes the RTL only through its patch in
 The run records are in `runs/`, with one table of all runs in
 `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit a0c2db4. Its clean `make signoff` is run record
-release-1.3. On that build it gave SIGNOFF PASS at the tile (28 checks),
-release 1.1's top (30) and ECO 1 (31), and `signoff run --release` passed
-at the tile and ECO 1. `make handoff` handed off ECO 1's top with every
-check passing, and `make handoff-broken` passed. The project's own checks
-passed 14 of 15: on ECO 1's top the floorplan check fails on utilization
-(53.58%), which stands in `signoff/pending`, so release 1.3 is not signed
-off. ECO 1 added 167 cells, removed 48, moved none and rerouted 354 nets,
-within its goals of 228, 0 and 516, and sign-off's equivalence and RTL
-checks prove its top against the patched RTL.
+Release 1.4 is commit 460bbf6. Its clean `make signoff` is run record
+release-1.4. On that build it gave SIGNOFF PASS at the tile (28 checks),
+release 1.1's top (30), ECO 1 (31) and ECO 2 (31), and `signoff run
+--release` passed at the tile and ECO 2. `make handoff` handed off ECO 2's
+top with every check passing, and `make handoff-broken` passed. Every own
+check passed on release 1.1's top and on ECO 2's top, which is at 53.46%
+utilization. ECO 2 resized 38 cells and removed 122 buffers, added and
+moved none and rerouted 326 nets, within its goals of 88, 0 and 404, and
+sign-off's equivalence and RTL checks prove its top against the patched
+RTL.
 
 `make signoff` rebuilds release 1.1's routed top in `build/mbf_top` from
-the frozen RTL and scripts, signs it off and then applies ECO 1 to a copy
-of it in `build/eco`, from `eco/firings.patch` and the scripts in `eco/`.
-ECO 1 has its own sign-off configuration, `signoff/mbf_top_eco1.toml`,
-with the top's locked limits, a `[frozen]` table on release 1.1's routed
-top and its own goals. Its route keeps the clock nets' non-default spacing
-and the clock tree as released; `make eco-compare` compares its top with
-release 1.1's. `make handoff` hands off ECO 1's top; release 1.1's views
-come from
-`make handoff HANDOFF_LAYOUT=build/mbf_top HANDOFF_SIGNOFF_TOP=build/signoff/mbf_top`,
-or from a checkout of its commit.
+the frozen RTL and scripts and signs it off. It then applies ECO 1 to a
+copy of it in `build/eco`, from `eco/firings.patch` and the scripts in
+`eco/`, and ECO 2 to a copy of ECO 1's routed top in `build/eco2`. Each
+ECO has its own sign-off configuration (`signoff/mbf_top_eco1.toml`,
+`signoff/mbf_top_eco2.toml`) with the top's locked limits, a `[frozen]`
+table on the database it starts from and its own goals. ECO 1's routed
+top is an intermediate database. It is signed off by its configuration
+for its goals, and its flat timing is run, since ECO 2 is compared with
+it, and so is its comparison with release 1.1's top (`make
+eco1-compare`). The floorplan and scan shift checks run on ECO 2's top
+only: ECO 1's utilization is over the target by design, and ECO 2 keeps
+its scan chains. `make eco-compare` compares ECO 2's top with ECO 1's,
+and `make eco2-recovery-check` holds ECO 2 to its rules on its sign-off
+outputs. The FIRINGS count's wrap from 65,535 to 0 is simulated once, on
+its own (`make firings-wrap`), and fails on a copy whose count stops at
+65,535 (`make firings-wrap-broken`).
 
-Release 1.2 (commit 4ba3d53, run record release-1.2) laid ECO 1 out with
-new wires beside the clock trunks at the minimum spacing, which widened
-the handoff clock gap to 0.217 ns; release 1.3 replaces it.
+`make handoff` hands off ECO 2's top. Release 1.1's views come from
+`make handoff HANDOFF_LAYOUT=build/mbf_top HANDOFF_SIGNOFF_TOP=build/signoff/mbf_top`,
+or from a checkout of its commit. Release 1.3 (ECO 1's top) is rebuilt
+by the same `make signoff` in `build/eco`, and handed off with
+`make handoff HANDOFF_LAYOUT=build/eco HANDOFF_SIGNOFF_TOP=build/signoff/mbf_top_eco1`.
+
+## Release 1.3
+
+Release 1.3 (commit a0c2db4, run record release-1.3) is release 1.1 with
+ECO 1 alone. It passed the sign-off command at every configuration, but
+ECO 1's top was at 53.58% utilization, over the floorplan check's
+allowance, so it was not signed off; release 1.4 adds ECO 2 to it. Release
+1.2 (commit 4ba3d53, run record release-1.2) laid ECO 1 out with new wires
+beside the clock trunks at the minimum spacing, which widened the handoff
+clock gap to 0.217 ns; release 1.3 replaced it.
 
 ## Release 1.1
 
@@ -182,18 +217,22 @@ placed netlist, the floorplan and scan target check, the early sign-off of
 the top's constraints, the sign-off checks lock, design, bench, coverage and
 mutants at both levels, the four-state reset check, the assertion faults
 (each assertion on the tiles' configuration ports against a copy of the RTL
-that breaks its rule) and the lock, design and bench checks of ECO 1 on its
-patched copy. It ends with a line counting the steps that passed and
-failed, and takes about 18 minutes.
+that breaks its rule), the lock, design and bench checks of ECO 1 on its
+patched copy, the lock and design checks of ECO 2, and the FIRINGS wrap
+run with its broken copy. It ends with a line counting the steps that
+passed and failed, and takes about 18 minutes.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of the
 tile and then of the top, and then the project's own checks (floorplan and
 scan targets of both routed levels, scan shift through every chain, flat
 timing across the levels in both modes at both corners, the four-state
 reset check and the model's self-test). It then applies ECO 1 to the routed
-top, signs it off, runs the same own checks on it and compares it with
-release 1.1's top (`make eco-compare`). It took 81 minutes in
-release-1.3. `SIGNOFF_ARGS=--record` writes the runs' figures to
+top, signs it off, runs its flat timing, compares it with release 1.1's top
+and runs the four-state reset check of the patched RTL and the FIRINGS
+wrap. Last it applies ECO 2 to ECO 1's routed top, signs it off, runs its
+recovery check (with its broken run), the floorplan, scan shift and flat
+timing checks, and compares it with ECO 1's top (`make eco-compare`). It
+took 101 minutes in release-1.4. `SIGNOFF_ARGS=--record` writes the runs' figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars.
 
 `make handoff`, after `make signoff`, writes the hand-off views of the block
@@ -204,11 +243,12 @@ orders and a manifest with checksums and the commit. Its checks read the
 views together, compare them with flat timing and hold the pin orders to
 the DEF and the specification's sides; `make handoff-broken` shows each
 check failing on a changed input. The integration notes describe the views.
-`make readme-picture-eco` draws the picture above from ECO 1's routed top. Other
-targets are `make place-tile route-tile gds-tile views-tile`,
-`make place-top route-top gds-top flat-timing-top` and
-`make eco eco-signoff flat-timing-eco eco-compare`. `build/` may be a link
-to a cache folder.
+`make readme-picture-eco2` draws the picture above from ECO 2's routed top.
+Other targets are `make place-tile route-tile gds-tile views-tile`,
+`make place-top route-top gds-top flat-timing-top`,
+`make eco eco-signoff flat-timing-eco eco1-compare` and
+`make eco2-estimate eco2 eco2-signoff flat-timing-eco2 eco-compare eco-causes`.
+`build/` may be a link to a cache folder.
 
 The tools and their versions, and which tool runs each step, are in
 `tools/README.rst`.
