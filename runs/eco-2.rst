@@ -20,8 +20,10 @@ have a smaller drive of the same function. 3,168 cells stay as they are
 because they sit on a clock net, 528 on a reset tree and 475 on a port's
 net. A pin access screen on the routed database then keeps out every
 change that would route a net with a pin within 0.86 um of a clock wire,
-or move a pin within 0.3 um of a clock or reset wire. That leaves 244 of
-the 412 cells and about 2,300 of the 4,457 buffers named by the repair.
+or move a pin within 0.3 um of a clock or reset wire. That keeps out 168
+of the 412 cells and 1,982 of the 4,457 buffers named by the repair, and
+leaves 244 cells and 2,475 buffers (the screen's log counts the 2,150
+together).
 
 .. code-block:: text
 
@@ -290,5 +292,5 @@ Not done
 Buffers were taken out only one to a net and only where the choice's
 timing of the joined net showed room, and cells were resized only within
 the router's reach, so more area is left than was taken: the screen kept
-2,150 candidates out for pins beside clock wires. The power figure is one
+168 cells and 1,982 buffers out for pins beside clock or reset wires. The power figure is one
 workload's at one corner.
