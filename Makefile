@@ -188,3 +188,4 @@ $(SYNTH_TOP_DIR)/equivalence.pass: $(SYNTH_TOP_DIR)/equivalence.stamp
 
 include eco/eco.mk
 include eco/eco2.mk
+include derivative/derivative.mk

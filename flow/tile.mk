@@ -45,8 +45,9 @@ TOP_ARRANGEMENT := TOP_COLUMNS=3 TOP_CHANNEL=40 TOP_EDGE=2 TOP_ASPECT=1.6
 # row of SRAMs (136.97 um) and a south strip, sized in the top's floorplan.
 # Pins run west to east: feed, clock and reset, configuration, sums with the
 # read data flag, scan.
+TILE_SPINE ?= 315
 TILE_FLOORPLAN := SYNTH_NETLIST=$(TILE)/synth/synth.v PLACE_SITE=CoreSite \
-  CORE_UTILIZATION=58 AREA_GROWTH=0.083 CORE_MARGIN=7.5 $(TOP_ARRANGEMENT) TOP_SPINE=315 \
+  CORE_UTILIZATION=58 AREA_GROWTH=0.083 CORE_MARGIN=7.5 $(TOP_ARRANGEMENT) TOP_SPINE=$(TILE_SPINE) \
   SCAN_TWINS='$(SCAN_TWINS)' PIN_LAYER=Metal4 PIN_SIZE='0.20 1.00' PIN_GROUP_GAP=4 \
   PIN_GROUPS='{feed_data* feed_beat* feed_valid feed_start feed_advance} {clk rst_n scan_en} {cfg_write cfg_read cfg_addr* cfg_wdata*} {sum_data* sum_valid cfg_rvalid} {scan_in* scan_out*}'
 

@@ -44,6 +44,7 @@ TOP_TIMING := FAST_LIB_FILES='$(call cell_lib,$(FAST_CORNER)) $(TOP_SRAM_FAST_LI
 # outline). The expected cell area after the tree and repairs (scan flops
 # included, plus 20%) and the SRAMs are reported against the 53% target of
 # what the tiles leave.
+TOP_FLOORPLAN_SCRIPT ?= flow/top/floorplan.tcl
 TOP_FLOORPLAN := SYNTH_NETLIST=$(TOP_NETLIST) PLACE_SITE=CoreSite $(TOP_ARRANGEMENT) \
   CORE_UTILIZATION=53 AREA_GROWTH=0.20 SCAN_TWINS='$(SCAN_TWINS)'
 
@@ -85,10 +86,10 @@ route-top: $(TOP)/6_route.odb
 final-top: $(TOP)/final.def $(TOP)/reports/final.png
 gds-top: $(TOP)/final.gds
 
-$(TOP_STAMPS)/1_floorplan: $(TOP_NETLIST) $(TOP_INPUTS) flow/top/floorplan.tcl FORCE
+$(TOP_STAMPS)/1_floorplan: $(TOP_NETLIST) $(TOP_INPUTS) $(TOP_FLOORPLAN_SCRIPT) FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(TOP_LAYOUT) $(TOP_FLOORPLAN) $(LAYOUT_VERSION))
 $(TOP)/1_floorplan.odb: $(TOP_STAMPS)/1_floorplan
-	$(TOP_LAYOUT) $(TOP_FLOORPLAN) $(call run_layout,flow/top/floorplan.tcl,$(TOP)/1_floorplan.log)
+	$(TOP_LAYOUT) $(TOP_FLOORPLAN) $(call run_layout,$(TOP_FLOORPLAN_SCRIPT),$(TOP)/1_floorplan.log)
 	cat $(TOP)/reports/floorplan.txt
 
 $(TOP_STAMPS)/2_scan: $(TOP)/1_floorplan.odb $(TOP_INPUTS) flow/top/scan.tcl FORCE

@@ -1,0 +1,60 @@
+# Six-beam derivative: ECO 1's sources at six beams, the tile and the top laid out in outlines of their own
+
+DERIVATIVE := $(BUILD)/derivative
+DERIVATIVE_SRC := $(DERIVATIVE)/src
+DERIVATIVE_STAMPS := $(DERIVATIVE)/stamps
+DERIVATIVE_PATCHES := eco/firings.patch derivative/six_beams.patch
+TILE6 := $(BUILD)/mbf_tile6
+TOP6 := $(BUILD)/mbf_top6
+TILE6_SIGNOFF := signoff/mbf_tile6.toml
+TOP6_SIGNOFF := signoff/mbf_top6.toml
+
+# patched sources
+# The frozen sources are copied, ECO 1's patch and the six-beam patch are
+# applied in that order, and the bench's case files are written again by
+# the model for six beams. The design files for sign-off point into the
+# copy: build/derivative/design.json for the top and tile_design.json for
+# the tile, both generated here.
+$(DERIVATIVE_STAMPS)/src: $(ECO_SOURCES) designs/mbf_tile.json $(DERIVATIVE_PATCHES) eco/design.py FORCE
+	@$(call stamp,$(filter-out FORCE,$^))
+$(DERIVATIVE)/design.json: $(DERIVATIVE_STAMPS)/src
+	rm -rf $(DERIVATIVE_SRC)
+	mkdir -p $(DERIVATIVE_SRC)
+	cp --parents $(ECO_SOURCES) designs/mbf_tile.json $(DERIVATIVE_SRC)
+	for patch in $(DERIVATIVE_PATCHES); do patch -d $(DERIVATIVE_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	cd $(DERIVATIVE_SRC) && $(PYTHON) model/mbf_cases.py --beams 6 > $(abspath $(DERIVATIVE))/cases.log
+	tail -n 1 $(DERIVATIVE)/cases.log
+	$(PYTHON) eco/design.py --design designs/mbf_tile.json --source $(DERIVATIVE_SRC) --output $(DERIVATIVE)/tile_design.json
+	$(PYTHON) eco/design.py --design design.json --source $(DERIVATIVE_SRC) --output $@
+$(DERIVATIVE)/tile_design.json: $(DERIVATIVE)/design.json
+
+.PHONY: derivative-src
+derivative-src: $(DERIVATIVE)/design.json
+
+# tile
+# The tile's stage scripts and settings in a folder of their own, with a
+# spine that makes three tiles as wide as the die allows (doc/plan.rst,
+# "Six-beam derivative"). The tile's RTL is the same as the released one's.
+TILE6_MAKE := $(MAKE) --no-print-directory TILE=$(TILE6) TILE_SPINE=550 TILE_SIGNOFF=$(TILE6_SIGNOFF)
+.PHONY: tile6 views-tile6
+tile6: $(DERIVATIVE)/design.json
+	$(TILE6_MAKE) gds-tile
+views-tile6: tile6
+	$(TILE6_MAKE) views-tile
+
+# top synthesis
+# The top's script and settings on the patched RTL, with the derivative
+# tile's views.
+DERIVATIVE_RTL := $(addprefix $(DERIVATIVE_SRC)/,$(TOP_RTL))
+DERIVATIVE_SYNTH_DIR := $(DERIVATIVE)/synth
+DERIVATIVE_SYNTH_VIEWS := $(subst $(BUILD)/mbf_tile/,$(TILE6)/,$(TOP_SYNTH_VIEWS))
+DERIVATIVE_SYNTH = $(subst $(BUILD)/mbf_tile/,$(TILE6)/,$(subst SYNTH_OUT=$(SYNTH_TOP_DIR),SYNTH_OUT=$(DERIVATIVE_SYNTH_DIR),$(subst \
+  SYNTH_RTL='$(TOP_RTL)',SYNTH_RTL='$(DERIVATIVE_RTL)',$(TOP_SYNTH))))
+.PHONY: synth-top6
+synth-top6: $(DERIVATIVE_SYNTH_DIR)/synth.v
+
+$(DERIVATIVE_STAMPS)/synth: $(DERIVATIVE)/design.json views-tile6 tools/synth.tcl FORCE
+	@$(call stamp,$(DERIVATIVE_RTL) $(DERIVATIVE_SYNTH_VIEWS) tools/synth.tcl,$(DERIVATIVE_SYNTH) $(SYNTHESIS_VERSION))
+$(DERIVATIVE_SYNTH_DIR)/synth.v: $(DERIVATIVE_STAMPS)/synth
+	mkdir -p $(@D)
+	$(DERIVATIVE_SYNTH) $(call run_synthesis,$(DERIVATIVE_SYNTH_DIR)/synth.log)
