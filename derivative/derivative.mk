@@ -58,3 +58,19 @@ $(DERIVATIVE_STAMPS)/synth: $(DERIVATIVE)/design.json views-tile6 tools/synth.tc
 $(DERIVATIVE_SYNTH_DIR)/synth.v: $(DERIVATIVE_STAMPS)/synth
 	mkdir -p $(@D)
 	$(DERIVATIVE_SYNTH) $(call run_synthesis,$(DERIVATIVE_SYNTH_DIR)/synth.log)
+
+# top
+# The top's stage scripts and settings with the six-tile floorplan, the
+# derivative's netlist and the derivative tile's views, in a folder of
+# their own.
+TOP6_MAKE := $(TILE6_MAKE) TOP=$(TOP6) TOP_NETLIST=$(DERIVATIVE_SYNTH_DIR)/synth.v \
+  TOP_FLOORPLAN_SCRIPT=flow/top6/floorplan.tcl TOP_SIGNOFF=$(TOP6_SIGNOFF) \
+  TOP_GLOBAL_PLACE="$(TOP_GLOBAL_PLACE) REGION_PORTS='u_capture afe_* u_collector ser_*'" \
+  TILE_SIGNOFF_OUT=$(BUILD)/signoff/mbf_tile6 TOP_SIGNOFF_OUT=$(BUILD)/signoff/mbf_top6
+.PHONY: place-top6 route-top6 top6
+place-top6: $(DERIVATIVE_SYNTH_DIR)/synth.v
+	$(TOP6_MAKE) place-top
+route-top6: $(DERIVATIVE_SYNTH_DIR)/synth.v
+	$(TOP6_MAKE) $(TOP6)/6_1_global_route.odb
+top6: $(DERIVATIVE_SYNTH_DIR)/synth.v
+	$(TOP6_MAKE) gds-top

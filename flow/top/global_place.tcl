@@ -71,6 +71,42 @@ if {[llength $synchronizer_nets] != 2} {
 }
 set_dont_touch $synchronizer_nets
 
+# unit regions
+# A region that the floorplan drew for a unit is named after it, and the
+# unit's cells join it here, after scan has replaced the flops. So do the
+# buffers of the ports that REGION_PORTS gives the unit, which would
+# otherwise spill out of a full region into the next strip.
+set region_ports [expr {[info exists ::env(REGION_PORTS)] ? $::env(REGION_PORTS) : {}}]
+foreach region [$block getRegions] {
+  set unit [regsub {_region$} [$region getName] ""]
+  set group [odb::dbGroup_create $region ${unit}_group]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string equal -length [string length $unit.] $unit. [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  set buffers 0
+  foreach {port_unit pattern} $region_ports {
+    if {$port_unit ne $unit} {
+      continue
+    }
+    foreach port [get_ports $pattern] {
+      foreach iterm [[$block findNet [get_full_name $port]] getITerms] {
+        lappend members [$iterm getInst]
+        incr buffers
+      }
+    }
+  }
+  if {![llength $members]} {
+    error "no cell of $unit for [$region getName]"
+  }
+  foreach inst [lsort -unique $members] {
+    $group addInst $inst
+  }
+  puts "[$region getName]: [llength [lsort -unique $members]] cells, $buffers of them port buffers"
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # tie-offs

@@ -1,0 +1,304 @@
+# Six-beam top floorplan: two rows of three tiles around a spine of two facing SRAM rows and three strips
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_NAME)
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+source $::env(FLOW_DIR)/top/macros.tcl
+
+# site
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+# tiles
+# The first TOP_COLUMNS tiles in name order form the north row, which the
+# RTL feeds from the north strip's repeater, and the others the south row.
+set tile_master [$db findMaster mbf_tile]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set tiles [instances_of mbf_tile]
+set columns $::env(TOP_COLUMNS)
+if {[llength $tiles] != 2 * $columns} {
+  error "[llength $tiles] tiles: the floorplan holds $columns in each row"
+}
+set north_tiles [lrange $tiles 0 [expr {$columns - 1}]]
+set south_tiles [lrange $tiles $columns end]
+require_pins_on_bottom_edge $tile_master
+
+# SRAMs
+# Banks are the SRAMs in name order. Banks 0 to 3 (lanes 0 and 1) form the
+# north row and banks 4 to 7 (lanes 2 and 3) the south row, each in bank
+# order from west to east.
+set sram_master [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+set srams [instances_of [$sram_master getName]]
+if {[llength $srams] != 8} {
+  error "[llength $srams] SRAMs, eight expected"
+}
+set north_srams [lrange $srams 0 3]
+set south_srams [lrange $srams 4 7]
+require_pins_on_bottom_edge $sram_master
+
+# margins
+# Channels and the tile rows' distance from the die's edge as in the
+# five-tile top.
+set channel $::env(TOP_CHANNEL)
+set edge $::env(TOP_EDGE)
+# Strip heights, from the nets that cross the busiest cut of each strip,
+# at 4 tracks per um (Metal3 and Metal5 at 0.85 of a 0.42 um pitch). The
+# north strip carries the feed from its repeater to the north tiles (110
+# bits), the configuration bus (36), the sums of the west and middle tiles
+# on their way east (68) and the AXI slave's request and response (about
+# 80), about 300 nets, and it keeps 10 um halos on both sides.
+set north_strip 72.0
+# The south strip has the same without the AXI side.
+set south_strip 64.0
+# The centre strip gets the rest of the spine. It holds capture and
+# demodulation at its west end, the write and read registers of all eight
+# banks with their tie cells, the feeder and the delay registers in its
+# middle, and the collector at its east end.
+set centre_strip_min 100.0
+# Each SRAM row is crossed only in its gaps, on Metal2 and Metal4, at 2.8
+# tracks per um. The middle gap takes the feed to its strip's repeater
+# (110 nets), the configuration bus to the strip's tiles (36 and a write
+# and read strobe each) and, in the north row, the AXI side between the
+# slave and the registers (about 80), about 230 nets in all. The rows'
+# ends and middle gap, stacked over each other, also give the centre
+# strip's three units a column each, across both rows and the centre
+# strip: capture and demodulation at the west end beside the AFE pins,
+# the feeder in the middle gap and the collector at the east end beside the
+# serializer pins, which there takes the north tiles' sums from the north
+# strip and the south tiles' from the south strip without crossing a row.
+# The spaces between the two SRAMs of each half keep what the halos need.
+set west_end 110.0
+set west_spacing 20.0
+set middle_gap_min 120.0
+set east_spacing 20.0
+set east_end 150.0
+# A feed repeater's region holds its 110 flops at about half the rows.
+set repeater_length 300.0
+# cells keep this far from every macro, for pin access and edge rules
+set halo 10.0
+
+# cells to place
+# Synthesized area with every flop counted as its scan twin, grown by what
+# the clock tree and the repairs will add.
+set twins [dict create {*}[string map {= " "} $::env(SCAN_TWINS)]]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[dict exists $twins [$master getName]]} {
+    set master [$db findMaster [dict get $twins [$master getName]]]
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set expected_area [expr {$cell_area * (1.0 + $::env(AREA_GROWTH))}]
+set sram_area [expr {8 * $sram_width * $sram_height}]
+
+# die
+# The tile rows set the width: tiles, channels and edges, each a whole
+# number of sites. The height is exactly the width over the aspect, which
+# with whole 0.48 um sites and an aspect of 1.6 lies on the manufacturing
+# grid.
+set tile_pitch [snap_down [expr {$tile_width + $channel}] $site_width]
+set tiles_x [snap_up $edge $site_width]
+set die_width [expr {2 * $tiles_x + ($columns - 1) * $tile_pitch + $tile_width}]
+set die_height [expr {round($die_width * $dbu / $::env(TOP_ASPECT)) / double($dbu)}]
+if {abs($die_width - $::env(TOP_ASPECT) * $die_height) > 0.5 / $dbu} {
+  error [format "die of %.3f x %.3f um is not at the aspect %s" $die_width $die_height $::env(TOP_ASPECT)]
+}
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+
+cell_tracks
+routing_layers
+
+# tile rows
+# The north row is in R0 and the south row in MX, so that every tile's pins
+# face the spine. The west tile of each row is mirrored east to west
+# besides (MY in the north row, R180 in the south row), which turns its
+# feed pins, the west end of its pin row, towards the middle of the die.
+set south_tiles_y [snap_up $edge $row_height]
+set north_tiles_y [snap_down [expr {$die_height - $edge - $tile_height}] $row_height]
+set middle_x [expr {$die_width / 2}]
+for {set column 0} {$column < $columns} {incr column} {
+  set x [expr {$tiles_x + $column * $tile_pitch}]
+  set west [expr {$x + $tile_width / 2 < $middle_x - $site_width}]
+  place_macro -macro_name [lindex $north_tiles $column] -location [list $x $north_tiles_y] \
+    -orientation [expr {$west ? "MY" : "R0"}] -exact
+  place_macro -macro_name [lindex $south_tiles $column] -location [list $x $south_tiles_y] \
+    -orientation [expr {$west ? "R180" : "MX"}] -exact
+}
+set spine_bottom [expr {$south_tiles_y + $tile_height}]
+set spine_top $north_tiles_y
+
+# SRAM rows
+# The north row is in R0 with its pins facing south and the south row in
+# MX with its pins facing north, so both face the centre strip. The rows
+# have the same gaps, so the middle gaps stand over each other and the feed
+# leaves the feeder for both repeaters on the same line.
+set north_srams_y [snap_down [expr {$spine_top - $north_strip - $sram_height}] $row_height]
+set south_srams_y [snap_up [expr {$spine_bottom + $south_strip}] $row_height]
+set centre_strip [expr {$north_srams_y - $south_srams_y - $sram_height}]
+if {$centre_strip < $centre_strip_min} {
+  error [format "centre strip of %.2f um, at least %.2f um needed" $centre_strip $centre_strip_min]
+}
+set west_pitch [snap_up [expr {$sram_width + $west_spacing}] $site_width]
+set east_pitch [snap_up [expr {$sram_width + $east_spacing}] $site_width]
+set west_half_x [snap_up $west_end $site_width]
+set east_half_x [snap_down [expr {$die_width - $east_end - $east_pitch - $sram_width}] $site_width]
+set middle_gap [expr {$east_half_x - $west_half_x - $west_pitch - $sram_width}]
+if {$middle_gap < $middle_gap_min} {
+  error [format "middle gap of the SRAM rows is %.2f um, at least %.2f um needed" $middle_gap $middle_gap_min]
+}
+foreach row [list $north_srams $south_srams] y [list $north_srams_y $south_srams_y] orientation {R0 MX} {
+  for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$column < 2 ? $west_half_x + $column * $west_pitch : $east_half_x + ($column - 2) * $east_pitch}]
+    place_macro -macro_name [lindex $row $column] -location [list $x $y] -orientation $orientation -exact
+  }
+}
+
+# keep-outs
+# The channels between the tiles are kept free of cells: the north ones
+# carry only the north pins' nets, with the AXI slave in the strip below
+# them, and the south ones lie away from all logic.
+set north_channels {}
+for {set column 1} {$column < $columns} {incr column} {
+  set channel_west [expr {$tiles_x + ($column - 1) * $tile_pitch + $tile_width}]
+  set channel_east [expr {$tiles_x + $column * $tile_pitch}]
+  lappend north_channels [list $channel_west $channel_east]
+  foreach {bottom top} [list $north_tiles_y $die_height 0 $spine_bottom] {
+    odb::dbBlockage_create $block [expr {round($channel_west * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round($channel_east * $dbu)}] [expr {round($top * $dbu)}]
+  }
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# regions
+# A region holds the cells of one unit, which must stay inside it, and the
+# placer keeps every other cell out, so regions stay off the centre strip
+# beside the banks, where the banks' registers sit at their pins. The end
+# columns take capture and the collector. Each strip's feed repeater gets
+# the strip's stretch over the middle gap, and each tile's sum return
+# register the stretch of its strip under the tile's sum pins. Without
+# these, both sat in the centre strip, and the north feed and the sums
+# crossed the SRAM rows in the narrow spaces between their halves. The
+# feeder gets none: its address logic sits best spread towards the banks
+# that it reads, and the placer centres the rest on the middle gap by
+# itself. Held in the middle gap, a read address's select drove 1.2 mm of
+# wire to bank 0 and missed setup by 2.9 ns. Each region is named after
+# its unit, whose cells join it at global placement, once scan has
+# replaced the flops.
+set rows_bottom $south_srams_y
+set rows_top [expr {$north_srams_y + $sram_height}]
+set rows_east [expr {$east_half_x + $east_pitch + $sram_width}]
+set middle_west [expr {$west_half_x + $west_pitch + $sram_width}]
+set repeater_west [expr {($middle_west + $east_half_x - $repeater_length) / 2}]
+set repeater_east [expr {$repeater_west + $repeater_length}]
+set north_strip_box [list [expr {$rows_top + $halo}] [expr {$spine_top - $halo}]]
+set south_strip_box [list [expr {$spine_bottom + $halo}] [expr {$rows_bottom - $halo}]]
+set unit_regions [list \
+  u_capture [list 0.0 $rows_bottom $west_half_x $rows_top] \
+  u_collector [list $rows_east $rows_bottom $die_width $rows_top] \
+  u_repeater_north [list $repeater_west [lindex $north_strip_box 0] $repeater_east [lindex $north_strip_box 1]] \
+  u_repeater_south [list $repeater_west [lindex $south_strip_box 0] $repeater_east [lindex $south_strip_box 1]]]
+foreach tile $tiles {
+  set west $die_width
+  set east 0.0
+  foreach iterm [[$block findInst $tile] getITerms] {
+    if {[string match {sum_*} [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set west [expr {min($west, [microns [$box xMin]])}]
+      set east [expr {max($east, [microns [$box xMax]])}]
+    }
+  }
+  set strip [expr {$tile in $north_tiles ? $north_strip_box : $south_strip_box}]
+  lappend unit_regions [regsub {u_tile$} $tile u_return] [list $west [lindex $strip 0] $east [lindex $strip 1]]
+}
+foreach {unit box} $unit_regions {
+  set region [odb::dbRegion_create $block ${unit}_region]
+  lassign $box west south east north
+  odb::dbBox_create $region [expr {round($west * $dbu)}] [expr {round($south * $dbu)}] \
+    [expr {round($east * $dbu)}] [expr {round($north * $dbu)}]
+  $region setRegionType INCLUSIVE
+  puts [format "region of %s: (%.2f, %.2f) to (%.2f, %.2f) um" $unit {*}$box]
+}
+
+# pins
+# AFE pins on the west edge and serializer pins on the east edge, both
+# beside the centre strip, where capture and the collector are, each in bit
+# order. The north pins sit right over the channels between the north
+# tiles, so their nets drop straight down the channel: the AXI write side
+# and the scan inputs over the first, the read side with the clocks,
+# resets and the rest of scan over the last.
+set centre_strip_edge [format "%.2f-%.2f" [expr {$south_srams_y + $sram_height}] $north_srams_y]
+set first_channel [format "top:%.2f-%.2f" {*}[lindex $north_channels 0]]
+set last_channel [format "top:%.2f-%.2f" {*}[lindex $north_channels end]]
+
+set west_pins [concat [bits_in_order afe_data] [get_ports {afe_valid afe_gate}]]
+set east_pins [concat [bits_in_order ser_data] [get_ports {ser_valid ser_first}]]
+set write_pins [get_ports {s_axi_aw* s_axi_w* s_axi_b* scan_in*}]
+set read_pins [get_ports {s_axi_ar* s_axi_r* clk aclk rst_n aresetn scan_en scan_mode scan_out*}]
+set sided [lmap port [concat $west_pins $east_pins $write_pins $read_pins] { get_full_name $port }]
+foreach port [get_ports *] {
+  if {[get_full_name $port] ni $sided} {
+    error "port [get_full_name $port] has no side"
+  }
+}
+
+set_io_pin_constraint -pin_names $west_pins -region left:$centre_strip_edge
+set_io_pin_constraint -pin_names $east_pins -region right:$centre_strip_edge
+set_io_pin_constraint -pin_names $write_pins -region $first_channel
+set_io_pin_constraint -pin_names $read_pins -region $last_channel
+set_io_pin_constraint -pin_names $west_pins -group -order
+set_io_pin_constraint -pin_names $east_pins -group -order
+# The grid puts a TopMetal1 pair in each channel, 4 um straps 4 um apart
+# from 4 um west of the channel's centre line, and its via stacks reach
+# down to the rails at the die's edge. That stretch of each channel's edge,
+# with 4 um to either side, is kept free of pins, which would short to them.
+set excluded {}
+foreach span $north_channels {
+  set centre [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+  lappend excluded -exclude [format "top:%.2f-%.2f" [expr {$centre - 8.0}] [expr {$centre + 12.0}]]
+}
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$excluded
+
+# summary
+set tile_area [expr {[llength $tiles] * $tile_width * $tile_height}]
+set free_area [expr {$die_width * $die_height - $tile_area}]
+set channel_width [expr {$tile_pitch - $tile_width}]
+set summary [open $reports/floorplan.txt w]
+puts $summary [format "synthesized cells, scan   %10.0f um2" $cell_area]
+puts $summary [format "expected after growth     %10.0f um2 (+%.0f%%)" $expected_area [expr {100 * $::env(AREA_GROWTH)}]]
+puts $summary [format "die                       %10.2f x %.2f um, aspect %.3f" \
+  $die_width $die_height [expr {$die_width / $die_height}]]
+puts $summary [format "tiles                     %d of %.2f x %.2f um, %d north and %d south, channels %.2f um" \
+  [llength $tiles] $tile_width $tile_height [llength $north_tiles] [llength $south_tiles] $channel_width]
+puts $summary [format "spine                     %10.2f um: north strip %.2f, SRAM row %.2f, centre strip %.2f, SRAM row %.2f, south strip %.2f" \
+  [expr {$spine_top - $spine_bottom}] [expr {$spine_top - $north_srams_y - $sram_height}] $sram_height \
+  $centre_strip $sram_height [expr {$south_srams_y - $spine_bottom}]]
+puts $summary [format "SRAM rows                 west end %.2f, west space %.2f, middle gap %.2f (%.2f to %.2f), east space %.2f, east end %.2f um" \
+  $west_half_x [expr {$west_pitch - $sram_width}] $middle_gap [expr {$west_half_x + $west_pitch + $sram_width}] \
+  $east_half_x [expr {$east_pitch - $sram_width}] [expr {$die_width - $east_half_x - $east_pitch - $sram_width}]]
+puts $summary [format "utilization               %10.1f%% expected (cells and SRAMs over %.0f um2)" \
+  [expr {100 * ($expected_area + $sram_area) / $free_area}] $free_area]
+close $summary
+
+save_checkpoint 1_floorplan
