@@ -60,12 +60,21 @@ $(DERIVATIVE_SYNTH_DIR)/synth.v: $(DERIVATIVE_STAMPS)/synth
 	$(DERIVATIVE_SYNTH) $(call run_synthesis,$(DERIVATIVE_SYNTH_DIR)/synth.log)
 
 # top
+# Recovery on the global routes, by ECO 2's rules: a cell takes a smaller
+# drive where every pin that the change touches keeps a tenth of the
+# period and the selection's margin of setup slack and the flow's hold
+# margin; cells on clock nets, reset trees and ports, registers and macros
+# keep theirs.
+TOP6_RECOVERY := RECOVER_SETUP_LIMIT=0.75 RECOVER_SETUP_MARGIN=0.1 \
+  RECOVER_RESET_ROOTS='rst_n aresetn u_reset_core.u_bypass/X u_reset_axi.u_bypass/X'
+
 # The top's stage scripts and settings with the six-tile floorplan, the
 # derivative's netlist and the derivative tile's views, in a folder of
 # their own.
 TOP6_MAKE := $(TILE6_MAKE) TOP=$(TOP6) TOP_NETLIST=$(DERIVATIVE_SYNTH_DIR)/synth.v \
   TOP_FLOORPLAN_SCRIPT=flow/top6/floorplan.tcl TOP_SIGNOFF=$(TOP6_SIGNOFF) \
   TOP_GLOBAL_PLACE="$(TOP_GLOBAL_PLACE) REGION_PORTS='u_capture afe_* u_collector ser_*'" \
+  TOP_GLOBAL_ROUTE="$(TOP_GLOBAL_ROUTE) $(TOP6_RECOVERY)" \
   TILE_SIGNOFF_OUT=$(BUILD)/signoff/mbf_tile6 TOP_SIGNOFF_OUT=$(BUILD)/signoff/mbf_top6
 .PHONY: place-top6 route-top6 top6
 place-top6: $(DERIVATIVE_SYNTH_DIR)/synth.v
@@ -74,3 +83,34 @@ route-top6: $(DERIVATIVE_SYNTH_DIR)/synth.v
 	$(TOP6_MAKE) $(TOP6)/6_1_global_route.odb
 top6: $(DERIVATIVE_SYNTH_DIR)/synth.v
 	$(TOP6_MAKE) gds-top
+
+# sign-off and the project's own checks
+# The tile's and the top's sign-off runs, then the floorplan and scan
+# targets of both routed levels, the scan shift through every chain and
+# flat timing across the levels, each by the shipped levels' recipes on the
+# derivative's folders.
+.PHONY: signoff-tile6 signoff-top6 check-floorplan-tile6 check-floorplan-top6 scan-shift-tile6 scan-shift-top6 \
+  flat-timing-top6
+signoff-tile6: tile6
+	$(TILE6_MAKE) views-tile
+	signoff run $(TILE6_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff-tile6.log
+	tail -n 1 $(BUILD)/signoff-tile6.log | grep -q '^SIGNOFF PASS'
+
+signoff-top6: top6
+	signoff run $(TOP6_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff-top6.log
+	tail -n 1 $(BUILD)/signoff-top6.log | grep -q '^SIGNOFF PASS'
+
+check-floorplan-tile6: tile6
+	$(TILE6_MAKE) check-floorplan-tile
+
+check-floorplan-top6: top6
+	$(TOP6_MAKE) check-floorplan-top-final
+
+scan-shift-tile6: tile6
+	$(TILE6_MAKE) scan-shift-tile
+
+scan-shift-top6: top6
+	$(TOP6_MAKE) scan-shift-top
+
+flat-timing-top6: top6
+	$(TOP6_MAKE) flat-timing-top

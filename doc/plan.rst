@@ -1185,3 +1185,185 @@ holds each mode's and corner's worst setup and hold slack to no more than
 way (``make eco2-recovery-check``). The same check on ECO 1's top, with
 the cells of its worst path named as resized, must fail
 (``make eco2-recovery-check-broken``).
+
+Six-beam derivative (mbf_top6)
+------------------------------
+
+The block that ships has five tiles, because five came nearest the planned
+cell count (see Sizing). The derivative is the planned six-beam block, with
+the same function, ports, register map, clocks, modes, port budgets and
+targets, six tiles and 24 sums per frame. It carries ECO 1's function
+(FIRINGS at 0x00C and ID 0x4D424602), and software tells the two blocks
+apart by BEAMS, which reads 6 here. Its RTL is the frozen RTL with ECO 1's
+patch and then ``derivative/six_beams.patch``, which sets NUM_BEAMS to 6,
+applied by make to a copy. The modules are still ``mbf_top`` and
+``mbf_tile``, so the released testbench runs on it unchanged, with case
+files that the model writes again for six beams. The released tile and
+top, ECO 1 and ECO 2 keep their sources, scripts and layouts.
+
+Each subarray's group takes three beats on ``ser_data`` (beams 0 and 1, 2
+and 3, 4 and 5), so a frame has 12 busy beats of 16, the beam pages run to
+0x700, and beam 5 leaves at L + 2, the same last-sum latency as beam 4 in
+the shipped block. The interface specification has a section on these
+differences.
+
+The derivative has two sign-off levels of its own, ``mbf_tile6`` and
+``mbf_top6``, with the shipped levels' clocks, modes, port prefixes and
+bench figures.
+
+Tile outline
+~~~~~~~~~~~~
+
+With the released 983.04 x 786.24 um tile, 53% and 1.6:1 fix the die at
+about 3,239 x 2,024 um, and the spine between the tile rows at about
+445 um. Two SRAM rows take 274 um of it, which leaves about 171 um for
+three strips, where the shipped block needed 180 um for two strips with
+four banks and the feeder outside the spine. Each um of spine costs 0.18
+points of utilization, so the die can't grow into it. A tile as wide as
+the die allows moves that height into the spine.
+
+The tile is hardened again by the tile's stage scripts in a wider, shorter
+outline, with the same core area at 58% (740,569 um2, from Main sizes) and
+its pins on the long south edge, which faces the spine. The tile's
+floorplan derives the core from the spine that the top needs, as for the
+shipped tile. At a spine of 550 um it takes 190 rows and the narrowest
+width on the site grid that leaves the top that spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - result
+   * - tile core
+     - 190 rows of 3.78 um, 2,159 sites of 0.48 um
+     - 1,036.32 x 718.20 um, 744,285 um2 (740,569 needed)
+   * - tile outline
+     - core with margins of 7.68 um and 7.56 um
+     - 1,051.68 x 733.32 um (771,218 um2)
+   * - die width
+     - 3 x 1,051.68 + 2 x 39.84 + 2 x 2.40
+     - 3,239.52 um
+   * - die height
+     - 3,239.52 / 1.6
+     - 2,024.70 um (6.559 mm2)
+   * - tile rows
+     - south row one row above the die's edge, north row 341 rows up
+     - y = 3.78 and 1,288.98 um
+   * - spine
+     - 1,288.98 - 3.78 - 733.32
+     - 551.88 um
+   * - area outside the tiles
+     - 6,559,056 - 6 x 771,218 um2
+     - 1.932 mm2
+
+The top's cells and SRAMs take about 1.017 mm2 (1.009 mm2 with five tiles,
+plus about 8,000 um2 for the sixth tile's repeaters, copies and return
+registers), which is 52.6% of the area outside the tiles.
+
+Floorplan
+~~~~~~~~~
+
+Two rows of three tiles face each other across the spine, the north row in
+R0 and the south row in MX, with the west tile of each row mirrored east to
+west besides (MY and R180), as in the shipped floorplan. The spine holds,
+from north to south:
+
+* the north strip, with the north tiles' advance copies, their sum return
+  registers under each tile's sum pins, the north feed repeater over the
+  middle gap and the AXI slave under the channels,
+* banks 0 to 3 in one row in R0, pins facing south,
+* the centre strip, with the write and read registers of all eight banks
+  at their pins, the feeder and the delay registers in the middle,
+* banks 4 to 7 in one row in MX, pins facing north,
+* the south strip, with the south tiles' advance copies, return registers
+  and feed repeater.
+
+Both SRAM rows have the same gaps, so their ends and middle gaps stand
+over each other and form three columns across the rows and the centre
+strip. Capture and demodulation take the west column beside the AFE pins,
+and the collector the east column beside the serializer pins, where the
+north tiles' sums arrive from the north strip and the south tiles' from the
+south strip without crossing a row. The feed leaves the feeder for both
+repeaters through the middle gaps. AXI, clock, reset and scan pins stay on
+the north edge over the channels between the north tiles.
+
+Each strip's height comes from the nets that cross its busiest cut, at
+4 tracks per um (Metal3 and Metal5 at 0.85 of a 0.42 um pitch), counted
+from the netlist's buses before the first placement. The SRAM rows are
+crossed only in their gaps, on Metal2 and Metal4 at 2.8 tracks per um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets that cross it
+     - height or width
+   * - north strip, between the middle gap and the west tiles' feed pins
+     - feed to two tiles (110), configuration bus (40), the west and
+       middle tiles' sums on their way east (68), AXI and clock, reset and
+       scan nets from the channels (about 60), about 280
+     - 74.71 um
+   * - centre strip, between the banks' west and middle halves
+     - capture's lane data to the east banks (52) and the beat and frame
+       counts, read data of the four west banks to the feeder (128), read
+       and write addresses (48), about 240, with the registers and tie
+       cells of both rows' banks at their pins
+     - 138.97 um
+   * - south strip, between the middle gap and the east tile's feed pins
+     - feed to one tile (110), configuration bus (40), the west and middle
+       tiles' sums (68), about 220
+     - 64.26 um
+   * - middle gap of each row
+     - feed to the strip's repeater (110), configuration bus (40), and in
+       the north row the AXI request and response (about 80)
+     - 127.57 um
+   * - west and east ends
+     - capture's and the collector's columns
+     - 110.40 and 150.13 um
+
+The spaces between the two SRAMs of each half are 20.05 um, two halos,
+and nothing needs to cross there. The channels between the tiles are
+39.84 um and kept free of cells.
+
+Regions hold the units whose place the data flow fixes: capture and the
+collector in their columns, each feed repeater in a 300 um stretch of its
+strip over the middle gap, and each tile's sum return register under the
+tile's sum pins. The placer keeps other cells out of a region, so no
+region lies beside the banks, whose registers must sit at their pins. The
+feeder has none: its address logic sits best spread towards the banks
+that it reads, and the placer centres the rest on the middle gap.
+
+Timing, clocks and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The feed still reaches its farthest tile pins about 1.6 mm from the
+feeder, through one repeater register per strip. The advance register is
+copied once per tile at its pins, now six copies. The clk tree is balanced
+to the six tiles' views, with the handoff gap held to 0.15 ns as in the
+shipped block.
+
+The trial placement put the six-tile block at 6 x 20,280 + 10,931 =
+132,611 cells. On the workload we expect about 6 x 23.7 mW for the tiles,
+about 26 mW for the top's own cells and about 21.6 mW for the SRAMs, so
+about 190 mW, or 158 mA per rail at 1.2 V. These are estimates until the
+derivative's sign-off measures them, and no power budget is set. The
+static drop is shared 1.5% to the tile and 1.5% to the top as in the
+shipped block, and the grid is the shipped top's, which places a TopMetal1
+pair in every channel.
+
+Flow and test
+~~~~~~~~~~~~~
+
+The tile's and the top's stage scripts run with the derivative's outlines
+and settings, in build folders of their own, and the six-tile floorplan is
+a script of its own (``flow/top6/floorplan.tcl``). The derivative's flow
+recovers area and power after timing repair where slack allows, since ECO
+2 showed that the top's flow keeps every upsized cell, by ECO 2's rules: a
+cell keeps a smaller drive only with a tenth of the period of setup slack
+at the slow corner in both modes and the hold margin at the fast corner,
+and no cell on a clock or reset net is touched.
+
+Scan has eight top chains, each through the top and then the same chain
+of all six tiles, the north row from west to east and then the south row
+from east to west.

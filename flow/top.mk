@@ -126,7 +126,8 @@ $(TOP)/5_clock_tree.odb: $(TOP_STAMPS)/5_clock_tree
 	$(TOP_LAYOUT) $(TOP_TIMING) $(TOP_CLOCK) $(call run_layout,flow/top/clock_tree.tcl,$(TOP)/5_clock_tree.log)
 	cat $(TOP)/reports/5_clock_tree_figures.txt
 
-$(TOP_STAMPS)/6_1_global_route: $(TOP)/5_clock_tree.odb $(TOP_INPUTS) $(TOP_HOLD_INPUTS) flow/top/global_route.tcl FORCE
+$(TOP_STAMPS)/6_1_global_route: $(TOP)/5_clock_tree.odb $(TOP_INPUTS) $(TOP_HOLD_INPUTS) flow/top/global_route.tcl \
+  flow/top/recover.tcl FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(TOP_LAYOUT) $(TOP_TIMING) $(TOP_CLOCK) $(TOP_GLOBAL_ROUTE) $(LAYOUT_VERSION))
 $(TOP)/6_1_global_route.odb: $(TOP_STAMPS)/6_1_global_route
 	$(TOP_LAYOUT) $(TOP_TIMING) $(TOP_CLOCK) $(TOP_GLOBAL_ROUTE) \

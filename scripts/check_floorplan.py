@@ -43,7 +43,8 @@ TOP_SIDES = [
 # Orientations of the top's macros: tiles R0 in the north row and MX in the
 # south row, mirrored east to west besides west of the die's middle (MY and
 # R180), so that their feed pins face the middle; SRAMs R0 in the spine and
-# R0 over MX in the bay's pairs.
+# R0 over MX in facing pairs, in the bay or, in the six-tile top, as the
+# spine's two rows.
 TILE_ORIENTATIONS = {
     ("north", False): "R0",
     ("north", True): "MY",
@@ -366,17 +367,16 @@ def check_macros(level, design, masters, sites, target, faults, figures):
         faults.append("the tile rows overlap, and leave no spine")
         return None
 
-    # SRAMs: R0 in the spine with pins to the south strip, and in the bay
-    # pairs of R0 over MX with their pin edges facing across a channel
+    # SRAMs: R0 in the spine with pins to the strip below, and elsewhere,
+    # or under an R0 row in the spine, pairs of R0 over MX with their pin
+    # edges facing across a channel or strip
     srams = [b for b in boxes if b["kind"] == "sram"]
     for sram in srams:
         bx0, by0, bx1, by1 = sram["box"]
         if sram["orient"] not in SRAM_ORIENTATIONS:
             faults.append(f"SRAM {sram['name']} is in {sram['orient']}, not R0 or MX")
             continue
-        if spine[0] <= (by0 + by1) / 2 <= spine[1]:
-            if sram["orient"] != "R0":
-                faults.append(f"SRAM {sram['name']} in the spine is in {sram['orient']}, not R0")
+        if spine[0] <= (by0 + by1) / 2 <= spine[1] and sram["orient"] == "R0":
             continue
         if sram["orient"] == "MX":
             facing = [o for o in srams if o["orient"] == "R0" and o["box"][1] >= by1 and overlaps(bx0, bx1, o["box"][0], o["box"][2])]
@@ -387,7 +387,7 @@ def check_macros(level, design, masters, sites, target, faults, figures):
             facing.sort(key=lambda o: -o["box"][3])
             gap = (facing[0]["box"][3], by0) if facing else None
         if not facing:
-            faults.append(f"SRAM {sram['name']} in the bay ({sram['orient']}) has no SRAM facing its pins")
+            faults.append(f"SRAM {sram['name']} ({sram['orient']}) has no SRAM facing its pins")
             continue
         between = [b["name"] for b in boxes if b is not sram and b is not facing[0]
                    and overlaps(bx0, bx1, b["box"][0], b["box"][2]) and overlaps(gap[0], gap[1], b["box"][1], b["box"][3])]

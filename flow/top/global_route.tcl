@@ -61,11 +61,15 @@ repair_routed_clock_skew $::env(CLOCK_MAX_SKEW)
 
 # timing on the routes
 # Cells that the repairs add or move are routed again at the end of the
-# incremental session.
+# incremental session. Where RECOVER_SETUP_LIMIT is set, cells then give
+# back drive that their paths don't need.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(RECOVER_SETUP_LIMIT)]} {
+  source $::env(FLOW_DIR)/top/recover.tcl
+}
 detailed_placement
 global_route -end_incremental
 
