@@ -35,7 +35,7 @@ derivative-src: $(DERIVATIVE)/design.json
 # The tile's stage scripts and settings in a folder of their own, with a
 # spine that makes three tiles as wide as the die allows (doc/plan.rst,
 # "Six-beam derivative"). The tile's RTL is the same as the released one's.
-TILE6_MAKE := $(MAKE) --no-print-directory TILE=$(TILE6) TILE_SPINE=550 TILE_SIGNOFF=$(TILE6_SIGNOFF)
+TILE6_MAKE := $(MAKE) --no-print-directory DERIVATIVE_INNER=1 TILE=$(TILE6) TILE_SPINE=550 TILE_SIGNOFF=$(TILE6_SIGNOFF)
 .PHONY: tile6 views-tile6
 tile6: $(DERIVATIVE)/design.json
 	$(TILE6_MAKE) gds-tile
@@ -114,3 +114,19 @@ scan-shift-top6: top6
 
 flat-timing-top6: top6
 	$(TOP6_MAKE) flat-timing-top
+
+# hand-off
+# The derivative's views in a folder of their own, by the shipped block's
+# recipes and checks; make handoff and make handoff-broken take in the
+# derivative's too.
+HANDOFF6_MAKE := $(TOP6_MAKE) HANDOFF=$(BUILD)/handoff6 HANDOFF_LAYOUT=$(TOP6) \
+  HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/mbf_top6 HANDOFF_SIGNOFF_TILE=$(BUILD)/signoff/mbf_tile6
+.PHONY: handoff6 handoff6-broken
+handoff6: top6
+	$(HANDOFF6_MAKE) $(BUILD)/handoff6/MANIFEST.txt
+handoff6-broken: handoff6
+	$(HANDOFF6_MAKE) handoff-broken
+ifeq ($(DERIVATIVE_INNER),)
+handoff: handoff6
+handoff-broken: handoff6-broken
+endif

@@ -590,3 +590,107 @@ specification, or is listed as open.
        and every own check passed; the case generator counts and prints
        the rounding ties.
      - The README's status and the case files' headers.
+
+Review of the six-beam derivative
+---------------------------------
+
+The derivative changes the architecture, so its section of the plan was
+reviewed before its layout work by one reviewer who had only the
+requirements, the plan with the shipped block's measured figures, and the
+derivative's limits. The reviewer worked the tile's outline, the die, the
+spine, the strips and gaps, utilization, latency with three beats per
+group, the feed and the advance to six tiles, the clock and power plans
+and scan through the plan and found them to hold, apart from the rows
+below. D1 to D3 were found in the first study of the derivative, D4 to D8
+in this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 35 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - test or run
+   * - D1
+     - high
+     - With the released 983.04 x 786.24 um tile, 53% and 1.6:1 fix the die
+       at about 3,239 x 2,024 um and the spine at about 445 um, which
+       leaves about 171 um for three strips. The shipped block needed
+       180.55 um for two strips with four banks and the feeder outside the
+       spine, and three strips need about 255 um by its busiest cuts. Each
+       um more of spine costs 0.18 points of utilization.
+     - The tile is hardened again as ``mbf_tile6``, at the same core area
+       and 58% but 1,051.68 x 733.32 um, so that three tiles fill the die's
+       width and the spine grows to 551.88 um with 277.94 um of strips.
+     - ``mbf_tile6`` sign-off; the floorplan record (run record
+       top6-floorplan-1) with the nets counted across each strip cut; its
+       global route with no overflow; the floorplan check at 53%.
+   * - D2
+     - low
+     - The die goal was 6,600,000 um2, 25,000 um2 over its own
+       derivation, so a die at 51.8% passed it.
+     - The goal is the die at which the estimated top sits at the
+       floorplan check's floor of 52% (6,580,000 um2 with the
+       ``mbf_tile6`` outline). The 1.6:1 shape is held by the floorplan
+       check, since sign-off has no aspect figure.
+     - ``mbf_top6`` sign-off goal; floorplan check.
+   * - D3
+     - low
+     - The power estimate (about 168 mW) left out the SRAMs, about 21.6 mW
+       on the shipped block's workload, so the chip would plan its supply
+       drop on 140 mA per rail instead of about 158 mA.
+     - About 190 mW and 158 mA per rail, marked as estimates until the
+       derivative's sign-off measures them.
+     - ``mbf_top6`` sign-off power on the workload; integration notes.
+   * - D4
+     - medium
+     - The recovery was said to follow ECO 2's rules but stated them more
+       weakly: hold at the fast corner only, while the SRAM inputs need
+       their hold at the slow corner (a path at +0.20 ns fast and +0.10 ns
+       slow, made 0.14 ns faster at slow, ends at -0.04 ns), the limit
+       without ECO 2's margin, and no word on the cells that a resized cell
+       drives or on synchronizers, lockup latches and SRAMs.
+     - The plan states the rules in full: 0.75 + 0.1 ns of setup and the
+       hold margin (or the slack that was there) on every pin that a change
+       touches, drivers and loads included, with the slow and fast corners
+       both loaded; registers, macros and cells on clock, reset and port
+       nets keep their cells.
+     - The recovery's report of worst slack before and after (run record
+       top6-route-1); ``mbf_top6`` sign-off slack at every corner; flat
+       timing.
+   * - D5
+     - low
+     - The plan reused the grid with the shipped TopMetal1 pitch of
+       73.06 um, the old tile pitch over 14; over the new tile pitch of
+       1,091.52 um a pair would land 4.38 um off the second channel's
+       centre, 0.38 um past the stretch kept clear of pins.
+     - The grid script derives the pitch from the tile pitch (77.97 um)
+       and centres a pair on a channel, and the plan says so. In the
+       routed top the pairs' centre lines are 0.06 um and 0 um from the two
+       channels' centres, inside the pins' keep-off.
+     - ``mbf_top6`` grid, DRC and LVS at sign-off; floorplan check of the
+       pins.
+   * - D6
+     - low
+     - The plan gave only the last sum's latency; counted per sum, beams
+       leave at L, L + 1 and L + 2, and a spread of 2 against the goal's 0.
+     - No change in the design. The plan says that the bench's latency
+       figure is the largest latency of any sum and its spread is that of
+       L, as the locked figure names define them.
+     - ``mbf_tile6`` and ``mbf_top6`` bench: latency 21 cycles, spread 0.
+   * - D7
+     - low
+     - The tile's locked limits hold no port budgets, although the top's
+       floorplan depends on the tile's 3.0, 1.5 and 1.5 ns.
+     - No change: ``signoff/mbf_tile6.toml`` carries the same port budgets
+       as the shipped tile's configuration, and sign-off judges them.
+     - ``mbf_tile6`` sign-off slack at the ports; flat timing.
+   * - D8
+     - low
+     - The derivative keeps the cell names ``mbf_top`` and ``mbf_tile``
+       with other outlines, so two blocks' views share names.
+     - A chip carries one of the two blocks. The integration notes name
+       each block's views and say that a chip with both would rename one.
+     - Integration notes; the derivative's hand-off in a folder of its own.

@@ -1204,7 +1204,9 @@ top, ECO 1 and ECO 2 keep their sources, scripts and layouts.
 Each subarray's group takes three beats on ``ser_data`` (beams 0 and 1, 2
 and 3, 4 and 5), so a frame has 12 busy beats of 16, the beam pages run to
 0x700, and beam 5 leaves at L + 2, the same last-sum latency as beam 4 in
-the shipped block. The interface specification has a section on these
+the shipped block. As there, the bench's latency figure is the largest
+latency of any sum (L + 2) and its spread is that of L, which must be the
+same for every group. The interface specification has a section on these
 differences.
 
 The derivative has two sign-off levels of its own, ``mbf_tile6`` and
@@ -1349,20 +1351,33 @@ about 26 mW for the top's own cells and about 21.6 mW for the SRAMs, so
 about 190 mW, or 158 mA per rail at 1.2 V. These are estimates until the
 derivative's sign-off measures them, and no power budget is set. The
 static drop is shared 1.5% to the tile and 1.5% to the top as in the
-shipped block, and the grid is the shipped top's, which places a TopMetal1
-pair in every channel.
+shipped block. The grid is the shipped top's script, which sets the
+TopMetal1 pitch to the tile pitch over 14 (1,091.52 / 14 = 77.97 um here,
+73.06 um in the shipped top) and centres a pair on a channel, so every
+channel holds a pair, and the north pins keep off its stretch of the
+channel's edge.
 
 Flow and test
 ~~~~~~~~~~~~~
 
 The tile's and the top's stage scripts run with the derivative's outlines
 and settings, in build folders of their own, and the six-tile floorplan is
-a script of its own (``flow/top6/floorplan.tcl``). The derivative's flow
-recovers area and power after timing repair where slack allows, since ECO
-2 showed that the top's flow keeps every upsized cell, by ECO 2's rules: a
-cell keeps a smaller drive only with a tenth of the period of setup slack
-at the slow corner in both modes and the hold margin at the fast corner,
-and no cell on a clock or reset net is touched.
+a script of its own (``flow/top6/floorplan.tcl``).
+
+The derivative's flow recovers area and power after the last timing repair
+on the global routes, since ECO 2 showed that the top's flow keeps every
+upsized cell. It follows ECO 2's rules. A cell that is not a register or a
+macro, and has no pin on a clock net, a reset tree or a port's net, may
+take a smaller drive of the same function, in place, largest saving first.
+The change stays only if every pin that it touches (the cell's own, the
+drivers of its inputs and the loads of its outputs) keeps the setup limit
+of a tenth of the period plus ECO 2's margin, 0.75 + 0.1 ns, and the flow's
+hold margin of 0.1 ns, or the hold slack it had where that was less, with
+the slow and the fast corner both loaded. Synchronizers and lockup latches
+are registers on clock nets, and SRAMs and tiles are macros, so none of
+them changes. The stage reports the worst setup and hold slack before and
+after, and the routed top is judged by sign-off and by flat timing like
+every other layout.
 
 Scan has eight top chains, each through the top and then the same chain
 of all six tiles, the north row from west to east and then the south row
