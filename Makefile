@@ -109,9 +109,11 @@ assertion-faults:
 # follows with its sign-off run, the flat timing that ECO 2 is compared
 # with, its comparison with the frozen top, the four-state reset check of
 # the patched RTL and the FIRINGS wrap. ECO 2 on ECO 1's top, the block
-# that ships, ends it with its sign-off run, its own rules, the own checks
-# and its comparison with ECO 1. Every step runs; a level counts as passed
-# only with the verdict SIGNOFF PASS.
+# that ships, follows with its sign-off run, its own rules, the own checks
+# and its comparison with ECO 1. The six-beam derivative ends it: its tile
+# and top to GDS, their sign-off runs, and the own checks of both levels
+# and of its patched RTL. Every step runs; a level counts as passed only
+# with the verdict SIGNOFF PASS.
 SIGNOFF_THREADS := 8
 # --record writes the run's figures to runs/signoff.csv, --release applies
 # the release bars
@@ -120,7 +122,9 @@ SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan-tile check-floorplan-t
   scan-shift-tile scan-shift-top flat-timing-top xcheck model-test \
   eco-signoff flat-timing-eco eco1-compare xcheck-eco firings-wrap firings-wrap-broken \
   eco2-signoff eco2-recovery-check eco2-recovery-check-broken check-floorplan-eco2 scan-shift-eco2 \
-  flat-timing-eco2 eco-compare
+  flat-timing-eco2 eco-compare \
+  signoff-tile6 signoff-top6 check-floorplan-tile6 check-floorplan-top6 scan-shift-tile6 scan-shift-top6 \
+  flat-timing-top6 xcheck-derivative
 .PHONY: signoff signoff-tile signoff-top check-floorplan-top-final
 signoff:
 	@passed=0; failed=0; \

@@ -63,9 +63,11 @@ $(DERIVATIVE_SYNTH_DIR)/synth.v: $(DERIVATIVE_STAMPS)/synth
 # Recovery on the global routes, by ECO 2's rules: a cell takes a smaller
 # drive where every pin that the change touches keeps a tenth of the
 # period and the selection's margin of setup slack and the flow's hold
-# margin; cells on clock nets, reset trees and ports, registers and macros
-# keep theirs.
+# margin, with the constraints' 5% derate, and its output nets keep within half
+# the Liberty's capacitance and transition limits; cells on clock nets,
+# reset trees and ports, registers and macros keep theirs.
 TOP6_RECOVERY := RECOVER_SETUP_LIMIT=0.75 RECOVER_SETUP_MARGIN=0.1 \
+  RECOVER_MAX_CAPACITANCE=0.3 RECOVER_MAX_TRANSITION=2.5074 RECOVER_RULE_SHARE=0.5 \
   RECOVER_RESET_ROOTS='rst_n aresetn u_reset_core.u_bypass/X u_reset_axi.u_bypass/X'
 
 # The top's stage scripts and settings with the six-tile floorplan, the
@@ -130,3 +132,8 @@ ifeq ($(DERIVATIVE_INNER),)
 handoff: handoff6
 handoff-broken: handoff6-broken
 endif
+
+# The picture of the derivative's routed top beside the README's
+.PHONY: readme-picture-top6
+readme-picture-top6: top6
+	$(TOP6_MAKE) README_PICTURE=runs/mbf_top6_routed.png readme-picture

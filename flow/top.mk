@@ -175,9 +175,10 @@ $(TOP)/reports/final.png: $(TOP)/final.def flow/picture.tcl
 	$(call top_picture,$(TOP)/final.def,$@)
 
 # The README's picture of the routed top, drawn small and kept in runs/
+README_PICTURE ?= runs/mbf_top_routed.png
 .PHONY: readme-picture
 readme-picture: $(TOP)/final.def flow/picture.tcl
-	IMAGE_WIDTH=800 $(call top_picture,$(TOP)/final.def,runs/mbf_top_routed.png)
+	IMAGE_WIDTH=800 $(call top_picture,$(TOP)/final.def,$(README_PICTURE))
 
 # flat timing across the levels
 # Each mode and corner in a session of its own, from the sign-off runs'

@@ -121,14 +121,34 @@ proc worst_slacks {pins} {
   return [list $setup $hold]
 }
 
+# A changed cell's output nets keep within the given share of the
+# Liberty's capacitance and transition limits, because their wires come
+# out longer after the detailed route than the estimate.
+proc within_rules {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::db_to_sta_pin $iterm]
+    if {[get_property [get_nets -of_objects $pin] capacitance] > $::rule_share * $::env(RECOVER_MAX_CAPACITANCE)
+        || [get_property $pin slew_max] > $::rule_share * $::env(RECOVER_MAX_TRANSITION)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # recovery
 # Largest saving first, each cell takes the smallest drive with which every
 # touched pin keeps the setup limit and the margin at the slow corner, and
-# the hold margin (or the hold slack it had, where that was less).
+# the hold margin (or the hold slack it had, where that was less), with
+# the constraints' derate, and its output nets keep within the rules' share.
 set limit [expr {$::env(RECOVER_SETUP_LIMIT) + $::env(RECOVER_SETUP_MARGIN)}]
+set rule_share $::env(RECOVER_RULE_SHARE)
 set area_before [expr {[rsz::design_area] * 1e12}]
 set worst_before [list [worst_slack -max] [worst_slack -min]]
 set resized 0
+set changes {}
 foreach candidate [lsort -real -decreasing -index 2 $candidates] {
   lassign $candidate inst smaller
   set original [$inst getMaster]
@@ -142,7 +162,7 @@ foreach candidate [lsort -real -decreasing -index 2 $candidates] {
   foreach master $smaller {
     replace_cell [sta::db_inst_to_sta $inst] [get_lib_cells */[$master getName]]
     lassign [worst_slacks $pins] setup hold
-    if {$setup >= $limit && $hold >= $hold_floor} {
+    if {$setup >= $limit && $hold >= $hold_floor && [within_rules $inst]} {
       set chosen $master
       break
     }
@@ -151,8 +171,14 @@ foreach candidate [lsort -real -decreasing -index 2 $candidates] {
     replace_cell [sta::db_inst_to_sta $inst] [get_lib_cells */[$original getName]]
   } else {
     incr resized
+    lappend changes [list [$inst getName] [$original getName] [$chosen getName]]
   }
 }
+set file [open $::reports/recovery.txt w]
+foreach change $changes {
+  puts $file [join $change]
+}
+close $file
 puts [format "recovery: %d of %d candidates resized, %d cells kept, cell area %.0f to %.0f um2, worst setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
   $resized [llength $candidates] [llength $kept] $area_before [expr {[rsz::design_area] * 1e12}] \
   [lindex $worst_before 0] [worst_slack -max] [lindex $worst_before 1] [worst_slack -min]]
