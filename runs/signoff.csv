@@ -17,6 +17,24 @@ mbf_tile,setup_slack_ns,0.495711
 mbf_tile,synth_cells,18059
 mbf_tile,timed_endpoints,24592
 mbf_tile,wire_length_um,1.08851e+06
+mbf_tile6,bench_beams,6
+mbf_tile6,bench_latency_cycles,21
+mbf_tile6,bench_latency_spread_cycles,0
+mbf_tile6,bench_sums_per_16_cycles,24
+mbf_tile6,bench_traffic_end_ns,41018
+mbf_tile6,bench_traffic_start_ns,33941
+mbf_tile6,cell_area_um2,432357
+mbf_tile6,core_area_um2,744285
+mbf_tile6,die_area_um2,771218
+mbf_tile6,excepted_endpoints,0
+mbf_tile6,exceptions,2
+mbf_tile6,hold_slack_ns,0.056797
+mbf_tile6,period_ns,7.5
+mbf_tile6,power_mw,24.0458
+mbf_tile6,setup_slack_ns,0.424503
+mbf_tile6,synth_cells,18059
+mbf_tile6,timed_endpoints,24592
+mbf_tile6,wire_length_um,1.10753e+06
 mbf_top,bench_beams,5
 mbf_top,bench_latency_cycles,21
 mbf_top,bench_latency_spread_cycles,0
