@@ -74,5 +74,6 @@ from +0.246 to +0.098 ns at sign-off. Both pass; the run without recovery
 kept more setup slack and less hold slack.
 
 The detailed route ends with 0 router violations, 0 antenna violations and
-0 wiring faults; no antenna diode was needed beyond the 1,181 cells that
-the flow puts at the tiles' pins.
+0 wiring faults. Besides the 1,181 antenna cells that the flow puts at the
+tiles' pins, the antenna repair on the global routes inserted 24 diodes
+for 47 violations.
