@@ -137,3 +137,4 @@ endif
 .PHONY: readme-picture-top6
 readme-picture-top6: top6
 	$(TOP6_MAKE) README_PICTURE=runs/mbf_top6_routed.png readme-picture
+include derivative/checks.mk
