@@ -583,3 +583,53 @@ What is not final
   by new buffers and removed cells (run record eco-1), and ECO 2 moved 967
   of ECO 1's, most of them through coupling to the nets that it routed
   again (run record eco-2). Every path meets timing.
+
+Six-beam derivative
+-------------------
+
+The six-beam derivative is the same block with a sixth beam tile, so it
+forms six beams and sends 24 sums per 16 cycles. Its RTL is release 1.4's
+function at six beams, with ``FIRINGS``. The interface specification lists
+what differs at the ports and registers.
+
+``ID`` reads 0x4D424602 in both blocks, so a chip tells them apart by
+``BEAMS`` (0x008), which reads 5 in release 1.4 and 6 in the derivative.
+Software should read ``BEAMS`` before it writes ``STEER``, because beam 5's
+page (0x700) is unmapped in the five-beam block.
+
+The derivative keeps the module names of the RTL, so its views carry the
+same cell names as release 1.4's, and only the sign-off levels and the
+hand-off folder are named apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.4
+     - six-beam derivative
+   * - top module, LEF macro and GDS cell
+     - ``mbf_top``
+     - ``mbf_top``
+   * - tile module, LEF macro and GDS cell
+     - ``mbf_tile``
+     - ``mbf_tile``
+   * - sign-off level of the top
+     - ``mbf_top_eco2``
+     - ``mbf_top6``
+   * - sign-off level of the tile
+     - ``mbf_tile``
+     - ``mbf_tile6``
+   * - hand-off folder
+     - ``build/handoff``
+     - ``build/handoff6``
+
+The derivative's tile is laid out in an outline of its own, so its
+``mbf_tile`` views differ from release 1.4's although the name is the
+same. The two hand-offs must not be mixed, and a chip that places both
+blocks must rename the cells of one of them.
+
+``build/handoff6`` holds the derivative's GDS with the tiles and fill
+merged, its LEF abstract, Liberty for both modes at three corners, the
+netlists and SPEF of the top and the tile, plain SDC for both modes, the
+AFE and serializer pin orders and a manifest. The figures elsewhere in
+this note are release 1.4's and were not measured on the derivative.

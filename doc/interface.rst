@@ -574,3 +574,77 @@ in a restricted way, and the tile's behaviour outside it is not specified:
   cycle before its ``cfg_write`` and refuses it while a firing is active.
 * ``cfg_addr`` and ``cfg_wdata`` hold the access's element and data in the
   cycle in which ``cfg_write`` or ``cfg_read`` is high.
+
+Six-beam derivative
+-------------------
+
+The six-beam derivative is this block built with NUM_BEAMS = 6. Its top
+drives six copies of the same ``mbf_tile``, and it carries ``FIRINGS``.
+Ports, clocks, resets, the AXI4-Lite slave and every rule above are the
+same, with NUM_BEAMS = 6 wherever the text names it. The following differs
+at the ports and registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - five beams
+     - six beams
+   * - ``BEAMS``
+     - 5
+     - 6
+   * - ``ID``
+     - 0x4D424602
+     - 0x4D424602
+   * - ``STEER`` pages
+     - 0x200 to 0x6FC (beams 0 to 4)
+     - 0x200 to 0x7FC (beams 0 to 5)
+   * - unmapped pages above them
+     - 0x700 to 0xFFC
+     - 0x800 to 0xFFC
+   * - beats of a subarray's group
+     - beams 0 and 1, 2 and 3, then 4 with the upper half 0
+     - beams 0 and 1, 2 and 3, 4 and 5
+   * - busy beats of ``ser_data`` in 16 cycles
+     - 12
+     - 12
+   * - sums per 16 cycles
+     - 20
+     - 24
+   * - last sum of a group
+     - beam 4, at L + 2
+     - beam 5, at L + 2
+
+For example, beam 5's rate and initial phase for element 10 are at
+0x700 + 4 x 10 = 0x728, and an access to 0x800 is answered with SLVERR, as
+one to 0x700 is in the five-beam block.
+
+With the last beat of a subarray on the AFE port in cycle t and no hold,
+its group leaves as follows. L is still 19, so ``latency_cycles`` is 21
+and ``latency_spread_cycles`` 0, as in the five-beam block, and holds delay
+the group as described under "Latency".
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``ser_data[31:0]``
+     - ``ser_data[63:32]``
+     - ``ser_first``
+   * - t + 19
+     - beam 0
+     - beam 1
+     - 1 for subarray 0, else 0
+   * - t + 20
+     - beam 2
+     - beam 3
+     - 0
+   * - t + 21
+     - beam 4
+     - beam 5
+     - 0
+
+In a sustained firing the groups of consecutive subarrays start four
+cycles apart, so each group of three beats is followed by one cycle with
+``ser_valid`` low, and 12 of every 16 cycles carry sums. ``ser_first`` marks
+the first beat of each output frame, which is subarray 0's first beat.
