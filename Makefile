@@ -61,21 +61,65 @@ ci-flow: ci-flow-tile
 # on that placement, the top's constraints on its synthesized netlist, the
 # lock, design, bench and mutant checks of both levels, the four-state reset
 # check, the assertion faults, the lock, design and bench checks of ECO 1
-# on its patched copy, the lock and design checks of ECO 2, and the FIRINGS
-# wrap run with its broken copy. Every step runs, and the summary counts them.
+# on its patched copy, the lock and design checks of ECO 2, the FIRINGS
+# wrap run with its broken copy, and for the six-beam derivative the
+# patched copy, the lock, design and bench checks and the early sign-off
+# of both levels, and the four-state reset check with its broken copy.
 TOP_SIGNOFF ?= signoff/mbf_top.toml
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := model-test ci-flow-tile ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck \
-  assertion-faults ci-signoff-eco ci-signoff-eco2 firings-wrap firings-wrap-broken
+CI_STEPS := ci-signoff-top ci-signoff-tile eco-src derivative-src ci-flow-tile ci-signoff-eco \
+  ci-signoff-top6 ci-signoff-tile6 ci-early-tile6 ci-early-top6 ci-floorplan-tile ci-early-top \
+  assertion-faults model-test xcheck ci-signoff-eco2 firings-wrap firings-wrap-broken \
+  xcheck-derivative xcheck-derivative-broken
+
+# Steps run side by side, at most CI_JOBS at once with CI_THREADS threads
+# each, to fit the machine's 15 cores; the list above starts the longest
+# first. Each step's output goes to a log of its own, printed when the step
+# ends. Every step runs, and the summary counts them.
+CI_JOBS := 5
+CI_THREADS := 3
+CI_LOGS := $(BUILD)/ci
+CI_RESULTS := $(addprefix $(CI_LOGS)/,$(addsuffix .result,$(CI_STEPS)))
+ci_results = $(addprefix $(CI_LOGS)/,$(addsuffix .result,$(1)))
+
+# The four-state runs take the bench's simulator command, which is the same
+# with its threads pinned.
+CI_SETTINGS := THREADS=$(CI_THREADS) SIMULATE_4STATE='$$(SIMULATE_BENCH)'
+
+# order
+# A step waits for the steps that build what it reads. The readers of a
+# patched copy are told not to write it again, because two makes that
+# check its stamp at once can clash.
+$(call ci_results,ci-floorplan-tile): | $(call ci_results,ci-flow-tile)
+$(call ci_results,ci-early-top): | $(call ci_results,ci-floorplan-tile)
+$(call ci_results,ci-early-top6): | $(call ci_results,ci-early-tile6)
+CI_ECO_READERS := $(call ci_results,ci-signoff-eco ci-signoff-eco2 firings-wrap firings-wrap-broken)
+$(CI_ECO_READERS): | $(call ci_results,eco-src)
+$(CI_ECO_READERS): private CI_KEEP = -o $(ECO)/design.json
+CI_DERIVATIVE_READERS := $(call ci_results,ci-signoff-top6 ci-signoff-tile6 ci-early-tile6 ci-early-top6 \
+  xcheck-derivative xcheck-derivative-broken)
+$(CI_DERIVATIVE_READERS): | $(call ci_results,derivative-src)
+$(CI_DERIVATIVE_READERS): private CI_KEEP = -o $(DERIVATIVE)/design.json
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_RESULTS) || true
+	@passed=$$(cat $(CI_RESULTS) 2> /dev/null | grep -cx passed || true); \
+	failed=$$(($(words $(CI_STEPS)) - passed)); \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	  grep -qsx passed $(CI_LOGS)/$$step.result || echo "FAILED: $$step"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+$(CI_LOGS)/%.result:
+	@mkdir -p $(@D); \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j 1 $(CI_KEEP) $(CI_SETTINGS) $* > $(CI_LOGS)/$*.log 2>&1; \
+	then result=passed; else result=failed; fi; \
+	echo "== $* ($$result, $$(($$(date +%s) - start)) s)"; \
+	cat $(CI_LOGS)/$*.log; \
+	echo $$result > $@
 
 .PHONY: model-test ci-floorplan-tile ci-early-top ci-signoff-tile ci-signoff-top xcheck assertion-faults
 model-test:
