@@ -73,18 +73,20 @@ CI_STEPS := ci-signoff-top ci-signoff-tile eco-src derivative-src ci-flow-tile c
   xcheck-derivative xcheck-derivative-broken
 
 # Steps run side by side, at most CI_JOBS at once with CI_THREADS threads
-# each, to fit the machine's 15 cores; the list above starts the longest
-# first. Each step's output goes to a log of its own, printed when the step
-# ends. Every step runs, and the summary counts them.
-CI_JOBS := 5
+# each, to fit the machine's 15 cores. The two mutant runs are the longest
+# and start first, with a thread more. Each step's output goes to a log of
+# its own, printed when the step ends. Every step runs, and the summary
+# counts them.
+CI_JOBS := 4
 CI_THREADS := 3
 CI_LOGS := $(BUILD)/ci
 CI_RESULTS := $(addprefix $(CI_LOGS)/,$(addsuffix .result,$(CI_STEPS)))
 ci_results = $(addprefix $(CI_LOGS)/,$(addsuffix .result,$(1)))
+$(call ci_results,ci-signoff-top ci-signoff-tile): private CI_THREADS := 4
 
 # The four-state runs take the bench's simulator command, which is the same
 # with its threads pinned.
-CI_SETTINGS := THREADS=$(CI_THREADS) SIMULATE_4STATE='$$(SIMULATE_BENCH)'
+CI_SETTINGS = THREADS=$(CI_THREADS) SIMULATE_4STATE='$$(SIMULATE_BENCH)'
 
 # order
 # A step waits for the steps that build what it reads. The readers of a
@@ -112,10 +114,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Each step runs in a make of its own without the job server, so that it
+# builds one thing at a time, as it would alone.
 $(CI_LOGS)/%.result:
 	@mkdir -p $(@D); \
 	start=$$(date +%s); \
-	if $(MAKE) --no-print-directory -j 1 $(CI_KEEP) $(CI_SETTINGS) $* > $(CI_LOGS)/$*.log 2>&1; \
+	if MAKEFLAGS= $(MAKE) --no-print-directory $(MAKEOVERRIDES) $(CI_KEEP) $(CI_SETTINGS) $* > $(CI_LOGS)/$*.log 2>&1; \
 	then result=passed; else result=failed; fi; \
 	echo "== $* ($$result, $$(($$(date +%s) - start)) s)"; \
 	cat $(CI_LOGS)/$*.log; \
