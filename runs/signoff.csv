@@ -56,6 +56,27 @@ mbf_top,sums_per_frame_over_4_per_beam,0
 mbf_top,synth_cells,4630
 mbf_top,timed_endpoints,15829
 mbf_top,wire_length_um,1.9609e+06
+mbf_top6,bench_beams,6
+mbf_top6,bench_latency_cycles,21
+mbf_top6,bench_latency_spread_cycles,0
+mbf_top6,bench_sums_per_16_cycles,24
+mbf_top6,bench_traffic_end_ns,41018
+mbf_top6,bench_traffic_start_ns,33941
+mbf_top6,cell_area_um2,256779
+mbf_top6,core_area_um2,6.55128e+06
+mbf_top6,die_area_um2,6.55906e+06
+mbf_top6,excepted_endpoints,4706
+mbf_top6,exceptions,8
+mbf_top6,hold_slack_ns,0.101904
+mbf_top6,latency_spread_between_runs_cycles,0
+mbf_top6,max_delays_ns,27.5
+mbf_top6,period_ns,7.5
+mbf_top6,power_mw,190.642
+mbf_top6,setup_slack_ns,0.098471
+mbf_top6,sums_per_frame_over_4_per_beam,0
+mbf_top6,synth_cells,4810
+mbf_top6,timed_endpoints,16646
+mbf_top6,wire_length_um,2.28423e+06
 mbf_top_eco1,bench_beams,5
 mbf_top_eco1,bench_latency_cycles,21
 mbf_top_eco1,bench_latency_spread_cycles,0
