@@ -1,11 +1,11 @@
 Six-beam derivative: closure
 ============================
 
-The derivative closed without an ECO. These are the development runs on
-the layouts that commit 2f91dfd builds, unchanged since (tile of run record tile6-outline-1, top of
-run records top6-floorplan-1, run 10, and top6-route-1 with the recovery
-kept to half the Liberty's limits); run record release-1.5 repeats them
-from a clean checkout.
+The derivative closed without an ECO. These are the development runs on the
+layouts that commit 2f91dfd builds, unchanged since (tile of run record
+tile6-outline-1, top of run records top6-floorplan-1, run 10, and
+top6-route-1 with the recovery kept to half the Liberty's limits); run
+record release-1.5 repeats them from a clean checkout.
 
 ``mbf_tile6`` passed every check on its first sign-off run but the record,
 which needs a row in runs/signoff.csv, and then passed whole with
