@@ -40,3 +40,12 @@ release-1.4,2026-12-21,460bbf6,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21
 release-1.4,2026-12-21,460bbf6,mbf_top,sign-off passed,0.348,0.000,0.089,0,0,13469,244802,record release-1.4; release 1.1's top rebuilt by the same make signoff; SIGNOFF PASS (30 checks); own checks passed
 release-1.4,2026-12-21,460bbf6,mbf_top_eco1,sign-off passed,0.374,0.000,0.089,0,0,13588,246905,record release-1.4; intermediate database; SIGNOFF PASS (31 checks); flat timing passed; layout the same as release-1.3's
 release-1.4,2026-12-21,460bbf6,mbf_top_eco2,signed off,0.421,0.000,0.090,0,0,13466,244715,record release-1.4; SIGNOFF PASS (31 checks); --release SIGNOFF PASS (32); own checks passed: utilization 53.46%, recovery check, scan shift, flat timing with handoff clock gap 0.139 ns; make handoff and make handoff-broken passed on ECO 2's top
+tile6-outline-1,2026-12-21,2f91dfd,mbf_tile6,sign-off passed,0.425,0.000,0.057,0,0,21875,432357,record tile6-outline-1; the tile's flow at a 550 um spine: 2159 sites x 190 rows; first run failed only the record (no row yet); SIGNOFF PASS (28 checks) with --record
+top6-floorplan-1,2026-12-21,d3c40c9,mbf_top6,global route (run 1),0.210,0.000,0.100,1870,,13767,250556,record top6-floorplan-1; no regions; collector 900 um west of the serializer pins; sums and feed across the SRAM rows' 60 um spaces
+top6-floorplan-1,2026-12-21,d3c40c9,mbf_top6,global route stopped (runs 4 to 7),,,,,,,,record top6-floorplan-1; regions in the centre strip pushed port buffers and bank registers into the strips; GRT-1285 with 1465 to 1778 nets across the west end
+top6-floorplan-1,2026-12-21,d3c40c9,mbf_top6,global route (run 8),-2.855,-8.479,0.095,3957,,14349,257189,record top6-floorplan-1; feeder region in the middle gap: a read address select drove 1.2 mm of wire
+top6-floorplan-1,2026-12-21,d3c40c9,mbf_top6,global route (run 9),0.622,0.000,0.101,2630,,14500,259572,record top6-floorplan-1; end columns for capture and collector; north feed and sums across the rows' 20 um spaces
+top6-floorplan-1,2026-12-21,d3c40c9,mbf_top6,global route (run 10),0.188,0.000,0.090,374,,14343,257198,record top6-floorplan-1; repeaters and sum return registers in regions of their strips; chosen
+top6-route-1,2026-12-21,5cfb619,mbf_top6,sign-off failed,-0.038,-0.038,,0,,14350,256086,record top6-route-1; recovery by slack alone (382 cells resized); capacitance 305.6 and 301.9 fF over 300 fF; setup miss through a resized buffer on a long wire
+top6-route-1,2026-12-21,2f91dfd,mbf_top6,sign-off (slack and electrical),0.246,0.000,0.033,0,,14346,257298,record top6-route-1; the same layout without recovery; passed
+top6-closure-1,2026-12-21,2f91dfd,mbf_top6,sign-off passed,0.098,0.000,0.102,0,0,14390,256779,record top6-closure-1; recovery within half the Liberty's limits (211 cells resized); SIGNOFF PASS (30 checks) with --record; own checks passed: utilization 52.78%; flat timing with handoff clock gap 0.042 ns
