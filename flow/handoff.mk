@@ -57,7 +57,8 @@ $(HANDOFF)/mbf_top.lef: $(HANDOFF_STAMPS)/lef
 
 # parasitics
 # Sign-off's extraction of a level, where that run is of the same layout;
-# the DEFs are compared without their comment lines. Otherwise the level is
+# the DEFs are compared without their comment lines and placement groups,
+# whose members sign-off's export writes in another order. Otherwise the level is
 # extracted here with the platform's rules, the same for every corner. The
 # source of each file goes into the manifest.
 # $(call handoff_spef,DESIGN,LAYOUT,SIGNOFF,FILE,CORNER)
@@ -69,7 +70,8 @@ $(HANDOFF_STAMPS)/spef_$(1)_$(5): $(2)/final.odb $(2)/final.def \
 $(4): $(HANDOFF_STAMPS)/spef_$(1)_$(5)
 	mkdir -p $(HANDOFF_WORK) $$(@D)
 	if [ -f $(3)/parasitics/$(5).spef ] && [ -f $(3)/layout/final.def ] \
-	  && cmp -s <(grep -v '^#' $(2)/final.def) <(grep -v '^#' $(3)/layout/final.def); then \
+	  && cmp -s <(sed -e '/^#/d' -e '/^GROUPS/,/^END GROUPS/d' $(2)/final.def) \
+	    <(sed -e '/^#/d' -e '/^GROUPS/,/^END GROUPS/d' $(3)/layout/final.def); then \
 	  cp $(3)/parasitics/$(5).spef $$@; \
 	  echo "$$(@F): sign-off extraction in $(3)" | tee $(HANDOFF_WORK)/$$(@F).source; \
 	else \
