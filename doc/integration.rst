@@ -632,4 +632,55 @@ blocks must rename the cells of one of them.
 merged, its LEF abstract, Liberty for both modes at three corners, the
 netlists and SPEF of the top and the tile, plain SDC for both modes, the
 AFE and serializer pin orders and a manifest. The figures elsewhere in
-this note are release 1.4's and were not measured on the derivative.
+this note are release 1.4's; the derivative's own follow.
+
+The derivative's figures below are from run record release-1.5. Its
+outline is 3,239.52 x 2,024.70 um (1.6:1), with the AFE pins on the west
+edge and the serializer pins on the east edge, both beside the centre
+strip between the two SRAM rows, and the AXI, clock, reset and scan pins on
+the north edge over the two channels between the north tiles. The supply
+pins are TopMetal1 straps as in release 1.4, in pairs at a pitch of
+77.97 um (the tile pitch over 14), 42 shapes a net. For flat timing, read
+the tile's SPEF on each of the six tile instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - mean clock arrival at the registers, ``clk``
+     - 2.697 ns
+     - 1.725 ns
+     - 1.155 ns
+   * - mean clock arrival at the registers, ``aclk``
+     - 2.738 ns
+     - 1.732 ns
+     - 1.167 ns
+   * - AFE inputs' slack against their budget, setup and hold
+     - 0.937, 0.383 ns
+     - 2.212, 0.216 ns
+     - 2.959, 0.117 ns
+   * - serializer outputs' slack against their budget, setup and hold
+     - 3.077, 0.420 ns
+     - 3.376, 0.241 ns
+     - 3.551, 0.141 ns
+   * - AXI ports' slack against their budget, setup and hold
+     - 3.302, 0.447 ns
+     - 4.831, 0.254 ns
+     - 5.666, 0.147 ns
+   * - serializer clock-to-output, earliest and latest
+     - 2.881, 3.149 ns
+     - 1.840, 2.011 ns
+     - 1.241, 1.350 ns
+
+On the workload at the typical corner the derivative draws 190.6 mW:
+24.0 mW in each of the six tiles, 21.6 mW in the SRAMs and 24.7 mW in the
+top's own cells, a mean current of about 159 mA in each of ``VDD`` and
+``VSS`` at 1.20 V, against the plan's estimate of 190 mW. Sign-off finds a
+static drop of 0.139% in each tile's grid and 0.191% in the top's, with
+the supply ideal at each level's pins, so the block uses 0.33% of the 3%
+from its TopMetal1 pins down. The AFE inputs keep 0.937 ns of setup slack
+against their budget at the slow corner, 0.52 ns less than release 1.4's;
+the cause was not traced.
