@@ -682,5 +682,7 @@ top's own cells, a mean current of about 159 mA in each of ``VDD`` and
 static drop of 0.139% in each tile's grid and 0.191% in the top's, with
 the supply ideal at each level's pins, so the block uses 0.33% of the 3%
 from its TopMetal1 pins down. The AFE inputs keep 0.937 ns of setup slack
-against their budget at the slow corner, 0.52 ns less than release 1.4's;
-the cause was not traced.
+against their budget at the slow corner, 0.52 ns less than release 1.4's.
+The worst is ``afe_gate``, whose path to capture's drain counter runs
+through logic that synthesis names outside capture, so outside its region,
+and that lies up to 160 um away in the north strip.

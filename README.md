@@ -3,12 +3,16 @@
 Hongze-MBF is a 64-element receive micro-beamformer for one 8x8 patch of a
 3D ultrasound matrix probe. It demodulates the AFE's 12-bit samples to
 complex baseband, delays each element by whole samples in eight two-port
-SRAMs, and forms five receive beams by rotating each element with its own
+SRAMs, and forms its receive beams by rotating each element with its own
 phase accumulator and summing every 4x4 subarray. It runs at 133.33 MHz in
-IHP SG13G2, as a top level (`mbf_top`) holding five copies of one hardened
-beam tile (`mbf_tile`).
+IHP SG13G2, as a top level (`mbf_top`) holding copies of one hardened beam
+tile (`mbf_tile`). Two blocks ship: the five-beam block, with five tiles
+and 20 sums per 16 cycles, and the six-beam derivative, with six tiles in
+outlines of their own and 24 sums per 16 cycles.
 
-![Routed top level: three tiles north, two south around the memory bay, one SRAM row in the spine](runs/mbf_top_routed.png)
+![Routed five-beam top: three tiles north, two south around the memory bay, one SRAM row in the spine](runs/mbf_top_routed.png)
+
+![Routed six-beam top: two rows of three tiles around a spine of two facing SRAM rows](runs/mbf_top6_routed.png)
 
 The plan and specification are in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the design review in `doc/design_review.rst` and the
@@ -16,7 +20,17 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Release 1.4 is the block that ships: release 1.1 with two ECOs on its
+Release 1.5 ships two blocks. The five-beam block is release 1.4's top,
+ECO 2, unchanged; the six-beam derivative is new in release 1.5.
+
+| block | sign-off levels | beams, sums per 16 cycles | commit | signed off |
+|---|---|---|---|---|
+| five-beam (release 1.4's top, ECO 2) | `mbf_tile`, `mbf_top_eco2` | 5, 20 | 460bbf6 (release 1.4), rebuilt byte for byte by release 1.5 | yes, release-1.4 |
+| six-beam derivative | `mbf_tile6`, `mbf_top6` | 6, 24 | RELEASE15 | RELEASE15_SIGNED |
+
+### Five-beam block
+
+Release 1.4 is the five-beam block: release 1.1 with two ECOs on its
 routed top. ECO 1 adds the `FIRINGS` register and changes `ID` (run
 record eco-1); ECO 2 recovers area and power on ECO 1's routed top by
 resizing cells in place and taking out buffers that the flow's repair
@@ -52,6 +66,43 @@ come from release-1.4 unless another run is named.
 | ECO 2 timing | worst slack of every mode and corner within 10 ps of ECO 1's; resized cells and joined nets at a tenth of the period of setup slack and the 0.05 ns hold margin | hold within 0.6 ps everywhere; setup within 4 ps except +47.6 ps (better) at the slow corner in functional mode; every resized cell and joined net within its limits | own recovery check |
 | metal density | a figure for the chip, not a sign-off check of the block | Metal1 to Metal4 at 28.6, 20.2, 24.3 and 29.3%, Activ 33.9%, TopMetal2 empty; the chip's fill brings them to the kit's minimums | density check at the top, make-signoff-5 |
 
+### Six-beam derivative
+
+The derivative is the planned six-beam block: release 1.4's function with
+ECO 1's `FIRINGS` and `ID`, and `NUM_BEAMS` = 6, from a patched copy of the
+frozen RTL (`derivative/`). Its tile is hardened again in a wider, shorter
+outline (`mbf_tile6`) and its top has a floorplan of its own
+(`flow/top6/floorplan.tcl`, `mbf_top6`): two rows of three tiles around a
+spine of two facing SRAM rows, with capture and the collector in the rows'
+end columns. BEAMS reads 6, so software tells the blocks apart. The
+figures are from run record RELEASE15_RECORD.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slow corner | 7.5 ns | setup slack +0.425 ns tile, +0.098 ns top, +0.097 ns flat | sign-off, flat timing |
+| hold, fast corner | 0 ns or more | +0.057 ns tile, +0.102 ns top, +0.097 ns flat | sign-off, flat timing |
+| AXI clock | 15 ns, divided from clk | handoff registers' clocks 0.042 ns (slow) and 0.048 ns (fast) apart in both modes (limit 0.15) | flat timing |
+| scan shift | 25 MHz | +7.932 ns setup, +0.102 ns hold at the top | sign-off, shift mode |
+| beams | 6 | 6, read from BEAMS | bench |
+| throughput | 24 sums per 16 cycles | 24, bit for bit against the model | bench `+test=workload` |
+| latency | at most 32 cycles, one value | 21 for the last beam (L = 19), spread 0 | bench |
+| outline | 1.6:1, at most 6,580,000 um2 (top), 775,000 um2 (tile) | 3,239.52 x 2,024.70 um (1.600, 6,559,056 um2); tile 1,051.68 x 733.32 um (771,218 um2) | sign-off goals, own floorplan check |
+| tile utilization | 58% | 58.09% of a 1,036.32 x 718.20 um core, routed | own floorplan check |
+| top utilization | 53% | 52.78%, routed | own floorplan check |
+| channels | at most 40 um | 39.84 um | own floorplan check |
+| placed cells | about 118,000 planned, 132,611 estimated for six tiles | 145,640: 14,390 at the top and 21,875 in each tile | sign-off |
+| static IR drop | 1.5% per level | 0.139% tile, 0.191% top, fed at the pins | sign-off |
+| scan | 8 chains per tile and top | 8 chains of 504 or 505 flops per tile, 8 of 3,315 to 3,322 through the block, shift simulation passes | own scan shift check |
+| power | about 190 mW estimated | 190.64 mW on the workload: 6 x 24.05 mW tiles, 21.63 mW SRAMs, 24.74 mW the top's own cells | sign-off |
+| DRC, LVS | no violation | none at either level | sign-off |
+
+The derivative's flow recovers area after its last timing repair, by ECO
+2's rules: 211 cells took a smaller drive and 904 um2 came back (run record
+top6-route-1). A first version that checked slack alone left two nets over
+the capacitance limit and a setup miss at sign-off.
+
+### Notes on both blocks
+
 The kit's density rules are rules of a filled chip, read on the whole die
 after the chip's own fill, and the specification fixes no density for the
 block, so the block's sign-off leaves them to the chip. Both levels carry
@@ -73,6 +124,19 @@ use the kit's Liberty views of the macro.
 
 Known weaknesses and open work:
 
+* The derivative's top keeps +0.098 ns of setup at the slow corner, on the
+  core reset's distribution from its synchronizer to the tiles' reset pins,
+  a chain of about 30 repair buffers. The same layout without the area
+  recovery kept +0.246 ns (and +0.033 ns of hold at the fast corner against
+  +0.102 ns), since the recovery's resized cells move the chain's wires
+  (run record top6-route-1).
+* The derivative keeps the cell names `mbf_top` and `mbf_tile`, so its
+  views share names with release 1.4's although its outlines differ. A
+  chip carries one of the two blocks; one with both would rename one
+  (design review, D8).
+* CI runs the derivative tile's early sign-off on its synthesized netlist,
+  as for the top, although CI also places the tile; a placed DEF would
+  check its taps too.
 * ECO 2 moves frozen paths too. `make eco-compare` finds 967 of 67,641
   frozen endpoints more than 10 ps from ECO 1's slack (functional mode,
   slow corner; 366 at the fast corner), and 3 clock nets more than 1 fF
@@ -211,16 +275,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the tile's flow through global placement with
-its constraint, macro and supply checks and an equivalence proof of the
-placed netlist, the floorplan and scan target check, the early sign-off of
-the top's constraints, the sign-off checks lock, design, bench, coverage and
+It runs 20 steps, four at a time with three or four threads each: the
+model's self-test, the tile's flow through global placement with its
+constraint, macro and supply checks and an equivalence proof of the placed
+netlist, the floorplan and scan target check, the early sign-off of the
+top's constraints, the sign-off checks lock, design, bench, coverage and
 mutants at both levels, the four-state reset check, the assertion faults
 (each assertion on the tiles' configuration ports against a copy of the RTL
 that breaks its rule), the lock, design and bench checks of ECO 1 on its
-patched copy, the lock and design checks of ECO 2, and the FIRINGS wrap
-run with its broken copy. It ends with a line counting the steps that
-passed and failed, and takes about 18 minutes.
+patched copy, the lock and design checks of ECO 2, the FIRINGS wrap run
+with its broken copy, and for the six-beam derivative its patched copy,
+the lock, design and bench checks of `mbf_tile6` and `mbf_top6`, their
+early sign-off on the synthesized netlists, and the four-state reset check
+with its broken copy. Each step's log is printed when it ends, and the
+last line counts the steps that passed and failed. It took 711 s on a
+clean clone.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of the
 tile and then of the top, and then the project's own checks (floorplan and
@@ -232,7 +301,10 @@ and runs the four-state reset check of the patched RTL and the FIRINGS
 wrap. Last it applies ECO 2 to ECO 1's routed top, signs it off, runs its
 recovery check (with its broken run), the floorplan, scan shift and flat
 timing checks, and compares it with ECO 1's top (`make eco-compare`). It
-took 101 minutes in release-1.4. `SIGNOFF_ARGS=--record` writes the runs' figures to
+ends with the six-beam derivative: `mbf_tile6` and `mbf_top6` to GDS,
+their sign-off runs, the floorplan, scan shift and flat timing checks of
+both levels and the four-state reset check of its patched RTL. It took
+RELEASE15_MINUTES minutes in release-1.5. `SIGNOFF_ARGS=--record` writes the runs' figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars.
 
 `make handoff`, after `make signoff`, writes the hand-off views of the block
@@ -243,11 +315,16 @@ orders and a manifest with checksums and the commit. Its checks read the
 views together, compare them with flat timing and hold the pin orders to
 the DEF and the specification's sides; `make handoff-broken` shows each
 check failing on a changed input. The integration notes describe the views.
-`make readme-picture-eco2` draws the picture above from ECO 2's routed top.
+The same `make handoff` writes the derivative's views into
+`build/handoff6/`, with the same checks, and `make handoff-broken` shows
+them failing too. `make readme-picture-eco2` and
+`make readme-picture-top6` draw the pictures above from ECO 2's and the
+derivative's routed tops.
 Other targets are `make place-tile route-tile gds-tile views-tile`,
 `make place-top route-top gds-top flat-timing-top`,
 `make eco eco-signoff flat-timing-eco eco1-compare` and
-`make eco2-estimate eco2 eco2-signoff flat-timing-eco2 eco-compare eco-causes`.
+`make eco2-estimate eco2 eco2-signoff flat-timing-eco2 eco-compare eco-causes`
+and, for the derivative, `make tile6 views-tile6 synth-top6 place-top6 route-top6 top6 signoff-tile6 signoff-top6 flat-timing-top6 handoff6`.
 `build/` may be a link to a cache folder.
 
 The tools and their versions, and which tool runs each step, are in
