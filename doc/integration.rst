@@ -685,4 +685,4 @@ from its TopMetal1 pins down. The AFE inputs keep 0.937 ns of setup slack
 against their budget at the slow corner, 0.52 ns less than release 1.4's.
 The worst is ``afe_gate``, whose path to capture's drain counter runs
 through logic that synthesis names outside capture, so outside its region,
-and that lies up to 160 um away in the north strip.
+one gate of which sits in the north strip, about 100 um above the pin's buffer.
