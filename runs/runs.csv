@@ -48,4 +48,4 @@ top6-floorplan-1,2026-12-21,d3c40c9,mbf_top6,global route (run 9),0.622,0.000,0.
 top6-floorplan-1,2026-12-21,d3c40c9,mbf_top6,global route (run 10),0.188,0.000,0.090,374,,14343,257198,record top6-floorplan-1; repeaters and sum return registers in regions of their strips; chosen
 top6-route-1,2026-12-21,5cfb619,mbf_top6,sign-off failed,-0.038,-0.038,,0,,14350,256086,record top6-route-1; recovery by slack alone (382 cells resized); capacitance 305.6 and 301.9 fF over 300 fF; setup miss through a resized buffer on a long wire
 top6-route-1,2026-12-21,2f91dfd,mbf_top6,sign-off (slack and electrical),0.246,0.000,0.033,0,,14346,257298,record top6-route-1; the same layout without recovery; passed
-top6-closure-1,2026-12-21,2f91dfd,mbf_top6,sign-off passed,0.098,0.000,0.102,0,0,14390,256779,record top6-closure-1; recovery within half the Liberty's limits (211 cells resized); SIGNOFF PASS (30 checks) with --record; own checks passed: utilization 52.78%; flat timing with handoff clock gap 0.042 ns
+top6-closure-1,2026-12-21,2f91dfd,mbf_top6,sign-off passed,0.098,0.000,0.102,0,0,14390,256779,record top6-closure-1; recovery within half the Liberty's limits (211 cells resized); SIGNOFF PASS (30 checks) with --record; own checks passed: utilization 52.82%; flat timing with handoff clock gap 0.042 ns

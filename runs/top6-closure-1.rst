@@ -32,7 +32,7 @@ passed on the layout after the fix (30 checks):
      - 3,239.52 x 2,024.70 um (6,559,056 um2), 1.600
    * - utilization (floorplan check)
      - 58.09%
-     - 52.78%
+     - 52.82%
    * - placed cells
      - 21,875
      - 14,390, and 6 x 21,875 in the tiles: 145,640
@@ -61,7 +61,10 @@ passed on the layout after the fix (30 checks):
      - 6 beams, 24 sums per 16 cycles, latency 21, spread 0
      - the same
 
-The project's own checks, on the same layouts:
+The project's own checks, on the same layouts. The development runs of the
+floorplan check and the top's scan shift read the first recovery's layout
+(52.78%), so the figures below are from run record release-1.5, whose
+layouts are these byte for byte:
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +74,7 @@ The project's own checks, on the same layouts:
    * - floorplan and scan targets, tile (``make check-floorplan-tile6``)
      - PASS, 58.09%, 8 chains of 504 or 505 flops
    * - floorplan and scan targets, top (``make check-floorplan-top6``)
-     - PASS, 52.78%, aspect 1.6, widest channel 39.84 um, 8 chains through
+     - PASS, 52.82%, aspect 1.6, widest channel 39.84 um, 8 chains through
        6 tiles each, one lockup latch per chain
    * - scan shift (``make scan-shift-tile6``, ``make scan-shift-top6``)
      - PASS: the tile's 8 chains (4,171 bits compared), and the block's 8

@@ -127,6 +127,7 @@ inside the strip (so a lower bound), against the strips' tracks:
      - 14,343, 257,198 um2
 
 Run 10 is the floorplan that went on to the detailed route (run record
-top6-route-1). Its floorplan check passes at 52.78% routed, with the
+top6-route-1). Its floorplan check passes at 52.82% routed (52.78% with
+the first recovery, which resized more cells), with the
 widest channel 39.84 um, the aspect 1.6 and eight chains through six
 tiles each.
