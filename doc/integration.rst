@@ -640,7 +640,7 @@ edge and the serializer pins on the east edge, both beside the centre
 strip between the two SRAM rows, and the AXI, clock, reset and scan pins on
 the north edge over the two channels between the north tiles. The supply
 pins are TopMetal1 straps as in release 1.4, in pairs at a pitch of
-77.97 um (the tile pitch over 14), 42 shapes a net. For flat timing, read
+77.97 um (the tile pitch over 14), 41 shapes a net. For flat timing, read
 the tile's SPEF on each of the six tile instances.
 
 .. list-table::
@@ -651,29 +651,29 @@ the tile's SPEF on each of the six tile instances.
      - typical
      - fast
    * - mean clock arrival at the registers, ``clk``
-     - 2.697 ns
-     - 1.725 ns
-     - 1.155 ns
+     - 2.795 ns
+     - 1.761 ns
+     - 1.172 ns
    * - mean clock arrival at the registers, ``aclk``
-     - 2.738 ns
-     - 1.732 ns
-     - 1.167 ns
+     - 2.783 ns
+     - 1.726 ns
+     - 1.143 ns
    * - AFE inputs' slack against their budget, setup and hold
-     - 0.937, 0.383 ns
-     - 2.212, 0.216 ns
-     - 2.959, 0.117 ns
+     - 0.746, 0.386 ns
+     - 2.238, 0.208 ns
+     - 3.061, 0.108 ns
    * - serializer outputs' slack against their budget, setup and hold
-     - 3.077, 0.420 ns
-     - 3.376, 0.241 ns
-     - 3.551, 0.141 ns
+     - 3.054, 0.426 ns
+     - 3.383, 0.237 ns
+     - 3.569, 0.134 ns
    * - AXI ports' slack against their budget, setup and hold
-     - 3.302, 0.447 ns
-     - 4.831, 0.254 ns
-     - 5.666, 0.147 ns
+     - 3.086, 0.442 ns
+     - 4.856, 0.237 ns
+     - 5.790, 0.120 ns
    * - serializer clock-to-output, earliest and latest
-     - 2.881, 3.149 ns
-     - 1.840, 2.011 ns
-     - 1.241, 1.350 ns
+     - 2.998, 3.281 ns
+     - 1.896, 2.064 ns
+     - 1.275, 1.375 ns
 
 On the workload at the typical corner the derivative draws 190.6 mW:
 24.0 mW in each of the six tiles, 21.6 mW in the SRAMs and 24.7 mW in the
@@ -681,8 +681,8 @@ top's own cells, a mean current of about 159 mA in each of ``VDD`` and
 ``VSS`` at 1.20 V, against the plan's estimate of 190 mW. Sign-off finds a
 static drop of 0.139% in each tile's grid and 0.191% in the top's, with
 the supply ideal at each level's pins, so the block uses 0.33% of the 3%
-from its TopMetal1 pins down. The AFE inputs keep 0.937 ns of setup slack
-against their budget at the slow corner, 0.52 ns less than release 1.4's.
+from its TopMetal1 pins down. The AFE inputs keep 0.746 ns of setup slack
+against their budget at the slow corner, 0.71 ns less than release 1.4's.
 The worst is ``afe_gate``, whose path to capture's drain counter runs
 through logic that synthesis names outside capture, so outside its region,
 one gate of which sits in the north strip, about 100 um above the pin's buffer.

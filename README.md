@@ -21,12 +21,18 @@ notes for chip integration in `doc/integration.rst`.
 ## Status
 
 Release 1.5 ships two blocks. The five-beam block is release 1.4's top,
-ECO 2, unchanged; the six-beam derivative is new in release 1.5.
+ECO 2, unchanged; the six-beam derivative is new in release 1.5. One
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+07f9ee6 (run record release-1.5) rebuilt the five-beam block's levels byte
+for byte (DEF and netlist) and gave SIGNOFF PASS at all six
+configurations, `signoff run --release` passed at the tile, ECO 2,
+`mbf_tile6` and `mbf_top6`, and every own check passed on both blocks.
+**Both blocks are signed off.**
 
 | block | sign-off levels | beams, sums per 16 cycles | commit | signed off |
 |---|---|---|---|---|
 | five-beam (release 1.4's top, ECO 2) | `mbf_tile`, `mbf_top_eco2` | 5, 20 | 460bbf6 (release 1.4), rebuilt byte for byte by release 1.5 | yes, release-1.4 |
-| six-beam derivative | `mbf_tile6`, `mbf_top6` | 6, 24 | RELEASE15 | RELEASE15_SIGNED |
+| six-beam derivative | `mbf_tile6`, `mbf_top6` | 6, 24 | 07f9ee6 (release 1.5) | yes, release-1.5 |
 
 ### Five-beam block
 
@@ -75,7 +81,7 @@ outline (`mbf_tile6`) and its top has a floorplan of its own
 (`flow/top6/floorplan.tcl`, `mbf_top6`): two rows of three tiles around a
 spine of two facing SRAM rows, with capture and the collector in the rows'
 end columns. BEAMS reads 6, so software tells the blocks apart. The
-figures are from run record RELEASE15_RECORD.
+figures are from run record release-1.5.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -88,7 +94,7 @@ figures are from run record RELEASE15_RECORD.
 | latency | at most 32 cycles, one value | 21 for the last beam (L = 19), spread 0 | bench |
 | outline | 1.6:1, at most 6,580,000 um2 (top), 775,000 um2 (tile) | 3,239.52 x 2,024.70 um (1.600, 6,559,056 um2); tile 1,051.68 x 733.32 um (771,218 um2) | sign-off goals, own floorplan check |
 | tile utilization | 58% | 58.09% of a 1,036.32 x 718.20 um core, routed | own floorplan check |
-| top utilization | 53% | 52.78%, routed | own floorplan check |
+| top utilization | 53% | 52.82%, routed | own floorplan check |
 | channels | at most 40 um | 39.84 um | own floorplan check |
 | placed cells | about 118,000 planned, 132,611 estimated for six tiles | 145,640: 14,390 at the top and 21,875 in each tile | sign-off |
 | static IR drop | 1.5% per level | 0.139% tile, 0.191% top, fed at the pins | sign-off |
@@ -202,6 +208,25 @@ reason in its commit. ECO 1 changes the RTL only through its patch in
 The run records are in `runs/`, with one table of all runs in
 `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
 
+## Release 1.5
+
+Release 1.5 is commit 07f9ee6. Its clean `make signoff` is run record
+release-1.5: SIGNOFF PASS at the tile (28 checks), release 1.1's top (30),
+ECO 1 (31), ECO 2 (31), `mbf_tile6` (28) and `mbf_top6` (30), with 30 of
+30 steps passed, and `signoff run --release` passed at the tile, ECO 2,
+`mbf_tile6` and `mbf_top6`. The five-beam block's DEF files and netlists
+are release 1.4's byte for byte. The derivative's RTL is the frozen RTL
+with ECO 1's patch and `derivative/six_beams.patch`, applied by make to a
+copy in `build/derivative`; its tile is built in `build/mbf_tile6` by the
+tile's scripts with its own spine setting, and its top in `build/mbf_top6`
+by the top's scripts with the floorplan `flow/top6/floorplan.tcl`, with regions
+for capture, the collector, the feed repeaters and the sum return
+registers, and an area recovery after the last timing repair. The
+plan's section "Six-beam derivative (mbf_top6)" gives the arrangement, and
+the run records tile6-outline-1, top6-floorplan-1, top6-clock-1,
+top6-route-1 and top6-closure-1 the runs that decided it. `make handoff`
+writes the derivative's views into `build/handoff6`.
+
 ## Release 1.4
 
 Release 1.4 is commit 460bbf6. Its clean `make signoff` is run record
@@ -304,7 +329,7 @@ timing checks, and compares it with ECO 1's top (`make eco-compare`). It
 ends with the six-beam derivative: `mbf_tile6` and `mbf_top6` to GDS,
 their sign-off runs, the floorplan, scan shift and flat timing checks of
 both levels and the four-state reset check of its patched RTL. It took
-RELEASE15_MINUTES minutes in release-1.5. `SIGNOFF_ARGS=--record` writes the runs' figures to
+154 minutes in release-1.5. `SIGNOFF_ARGS=--record` writes the runs' figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars.
 
 `make handoff`, after `make signoff`, writes the hand-off views of the block
