@@ -49,3 +49,9 @@ top6-floorplan-1,2026-12-21,d3c40c9,mbf_top6,global route (run 10),0.188,0.000,0
 top6-route-1,2026-12-21,5cfb619,mbf_top6,sign-off failed,-0.038,-0.038,,0,,14350,256086,record top6-route-1; recovery by slack alone (382 cells resized); capacitance 305.6 and 301.9 fF over 300 fF; setup miss through a resized buffer on a long wire
 top6-route-1,2026-12-21,2f91dfd,mbf_top6,sign-off (slack and electrical),0.246,0.000,0.033,0,,14346,257298,record top6-route-1; the same layout without recovery; passed
 top6-closure-1,2026-12-21,2f91dfd,mbf_top6,sign-off passed,0.098,0.000,0.102,0,0,14390,256779,record top6-closure-1; recovery within half the Liberty's limits (211 cells resized); SIGNOFF PASS (30 checks) with --record; own checks passed: utilization 52.82%; flat timing with handoff clock gap 0.042 ns
+release-1.5,2026-12-21,07f9ee6,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record release-1.5; clean make signoff with --record; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29); DEF and netlist as release-1.4's
+release-1.5,2026-12-21,07f9ee6,mbf_top,sign-off passed,0.348,0.000,0.089,0,0,13469,244802,record release-1.5; release 1.1's top rebuilt by the same make signoff; SIGNOFF PASS (30 checks); own checks passed; DEF and netlist as release-1.4's
+release-1.5,2026-12-21,07f9ee6,mbf_top_eco1,sign-off passed,0.374,0.000,0.089,0,0,13588,246905,record release-1.5; intermediate database; SIGNOFF PASS (31 checks); DEF and netlist as release-1.4's
+release-1.5,2026-12-21,07f9ee6,mbf_top_eco2,signed off,0.421,0.000,0.090,0,0,13466,244715,record release-1.5; SIGNOFF PASS (31 checks); --release SIGNOFF PASS (32); own checks passed; DEF and netlist as release-1.4's; hand-off passed
+release-1.5,2026-12-21,07f9ee6,mbf_tile6,signed off,0.425,0.000,0.057,0,0,21875,432357,record release-1.5; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29); utilization 58.09%; scan shift passed
+release-1.5,2026-12-21,07f9ee6,mbf_top6,signed off,0.098,0.000,0.102,0,0,14390,256779,record release-1.5; SIGNOFF PASS (30 checks); --release SIGNOFF PASS (31); own checks passed: utilization 52.82%, scan shift, flat timing with handoff clock gap 0.042 ns, four-state reset; hand-off passed
