@@ -1349,7 +1349,10 @@ The trial placement put the six-tile block at 6 x 20,280 + 10,931 =
 132,611 cells. On the workload we expect about 6 x 23.7 mW for the tiles,
 about 26 mW for the top's own cells and about 21.6 mW for the SRAMs, so
 about 190 mW, or 158 mA per rail at 1.2 V. These are estimates until the
-derivative's sign-off measures them, and no power budget is set. The
+derivative's sign-off measures them, and no power budget is set. Release
+1.5 measured 145,640 placed cells (14,390 at the top and 21,875 in each
+tile) and 190.6 mW: 24.0 mW in each tile, 21.6 mW in the SRAMs and 24.7 mW
+in the top's own cells. The
 static drop is shared 1.5% to the tile and 1.5% to the top as in the
 shipped block. The grid is the shipped top's script, which sets the
 TopMetal1 pitch to the tile pitch over 14 (1,091.52 / 14 = 77.97 um here,
