@@ -241,3 +241,4 @@ $(SYNTH_TOP_DIR)/equivalence.pass: $(SYNTH_TOP_DIR)/equivalence.stamp
 include eco/eco.mk
 include eco/eco2.mk
 include derivative/derivative.mk
+include grade/grade.mk

@@ -4,6 +4,7 @@ TOP ?= $(BUILD)/mbf_top
 TOP_STAMPS := $(TOP)/stamps
 TOP_NETLIST ?= $(BUILD)/synth_top/synth.v
 TOP_SDC ?= constraints/mbf_top_func.sdc
+TOP_SDC_DIR ?= constraints
 FAST_CORNER := fast_1p32V_m40C
 TOP_TILE_LEF ?= $(TILE)/views/mbf_tile.lef
 TOP_TILE_LIB ?= $(TILE)/views/mbf_tile_$(SLOW_CORNER).lib
@@ -195,7 +196,7 @@ flat-timing-top:
 	for mode in func shift; do for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
 	  case $$corner in $(SLOW_CORNER)) sram=$(TOP_SRAM_LIB);; *) sram=$(TOP_SRAM_FAST_LIB);; esac; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call cell_lib,$$corner) $$sram" \
-	  FLAT_SDC=constraints/mbf_top_$$mode.sdc \
+	  FLAT_SDC=$(TOP_SDC_DIR)/mbf_top_$$mode.sdc \
 	  FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef \
 	  FLAT_BLOCK=mbf_tile FLAT_BLOCK_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v \
 	  FLAT_BLOCK_SPEF=$(TILE_SIGNOFF_OUT)/parasitics/$$corner.spef FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt \

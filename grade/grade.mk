@@ -1,0 +1,78 @@
+# 150 MHz speed grade of the six-beam block: the derivative's sources with the grade's clocks, its tile and top in outlines of their own
+
+GRADE := $(BUILD)/grade
+GRADE_SRC := $(GRADE)/src
+GRADE_STAMPS := $(GRADE)/stamps
+GRADE_PATCHES := grade/clocks.patch
+TILE6_150 := $(BUILD)/mbf_tile6_150
+TOP6_150 := $(BUILD)/mbf_top6_150
+TILE6_150_SIGNOFF := signoff/mbf_tile6_150.toml
+TOP6_150_SIGNOFF := signoff/mbf_top6_150.toml
+GRADE_SDC := $(GRADE_SRC)/constraints
+
+# patched sources
+# The derivative's patched copy is copied again and the grade's patches
+# are applied to it: the clocks first, then what timing needs. The bench's
+# case files come with the copy, since the function is the derivative's.
+$(GRADE_STAMPS)/src: $(DERIVATIVE)/design.json $(GRADE_PATCHES) eco/design.py FORCE
+	@$(call stamp,$(DERIVATIVE_STAMPS)/src $(filter-out FORCE $(DERIVATIVE)/design.json,$^))
+$(GRADE)/design.json: $(GRADE_STAMPS)/src
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE)
+	cp -r $(DERIVATIVE_SRC) $(GRADE_SRC)
+	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	$(PYTHON) eco/design.py --design $(GRADE_SRC)/designs/mbf_tile.json --source $(GRADE_SRC) --output $(GRADE)/tile_design.json
+	$(PYTHON) eco/design.py --design $(GRADE_SRC)/design.json --source $(GRADE_SRC) --output $@
+$(GRADE)/tile_design.json: $(GRADE)/design.json
+
+.PHONY: grade-src
+grade-src: $(GRADE)/design.json
+
+# tile
+# The tile's stage scripts on the grade's RTL and constraints, in a folder
+# of their own. The inner makes get TILE_RTL already in the copy.
+GRADE_TILE_RTL := $(addprefix $(GRADE_SRC)/,$(patsubst $(GRADE_SRC)/%,%,$(TILE_RTL)))
+TILE6_150_MAKE := $(MAKE) --no-print-directory DERIVATIVE_INNER=1 TILE=$(TILE6_150) TILE_SPINE=550 \
+  TILE_RTL='$(GRADE_TILE_RTL)' TILE_SDC=$(GRADE_SDC)/mbf_tile_func.sdc TILE_SIGNOFF=$(TILE6_150_SIGNOFF)
+.PHONY: tile6-150 views-tile6-150 place-tile6-150
+place-tile6-150: $(GRADE)/design.json
+	$(TILE6_150_MAKE) place-tile
+tile6-150: $(GRADE)/design.json
+	$(TILE6_150_MAKE) gds-tile
+views-tile6-150: tile6-150
+	$(TILE6_150_MAKE) views-tile
+
+# top synthesis
+GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(TOP_RTL))
+GRADE_SYNTH_DIR := $(GRADE)/synth
+GRADE_SYNTH_VIEWS := $(subst $(BUILD)/mbf_tile/,$(TILE6_150)/,$(TOP_SYNTH_VIEWS))
+GRADE_SYNTH = $(subst $(BUILD)/mbf_tile/,$(TILE6_150)/,$(subst SYNTH_OUT=$(SYNTH_TOP_DIR),SYNTH_OUT=$(GRADE_SYNTH_DIR),$(subst \
+  SYNTH_RTL='$(TOP_RTL)',SYNTH_RTL='$(GRADE_RTL)',$(subst SYNTH_SDC=$(TOP_SYNTH_SDC),SYNTH_SDC=$(GRADE_SDC)/mbf_top_func.sdc,$(TOP_SYNTH)))))
+.PHONY: synth-top6-150
+synth-top6-150: $(GRADE_SYNTH_DIR)/synth.v
+
+$(GRADE_STAMPS)/synth: $(GRADE)/design.json views-tile6-150 tools/synth.tcl FORCE
+	@$(call stamp,$(GRADE_RTL) $(GRADE_SDC)/mbf_top_func.sdc $(GRADE_SYNTH_VIEWS) tools/synth.tcl,$(GRADE_SYNTH) $(SYNTHESIS_VERSION))
+$(GRADE_SYNTH_DIR)/synth.v: $(GRADE_STAMPS)/synth
+	mkdir -p $(@D)
+	$(GRADE_SYNTH) $(call run_synthesis,$(GRADE_SYNTH_DIR)/synth.log)
+
+# top
+# The core reset gets a tree of its own from the synchronizer: buffers of
+# growing drive from the leaves up, at most eight loads each.
+GRADE_RESET_TREE := RESET_TREE_ROOT=u_reset_core.u_bypass RESET_TREE_FANOUT=8 \
+  RESET_TREE_CELLS='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16'
+TOP6_150_MAKE := $(TILE6_150_MAKE) TOP=$(TOP6_150) TOP_NETLIST=$(GRADE_SYNTH_DIR)/synth.v \
+  TOP_SDC=$(GRADE_SDC)/mbf_top_func.sdc TOP_SDC_DIR=$(GRADE_SDC) \
+  TOP_FLOORPLAN_SCRIPT=flow/top6/floorplan.tcl TOP_SIGNOFF=$(TOP6_150_SIGNOFF) \
+  TOP_GLOBAL_PLACE="$(TOP_GLOBAL_PLACE) REGION_PORTS='u_capture afe_* u_collector ser_*' REGION_CONES=1" \
+  TOP_STITCH="$(TOP_STITCH) SCAN_END_FLOPS=2" TOP_PLACE="$(TOP_PLACE) $(GRADE_RESET_TREE)" \
+  TOP_CLOCK="$(TOP_CLOCK) SETUP_MARGIN=0.3" TOP_DETAIL_ROUTE="$(TOP_DETAIL_ROUTE) SETUP_MARGIN=0.15" \
+  TILE_SIGNOFF_OUT=$(BUILD)/signoff/mbf_tile6_150 TOP_SIGNOFF_OUT=$(BUILD)/signoff/mbf_top6_150
+.PHONY: place-top6-150 route-top6-150 top6-150
+place-top6-150: $(GRADE_SYNTH_DIR)/synth.v
+	$(TOP6_150_MAKE) place-top
+route-top6-150: $(GRADE_SYNTH_DIR)/synth.v
+	$(TOP6_150_MAKE) $(TOP6_150)/6_1_global_route.odb
+top6-150: $(GRADE_SYNTH_DIR)/synth.v
+	$(TOP6_150_MAKE) gds-top
