@@ -115,7 +115,7 @@ $(TOP)/4_2_stitch.odb: $(TOP_STAMPS)/4_2_stitch
 	$(TOP_LAYOUT) $(TOP_STITCH) $(call run_layout,flow/top/stitch.tcl,$(TOP)/4_2_stitch.log)
 	grep '^scan chains' $(TOP)/4_2_stitch.log
 
-$(TOP_STAMPS)/4_place: $(TOP)/4_2_stitch.odb $(TOP_INPUTS) flow/top/place.tcl FORCE
+$(TOP_STAMPS)/4_place: $(TOP)/4_2_stitch.odb $(TOP_INPUTS) flow/top/place.tcl flow/top/reset_tree.tcl FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(TOP_LAYOUT) $(TOP_PLACE) $(LAYOUT_VERSION))
 $(TOP)/4_place.odb: $(TOP_STAMPS)/4_place
 	$(TOP_LAYOUT) $(TOP_PLACE) $(call run_layout,flow/top/place.tcl,$(TOP)/4_place.log)

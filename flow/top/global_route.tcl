@@ -13,12 +13,16 @@ set antenna [$db findMaster $antenna_master]
 # The tile's abstract states no antenna areas, so the checker can't see
 # that a long top wire into a tile input, or from a tile output into a
 # gate, charges a gate that only a higher metal joins to a diffusion. Each
-# tile input and each gate that a tile drives gets a diode beside it.
+# tile input and each gate that a tile drives gets a diode beside it, also
+# on a net that is kept out of repair.
 proc add_antenna {net x y} {
   set cell [odb::dbInst_create $::block $::antenna tile_antenna_[incr ::antenna_count]]
   $cell setLocation [expr {round($x)}] [expr {round($y)}]
   $cell setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$cell findITerm $::antenna_pin] connect $net
+  $net setDoNotTouch $kept
 }
 set antenna_count 0
 foreach inst [$block getInsts] {

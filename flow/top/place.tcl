@@ -28,6 +28,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers kept: $port_buffers"
 
+# core reset
+# Where RESET_TREE_ROOT names the synchronizer's output cell, the reset gets
+# its own tree before the repairs, which leave it alone.
+if {[info exists ::env(RESET_TREE_ROOT)]} {
+  source $::env(FLOW_DIR)/top/reset_tree.tcl
+}
+
 # design rules and timing
 estimate_parasitics -placement
 repair_design
