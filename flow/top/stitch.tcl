@@ -57,6 +57,15 @@ proc drives_tile {net} {
   return 0
 }
 
+proc drives_clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "GATE"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # flops by clock
 # The chains start in the first clock's domain (aclk), whose flops form a
 # segment of their own that ends in a lockup latch, and go on through the
@@ -199,10 +208,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend sizes [expr {($chain + 1) * [flop_count $first_units] / $chains - $chain * [flop_count $first_units] / $chains}]
 }
 set first_groups [split_by_x $first_units $sizes]
+
+# chain ends
+# With SCAN_END_FLOPS, each chain ends after the tiles on that many of the
+# last domain's flops, the ones nearest its scan output, so that the port's
+# wire starts at a flop beside the pin and not at the far tile.
+set end_count [expr {[info exists ::env(SCAN_END_FLOPS)] ? $::env(SCAN_END_FLOPS) : 0}]
+set end_groups [lrepeat $chains {}]
+if {$end_count > 0} {
+  set free_units [dict get $by_clock $last_clock]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [[$block findBTerm $::env(SCAN_OUT)\[$chain\]] getFirstPinLocation] found x y
+    set pin [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set singles [lmap unit $free_units { expr {[llength [lindex $unit 0]] == 1 ? $unit : [continue]} }]
+    set nearest [lrange [lsort -real -index end [lmap unit $singles { list {*}$unit [distance $pin [lindex $unit 1]] }]] \
+      0 [expr {$end_count - 1}]]
+    lset end_groups $chain [lmap unit $nearest { lrange $unit 0 1 }]
+    set taken [lmap unit $nearest { [lindex $unit 0 0] getName }]
+    set free_units [lmap unit $free_units { expr {[[lindex $unit 0 0] getName] in $taken ? [continue] : $unit} }]
+  }
+  dict set by_clock $last_clock $free_units
+}
+
 set sizes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set share [expr {($chain + 1) * [llength $flops] / $chains - $chain * [llength $flops] / $chains}]
-  lappend sizes [expr {$share - [flop_count [lindex $first_groups $chain]]}]
+  lappend sizes [expr {$share - [flop_count [lindex $first_groups $chain]] - [flop_count [lindex $end_groups $chain]]}]
 }
 set last_groups [split_by_x [dict get $by_clock $last_clock] $sizes]
 
@@ -248,10 +279,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set tail [lreverse [tour [lindex $last_groups $chain] $end_point]]
 
   # The last flop must not drive a tile's functional input as well: the
-  # tile's timing view can't know that two of its pins switch as one. The
-  # nearest such flop from the end takes its place.
+  # tile's timing view can't know that two of its pins switch as one. Nor
+  # may it drive a clock gate's enable, since those are the advance, whose
+  # copies drive the tiles' feed_advance. The nearest other flop from the
+  # end takes its place.
   for {set index [expr {[llength $tail] - 1}]} {$index >= 0} {incr index -1} {
-    if {![drives_tile [net_of [lindex $tail $index 0 end] Q]]} {
+    set last_net [net_of [lindex $tail $index 0 end] Q]
+    if {![drives_tile $last_net] && ![drives_clock_gate $last_net]} {
       break
     }
   }
@@ -325,11 +359,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend names "block [plain_name $tile] $::env(SCAN_IN)\[$chain\] $::env(SCAN_OUT)\[$chain\]"
   }
 
+  # the chain's end flops, the one nearest the pin last
+  lassign [$output getFirstPinLocation] found x y
+  set pin [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  foreach unit [lreverse [tour [lindex $end_groups $chain] $pin]] {
+    lassign $unit insts point
+    foreach inst $insts {
+      set scan_data [$inst findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set previous [net_of $inst Q]
+      lappend names [plain_name $inst]
+      incr top_flops
+    }
+    set wire [expr {$wire + [distance $at $point]}]
+    set at $point
+  }
+
   # The scan output's buffer, whose input synthesis tied low, takes the
-  # last tile's scan output.
+  # last tile's scan output, or the last end flop's. Behind end flops it
+  # takes the port buffers' drive for the wire up to the pin.
   set buffer [driver_of [$output getNet]]
   if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
     error "$::env(SCAN_OUT)\[$chain\] is not driven by a buffer"
+  }
+  if {$end_count > 0} {
+    $buffer swapMaster [$db findMaster $::env(PORT_BUFFER)]
   }
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
