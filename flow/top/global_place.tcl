@@ -75,8 +75,11 @@ set_dont_touch $synchronizer_nets
 # A region that the floorplan drew for a unit is named after it, and the
 # unit's cells join it here, after scan has replaced the flops. So do the
 # buffers of the ports that REGION_PORTS gives the unit, which would
-# otherwise spill out of a full region into the next strip.
+# otherwise spill out of a full region into the next strip. With
+# REGION_CONES, so does the logic between those ports and the first
+# registers, which synthesis may have put outside the unit's module.
 set region_ports [expr {[info exists ::env(REGION_PORTS)] ? $::env(REGION_PORTS) : {}}]
+set region_cones [expr {[info exists ::env(REGION_CONES)] && $::env(REGION_CONES)}]
 foreach region [$block getRegions] {
   set unit [regsub {_region$} [$region getName] ""]
   set group [odb::dbGroup_create $region ${unit}_group]
@@ -87,6 +90,7 @@ foreach region [$block getRegions] {
     }
   }
   set buffers 0
+  set cone_cells {}
   foreach {port_unit pattern} $region_ports {
     if {$port_unit ne $unit} {
       continue
@@ -96,6 +100,28 @@ foreach region [$block getRegions] {
         lappend members [$iterm getInst]
         incr buffers
       }
+      if {!$region_cones || [get_property $port direction] ne "input"} {
+        continue
+      }
+      set nets [list [$block findNet [get_full_name $port]]]
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]
+              || [dict exists $cone_cells [$inst getName]]} {
+            continue
+          }
+          dict set cone_cells [$inst getName] 1
+          lappend members $inst
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
     }
   }
   if {![llength $members]} {
@@ -104,7 +130,7 @@ foreach region [$block getRegions] {
   foreach inst [lsort -unique $members] {
     $group addInst $inst
   }
-  puts "[$region getName]: [llength [lsort -unique $members]] cells, $buffers of them port buffers"
+  puts "[$region getName]: [llength [lsort -unique $members]] cells, $buffers of them port buffers, [dict size $cone_cells] in the ports' input cones"
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
