@@ -70,7 +70,8 @@ SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-signoff-top ci-signoff-tile eco-src derivative-src ci-flow-tile ci-signoff-eco \
   ci-signoff-top6 ci-signoff-tile6 ci-early-tile6 ci-early-top6 ci-floorplan-tile ci-early-top \
   assertion-faults model-test xcheck ci-signoff-eco2 firings-wrap firings-wrap-broken \
-  xcheck-derivative xcheck-derivative-broken
+  xcheck-derivative xcheck-derivative-broken \
+  grade-src ci-signoff-tile6-150 ci-signoff-top6-150 ci-early-tile6-150 ci-early-top6-150 xcheck-grade
 
 # Steps run side by side, at most CI_JOBS at once with CI_THREADS threads
 # each, to fit the machine's 15 cores. The two mutant runs are the longest
@@ -102,6 +103,13 @@ CI_DERIVATIVE_READERS := $(call ci_results,ci-signoff-top6 ci-signoff-tile6 ci-e
   xcheck-derivative xcheck-derivative-broken)
 $(CI_DERIVATIVE_READERS): | $(call ci_results,derivative-src)
 $(CI_DERIVATIVE_READERS): private CI_KEEP = -o $(DERIVATIVE)/design.json
+$(call ci_results,grade-src): | $(call ci_results,derivative-src)
+$(call ci_results,grade-src): private CI_KEEP = -o $(DERIVATIVE)/design.json
+CI_GRADE_READERS := $(call ci_results,ci-signoff-tile6-150 ci-signoff-top6-150 ci-early-tile6-150 ci-early-top6-150 \
+  xcheck-grade)
+$(CI_GRADE_READERS): | $(call ci_results,grade-src)
+$(CI_GRADE_READERS): private CI_KEEP = -o $(DERIVATIVE)/design.json -o $(GRADE)/design.json
+$(call ci_results,ci-early-top6-150): | $(call ci_results,ci-early-tile6-150)
 
 ci:
 	@rm -rf $(CI_LOGS)
@@ -151,38 +159,72 @@ xcheck:
 assertion-faults:
 	SIMULATE_4STATE="$(SIMULATE_4STATE)" $(PYTHON) scripts/assertion_faults.py
 
-# Sign-off of every level from the sources: the tile to GDS and its views,
-# its whole sign-off run, then the top to GDS and its run, then the project's
-# own checks of what the command does not measure. ECO 1 on the routed top
-# follows with its sign-off run, the flat timing that ECO 2 is compared
-# with, its comparison with the frozen top, the four-state reset check of
-# the patched RTL and the FIRINGS wrap. ECO 2 on ECO 1's top, the block
-# that ships, follows with its sign-off run, its own rules, the own checks
-# and its comparison with ECO 1. The six-beam derivative ends it: its tile
-# and top to GDS, their sign-off runs, and the own checks of both levels
-# and of its patched RTL. Every step runs; a level counts as passed only
-# with the verdict SIGNOFF PASS.
+# Sign-off of every level from the sources, in three streams side by side.
+# The five-beam block: the tile to GDS and its views, its whole sign-off
+# run, then the top to GDS and its run, then the project's own checks of
+# what the command does not measure; ECO 1 on the routed top with its
+# sign-off run, the flat timing that ECO 2 is compared with, its comparison
+# with the frozen top, the four-state reset check of the patched RTL and the
+# FIRINGS wrap; ECO 2 on ECO 1's top, the block that ships, with its
+# sign-off run, its own rules, the own checks and its comparison with ECO 1.
+# The six-beam derivative and its 150 MHz grade: each tile and top to GDS,
+# their sign-off runs, and the own checks of both levels and of the patched
+# RTL. The patched copies are made first, and the steps are told not to
+# make them again. Each step's output is printed when it ends. Every step
+# runs; a level counts as passed only with the verdict SIGNOFF PASS.
 SIGNOFF_THREADS := 8
 # --record writes the run's figures to runs/signoff.csv, --release applies
 # the release bars
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan-tile check-floorplan-top-final \
+SIGNOFF_STEPS_five := signoff-tile signoff-top check-floorplan-tile check-floorplan-top-final \
   scan-shift-tile scan-shift-top flat-timing-top xcheck model-test \
   eco-signoff flat-timing-eco eco1-compare xcheck-eco firings-wrap firings-wrap-broken \
   eco2-signoff eco2-recovery-check eco2-recovery-check-broken check-floorplan-eco2 scan-shift-eco2 \
-  flat-timing-eco2 eco-compare \
-  signoff-tile6 signoff-top6 check-floorplan-tile6 check-floorplan-top6 scan-shift-tile6 scan-shift-top6 \
-  flat-timing-top6 xcheck-derivative
+  flat-timing-eco2 eco-compare
+SIGNOFF_STEPS_six := signoff-tile6 signoff-top6 check-floorplan-tile6 check-floorplan-top6 \
+  scan-shift-tile6 scan-shift-top6 flat-timing-top6 xcheck-derivative
+SIGNOFF_STEPS_grade := signoff-tile6-150 signoff-top6-150 check-floorplan-tile6-150 check-floorplan-top6-150 \
+  scan-shift-tile6-150 scan-shift-top6-150 flat-timing-top6-150 xcheck-grade
+SIGNOFF_STREAMS := five six grade
+SIGNOFF_STEPS := $(foreach stream,$(SIGNOFF_STREAMS),$(SIGNOFF_STEPS_$(stream)))
+
+# Three sign-off runs of five threads fill the machine's 15 cores; the
+# layout stages keep their own counts.
+SIGNOFF_STREAM_THREADS := 5
+SIGNOFF_LOGS := $(BUILD)/signoff-steps
+SIGNOFF_KEEP := -o $(ECO)/design.json -o $(DERIVATIVE)/design.json -o $(GRADE)/design.json
+signoff_results = $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .result,$(1)))
+
+# Each stream's steps run in order.
+define signoff_stream
+$(foreach index,$(wordlist 2,$(words $(1)),$(shell seq $(words $(1)))),
+$(call signoff_results,$(word $(index),$(1))): | $(call signoff_results,$(word $(shell expr $(index) - 1),$(1))))
+endef
+$(foreach stream,$(SIGNOFF_STREAMS),$(eval $(call signoff_stream,$(SIGNOFF_STEPS_$(stream)))))
+
 .PHONY: signoff signoff-tile signoff-top check-floorplan-top-final
 signoff:
-	@passed=0; failed=0; \
+	@rm -rf $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory eco-src derivative-src grade-src
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_STREAMS)) --output-sync=target \
+	  $(call signoff_results,$(SIGNOFF_STEPS)) || true
+	@passed=$$(cat $(call signoff_results,$(SIGNOFF_STEPS)) 2> /dev/null | grep -cx passed || true); \
+	failed=$$(($(words $(SIGNOFF_STEPS)) - passed)); \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	  grep -qsx passed $(SIGNOFF_LOGS)/$$step.result || echo "FAILED: $$step"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+$(SIGNOFF_LOGS)/%.result:
+	@mkdir -p $(@D); \
+	start=$$(date +%s); \
+	if MAKEFLAGS= $(MAKE) --no-print-directory $(MAKEOVERRIDES) $(SIGNOFF_KEEP) \
+	  SIGNOFF_THREADS=$(SIGNOFF_STREAM_THREADS) $* > $(SIGNOFF_LOGS)/$*.log 2>&1; \
+	then result=passed; else result=failed; fi; \
+	echo "== $* ($$result, $$(($$(date +%s) - start)) s)"; \
+	cat $(SIGNOFF_LOGS)/$*.log; \
+	echo $$result > $@
 
 signoff-tile: gds-tile views-tile
 	signoff run $(TILE_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff-tile.log

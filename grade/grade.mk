@@ -67,7 +67,7 @@ TOP6_150_MAKE := $(TILE6_150_MAKE) TOP=$(TOP6_150) TOP_NETLIST=$(GRADE_SYNTH_DIR
   TOP_FLOORPLAN_SCRIPT=flow/top6/floorplan.tcl TOP_SIGNOFF=$(TOP6_150_SIGNOFF) \
   TOP_GLOBAL_PLACE="$(TOP_GLOBAL_PLACE) REGION_PORTS='u_capture afe_* u_collector ser_*' REGION_CONES=1" \
   TOP_STITCH="$(TOP_STITCH) SCAN_END_FLOPS=2" TOP_PLACE="$(TOP_PLACE) $(GRADE_RESET_TREE)" \
-  TOP_CLOCK="$(TOP_CLOCK) SETUP_MARGIN=0.3" TOP_DETAIL_ROUTE="$(TOP_DETAIL_ROUTE) SETUP_MARGIN=0.15" \
+  TOP_CLOCK="$(TOP_CLOCK) SETUP_MARGIN=0.5" TOP_DETAIL_ROUTE="$(TOP_DETAIL_ROUTE) SETUP_MARGIN=0.5" \
   TILE_SIGNOFF_OUT=$(BUILD)/signoff/mbf_tile6_150 TOP_SIGNOFF_OUT=$(BUILD)/signoff/mbf_top6_150
 .PHONY: place-top6-150 route-top6-150 top6-150
 place-top6-150: $(GRADE_SYNTH_DIR)/synth.v
@@ -76,3 +76,59 @@ route-top6-150: $(GRADE_SYNTH_DIR)/synth.v
 	$(TOP6_150_MAKE) $(TOP6_150)/6_1_global_route.odb
 top6-150: $(GRADE_SYNTH_DIR)/synth.v
 	$(TOP6_150_MAKE) gds-top
+
+# sign-off and the project's own checks
+# The tile's and the top's sign-off runs, then the floorplan and scan
+# targets of both routed levels, the scan shift through every chain, flat
+# timing across the levels and the four-state reset check of the grade's
+# RTL, by the shipped levels' recipes on the grade's folders.
+.PHONY: signoff-tile6-150 signoff-top6-150 check-floorplan-tile6-150 check-floorplan-top6-150 \
+  scan-shift-tile6-150 scan-shift-top6-150 flat-timing-top6-150 xcheck-grade
+signoff-tile6-150: tile6-150
+	$(TILE6_150_MAKE) views-tile
+	signoff run $(TILE6_150_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff-tile6-150.log
+	tail -n 1 $(BUILD)/signoff-tile6-150.log | grep -q '^SIGNOFF PASS'
+
+signoff-top6-150: top6-150
+	signoff run $(TOP6_150_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff-top6-150.log
+	tail -n 1 $(BUILD)/signoff-top6-150.log | grep -q '^SIGNOFF PASS'
+
+check-floorplan-tile6-150: tile6-150
+	$(TILE6_150_MAKE) check-floorplan-tile
+
+check-floorplan-top6-150: top6-150
+	$(TOP6_150_MAKE) check-floorplan-top-final
+
+scan-shift-tile6-150: tile6-150
+	$(TILE6_150_MAKE) scan-shift-tile
+
+scan-shift-top6-150: top6-150
+	$(TOP6_150_MAKE) scan-shift-top
+
+flat-timing-top6-150: top6-150
+	$(TOP6_150_MAKE) flat-timing-top
+
+xcheck-grade: $(GRADE)/design.json
+	SIMULATE_4STATE="$(SIMULATE_4STATE)" $(PYTHON) scripts/xcheck_reset.py --rtl $(GRADE_SRC)/rtl --build $(GRADE)/xcheck
+
+# continuous integration
+# Lock, design and bench of both levels on the grade's copy, the tile's
+# early sign-off on its global placement, and the top's on its synthesized
+# netlist, which reads the views of the routed tile.
+.PHONY: ci-signoff-tile6-150 ci-signoff-top6-150 ci-early-tile6-150 ci-early-top6-150
+ci-signoff-tile6-150: $(GRADE)/design.json
+	signoff run $(TILE6_150_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_tile6_150
+
+ci-signoff-top6-150: $(GRADE)/design.json
+	signoff run $(TOP6_150_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_top6_150
+
+ci-early-tile6-150: $(GRADE)/design.json
+	$(TILE6_150_MAKE) $(TILE6_150)/ci/early.pass
+
+ci-early-top6-150: synth-top6-150
+	signoff run $(TOP6_150_SIGNOFF) --early $(GRADE_SYNTH_DIR)/synth.v
+
+# The README's picture of the grade's routed top
+.PHONY: readme-picture-top6-150
+readme-picture-top6-150: top6-150
+	$(TOP6_150_MAKE) README_PICTURE=runs/mbf_top6_150_routed.png readme-picture
