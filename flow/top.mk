@@ -86,7 +86,7 @@ route-top: $(TOP)/6_route.odb
 final-top: $(TOP)/final.def $(TOP)/reports/final.png
 gds-top: $(TOP)/final.gds
 
-$(TOP_STAMPS)/1_floorplan: $(TOP_NETLIST) $(TOP_INPUTS) $(TOP_FLOORPLAN_SCRIPT) flow/top/macros.tcl FORCE
+$(TOP_STAMPS)/1_floorplan: $(TOP_NETLIST) $(TOP_INPUTS) $(TOP_FLOORPLAN_SCRIPT) flow/top/floorplan_common.tcl FORCE
 	@$(call stamp,$(filter-out FORCE,$^),$(TOP_LAYOUT) $(TOP_FLOORPLAN) $(LAYOUT_VERSION))
 $(TOP)/1_floorplan.odb: $(TOP_STAMPS)/1_floorplan
 	$(TOP_LAYOUT) $(TOP_FLOORPLAN) $(call run_layout,$(TOP_FLOORPLAN_SCRIPT),$(TOP)/1_floorplan.log)

@@ -9,7 +9,7 @@ read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-source $::env(FLOW_DIR)/top/macros.tcl
+source $::env(FLOW_DIR)/top/floorplan_common.tcl
 
 # site
 foreach lib [$db getLibs] {

@@ -10,7 +10,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-source $::env(FLOW_DIR)/top/macros.tcl
+source $::env(FLOW_DIR)/top/floorplan_common.tcl
 
 # site
 foreach lib [$db getLibs] {
