@@ -101,24 +101,6 @@ set feeder_room_min 70.0
 # cells keep this far from every macro, for pin access and edge rules
 set halo 10.0
 
-# cells to place
-# Synthesized area with every flop counted as its scan twin, grown by what
-# the clock tree and the repairs will add.
-set twins [dict create {*}[string map {= " "} $::env(SCAN_TWINS)]]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  if {[dict exists $twins [$master getName]]} {
-    set master [$db findMaster [dict get $twins [$master getName]]]
-  }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-set expected_area [expr {$cell_area * (1.0 + $::env(AREA_GROWTH))}]
-set sram_area [expr {8 * $sram_width * $sram_height}]
-
 # die
 # The north row sets the width: tiles, channels and edges, each a whole
 # number of sites, so that every tile's origin is on the site grid. The
@@ -273,25 +255,15 @@ for {set column 1} {$column < $columns} {incr column} {
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$excluded
 
 # summary
-set tile_area [expr {[llength $tiles] * $tile_width * $tile_height}]
-set free_area [expr {$die_width * $die_height - $tile_area}]
-set summary [open $reports/floorplan.txt w]
-puts $summary [format "synthesized cells, scan   %10.0f um2" $cell_area]
-puts $summary [format "expected after growth     %10.0f um2 (+%.0f%%)" $expected_area [expr {100 * $::env(AREA_GROWTH)}]]
-puts $summary [format "die                       %10.2f x %.2f um, aspect %.3f" \
-  $die_width $die_height [expr {$die_width / $die_height}]]
-puts $summary [format "tiles                     %d of %.2f x %.2f um, %d north and %d south, channels %.2f um" \
-  [llength $tiles] $tile_width $tile_height [llength $north_tiles] [llength $south_tiles] $channel_width]
-puts $summary [format "spine                     %10.2f um: north strip %.2f, SRAM row %.2f, south strip %.2f" \
+set layout_lines {}
+lappend layout_lines [format "spine                     %10.2f um: north strip %.2f, SRAM row %.2f, south strip %.2f" \
   [expr {$spine_top - $spine_bottom}] [expr {$spine_top - $spine_srams_y - $sram_height}] $sram_height $south_strip]
-puts $summary [format "SRAM row                  west end %.2f, west space %.2f, middle gap %.2f, east space %.2f, east end %.2f um" \
+lappend layout_lines [format "SRAM row                  west end %.2f, west space %.2f, middle gap %.2f, east space %.2f, east end %.2f um" \
   $west_half_x [expr {$west_pitch - $sram_width}] $feed_gap [expr {$east_pitch - $sram_width}] \
   [expr {$die_width - $east_half_x - $east_pitch - $sram_width}]]
-puts $summary [format "memory bay                %.2f x %.2f um: pair channels %.2f and %.2f um, %.2f um between pairs, %.2f um to the spine" \
+lappend layout_lines [format "memory bay                %.2f x %.2f um: pair channels %.2f and %.2f um, %.2f um between pairs, %.2f um to the spine" \
   $tile_width $spine_bottom [expr {$upper_r0_y - $upper_mx_y - $sram_height}] \
   [expr {$lower_r0_y - $lower_mx_y - $sram_height}] $between_pairs [expr {$spine_bottom - $upper_r0_y - $sram_height}]]
-puts $summary [format "utilization               %10.1f%% expected (cells and SRAMs over %.0f um2)" \
-  [expr {100 * ($expected_area + $sram_area) / $free_area}] $free_area]
-close $summary
+write_summary $reports/floorplan.txt $north_tiles $south_tiles $channel_width $srams $layout_lines
 
 save_checkpoint 1_floorplan
