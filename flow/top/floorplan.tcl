@@ -51,13 +51,6 @@ set bay_srams [lrange $srams 4 7]
 require_pins_on_bottom_edge $sram_master
 
 # margins
-# The channels between the north tiles carry a TopMetal1 pair each and the
-# north pins' nets. Their width is the limit, less the site rounding.
-set channel $::env(TOP_CHANNEL)
-# The north pins sit right over the channels, so the tile rows keep only
-# this much from the die's edge, rounded up to whole sites, which holds the
-# tiles off the boundary.
-set edge $::env(TOP_EDGE)
 # Each strip's east-west nets run on Metal3 and Metal5, whose router shares
 # (0.85 of a 0.42 um pitch each) give 4 tracks per um of height. The north
 # strip holds the feed repeater, advance copies and sum return registers of
@@ -102,23 +95,8 @@ set feeder_room_min 70.0
 set halo 10.0
 
 # die
-# The north row sets the width: tiles, channels and edges, each a whole
-# number of sites, so that every tile's origin is on the site grid. The
-# height is exactly the width over the aspect. With a width of whole 0.48 um
-# sites and an aspect of 1.6, that is a whole number of 0.3 um steps, so it
-# lies on the manufacturing grid.
-set tile_pitch [snap_down [expr {$tile_width + $channel}] $site_width]
-set tiles_x [snap_up $edge $site_width]
-set die_width [expr {2 * $tiles_x + ($columns - 1) * $tile_pitch + $tile_width}]
-set dbu [$block getDbUnitsPerMicron]
-set die_height [expr {round($die_width * $dbu / $::env(TOP_ASPECT)) / double($dbu)}]
-if {abs($die_width - $::env(TOP_ASPECT) * $die_height) > 0.5 / $dbu} {
-  error [format "die of %.3f x %.3f um is not at the aspect %s" $die_width $die_height $::env(TOP_ASPECT)]
-}
-
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
-
+lassign [initialize_die $site_width $row_height $tile_width $tile_height] \
+  tiles_x tile_pitch die_width die_height south_tiles_y north_tiles_y
 cell_tracks
 routing_layers
 
@@ -130,8 +108,6 @@ routing_layers
 # reaches it without running along the strip over the tile. The south tiles
 # take the outer columns, under the outer north tiles, and the middle
 # column is the memory bay.
-set south_tiles_y [snap_up $edge $row_height]
-set north_tiles_y [snap_down [expr {$die_height - $edge - $tile_height}] $row_height]
 set bay_column [expr {$columns / 2}]
 set south_columns {}
 for {set column 0} {$column < $columns} {incr column} {
@@ -181,7 +157,7 @@ for {set column 0} {$column < 4} {incr column} {
 # and the spine's meet.
 set bay_x [expr {$tiles_x + $bay_column * $tile_pitch}]
 set bay_srams_x [snap_down [expr {$bay_x + ($tile_width - $sram_width) / 2}] $site_width]
-set lower_mx_y [snap_up $edge $row_height]
+set lower_mx_y [snap_up $::env(TOP_EDGE) $row_height]
 set lower_r0_y [snap_up [expr {$lower_mx_y + $sram_height + $pair_channel}] $row_height]
 set upper_mx_y [snap_up [expr {$lower_r0_y + $sram_height + 2 * $halo}] $row_height]
 set upper_r0_y [snap_up [expr {$upper_mx_y + $sram_height + $pair_channel}] $row_height]
@@ -198,11 +174,9 @@ foreach sram $bay_srams y [list $upper_r0_y $upper_mx_y $lower_r0_y $lower_mx_y]
 # The channels between the north tiles are kept free of cells, so that
 # their tracks carry only the north pins' nets and the AXI slave sits in
 # the north strip below them.
-for {set column 1} {$column < $columns} {incr column} {
-  set channel_west [expr {$tiles_x + ($column - 1) * $tile_pitch + $tile_width}]
-  set channel_east [expr {$tiles_x + $column * $tile_pitch}]
-  odb::dbBlockage_create $block [expr {round($channel_west * $dbu)}] [expr {round($north_tiles_y * $dbu)}] \
-    [expr {round($channel_east * $dbu)}] [expr {round($die_height * $dbu)}]
+set channels [channel_spans $tiles_x $tile_pitch $tile_width]
+foreach span $channels {
+  keep_out [lindex $span 0] $north_tiles_y [lindex $span 1] $die_height
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 

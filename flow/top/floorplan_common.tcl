@@ -40,6 +40,56 @@ proc require_pins_on_bottom_edge {master} {
   }
 }
 
+# die and tile rows
+# The north row of TOP_COLUMNS tiles sets the width: tiles, channels and
+# edges, each a whole number of sites, so that every tile's origin is on
+# the site grid. The height is exactly the width over the aspect. With a
+# width of whole 0.48 um sites and an aspect of 1.6, that is a whole number
+# of 0.3 um steps, so it lies on the manufacturing grid. Returns the west
+# column's x, the tile pitch, the die's width and height, and the y of the
+# south and north rows.
+proc initialize_die {site_width row_height tile_width tile_height} {
+  # The channels between the north tiles carry a TopMetal1 pair each and
+  # the north pins' nets. Their width is the limit, less the site rounding.
+  set tile_pitch [snap_down [expr {$tile_width + $::env(TOP_CHANNEL)}] $site_width]
+  # The north pins sit right over the channels, so the tile rows keep only
+  # this much from the die's edge, rounded up to whole sites, which holds
+  # the tiles off the boundary.
+  set edge $::env(TOP_EDGE)
+  set tiles_x [snap_up $edge $site_width]
+  set die_width [expr {2 * $tiles_x + ($::env(TOP_COLUMNS) - 1) * $tile_pitch + $tile_width}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set die_height [expr {round($die_width * $dbu / $::env(TOP_ASPECT)) / double($dbu)}]
+  if {abs($die_width - $::env(TOP_ASPECT) * $die_height) > 0.5 / $dbu} {
+    error [format "die of %.3f x %.3f um is not at the aspect %s" $die_width $die_height $::env(TOP_ASPECT)]
+  }
+
+  initialize_floorplan -site $::env(PLACE_SITE) \
+    -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+
+  set south_tiles_y [snap_up $edge $row_height]
+  set north_tiles_y [snap_down [expr {$die_height - $edge - $tile_height}] $row_height]
+  return [list $tiles_x $tile_pitch $die_width $die_height $south_tiles_y $north_tiles_y]
+}
+
+# west and east x of each channel between the tile columns
+proc channel_spans {tiles_x tile_pitch tile_width} {
+  set spans {}
+  for {set column 1} {$column < $::env(TOP_COLUMNS)} {incr column} {
+    lappend spans [list [expr {$tiles_x + ($column - 1) * $tile_pitch + $tile_width}] \
+      [expr {$tiles_x + $column * $tile_pitch}]]
+  }
+  return $spans
+}
+
+# placement blockage over a box in um
+proc keep_out {west south east north} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  odb::dbBlockage_create $block [expr {round($west * $dbu)}] [expr {round($south * $dbu)}] \
+    [expr {round($east * $dbu)}] [expr {round($north * $dbu)}]
+}
+
 proc bits_in_order {bus} {
   set bits {}
   set width [llength [get_ports "$bus\[*\]"]]

@@ -53,10 +53,6 @@ set south_srams [lrange $srams 4 7]
 require_pins_on_bottom_edge $sram_master
 
 # margins
-# Channels and the tile rows' distance from the die's edge as in the
-# five-tile top.
-set channel $::env(TOP_CHANNEL)
-set edge $::env(TOP_EDGE)
 # Strip heights, from the nets that cross the busiest cut of each strip,
 # at 4 tracks per um (Metal3 and Metal5 at 0.85 of a 0.42 um pitch). The
 # north strip carries the feed from its repeater to the north tiles (110
@@ -94,21 +90,8 @@ set repeater_length 300.0
 set halo 10.0
 
 # die
-# The tile rows set the width: tiles, channels and edges, each a whole
-# number of sites. The height is exactly the width over the aspect, which
-# with whole 0.48 um sites and an aspect of 1.6 lies on the manufacturing
-# grid.
-set tile_pitch [snap_down [expr {$tile_width + $channel}] $site_width]
-set tiles_x [snap_up $edge $site_width]
-set die_width [expr {2 * $tiles_x + ($columns - 1) * $tile_pitch + $tile_width}]
-set die_height [expr {round($die_width * $dbu / $::env(TOP_ASPECT)) / double($dbu)}]
-if {abs($die_width - $::env(TOP_ASPECT) * $die_height) > 0.5 / $dbu} {
-  error [format "die of %.3f x %.3f um is not at the aspect %s" $die_width $die_height $::env(TOP_ASPECT)]
-}
-
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
-
+lassign [initialize_die $site_width $row_height $tile_width $tile_height] \
+  tiles_x tile_pitch die_width die_height south_tiles_y north_tiles_y
 cell_tracks
 routing_layers
 
@@ -117,8 +100,6 @@ routing_layers
 # face the spine. The west tile of each row is mirrored east to west
 # besides (MY in the north row, R180 in the south row), which turns its
 # feed pins, the west end of its pin row, towards the middle of the die.
-set south_tiles_y [snap_up $edge $row_height]
-set north_tiles_y [snap_down [expr {$die_height - $edge - $tile_height}] $row_height]
 set middle_x [expr {$die_width / 2}]
 for {set column 0} {$column < $columns} {incr column} {
   set x [expr {$tiles_x + $column * $tile_pitch}]
@@ -161,15 +142,11 @@ foreach row [list $north_srams $south_srams] y [list $north_srams_y $south_srams
 # The channels between the tiles are kept free of cells: the north ones
 # carry only the north pins' nets, with the AXI slave in the strip below
 # them, and the south ones lie away from all logic.
-set north_channels {}
-for {set column 1} {$column < $columns} {incr column} {
-  set channel_west [expr {$tiles_x + ($column - 1) * $tile_pitch + $tile_width}]
-  set channel_east [expr {$tiles_x + $column * $tile_pitch}]
-  lappend north_channels [list $channel_west $channel_east]
-  foreach {bottom top} [list $north_tiles_y $die_height 0 $spine_bottom] {
-    odb::dbBlockage_create $block [expr {round($channel_west * $dbu)}] [expr {round($bottom * $dbu)}] \
-      [expr {round($channel_east * $dbu)}] [expr {round($top * $dbu)}]
-  }
+set channels [channel_spans $tiles_x $tile_pitch $tile_width]
+foreach span $channels {
+  lassign $span west east
+  keep_out $west $north_tiles_y $east $die_height
+  keep_out $west 0 $east $spine_bottom
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
@@ -231,8 +208,8 @@ foreach {unit box} $unit_regions {
 # and the scan inputs over the first, the read side with the clocks,
 # resets and the rest of scan over the last.
 set centre_strip_edge [format "%.2f-%.2f" [expr {$south_srams_y + $sram_height}] $north_srams_y]
-set first_channel [format "top:%.2f-%.2f" {*}[lindex $north_channels 0]]
-set last_channel [format "top:%.2f-%.2f" {*}[lindex $north_channels end]]
+set first_channel [format "top:%.2f-%.2f" {*}[lindex $channels 0]]
+set last_channel [format "top:%.2f-%.2f" {*}[lindex $channels end]]
 
 set west_pins [concat [bits_in_order afe_data] [get_ports {afe_valid afe_gate}]]
 set east_pins [concat [bits_in_order ser_data] [get_ports {ser_valid ser_first}]]
@@ -256,7 +233,7 @@ set_io_pin_constraint -pin_names $east_pins -group -order
 # down to the rails at the die's edge. That stretch of each channel's edge,
 # with 4 um to either side, is kept free of pins, which would short to them.
 set excluded {}
-foreach span $north_channels {
+foreach span $channels {
   set centre [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
   lappend excluded -exclude [format "top:%.2f-%.2f" [expr {$centre - 8.0}] [expr {$centre + 12.0}]]
 }
