@@ -136,18 +136,9 @@ set south_strip [expr {$spine_srams_y - $spine_bottom}]
 if {$south_strip < $south_strip_min} {
   error [format "south strip of %.2f um, at least %.2f um needed" $south_strip $south_strip_min]
 }
-set west_half_x [snap_up $west_end $site_width]
-set west_pitch [snap_up [expr {$sram_width + $west_spacing}] $site_width]
-set east_pitch [snap_up [expr {$sram_width + $east_spacing}] $site_width]
-set east_half_x [snap_down [expr {$die_width - $east_end - $east_pitch - $sram_width}] $site_width]
-set feed_gap [expr {$east_half_x - $west_half_x - $west_pitch - $sram_width}]
-if {$feed_gap < $feed_gap_min} {
-  error [format "middle gap of the SRAM row is %.2f um, at least %.2f um needed" $feed_gap $feed_gap_min]
-}
-for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$column < 2 ? $west_half_x + $column * $west_pitch : $east_half_x + ($column - 2) * $east_pitch}]
-  place_macro -macro_name [lindex $spine_srams $column] -location [list $x $spine_srams_y] -orientation R0 -exact
-}
+set spine_srams_x [sram_row_x $die_width $sram_width $site_width $west_end $west_spacing $east_spacing $east_end \
+  $feed_gap_min]
+place_row $spine_srams $spine_srams_x $spine_srams_y R0
 
 # memory bay
 # Two pairs, each an R0 SRAM over an MX SRAM with their pins facing each
@@ -233,8 +224,7 @@ set layout_lines {}
 lappend layout_lines [format "spine                     %10.2f um: north strip %.2f, SRAM row %.2f, south strip %.2f" \
   [expr {$spine_top - $spine_bottom}] [expr {$spine_top - $spine_srams_y - $sram_height}] $sram_height $south_strip]
 lappend layout_lines [format "SRAM row                  west end %.2f, west space %.2f, middle gap %.2f, east space %.2f, east end %.2f um" \
-  $west_half_x [expr {$west_pitch - $sram_width}] $feed_gap [expr {$east_pitch - $sram_width}] \
-  [expr {$die_width - $east_half_x - $east_pitch - $sram_width}]]
+  {*}[sram_row_gaps $spine_srams_x $sram_width $die_width]]
 lappend layout_lines [format "memory bay                %.2f x %.2f um: pair channels %.2f and %.2f um, %.2f um between pairs, %.2f um to the spine" \
   $tile_width $spine_bottom [expr {$upper_r0_y - $upper_mx_y - $sram_height}] \
   [expr {$lower_r0_y - $lower_mx_y - $sram_height}] $between_pairs [expr {$spine_bottom - $upper_r0_y - $sram_height}]]

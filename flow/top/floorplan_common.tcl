@@ -82,6 +82,35 @@ proc channel_spans {tiles_x tile_pitch tile_width} {
   return $spans
 }
 
+# SRAM row
+# The x of a row's four SRAMs: two from the west end at the west spacing,
+# and two to the east end at the east spacing, with the middle gap between
+# the halves.
+proc sram_row_x {die_width sram_width site_width west_end west_spacing east_spacing east_end middle_gap_min} {
+  set west_x [snap_up $west_end $site_width]
+  set west_pitch [snap_up [expr {$sram_width + $west_spacing}] $site_width]
+  set east_pitch [snap_up [expr {$sram_width + $east_spacing}] $site_width]
+  set east_x [snap_down [expr {$die_width - $east_end - $east_pitch - $sram_width}] $site_width]
+  set middle_gap [expr {$east_x - $west_x - $west_pitch - $sram_width}]
+  if {$middle_gap < $middle_gap_min} {
+    error [format "middle gap of the SRAM row is %.2f um, at least %.2f um needed" $middle_gap $middle_gap_min]
+  }
+  return [list $west_x [expr {$west_x + $west_pitch}] $east_x [expr {$east_x + $east_pitch}]]
+}
+
+# west end, west space, middle gap, east space and east end of a row
+proc sram_row_gaps {xs sram_width die_width} {
+  lassign $xs first second third fourth
+  return [list $first [expr {$second - $first - $sram_width}] [expr {$third - $second - $sram_width}] \
+    [expr {$fourth - $third - $sram_width}] [expr {$die_width - $fourth - $sram_width}]]
+}
+
+proc place_row {macros xs y orientation} {
+  foreach macro $macros x $xs {
+    place_macro -macro_name $macro -location [list $x $y] -orientation $orientation -exact
+  }
+}
+
 # placement blockage over a box in um
 proc keep_out {west south east north} {
   set block [ord::get_db_block]

@@ -123,20 +123,10 @@ set centre_strip [expr {$north_srams_y - $south_srams_y - $sram_height}]
 if {$centre_strip < $centre_strip_min} {
   error [format "centre strip of %.2f um, at least %.2f um needed" $centre_strip $centre_strip_min]
 }
-set west_pitch [snap_up [expr {$sram_width + $west_spacing}] $site_width]
-set east_pitch [snap_up [expr {$sram_width + $east_spacing}] $site_width]
-set west_half_x [snap_up $west_end $site_width]
-set east_half_x [snap_down [expr {$die_width - $east_end - $east_pitch - $sram_width}] $site_width]
-set middle_gap [expr {$east_half_x - $west_half_x - $west_pitch - $sram_width}]
-if {$middle_gap < $middle_gap_min} {
-  error [format "middle gap of the SRAM rows is %.2f um, at least %.2f um needed" $middle_gap $middle_gap_min]
-}
-foreach row [list $north_srams $south_srams] y [list $north_srams_y $south_srams_y] orientation {R0 MX} {
-  for {set column 0} {$column < 4} {incr column} {
-    set x [expr {$column < 2 ? $west_half_x + $column * $west_pitch : $east_half_x + ($column - 2) * $east_pitch}]
-    place_macro -macro_name [lindex $row $column] -location [list $x $y] -orientation $orientation -exact
-  }
-}
+set srams_x [sram_row_x $die_width $sram_width $site_width $west_end $west_spacing $east_spacing $east_end \
+  $middle_gap_min]
+place_row $north_srams $srams_x $north_srams_y R0
+place_row $south_srams $srams_x $south_srams_y MX
 
 # keep-outs
 # The channels between the tiles are kept free of cells: the north ones
@@ -165,16 +155,18 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # wire to bank 0 and missed setup by 2.9 ns. Each region is named after
 # its unit, whose cells join it at global placement, once scan has
 # replaced the flops.
+set rows_west [lindex $srams_x 0]
+set rows_east [expr {[lindex $srams_x 3] + $sram_width}]
 set rows_bottom $south_srams_y
 set rows_top [expr {$north_srams_y + $sram_height}]
-set rows_east [expr {$east_half_x + $east_pitch + $sram_width}]
-set middle_west [expr {$west_half_x + $west_pitch + $sram_width}]
-set repeater_west [expr {($middle_west + $east_half_x - $repeater_length) / 2}]
+set middle_west [expr {[lindex $srams_x 1] + $sram_width}]
+set middle_east [lindex $srams_x 2]
+set repeater_west [expr {($middle_west + $middle_east - $repeater_length) / 2}]
 set repeater_east [expr {$repeater_west + $repeater_length}]
 set north_strip_box [list [expr {$rows_top + $halo}] [expr {$spine_top - $halo}]]
 set south_strip_box [list [expr {$spine_bottom + $halo}] [expr {$rows_bottom - $halo}]]
 set unit_regions [list \
-  u_capture [list 0.0 $rows_bottom $west_half_x $rows_top] \
+  u_capture [list 0.0 $rows_bottom $rows_west $rows_top] \
   u_collector [list $rows_east $rows_bottom $die_width $rows_top] \
   u_repeater_north [list $repeater_west [lindex $north_strip_box 0] $repeater_east [lindex $north_strip_box 1]] \
   u_repeater_south [list $repeater_west [lindex $south_strip_box 0] $repeater_east [lindex $south_strip_box 1]]]
@@ -240,13 +232,13 @@ foreach span $channels {
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$excluded
 
 # summary
+lassign [sram_row_gaps $srams_x $sram_width $die_width] west_end west_space middle_gap east_space east_end
 set layout_lines {}
 lappend layout_lines [format "spine                     %10.2f um: north strip %.2f, SRAM row %.2f, centre strip %.2f, SRAM row %.2f, south strip %.2f" \
   [expr {$spine_top - $spine_bottom}] [expr {$spine_top - $north_srams_y - $sram_height}] $sram_height \
   $centre_strip $sram_height [expr {$south_srams_y - $spine_bottom}]]
 lappend layout_lines [format "SRAM rows                 west end %.2f, west space %.2f, middle gap %.2f (%.2f to %.2f), east space %.2f, east end %.2f um" \
-  $west_half_x [expr {$west_pitch - $sram_width}] $middle_gap [expr {$west_half_x + $west_pitch + $sram_width}] \
-  $east_half_x [expr {$east_pitch - $sram_width}] [expr {$die_width - $east_half_x - $east_pitch - $sram_width}]]
+  $west_end $west_space $middle_gap $middle_west $middle_east $east_space $east_end]
 write_summary $reports/floorplan.txt $north_tiles $south_tiles [expr {$tile_pitch - $tile_width}] $srams $layout_lines
 
 save_checkpoint 1_floorplan
