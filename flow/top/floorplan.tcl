@@ -178,46 +178,9 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # order. With the serializer pins beside the south strip, the collector's
 # outputs crossed the SRAM row and overflowed its east space. The north pins
 # sit right over the channels between the north tiles, so their nets drop
-# straight down the channel, about 65 to each: the AXI write side and the
-# scan inputs over the first, the read side with the clocks, resets and the
-# rest of scan over the last.
-set first_channel_x [expr {$tiles_x + $tile_width}]
-set last_channel_x [expr {$tiles_x + ($columns - 2) * $tile_pitch + $tile_width}]
-set channel_width [expr {$tile_pitch - $tile_width}]
-set south_strip_edge [format "%.2f-%.2f" $spine_bottom $spine_srams_y]
-set north_strip_edge [format "%.2f-%.2f" [expr {$spine_srams_y + $sram_height}] $spine_top]
-set first_channel [format "top:%.2f-%.2f" $first_channel_x [expr {$first_channel_x + $channel_width}]]
-set last_channel [format "top:%.2f-%.2f" $last_channel_x [expr {$last_channel_x + $channel_width}]]
-
-set west_pins [concat [bits_in_order afe_data] [get_ports {afe_valid afe_gate}]]
-set east_pins [concat [bits_in_order ser_data] [get_ports {ser_valid ser_first}]]
-set write_pins [get_ports {s_axi_aw* s_axi_w* s_axi_b* scan_in*}]
-set read_pins [get_ports {s_axi_ar* s_axi_r* clk aclk rst_n aresetn scan_en scan_mode scan_out*}]
-set sided [lmap port [concat $west_pins $east_pins $write_pins $read_pins] { get_full_name $port }]
-foreach port [get_ports *] {
-  if {[get_full_name $port] ni $sided} {
-    error "port [get_full_name $port] has no side"
-  }
-}
-
-# A group of pins keeps to one layer. The 194 AFE pins stand one Metal3
-# track apart (0.42 um), which takes 81 um of the south strip's edge.
-set_io_pin_constraint -pin_names $west_pins -region left:$south_strip_edge
-set_io_pin_constraint -pin_names $east_pins -region right:$north_strip_edge
-set_io_pin_constraint -pin_names $write_pins -region $first_channel
-set_io_pin_constraint -pin_names $read_pins -region $last_channel
-set_io_pin_constraint -pin_names $west_pins -group -order
-set_io_pin_constraint -pin_names $east_pins -group -order
-# The grid puts a TopMetal1 pair in each channel, 4 um straps 4 um apart
-# from 4 um west of the channel's centre line, and its via stacks reach
-# down to the rails at the die's edge. That stretch of each channel's edge,
-# with 4 um to either side, is kept free of pins, which would short to them.
-set excluded {}
-for {set column 1} {$column < $columns} {incr column} {
-  set centre [expr {$tiles_x + $column * $tile_pitch - $channel_width / 2}]
-  lappend excluded -exclude [format "top:%.2f-%.2f" [expr {$centre - 8.0}] [expr {$centre + 12.0}]]
-}
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$excluded
+# straight down the channel, about 65 to each.
+place_top_pins [list $spine_bottom $spine_srams_y] [list [expr {$spine_srams_y + $sram_height}] $spine_top] \
+  $channels
 
 # summary
 set layout_lines {}
@@ -228,6 +191,6 @@ lappend layout_lines [format "SRAM row                  west end %.2f, west spac
 lappend layout_lines [format "memory bay                %.2f x %.2f um: pair channels %.2f and %.2f um, %.2f um between pairs, %.2f um to the spine" \
   $tile_width $spine_bottom [expr {$upper_r0_y - $upper_mx_y - $sram_height}] \
   [expr {$lower_r0_y - $lower_mx_y - $sram_height}] $between_pairs [expr {$spine_bottom - $upper_r0_y - $sram_height}]]
-write_summary $reports/floorplan.txt $north_tiles $south_tiles $channel_width $srams $layout_lines
+write_summary $reports/floorplan.txt $north_tiles $south_tiles [expr {$tile_pitch - $tile_width}] $srams $layout_lines
 
 save_checkpoint 1_floorplan

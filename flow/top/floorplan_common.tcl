@@ -128,6 +128,44 @@ proc bits_in_order {bus} {
   return $bits
 }
 
+# pins
+# AFE pins on the west edge and serializer pins on the east edge, each over
+# its stretch {bottom top} and in bit order. The AXI write side and the
+# scan inputs go over the first channel between the north tiles, the read
+# side with the clocks, resets and the rest of scan over the last.
+proc place_top_pins {west_stretch east_stretch channels} {
+  set west_pins [concat [bits_in_order afe_data] [get_ports {afe_valid afe_gate}]]
+  set east_pins [concat [bits_in_order ser_data] [get_ports {ser_valid ser_first}]]
+  set write_pins [get_ports {s_axi_aw* s_axi_w* s_axi_b* scan_in*}]
+  set read_pins [get_ports {s_axi_ar* s_axi_r* clk aclk rst_n aresetn scan_en scan_mode scan_out*}]
+  set sided [lmap port [concat $west_pins $east_pins $write_pins $read_pins] { get_full_name $port }]
+  foreach port [get_ports *] {
+    if {[get_full_name $port] ni $sided} {
+      error "port [get_full_name $port] has no side"
+    }
+  }
+
+  # A group of pins keeps to one layer. The 194 AFE pins stand one Metal3
+  # track apart (0.42 um), which takes 81 um of the west edge.
+  set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" {*}$west_stretch]
+  set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" {*}$east_stretch]
+  set_io_pin_constraint -pin_names $write_pins -region [format "top:%.2f-%.2f" {*}[lindex $channels 0]]
+  set_io_pin_constraint -pin_names $read_pins -region [format "top:%.2f-%.2f" {*}[lindex $channels end]]
+  set_io_pin_constraint -pin_names $west_pins -group -order
+  set_io_pin_constraint -pin_names $east_pins -group -order
+  # The grid puts a TopMetal1 pair in each channel, 4 um straps 4 um apart
+  # from 4 um west of the channel's centre line, and its via stacks reach
+  # down to the rails at the die's edge. That stretch of each channel's
+  # edge, with 4 um to either side, is kept free of pins, which would short
+  # to them.
+  set excluded {}
+  foreach span $channels {
+    set centre [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+    lappend excluded -exclude [format "top:%.2f-%.2f" [expr {$centre - 8.0}] [expr {$centre + 12.0}]]
+  }
+  place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$excluded
+}
+
 # summary
 # The synthesized cell area counts every flop as its scan twin and grows
 # by what the clock tree and the repairs will add. Utilization is that

@@ -196,40 +196,9 @@ foreach {unit box} $unit_regions {
 # AFE pins on the west edge and serializer pins on the east edge, both
 # beside the centre strip, where capture and the collector are, each in bit
 # order. The north pins sit right over the channels between the north
-# tiles, so their nets drop straight down the channel: the AXI write side
-# and the scan inputs over the first, the read side with the clocks,
-# resets and the rest of scan over the last.
-set centre_strip_edge [format "%.2f-%.2f" [expr {$south_srams_y + $sram_height}] $north_srams_y]
-set first_channel [format "top:%.2f-%.2f" {*}[lindex $channels 0]]
-set last_channel [format "top:%.2f-%.2f" {*}[lindex $channels end]]
-
-set west_pins [concat [bits_in_order afe_data] [get_ports {afe_valid afe_gate}]]
-set east_pins [concat [bits_in_order ser_data] [get_ports {ser_valid ser_first}]]
-set write_pins [get_ports {s_axi_aw* s_axi_w* s_axi_b* scan_in*}]
-set read_pins [get_ports {s_axi_ar* s_axi_r* clk aclk rst_n aresetn scan_en scan_mode scan_out*}]
-set sided [lmap port [concat $west_pins $east_pins $write_pins $read_pins] { get_full_name $port }]
-foreach port [get_ports *] {
-  if {[get_full_name $port] ni $sided} {
-    error "port [get_full_name $port] has no side"
-  }
-}
-
-set_io_pin_constraint -pin_names $west_pins -region left:$centre_strip_edge
-set_io_pin_constraint -pin_names $east_pins -region right:$centre_strip_edge
-set_io_pin_constraint -pin_names $write_pins -region $first_channel
-set_io_pin_constraint -pin_names $read_pins -region $last_channel
-set_io_pin_constraint -pin_names $west_pins -group -order
-set_io_pin_constraint -pin_names $east_pins -group -order
-# The grid puts a TopMetal1 pair in each channel, 4 um straps 4 um apart
-# from 4 um west of the channel's centre line, and its via stacks reach
-# down to the rails at the die's edge. That stretch of each channel's edge,
-# with 4 um to either side, is kept free of pins, which would short to them.
-set excluded {}
-foreach span $channels {
-  set centre [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
-  lappend excluded -exclude [format "top:%.2f-%.2f" [expr {$centre - 8.0}] [expr {$centre + 12.0}]]
-}
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$excluded
+# tiles, so their nets drop straight down the channel.
+set centre_strip_edge [list [expr {$south_srams_y + $sram_height}] $north_srams_y]
+place_top_pins $centre_strip_edge $centre_strip_edge $channels
 
 # summary
 lassign [sram_row_gaps $srams_x $sram_width $die_width] west_end west_space middle_gap east_space east_end
