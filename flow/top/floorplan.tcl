@@ -1,54 +1,25 @@
 # Top floorplan: three tiles north, two south around a memory bay, and a spine of one SRAM row between
 
 source $::env(FLOW_DIR)/common.tcl
-
-read_verilog $::env(SYNTH_NETLIST)
-link_design $::env(DESIGN_NAME)
-read_constraints
-
-set db [ord::get_db]
-set block [ord::get_db_block]
-
 source $::env(FLOW_DIR)/top/floorplan_common.tcl
 
-# site
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
+read_netlist
+lassign [site_size $::env(PLACE_SITE)] site_width row_height
 
 # tiles
 # The first TOP_COLUMNS tiles in name order form the north row, which the
 # RTL feeds from the north strip, and the others the south row.
-set tile_master [$db findMaster mbf_tile]
-set tile_width [microns [$tile_master getWidth]]
-set tile_height [microns [$tile_master getHeight]]
-set tiles [instances_of mbf_tile]
 set columns $::env(TOP_COLUMNS)
-if {[llength $tiles] != 2 * $columns - 1} {
-  error "[llength $tiles] tiles: the floorplan holds $columns in the north row and [expr {$columns - 1}] in the south row"
-}
+lassign [macros_of mbf_tile [expr {2 * $columns - 1}]] tile_width tile_height tiles
 set north_tiles [lrange $tiles 0 [expr {$columns - 1}]]
 set south_tiles [lrange $tiles $columns end]
-require_pins_on_bottom_edge $tile_master
 
 # SRAMs
 # Banks are the SRAMs in name order. The first four (lanes 0 and 1) form
 # the spine's row, the other four (lanes 2 and 3) the bay's pairs.
-set sram_master [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-set sram_width [microns [$sram_master getWidth]]
-set sram_height [microns [$sram_master getHeight]]
-set srams [instances_of [$sram_master getName]]
-if {[llength $srams] != 8} {
-  error "[llength $srams] SRAMs, eight expected"
-}
+lassign [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist 8] sram_width sram_height srams
 set spine_srams [lrange $srams 0 3]
 set bay_srams [lrange $srams 4 7]
-require_pins_on_bottom_edge $sram_master
 
 # margins
 # Each strip's east-west nets run on Metal3 and Metal5, whose router shares

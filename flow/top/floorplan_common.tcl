@@ -12,15 +12,21 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
-# instance names of one master, in name order
-proc instances_of {master_name} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend names [$inst getName]
+proc read_netlist {} {
+  read_verilog $::env(SYNTH_NETLIST)
+  link_design $::env(DESIGN_NAME)
+  read_constraints
+}
+
+# width and height of a site
+proc site_size {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return [list [microns [$site getWidth]] [microns [$site getHeight]]]
     }
   }
-  return [lsort -dictionary $names]
+  error "no site $name in the libraries"
 }
 
 # The floorplan turns the bottom edge of the tiles and SRAMs towards the
@@ -38,6 +44,32 @@ proc require_pins_on_bottom_edge {master} {
       }
     }
   }
+}
+
+# instance names of one master, in name order
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# width, height and instance names of a macro master, with its pins and
+# its count checked
+proc macros_of {master_name count} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name in the libraries"
+  }
+  require_pins_on_bottom_edge $master
+  set names [instances_of $master_name]
+  if {[llength $names] != $count} {
+    error "[llength $names] instances of $master_name, $count expected"
+  }
+  return [list [microns [$master getWidth]] [microns [$master getHeight]] $names]
 }
 
 # die and tile rows

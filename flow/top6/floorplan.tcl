@@ -1,56 +1,26 @@
 # Six-beam top floorplan: two rows of three tiles around a spine of two facing SRAM rows and three strips
 
 source $::env(FLOW_DIR)/common.tcl
-
-read_verilog $::env(SYNTH_NETLIST)
-link_design $::env(DESIGN_NAME)
-read_constraints
-
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
 source $::env(FLOW_DIR)/top/floorplan_common.tcl
 
-# site
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
+read_netlist
+lassign [site_size $::env(PLACE_SITE)] site_width row_height
 
 # tiles
 # The first TOP_COLUMNS tiles in name order form the north row, which the
 # RTL feeds from the north strip's repeater, and the others the south row.
-set tile_master [$db findMaster mbf_tile]
-set tile_width [microns [$tile_master getWidth]]
-set tile_height [microns [$tile_master getHeight]]
-set tiles [instances_of mbf_tile]
 set columns $::env(TOP_COLUMNS)
-if {[llength $tiles] != 2 * $columns} {
-  error "[llength $tiles] tiles: the floorplan holds $columns in each row"
-}
+lassign [macros_of mbf_tile [expr {2 * $columns}]] tile_width tile_height tiles
 set north_tiles [lrange $tiles 0 [expr {$columns - 1}]]
 set south_tiles [lrange $tiles $columns end]
-require_pins_on_bottom_edge $tile_master
 
 # SRAMs
 # Banks are the SRAMs in name order. Banks 0 to 3 (lanes 0 and 1) form the
 # north row and banks 4 to 7 (lanes 2 and 3) the south row, each in bank
 # order from west to east.
-set sram_master [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-set sram_width [microns [$sram_master getWidth]]
-set sram_height [microns [$sram_master getHeight]]
-set srams [instances_of [$sram_master getName]]
-if {[llength $srams] != 8} {
-  error "[llength $srams] SRAMs, eight expected"
-}
+lassign [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist 8] sram_width sram_height srams
 set north_srams [lrange $srams 0 3]
 set south_srams [lrange $srams 4 7]
-require_pins_on_bottom_edge $sram_master
 
 # margins
 # Strip heights, from the nets that cross the busiest cut of each strip,
@@ -165,6 +135,7 @@ set repeater_west [expr {($middle_west + $middle_east - $repeater_length) / 2}]
 set repeater_east [expr {$repeater_west + $repeater_length}]
 set north_strip_box [list [expr {$rows_top + $halo}] [expr {$spine_top - $halo}]]
 set south_strip_box [list [expr {$spine_bottom + $halo}] [expr {$rows_bottom - $halo}]]
+set block [ord::get_db_block]
 set unit_regions [list \
   u_capture [list 0.0 $rows_bottom $rows_west $rows_top] \
   u_collector [list $rows_east $rows_bottom $die_width $rows_top] \
@@ -183,6 +154,7 @@ foreach tile $tiles {
   set strip [expr {$tile in $north_tiles ? $north_strip_box : $south_strip_box}]
   lappend unit_regions [regsub {u_tile$} $tile u_return] [list $west [lindex $strip 0] $east [lindex $strip 1]]
 }
+set dbu [$block getDbUnitsPerMicron]
 foreach {unit box} $unit_regions {
   set region [odb::dbRegion_create $block ${unit}_region]
   lassign $box west south east north
