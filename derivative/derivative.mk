@@ -60,6 +60,32 @@ $(DERIVATIVE_SYNTH_DIR)/synth.v: $(DERIVATIVE_STAMPS)/synth
 	$(DERIVATIVE_SYNTH) $(call run_synthesis,$(DERIVATIVE_SYNTH_DIR)/synth.log)
 
 # top
+# The spine's sizes in um. Each strip's height comes from the nets that
+# cross its busiest cut, at 4 tracks per um (Metal3 and Metal5 at 0.85 of
+# a 0.42 um pitch). The north strip carries the feed from its repeater to
+# the north tiles (110 bits), the configuration bus (36), the sums of the
+# west and middle tiles on their way east (68) and the AXI slave's request
+# and response (about 80), about 300 nets, and it keeps 10 um halos on both
+# sides. The south strip carries the same without the AXI side. The centre
+# strip gets the rest of the spine, at least CENTRE_STRIP_MIN. It holds
+# capture and demodulation at its west end, the write and read registers
+# of all eight banks with their tie cells, the feeder and the delay
+# registers in its middle, and the collector at its east end.
+# The SRAM rows are crossed only in their gaps, on Metal2 and Metal4, at
+# 2.8 tracks per um. The middle gap takes the feed to its strip's repeater
+# (110 nets), the configuration bus to the strip's tiles (36 and a write
+# and read strobe each) and, in the north row, the AXI side between the
+# slave and the registers (about 80), about 230 nets in all. The rows'
+# ends and middle gaps stand over each other, so each of the centre
+# strip's three units gets a column across both rows. Capture and
+# demodulation take the west end's column beside the AFE pins, the feeder
+# the middle gap's, and the collector the east end's beside the serializer
+# pins, where it takes the north tiles' sums from the north strip and the
+# south tiles' from the south strip without crossing a row.
+# A feed repeater's region holds its 110 flops at about half the rows.
+TOP6_FLOORPLAN := NORTH_STRIP=72 SOUTH_STRIP=64 CENTRE_STRIP_MIN=100 \
+  SRAM_ROW_WEST_END=110 SRAM_ROW_EAST_END=150 SRAM_ROW_MIDDLE_GAP_MIN=120 REPEATER_LENGTH=300
+
 # Recovery on the global routes, by ECO 2's rules: a cell takes a smaller
 # drive where every pin that the change touches keeps a tenth of the
 # period and the selection's margin of setup slack and the flow's hold
@@ -74,7 +100,7 @@ TOP6_RECOVERY := RECOVER_SETUP_LIMIT=0.75 RECOVER_SETUP_MARGIN=0.1 \
 # derivative's netlist and the derivative tile's views, in a folder of
 # their own.
 TOP6_MAKE := $(TILE6_MAKE) TOP=$(TOP6) TOP_NETLIST=$(DERIVATIVE_SYNTH_DIR)/synth.v \
-  TOP_FLOORPLAN_SCRIPT=flow/top6/floorplan.tcl TOP_SIGNOFF=$(TOP6_SIGNOFF) \
+  TOP_FLOORPLAN_SCRIPT=flow/top6/floorplan.tcl TOP_FLOORPLAN_SETTINGS="$(TOP6_FLOORPLAN)" TOP_SIGNOFF=$(TOP6_SIGNOFF) \
   TOP_GLOBAL_PLACE="$(TOP_GLOBAL_PLACE) REGION_PORTS='u_capture afe_* u_collector ser_*'" \
   TOP_GLOBAL_ROUTE="$(TOP_GLOBAL_ROUTE) $(TOP6_RECOVERY)" \
   TILE_SIGNOFF_OUT=$(BUILD)/signoff/mbf_tile6 TOP_SIGNOFF_OUT=$(BUILD)/signoff/mbf_top6

@@ -43,10 +43,12 @@ TOP_TIMING := FAST_LIB_FILES='$(call cell_lib,$(FAST_CORNER)) $(TOP_SRAM_FAST_LI
 # The tile rows set the die (the arrangement is shared with the tile's
 # outline). The expected cell area after the tree and repairs (scan flops
 # included, plus 20%) and the SRAMs are reported against the 53% target of
-# what the tiles leave.
+# what the tiles leave. A floorplan script that takes sizes of its own
+# gets them in TOP_FLOORPLAN_SETTINGS.
 TOP_FLOORPLAN_SCRIPT ?= flow/top/floorplan.tcl
+TOP_FLOORPLAN_SETTINGS ?=
 TOP_FLOORPLAN := SYNTH_NETLIST=$(TOP_NETLIST) PLACE_SITE=CoreSite $(TOP_ARRANGEMENT) \
-  CORE_UTILIZATION=53 AREA_GROWTH=0.20 SCAN_TWINS='$(SCAN_TWINS)'
+  CORE_UTILIZATION=53 AREA_GROWTH=0.20 SCAN_TWINS='$(SCAN_TWINS)' $(TOP_FLOORPLAN_SETTINGS)
 
 # scan
 TOP_SCAN := SCAN_TWINS='$(SCAN_TWINS)' SCAN_ENABLE=scan_en

@@ -22,43 +22,6 @@ lassign [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist 8] sram_width sram_height sra
 set north_srams [lrange $srams 0 3]
 set south_srams [lrange $srams 4 7]
 
-# margins
-# Strip heights, from the nets that cross the busiest cut of each strip,
-# at 4 tracks per um (Metal3 and Metal5 at 0.85 of a 0.42 um pitch). The
-# north strip carries the feed from its repeater to the north tiles (110
-# bits), the configuration bus (36), the sums of the west and middle tiles
-# on their way east (68) and the AXI slave's request and response (about
-# 80), about 300 nets, and it keeps 10 um halos on both sides.
-set north_strip 72.0
-# The south strip has the same without the AXI side.
-set south_strip 64.0
-# The centre strip gets the rest of the spine. It holds capture and
-# demodulation at its west end, the write and read registers of all eight
-# banks with their tie cells, the feeder and the delay registers in its
-# middle, and the collector at its east end.
-set centre_strip_min 100.0
-# Each SRAM row is crossed only in its gaps, on Metal2 and Metal4, at 2.8
-# tracks per um. The middle gap takes the feed to its strip's repeater
-# (110 nets), the configuration bus to the strip's tiles (36 and a write
-# and read strobe each) and, in the north row, the AXI side between the
-# slave and the registers (about 80), about 230 nets in all. The rows'
-# ends and middle gap, stacked over each other, also give the centre
-# strip's three units a column each, across both rows and the centre
-# strip: capture and demodulation at the west end beside the AFE pins,
-# the feeder in the middle gap and the collector at the east end beside the
-# serializer pins, which there takes the north tiles' sums from the north
-# strip and the south tiles' from the south strip without crossing a row.
-# The spaces between the two SRAMs of each half keep what the halos need.
-set west_end 110.0
-set west_spacing 20.0
-set middle_gap_min 120.0
-set east_spacing 20.0
-set east_end 150.0
-# A feed repeater's region holds its 110 flops at about half the rows.
-set repeater_length 300.0
-# cells keep this far from every macro, for pin access and edge rules
-set halo 10.0
-
 # die
 lassign [initialize_die $site_width $row_height $tile_width $tile_height] \
   tiles_x tile_pitch die_width die_height south_tiles_y north_tiles_y
@@ -87,14 +50,19 @@ set spine_top $north_tiles_y
 # MX with its pins facing north, so both face the centre strip. The rows
 # have the same gaps, so the middle gaps stand over each other and the feed
 # leaves the feeder for both repeaters on the same line.
-set north_srams_y [snap_down [expr {$spine_top - $north_strip - $sram_height}] $row_height]
-set south_srams_y [snap_up [expr {$spine_bottom + $south_strip}] $row_height]
+set north_srams_y [snap_down [expr {$spine_top - $::env(NORTH_STRIP) - $sram_height}] $row_height]
+set south_srams_y [snap_up [expr {$spine_bottom + $::env(SOUTH_STRIP)}] $row_height]
 set centre_strip [expr {$north_srams_y - $south_srams_y - $sram_height}]
-if {$centre_strip < $centre_strip_min} {
-  error [format "centre strip of %.2f um, at least %.2f um needed" $centre_strip $centre_strip_min]
+if {$centre_strip < $::env(CENTRE_STRIP_MIN)} {
+  error [format "centre strip of %.2f um, at least %.2f um needed" $centre_strip $::env(CENTRE_STRIP_MIN)]
 }
-set srams_x [sram_row_x $die_width $sram_width $site_width $west_end $west_spacing $east_spacing $east_end \
-  $middle_gap_min]
+# Cells keep a halo from every macro, for pin access and edge rules. The
+# two SRAMs of each half stand two halos apart, since nothing needs to
+# cross between them.
+set halo 10.0
+set sram_spacing [expr {2 * $halo}]
+set srams_x [sram_row_x $die_width $sram_width $site_width $::env(SRAM_ROW_WEST_END) $sram_spacing $sram_spacing \
+  $::env(SRAM_ROW_EAST_END) $::env(SRAM_ROW_MIDDLE_GAP_MIN)]
 place_row $north_srams $srams_x $north_srams_y R0
 place_row $south_srams $srams_x $south_srams_y MX
 
@@ -131,8 +99,8 @@ set rows_bottom $south_srams_y
 set rows_top [expr {$north_srams_y + $sram_height}]
 set middle_west [expr {[lindex $srams_x 1] + $sram_width}]
 set middle_east [lindex $srams_x 2]
-set repeater_west [expr {($middle_west + $middle_east - $repeater_length) / 2}]
-set repeater_east [expr {$repeater_west + $repeater_length}]
+set repeater_west [expr {($middle_west + $middle_east - $::env(REPEATER_LENGTH)) / 2}]
+set repeater_east [expr {$repeater_west + $::env(REPEATER_LENGTH)}]
 set north_strip_box [list [expr {$rows_top + $halo}] [expr {$spine_top - $halo}]]
 set south_strip_box [list [expr {$spine_bottom + $halo}] [expr {$rows_bottom - $halo}]]
 set block [ord::get_db_block]
