@@ -1365,7 +1365,14 @@ Flow and test
 
 The tile's and the top's stage scripts run with the derivative's outlines
 and settings, in build folders of their own, and the six-tile floorplan is
-a script of its own (``flow/top6/floorplan.tcl``).
+a script of its own (``flow/top6/floorplan.tcl``). It shares the five-tile
+floorplan's procedures for the die, the tile rows, the SRAM rows, the
+keep-outs, the pins and the summary. The spine's sizes are settings of the
+level (``TOP6_FLOORPLAN`` in the derivative's make file): the heights of
+the north and south strips, the centre strip's minimum, the SRAM rows'
+ends and middle gap minimum, and the length of the feed repeaters'
+regions. On the row and site grids they give the sizes in the table of
+the Floorplan section above.
 
 The derivative's flow recovers area and power after the last timing repair
 on the global routes, since ECO 2 showed that the top's flow keeps every

@@ -219,9 +219,10 @@ are release 1.4's byte for byte. The derivative's RTL is the frozen RTL
 with ECO 1's patch and `derivative/six_beams.patch`, applied by make to a
 copy in `build/derivative`; its tile is built in `build/mbf_tile6` by the
 tile's scripts with its own spine setting, and its top in `build/mbf_top6`
-by the top's scripts with the floorplan `flow/top6/floorplan.tcl`, with regions
-for capture, the collector, the feed repeaters and the sum return
-registers, and an area recovery after the last timing repair. The
+by the top's scripts with the floorplan `flow/top6/floorplan.tcl` and the
+spine's sizes in `TOP6_FLOORPLAN`, with regions for capture, the
+collector, the feed repeaters and the sum return registers, and an area
+recovery after the last timing repair. The
 plan's section "Six-beam derivative (mbf_top6)" gives the arrangement, and
 the run records tile6-outline-1, top6-floorplan-1, top6-clock-1,
 top6-route-1 and top6-closure-1 the runs that decided it. `make handoff`
