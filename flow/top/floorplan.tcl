@@ -1,63 +1,27 @@
 # Top floorplan: three tiles north, two south around a memory bay, and a spine of one SRAM row between
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/floorplan_common.tcl
 
-read_verilog $::env(SYNTH_NETLIST)
-link_design $::env(DESIGN_NAME)
-read_constraints
-
-set db [ord::get_db]
-set block [ord::get_db_block]
-
-source $::env(FLOW_DIR)/top/macros.tcl
-
-# site
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
+read_netlist
+lassign [site_size $::env(PLACE_SITE)] site_width row_height
 
 # tiles
 # The first TOP_COLUMNS tiles in name order form the north row, which the
 # RTL feeds from the north strip, and the others the south row.
-set tile_master [$db findMaster mbf_tile]
-set tile_width [microns [$tile_master getWidth]]
-set tile_height [microns [$tile_master getHeight]]
-set tiles [instances_of mbf_tile]
 set columns $::env(TOP_COLUMNS)
-if {[llength $tiles] != 2 * $columns - 1} {
-  error "[llength $tiles] tiles: the floorplan holds $columns in the north row and [expr {$columns - 1}] in the south row"
-}
+lassign [macros_of mbf_tile [expr {2 * $columns - 1}]] tile_width tile_height tiles
 set north_tiles [lrange $tiles 0 [expr {$columns - 1}]]
 set south_tiles [lrange $tiles $columns end]
-require_pins_on_bottom_edge $tile_master
 
 # SRAMs
 # Banks are the SRAMs in name order. The first four (lanes 0 and 1) form
 # the spine's row, the other four (lanes 2 and 3) the bay's pairs.
-set sram_master [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-set sram_width [microns [$sram_master getWidth]]
-set sram_height [microns [$sram_master getHeight]]
-set srams [instances_of [$sram_master getName]]
-if {[llength $srams] != 8} {
-  error "[llength $srams] SRAMs, eight expected"
-}
+lassign [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist 8] sram_width sram_height srams
 set spine_srams [lrange $srams 0 3]
 set bay_srams [lrange $srams 4 7]
-require_pins_on_bottom_edge $sram_master
 
 # margins
-# The channels between the north tiles carry a TopMetal1 pair each and the
-# north pins' nets. Their width is the limit, less the site rounding.
-set channel $::env(TOP_CHANNEL)
-# The north pins sit right over the channels, so the tile rows keep only
-# this much from the die's edge, rounded up to whole sites, which holds the
-# tiles off the boundary.
-set edge $::env(TOP_EDGE)
 # Each strip's east-west nets run on Metal3 and Metal5, whose router shares
 # (0.85 of a 0.42 um pitch each) give 4 tracks per um of height. The north
 # strip holds the feed repeater, advance copies and sum return registers of
@@ -101,42 +65,9 @@ set feeder_room_min 70.0
 # cells keep this far from every macro, for pin access and edge rules
 set halo 10.0
 
-# cells to place
-# Synthesized area with every flop counted as its scan twin, grown by what
-# the clock tree and the repairs will add.
-set twins [dict create {*}[string map {= " "} $::env(SCAN_TWINS)]]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  if {[dict exists $twins [$master getName]]} {
-    set master [$db findMaster [dict get $twins [$master getName]]]
-  }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-set expected_area [expr {$cell_area * (1.0 + $::env(AREA_GROWTH))}]
-set sram_area [expr {8 * $sram_width * $sram_height}]
-
 # die
-# The north row sets the width: tiles, channels and edges, each a whole
-# number of sites, so that every tile's origin is on the site grid. The
-# height is exactly the width over the aspect. With a width of whole 0.48 um
-# sites and an aspect of 1.6, that is a whole number of 0.3 um steps, so it
-# lies on the manufacturing grid.
-set tile_pitch [snap_down [expr {$tile_width + $channel}] $site_width]
-set tiles_x [snap_up $edge $site_width]
-set die_width [expr {2 * $tiles_x + ($columns - 1) * $tile_pitch + $tile_width}]
-set dbu [$block getDbUnitsPerMicron]
-set die_height [expr {round($die_width * $dbu / $::env(TOP_ASPECT)) / double($dbu)}]
-if {abs($die_width - $::env(TOP_ASPECT) * $die_height) > 0.5 / $dbu} {
-  error [format "die of %.3f x %.3f um is not at the aspect %s" $die_width $die_height $::env(TOP_ASPECT)]
-}
-
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
-
+lassign [initialize_die $site_width $row_height $tile_width $tile_height] \
+  tiles_x tile_pitch die_width die_height south_tiles_y north_tiles_y
 cell_tracks
 routing_layers
 
@@ -148,8 +79,6 @@ routing_layers
 # reaches it without running along the strip over the tile. The south tiles
 # take the outer columns, under the outer north tiles, and the middle
 # column is the memory bay.
-set south_tiles_y [snap_up $edge $row_height]
-set north_tiles_y [snap_down [expr {$die_height - $edge - $tile_height}] $row_height]
 set bay_column [expr {$columns / 2}]
 set south_columns {}
 for {set column 0} {$column < $columns} {incr column} {
@@ -178,18 +107,9 @@ set south_strip [expr {$spine_srams_y - $spine_bottom}]
 if {$south_strip < $south_strip_min} {
   error [format "south strip of %.2f um, at least %.2f um needed" $south_strip $south_strip_min]
 }
-set west_half_x [snap_up $west_end $site_width]
-set west_pitch [snap_up [expr {$sram_width + $west_spacing}] $site_width]
-set east_pitch [snap_up [expr {$sram_width + $east_spacing}] $site_width]
-set east_half_x [snap_down [expr {$die_width - $east_end - $east_pitch - $sram_width}] $site_width]
-set feed_gap [expr {$east_half_x - $west_half_x - $west_pitch - $sram_width}]
-if {$feed_gap < $feed_gap_min} {
-  error [format "middle gap of the SRAM row is %.2f um, at least %.2f um needed" $feed_gap $feed_gap_min]
-}
-for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$column < 2 ? $west_half_x + $column * $west_pitch : $east_half_x + ($column - 2) * $east_pitch}]
-  place_macro -macro_name [lindex $spine_srams $column] -location [list $x $spine_srams_y] -orientation R0 -exact
-}
+set spine_srams_x [sram_row_x $die_width $sram_width $site_width $west_end $west_spacing $east_spacing $east_end \
+  $feed_gap_min]
+place_row $spine_srams $spine_srams_x $spine_srams_y R0
 
 # memory bay
 # Two pairs, each an R0 SRAM over an MX SRAM with their pins facing each
@@ -199,7 +119,7 @@ for {set column 0} {$column < 4} {incr column} {
 # and the spine's meet.
 set bay_x [expr {$tiles_x + $bay_column * $tile_pitch}]
 set bay_srams_x [snap_down [expr {$bay_x + ($tile_width - $sram_width) / 2}] $site_width]
-set lower_mx_y [snap_up $edge $row_height]
+set lower_mx_y [snap_up $::env(TOP_EDGE) $row_height]
 set lower_r0_y [snap_up [expr {$lower_mx_y + $sram_height + $pair_channel}] $row_height]
 set upper_mx_y [snap_up [expr {$lower_r0_y + $sram_height + 2 * $halo}] $row_height]
 set upper_r0_y [snap_up [expr {$upper_mx_y + $sram_height + $pair_channel}] $row_height]
@@ -216,11 +136,9 @@ foreach sram $bay_srams y [list $upper_r0_y $upper_mx_y $lower_r0_y $lower_mx_y]
 # The channels between the north tiles are kept free of cells, so that
 # their tracks carry only the north pins' nets and the AXI slave sits in
 # the north strip below them.
-for {set column 1} {$column < $columns} {incr column} {
-  set channel_west [expr {$tiles_x + ($column - 1) * $tile_pitch + $tile_width}]
-  set channel_east [expr {$tiles_x + $column * $tile_pitch}]
-  odb::dbBlockage_create $block [expr {round($channel_west * $dbu)}] [expr {round($north_tiles_y * $dbu)}] \
-    [expr {round($channel_east * $dbu)}] [expr {round($die_height * $dbu)}]
+set channels [channel_spans $tiles_x $tile_pitch $tile_width]
+foreach span $channels {
+  keep_out [lindex $span 0] $north_tiles_y [lindex $span 1] $die_height
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
@@ -231,67 +149,19 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # order. With the serializer pins beside the south strip, the collector's
 # outputs crossed the SRAM row and overflowed its east space. The north pins
 # sit right over the channels between the north tiles, so their nets drop
-# straight down the channel, about 65 to each: the AXI write side and the
-# scan inputs over the first, the read side with the clocks, resets and the
-# rest of scan over the last.
-set first_channel_x [expr {$tiles_x + $tile_width}]
-set last_channel_x [expr {$tiles_x + ($columns - 2) * $tile_pitch + $tile_width}]
-set channel_width [expr {$tile_pitch - $tile_width}]
-set south_strip_edge [format "%.2f-%.2f" $spine_bottom $spine_srams_y]
-set north_strip_edge [format "%.2f-%.2f" [expr {$spine_srams_y + $sram_height}] $spine_top]
-set first_channel [format "top:%.2f-%.2f" $first_channel_x [expr {$first_channel_x + $channel_width}]]
-set last_channel [format "top:%.2f-%.2f" $last_channel_x [expr {$last_channel_x + $channel_width}]]
-
-set west_pins [concat [bits_in_order afe_data] [get_ports {afe_valid afe_gate}]]
-set east_pins [concat [bits_in_order ser_data] [get_ports {ser_valid ser_first}]]
-set write_pins [get_ports {s_axi_aw* s_axi_w* s_axi_b* scan_in*}]
-set read_pins [get_ports {s_axi_ar* s_axi_r* clk aclk rst_n aresetn scan_en scan_mode scan_out*}]
-set sided [lmap port [concat $west_pins $east_pins $write_pins $read_pins] { get_full_name $port }]
-foreach port [get_ports *] {
-  if {[get_full_name $port] ni $sided} {
-    error "port [get_full_name $port] has no side"
-  }
-}
-
-# A group of pins keeps to one layer. The 194 AFE pins stand one Metal3
-# track apart (0.42 um), which takes 81 um of the south strip's edge.
-set_io_pin_constraint -pin_names $west_pins -region left:$south_strip_edge
-set_io_pin_constraint -pin_names $east_pins -region right:$north_strip_edge
-set_io_pin_constraint -pin_names $write_pins -region $first_channel
-set_io_pin_constraint -pin_names $read_pins -region $last_channel
-set_io_pin_constraint -pin_names $west_pins -group -order
-set_io_pin_constraint -pin_names $east_pins -group -order
-# The grid puts a TopMetal1 pair in each channel, 4 um straps 4 um apart
-# from 4 um west of the channel's centre line, and its via stacks reach
-# down to the rails at the die's edge. That stretch of each channel's edge,
-# with 4 um to either side, is kept free of pins, which would short to them.
-set excluded {}
-for {set column 1} {$column < $columns} {incr column} {
-  set centre [expr {$tiles_x + $column * $tile_pitch - $channel_width / 2}]
-  lappend excluded -exclude [format "top:%.2f-%.2f" [expr {$centre - 8.0}] [expr {$centre + 12.0}]]
-}
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$excluded
+# straight down the channel, about 65 to each.
+place_top_pins [list $spine_bottom $spine_srams_y] [list [expr {$spine_srams_y + $sram_height}] $spine_top] \
+  $channels
 
 # summary
-set tile_area [expr {[llength $tiles] * $tile_width * $tile_height}]
-set free_area [expr {$die_width * $die_height - $tile_area}]
-set summary [open $reports/floorplan.txt w]
-puts $summary [format "synthesized cells, scan   %10.0f um2" $cell_area]
-puts $summary [format "expected after growth     %10.0f um2 (+%.0f%%)" $expected_area [expr {100 * $::env(AREA_GROWTH)}]]
-puts $summary [format "die                       %10.2f x %.2f um, aspect %.3f" \
-  $die_width $die_height [expr {$die_width / $die_height}]]
-puts $summary [format "tiles                     %d of %.2f x %.2f um, %d north and %d south, channels %.2f um" \
-  [llength $tiles] $tile_width $tile_height [llength $north_tiles] [llength $south_tiles] $channel_width]
-puts $summary [format "spine                     %10.2f um: north strip %.2f, SRAM row %.2f, south strip %.2f" \
+set layout_lines {}
+lappend layout_lines [format "spine                     %10.2f um: north strip %.2f, SRAM row %.2f, south strip %.2f" \
   [expr {$spine_top - $spine_bottom}] [expr {$spine_top - $spine_srams_y - $sram_height}] $sram_height $south_strip]
-puts $summary [format "SRAM row                  west end %.2f, west space %.2f, middle gap %.2f, east space %.2f, east end %.2f um" \
-  $west_half_x [expr {$west_pitch - $sram_width}] $feed_gap [expr {$east_pitch - $sram_width}] \
-  [expr {$die_width - $east_half_x - $east_pitch - $sram_width}]]
-puts $summary [format "memory bay                %.2f x %.2f um: pair channels %.2f and %.2f um, %.2f um between pairs, %.2f um to the spine" \
+lappend layout_lines [format "SRAM row                  west end %.2f, west space %.2f, middle gap %.2f, east space %.2f, east end %.2f um" \
+  {*}[sram_row_gaps $spine_srams_x $sram_width $die_width]]
+lappend layout_lines [format "memory bay                %.2f x %.2f um: pair channels %.2f and %.2f um, %.2f um between pairs, %.2f um to the spine" \
   $tile_width $spine_bottom [expr {$upper_r0_y - $upper_mx_y - $sram_height}] \
   [expr {$lower_r0_y - $lower_mx_y - $sram_height}] $between_pairs [expr {$spine_bottom - $upper_r0_y - $sram_height}]]
-puts $summary [format "utilization               %10.1f%% expected (cells and SRAMs over %.0f um2)" \
-  [expr {100 * ($expected_area + $sram_area) / $free_area}] $free_area]
-close $summary
+write_summary $reports/floorplan.txt $north_tiles $south_tiles [expr {$tile_pitch - $tile_width}] $srams $layout_lines
 
 save_checkpoint 1_floorplan
