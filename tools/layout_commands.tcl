@@ -15,3 +15,9 @@ proc repair_routed_clock_skew {max_skew} {
 proc repair_extracted_timing {setup_margin hold_margin route_args} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_args
 }
+
+# Setup repair goes on past ends that can't reach the margin, such as an
+# SRAM's read, and closes the others.
+proc repair_past_unreachable_ends {} {
+  set_opt_config -close_reachable 1
+}
