@@ -42,6 +42,11 @@ foreach tile [get_cells -filter "ref_name == mbf_tile" *] {
 }
 
 # timing on extracted wires
+# With REPAIR_PAST_UNREACHABLE, the repair's margin holds for every path that
+# can reach it, not only up to the first that can't.
+if {[info exists ::env(REPAIR_PAST_UNREACHABLE)] && $::env(REPAIR_PAST_UNREACHABLE)} {
+  repair_past_unreachable_ends
+}
 repair_extracted_timing $::env(SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $route_args
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/6_route_antenna.rpt]

@@ -119,6 +119,14 @@ foreach tile $tiles {
       set east [expr {max($east, [microns [$box xMax]])}]
     }
   }
+  # With RETURN_BESIDE_REPEATER, a west tile's register moves east to the
+  # repeater's region, about halfway to the collector, so that neither its
+  # sums' wire from the tile nor the one on to the collector crosses the die.
+  if {[info exists ::env(RETURN_BESIDE_REPEATER)] && $::env(RETURN_BESIDE_REPEATER) && $east < $repeater_west} {
+    set width [expr {$east - $west}]
+    set east [expr {$repeater_west - $halo}]
+    set west [expr {$east - $width}]
+  }
   set strip [expr {$tile in $north_tiles ? $north_strip_box : $south_strip_box}]
   lappend unit_regions [regsub {u_tile$} $tile u_return] [list $west [lindex $strip 0] $east [lindex $strip 1]]
 }
