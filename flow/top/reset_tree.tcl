@@ -103,10 +103,13 @@ proc reset_build {members level} {
   }
   lassign [reset_site $members] x y
   set block [ord::get_db_block]
-  set name reset_tree_${level}_$::reset_buffers
+  # Buffers and nets take different names, as sign-off's parasitics can't
+  # tell a net from a cell of the same name.
+  set name ${level}_$::reset_buffers
   incr ::reset_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $reset_cells [expr {$level - 1}]]] $name]
-  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $reset_cells [expr {$level - 1}]]] \
+    reset_buffer_$name]
+  set net [odb::dbNet_create $block reset_tree_$name]
   foreach member $members {
     [lindex $member 0] disconnect
     [lindex $member 0] connect $net
@@ -139,7 +142,7 @@ while {[llength $nets]} {
   set nets [lrange $nets 1 end]
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match reset_tree_* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && [string match reset_buffer_* [[$iterm getInst] getName]]} {
       [$iterm getInst] setDoNotTouch 1
       lappend tree_cells [$iterm getInst]
       lappend nets [[[$iterm getInst] findITerm X] getNet]

@@ -259,6 +259,23 @@ set tiles [concat [lmap tile [lsort -real -index 1 $north] { lindex $tile 0 }] \
   [lmap tile [lsort -real -decreasing -index 1 $south] { lindex $tile 0 }]]
 puts "tile order: [join [lmap tile $tiles { $tile getName }] {, }]"
 
+# A unit's flops join the chain in order, each taking the previous scan
+# output on its scan input.
+proc stitch_unit {unit} {
+  upvar previous previous names names top_flops top_flops wire wire at at
+  lassign $unit insts point
+  foreach inst $insts {
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [net_of $inst Q]
+    lappend names [plain_name $inst]
+    incr top_flops
+  }
+  set wire [expr {$wire + [distance $at $point]}]
+  set at $point
+}
+
 set aclk_net [[$block findBTerm $first_clock] getNet]
 lassign $::env(TIE_HIGH) tie_master tie_pin
 set tied {}
@@ -324,17 +341,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lappend names "lockup [plain_name $latch]"
       continue
     }
-    lassign $unit insts point
-    foreach inst $insts {
-      set scan_data [$inst findITerm SCD]
-      $scan_data disconnect
-      $scan_data connect $previous
-      set previous [net_of $inst Q]
-      lappend names [plain_name $inst]
-      incr top_flops
-    }
-    set wire [expr {$wire + [distance $at $point]}]
-    set at $point
+    stitch_unit $unit
   }
 
   # Each tile's scan input leaves its tie cell and takes the previous
@@ -363,17 +370,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [$output getFirstPinLocation] found x y
   set pin [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   foreach unit [lreverse [tour [lindex $end_groups $chain] $pin]] {
-    lassign $unit insts point
-    foreach inst $insts {
-      set scan_data [$inst findITerm SCD]
-      $scan_data disconnect
-      $scan_data connect $previous
-      set previous [net_of $inst Q]
-      lappend names [plain_name $inst]
-      incr top_flops
-    }
-    set wire [expr {$wire + [distance $at $point]}]
-    set at $point
+    stitch_unit $unit
   }
 
   # The scan output's buffer, whose input synthesis tied low, takes the
