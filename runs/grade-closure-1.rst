@@ -9,7 +9,7 @@ missed setup by 0.357 ns. Each cause below was fixed where it arose, and
 each fix was judged at global route before the detailed route. The
 figures come from ``sta`` on sign-off's netlist and slow-corner
 parasitics, with the grade's functional constraints, for the first layout
-and for the layout of commit 1b7c993; sign-off's own slack check agreed
+and for the layout of commit 705ce3d; sign-off's own slack check agreed
 with the worst of them (-0.357 ns before, +0.305 ns after).
 
 .. list-table::
@@ -17,13 +17,13 @@ with the worst of them (-0.357 ns before, +0.305 ns after).
 
    * - worst setup slack, func, slow
      - first layout
-     - commit 1b7c993
+     - commit 705ce3d
    * - core reset recovery at the top's registers
      - +1.095 ns
-     - +4.394 ns
+     - +3.404 ns
    * - core reset to the tiles' ``rst_n`` (3.0 ns budget)
      - +0.641 ns
-     - +1.952 ns
+     - +1.058 ns
    * - SRAM read to the read registers
      - +0.385 ns
      - +0.305 ns
@@ -56,7 +56,7 @@ with the worst of them (-0.357 ns before, +0.305 ns after).
      - +1.335 ns
    * - AXI inputs, outputs (7.5 ns budgets)
      - +2.839, +2.849 ns
-     - +2.181, +2.335 ns
+     - +2.181, +2.011 ns
 
 Core reset
 ----------
@@ -79,6 +79,14 @@ from +0.178 ns to +0.279 ns. No reset register was added per tile: the
 specification has every register of the block see a reset change on the
 same edge (Hongze-MBF interface, "Clocks and resets"), and a register at each
 tile would move the tiles' assertion and release one ``clk`` edge later.
+
+The tree's first version named each buffer and its output net alike
+(``reset_tree_1_0`` for both). Sign-off's extraction then left all 321
+tree nets without parasitics ("321 of 13539 loaded nets have no or
+partial parasitics"), and its slack check, which had passed, timed the
+tree without wires (+4.394 ns of recovery). The buffers are now
+``reset_buffer_*`` and the nets ``reset_tree_*``; with the tree's wires
+extracted the recovery is +3.404 ns and the tiles' ``rst_n`` +1.058 ns.
 
 The tree leaves two things to note. The repair warns that two leaves have
 nine loads with the antenna cells at the tiles' pins, which sign-off's

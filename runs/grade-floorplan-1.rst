@@ -93,4 +93,4 @@ across the north SRAM row's east end, where the derivative also had its
      - 0
 
 The floorplan check figures are from ``make check-floorplan-tile6-150``
-and ``make check-floorplan-top6-150`` on the layouts of commit 1b7c993.
+and ``make check-floorplan-top6-150`` on the layouts of commit 705ce3d.
