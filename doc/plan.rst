@@ -1392,3 +1392,350 @@ every other layout.
 Scan has eight top chains, each through the top and then the same chain
 of all six tiles, the north row from west to east and then the south row
 from east to west.
+
+Speed grade at 150 MHz (mbf_top6_150)
+-------------------------------------
+
+The six-beam block runs its core clock at four times the AFE's sample rate.
+The speed grade is the same block for an AFE at 37.5 MS/s, whose center
+frequency of 9.375 MHz is still a quarter of the sample rate, so the core
+clock is 150 MHz. Function, ports, register map, modes and the latency in
+cycles are the derivative's (L = 19, the last sum of a group at 21). So are
+the uncertainty (225 ps for setup, 50 ps for hold), the 5% OCV, the corners
+and every target other than the clocks and the die goals. The grade has two sign-off levels
+of its own, ``mbf_tile6_150`` and ``mbf_top6_150``, and the derivative's
+levels and every released layout stay as they are.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - drives
+   * - ``clk``
+     - 6.666 ns (150 MHz, rounded down to the picosecond)
+     - 40 ns
+     - the pipeline, the SRAMs, the tiles and the configuration registers
+   * - ``aclk``
+     - 13.332 ns (75 MHz), ``clk`` divided by two
+     - 40 ns
+     - the AXI4-Lite slave
+
+``aclk`` is still the chip's synchronous divide-by-two of ``clk``, with its
+rising edges within 0.1 ns of those of ``clk`` at the block's pins. Paths
+between the two clocks are therefore timed over one ``clk`` period of
+6.666 ns, with 0.325 ns of setup and 0.15 ns of hold uncertainty. Scan
+shift stays at 25 MHz on both clock ports.
+
+The port budgets stay in nanoseconds, because the delays of the AFE, the
+serializer and the chip's AXI logic don't scale with our clock. Every
+budget outside a level is the derivative's, so what is left inside shrinks
+by the 0.834 ns that the period loses (1.668 ns on ``aclk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the level
+     - left inside at 6.666 ns
+   * - ``afe_data``, ``afe_valid``, ``afe_gate``
+     - ``clk``
+     - 3.0 ns input delay
+     - 3.666 ns
+   * - ``ser_data``, ``ser_valid``, ``ser_first``
+     - ``clk``
+     - 3.4 ns output delay
+     - 3.266 ns
+   * - ``s_axi_*``
+     - ``aclk``
+     - 7.5 ns each way
+     - 5.832 ns
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - ``clk``
+     - 3.0 ns in, 3.4 ns out
+     - 3.666 ns, 3.266 ns
+   * - tile ``feed_data``, ``feed_beat``, ``feed_valid``, ``feed_start``,
+       ``cfg_*`` and ``rst_n``
+     - ``clk``
+     - 3.0 ns input delay
+     - 3.666 ns
+   * - tile ``feed_advance``
+     - ``clk``
+     - 1.5 ns input delay
+     - 5.166 ns
+   * - tile outputs
+     - ``clk``
+     - 5.166 ns output delay
+     - 1.5 ns
+
+Software can't tell the grade from the derivative. ``ID`` reads
+0x4D424602 and ``BEAMS`` reads 6, and every register behaves the same. A
+chip tells the two apart by the cell names of the views that it was given
+and by the clock that it gives the block.
+
+Levels and sources
+~~~~~~~~~~~~~~~~~~
+
+The sources are the derivative's patched copy, which make copies again
+into ``build/grade/src`` before it applies ``grade/clocks.patch``. The
+patch changes only the period in the two functional constraint files (tile
+and top) and the clock periods in the two design files. The shift constraints, the RTL
+and the testbench are the derivative's, and the bench runs on the grade
+unchanged. No RTL change was needed, since the tile met 6.666 ns from
+synthesis at the grade's clock alone (run record grade-tile-1). A change
+that timing may still need would be one more patch on the copy, with its
+reason taken from a report, and it must keep every stage count so that the
+bench's L = 19 holds.
+
+The tile is built in ``build/mbf_tile6_150`` and the top in
+``build/mbf_top6_150``, by the derivative's stage scripts with the grade's
+settings. The build and sign-off keep the modules ``mbf_top`` and
+``mbf_tile``, because the bench instantiates them on the RTL and on the
+netlists. The hand-off copies are named ``mbf_top6_150`` and
+``mbf_tile6_150`` in every view (GDS, LEF, Liberty, netlists, SPEF and SDC)
+and are written into ``build/handoff6_150``, so that views of the two
+grades can't be mixed up on a chip. The derivative's and the five-beam
+block's hand-offs keep ``mbf_top`` and ``mbf_tile``.
+
+Timing at 6.666 ns
+~~~~~~~~~~~~~~~~~~
+
+The cells and wires are those of the derivative, so every single-cycle
+``clk`` path loses the 0.834 ns by which the period shrinks, and so does
+every port path, since its outside budget stays. We took the derivative's
+measured slack at 7.5 ns and subtracted 0.834 ns to find the paths that the
+grade has to fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derivative at 7.5 ns
+     - expected at 6.666 ns
+     - the grade's answer
+   * - accumulators' top bits in the tile
+     - +0.58 ns
+     - about -0.25 ns
+     - synthesis at 6.666 ns
+   * - rotator products in the tile
+     - +0.64 ns
+     - about -0.19 ns
+     - synthesis at 6.666 ns
+   * - core reset to the six tiles
+     - +0.098 ns, through a chain of about 30 repair buffers
+     - about -0.74 ns
+     - a designed reset tree from the synchronizer
+   * - scan ports in functional mode
+     - +0.496 ns
+     - about -0.34 ns
+     - chains that end beside their scan outputs
+   * - AFE inputs
+     - +0.746 ns
+     - about -0.09 ns
+     - the inputs' logic cones in capture's region
+   * - SRAM read
+     - +1.18 ns (floorplan-3)
+     - about +0.35 ns
+     - DOUT registers at the macro's pins, as before
+   * - advance copies' inputs
+     - +2.76 to +3.80 ns
+     - about +1.9 to +3.0 ns
+     - none needed
+   * - AXI ports
+     - +3.086 ns
+     - about +1.42 ns (1.668 ns less)
+     - none needed
+
+The SRAM read is the path that sets the grade, because layout can't shorten
+the access. The slow Liberty's access of about 5.6 ns with the late derate
+leaves 6.666 - 5.6 - 0.225 = 0.84 ns, or about 0.7 ns after the DOUT
+register's setup, for the wire and the clock skew. At 160 MHz only about
+0.25 ns would be left.
+
+Inside the tile, ``feed_advance``'s 1.5 ns budget leaves
+6.666 - 1.5 - 0.225 = 4.94 ns. The clock gates are clocked early and have
+their own setup, so about 4.1 ns remain for the enable net (about 5 ns in
+the derivative). The other inputs' 3.0 ns leave their registers
+6.666 - 3.0 - 0.225 = 3.44 ns, and an output that leaves within 1.5 ns
+gives the top 4.94 ns for its return wire.
+
+The derivative's routed tile missed 6.666 ns by 0.425 ns, at the
+accumulators' top bits and the rotator products, and its reset pins missed
+recovery too (run record grade-tile-1). The tile's synthesis reads the
+grade's constraints and sized those stages for delay, with 0.3% more area,
+and the routed tile then met the clock without a restructure. The tile's
+first sign-off run (run record grade-tile-1) measured these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile's first sign-off run
+   * - setup, slow corner
+     - +0.428 ns
+   * - hold, fast corner
+     - +0.051 ns
+   * - accumulators' top bits
+     - +0.534 ns
+   * - rotator products
+     - +0.462 ns
+   * - ``feed_advance`` to the clock gates
+     - +1.874 ns
+   * - power on the workload
+     - 26.86 mW
+
+That run passed every check except the record check, which needs a row for
+the level among the recorded sign-off figures.
+
+Outline
+~~~~~~~
+
+The die is set by the tiles alone, since three tiles and two channels fix
+its width and 1.6:1 fixes its height. Growing the tiles alone would lower
+the top's utilization (tiles 8% larger at the derivative's spine put the
+top at 51.2%), so the two outlines are solved together from both levels'
+areas after the grade's first synthesis and layout. The tile's core must
+hold its routed cells at 58%, and what six tiles leave of the die must hold
+the top's routed cells and the eight SRAMs at 53%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - solved from the grade's areas
+     - kept (the derivative's)
+   * - tile outline
+     - 1,053.66 x 735.19 um (774,640 um2)
+     - 1,051.68 x 733.32 um (771,218 um2)
+   * - die
+     - 3,245.46 x 2,028.41 um (6,583,132 um2)
+     - 3,239.52 x 2,024.70 um (6,559,056 um2)
+   * - spine
+     - 550.47 um
+     - 551.88 um
+   * - utilization
+     - 58% and 53%
+     - 58.26% tile, 52.74% top, by the floorplan check
+
+The solution lies four sites across and half a row up from the
+derivative's outlines, which hold the grade's areas within the floorplan
+check's allowances, so the grade keeps them (``TILE_SPINE=550`` and
+``TOP6_FLOORPLAN``). The strips' nets were counted again on the grade's
+placement, and each strip holds its busiest cut (north 262 nets on 299
+tracks, centre 243 on 556, south 190 on 257). The derivative's strip
+heights therefore stay. Run record grade-floorplan-1 gives the inputs, the
+solution and the counts.
+
+The grade may spend at most 8% more area than the derivative at each level.
+For the tile that is 771,218 x 1.08 = 832,915 um2, and its goal is
+832,900 um2. For the top, six tiles at 832,900 um2 and the top's cells 8%
+above the derivative's (about 250,200 um2 by the floorplan check), with the
+770,133 um2 of SRAMs, need 6,998,000 um2 at the floorplan check's floor of
+52% and 6,960,000 um2 at 53%. The top's goal is 7,000,000 um2.
+
+Closure of the top
+~~~~~~~~~~~~~~~~~~
+
+The first top layout ran the derivative's scripts and settings on the
+grade's netlist and missed setup at sign-off. Each cause was fixed where it
+arose, as follows (run record grade-closure-1).
+
+* The core reset gets a tree of its own. It leaves its synchronizer
+  (``u_reset_core``) for 2,157 loads, the six tiles' ``rst_n`` among them,
+  and in the first layout synthesis and repair buffers had grown into
+  chains of up to 19 (402 buffers). The placement stage now removes them and
+  builds a tree of four levels of equal depth from the synchronizer's
+  output (``RESET_TREE_ROOT``), with ``sg13g2_buf_4`` at the leaves, then
+  ``buf_8`` and two levels of ``buf_16``, each driving at most eight loads
+  (``RESET_TREE_FANOUT``). The loads are split into groups of near-equal
+  count across the longer side of each group's box, and each buffer stands
+  at the member nearest its group's centre. The tree's buffers and nets are
+  named ``reset_buffer_*`` and ``reset_tree_*`` and are kept out of every
+  later repair. We added no reset register per tile, because the interface
+  specification has every register of the block see a reset change on the
+  same edge, and such a register would move the tiles' assertion and
+  release one ``clk`` edge later.
+* The west tiles' sum return registers (beams 0 and 3) stand in a region
+  just west of the feed repeater's region, about halfway to the collector
+  (``RETURN_BESIDE_REPEATER``). Under the tiles' sum pins they were 2.9 mm
+  from the collector, on a wire that the repair had filled with small
+  repeaters.
+* The AFE inputs' logic cones join capture's region at global placement
+  (``REGION_CONES``), and the AFE and serializer port buffers join capture's
+  and the collector's regions (``REGION_PORTS``). Synthesis had put ten
+  gates of ``afe_gate``'s path to capture's counters outside capture's
+  module, and they were placed up to 44 um outside its region.
+* Each scan chain ends after the tiles on the two ``clk`` flops nearest its
+  scan output (``SCAN_END_FLOPS=2``), and the output's buffer takes the
+  port buffers' drive. The long wire from the last tile to the north edge is
+  then a flop-to-flop step of the chain. The flop ahead of the first tile
+  drives no clock gate's enable, since those flops are the advance, whose
+  copies drive the tiles' ``feed_advance`` (design review, V8).
+* The repairs behind the clock tree and on the global routes keep 0.5 ns of
+  setup margin, where the derivative kept none. On the extracted wires they
+  keep 0.8 ns and go on past the ends that can't reach it
+  (``REPAIR_PAST_UNREACHABLE``), so that the configuration bus and the sums
+  get the margin that the SRAM reads can't. The flow's extraction takes
+  the rules' nominal capacitance, while sign-off takes it times 1.12 at the
+  slow corner, and the margins cover the difference (design review, V5).
+* The derivative's area recovery is not run. It cost 0.148 ns of the
+  derivative's worst setup slack for 904 um2 (run record top6-route-1), and
+  the grade's top is within its utilization without it.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so we expect about
+190.6 x 1.125 = 214 mW on the workload, and up to about 220 mW with the
+faster netlist's extra area. That is about 180 mA per rail at 1.2 V. The
+static drop scales with the current, to about 0.16% in the tile and 0.22% at
+the top, each within its 1.5%. The tile's first sign-off run measured
+26.86 mW per tile against 24.05 x 1.125 = 27.06 mW scaled from the
+derivative (run record grade-tile-1). The block's figures are estimates
+until the grade's sign-off measures them, and no power budget is set.
+
+Flow and release
+~~~~~~~~~~~~~~~~
+
+The grade's make file (``grade/grade.mk``) runs the derivative's stage
+scripts with the grade's clocks and settings in the grade's build folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it makes
+   * - ``grade-src``
+     - the patched copy in ``build/grade/src``
+   * - ``tile6-150``, ``views-tile6-150``
+     - the tile to GDS, and its timing views and abstract
+   * - ``synth-top6-150``
+     - the top's netlist, read against the grade tile's views
+   * - ``place-top6-150``, ``route-top6-150``, ``top6-150``
+     - the top placed, to global route, and to GDS
+   * - ``signoff-tile6-150``, ``signoff-top6-150``
+     - the sign-off runs of ``mbf_tile6_150`` and ``mbf_top6_150``
+   * - ``check-floorplan-tile6-150``, ``check-floorplan-top6-150``
+     - the floorplan and scan targets of both routed levels
+   * - ``scan-shift-tile6-150``, ``scan-shift-top6-150``
+     - the shift simulation through every chain
+   * - ``flat-timing-top6-150``
+     - flat timing across both levels in both modes at both corners
+   * - ``xcheck-grade``
+     - the four-state reset check of the grade's RTL
+   * - ``readme-picture-top6-150``
+     - the picture of the routed top
+   * - ``handoff6-150``
+     - the renamed hand-off views in ``build/handoff6_150``
+
+``make signoff`` runs the five-beam block, the derivative and the grade as
+three streams side by side, each stream's steps in order and each sign-off
+run with five threads, which aims at about three and a half hours for one
+clean run. CI makes the grade's copy and runs the lock, design and bench
+checks of both levels, the tile's early sign-off on its global placement,
+the top's on its synthesized netlist, and the four-state reset check.
