@@ -648,3 +648,64 @@ In a sustained firing the groups of consecutive subarrays start four
 cycles apart, so each group of three beats is followed by one cycle with
 ``ser_valid`` low, and 12 of every 16 cycles carry sums. ``ser_first`` marks
 the first beat of each output frame, which is subarray 0's first beat.
+
+150 MHz speed grade
+-------------------
+
+The 150 MHz grade is the six-beam derivative on a faster clock, for an AFE
+that samples each element at 37.5 MS/s (center frequency 9.375 MHz). Only
+the clock periods and the figures in nanoseconds that follow from them
+differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - six-beam derivative
+     - 150 MHz grade
+   * - ``clk``, functional
+     - 7.5 ns (133.33 MHz)
+     - 6.666 ns (150 MHz)
+   * - ``aclk``, functional
+     - 15 ns (66.67 MHz)
+     - 13.332 ns (75 MHz)
+   * - ``clk`` and ``aclk`` in scan shift
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+   * - ``aclk`` edges against ``clk`` edges at the pins
+     - within 0.1 ns
+     - within 0.1 ns
+   * - AFE input delay
+     - 3.0 ns
+     - 3.0 ns
+   * - serializer output delay
+     - 3.4 ns
+     - 3.4 ns
+   * - AXI4-Lite, outside the block
+     - 7.5 ns each way
+     - 7.5 ns each way
+   * - shortest reset pulse (two ``aclk`` cycles)
+     - 30 ns
+     - 26.664 ns
+   * - an accepted write takes effect (one ``aclk`` cycle)
+     - 15 ns later
+     - 13.332 ns later
+   * - a subarray's last sum after its last beat (21 cycles)
+     - 157.5 ns
+     - 139.986 ns
+
+Everything else seen at the ports and registers is the same as in the
+derivative. The ports and their widths, the register map
+with ``ID`` at 0x4D424602, ``BEAMS`` at 6 and ``FIRINGS``, the ``STEER``
+pages up to 0x7FC, the reset rules, the outcomes when resets meet
+transfers, the AXI4-Lite slave's order and responses, the frame and
+element order, the sums and their rounding, the three-beat groups and
+every cycle count are unchanged. So L is 19, the last sum of a group leaves
+at t + 21, ``latency_cycles`` is 21 and ``latency_spread_cycles`` is 0.
+The beam tile's ports and their behaviour are the same as well.
+
+Software can't tell the grade from the derivative, since no register
+differs. A chip tells them apart by the clock that it gives the block and
+by the cell names of the views it was handed. The grade's views name the
+top ``mbf_top6_150`` and the tile ``mbf_tile6_150``, where the derivative's
+name them ``mbf_top`` and ``mbf_tile``.
