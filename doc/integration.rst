@@ -686,3 +686,103 @@ against their budget at the slow corner, 0.71 ns less than release 1.4's.
 The worst is ``afe_gate``, whose path to capture's drain counter runs
 through logic that synthesis names outside capture, so outside its region,
 one gate of which sits in the north strip, about 100 um above the pin's buffer.
+
+150 MHz speed grade
+-------------------
+
+The 150 MHz grade is the six-beam derivative on a 150 MHz core clock, for
+an AFE that delivers 37.5 MS/s per element, one beat per ``clk`` cycle as
+before. Its function, ports, registers and cycle counts are the
+derivative's, and the interface specification has a section on what the
+faster clock changes in nanoseconds. Its outline is the derivative's
+(3,239.52 x 2,024.70 um, with tiles of 1,051.68 x 733.32 um, run record
+grade-floorplan-1), and the derivative's floorplan and grid scripts place
+its pins on the same edges and its TopMetal1 supply straps at the same
+pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional
+     - scan shift
+   * - ``clk``
+     - 150 MHz (6.666 ns)
+     - 25 MHz (40 ns)
+   * - ``aclk``
+     - 75 MHz (13.332 ns), divided by two from ``clk``
+     - 25 MHz (40 ns), the divider bypassed
+
+``aclk`` must still be the chip's divide-by-two of ``clk``, with its rising
+edges within 0.1 ns of those of ``clk`` at the block's pins. Each reset pin
+must be held low for at least two ``aclk`` cycles, which is 26.664 ns at
+75 MHz.
+
+The budgets outside the block are the derivative's, in nanoseconds, so the
+chip's side keeps the same timing while the block has 0.834 ns less inside
+on every ``clk`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``afe_data``, ``afe_valid``, ``afe_gate``
+     - ``clk``
+     - 3.0 ns input delay
+   * - ``ser_data``, ``ser_valid``, ``ser_first``
+     - ``clk``
+     - 3.4 ns output delay
+   * - ``s_axi_*``
+     - ``aclk``
+     - 7.5 ns each way (5.832 ns of the period left inside)
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 3.0 ns in, 3.4 ns out
+
+The grade's hand-off is written by ``make handoff6-150`` into
+``build/handoff6_150``, with the same set of views as the derivative's
+(GDS, LEF, Liberty for both modes at three corners, netlists, SPEF, plain
+SDC, pin orders and a manifest). Every view names the cells after the
+grade's levels, where the derivative and release 1.4 keep the module names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - six-beam derivative
+     - 150 MHz grade
+   * - top cell in the GDS, LEF, Liberty, netlist, SPEF and SDC
+     - ``mbf_top``
+     - ``mbf_top6_150``
+   * - tile cell in the same views
+     - ``mbf_tile``
+     - ``mbf_tile6_150``
+   * - sign-off level of the top
+     - ``mbf_top6``
+     - ``mbf_top6_150``
+   * - sign-off level of the tile
+     - ``mbf_tile6``
+     - ``mbf_tile6_150``
+   * - hand-off folder
+     - ``build/handoff6``
+     - ``build/handoff6_150``
+
+Because the cell names differ, the grade's views can't be taken for the
+derivative's or release 1.4's, and a chip can carry the grade beside either
+of them without renaming. Software reads the same ``ID`` and ``BEAMS`` in
+the grade and in the derivative, so the chip must know which one it holds
+from its views and give it the clock that matches. For flat timing, read
+the tile's SPEF on each of the six ``mbf_tile6_150`` instances.
+
+On the workload at the typical corner the grade is expected to draw about
+214 to 220 mW, the derivative's 190.6 mW scaled by the clock with some
+extra area in the faster netlists. That is a mean current of about 180 mA
+in each of ``VDD`` and ``VSS`` at 1.20 V. The static drop is expected near
+0.16% in each tile's grid and 0.22% in the top's, with the supply ideal at
+each level's pins. The tile's first sign-off run measured 26.86 mW per tile
+on the workload (run record grade-tile-1). The block's own figures are
+estimates until its sign-off has run. The grade's measured power, drop and
+timing will be given in the README and in run record release-1.6, from the
+release's sign-off run.
