@@ -694,3 +694,121 @@ in this review.
      - A chip carries one of the two blocks. The integration notes name
        each block's views and say that a chip with both would rename one.
      - Integration notes; the derivative's hand-off in a folder of its own.
+
+Review of the 150 MHz speed grade
+---------------------------------
+
+The plan's section on the speed grade was reviewed before any of the
+grade's design work by one reviewer who had only the requirements, the
+plan, the limits of the grade and of the derivative, the kit's SRAM timing
+views and the derivative's measured figures. The reviewer recomputed the
+loss of 0.834 ns on every single-cycle path, the SRAM read (5.15 to
+5.57 ns of access in the slow view, about 0.35 ns of slack left), the
+tile's inside budgets (4.94 ns behind ``feed_advance``, 3.44 ns behind the
+other inputs), the paths that the plan expected to fail, power and drop,
+and the periods, modes, uncertainties and port budgets in the limits, and
+found them to hold, apart from V1 to V4. V5 to V8 were found later, in the
+closure of the grade's top (run record grade-closure-1) and its sign-off
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 35 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - V1
+     - medium
+     - The plan grew the tiles and kept the derivative's 552 um spine. The
+       tiles alone set the die, so tiles 8% larger with the top's cells
+       unchanged leave 1,994,728 um2 outside them, and the top falls to
+       51.15%, under the floorplan check's floor of 52% (51.94% with tiles
+       4% larger). The comment in the top's limits called that die 53%.
+     - Both outlines are solved together from both levels' areas after
+       the grade's first synthesis, 58% in the tile and 53% outside the six
+       tiles at 1.6:1, and the strips' nets are counted again at the solved
+       height. The top's die goal of 7,000,000 um2 is derived as 8% more
+       area at both levels at the 52% floor (6,998,000 um2), and the
+       comment now says so.
+     - Run record grade-floorplan-1 (the solution within four sites and
+       half a row of the derivative's outlines, which the grade keeps, and
+       the nets counted across each strip). ``make
+       check-floorplan-top6-150`` on the routed top (52.74%), its global
+       route with no edge short of tracks, and the ``mbf_top6_150`` die
+       goal.
+   * - V2
+     - medium
+     - In the derivative the scan ports kept +0.496 ns of functional-mode
+       setup against the core budgets (3.0 ns in, 3.4 ns out), about
+       -0.34 ns at 6.666 ns. That is worse than the AFE inputs, and the
+       plan had no fix for it, so the top's functional setup would still
+       fail after every listed fix.
+     - The plan lists the scan ports with the other failing paths and
+       fixes their cause, the wire between a north-edge scan pin and the
+       chain's first or last flop. Each chain now ends after the tiles on
+       the two ``clk`` flops nearest its scan output
+       (``SCAN_END_FLOPS=2``), and the scan output's buffer takes the
+       other port buffers' drive.
+     - Run record grade-closure-1, which names the scan port path before
+       and after. ``mbf_top6_150`` sign-off in functional mode.
+   * - V3
+     - low
+     - The tile's die goal of 833,000 um2 allowed 8.01% over the
+       derivative's 771,218 um2, where the plan allows 8%.
+     - The goal is 832,900 um2.
+     - The ``mbf_tile6_150`` die goal at sign-off.
+   * - V4
+     - low
+     - Naming the cells ``mbf_top6_150`` and ``mbf_tile6_150`` in every
+       view would stop the bench, which instantiates ``mbf_top`` and
+       ``mbf_tile``, from elaborating on the grade's netlists at sign-off.
+     - Only the hand-off copies take the new names. The build and sign-off
+       keep ``mbf_top`` and ``mbf_tile``.
+     - The bench on the RTL and the netlists in the ``mbf_tile6_150`` and
+       ``mbf_top6_150`` sign-off runs, and the hand-off's checks on the
+       renamed views (``make handoff6-150``).
+   * - V5
+     - medium
+     - The flow's extraction takes the rules' nominal capacitance, while
+       sign-off takes it times 1.12 at the slow corner, and the flow's
+       repair stopped at the SRAM read, which it can't improve. The west
+       tiles' 2.9 mm sum wires and the configuration bus therefore looked
+       0.3 to 0.4 ns better in the flow than at sign-off, and the first
+       layout missed setup at sign-off by 0.357 ns.
+     - The west tiles' return registers stand beside the feed repeaters
+       (``RETURN_BESIDE_REPEATER``). The repairs behind the clock tree and
+       on the global routes keep 0.5 ns of setup margin, and on the
+       extracted wires 0.8 ns, with the repair going on past the ends that
+       can't reach it (``REPAIR_PAST_UNREACHABLE``).
+     - Run record grade-closure-1, and the ``mbf_top6_150`` sign-off
+       timing.
+   * - V6
+     - low
+     - The reset tree's buffers and nets carried the same names, and
+       sign-off's parasitics then left the 321 tree nets without
+       parasitics.
+     - The buffers and nets are named apart (``reset_buffer_*`` and
+       ``reset_tree_*``).
+     - The parasitics check of the ``mbf_top6_150`` sign-off.
+   * - V7
+     - low
+     - The reset tree is kept out of repair, so the detailed-route stage's
+       crosstalk warning on three reset nets (switching neighbours could
+       move them by up to 0.71 of the supply) is not repaired, and no check
+       covers it.
+     - None yet. Listed as a weakness, with the fix left open.
+     - None. The warning stands in the detailed-route stage's log.
+   * - V8
+     - low
+     - Ending the chains after the tiles changed which flop stands ahead of
+       the first tile. On one chain that flop drove a clock gate's enable,
+       the advance, whose copies drive the tiles' ``feed_advance``, and the
+       tile's view warned that two of its pins switch as one.
+     - The flop ahead of the tiles drives no clock gate. The stitch passes
+       over such flops, as it passes over flops that drive a tile's
+       functional input.
+     - The top's global-route stage, which stops on the warning, and the
+       chain trace of ``make check-floorplan-top6-150``.
