@@ -1507,15 +1507,16 @@ Timing at 6.666 ns
 
 The cells and wires are those of the derivative, so every single-cycle
 ``clk`` path loses the 0.834 ns by which the period shrinks, and so does
-every port path, since its outside budget stays. We took the derivative's
-measured slack at 7.5 ns and subtracted 0.834 ns to find the paths that the
-grade has to fix.
+every port path, since its outside budget stays. We took the measured
+slack at 7.5 ns, the derivative's where it has the path and otherwise the
+five-beam top's, and subtracted 0.834 ns to find the paths that the grade
+has to fix.
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - derivative at 7.5 ns
+     - measured at 7.5 ns
      - expected at 6.666 ns
      - the grade's answer
    * - accumulators' top bits in the tile
@@ -1539,11 +1540,11 @@ grade has to fix.
      - about -0.09 ns
      - the inputs' logic cones in capture's region
    * - SRAM read
-     - +1.18 ns (floorplan-3)
+     - +1.18 ns (five-beam top, floorplan-3)
      - about +0.35 ns
      - DOUT registers at the macro's pins, as before
    * - advance copies' inputs
-     - +2.76 to +3.80 ns
+     - +2.76 to +3.80 ns (five-beam top)
      - about +1.9 to +3.0 ns
      - none needed
    * - AXI ports
