@@ -63,6 +63,11 @@ $(GRADE_SYNTH_DIR)/synth.v: $(GRADE_STAMPS)/synth
 # repeaters.
 GRADE_FLOORPLAN := $(TOP6_FLOORPLAN) RETURN_BESIDE_REPEATER=1
 
+# The chains pass the tiles west tile first, down the west column, east
+# along the south row, up the east column and end on the north middle tile,
+# whose scan pins lie right under the scan outputs' channel.
+GRADE_SCAN_TILES := beam[0].u_tile beam[3].u_tile beam[4].u_tile beam[5].u_tile beam[2].u_tile beam[1].u_tile
+
 # The core reset gets a tree of its own from the synchronizer: buffers of
 # growing drive from the leaves up, at most eight loads each.
 GRADE_RESET_TREE := RESET_TREE_ROOT=u_reset_core.u_bypass RESET_TREE_FANOUT=8 \
@@ -71,7 +76,7 @@ TOP6_150_MAKE := $(TILE6_150_MAKE) TOP=$(TOP6_150) TOP_NETLIST=$(GRADE_SYNTH_DIR
   TOP_SDC=$(GRADE_SDC)/mbf_top_func.sdc TOP_SDC_DIR=$(GRADE_SDC) \
   TOP_FLOORPLAN_SCRIPT=flow/top6/floorplan.tcl TOP_FLOORPLAN_SETTINGS="$(GRADE_FLOORPLAN)" TOP_SIGNOFF=$(TOP6_150_SIGNOFF) \
   TOP_GLOBAL_PLACE="$(TOP_GLOBAL_PLACE) REGION_PORTS='u_capture afe_* u_collector ser_*' REGION_CONES=1" \
-  TOP_STITCH="$(TOP_STITCH) SCAN_END_FLOPS=2" TOP_PLACE="$(TOP_PLACE) $(GRADE_RESET_TREE)" \
+  TOP_STITCH="$(TOP_STITCH) SCAN_TILE_ORDER='$(GRADE_SCAN_TILES)'" TOP_PLACE="$(TOP_PLACE) $(GRADE_RESET_TREE)" \
   TOP_CLOCK="$(TOP_CLOCK) SETUP_MARGIN=0.5" TOP_DETAIL_ROUTE="$(TOP_DETAIL_ROUTE) SETUP_MARGIN=0.8 REPAIR_PAST_UNREACHABLE=1" \
   TILE_SIGNOFF_OUT=$(BUILD)/signoff/mbf_tile6_150 TOP_SIGNOFF_OUT=$(BUILD)/signoff/mbf_top6_150
 .PHONY: place-top6-150 route-top6-150 top6-150

@@ -55,3 +55,8 @@ release-1.5,2026-12-21,07f9ee6,mbf_top_eco1,sign-off passed,0.374,0.000,0.089,0,
 release-1.5,2026-12-21,07f9ee6,mbf_top_eco2,signed off,0.421,0.000,0.090,0,0,13466,244715,record release-1.5; SIGNOFF PASS (31 checks); --release SIGNOFF PASS (32); own checks passed; DEF and netlist as release-1.4's; hand-off passed
 release-1.5,2026-12-21,07f9ee6,mbf_tile6,signed off,0.425,0.000,0.057,0,0,21875,432357,record release-1.5; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29); utilization 58.09%; scan shift passed
 release-1.5,2026-12-21,07f9ee6,mbf_top6,signed off,0.098,0.000,0.102,0,0,14390,256779,record release-1.5; SIGNOFF PASS (30 checks); --release SIGNOFF PASS (31); own checks passed: utilization 52.82%, scan shift, flat timing with handoff clock gap 0.042 ns, four-state reset; hand-off passed
+grade-tile-1,2026-12-21,c953699,mbf_tile6,timing at 6.666 ns,-0.425,-17.392,0.065,,,21875,432357,record grade-tile-1; the derivative's routed tile timed against the grade's constraints (flow extraction, slow); accumulator top bits -0.42 ns; rotator products -0.27 ns
+grade-tile-1,2026-12-21,91b65d3,mbf_tile6_150,sign-off run,0.428,0.000,0.051,0,0,21899,433636,record grade-tile-1; synthesis at 6.666 ns; derivative's outline; every check passed but the record (no row yet); 26.86 mW
+grade-closure-1,2026-12-21,91b65d3,mbf_top6_150,slack check,-0.357,,0.091,0,,14448,259519,record grade-closure-1; first layout (derivative's scripts and settings on the grade's netlist); return registers to collector -0.357 ns; configuration bus -0.187 ns
+grade-closure-1,2026-12-21,1b7c993,mbf_top6_150,slack check,0.305,0.000,0.065,0,,14030,255302,record grade-closure-1; reset tree, return registers beside the repeaters, input cones in capture's region, scan chain ends, repair margins; reset tree nets without parasitics in this run
+grade-floorplan-1,2026-12-21,705ce3d,mbf_top6_150,global route,0.337,0.000,0.096,0,,13977,254588,record grade-floorplan-1; the derivative's outlines kept; 1181 tracks over the router's share, all with free tracks; floorplan check 52.74%

@@ -35,6 +35,24 @@ mbf_tile6,setup_slack_ns,0.424503
 mbf_tile6,synth_cells,18059
 mbf_tile6,timed_endpoints,24592
 mbf_tile6,wire_length_um,1.10753e+06
+mbf_tile6_150,bench_beams,6
+mbf_tile6_150,bench_latency_cycles,21
+mbf_tile6_150,bench_latency_spread_cycles,0
+mbf_tile6_150,bench_sums_per_16_cycles,24
+mbf_tile6_150,bench_traffic_end_ns,36456
+mbf_tile6_150,bench_traffic_start_ns,30167
+mbf_tile6_150,cell_area_um2,433636
+mbf_tile6_150,core_area_um2,744285
+mbf_tile6_150,die_area_um2,771218
+mbf_tile6_150,excepted_endpoints,0
+mbf_tile6_150,exceptions,2
+mbf_tile6_150,hold_slack_ns,0.051253
+mbf_tile6_150,period_ns,6.666
+mbf_tile6_150,power_mw,26.8577
+mbf_tile6_150,setup_slack_ns,0.427798
+mbf_tile6_150,synth_cells,18101
+mbf_tile6_150,timed_endpoints,24592
+mbf_tile6_150,wire_length_um,1.08876e+06
 mbf_top,bench_beams,5
 mbf_top,bench_latency_cycles,21
 mbf_top,bench_latency_spread_cycles,0

@@ -209,31 +209,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set first_groups [split_by_x $first_units $sizes]
 
-# chain ends
-# With SCAN_END_FLOPS, each chain ends after the tiles on that many of the
-# last domain's flops, the ones nearest its scan output, so that the port's
-# wire starts at a flop beside the pin and not at the far tile.
-set end_count [expr {[info exists ::env(SCAN_END_FLOPS)] ? $::env(SCAN_END_FLOPS) : 0}]
-set end_groups [lrepeat $chains {}]
-if {$end_count > 0} {
-  set free_units [dict get $by_clock $last_clock]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    lassign [[$block findBTerm $::env(SCAN_OUT)\[$chain\]] getFirstPinLocation] found x y
-    set pin [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    set singles [lmap unit $free_units { expr {[llength [lindex $unit 0]] == 1 ? $unit : [continue]} }]
-    set nearest [lrange [lsort -real -index end [lmap unit $singles { list {*}$unit [distance $pin [lindex $unit 1]] }]] \
-      0 [expr {$end_count - 1}]]
-    lset end_groups $chain [lmap unit $nearest { lrange $unit 0 1 }]
-    set taken [lmap unit $nearest { [lindex $unit 0 0] getName }]
-    set free_units [lmap unit $free_units { expr {[[lindex $unit 0 0] getName] in $taken ? [continue] : $unit} }]
-  }
-  dict set by_clock $last_clock $free_units
-}
-
 set sizes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set share [expr {($chain + 1) * [llength $flops] / $chains - $chain * [llength $flops] / $chains}]
-  lappend sizes [expr {$share - [flop_count [lindex $first_groups $chain]] - [flop_count [lindex $end_groups $chain]]}]
+  lappend sizes [expr {$share - [flop_count [lindex $first_groups $chain]]}]
 }
 set last_groups [split_by_x [dict get $by_clock $last_clock] $sizes]
 
@@ -257,24 +236,20 @@ foreach inst [$block getInsts] {
 }
 set tiles [concat [lmap tile [lsort -real -index 1 $north] { lindex $tile 0 }] \
   [lmap tile [lsort -real -decreasing -index 1 $south] { lindex $tile 0 }]]
-puts "tile order: [join [lmap tile $tiles { $tile getName }] {, }]"
-
-# A unit's flops join the chain in order, each taking the previous scan
-# output on its scan input.
-proc stitch_unit {unit} {
-  upvar previous previous names names top_flops top_flops wire wire at at
-  lassign $unit insts point
-  foreach inst $insts {
-    set scan_data [$inst findITerm SCD]
-    $scan_data disconnect
-    $scan_data connect $previous
-    set previous [net_of $inst Q]
-    lappend names [plain_name $inst]
-    incr top_flops
+# SCAN_TILE_ORDER names the tiles in the chains' order instead, so that a
+# level can end its chains on the tile whose scan pins lie under the scan
+# outputs.
+if {[info exists ::env(SCAN_TILE_ORDER)]} {
+  set by_name {}
+  foreach tile $tiles {
+    dict set by_name [plain_name $tile] $tile
   }
-  set wire [expr {$wire + [distance $at $point]}]
-  set at $point
+  if {[lsort $::env(SCAN_TILE_ORDER)] ne [lsort -unique [dict keys $by_name]]} {
+    error "SCAN_TILE_ORDER must name each of [join [dict keys $by_name] {, }] once"
+  }
+  set tiles [lmap name $::env(SCAN_TILE_ORDER) { dict get $by_name $name }]
 }
+puts "tile order: [join [lmap tile $tiles { $tile getName }] {, }]"
 
 set aclk_net [[$block findBTerm $first_clock] getNet]
 lassign $::env(TIE_HIGH) tie_master tie_pin
@@ -341,7 +316,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lappend names "lockup [plain_name $latch]"
       continue
     }
-    stitch_unit $unit
+    lassign $unit insts point
+    foreach inst $insts {
+      set scan_data [$inst findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set previous [net_of $inst Q]
+      lappend names [plain_name $inst]
+      incr top_flops
+    }
+    set wire [expr {$wire + [distance $at $point]}]
+    set at $point
   }
 
   # Each tile's scan input leaves its tie cell and takes the previous
@@ -366,21 +351,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend names "block [plain_name $tile] $::env(SCAN_IN)\[$chain\] $::env(SCAN_OUT)\[$chain\]"
   }
 
-  # the chain's end flops, the one nearest the pin last
-  lassign [$output getFirstPinLocation] found x y
-  set pin [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  foreach unit [lreverse [tour [lindex $end_groups $chain] $pin]] {
-    stitch_unit $unit
-  }
-
   # The scan output's buffer, whose input synthesis tied low, takes the
-  # last tile's scan output, or the last end flop's. Behind end flops it
-  # takes the port buffers' drive for the wire up to the pin.
+  # last tile's scan output. With SCAN_TILE_ORDER it also takes the port
+  # buffers' drive for the wire up to the pin.
   set buffer [driver_of [$output getNet]]
   if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
     error "$::env(SCAN_OUT)\[$chain\] is not driven by a buffer"
   }
-  if {$end_count > 0} {
+  if {[info exists ::env(SCAN_TILE_ORDER)]} {
     $buffer swapMaster [$db findMaster $::env(PORT_BUFFER)]
   }
   foreach iterm [$buffer getITerms] {
