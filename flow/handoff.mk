@@ -147,14 +147,15 @@ $(HANDOFF_WORK)/lef.pass: $(HANDOFF)/mbf_top.lef $(HANDOFF_VIEW_LIBS) $(HANDOFF)
 	tail -n 1 $(HANDOFF_WORK)/lef.log | tee $@
 
 # Pin orders: every pin on the specification's edge, and each written order
-# as in the DEF.
+# as in the DEF and in the block's abstract.
 HANDOFF_SIDES := --side 'west=afe_*' --side 'east=ser_*' \
   --side 'north=s_axi_*,clk,aclk,rst_n,aresetn,scan_en,scan_mode,scan_in*,scan_out*'
 handoff_check_pins = $(PYTHON) scripts/pin_order.py check --def $(1) $(HANDOFF_SIDES) \
-  --order $(2):afe_:west --order $(3):ser_:east > $(4) 2>&1
-$(HANDOFF_WORK)/pins.pass: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/afe_pins.csv $(HANDOFF)/ser_pins.csv scripts/pin_order.py
+  --order $(2):afe_:west --order $(3):ser_:east --abstract $(5):mbf_top > $(4) 2>&1
+$(HANDOFF_WORK)/pins.pass: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/afe_pins.csv $(HANDOFF)/ser_pins.csv \
+  $(HANDOFF)/mbf_top.lef scripts/pin_order.py
 	mkdir -p $(@D)
-	$(call handoff_check_pins,$<,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_WORK)/pins.log) \
+	$(call handoff_check_pins,$<,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_WORK)/pins.log,$(HANDOFF)/mbf_top.lef) \
 	  || { cat $(HANDOFF_WORK)/pins.log; exit 1; }
 	tail -n 1 $(HANDOFF_WORK)/pins.log | tee $@
 
@@ -262,9 +263,10 @@ $(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/FI
 # Each check on a changed input must fail: the tile's GDS as the block's,
 # an obstruction on TopMetal2, a view with a renamed pin, an AFE pin moved
 # to the south edge, an AXI pin moved there too, a pin order with two rows
-# swapped, a DEF that is missing, parasitics without one net, the committed
-# SDC that sources the sign-off procedures, the typical view given as the
-# slow one, and a view written with the scan enable held.
+# swapped, a DEF that is missing, a pin moved in the abstract, parasitics
+# without one net, the committed SDC that sources the sign-off procedures,
+# the typical view given as the slow one, and a view written with the scan
+# enable held.
 HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
 HANDOFF_BROKEN_VIEW := mbf_top_func_$(SLOW_CORNER)
 handoff-broken: private THREADS := 4
@@ -285,13 +287,16 @@ handoff-broken: $(HANDOFF)/MANIFEST.txt
 	! $(PYTHON) scripts/pin_order.py write --def $(HANDOFF_BROKEN)/moved_pin.def $(HANDOFF_PINS_afe) \
 	  --out $(HANDOFF_BROKEN)/afe_pins.csv 2> $(HANDOFF_BROKEN)/moved_pin.log
 	grep '^PIN ORDER FAIL: pin afe_data\[5\] .* is on south edge, not the west edge' $(HANDOFF_BROKEN)/moved_pin.log
-	! $(call handoff_check_pins,$(HANDOFF_BROKEN)/moved_pin.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_BROKEN)/sides.log)
+	! $(call handoff_check_pins,$(HANDOFF_BROKEN)/moved_pin.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_BROKEN)/sides.log,$(HANDOFF)/mbf_top.lef)
 	grep '^PIN ORDER FAIL: pin s_axi_awvalid .* is on south edge, not the north edge' $(HANDOFF_BROKEN)/sides.log
 	sed '3{h;d};4G' $(HANDOFF)/ser_pins.csv > $(HANDOFF_BROKEN)/ser_pins.csv
-	! $(call handoff_check_pins,$(HANDOFF_LAYOUT)/final.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF_BROKEN)/ser_pins.csv,$(HANDOFF_BROKEN)/order.log)
+	! $(call handoff_check_pins,$(HANDOFF_LAYOUT)/final.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF_BROKEN)/ser_pins.csv,$(HANDOFF_BROKEN)/order.log,$(HANDOFF)/mbf_top.lef)
 	grep '^PIN ORDER FAIL: .*ser_pins.csv: row .* against the DEF' $(HANDOFF_BROKEN)/order.log
-	! $(call handoff_check_pins,$(HANDOFF_BROKEN)/missing.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_BROKEN)/missing.log)
+	! $(call handoff_check_pins,$(HANDOFF_BROKEN)/missing.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_BROKEN)/missing.log,$(HANDOFF)/mbf_top.lef)
 	grep '^PIN ORDER FAIL: .*missing.def: No such file' $(HANDOFF_BROKEN)/missing.log
+	sed '/^  PIN afe_data\[5\]$$/,/^  END afe_data\[5\]$$/ s/RECT .*;/RECT 0 0 0.72 0.2 ;/' $(HANDOFF)/mbf_top.lef > $(HANDOFF_BROKEN)/moved_pin.lef
+	! $(call handoff_check_pins,$(HANDOFF_LAYOUT)/final.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_BROKEN)/abstract.log,$(HANDOFF_BROKEN)/moved_pin.lef)
+	grep '^PIN ORDER FAIL: .*afe_pins.csv against macro .*: afe_data\[5\] at .*, in the abstract at Metal3 0.360 0.100$$' $(HANDOFF_BROKEN)/abstract.log
 	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
 	  $(HANDOFF)/mbf_top_$(SLOW_CORNER).spef > $(HANDOFF_BROKEN)/mbf_top.spef
 	! $(call handoff_check_read,func,$(SLOW_CORNER),$(HANDOFF_BROKEN)/mbf_top.spef,$(HANDOFF_BROKEN)/read_spef.log,$(HANDOFF)/mbf_top_func_$(SLOW_CORNER).sdc)

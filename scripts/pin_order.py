@@ -73,6 +73,34 @@ def read_pins(path):
     return pins, tuple(int(value) for value in die.groups()), scale
 
 
+def read_abstract(path, macro):
+    """Signal pins of one macro of a LEF abstract, with each pin's layer and centre in microns."""
+    try:
+        with open(path) as file:
+            text = file.read()
+    except OSError as error:
+        raise Fail(f"{path}: {error.strerror}")
+    block = re.search(rf"^MACRO\s+{re.escape(macro)}\s*\n(.*?)^END\s+{re.escape(macro)}\s*$", text, re.M | re.S)
+    if not block:
+        raise Fail(f"{path}: no macro {macro}")
+
+    pins = {}
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+(\S+)\s*$", block.group(1), re.M | re.S):
+        name, body, end = pin.groups()
+        if end != name:
+            raise Fail(f"{path}: pin {name} of {macro} ends as {end}")
+        if re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", body, re.M):
+            continue
+        port = re.search(r"^\s*PORT\s*\n(.*?)^\s*END\s*$", body, re.M | re.S)
+        layer = port and re.search(r"^\s*LAYER\s+(\S+)\s*;", port.group(1), re.M)
+        rect = port and re.search(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", port.group(1), re.M)
+        if not layer or not rect:
+            raise Fail(f"{path}: pin {name} of {macro} has no shape")
+        x0, y0, x1, y1 = (float(value) for value in rect.groups())
+        pins[name] = (layer.group(1), ((x0 + x1) / 2, (y0 + y1) / 2))
+    return pins
+
+
 def edges_of(box, die):
     x0, y0, x1, y1 = box
     left, bottom, right, top = die
@@ -158,6 +186,7 @@ def check(args):
     faults = side_faults(pins, die, scale, parse_sides(args.side))
 
     # each written order against the DEF
+    rows = []
     for value in args.order:
         path, prefix, edge = value.split(":")
         try:
@@ -177,7 +206,28 @@ def check(args):
             if row != wanted:
                 faults.append(f"{path}: row {row} against the DEF's {wanted}")
                 break
+        rows += [(path, row) for row in written]
         print(f"{path}: {len(written)} rows against the {edge} edge of the DEF")
+
+    # The same rows against the block's abstract, whose coordinates count
+    # from the die's lower left corner. The rows are rounded to 1 nm.
+    lef, _, macro = args.abstract.rpartition(":")
+    abstract = read_abstract(lef, macro)
+    differing = {}
+    for path, row in rows:
+        if row["pin"] not in abstract:
+            differing.setdefault(path, []).append(f"{row['pin']} is no signal pin of {macro} in {lef}")
+            continue
+        layer, (x, y) = abstract[row["pin"]]
+        x += die[0] / scale
+        y += die[1] / scale
+        if layer != row["layer"] or abs(x - float(row["x_um"])) > 0.001 or abs(y - float(row["y_um"])) > 0.001:
+            differing.setdefault(path, []).append(
+                f"{row['pin']} at {row['layer']} {row['x_um']} {row['y_um']}, in the abstract at {layer} {x:.3f} {y:.3f}")
+    for path, texts in differing.items():
+        more = f", and {len(texts) - 1} rows more" if len(texts) > 1 else ""
+        faults.append(f"{path} against macro {macro} in {lef}: {texts[0]}{more}")
+    print(f"{lef}: {len(rows)} rows against the pins of macro {macro}")
 
     if faults:
         raise Fail("\n".join(faults))
@@ -199,6 +249,7 @@ def main():
     checker.add_argument("--side", action="append", default=[], required=True,
                          help="EDGE=PATTERN,... for the pins that belong on that edge")
     checker.add_argument("--order", action="append", default=[], help="CSV:PREFIX:EDGE written by the write command")
+    checker.add_argument("--abstract", required=True, help="LEF:MACRO, the block's abstract that the orders must match")
     args = parser.parse_args()
 
     try:
