@@ -169,7 +169,7 @@ $(HANDOFF)/%_pins.csv: $(HANDOFF_STAMPS)/pins_%
 # GDS: one top cell, the die's size, and the tiles and SRAMs merged in.
 HANDOFF_MACROS := $(HANDOFF_TILE_CELL) $(SRAM)
 handoff_check_gds = klayout -b -r flow/handoff/check_gds.py -rd gds_file=$(1) -rd def_file=$(HANDOFF_LAYOUT)/final.def \
-  -rd top_cell=$(HANDOFF_TOP_CELL) -rd macros='$(HANDOFF_MACROS)' > $(2) 2>&1
+  -rd top_cell=$(HANDOFF_TOP_CELL) -rd macros='$(HANDOFF_MACROS)' -rd renamed='$(HANDOFF_RENAMES)' > $(2) 2>&1
 $(HANDOFF_WORK)/gds.pass: $(HANDOFF_TOP_VIEW).gds $(HANDOFF_LAYOUT)/final.def flow/handoff/check_gds.py
 	mkdir -p $(@D)
 	$(call handoff_check_gds,$<,$(HANDOFF_WORK)/gds.log) || { tail -n 20 $(HANDOFF_WORK)/gds.log; exit 1; }
@@ -183,11 +183,11 @@ HANDOFF_VIEW_LIBS := $(filter %.lib,$(call handoff_views,$(HANDOFF_TOP_VIEW)))
 HANDOFF_CHECK_LEF := TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
   MACRO_LEFS='$(SRAM_DIR)/lef/$(SRAM).lef $(TILE)/views/mbf_tile.lef' DEF_FILE=$(HANDOFF_LAYOUT)/final.def \
   DESIGN_NAME=$(HANDOFF_TOP_CELL) OBSTRUCTION_LAYERS='Metal1 Metal2 Metal3 Metal4 Metal5' SUPPLY_LAYER=TopMetal1 \
-  FREE_LAYERS=TopMetal2
+  FREE_LAYERS=TopMetal2 RENAMED_CELLS='$(HANDOFF_RENAMES)'
 handoff_check_lef = $(HANDOFF_CHECK_LEF) BLOCK_LEF=$(1) VIEW_LIBS='$(2)' NETLIST=$(3) \
   $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/check_lef.tcl > $(4) 2>&1
 $(HANDOFF_WORK)/lef.pass: $(HANDOFF_TOP_VIEW).lef $(HANDOFF_VIEW_LIBS) $(HANDOFF_TOP_VIEW).v $(HANDOFF_LAYOUT)/final.def \
-  $(TILE)/views/mbf_tile.lef flow/handoff/check_lef.tcl
+  $(TILE)/views/mbf_tile.lef flow/handoff/check_lef.tcl flow/handoff/names.tcl
 	$(call handoff_check_lef,$<,$(HANDOFF_VIEW_LIBS),$(HANDOFF_TOP_VIEW).v,$(HANDOFF_WORK)/lef.log) \
 	  || { tail -n 20 $(HANDOFF_WORK)/lef.log; exit 1; }
 	tail -n 1 $(HANDOFF_WORK)/lef.log | tee $@
@@ -197,7 +197,8 @@ $(HANDOFF_WORK)/lef.pass: $(HANDOFF_TOP_VIEW).lef $(HANDOFF_VIEW_LIBS) $(HANDOFF
 HANDOFF_SIDES := --side 'west=afe_*' --side 'east=ser_*' \
   --side 'north=s_axi_*,clk,aclk,rst_n,aresetn,scan_en,scan_mode,scan_in*,scan_out*'
 handoff_check_pins = $(PYTHON) scripts/pin_order.py check --def $(1) $(HANDOFF_SIDES) \
-  --order $(2):afe_:west --order $(3):ser_:east --abstract $(5):$(HANDOFF_TOP_CELL) > $(4) 2>&1
+  --order $(2):afe_:west --order $(3):ser_:east --abstract $(5):$(HANDOFF_TOP_CELL) \
+  $(addprefix --renamed ,$(HANDOFF_RENAMES)) > $(4) 2>&1
 $(HANDOFF_WORK)/pins.pass: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/afe_pins.csv $(HANDOFF)/ser_pins.csv \
   $(HANDOFF_TOP_VIEW).lef scripts/pin_order.py
 	mkdir -p $(@D)
@@ -224,12 +225,12 @@ HANDOFF_UNCONSTRAINED_func := u_reset_axi.first_q*/D u_reset_core.first_q*/D
 HANDOFF_UNCONSTRAINED_shift := $(HANDOFF_UNCONSTRAINED_func) beam*.u_tile/rst_n
 handoff_check_read = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(SC_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(HANDOFF_TILE_VIEW).lef' \
   CELL_LIBS='$(call cell_lib,$(2)) $(call handoff_sram_lib,$(2)) $(HANDOFF_TILE_VIEW)_$(1)_$(2).lib' \
-  DESIGN_NAME=$(HANDOFF_TOP_CELL) NETLIST=$(HANDOFF_TOP_VIEW).v SPEF_FILE=$(3) SDC_FILE=$(5) \
+  DESIGN_NAME=$(HANDOFF_TOP_CELL) NETLIST=$(HANDOFF_TOP_VIEW).v SPEF_FILE=$(3) SDC_FILE=$(5) RENAMED_CELLS='$(HANDOFF_RENAMES)' \
   MODE=$(1) CORNER=$(2) PORT_GROUPS='$(HANDOFF_PORT_GROUPS_mbf_top)' ALLOWED_UNANNOTATED='$(HANDOFF_UNANNOTATED)' ALLOWED_UNCONSTRAINED='$(HANDOFF_UNCONSTRAINED_$(1))' \
   $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/check_read.tcl > $(4) 2>&1
 define handoff_read
 $(HANDOFF_WORK)/read_$(1)_$(2).pass: $(HANDOFF_TOP_VIEW).v $(HANDOFF_TOP_VIEW)_$(2).spef $(HANDOFF_TOP_VIEW)_$(1)_$(2).sdc \
-  $(HANDOFF_TILE_VIEW).lef $(HANDOFF_TILE_VIEW)_$(1)_$(2).lib flow/handoff/check_read.tcl
+  $(HANDOFF_TILE_VIEW).lef $(HANDOFF_TILE_VIEW)_$(1)_$(2).lib flow/handoff/check_read.tcl flow/handoff/names.tcl
 	$$(call handoff_check_read,$(1),$(2),$(HANDOFF_TOP_VIEW)_$(2).spef,$(HANDOFF_WORK)/read_$(1)_$(2).log,$(HANDOFF_TOP_VIEW)_$(1)_$(2).sdc) \
 	  || { tail -n 20 $(HANDOFF_WORK)/read_$(1)_$(2).log; exit 1; }
 	grep -E '^$(1) $(2):' $(HANDOFF_WORK)/read_$(1)_$(2).log
@@ -250,13 +251,13 @@ handoff_flat_top = LIB_FILES='$(call cell_lib,$(2)) $(call handoff_sram_lib,$(2)
 handoff_flat_tile = LIB_FILES='$(call cell_lib,$(2))' NETLIST=$(HANDOFF_TILE_VIEW).v SPEF_FILE=$(HANDOFF_TILE_VIEW)_$(2).spef
 handoff_flat_top_files = $(HANDOFF_TOP_VIEW).v $(HANDOFF_TOP_VIEW)_$(2).spef $(HANDOFF_TILE_VIEW).v $(HANDOFF_TILE_VIEW)_$(2).spef
 handoff_flat_tile_files = $(HANDOFF_TILE_VIEW).v $(HANDOFF_TILE_VIEW)_$(2).spef
-handoff_port_timing = DESIGN_NAME=$(HANDOFF_CELL_$(1)) MODE=$(2) CORNER=$(3) WORK_DIR=$(HANDOFF_WORK) \
+handoff_port_timing = DESIGN_NAME=$(HANDOFF_CELL_$(1)) MODE=$(2) CORNER=$(3) WORK_DIR=$(HANDOFF_WORK) RENAMED_CELLS='$(HANDOFF_RENAMES)' \
   COMPARE_SDC=$(HANDOFF_WORK)/$(1)_$(2)_$(3)_compare.sdc PORT_GROUPS='$(HANDOFF_PORT_GROUPS_$(1))' TOLERANCE=$(HANDOFF_TOLERANCE) REQUIRED='$(HANDOFF_REQUIRED)' \
   $(HANDOFF_STA) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/port_timing.tcl > $(4) 2>&1
 # $(call handoff_timing,DESIGN,VIEW,MODE,CORNER,FLAT)
 define handoff_timing
 $(HANDOFF_WORK)/flat_$(1)_$(3)_$(4).table: $(HANDOFF_WORK)/$(1)_$(3)_$(4)_compare.sdc \
-  $(call $(5)_files,$(3),$(4)) flow/handoff/port_timing.tcl
+  $(call $(5)_files,$(3),$(4)) flow/handoff/port_timing.tcl flow/handoff/names.tcl
 	SOURCE=flat TABLE=$$@.new $(call $(5),$(3),$(4)) \
 	  $$(call handoff_port_timing,$(1),$(3),$(4),$(HANDOFF_WORK)/flat_$(1)_$(3)_$(4).log) \
 	  || { tail -n 20 $(HANDOFF_WORK)/flat_$(1)_$(3)_$(4).log; exit 1; }
@@ -312,11 +313,12 @@ $(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/FI
 # swapped, a DEF that is missing, a pin moved in the abstract, parasitics
 # without one net, the committed SDC that sources the sign-off procedures,
 # the typical view given as the slow one, and a view written with the scan
-# enable held.
+# enable held. Where the copies are renamed, the checks must also fail on
+# copies that keep a module name.
 HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
 HANDOFF_BROKEN_VIEW := $(HANDOFF_TOP_CELL)_func_$(SLOW_CORNER)
 handoff-broken: private THREADS := 4
-handoff-broken: $(HANDOFF)/MANIFEST.txt
+handoff-broken: $(HANDOFF)/MANIFEST.txt $(if $(HANDOFF_RENAMES),handoff-broken-names)
 	rm -rf $(HANDOFF_BROKEN)
 	mkdir -p $(HANDOFF_BROKEN)
 	! $(call handoff_check_gds,$(HANDOFF_TILE_VIEW).gds,$(HANDOFF_BROKEN)/gds.log)
@@ -367,3 +369,34 @@ handoff-broken: $(HANDOFF)/MANIFEST.txt
 	  $(call handoff_port_timing,mbf_top,func,$(SLOW_CORNER),$(HANDOFF_BROKEN)/held.log)
 	grep '^fault: scan_en has no setup arc in the view' $(HANDOFF_BROKEN)/held.log
 	@echo "HANDOFF BROKEN PASS: every check failed on its changed input"
+
+# With the copies renamed, each check must fail on a copy that keeps a
+# module name: the GDS with the top renamed and the tile not, the netlist
+# with its module renamed and the tile instances not, and the abstract,
+# the parasitics, the plain SDC and the view as the sessions wrote them.
+# The cases need both cells renamed.
+HANDOFF_BROKEN_NAMES := $(HANDOFF_WORK)/broken_names
+HANDOFF_TOP_RENAME := mbf_top=$(HANDOFF_TOP_CELL)
+.PHONY: handoff-broken-names
+handoff-broken-names: private THREADS := 4
+handoff-broken-names: $(HANDOFF)/MANIFEST.txt
+	@test $(words $(HANDOFF_RENAMES)) -eq 2 || { echo "HANDOFF BROKEN FAIL: the name cases need HANDOFF_TOP_CELL and HANDOFF_TILE_CELL set apart from mbf_top and mbf_tile"; exit 1; }
+	rm -rf $(HANDOFF_BROKEN_NAMES)
+	mkdir -p $(HANDOFF_BROKEN_NAMES)
+	$(call handoff_rename,gds,$(HANDOFF_LAYOUT)/final.gds,$(HANDOFF_BROKEN_NAMES)/top.gds,$(HANDOFF_TOP_RENAME))
+	! $(call handoff_check_gds,$(HANDOFF_BROKEN_NAMES)/top.gds,$(HANDOFF_BROKEN_NAMES)/gds.log)
+	grep '^HANDOFF GDS FAIL: cells still named as the modules: mbf_tile, mbf_tile_DEF_FILL' $(HANDOFF_BROKEN_NAMES)/gds.log
+	$(call handoff_rename,v,$(HANDOFF_LAYOUT)/final.v,$(HANDOFF_BROKEN_NAMES)/top.v,$(HANDOFF_TOP_RENAME))
+	! $(call handoff_check_lef,$(HANDOFF_TOP_VIEW).lef,$(HANDOFF_VIEW_LIBS),$(HANDOFF_BROKEN_NAMES)/top.v,$(HANDOFF_BROKEN_NAMES)/lef.log)
+	grep '^fault: $(HANDOFF_BROKEN_NAMES)/top.v still names mbf_tile$$' $(HANDOFF_BROKEN_NAMES)/lef.log
+	! $(call handoff_check_pins,$(HANDOFF_LAYOUT)/final.def,$(HANDOFF)/afe_pins.csv,$(HANDOFF)/ser_pins.csv,$(HANDOFF_BROKEN_NAMES)/pins.log,$(HANDOFF_MODULE_VIEWS)/mbf_top.lef)
+	grep '^PIN ORDER FAIL: $(HANDOFF_MODULE_VIEWS)/mbf_top.lef: no macro $(HANDOFF_TOP_CELL)$$' $(HANDOFF_BROKEN_NAMES)/pins.log
+	! $(call handoff_check_read,func,$(SLOW_CORNER),$(HANDOFF_MODULE_VIEWS)/mbf_top_$(SLOW_CORNER).spef,$(HANDOFF_BROKEN_NAMES)/read_spef.log,$(HANDOFF_TOP_VIEW)_func_$(SLOW_CORNER).sdc)
+	grep '^fault: $(HANDOFF_MODULE_VIEWS)/mbf_top_$(SLOW_CORNER).spef still names mbf_tile, mbf_top$$' $(HANDOFF_BROKEN_NAMES)/read_spef.log
+	! $(call handoff_check_read,func,$(SLOW_CORNER),$(HANDOFF_TOP_VIEW)_$(SLOW_CORNER).spef,$(HANDOFF_BROKEN_NAMES)/read_sdc.log,$(HANDOFF_WORK)/mbf_top_func_$(SLOW_CORNER)_read.sdc)
+	grep '^fault: $(HANDOFF_WORK)/mbf_top_func_$(SLOW_CORNER)_read.sdc still names mbf_tile_func_$(SLOW_CORNER), mbf_top$$' $(HANDOFF_BROKEN_NAMES)/read_sdc.log
+	! SOURCE=model LIB_FILES=$(HANDOFF_MODULE_VIEWS)/mbf_top_func_$(SLOW_CORNER).lib \
+	  FLAT_TABLE=$(HANDOFF_WORK)/flat_mbf_top_func_$(SLOW_CORNER).table TABLE=$(HANDOFF_BROKEN_NAMES)/view.table \
+	  $(call handoff_port_timing,mbf_top,func,$(SLOW_CORNER),$(HANDOFF_BROKEN_NAMES)/view.log)
+	grep '^fault: $(HANDOFF_MODULE_VIEWS)/mbf_top_func_$(SLOW_CORNER).lib still names mbf_top, mbf_top_func_$(SLOW_CORNER)$$' $(HANDOFF_BROKEN_NAMES)/view.log
+	@echo "HANDOFF BROKEN NAMES PASS: every check failed on a copy that keeps a module name"

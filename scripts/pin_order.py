@@ -101,6 +101,23 @@ def read_abstract(path, macro):
     return pins
 
 
+def module_names(path, renamed):
+    """Words of a renamed copy that are a module's name, or a name made from it."""
+    try:
+        with open(path) as file:
+            text = file.read()
+    except OSError as error:
+        raise Fail(f"{path}: {error.strerror}")
+    words = set()
+    for pair in renamed:
+        module, _, cell = pair.partition("=")
+        for match in re.finditer(rf"(?<![\w$]){re.escape(module)}(?:_[\w$]*)?(?![\w$])", text):
+            word = match.group(0)
+            if word != cell and not word.startswith(cell + "_"):
+                words.add(word)
+    return sorted(words)
+
+
 def edges_of(box, die):
     x0, y0, x1, y1 = box
     left, bottom, right, top = die
@@ -229,6 +246,11 @@ def check(args):
         faults.append(f"{path} against macro {macro} in {lef}: {texts[0]}{more}")
     print(f"{lef}: {len(rows)} rows against the pins of macro {macro}")
 
+    for path in [lef] + [value.split(":")[0] for value in args.order]:
+        words = module_names(path, args.renamed)
+        if words:
+            faults.append(f"{path} still names {', '.join(words)}")
+
     if faults:
         raise Fail("\n".join(faults))
     counts = {edge: sum(1 for pin in pins.values() if pin and edges_of(pin["box"], die) == [edge]) for edge in EDGES}
@@ -250,6 +272,8 @@ def main():
                          help="EDGE=PATTERN,... for the pins that belong on that edge")
     checker.add_argument("--order", action="append", default=[], help="CSV:PREFIX:EDGE written by the write command")
     checker.add_argument("--abstract", required=True, help="LEF:MACRO, the block's abstract that the orders must match")
+    checker.add_argument("--renamed", action="append", default=[],
+                         help="MODULE=CELL for a cell that the copies name apart from its module")
     args = parser.parse_args()
 
     try:

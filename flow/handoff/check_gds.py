@@ -2,7 +2,7 @@
 # and every hardened cell with a layout of its own
 #
 # klayout -b -r flow/handoff/check_gds.py -rd gds_file=GDS -rd def_file=DEF -rd top_cell=NAME
-#   -rd macros='NAME ...'
+#   -rd macros='NAME ...' [-rd renamed='MODULE=CELL ...']
 
 import re
 import sys
@@ -27,6 +27,18 @@ try:
     layout.read(settings["gds_file"])
 except RuntimeError as error:
     fail(f"{settings['gds_file']}: {error}")
+
+# A renamed copy keeps no cell of a module's name, nor one named from it
+# (the fill cell mbf_tile_DEF_FILL).
+left = []
+for pair in globals().get("renamed", "").split():
+    module, _, name = pair.partition("=")
+    for cell in layout.each_cell():
+        if cell.name == module or cell.name.startswith(module + "_"):
+            if cell.name != name and not cell.name.startswith(name + "_"):
+                left.append(cell.name)
+if left:
+    fail(f"cells still named as the modules: {', '.join(sorted(left))}")
 
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [settings["top_cell"]]:

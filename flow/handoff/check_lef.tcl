@@ -1,5 +1,7 @@
 # The top's LEF abstract read as the chip reads it, against the routed DEF
 
+source [file join [file dirname [info script]] names.tcl]
+
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
@@ -27,6 +29,14 @@ if {$master eq "NULL"} {
 set faults {}
 proc fault {text} {
   lappend ::faults $text
+}
+
+# module names
+foreach path [concat $::env(BLOCK_LEF) $::env(VIEW_LIBS) $::env(NETLIST)] {
+  set words [module_names $path]
+  if {[llength $words]} {
+    fault "$path still names [join $words {, }]"
+  }
 }
 
 # outline

@@ -1,5 +1,7 @@
 # The top's netlist, parasitics and constraints read as the chip reads them, one corner
 
+source [file join [file dirname [info script]] names.tcl]
+
 set faults {}
 proc fault {text} {
   lappend ::faults $text
@@ -23,6 +25,14 @@ proc read_quietly {what script} {
   }
 }
 
+# module names
+foreach path [concat $::env(CELL_LEFS) $::env(CELL_LIBS) $::env(NETLIST) $::env(SPEF_FILE) $::env(SDC_FILE)] {
+  set words [module_names $path]
+  if {[llength $words]} {
+    fault "$path still names [join $words {, }]"
+  }
+}
+
 # views of the cells and blocks
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS)] {
   read_quietly $lef [list read_lef $lef]
@@ -37,6 +47,9 @@ read_quietly $::env(NETLIST) [list read_verilog $::env(NETLIST)]
 read_quietly "link of $cell" [list link_design $cell]
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
+  foreach text $faults {
+    puts "fault: $text"
+  }
   error "HANDOFF READ FAIL: $cell did not link"
 }
 set instances 0

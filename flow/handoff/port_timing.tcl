@@ -1,5 +1,7 @@
 # Port timing of the block at one corner and mode, flat or from its timing view
 
+source [file join [file dirname [info script]] names.tcl]
+
 set cell $::env(DESIGN_NAME)
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -24,6 +26,25 @@ proc read_quietly {what script} {
   if {[regexp -nocase -line {^.*(warning|error).*$} $messages line]} {
     fail "$what: $line"
   }
+}
+
+# module names
+set paths $::env(LIB_FILES)
+foreach name {NETLIST SPEF_FILE BLOCK_NETLIST BLOCK_SPEF_FILE} {
+  if {$source eq "flat" && [info exists ::env($name)]} {
+    lappend paths $::env($name)
+  }
+}
+set left 0
+foreach path $paths {
+  set words [module_names $path]
+  if {[llength $words]} {
+    puts "fault: $path still names [join $words {, }]"
+    incr left
+  }
+}
+if {$left} {
+  fail "$cell $mode $corner, module names left in $left files"
 }
 
 foreach lib $::env(LIB_FILES) {
