@@ -133,6 +133,16 @@ handoff: handoff6
 handoff-broken: handoff6-broken
 endif
 
+# The same views with the cells named after the derivative's levels, so
+# that a chip can place it beside release 1.4, and with the constraints of
+# the patched copy, in a folder of their own
+HANDOFF6_RENAMED := $(BUILD)/handoff6_renamed
+HANDOFF6_RENAMED_MAKE := $(HANDOFF6_MAKE) HANDOFF=$(HANDOFF6_RENAMED) HANDOFF_TOP_CELL=mbf_top6 HANDOFF_TILE_CELL=mbf_tile6 \
+  HANDOFF_CONSTRAINTS=$(DERIVATIVE_SRC)/constraints
+.PHONY: handoff6-renamed
+handoff6-renamed: top6
+	$(HANDOFF6_RENAMED_MAKE) $(HANDOFF6_RENAMED)/MANIFEST.txt handoff-broken
+
 # The picture of the derivative's routed top beside the README's
 .PHONY: readme-picture-top6
 readme-picture-top6: top6

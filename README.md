@@ -342,7 +342,10 @@ the DEF and the specification's sides; `make handoff-broken` shows each
 check failing on a changed input. The integration notes describe the views.
 The same `make handoff` writes the derivative's views into
 `build/handoff6/`, with the same checks, and `make handoff-broken` shows
-them failing too. `make readme-picture-eco2` and
+them failing too. `make handoff6-renamed` writes the derivative's views
+with the cells named `mbf_top6` and `mbf_tile6` into
+`build/handoff6_renamed/`; the integration notes give the settings that
+rename a level's cells. `make readme-picture-eco2` and
 `make readme-picture-top6` draw the pictures above from ECO 2's and the
 derivative's routed tops.
 Other targets are `make place-tile route-tile gds-tile views-tile`,
