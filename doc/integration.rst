@@ -476,6 +476,49 @@ the block, since the tile is already part of the block's GDS and netlist.
 For flat timing, read ``mbf_top.v`` with ``mbf_tile.v``, the top's SPEF on
 the top and the tile's SPEF on each of the five tile instances.
 
+The files and cells above carry the module names, which is what
+``make handoff`` writes. A level that keeps the RTL's module names, as a
+speed grade does because the testbench instantiates ``mbf_top`` and
+``mbf_tile``, can still hand off its cells under names of its own. These
+settings of the hand-off's make file choose the names and the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - default
+     - what it sets
+   * - ``HANDOFF_TOP_CELL``
+     - ``mbf_top``
+     - the top's cell in every view and the top's file names
+   * - ``HANDOFF_TILE_CELL``
+     - ``mbf_tile``
+     - the tile's cell in every view, the tile's file names and its folder
+   * - ``HANDOFF_CONSTRAINTS``
+     - ``constraints``
+     - the folder of ``mbf_top_MODE.sdc`` and ``mbf_tile_MODE.sdc`` that
+       the view sessions read
+
+The layout, its sign-off run and the views that the sessions write in
+``work/views`` keep the module names, and only the copies in the folder
+are renamed. In the GDS the top, the tile and the fill cells named after
+them (``mbf_tile_DEF_FILL``) are renamed, so the top's references to the
+tile follow. The text views are renamed only on the lines that name a
+cell: the LEF macro, the netlist's module and the top's tile instances,
+the SPEF's design and the cells of its connections, the Liberty library
+and cell, and the SDC's design and the library files in its header. With
+the default names every file is a plain copy, and ``build/handoff`` and
+``build/handoff6`` come out byte for byte as before the settings existed.
+
+``make handoff6-renamed`` is the derivative's hand-off with its cells
+named ``mbf_top6`` and ``mbf_tile6`` and its constraints from the patched
+copy, in ``build/handoff6_renamed``. Apart from the names its views are
+those of ``build/handoff6``: every text view is the same byte for byte once
+the names are put back, and both GDS files hold the same cells, shapes and
+instances (run record handoff-names-1). A new level hands off the same
+way, with its own layout settings before the hand-off's, as
+``HANDOFF6_RENAMED_MAKE`` does for the derivative.
+
 In the abstract every signal pin touches its edge, and Metal1 to Metal5 are
 blocked over the whole block except for a window around each pin, open
 towards the edge. ``VDD`` and ``VSS`` are pins on TopMetal1 alone, which
@@ -528,7 +571,8 @@ fails unless every check fails on it.
      - an obstruction on TopMetal2, a view with a renamed pin
    * - pin orders
      - every signal pin on the specification's edge, and each order file
-       row by row against the DEF
+       row by row against the DEF and against the pins of the abstract's
+       macro
      - an AFE and an AXI pin moved to the south edge, two rows swapped, a
        missing DEF
    * - netlist, views and parasitics
@@ -545,6 +589,37 @@ fails unless every check fails on it.
        within 25 ps, with the scan ports' arcs present
      - the typical view given as the slow one, a view written with
        ``scan_en`` held
+
+Where the copies are renamed, each check also fails when a file that it
+reads from the folder still names a module, either as a word of its own
+or as the start of a name made from it (``mbf_tile_func_slow_1p08V_125C``,
+``mbf_tile_DEF_FILL``). ``make handoff-broken`` then also runs the name
+cases, which need both cells renamed. Each check is given one copy that
+keeps a module name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - copy that keeps a module name
+     - fails with
+   * - GDS
+     - the layout's GDS with only the top renamed
+     - the cells ``mbf_tile`` and ``mbf_tile_DEF_FILL``
+   * - abstract
+     - the top's netlist with its module renamed and its tile instances not
+     - ``mbf_tile`` in the netlist
+   * - pin orders
+     - the abstract as its session wrote it
+     - no macro of the top's cell name
+   * - netlist, views and parasitics
+     - the top's SPEF as extracted, and the plain SDC as its session wrote
+       it
+     - ``mbf_top`` and ``mbf_tile`` in the SPEF, ``mbf_top`` and the tile's
+       library file in the SDC
+   * - timing views
+     - the top's view as its session wrote it
+     - ``mbf_top`` and its library name in the view
 
 The listed unconstrained endpoints are the first stages of the two reset
 synchronizers and, in shift mode, the tiles' reset pins. Each is bounded
@@ -625,8 +700,9 @@ hand-off folder are named apart.
 
 The derivative's tile is laid out in an outline of its own, so its
 ``mbf_tile`` views differ from release 1.4's although the name is the
-same. The two hand-offs must not be mixed, and a chip that places both
-blocks must rename the cells of one of them.
+same. The two hand-offs must not be mixed. A chip that places both blocks
+takes the derivative from ``build/handoff6_renamed``, whose cells are
+``mbf_top6`` and ``mbf_tile6`` (see "Hand-off views" above).
 
 ``build/handoff6`` holds the derivative's GDS with the tiles and fill
 merged, its LEF abstract, Liberty for both modes at three corners, the
