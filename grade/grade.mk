@@ -142,3 +142,21 @@ ci-early-top6-150: synth-top6-150
 .PHONY: readme-picture-top6-150
 readme-picture-top6-150: top6-150
 	$(TOP6_150_MAKE) README_PICTURE=runs/mbf_top6_150_routed.png readme-picture
+
+# hand-off
+# The grade's views in a folder of their own, by the shipped block's recipes
+# and checks, with the cells named after the grade's levels in every view
+# and the constraints of the grade's copy; make handoff and make
+# handoff-broken take in the grade's too.
+HANDOFF6_150_MAKE := $(TOP6_150_MAKE) HANDOFF=$(BUILD)/handoff6_150 HANDOFF_LAYOUT=$(TOP6_150) \
+  HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/mbf_top6_150 HANDOFF_SIGNOFF_TILE=$(BUILD)/signoff/mbf_tile6_150 \
+  HANDOFF_TOP_CELL=mbf_top6_150 HANDOFF_TILE_CELL=mbf_tile6_150 HANDOFF_CONSTRAINTS=$(GRADE_SDC)
+.PHONY: handoff6-150 handoff6-150-broken
+handoff6-150: top6-150
+	$(HANDOFF6_150_MAKE) $(BUILD)/handoff6_150/MANIFEST.txt
+handoff6-150-broken: handoff6-150
+	$(HANDOFF6_150_MAKE) handoff-broken
+ifeq ($(DERIVATIVE_INNER),)
+handoff: handoff6-150
+handoff-broken: handoff6-150-broken
+endif
