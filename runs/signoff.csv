@@ -95,6 +95,27 @@ mbf_top6,sums_per_frame_over_4_per_beam,0
 mbf_top6,synth_cells,4810
 mbf_top6,timed_endpoints,16646
 mbf_top6,wire_length_um,2.28423e+06
+mbf_top6_150,bench_beams,6
+mbf_top6_150,bench_latency_cycles,21
+mbf_top6_150,bench_latency_spread_cycles,0
+mbf_top6_150,bench_sums_per_16_cycles,24
+mbf_top6_150,bench_traffic_end_ns,36456
+mbf_top6_150,bench_traffic_start_ns,30167
+mbf_top6_150,cell_area_um2,256005
+mbf_top6_150,core_area_um2,6.55128e+06
+mbf_top6_150,die_area_um2,6.55906e+06
+mbf_top6_150,excepted_endpoints,4710
+mbf_top6_150,exceptions,8
+mbf_top6_150,hold_slack_ns,0.081295
+mbf_top6_150,latency_spread_between_runs_cycles,0
+mbf_top6_150,max_delays_ns,26.666
+mbf_top6_150,period_ns,6.666
+mbf_top6_150,power_mw,213.415
+mbf_top6_150,setup_slack_ns,0.066062
+mbf_top6_150,sums_per_frame_over_4_per_beam,0
+mbf_top6_150,synth_cells,4810
+mbf_top6_150,timed_endpoints,16648
+mbf_top6_150,wire_length_um,2.27302e+06
 mbf_top_eco1,bench_beams,5
 mbf_top_eco1,bench_latency_cycles,21
 mbf_top_eco1,bench_latency_spread_cycles,0
