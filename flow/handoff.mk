@@ -56,7 +56,9 @@ handoff: $(HANDOFF)/MANIFEST.txt
 # any. Text views are edited by sed, on the lines of each format that name
 # a cell: the LEF macro, the netlist's module and instance lines, the
 # SPEF's design and the cells of its connections, the Liberty library and
-# cell, and the SDC's design and the library files of its header. The GDS
+# cell, and the SDC's design and the library files of its header. Each
+# expression keeps its parentheses balanced, since make reads them inside
+# the stamp's call. The GDS
 # goes through KLayout, which writes only the cell names anew.
 handoff_rename = $(if $(4),$(if $(filter gds,$(1)),klayout -b -r flow/handoff/rename_gds.py -rd source_file=$(2) \
   -rd target_file=$(3) -rd cells='$(4)' > $(HANDOFF_WORK)/rename_$(notdir $(3)).log 2>&1 \
@@ -65,7 +67,7 @@ handoff_sed = $(foreach pair,$(2),$(call handoff_sed_$(1),$(word 1,$(subst =, ,$
 handoff_sed_lef = -e 's/^MACRO $(1)$$/MACRO $(2)/' -e 's/^\(\s*FOREIGN\) $(1)\b/\1 $(2)/' -e 's/^END $(1)$$/END $(2)/'
 handoff_sed_v = -e 's/^module $(1)\b/module $(2)/' -e 's/^\(\s*\)$(1)\(\s\)/\1$(2)\2/'
 handoff_sed_spef = -e 's/^\*DESIGN "$(1)"$$/*DESIGN "$(2)"/' -e 's/ \*D $(1)$$/ *D $(2)/'
-handoff_sed_lib = -e 's/^library ($(1)_/library ($(2)_/' -e 's/^\(\s*cell ("\?\)$(1)\("\?)\)/\1$(2)\2/'
+handoff_sed_lib = -e 's/^\(library [(]\)$(1)_\([)]\?\)/\1$(2)_\2/' -e 's/^\(\s*cell ("\?\)$(1)\("\?)\)/\1$(2)\2/'
 handoff_sed_sdc = -e 's/^current_design $(1)$$/current_design $(2)/' -e '/^\# libraries: /s/ $(1)_/ $(2)_/g'
 handoff_sed_figures = -e 's/^clock arrival $(1) /clock arrival $(2) /'
 
