@@ -707,7 +707,7 @@ loss of 0.834 ns on every single-cycle path, the SRAM read (5.15 to
 tile's inside budgets (4.94 ns behind ``feed_advance``, 3.44 ns behind the
 other inputs), the paths that the plan expected to fail, power and drop,
 and the periods, modes, uncertainties and port budgets in the limits, and
-found them to hold, apart from V1 to V4. V5 to V8 were found later, in the
+found them to hold, apart from V1 to V4. V5 to V9 were found later, in the
 closure of the grade's top (run record grade-closure-1) and its sign-off
 runs.
 
@@ -736,7 +736,7 @@ runs.
      - Run record grade-floorplan-1 (the solution within four sites and
        half a row of the derivative's outlines, which the grade keeps, and
        the nets counted across each strip). ``make
-       check-floorplan-top6-150`` on the routed top (52.74%), its global
+       check-floorplan-top6-150`` on the routed top (52.78%), its global
        route with no edge short of tracks, and the ``mbf_top6_150`` die
        goal.
    * - V2
@@ -748,10 +748,11 @@ runs.
        fail after every listed fix.
      - The plan lists the scan ports with the other failing paths and
        fixes their cause, the wire between a north-edge scan pin and the
-       chain's first or last flop. Each chain now ends after the tiles on
-       the two ``clk`` flops nearest its scan output
-       (``SCAN_END_FLOPS=2``), and the scan output's buffer takes the
-       other port buffers' drive.
+       chain's first or last flop. The chains now pass the tiles in an
+       order that ends on the north middle tile, whose scan pins stand
+       under the channel of the scan outputs (``SCAN_TILE_ORDER``), and
+       the scan output's buffer takes the other port buffers' drive. A
+       first fix, two flops after the tiles, failed the bench (V9).
      - Run record grade-closure-1, which names the scan port path before
        and after. ``mbf_top6_150`` sign-off in functional mode.
    * - V3
@@ -782,7 +783,9 @@ runs.
        (``RETURN_BESIDE_REPEATER``). The repairs behind the clock tree and
        on the global routes keep 0.5 ns of setup margin, and on the
        extracted wires 0.8 ns, with the repair going on past the ends that
-       can't reach it (``REPAIR_PAST_UNREACHABLE``).
+       can't reach it (``REPAIR_PAST_UNREACHABLE``). This leaves the
+       return path of beam 0 at +0.066 ns at sign-off (the flow reads
+       +0.651 ns), the top's worst path; the mismatch itself stays open.
      - Run record grade-closure-1, and the ``mbf_top6_150`` sign-off
        timing.
    * - V6
@@ -803,8 +806,8 @@ runs.
      - None. The warning stands in the detailed-route stage's log.
    * - V8
      - low
-     - Ending the chains after the tiles changed which flop stands ahead of
-       the first tile. On one chain that flop drove a clock gate's enable,
+     - Ending the chains on flops after the tiles, the first fix of V2,
+       changed which flop stands ahead of the first tile. On one chain that flop drove a clock gate's enable,
        the advance, whose copies drive the tiles' ``feed_advance``, and the
        tile's view warned that two of its pins switch as one.
      - The flop ahead of the tiles drives no clock gate. The stitch passes
@@ -812,3 +815,17 @@ runs.
        functional input.
      - The top's global-route stage, which stops on the warning, and the
        chain trace of ``make check-floorplan-top6-150``.
+   * - V9
+     - medium
+     - With the chains ending on top flops after the tiles, ``scan_out``
+       followed those flops in functional operation, and the bench, which
+       holds ``scan_out`` at 0 there, failed every run at gate level
+       (``scan_out 00000101 before the chains are stitched``). Sign-off
+       simulates the tiles from their RTL, whose ``scan_out`` is 0, so a
+       chain that ends on a tile meets the rule and one that ends on a top
+       flop does not.
+     - The chains end on a tile again, the one nearest the scan outputs
+       (``SCAN_TILE_ORDER``), in place of the end flops.
+     - ``mbf_top6_150`` sign-off gate-level simulation (gatesim), which
+       failed on the end flops and passes on the tile order; run record
+       grade-closure-1.

@@ -1621,7 +1621,7 @@ the top's routed cells and the eight SRAMs at 53%.
      - 551.88 um
    * - utilization
      - 58% and 53%
-     - 58.26% tile, 52.74% top, by the floorplan check
+     - 58.26% tile, 52.78% top, by the floorplan check
 
 The solution lies four sites across and half a row up from the
 derivative's outlines, which hold the grade's areas within the floorplan
@@ -1671,12 +1671,15 @@ arose, as follows (run record grade-closure-1).
   and the collector's regions (``REGION_PORTS``). Synthesis had put ten
   gates of ``afe_gate``'s path to capture's counters outside capture's
   module, and they were placed up to 44 um outside its region.
-* Each scan chain ends after the tiles on the two ``clk`` flops nearest its
-  scan output (``SCAN_END_FLOPS=2``), and the output's buffer takes the
-  port buffers' drive. The long wire from the last tile to the north edge is
-  then a flop-to-flop step of the chain. The flop ahead of the first tile
-  drives no clock gate's enable, since those flops are the advance, whose
-  copies drive the tiles' ``feed_advance`` (design review, V8).
+* The scan chains pass the tiles in the order beam 0, 3, 4, 5, 2, 1
+  (``SCAN_TILE_ORDER``), so that each ends on the north middle tile, whose
+  scan pins stand under the channel of the scan outputs, and the output's
+  buffer takes the port buffers' drive. A chain ends on a tile because the
+  bench holds ``scan_out`` at 0 in functional operation, which a tile's
+  RTL meets at gate level and a top flop does not (design review, V9).
+  The flop ahead of the first tile drives no clock gate's enable, since
+  those flops are the advance, whose copies drive the tiles'
+  ``feed_advance`` (design review, V8).
 * The repairs behind the clock tree and on the global routes keep 0.5 ns of
   setup margin, where the derivative kept none. On the extracted wires they
   keep 0.8 ns and go on past the ends that can't reach it

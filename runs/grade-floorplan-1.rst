@@ -9,7 +9,8 @@ leave of the die holds the top's routed cells and the eight SRAMs at 53%.
 
 The grade's netlists are barely larger than the derivative's. The tile's
 synthesis at 6.666 ns gave 338,675 um2 for 337,880 (run record
-grade-tile-1), and the top's routed cells came to 255,302 um2, against
+grade-tile-1), and the top's routed cells came to 255,302 um2 in the layout
+of commit 1b7c993 that the solution used (256,005 um2 in the final one), against
 256,779 in the derivative, because the designed reset tree took the place
 of 402 synthesized and repair buffers (run record grade-closure-1).
 
@@ -39,7 +40,7 @@ The plan's case of tiles 8% larger with the 552 um spine did not arise;
 it would have put the top at 51.2%.
 
 The strips' nets were counted again on the grade's placement
-(``build/mbf_top6_150/4_place.odb``): nets whose pins all lie within a
+(``build/mbf_top6_150/4_place.odb`` of commit 0794ca6): nets whose pins all lie within a
 strip (15 um of slack at its edges), counted across cuts every 100 um
 from x = 200 to 3,000 um.
 
@@ -53,18 +54,18 @@ from x = 200 to 3,000 um.
    * - north
      - 74.71 um
      - 299
-     - 262 nets at x = 2,000 um
+     - 247 nets at x = 2,000 um
    * - centre
      - 138.97 um
      - 556
-     - 243 nets at x = 1,500 um
+     - 235 nets at x = 1,600 um
    * - south
      - 64.26 um
      - 257
-     - 190 nets at x = 2,100 um
+     - 190 nets at x = 1,300 um
 
 Every strip carries its busiest cut, so the derivative's strip heights
-stay. The global route of the final layout has no overflow: 1,181 tracks
+stay. The global route of the final layout has no overflow: 605 tracks
 over the router's share on 0.5 of Metal2 and 0.85 of the others, each
 gcell edge with free tracks, mostly in the north strip's middle third and
 across the north SRAM row's east end, where the derivative also had its
@@ -81,16 +82,17 @@ across the north SRAM row's east end, where the derivative also had its
      - the same outline, 58.26%
    * - top die, aspect, floorplan check
      - 3,239.52 x 2,024.70 um, 1.600, 52.82%
-     - the same die, 1.600, 52.74%
+     - the same die, 1.600, 52.78%
    * - widest channel
      - 39.84 um
      - 39.84 um
    * - tracks over the router's share at global route
      - 350
-     - 1,181
+     - 605
    * - router violations
      - 0
      - 0
 
 The floorplan check figures are from ``make check-floorplan-tile6-150``
-and ``make check-floorplan-top6-150`` on the layouts of commit 705ce3d.
+and ``make check-floorplan-top6-150`` on the layouts of commit 0794ca6,
+which release 1.6 builds unchanged.
