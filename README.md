@@ -6,13 +6,16 @@ complex baseband, delays each element by whole samples in eight two-port
 SRAMs, and forms its receive beams by rotating each element with its own
 phase accumulator and summing every 4x4 subarray. It runs at 133.33 MHz in
 IHP SG13G2, as a top level (`mbf_top`) holding copies of one hardened beam
-tile (`mbf_tile`). Two blocks ship: the five-beam block, with five tiles
-and 20 sums per 16 cycles, and the six-beam derivative, with six tiles in
-outlines of their own and 24 sums per 16 cycles.
+tile (`mbf_tile`). Three blocks ship: the five-beam block, with five tiles
+and 20 sums per 16 cycles, the six-beam derivative, with six tiles in
+outlines of their own and 24 sums per 16 cycles, and the derivative's
+150 MHz grade, the same six-beam block for an AFE at 37.5 MS/s.
 
 ![Routed five-beam top: three tiles north, two south around the memory bay, one SRAM row in the spine](runs/mbf_top_routed.png)
 
 ![Routed six-beam top: two rows of three tiles around a spine of two facing SRAM rows](runs/mbf_top6_routed.png)
+
+![Routed 150 MHz six-beam top: the derivative's arrangement with the grade's netlist](runs/mbf_top6_150_routed.png)
 
 The plan and specification are in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the design review in `doc/design_review.rst` and the
@@ -107,7 +110,46 @@ The derivative's flow recovers area after its last timing repair, by ECO
 top6-route-1). A first version that checked slack alone left two nets over
 the capacitance limit and a setup miss at sign-off.
 
-### Notes on both blocks
+### 150 MHz grade
+
+The grade is the six-beam derivative at a core clock of 150 MHz (6.666
+ns) and an AXI clock of 75 MHz, with the derivative's function, ports,
+register map, modes, latency in cycles and port budgets in nanoseconds
+(AFE 3.0 ns, serializer 3.4 ns, AXI 7.5 ns each way). Its sources are
+the derivative's patched copy with `grade/clocks.patch`, which changes
+only the periods in the functional constraints and the design files; no
+RTL change was needed. The tile met 6.666 ns by synthesis at the grade's
+clock (run record grade-tile-1), and both levels keep the derivative's
+outlines, which hold the grade's areas at 58.26% and 52.78% (run record
+grade-floorplan-1). The top was closed at its causes (run record
+grade-closure-1): a designed core reset tree from the synchronizer, the
+west tiles' sum return registers beside the repeaters, the AFE inputs'
+logic in capture's region, scan chains that end on the tile under the
+scan outputs, and repair margins set for sign-off's extraction. The
+hand-off names the cells `mbf_top6_150` and `mbf_tile6_150` in every
+view. Software can't tell the grade from the derivative; a chip does by
+the views' names and the clock it gives. The figures are from the
+development sign-off runs of commit 0794ca6's layouts, which release 1.6
+builds unchanged (run record release-1.6 repeats them).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slow corner | 6.666 ns | setup slack +0.428 ns tile, +0.066 ns top, +0.066 ns flat | sign-off, flat timing |
+| hold, fast corner | 0 ns or more | +0.051 ns tile, +0.081 ns top, +0.081 ns flat | sign-off, flat timing |
+| AXI clock | 13.332 ns, divided from clk | handoff registers' clocks 0.149 ns (slow) and 0.125 ns (fast) apart in both modes (limit 0.15) | flat timing |
+| scan shift | 25 MHz | +8.238 ns setup, +0.081 ns hold at the top | sign-off, shift mode |
+| beams, throughput, latency | as the derivative | 6 beams, 24 sums per 16 cycles bit for bit against the model, 21 cycles, spread 0 | bench |
+| outline | 1.6:1, at most 7,000,000 um2 (top), 832,900 um2 (tile) | the derivative's: 3,239.52 x 2,024.70 um (1.600, 6,559,056 um2); tile 1,051.68 x 733.32 um (771,218 um2) | sign-off goals, own floorplan check |
+| tile utilization | 58% | 58.26%, routed | own floorplan check |
+| top utilization | 53% | 52.78%, routed | own floorplan check |
+| channels | at most 40 um | 39.84 um | own floorplan check |
+| placed cells | | 145,532: 14,138 at the top and 21,899 in each tile | sign-off |
+| static IR drop | 1.5% per level | 0.162% tile, 0.176% top, fed at the pins | sign-off |
+| scan | 8 chains per tile and top | 8 chains of 504 or 505 flops per tile, 8 of 3,315 to 3,322 through the block, shift simulation passes | own scan shift check |
+| power | about 214 to 220 mW estimated | 213.41 mW on the workload: 6 x 26.86 mW tiles, 24.28 mW SRAMs, 27.99 mW the top's own cells | sign-off |
+| DRC, LVS | no violation | none at either level | sign-off |
+
+### Notes on all three blocks
 
 The kit's density rules are rules of a filled chip, read on the whole die
 after the chip's own fill, and the specification fixes no density for the
@@ -130,6 +172,24 @@ use the kit's Liberty views of the macro.
 
 Known weaknesses and open work:
 
+* The 150 MHz grade's top keeps +0.066 ns of setup at the slow corner, on
+  beam 0's sum return path to the collector: six `buf_1` repeaters and the
+  collector's read multiplexer, two of whose gates stand outside the
+  collector's region on long wires. The flow's own extraction reads
+  +0.651 ns on the same path, and the flow's repair found nothing to
+  mend; the mismatch between the flow's and sign-off's timing of long
+  wires behind small drivers is open (design review, V5; run record
+  grade-closure-1).
+* The grade's aclk handoff registers are clocked 0.149 ns apart from
+  their clk partners at the slow corner in flat timing, against a limit of
+  0.15 ns; the flow balanced them to 0.006 ns on its own extraction.
+* The grade's reset tree is kept out of repair, so the detailed-route
+  stage's warning that switching neighbours could move three reset nets
+  by up to 0.71 of the supply is not acted on, and no check covers it
+  (design review, V7).
+* The grade's scan inputs reach their chains' first flops 733 um below the
+  pins, since the channels under the north-edge pins are kept free of
+  cells; the functional-mode slack there is +1.202 ns.
 * The derivative's top keeps +0.098 ns of setup at the slow corner, on the
   core reset's distribution from its synchronizer to the tiles' reset pins,
   a chain of about 30 repair buffers. The same layout without the area
@@ -138,8 +198,9 @@ Known weaknesses and open work:
   (run record top6-route-1).
 * The derivative keeps the cell names `mbf_top` and `mbf_tile`, so its
   views share names with release 1.4's although its outlines differ. A
-  chip carries one of the two blocks; one with both would rename one
-  (design review, D8).
+  chip carries one of the two blocks; `make handoff6-renamed` writes a
+  copy of its views named `mbf_top6` and `mbf_tile6` for a chip with both
+  (design review, D8). The grade's views carry names of their own.
 * CI runs the derivative tile's early sign-off on its synthesized netlist,
   as for the top, although CI also places the tile; a placed DEF would
   check its taps too.
@@ -301,7 +362,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs 20 steps, four at a time with three or four threads each: the
+It runs 26 steps, four at a time with three or four threads each: the
 model's self-test, the tile's flow through global placement with its
 constraint, macro and supply checks and an equivalence proof of the placed
 netlist, the floorplan and scan target check, the early sign-off of the
@@ -310,28 +371,35 @@ mutants at both levels, the four-state reset check, the assertion faults
 (each assertion on the tiles' configuration ports against a copy of the RTL
 that breaks its rule), the lock, design and bench checks of ECO 1 on its
 patched copy, the lock and design checks of ECO 2, the FIRINGS wrap run
-with its broken copy, and for the six-beam derivative its patched copy,
-the lock, design and bench checks of `mbf_tile6` and `mbf_top6`, their
-early sign-off on the synthesized netlists, and the four-state reset check
-with its broken copy. Each step's log is printed when it ends, and the
-last line counts the steps that passed and failed. It took 711 s on a
-clean clone.
+with its broken copy, for the six-beam derivative its patched copy, the
+lock, design and bench checks of `mbf_tile6` and `mbf_top6`, their early
+sign-off on the synthesized netlists, and the four-state reset check with
+its broken copy, and for the 150 MHz grade its patched copy, the lock,
+design and bench checks of `mbf_tile6_150` and `mbf_top6_150`, the tile's
+early sign-off on its global placement, the top's on its synthesized
+netlist, and the four-state reset check of its copy. Each step's log is
+printed when it ends, and the last line counts the steps that passed and
+failed. It took 18 minutes on a clean clone, beside a sign-off run.
 
-`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the
-tile and then of the top, and then the project's own checks (floorplan and
-scan targets of both routed levels, scan shift through every chain, flat
-timing across the levels in both modes at both corners, the four-state
-reset check and the model's self-test). It then applies ECO 1 to the routed
-top, signs it off, runs its flat timing, compares it with release 1.1's top
-and runs the four-state reset check of the patched RTL and the FIRINGS
-wrap. Last it applies ECO 2 to ECO 1's routed top, signs it off, runs its
-recovery check (with its broken run), the floorplan, scan shift and flat
-timing checks, and compares it with ECO 1's top (`make eco-compare`). It
-ends with the six-beam derivative: `mbf_tile6` and `mbf_top6` to GDS,
-their sign-off runs, the floorplan, scan shift and flat timing checks of
-both levels and the four-state reset check of its patched RTL. It took
-154 minutes in release-1.5. `SIGNOFF_ARGS=--record` writes the runs' figures to
-`runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars.
+`make signoff` runs three streams side by side, each sign-off run with
+five threads. The five-beam block's stream rebuilds both levels to GDS,
+runs the whole sign-off of the tile and then of the top, and then the
+project's own checks (floorplan and scan targets of both routed levels,
+scan shift through every chain, flat timing across the levels in both
+modes at both corners, the four-state reset check and the model's
+self-test). It then applies ECO 1 to the routed top, signs it off, runs
+its flat timing, compares it with release 1.1's top and runs the
+four-state reset check of the patched RTL and the FIRINGS wrap. Last it
+applies ECO 2 to ECO 1's routed top, signs it off, runs its recovery check
+(with its broken run), the floorplan, scan shift and flat timing checks,
+and compares it with ECO 1's top (`make eco-compare`). The derivative's
+stream takes `mbf_tile6` and `mbf_top6` to GDS, signs them off and runs
+the floorplan, scan shift and flat timing checks of both levels and the
+four-state reset check of its patched RTL, and the grade's stream does the
+same for `mbf_tile6_150` and `mbf_top6_150`. The patched copies are made
+before the streams start. `SIGNOFF_ARGS=--record` writes the runs' figures
+to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release
+bars.
 
 `make handoff`, after `make signoff`, writes the hand-off views of the block
 into `build/handoff/`: the GDS with the tiles and fill merged, the LEF
@@ -342,18 +410,21 @@ views together, compare them with flat timing and hold the pin orders to
 the DEF and the specification's sides; `make handoff-broken` shows each
 check failing on a changed input. The integration notes describe the views.
 The same `make handoff` writes the derivative's views into
-`build/handoff6/`, with the same checks, and `make handoff-broken` shows
-them failing too. `make handoff6-renamed` writes the derivative's views
+`build/handoff6/` and the grade's, with its cells named `mbf_top6_150`
+and `mbf_tile6_150`, into `build/handoff6_150/`, with the same checks,
+and `make handoff-broken` shows them failing too. `make handoff6-renamed` writes the derivative's views
 with the cells named `mbf_top6` and `mbf_tile6` into
 `build/handoff6_renamed/`; the integration notes give the settings that
-rename a level's cells. `make readme-picture-eco2` and
-`make readme-picture-top6` draw the pictures above from ECO 2's and the
-derivative's routed tops.
+rename a level's cells. `make readme-picture-eco2`,
+`make readme-picture-top6` and `make readme-picture-top6-150` draw the
+pictures above from ECO 2's, the derivative's and the grade's routed
+tops.
 Other targets are `make place-tile route-tile gds-tile views-tile`,
 `make place-top route-top gds-top flat-timing-top`,
 `make eco eco-signoff flat-timing-eco eco1-compare` and
 `make eco2-estimate eco2 eco2-signoff flat-timing-eco2 eco-compare eco-causes`
-and, for the derivative, `make tile6 views-tile6 synth-top6 place-top6 route-top6 top6 signoff-tile6 signoff-top6 flat-timing-top6 handoff6`.
+and, for the derivative, `make tile6 views-tile6 synth-top6 place-top6 route-top6 top6 signoff-tile6 signoff-top6 flat-timing-top6 handoff6`,
+and for the grade, `make grade-src tile6-150 views-tile6-150 synth-top6-150 place-top6-150 route-top6-150 top6-150 signoff-tile6-150 signoff-top6-150 flat-timing-top6-150 xcheck-grade handoff6-150`.
 `build/` may be a link to a cache folder.
 
 The tools and their versions, and which tool runs each step, are in
