@@ -62,9 +62,11 @@ ci-flow: ci-flow-tile
 # lock, design, bench and mutant checks of both levels, the four-state reset
 # check, the assertion faults, the lock, design and bench checks of ECO 1
 # on its patched copy, the lock and design checks of ECO 2, the FIRINGS
-# wrap run with its broken copy, and for the six-beam derivative the
-# patched copy, the lock, design and bench checks and the early sign-off
-# of both levels, and the four-state reset check with its broken copy.
+# wrap run with its broken copy, for the six-beam derivative the patched
+# copy, the lock, design and bench checks and the early sign-off of both
+# levels, and the four-state reset check with its broken copy, and for the
+# 150 MHz grade the same but for the broken copy, with the tile's early
+# sign-off on its global placement.
 TOP_SIGNOFF ?= signoff/mbf_top.toml
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-signoff-top ci-signoff-tile eco-src derivative-src ci-flow-tile ci-signoff-eco \
