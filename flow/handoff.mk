@@ -74,7 +74,7 @@ handoff_sed_figures = -e 's/^clock arrival $(1) /clock arrival $(2) /'
 # hand-off folder, renamed, whenever its content or the names change.
 define handoff_copy
 $(HANDOFF_STAMPS)/$(subst /,_,$(patsubst $(HANDOFF)/%,%,$(1))): $(2) $(if $(filter gds,$(3)),flow/handoff/rename_gds.py) FORCE
-	@$$(call stamp,$(2) $(if $(filter gds,$(3)),flow/handoff/rename_gds.py),$(HANDOFF_RENAMES) $(call handoff_sed,$(3),$(HANDOFF_RENAMES)))
+	@$$(call stamp,$(2) $(if $(filter gds,$(3)),flow/handoff/rename_gds.py),$(HANDOFF_RENAMES) $$(call handoff_sed,$(3),$(HANDOFF_RENAMES)))
 $(1): $(HANDOFF_STAMPS)/$(subst /,_,$(patsubst $(HANDOFF)/%,%,$(1)))
 	mkdir -p $$(@D)
 	$$(call handoff_rename,$(3),$(2),$$@,$(HANDOFF_RENAMES))
