@@ -55,3 +55,4 @@ release-1.5,2026-12-21,07f9ee6,mbf_top_eco1,sign-off passed,0.374,0.000,0.089,0,
 release-1.5,2026-12-21,07f9ee6,mbf_top_eco2,signed off,0.421,0.000,0.090,0,0,13466,244715,record release-1.5; SIGNOFF PASS (31 checks); --release SIGNOFF PASS (32); own checks passed; DEF and netlist as release-1.4's; hand-off passed
 release-1.5,2026-12-21,07f9ee6,mbf_tile6,signed off,0.425,0.000,0.057,0,0,21875,432357,record release-1.5; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29); utilization 58.09%; scan shift passed
 release-1.5,2026-12-21,07f9ee6,mbf_top6,signed off,0.098,0.000,0.102,0,0,14390,256779,record release-1.5; SIGNOFF PASS (30 checks); --release SIGNOFF PASS (31); own checks passed: utilization 52.82%, scan shift, flat timing with handoff clock gap 0.042 ns, four-state reset; hand-off passed
+handoff-names-1,2026-12-21,8db756d,mbf_top6,hand-off,,,,,,,,record handoff-names-1; cell names of the copies as settings; with the default names build/handoff (release 1.1's top) and build/handoff6 the same byte for byte apart from the manifest's commit line; handoff6-renamed (mbf_top6 and mbf_tile6) and the grade's names on the derivative's layout passed every check; each check failed on a copy that keeps a module name; figures of the layouts not measured here
