@@ -508,7 +508,8 @@ cell: the LEF macro, the netlist's module and the top's tile instances,
 the SPEF's design and the cells of its connections, the Liberty library
 and cell, and the SDC's design and the library files in its header. With
 the default names every file is a plain copy, and ``build/handoff`` and
-``build/handoff6`` come out byte for byte as before the settings existed.
+``build/handoff6`` come out as before the settings existed, byte for byte
+apart from the manifest's commit line.
 
 ``make handoff6-renamed`` is the derivative's hand-off with its cells
 named ``mbf_top6`` and ``mbf_tile6`` and its constraints from the patched
