@@ -60,3 +60,4 @@ grade-tile-1,2026-12-21,91b65d3,mbf_tile6_150,sign-off run,0.428,0.000,0.051,0,0
 grade-closure-1,2026-12-21,91b65d3,mbf_top6_150,slack check,-0.357,,0.091,0,,14448,259519,record grade-closure-1; first layout (derivative's scripts and settings on the grade's netlist); return registers to collector -0.357 ns; configuration bus -0.187 ns
 grade-closure-1,2026-12-21,1b7c993,mbf_top6_150,slack check,0.305,0.000,0.065,0,,14030,255302,record grade-closure-1; reset tree, return registers beside the repeaters, input cones in capture's region, scan chain ends, repair margins; reset tree nets without parasitics in this run
 grade-floorplan-1,2026-12-21,705ce3d,mbf_top6_150,global route,0.337,0.000,0.096,0,,13977,254588,record grade-floorplan-1; the derivative's outlines kept; 1181 tracks over the router's share, all with free tracks; floorplan check 52.74%
+handoff-names-1,2026-12-21,8db756d,mbf_top6,hand-off,,,,,,,,record handoff-names-1; cell names of the copies as settings; with the default names build/handoff (release 1.1's top) and build/handoff6 the same byte for byte apart from the manifest's commit line; handoff6-renamed (mbf_top6 and mbf_tile6) and the grade's names on the derivative's layout passed every check; each check failed on a copy that keeps a module name; figures of the layouts not measured here
