@@ -853,13 +853,48 @@ the grade and in the derivative, so the chip must know which one it holds
 from its views and give it the clock that matches. For flat timing, read
 the tile's SPEF on each of the six ``mbf_tile6_150`` instances.
 
-On the workload at the typical corner the grade is expected to draw about
-214 to 220 mW, the derivative's 190.6 mW scaled by the clock with some
-extra area in the faster netlists. That is a mean current of about 180 mA
-in each of ``VDD`` and ``VSS`` at 1.20 V. The static drop is expected near
-0.16% in each tile's grid and 0.22% in the top's, with the supply ideal at
-each level's pins. The tile's first sign-off run measured 26.86 mW per tile
-on the workload (run record grade-tile-1). The block's own figures are
-estimates until its sign-off has run. The grade's measured power, drop and
-timing will be given in the README and in run record release-1.6, from the
-release's sign-off run.
+The hand-off's sessions give these figures for the grade's top, in
+``FIGURES.txt`` of its hand-off (the development hand-off of commit
+ccd661d on the layout that release 1.6 builds; run record release-1.6
+repeats it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - mean clock arrival at the registers, ``clk``
+     - 2.729 ns
+     - 1.734 ns
+     - 1.166 ns
+   * - mean clock arrival at the registers, ``aclk``
+     - 2.604 ns
+     - 1.613 ns
+     - 1.070 ns
+   * - AFE inputs' slack against their budget, setup and hold
+     - 1.298, 0.622 ns
+     - 2.113, 0.372 ns
+     - 2.576, 0.234 ns
+   * - serializer outputs' slack against their budget, setup and hold
+     - 2.090, 0.542 ns
+     - 2.442, 0.332 ns
+     - 2.645, 0.214 ns
+   * - AXI ports' slack against their budget, setup and hold
+     - 2.003, 0.451 ns
+     - 3.349, 0.248 ns
+     - 4.104, 0.133 ns
+   * - serializer clock-to-output, earliest and latest
+     - 3.008, 3.294 ns
+     - 1.946, 2.117 ns
+     - 1.341, 1.443 ns
+
+On the workload at the typical corner the grade draws 213.4 mW: 26.9 mW
+in each of the six tiles, 24.3 mW in the SRAMs and 28.0 mW in the top's
+own cells, a mean current of about 178 mA in each of ``VDD`` and ``VSS``
+at 1.20 V, against the plan's estimate of 214 to 220 mW. Sign-off finds a
+static drop of 0.162% in each tile's grid and 0.176% in the top's, with
+the supply ideal at each level's pins. These are the development sign-off
+runs of the same layouts (run records grade-tile-1 and grade-closure-1);
+the README gives release 1.6's.
