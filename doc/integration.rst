@@ -855,7 +855,7 @@ the tile's SPEF on each of the six ``mbf_tile6_150`` instances.
 
 The hand-off's sessions give these figures for the grade's top, in
 ``FIGURES.txt`` of its hand-off (the development hand-off of commit
-ccd661d on the layout that release 1.6 builds; run record release-1.6
+a04550d, the release's, on its layout; run record release-1.6
 repeats it):
 
 .. list-table::
