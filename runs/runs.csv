@@ -61,3 +61,11 @@ grade-closure-1,2026-12-21,91b65d3,mbf_top6_150,slack check,-0.357,,0.091,0,,144
 grade-closure-1,2026-12-21,1b7c993,mbf_top6_150,slack check,0.305,0.000,0.065,0,,14030,255302,record grade-closure-1; reset tree, return registers beside the repeaters, input cones in capture's region, scan chain ends, repair margins; reset tree nets without parasitics in this run
 grade-floorplan-1,2026-12-21,705ce3d,mbf_top6_150,global route,0.337,0.000,0.096,0,,13977,254588,record grade-floorplan-1; the derivative's outlines kept; 1181 tracks over the router's share, all with free tracks; floorplan check 52.74%
 handoff-names-1,2026-12-21,8db756d,mbf_top6,hand-off,,,,,,,,record handoff-names-1; cell names of the copies as settings; with the default names build/handoff (release 1.1's top) and build/handoff6 the same byte for byte apart from the manifest's commit line; handoff6-renamed (mbf_top6 and mbf_tile6) and the grade's names on the derivative's layout passed every check; each check failed on a copy that keeps a module name; figures of the layouts not measured here
+release-1.6,2026-12-21,a04550d,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record release-1.6; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29); DEF and netlist as release-1.5's
+release-1.6,2026-12-21,a04550d,mbf_top,sign-off passed,0.348,0.000,0.089,0,0,13469,244802,record release-1.6; release 1.1's top rebuilt by the same make signoff; SIGNOFF PASS (30 checks); own checks passed; DEF and netlist as release-1.5's
+release-1.6,2026-12-21,a04550d,mbf_top_eco1,sign-off passed,0.374,0.000,0.089,0,0,13588,246905,record release-1.6; intermediate database; SIGNOFF PASS (31 checks); DEF and netlist as release-1.5's
+release-1.6,2026-12-21,a04550d,mbf_top_eco2,signed off,0.421,0.000,0.090,0,0,13466,244715,record release-1.6; SIGNOFF PASS (31 checks); own checks passed; DEF and netlist as release-1.5's
+release-1.6,2026-12-21,a04550d,mbf_tile6,signed off,0.425,0.000,0.057,0,0,21875,432357,record release-1.6; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29); DEF and netlist as release-1.5's
+release-1.6,2026-12-21,a04550d,mbf_top6,signed off,0.098,0.000,0.102,0,0,14390,256779,record release-1.6; SIGNOFF PASS (30 checks); --release SIGNOFF PASS (31); own checks passed; DEF and netlist as release-1.5's
+release-1.6,2026-12-21,a04550d,mbf_tile6_150,signed off,0.428,0.000,0.051,0,0,21899,433636,record release-1.6; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29); utilization 58.26%; scan shift passed
+release-1.6,2026-12-21,a04550d,mbf_top6_150,signed off,0.066,0.000,0.081,0,0,14138,256005,record release-1.6; SIGNOFF PASS (30 checks); --release SIGNOFF PASS (31); own checks passed: utilization 52.78%, scan shift, flat timing with handoff clock gap 0.149 ns, four-state reset

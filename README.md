@@ -23,19 +23,22 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Release 1.5 ships two blocks. The five-beam block is release 1.4's top,
-ECO 2, unchanged; the six-beam derivative is new in release 1.5. One
+Release 1.6 ships three blocks. The five-beam block is release 1.4's top,
+ECO 2, and the six-beam derivative is release 1.5's, both unchanged; the
+derivative's 150 MHz grade is new in release 1.6. One
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-07f9ee6 (run record release-1.5) rebuilt the five-beam block's levels byte
-for byte (DEF and netlist) and gave SIGNOFF PASS at all six
-configurations, `signoff run --release` passed at the tile, ECO 2,
-`mbf_tile6` and `mbf_top6`, and every own check passed on both blocks.
-**Both blocks are signed off.**
+a04550d (run record release-1.6) rebuilt the five-beam block's and the
+derivative's levels byte for byte (DEF and netlist) and gave SIGNOFF PASS
+at all eight configurations, `signoff run --release` passed at the tile,
+ECO 2, `mbf_tile6`, `mbf_top6`, `mbf_tile6_150` and `mbf_top6_150`, and
+every own check passed on all three blocks. **All three blocks are signed
+off.**
 
-| block | sign-off levels | beams, sums per 16 cycles | commit | signed off |
-|---|---|---|---|---|
-| five-beam (release 1.4's top, ECO 2) | `mbf_tile`, `mbf_top_eco2` | 5, 20 | 460bbf6 (release 1.4), rebuilt byte for byte by release 1.5 | yes, release-1.4 |
-| six-beam derivative | `mbf_tile6`, `mbf_top6` | 6, 24 | 07f9ee6 (release 1.5) | yes, release-1.5 |
+| block | sign-off levels | clock | beams, sums per 16 cycles | commit | signed off |
+|---|---|---|---|---|---|
+| five-beam (release 1.4's top, ECO 2) | `mbf_tile`, `mbf_top_eco2` | 133.33 MHz | 5, 20 | 460bbf6 (release 1.4), rebuilt byte for byte by releases 1.5 and 1.6 | yes, release-1.4 |
+| six-beam derivative | `mbf_tile6`, `mbf_top6` | 133.33 MHz | 6, 24 | 07f9ee6 (release 1.5), rebuilt byte for byte by release 1.6 | yes, release-1.5 |
+| six-beam, 150 MHz grade | `mbf_tile6_150`, `mbf_top6_150` | 150 MHz | 6, 24 | a04550d (release 1.6) | yes, release-1.6 |
 
 ### Five-beam block
 
@@ -129,8 +132,8 @@ scan outputs, and repair margins set for sign-off's extraction. The
 hand-off names the cells `mbf_top6_150` and `mbf_tile6_150` in every
 view. Software can't tell the grade from the derivative; a chip does by
 the views' names and the clock it gives. The figures are from the
-development sign-off runs of commit 0794ca6's layouts, which release 1.6
-builds unchanged (run record release-1.6 repeats them).
+release 1.6 build (run record release-1.6), whose layouts are those of the
+development runs of commit 0794ca6 byte for byte.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -269,6 +272,25 @@ reason in its commit. ECO 1 changes the RTL only through its patch in
 The run records are in `runs/`, with one table of all runs in
 `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
 
+## Release 1.6
+
+Release 1.6 is commit a04550d. Its clean `make signoff` is run record
+release-1.6: SIGNOFF PASS at the tile (28 checks), release 1.1's top (30),
+ECO 1 (31), ECO 2 (31), `mbf_tile6` (28), `mbf_top6` (30), `mbf_tile6_150`
+(28) and `mbf_top6_150` (30), with all of make signoff's steps passed, and
+`signoff run --release` passed at the tile, ECO 2, `mbf_tile6`, `mbf_top6`,
+`mbf_tile6_150` and `mbf_top6_150`. The five-beam block's and the
+derivative's DEF files and netlists are release 1.5's byte for byte. The
+grade's sources are the derivative's patched copy with
+`grade/clocks.patch`, made in `build/grade`; its tile is built in
+`build/mbf_tile6_150` by the tile's scripts, and its top in
+`build/mbf_top6_150` by the derivative's scripts with the grade's settings
+in `grade/grade.mk`. The plan's section "Speed grade at 150 MHz
+(mbf_top6_150)" gives the design, and the run records grade-tile-1,
+grade-floorplan-1, grade-closure-1 and handoff-names-1 the runs that
+decided it. `make handoff` writes the grade's views, with its cells named
+`mbf_top6_150` and `mbf_tile6_150`, into `build/handoff6_150`.
+
 ## Release 1.5
 
 Release 1.5 is commit 07f9ee6. Its clean `make signoff` is run record
@@ -379,7 +401,8 @@ design and bench checks of `mbf_tile6_150` and `mbf_top6_150`, the tile's
 early sign-off on its global placement, the top's on its synthesized
 netlist, and the four-state reset check of its copy. Each step's log is
 printed when it ends, and the last line counts the steps that passed and
-failed. It took 18 minutes on a clean clone, beside a sign-off run.
+failed. It took 16 and 18 minutes on clean clones of commits 171677c and
+a113f07, each beside a sign-off run.
 
 `make signoff` runs three streams side by side, each sign-off run with
 five threads. The five-beam block's stream rebuilds both levels to GDS,
@@ -397,7 +420,9 @@ stream takes `mbf_tile6` and `mbf_top6` to GDS, signs them off and runs
 the floorplan, scan shift and flat timing checks of both levels and the
 four-state reset check of its patched RTL, and the grade's stream does the
 same for `mbf_tile6_150` and `mbf_top6_150`. The patched copies are made
-before the streams start. `SIGNOFF_ARGS=--record` writes the runs' figures
+before the streams start. It took 189 minutes in release-1.6, of which
+the derivative's and the grade's streams took 103 and 106.
+`SIGNOFF_ARGS=--record` writes the runs' figures
 to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release
 bars.
 
