@@ -29,10 +29,12 @@ DONT_USE_CELLS := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg1
 
 # Content stamps: $(call stamp,FILES,SETTINGS) writes the target anew only
 # when the files' contents or the settings differ, so the stage behind it
-# reruns on a change of content and not of dates.
+# reruns on a change of content and not of dates. The new stamp is written
+# under a name of its own shell's, so that two makes that reach the same
+# stamp at once each replace it whole.
 stamp = mkdir -p $(@D); \
-  { sha256sum $(sort $(1)); printf '%s\n' '$(subst ','\'',$(2))'; } > $@.new; \
-  cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+  { sha256sum $(sort $(1)); printf '%s\n' '$(subst ','\'',$(2))'; } > $@.new.$$$$; \
+  cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv $@.new.$$$$ $@
 
 .PHONY: FORCE
 FORCE:
@@ -194,7 +196,7 @@ SIGNOFF_STEPS := $(foreach stream,$(SIGNOFF_STREAMS),$(SIGNOFF_STEPS_$(stream)))
 # layout stages keep their own counts.
 SIGNOFF_STREAM_THREADS := 5
 SIGNOFF_LOGS := $(BUILD)/signoff-steps
-SIGNOFF_KEEP := -o $(ECO)/design.json -o $(DERIVATIVE)/design.json -o $(GRADE)/design.json
+SIGNOFF_KEEP = -o $(ECO)/design.json -o $(DERIVATIVE)/design.json -o $(GRADE)/design.json
 signoff_results = $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .result,$(1)))
 
 # Each stream's steps run in order.
