@@ -55,8 +55,10 @@ block changes only on a clock edge, including the registers that hand
 transfers between the two domains. For example, with ``rst_n`` falling
 shortly after an ``aclk`` edge E, the core reset asserts on the ``aclk`` edge
 two after E, that is four ``clk`` edges after E. With ``scan_mode`` high, both
-synchronizers are bypassed and the reset pins act directly and
-asynchronously.
+synchronizers are bypassed and each reset pin acts directly. Registers with
+an asynchronous clear follow the pin, and those that cross between the
+domains or drive outputs, which clear synchronously, clear on each clock
+edge while it is low.
 
 A core reset clears the pipeline, the firing state, the sticky flags and the
 whole configuration (delays, initial phases and rates read back as 0). From
@@ -395,10 +397,10 @@ follows the gate alone, so a gate that is high when the core reset ends
 reads as active (and refuses ``DELAY`` and ``STEER`` writes, and counts
 holds) although it starts no firing. Bit 1 is set by every hold: a cycle
 c with ``afe_gate`` high and ``afe_valid`` low on the port sets bit 1 from
-cycle c + 2 on. Bit 2 is set by every write that the core refuses, from
-cycle A + 2 on, including one whose response an AXI reset drops. A write
-caught by a core reset is answered with SLVERR but leaves bit 2 clear,
-since that reset clears the flags. Writing 1 to bit 1 or 2 clears it from
+cycle c + 2 on. Bit 2 is set by every write answered with SLVERR, other
+than one caught by a core reset, from cycle A + 2 on, including one whose
+response an AXI reset drops. A core reset clears the flags, so the write
+that it catches leaves bit 2 clear. Writing 1 to bit 1 or 2 clears it from
 cycle A + 2 on. A flag being set in the same cycle as its clear stays set,
 so a hold on the port in cycle A keeps bit 1 set through a clear accepted
 on edge A, and a hold in cycle A - 1 or earlier is cleared by it.
@@ -431,8 +433,10 @@ A write is answered with SLVERR and changes nothing when
 * it writes ``DELAY`` or ``STEER`` while a firing is active, or
 * the core is reset while it is in flight.
 
-A read of an unmapped or unaligned address is answered with SLVERR and
-``s_axi_rdata`` = 0. Every other read returns the register with OKAY.
+A read of an unmapped or unaligned address, or one in flight when the core
+is reset, is answered with SLVERR. Every read answered with SLVERR, one
+caught by a core reset included, returns ``s_axi_rdata`` = 0. Every other
+read returns the register with OKAY.
 ``STEER`` of a beam at or above NUM_BEAMS is unmapped.
 
 Writes to ``DELAY`` and ``STEER`` take effect for the next firing. Since
@@ -448,7 +452,10 @@ Resets meeting transfers
    * - case
      - outcome
    * - core reset asserted while a transfer is in flight
-     - the transfer completes with SLVERR and changes nothing
+     - the transfer completes with SLVERR and changes nothing. In flight:
+       from the edge that accepts it to the edge before its response
+       appears. A response that appears on the assertion edge itself is the
+       one formed before the reset
    * - core reset asserted, AXI not in reset
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0
        from the assertion edge, and stay 0 in the ``aclk`` cycle that begins
@@ -461,7 +468,8 @@ Resets meeting transfers
        slave hands it to the core, came before the assertion edge, and not
        at all otherwise. A write
        that the core refused sets ``STATUS`` bit 2 even though its
-       response is dropped
+       response is dropped. A write accepted on the assertion edge itself
+       never reaches the core, so it neither takes effect nor sets bit 2
    * - access in the first ``aclk`` cycle after a reset ends
      - it is accepted or held off as above, and never half done
    * - AFE beats while the core is in reset
