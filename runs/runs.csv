@@ -69,3 +69,11 @@ release-1.6,2026-12-21,a04550d,mbf_tile6,signed off,0.425,0.000,0.057,0,0,21875,
 release-1.6,2026-12-21,a04550d,mbf_top6,signed off,0.098,0.000,0.102,0,0,14390,256779,record release-1.6; SIGNOFF PASS (30 checks); --release SIGNOFF PASS (31); own checks passed; DEF and netlist as release-1.5's
 release-1.6,2026-12-21,a04550d,mbf_tile6_150,signed off,0.428,0.000,0.051,0,0,21899,433636,record release-1.6; SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29); utilization 58.26%; scan shift passed
 release-1.6,2026-12-21,a04550d,mbf_top6_150,signed off,0.066,0.000,0.081,0,0,14138,256005,record release-1.6; SIGNOFF PASS (30 checks); --release SIGNOFF PASS (31); own checks passed: utilization 52.78%, scan shift, flat timing with handoff clock gap 0.149 ns, four-state reset
+make-signoff-6,2026-12-22,7fe963d,mbf_tile,sign-off passed,0.496,0.000,0.053,0,0,21841,432237,record make-signoff-6 run 2 on a new machine; SIGNOFF PASS (28 checks); figures as release-1.6 in runs/signoff.csv; DEF and netlist as run 1 of ef7ab1d
+make-signoff-6,2026-12-22,7fe963d,mbf_top,sign-off passed,0.348,0.000,0.089,0,0,13469,244802,record make-signoff-6 run 2 on a new machine; SIGNOFF PASS (30 checks); figures as release-1.6 in runs/signoff.csv; DEF and netlist as run 1 of ef7ab1d
+make-signoff-6,2026-12-22,7fe963d,mbf_top_eco1,sign-off passed,0.374,0.000,0.089,0,0,13588,246905,record make-signoff-6 run 2 on a new machine; SIGNOFF PASS (31 checks); figures as release-1.6 in runs/signoff.csv; DEF and netlist as run 1 of ef7ab1d
+make-signoff-6,2026-12-22,7fe963d,mbf_top_eco2,sign-off passed,0.421,0.000,0.090,0,0,13466,244715,record make-signoff-6 run 2 on a new machine; SIGNOFF PASS (31 checks); figures as release-1.6 in runs/signoff.csv; DEF and netlist as run 1 of ef7ab1d
+make-signoff-6,2026-12-22,7fe963d,mbf_tile6,sign-off passed,0.425,0.000,0.057,0,0,21875,432357,record make-signoff-6 run 2 on a new machine; SIGNOFF PASS (28 checks); figures as release-1.6 in runs/signoff.csv; DEF and netlist as run 1 of ef7ab1d
+make-signoff-6,2026-12-22,7fe963d,mbf_top6,sign-off passed,0.098,0.000,0.102,0,0,14390,256779,record make-signoff-6 run 2 on a new machine; SIGNOFF PASS (30 checks); figures as release-1.6 in runs/signoff.csv; DEF and netlist as run 1 of ef7ab1d
+make-signoff-6,2026-12-22,7fe963d,mbf_tile6_150,sign-off passed,0.428,0.000,0.051,0,0,21899,433636,record make-signoff-6 run 2 on a new machine; SIGNOFF PASS (28 checks); figures as release-1.6 in runs/signoff.csv; DEF and netlist as run 1 of ef7ab1d
+make-signoff-6,2026-12-22,7fe963d,mbf_top6_150,sign-off passed,0.066,0.000,0.081,0,0,14138,256005,record make-signoff-6 run 2 on a new machine; SIGNOFF PASS (30 checks); figures as release-1.6 in runs/signoff.csv; DEF and netlist as run 1 of ef7ab1d

@@ -32,7 +32,13 @@ derivative's levels byte for byte (DEF and netlist) and gave SIGNOFF PASS
 at all eight configurations, `signoff run --release` passed at the tile,
 ECO 2, `mbf_tile6`, `mbf_top6`, `mbf_tile6_150` and `mbf_top6_150`, and
 every own check passed on all three blocks. **All three blocks are signed
-off.**
+off.** On a new machine, two clean `make signoff SIGNOFF_ARGS=--record`
+runs of commits ef7ab1d and 7fe963d (run record make-signoff-6) passed all
+38 steps with SIGNOFF PASS at all eight configurations, wrote
+`runs/signoff.csv` again with every figure unchanged, and built the same
+DEF and netlist files in both runs; `make handoff` and `make
+handoff-broken` passed for all three blocks. Commit ef7ab1d mended a race
+between the streams that stopped the first try.
 
 | block | sign-off levels | clock | beams, sums per 16 cycles | commit | signed off |
 |---|---|---|---|---|---|
@@ -205,8 +211,11 @@ Known weaknesses and open work:
   copy of its views named `mbf_top6` and `mbf_tile6` for a chip with both
   (design review, D8). The grade's views carry names of their own.
 * CI runs the derivative tile's early sign-off on its synthesized netlist,
-  as for the top, although CI also places the tile; a placed DEF would
-  check its taps too.
+  and the other tiles' on their global placement. On this kit both judge
+  the same three checks (exceptions, constrained, sdc): an early run's
+  placement check judges only taps, which the kit does not need (an early
+  run on `mbf_tile6`'s global placement in run record make-signoff-6's
+  build said so and passed).
 * ECO 2 moves frozen paths too. `make eco-compare` finds 967 of 67,641
   frozen endpoints more than 10 ps from ECO 1's slack (functional mode,
   slow corner; 366 at the fast corner), and 3 clock nets more than 1 fF
@@ -402,7 +411,8 @@ early sign-off on its global placement, the top's on its synthesized
 netlist, and the four-state reset check of its copy. Each step's log is
 printed when it ends, and the last line counts the steps that passed and
 failed. It took 16 and 18 minutes on clean clones of commits 171677c and
-a113f07, each beside a sign-off run.
+a113f07, each beside a sign-off run, and 9 minutes on 7fe963d on the
+present machine (run record make-signoff-6).
 
 `make signoff` runs three streams side by side, each sign-off run with
 five threads. The five-beam block's stream rebuilds both levels to GDS,
@@ -421,7 +431,8 @@ the floorplan, scan shift and flat timing checks of both levels and the
 four-state reset check of its patched RTL, and the grade's stream does the
 same for `mbf_tile6_150` and `mbf_top6_150`. The patched copies are made
 before the streams start. It took 189 minutes in release-1.6, of which
-the derivative's and the grade's streams took 103 and 106.
+the derivative's and the grade's streams took 103 and 106, and 81 and 117
+minutes in the two runs of make-signoff-6 on the present machine.
 `SIGNOFF_ARGS=--record` writes the runs' figures
 to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release
 bars.
